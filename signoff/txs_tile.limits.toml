@@ -1,0 +1,31 @@
+# --------------------------------------------------------------
+# txs_tile.limits.toml
+# Specification limits of the tile
+# --------------------------------------------------------------
+
+kind = "block"
+kit = "asap7"
+cells = 70000                       # ceiling: twice the tile estimate of 35,000
+
+[limits]
+ir_drop_pct = 1.4                   # tile share of 2.4% (3% at 1.25x power); the top takes 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.7407                  # 1.35 GHz
+uncertainty_ns = [0.008, 0.022]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0                    # scan shift 100 MHz
+uncertainty_ns = [0.008, 0.022]
+
+[[goal]]
+figure = "bench_gbaud_per_dimension"  # FIGURE gbaud_per_dimension, workload run
+min = 16.2

@@ -1,0 +1,60 @@
+# --------------------------------------------------------------
+# txs_top.limits.toml
+# Specification limits of the top level
+# --------------------------------------------------------------
+
+kind = "block"
+kit = "asap7"
+cells = 44000                       # ceiling: twice the top estimate of 22,000 (tiles are macros here)
+
+[limits]
+ir_drop_pct = 1.0                   # top share of 2.4% (3% at 1.25x power); the tile takes 1.4
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"             # M8 and M9 from 50 um bumps
+
+[power]
+macro_mw.fakeram_256x128 = 3.0      # each tap SRAM
+
+[[timing.clock]]
+name = "clk"
+modes = ["func", "func_sw_off"]
+period_ns = 0.7407                  # 1.35 GHz
+uncertainty_ns = [0.008, 0.022]
+
+[[timing.clock]]
+name = "mgmt_clk"
+modes = ["func", "func_sw_off"]
+period_ns = 6.4                     # 156.25 MHz, asynchronous to clk
+uncertainty_ns = [0.008, 0.022]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0                    # scan shift 100 MHz
+uncertainty_ns = [0.008, 0.022]
+
+[[timing.port]]
+name = "sym_*"
+modes = ["func", "func_sw_off"]
+input_ns = [0.0, 0.300]             # adjacent mapper
+
+[[timing.port]]
+name = "smp_*"
+modes = ["func", "func_sw_off"]
+output_ns = [0.0, 0.330]            # subcarrier mixer
+
+[[timing.port]]
+name = "mgmt_*"
+modes = ["func", "func_sw_off"]
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 3.2]
+
+[[goal]]
+figure = "bench_gbaud_per_dimension"  # FIGURE gbaud_per_dimension, workload run
+min = 16.2
+
+[[goal]]
+figure = "bench_latency_cycles"       # FIGURE latency_cycles, port to port, equal in all dimensions
+max = 12
