@@ -3,9 +3,9 @@
 .. Design specification of the ASARUM-TXS transmit shaper
 .. ==========================================================================
 
-==============================
+================================
 ASARUM-TXS Design Specification
-==============================
+================================
 
 1 Design
 ========
@@ -38,7 +38,7 @@ because only 12 gives the 192-bit symbol bus, the 768-bit sample bus and
 Symbols d[n] are unsigned (0 to 3). The mod-4 partial-response precoder
 computes b[n] = (d[n] - b[n-1]) mod 4, across the 12 lanes of a word in lane
 order and from word to word. Within one word, with b[-1] the last precoded
-symbol of the previous symbol word, lane i is
+symbol of the previous symbol word, lane i is::
 
     b[i] = (P[i] + (-1)^(i+1) b[-1]) mod 4,   P[i] = sum over j <= i of (-1)^(i-j) d[j]
 
@@ -50,15 +50,15 @@ b resets to 0.
 2.2 Shaper
 ----------
 
-The shaper forms, for each symbol n,
+The shaper forms, for each symbol n::
 
     acc[n] = sum for k = 0..11 of h[k] a[n-k]
 
 with the 8-bit signed taps h[k] of the active set. Each term is h or 3h,
 negated when a is negative, so no multiplier is needed. The symbol history
 holds the 11 amplitudes of the previous symbol word and resets to 0 (no
-contribution). |acc| stays below 12 x 3 x 128 = 4608, so 14 bits hold it. The
-sample is
+contribution). The magnitude of acc stays within 12 x 3 x 128 = 4608, so 14 bits hold it. The
+sample is::
 
     y[n] = sat8((acc[n] + r(s)) >> s),   r(s) = 0 if s = 0, else 2^(s-1)
 
@@ -68,13 +68,13 @@ rounding constant is added), and sat8 limits to -128..127.
 2.3 Pre-emphasis
 ----------------
 
-The pre-emphasis output is
+The pre-emphasis output is::
 
     z[n] = c[0] y[n] + c[1] y[n-1] + c[2] y[n-2]
     out[n] = sat8((z[n] + r(p)) >> p)
 
-with the signed 8-bit taps c and the shift p of the active set. |z| stays
-below 3 x 128 x 128 = 49152, so 17 bits hold it. The sample history holds the
+with the signed 8-bit taps c and the shift p of the active set. The magnitude
+of z stays within 3 x 128 x 128 = 49152, so 17 bits hold it. The sample history holds the
 last two samples y of the previous symbol word and resets to 0.
 
 2.4 Tap sets
