@@ -1,0 +1,751 @@
+# ============================================================================
+# test_model.py
+# Unit tests of the reference model
+# ============================================================================
+
+import pathlib
+import random
+import sys
+
+import pytest
+
+ROOT = pathlib.Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT))
+
+from model import txs_model as m  # noqa: E402
+
+RUNS = ('workload', 'packets', 'power', 'handshake', 'reset_core', 'reset_mgmt',
+        'reset_both', 'bist')
+
+NARROW = m.TapSet((-2, 4, -8, 14, -29, 96, 96, -29, 14, -8, 4, -2), (72, -14, 4), 3, 6)
+WIDE = m.TapSet((2, 0, -8, 22, -54, 120, 127, -54, 22, -8, 0, 2), (50, -12, 3), 4, 5)
+
+
+# ============================================================================
+# Helpers
+# ============================================================================
+
+def plain_precoder(symbols, previous):
+    precoded = []
+    for symbol in symbols:
+        previous = (symbol - previous) % 4
+        precoded.append(previous)
+    return precoded
+
+
+def clip(value):
+    if value > 127:
+        return 127
+    if value < -128:
+        return -128
+    return value
+
+
+def rounded(value, shift):
+    return (value + (1 << shift) // 2) // (1 << shift)
+
+
+def direct_convolution(words, tap_sets):
+    """Samples of a symbol stream, word w taken with tap_sets[w]."""
+    previous = 0
+    amplitudes = []
+    for word in words:
+        for symbol in word:
+            previous = (symbol - previous) % 4
+            amplitudes.append(2 * previous - 3)
+    shaped = []
+    for n in range(len(amplitudes)):
+        taps = tap_sets[n // m.LANES]
+        total = sum(taps.h[k] * amplitudes[n - k] for k in range(m.TAPS) if n - k >= 0)
+        shaped.append(clip(rounded(total, taps.s)))
+    output = []
+    for n in range(len(shaped)):
+        taps = tap_sets[n // m.LANES]
+        total = sum(taps.c[j] * shaped[n - j] for j in range(3) if n - j >= 0)
+        output.append(clip(rounded(total, taps.p)))
+    return output
+
+
+def random_taps(rng):
+    return m.TapSet(tuple(rng.randint(-128, 127) for _ in range(m.TAPS)),
+                    tuple(rng.randint(-128, 127) for _ in range(3)),
+                    rng.randint(0, 15), rng.randint(0, 15))
+
+
+def ready_model(trace=False):
+    model = m.TxsModel(trace=trace)
+    model.reset_on(3)
+    model.word(0, 0, 0, 80)
+    model.reset_off(3)
+    model.wait_status(m.STATUS, m.READY, m.READY, 4000)
+    model.word(0, 0, 0, 24)
+    return model
+
+
+def send(model, data):
+    model.last_decision = None
+    model.word(1, 1, data)
+    decision = model.last_decision
+    return 0 if decision.accepted else decision.reason
+
+
+def write(tap_set, dimension, taps=NARROW, broadcast=False):
+    return m.encode_packet(m.WRITE, dimension=dimension, tap_set=tap_set,
+                           broadcast=broadcast, tap_word=taps.word())
+
+
+def load(tap_set):
+    return m.encode_packet(m.LOAD, tap_set=tap_set)
+
+
+SWAP = m.encode_packet(m.SWAP)
+RESUME = m.encode_packet(m.RESUME)
+MODE_100G = m.encode_packet(m.MODE, mode_100g=True)
+MODE_200G = m.encode_packet(m.MODE, mode_100g=False)
+BIST_BOTH = m.encode_packet(m.BIST, bist_a=True, bist_b=True)
+
+
+def idle(model, count):
+    if count > 0:
+        model.word(0, 0, 0, count)
+
+
+def write_set(model, tap_set, taps=NARROW, dimensions=range(8)):
+    for dimension in dimensions:
+        assert send(model, write(tap_set, dimension, taps)) == 0
+        idle(model, m.BUSY_WRITE - 1)
+
+
+def configured_model(trace=False, taps=NARROW):
+    """Ready, set 1 active in every tile, dimensions 4 to 7 resumed."""
+    model = ready_model(trace)
+    write_set(model, 1, taps)
+    assert send(model, load(1)) == 0
+    idle(model, m.BUSY_LOAD - 1)
+    assert send(model, SWAP) == 0
+    idle(model, m.BUSY_SWAP - 1)
+    assert send(model, RESUME) == 0
+    return model
+
+
+def random_words(rng, count):
+    return [rng.getrandbits(192) for _ in range(count)]
+
+
+def feed(model, words):
+    for data in words:
+        model.word(1, 0, data)
+
+
+def samples_of(model, first=0):
+    return [m.unpack_samples(data) for _, data in model.expected[first:]]
+
+
+def settle_off(model):
+    model.wait_status(m.STATUS, m.SEQ_STATE | m.SEQ_BUSY, m.OFF << 8, 4000)
+    idle(model, 24)
+
+
+def settle_ready(model):
+    model.wait_status(m.STATUS, m.READY, m.READY, 4000)
+    idle(model, 24)
+
+
+# ============================================================================
+# Arithmetic
+# ============================================================================
+
+def test_precoder_matches_plain_recursion():
+    rng = random.Random(1)
+    carry = previous = 0
+    for _ in range(3000):
+        symbols = [rng.randrange(4) for _ in range(m.LANES)]
+        precoded, carry = m.precode(symbols, carry)
+        expected = plain_precoder(symbols, previous)
+        previous = expected[-1]
+        assert precoded == expected
+        assert carry == previous
+
+
+def test_precoder_even_lane_subtracts_carry():
+    precoded, carry = m.precode([0] * m.LANES, 1)
+    assert precoded[0] == 3
+    assert m.amplitude(precoded[0]) == 3
+    assert precoded == plain_precoder([0] * m.LANES, 1)
+    assert carry == precoded[-1]
+
+
+def test_shaper_and_pre_emphasis_match_direct_convolution():
+    rng = random.Random(2)
+    for _ in range(20):
+        taps = random_taps(rng)
+        tile = m.Tile()
+        tile.active = taps
+        words = [[rng.randrange(4) for _ in range(m.LANES)] for _ in range(12)]
+        samples = [sample for word in words for sample in tile.shape(word)]
+        assert samples == direct_convolution(words, [taps] * len(words))
+
+
+@pytest.mark.parametrize('value, shift, expected', [
+    (4572, 0, 127), (-4608, 0, -128), (4572, 15, 0), (-4608, 15, 0),
+    (4572, 13, 1), (-4608, 13, -1), (1, 1, 1), (-1, 1, 0), (3, 1, 2), (-3, 1, -1),
+    (49152, 0, 127), (49152, 15, 2), (-48768, 0, -128), (-48768, 15, -1),
+])
+def test_rounding_and_saturation(value, shift, expected):
+    assert m.scale(value, shift) == expected
+
+
+def constant_plus_three_words(count):
+    """Symbols that precode to b = 3 in every lane, so every amplitude is +3."""
+    return [[3] + [2] * (m.LANES - 1)] + [[2] * m.LANES] * (count - 1)
+
+
+@pytest.mark.parametrize('h, s, c, p, expected', [
+    (127, 0, -128, 0, -128),
+    (127, 15, -128, 15, 0),
+    (-128, 0, -128, 0, 127),
+    (-128, 0, -128, 15, 2),
+    (-128, 15, -128, 0, 0),
+])
+def test_tile_extremes(h, s, c, p, expected):
+    tile = m.Tile()
+    tile.active = m.TapSet((h,) * m.TAPS, (c,) * 3, s, p)
+    words = constant_plus_three_words(3)
+    output = [tile.shape(word) for word in words]
+    assert output[-1] == [expected] * m.LANES
+    assert sum(output, []) == direct_convolution(words, [tile.active] * 3)
+
+
+def test_swap_gives_each_word_one_whole_set():
+    rng = random.Random(3)
+    tile = m.Tile()
+    tile.load(NARROW)
+    tile.swap()
+    tile.load(WIDE)
+    words = [[rng.randrange(4) for _ in range(m.LANES)] for _ in range(10)]
+    samples = []
+    for index, word in enumerate(words):
+        if index == 6:
+            tile.swap()
+        samples += tile.shape(word)
+    sets = [NARROW] * 6 + [WIDE] * 4
+    assert samples == direct_convolution(words, sets)
+
+
+def test_swap_packet_is_a_word_boundary_in_every_dimension():
+    rng = random.Random(4)
+    model = configured_model()
+    write_set(model, 2, WIDE)
+    assert send(model, load(2)) == 0
+    idle(model, m.BUSY_LOAD)
+    words = random_words(rng, 16)
+    first = len(model.expected)
+    feed(model, words[:9])
+    assert send(model, SWAP) == 0
+    feed(model, words[9:])
+    model.drain()
+    output = samples_of(model, first)
+    for dimension in range(8):
+        symbols = [m.symbols_of(data, dimension) for data in words]
+        expected = direct_convolution(symbols, [NARROW] * 9 + [WIDE] * 7)
+        assert sum((word[dimension] for word in output), []) == expected
+
+
+def test_idle_cycles_and_packets_leave_the_history():
+    rng = random.Random(9)
+    model = configured_model()
+    words = random_words(rng, 12)
+    first = len(model.expected)
+    for index, data in enumerate(words):
+        model.word(1, 0, data)
+        idle(model, index % 3)
+        if index % 4 == 1:
+            assert send(model, m.encode_packet(m.NOP, tap_word=rng.getrandbits(128))) == 0
+    model.drain()
+    output = samples_of(model, first)
+    assert len(output) == len(words)
+    for dimension in range(8):
+        symbols = [m.symbols_of(data, dimension) for data in words]
+        expected = direct_convolution(symbols, [NARROW] * len(words))
+        assert sum((word[dimension] for word in output), []) == expected
+
+
+# ============================================================================
+# Packets
+# ============================================================================
+
+@pytest.mark.parametrize('field, value, bits', [
+    ('opcode', 9, 9),
+    ('dimension', 5, 5 << 4),
+    ('broadcast', True, 1 << 7),
+    ('tap_set', 45, 45 << 8),
+    ('mode_100g', True, 1 << 16),
+    ('bist_a', True, 1 << 17),
+    ('bist_b', True, 1 << 18),
+    ('tap_word', (1 << 127) | 0x1234, ((1 << 127) | 0x1234) << 64),
+])
+def test_packet_fields(field, value, bits):
+    assert getattr(m.decode_packet(bits), field) == value
+    others = ((1 << 192) - 1) & ~bits
+    assert getattr(m.decode_packet(bits), field) != getattr(m.decode_packet(others), field)
+    fields = {'opcode': 0}
+    fields[field] = value
+    assert m.decode_packet(m.encode_packet(**fields)) == m.decode_packet(bits)
+
+
+def test_tap_word_fields():
+    word = 0
+    for k in range(m.TAPS):
+        word |= ((k * 23 - 128) & 0xFF) << (8 * k)
+    word |= 0x80 << 96 | 0x7F << 104 | 0xFE << 112 | 0xB << 120 | 0x3 << 124
+    taps = m.TapSet.from_word(word)
+    assert taps.h == tuple(k * 23 - 128 for k in range(m.TAPS))
+    assert taps.c == (-128, 127, -2)
+    assert (taps.s, taps.p) == (11, 3)
+    assert taps.word() == word
+
+
+def test_bus_bit_order():
+    data = 2 << (24 * 5 + 2 * 7)
+    assert m.symbols_of(data, 5)[7] == 2
+    samples = [[0] * m.LANES for _ in range(8)]
+    samples[6][3] = -5
+    assert m.pack_samples(samples) == 0xFB << (96 * 6 + 8 * 3)
+    assert m.unpack_samples(m.pack_samples(samples)) == samples
+
+
+# ============================================================================
+# Busy times and refusals
+# ============================================================================
+
+def busy_edge(first, second, busy, prepare=None):
+    """Outcomes of the second packet sent at first + busy - 1 and first + busy."""
+    outcomes = []
+    for gap in (busy - 1, busy):
+        model = configured_model()
+        if prepare:
+            prepare(model)
+        assert send(model, first) == 0
+        idle(model, gap - 1)
+        outcomes.append(send(model, second))
+    return outcomes
+
+
+def prepare_set_2(model):
+    write_set(model, 2, WIDE)
+    assert send(model, load(2)) == 0
+    idle(model, m.BUSY_LOAD)
+
+
+@pytest.mark.parametrize('first, second, busy, prepare', [
+    (write(3, 0), write(3, 1), 2, None),
+    (write(3, 0, broadcast=True), write(4, 1), 5, None),
+    (load(1), write(3, 1), 24, None),
+    (load(1), SWAP, 24, None),
+    (SWAP, load(1), 12, prepare_set_2),
+    (BIST_BOTH, write(3, 1), 1544, None),
+], ids=['write', 'broadcast', 'load-engine', 'load-tap-buses', 'swap', 'bist'])
+def test_busy_time_edges(first, second, busy, prepare):
+    assert busy_edge(first, second, busy, prepare) == [m.REASON_BUSY, 0]
+
+
+def test_protected_words():
+    model = configured_model()
+    write_set(model, 2, WIDE)
+    assert send(model, load(2)) == 0
+    idle(model, m.BUSY_LOAD)
+    assert send(model, write(1, 3)) == m.REASON_PROTECTED
+    idle(model, 2)
+    assert send(model, write(2, 7)) == m.REASON_PROTECTED
+    idle(model, 2)
+    assert send(model, write(9, 0)) == 0
+    idle(model, 2)
+    assert send(model, write(9, 0)) == 0
+    idle(model, 2)
+    assert send(model, write(9, 0, broadcast=True)) == 0
+    idle(model, 5)
+    assert send(model, write(2, 0, broadcast=True)) == m.REASON_PROTECTED
+
+
+def test_load_needs_every_word_of_running_tiles():
+    model = configured_model()
+    write_set(model, 3, WIDE, range(7))
+    assert send(model, load(3)) == m.REASON_INVALID_SET
+    idle(model, 30)
+    assert send(model, MODE_100G) == 0
+    settle_off(model)
+    assert send(model, load(3)) == 0
+
+
+def test_sequencer_busy_refusals():
+    model = configured_model()
+    model.regulator(m.REGULATOR_NORMAL, 200)
+    assert send(model, MODE_100G) == 0
+    model.wait_status(m.STATUS, m.SEQ_STATE, m.REQ_OFF << 8, 4000)
+    for packet in (load(1), SWAP, BIST_BOTH):
+        assert send(model, packet) == m.REASON_SEQ_BUSY
+        idle(model, 30)
+    assert send(model, write(3, 0)) == 0
+
+
+@pytest.mark.parametrize('opcode', range(7, 16))
+def test_reserved_opcodes(opcode):
+    model = ready_model()
+    assert send(model, m.encode_packet(opcode)) == m.REASON_OPCODE
+
+
+def test_bist_without_sram():
+    model = ready_model()
+    assert send(model, m.encode_packet(m.BIST)) == m.REASON_OPCODE
+
+
+def test_resume_refusals():
+    model = configured_model()
+    assert send(model, RESUME) == m.REASON_RESUME
+    assert send(model, MODE_100G) == 0
+    assert send(model, RESUME) == m.REASON_RESUME
+    assert send(model, MODE_200G) == 0
+    assert send(model, RESUME) == m.REASON_RESUME
+    model.wait_status(m.STATUS, m.SEQ_STATE | m.SW_OFF_ACK, m.REQ_ON << 8 | m.SW_OFF_ACK, 4000)
+    assert send(model, RESUME) == m.REASON_RESUME
+    settle_ready(model)
+    assert send(model, RESUME) == 0
+
+
+def test_drop_count_and_reason():
+    model = configured_model()
+    for _ in range(3):
+        send(model, m.encode_packet(12))
+    send(model, RESUME)
+    model.mgmt_wait(24)
+    assert model.read_status(m.DROPS, 0xFFFFFFFF) == 4 | m.REASON_RESUME << 16
+    assert model.read_status(m.STATUS, m.DROP_ERROR) == m.DROP_ERROR
+
+
+# ============================================================================
+# Outcomes when requests meet
+# ============================================================================
+
+def test_load_then_swap_two_cycles_later():
+    model = configured_model()
+    assert send(model, load(1)) == 0
+    idle(model, 1)
+    assert send(model, SWAP) == m.REASON_BUSY
+
+
+def test_swap_then_load_two_cycles_later():
+    model = configured_model()
+    assert send(model, SWAP) == 0
+    idle(model, 1)
+    assert send(model, load(1)) == m.REASON_BUSY
+
+
+def test_write_or_load_during_bist():
+    model = configured_model()
+    assert send(model, BIST_BOTH) == 0
+    idle(model, 100)
+    assert send(model, write(3, 0)) == m.REASON_BUSY
+    assert send(model, load(1)) == m.REASON_BUSY
+    assert send(model, SWAP) == 0
+
+
+def return_waiting_model():
+    model = configured_model()
+    assert send(model, MODE_100G) == 0
+    settle_off(model)
+    assert send(model, m.encode_packet(m.BIST, bist_b=True)) == 0
+    model.wait_status(m.STATUS, m.BIST_B_DONE, m.BIST_B_DONE, 4000)
+    assert send(model, MODE_200G) == 0
+    model.wait_status(m.STATUS, m.SEQ_STATE | m.RETURN_WAIT, m.RELOAD << 8 | m.RETURN_WAIT, 4000)
+    idle(model, 24)
+    return model
+
+
+def test_bist_during_return():
+    model = return_waiting_model()
+    assert send(model, m.encode_packet(m.BIST, bist_a=True)) == m.REASON_SEQ_BUSY
+
+
+def test_writes_during_return_and_the_reload_start():
+    model = return_waiting_model()
+    assert send(model, write(1, 4)) == 0
+    idle(model, 1)
+    model.mgmt_wait(30)
+    assert model.read_status(m.STATUS, m.RETURN_WAIT | m.READY) == m.RETURN_WAIT
+    for dimension in (5, 6, 7):
+        assert send(model, write(1, dimension, WIDE)) == 0
+        idle(model, m.BUSY_WRITE - 1)
+    assert send(model, write(5, 0)) == m.REASON_BUSY
+    settle_ready(model)
+    assert send(model, RESUME) == 0
+    assert model.tiles[5].active == WIDE
+
+
+def test_resume_before_ready():
+    model = configured_model()
+    assert send(model, MODE_100G) == 0
+    settle_off(model)
+    assert send(model, MODE_200G) == 0
+    idle(model, 4)
+    assert send(model, RESUME) == m.REASON_RESUME
+
+
+def test_mode_while_busy_finishes_the_handshake():
+    model = configured_model()
+    model.regulator(m.REGULATOR_NORMAL, 40)
+    assert send(model, MODE_100G) == 0
+    model.wait_status(m.STATUS, m.SEQ_STATE | m.SW_OFF_REQ | m.SW_OFF_ACK,
+                      m.REQ_OFF << 8 | m.SW_OFF_REQ, 4000)
+    assert send(model, MODE_200G) == 0
+    states = [(span.phase.state, span.phase.req, span.phase.ack)
+              for span in model.sequencer.timeline()]
+    assert states[:5] == [(m.REQ_OFF, 1, 0), (m.REQ_OFF, 1, 1), (m.OFF, 1, 1),
+                          (m.REQ_ON, 0, 1), (m.REQ_ON, 0, 0)]
+    model.wait_status(m.STATUS, m.SEQ_STATE | m.SW_OFF_ACK, m.REQ_ON << 8 | m.SW_OFF_ACK, 4000)
+    settle_ready(model)
+
+
+def test_two_swaps_one_cycle_apart():
+    model = configured_model()
+    write_set(model, 2, WIDE)
+    assert send(model, load(2)) == 0
+    idle(model, m.BUSY_LOAD)
+    assert send(model, SWAP) == 0
+    assert send(model, SWAP) == 0
+    assert all(tile.active == WIDE for tile in model.tiles)
+
+
+def test_held_100g_runs_a_full_cycle():
+    model = configured_model()
+    assert send(model, MODE_100G) == 0
+    idle(model, 2)
+    assert send(model, MODE_200G) == 0
+    states = [span.phase.state for span in model.sequencer.timeline()]
+    assert states[:2] == [m.ON, m.CLAMP]
+    assert m.OFF in states and states[-1] == m.ON
+
+
+# ============================================================================
+# Timing at the ports
+# ============================================================================
+
+def test_latency_is_ten_cycles():
+    model = configured_model(trace=True)
+    idle(model, 20)
+    start = len(model.trace)
+    model.word(1, 0, 0x5A5A)
+    idle(model, 12)
+    valid = [index - start for index, (flag, _) in enumerate(model.trace) if flag and index >= start]
+    # The port holds the word after edge n + 9, so the mixer samples it at n + 10.
+    assert valid == [9]
+
+
+def test_sample_data_holds_while_valid_is_low():
+    rng = random.Random(5)
+    model = configured_model(trace=True)
+    start = len(model.trace)
+    for data in random_words(rng, 30):
+        model.word(1, 0, data)
+        idle(model, rng.randrange(3))
+    idle(model, 12)
+    previous = None
+    for flag, data in model.trace[start:]:
+        if not flag:
+            assert data == previous
+        previous = data
+
+
+def test_core_reset_discards_words_from_r_minus_9():
+    model = configured_model(trace=True)
+    model.drain()
+    before = len(model.expected)
+    words = 0
+    for _ in range(30):
+        model.word(1, 0, 1)
+        words += 1
+    start = len(model.trace)
+    model.reset_on(1)
+    for _ in range(70):
+        model.word(1, 0, 2)
+    model.reset_off(1)
+    for _ in range(5):
+        model.word(1, 0, 3)
+    model.drain()
+    # Edge R is the third edge with rst_n low, so words from R - 9 on are lost.
+    reset_edge = start + 2
+    assert len(model.expected) - before == words - 7 + 3
+    assert not any(flag for flag, _ in model.trace[reset_edge:reset_edge + 70])
+
+
+def test_mode_100g_is_a_word_boundary():
+    rng = random.Random(6)
+    model = configured_model()
+    first = len(model.expected)
+    feed(model, random_words(rng, 5))
+    assert send(model, MODE_100G) == 0
+    feed(model, random_words(rng, 5))
+    model.drain()
+    output = samples_of(model, first)
+    assert all(any(any(word[k]) for k in range(4, 8)) for word in output[:5])
+    assert all(not any(any(word[k]) for k in range(4, 8)) for word in output[5:])
+
+
+def test_restart_word_starts_tiles_from_reset():
+    rng = random.Random(7)
+    model = configured_model()
+    feed(model, random_words(rng, 20))
+    assert send(model, MODE_100G) == 0
+    settle_off(model)
+    assert send(model, MODE_200G) == 0
+    settle_ready(model)
+    assert send(model, RESUME) == 0
+    words = random_words(rng, 8)
+    first = len(model.expected)
+    feed(model, words)
+    model.drain()
+    output = samples_of(model, first)
+    for dimension in range(4, 8):
+        symbols = [m.symbols_of(data, dimension) for data in words]
+        assert sum((word[dimension] for word in output), []) == direct_convolution(symbols, [NARROW] * 8)
+
+
+def test_management_reset_window_and_zeros():
+    rng = random.Random(8)
+    model = configured_model()
+    feed(model, random_words(rng, 10))
+    model.drain()
+    first = len(model.expected)
+    model.reset_on(2)
+    feed(model, random_words(rng, 70))
+    model.reset_off(2)
+    feed(model, random_words(rng, 30))
+    model.drain()
+    masks = [mask for mask, _ in model.expected[first:]]
+    assert masks == [0x0F] * m.MGMT_RESET_WINDOW + [0xFF] * (100 - m.MGMT_RESET_WINDOW)
+    for word in samples_of(model, first + m.MGMT_RESET_WINDOW):
+        assert not any(any(word[k]) for k in range(4, 8))
+
+
+def test_pending_set_survives_an_off_on_cycle():
+    model = configured_model()
+    write_set(model, 2, WIDE)
+    assert send(model, load(2)) == 0
+    idle(model, 30)
+    assert send(model, MODE_100G) == 0
+    settle_off(model)
+    assert send(model, MODE_200G) == 0
+    settle_ready(model)
+    assert all(tile.active == NARROW and tile.shadow == WIDE for tile in model.tiles)
+    assert send(model, SWAP) == 0
+    assert all(tile.active == WIDE for tile in model.tiles)
+
+
+# ============================================================================
+# Status and memory BIST
+# ============================================================================
+
+def test_status_after_setup():
+    model = configured_model()
+    assert send(model, m.encode_packet(9)) == m.REASON_OPCODE
+    model.mgmt_wait(24)
+    assert model.read_status(0x00, 0xFFFFFFFF) == 0x54585301
+    assert model.read_status(0x01, 0xFFFFFFFF) == 1 << 0 | 1 << 12 | 1 << 13
+    assert model.read_status(0x02, 0xFFFFFFFF) == 1 | 6 << 16
+    assert model.read_status(0x03, 0xFFFFFFFF) == 1 | 1 << 6 | 1 << 8 | 1 << 14
+    assert model.read_status(0x04, 0xFFFFFFFF) == 3
+    assert model.read_status(0x3F, 0xFFFFFFFF) == 0
+
+
+def test_bist_results_and_valid_bits():
+    model = configured_model()
+    assert send(model, BIST_BOTH) == 0
+    model.wait_status(m.STATUS, m.BIST_A_DONE | m.BIST_B_DONE, m.BIST_A_DONE | m.BIST_B_DONE, 4000)
+    model.mgmt_wait(24)
+    status = model.read_status(m.STATUS, m.CORE_BITS)
+    assert status == m.BIST_A_DONE | m.BIST_B_DONE | m.UPPER_RUNNING
+    for first in (m.BIST_A, m.BIST_B):
+        for address in range(first, first + 5):
+            assert model.read_status(address, 0xFFFFFFFF) == 0
+    assert model.read_status(m.VALID, 0xFFFFFFFF) == 0
+    assert send(model, load(1)) == m.REASON_INVALID_SET
+
+
+def test_march_fault_free():
+    assert m.march(m.Sram()) == m.BistResult()
+
+
+@pytest.mark.parametrize('faults, expected', [
+    ([(17, 5, 1)], m.BistResult(17, 1, 1 << 5, 2)),
+    ([(200, 127, 0)], m.BistResult(200, 2, 1 << 127, 1)),
+    ([(250, 3, 0), (10, 0, 1)], m.BistResult(10, 1, 1, 3)),
+    ([(0, 64, 1), (0, 65, 1)], m.BistResult(0, 1, 3 << 64, 2)),
+])
+def test_march_stuck_bits(faults, expected):
+    sram = m.Sram()
+    for address, bit, value in faults:
+        sram.inject(address, bit, value)
+    assert m.march(sram) == expected
+    assert expected.registers()[0] == expected.address | expected.phase << 8 | expected.count << 16
+
+
+# ============================================================================
+# Vector files
+# ============================================================================
+
+def records(path):
+    lines = path.read_text().splitlines()
+    assert lines[0] == '// generated by tests/gen_vectors.py, do not edit'
+    values = []
+    for line in lines:
+        if line.startswith('//'):
+            continue
+        assert len(line) == 256
+        values.append(int(line, 16))
+    return values
+
+
+def field(value, high, low):
+    return (value >> low) & ((1 << (high - low + 1)) - 1)
+
+
+@pytest.mark.parametrize('run', RUNS)
+def test_vectors_replay(run):
+    """Drive a fresh model from the stimulus file alone and compare both files"""
+    cases = ROOT / 'tests' / 'cases'
+    model = m.TxsModel()
+    for value in records(cases / (run + '.stim.hex')):
+        op = field(value, 1023, 1016)
+        arg0, arg1, arg2 = field(value, 1015, 984), field(value, 983, 952), field(value, 951, 920)
+        data = field(value, 191, 0)
+        if op == 0x00:
+            model.end()
+            break
+        if op == 0x01:
+            model.word(field(value, 192, 192), field(value, 193, 193), data, arg0)
+        elif op == 0x02:
+            model.wait_status(arg0, arg1, arg2, data & 0xFFFFFFFF)
+        elif op == 0x03:
+            assert model.read_status(arg0, arg1) == arg2
+        elif op == 0x04:
+            model.reset_on(arg0)
+        elif op == 0x05:
+            model.reset_off(arg0)
+        elif op == 0x06:
+            model.regulator(arg0, arg1)
+        elif op == 0x07:
+            model.mgmt_wait(arg0)
+        elif op == 0x08:
+            model.drain()
+        elif op == 0x0A:
+            assert model.mgmt_read_first(arg0, arg1) == arg2
+        else:
+            assert op == 0x09
+    expected = records(cases / (run + '.exp.hex'))
+    assert field(expected[-1], 1023, 1016) == 0
+    samples = [(field(value, 775, 768), field(value, 767, 0)) for value in expected[:-1]]
+    assert all(field(value, 1023, 1016) == 1 for value in expected[:-1])
+    assert len(samples) == len(model.expected)
+    for (mask, data), (model_mask, model_data) in zip(samples, model.expected):
+        assert mask == model_mask
+        keep = sum(((1 << 96) - 1) << (96 * k) for k in range(8) if mask >> k & 1)
+        assert data & keep == model_data & keep
