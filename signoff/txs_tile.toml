@@ -1,0 +1,88 @@
+# ============================================================================
+# txs_tile.toml
+# Sign-off configuration of the tile
+# ============================================================================
+
+include = "signoff/txs_tile.limits.toml"
+design  = "designs/txs_tile.json"
+
+[files]
+synth = "build/txs_tile/synth.v"
+def   = "build/txs_tile/final.def"
+gds   = "build/txs_tile/final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/txs_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/txs_tile_shift.sdc"]
+
+# ============================================================================
+# Ports
+# ============================================================================
+
+# Each input is driven by a top repeater. Each output sees a top repeater or,
+# on tiles 4 to 7, a clamp input, with up to 20 um of wire (about 5 fF).
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# Every port faces a top register across a channel wire of up to 350 um.
+# That register and wire take 500 ps of the cycle. The reset and the tap beats
+# take 450 ps, because they pass logic in the tile ahead of their first
+# register (reset gating, the 3h adder).
+[[timing.port]]
+name     = "sym_*"
+modes    = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name     = "scan_in"
+modes    = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name     = "rst_n"
+modes    = ["func"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name     = "tap_*"
+modes    = ["func"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+output_ns = [0.0, 0.5]
+
+# The tester holds every port to 3.2 ns of the shift clock.
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.2]
+output_ns = [0.0, 3.2]
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched after placement"
+
+# ============================================================================
+# Power
+# ============================================================================
+
+[power]
+workload = "test=workload"
