@@ -20,7 +20,7 @@ regulator turns off in 100G mode.
 
 This document gives everything that is visible at the ports of ``txs_top``
 and ``txs_tile``. The arithmetic of the shaper is given in the specification
-(section 4 of that document). Every rule here is exact and cycle-true, so a
+(section 2 of that document). Every rule here is exact and cycle-true, so a
 testbench can predict every output word.
 
 2 Ports of txs_top

@@ -57,7 +57,7 @@ The shaper forms, for each symbol n::
 with the 8-bit signed taps h[k] of the active set. Each term is h or 3h,
 negated when a is negative, so no multiplier is needed. The symbol history
 holds the 11 amplitudes of the previous symbol word and resets to 0 (no
-contribution). The magnitude of acc stays within 12 x 3 x 128 = 4608, so 14 bits hold it. The
+contribution). The magnitude of acc reaches at most 12 x 3 x 128 = 4608, and acc + r(s) needs 16 bits. The
 sample is::
 
     y[n] = sat8((acc[n] + r(s)) >> s),   r(s) = 0 if s = 0, else 2^(s-1)
@@ -74,7 +74,8 @@ The pre-emphasis output is::
     out[n] = sat8((z[n] + r(p)) >> p)
 
 with the signed 8-bit taps c and the shift p of the active set. The magnitude
-of z stays within 3 x 128 x 128 = 49152, so 17 bits hold it. The sample history holds the
+of z reaches at most 3 x 128 x 128 = 49152, and z + r(p) reaches 65536 at
+p = 15, so it needs 18 bits. The sample history holds the
 last two samples y of the previous symbol word and resets to 0.
 
 2.4 Tap sets
@@ -112,7 +113,10 @@ a beat is written into the shadow registers, so both copies hold h and 3h. The
 shadow and active registers are clock-gated, because they change only on a
 beat or a swap. The swap flag travels with its word, and each field of the
 active set is copied from the shadow when the flag reaches the stage that uses
-it: h and 3h at T3, s at T5, c at T6 and p at T8.
+it: h and 3h at T3, the offset row of the shaper tree (r(s) - 3 sum h) at T4,
+s at T5, c and the offset row of the pre-emphasis tree (r(p) and the Booth
+corrections) at T6, and p at T8. A beat written in the same cycle as the
+swap belongs to the new set, and beats in the 8 cycles after it are ignored.
 
 4 Top pipeline
 ==============
