@@ -71,6 +71,15 @@ input_ns  = [0.0, 3.2]
 output_ns = [0.0, 3.2]
 
 # ============================================================================
+# Macros
+# ============================================================================
+
+# The tile is tested where it stands, so the top's SRAMs run in its bench
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/fakeram_256x128.sv"]
+
+# ============================================================================
 # Scan
 # ============================================================================
 
