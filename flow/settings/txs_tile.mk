@@ -1,0 +1,67 @@
+# ============================================================================
+# txs_tile.mk
+# Flow settings of the tile, by stage
+# ============================================================================
+
+export DESIGN_NAME             := txs_tile
+export SDC_FILE                ?= constraints/txs_tile_func.sdc
+export FLOORPLAN_TCL           := flow/tile_floorplan.tcl
+export PDN_TCL                 := flow/tile_pdn.tcl
+
+DESIGN_RECORD                  ?= designs/txs_tile.json
+export RTL_FILES               := $(shell $(PYTHON) scripts/design_files.py $(DESIGN_RECORD))
+ifneq ($(.SHELLSTATUS),0)
+$(error the RTL file list of the tile could not be read)
+endif
+
+# ----------------------------------------------------------------------------
+# Cells
+# ----------------------------------------------------------------------------
+# DFFHQx4 has no scan twin. SLVT is loaded for layout but left to timing
+# repair alone.
+LAYOUT_VT                      := R L SL
+export LAYOUT_LIB_FILES        := $(call corner_libs,SS,$(LAYOUT_VT))
+export LAYOUT_LEF_FILES        := $(foreach vt,$(LAYOUT_VT),$(call cell_lef,$(vt)))
+export DONT_USE_CELLS          := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_*
+export REPAIR_ONLY_CELLS       := *_ASAP7_75t_SL
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# Scan flops come from the swap after the floorplan.
+export SYNTH_LIB_FILES         := $(call corner_libs,SS,R L)
+export SYNTH_DONT_USE_CELLS    := $(DONT_USE_CELLS) SDF*
+export SYNTH_LEF_FILES         := $(call cell_lef,R) $(call cell_lef,L)
+export SYNTH_KEEP_CELLS        := ref_name =~ ICG*
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Cells and taps over the core of the placed tile, in percent. The growth is
+# the share that port buffers and repair add in placement to the netlist after
+# the scan swap.
+export CORE_UTILIZATION        := 72
+export CORE_GROWTH             := 4
+export CORE_MARGIN             := 0.54
+export IO_PLACER_H             := M4
+export IO_PLACER_V             := M5
+export TAP_DISTANCE            := 25
+export MIN_ROUTING_LAYER       := M2
+export MAX_ROUTING_LAYER       := M6
+export MIN_CLK_ROUTING_LAYER   := M4
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+export PDN_PIN_LAYER           := M6
+
+# ----------------------------------------------------------------------------
+# Placement and scan
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY           := 0.78
+export SCAN_COLUMN_WIDTH       := 2.16
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+export VIEW_CORNERS            := SS TT FF
