@@ -10,6 +10,7 @@ include tools/tools.mk
 include flow/top.mk
 include tests/bench.mk
 include tools/bench.mk
+include tools/equiv.mk
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE tile clean-tile
