@@ -127,3 +127,118 @@ P1 + T1..T8 + P2 = 10 cycles in all eight dimensions, against the limit of 12.
 The packet decoder reads P1. The valid of a symbol word and the swap flag are
 decoded from the port before P1, so that only register outputs drive the long
 wires to the tiles.
+
+The core clock reaches the tiles as it reaches P1 and P2, so the top's clock
+tree balances the tiles' own insertion delay, which their Liberty views
+carry, against P1 and P2. Otherwise the P1-to-tile and tile-to-P2 paths lose
+that delay.
+
+5 Size
+======
+
+The plan estimated 35,000 cells a tile and 22,000 at the top. Trial
+synthesis at full size (run 01 in runs/) gave about 16,300 cells a tile and 10,500 at
+the top, because the shaper's terms reduce to rows of 0, 2h, 4h and 6h with
+one constant offset row, and the pre-emphasis uses Booth digits computed
+once per tap set. These counts are the planned sizes from now on. The locked
+ceilings (70,000 and 44,000 cells) are unchanged, and LANES stays 12.
+
+6 Clocks and resets
+===================
+
+The clocks are listed in the table below.
+
+========== =========== ==============================================================
+Clock      Period      Use
+========== =========== ==============================================================
+clk        740.7 ps    datapath, decoder, tap engine, BIST, status capture
+mgmt_clk   6.4 ns      power sequencer, status registers, regulator handshake
+both       10 ns       scan shift (mode shift)
+========== =========== ==============================================================
+
+The two functional clocks are asynchronous. Every signal between them is a
+level through a two-flip-flop synchronizer (the wrapper ``txs_sync``), and
+the 355-bit status snapshot is held stable in the core domain by a
+request and acknowledge handshake while the management domain samples it.
+The clock of tiles 4 to 7 passes one clock gate (``u_upper_clock_gate``),
+which the sequencer stops while VDD_SW is off and scan_en enables.
+
+Both reset pins pass a two-flip-flop synchronizer of their own clock. Inside,
+every reset is synchronous, because the kit has no scan flip-flop with an
+asynchronous reset.
+
+7 Timing budgets
+================
+
+A stage at SS, 0.63 V and 100 C has 740.7 ps. The budget for logic and wire
+follows from the items below.
+
+=================================== ==========
+Item                                ps
+=================================== ==========
+period                              740.7
+setup uncertainty                   -22
+5% derate on the launch path        about -30
+scan flip-flop clock to output      about -105
+scan flip-flop setup                about -30
+logic and wire                      about 550
+=================================== ==========
+
+The ports are budgeted from the mean clock arrival at their registers. The
+symbol inputs leave 740.7 - 300 - 22 ps to reach P1, and P2 has
+740.7 - 330 - 22 ps to drive the sample outputs, so both port registers sit at
+the edges that carry the pins. Management ports have 3.2 ns of 6.4 ns. In
+shift every port has 3.2 ns of the 10 ns clock. The tile's own ports are
+budgeted at 500 ps for symbols, scan inputs and outputs, and 450 ps for reset
+and the tap bus, which pass logic before their first register. This leaves
+the top about 200 ps for its register and up to 350 um of channel wire.
+
+8 Floorplan
+===========
+
+The top is 358.56 um by 179.28 um, 2:1, and every figure below is computed by
+the floorplan script from the LEF views. The tiles are 62.964 um by 62.640 um
+at 72% utilization. They stand in two rows of four, tiles 0 to 3 in the
+south row in R0 and tiles 4 to 7 in the north row in MX, so the north row is
+the VDD_SW region and both rows face the middle channel with their symbol
+and tap pins. The regions are listed below.
+
+================ ============ ================================================================
+Region           Size         Contents
+================ ============ ================================================================
+West margin      64.4 um      symbol pins and P1, SRAM A (south) and SRAM B (north) in MY
+                              with their pins toward the tiles, decoder, tap engine, BIST
+Column channels  7.884 um     vertical wires only (no rows)
+Middle channel   11.88 um     192 symbol bits and the two tap buses
+South strip      24 um        samples of tiles 0 to 3, management logic, management and
+                              test pins, core clock pin at the centre
+North strip      16 um        clamps at the pins of tiles 4 to 7, their 384 sample bits
+East margin      18.7 um      P2 and the sample pins
+================ ============ ================================================================
+
+The middle channel is 11.88 um rather than 12 um because the mirrored north
+row must put its M4 pins on the top's tracks, which the row grid allows only
+at some heights. Over a tile the top routes only on M7, which is vertical, so
+all east-west traffic of the top runs in the channels and strips.
+
+9 Power
+=======
+
+The static IR limit is 3% at 1.25 times full-rate random-symbol power, that
+is 2.4% at the workload's own power, which sign-off measures. The drops of the
+two levels add, so the tile takes 1.4% and the top 1.0% on each rail, with
+each SRAM at 3 mW. The tile has M1 and M2 rails and M5 and M6 straps every
+5.4 um, with its supply pins on M6. The top joins the tiles' M6 pins with M7
+and carries M8 and M9 straps from 16 um bumps on a 50 um pitch: VDD and VSS
+alternate, and VDD_SW has its own bumps over the north row only. VSS is
+shared and joined in metal.
+
+10 Test
+=======
+
+Each tile has four scan chains of about 615 flip-flops, stitched by location.
+The scan flip-flop (SDFH) has only an inverting output, so a chain of odd
+length inverts its data. The top joins the tiles' chains tile to tile in
+chains 0 to 7, the north row's through the clamps, and has its own chains 8 to
+10 on clk (960 flip-flops each) and chain 11 on mgmt_clk (411). Synchronizer
+flip-flops are on no chain.

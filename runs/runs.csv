@@ -1,0 +1,11 @@
+run,level,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc_count,cell_area_um2,cells,note
+01,txs_tile,synthesis,,,,,,2456.9,16299,first synthesis at 740.7 ps (RTL of 07:31)
+01,txs_top,synthesis,3.1,,,,,1573,10517,trial synthesis with tiles and SRAMs as black boxes
+02,txs_tile,placement,-75.1,,,0,,,,synthesis late derate 1.05; before placement repair
+02,txs_tile,placement,-8.2,,,0,,,,synthesis late derate 1.05; after placement repair
+02,txs_tile,placement,-22.5,,,0,,,,synthesis late derate 1.10; before placement repair
+02,txs_tile,placement,15.1,0.0,,0,,,,synthesis late derate 1.10; after placement repair
+03,txs_top,placement,-43.9,,,0,,,,scan_out held to 330 ps in func modes
+03,txs_top,placement,55.4,0.0,,0,,,,scan_out held to 100 ps in func modes (carries nothing there)
+04,txs_tile,placement,16.0,0.0,26.9,0,,2728.7,17237,clean build at commit 6b3b5f0; 72.2% utilization; hold at SS with ideal clocks
+04,txs_top,placement,63.3,0.0,30.6,0,,2624.5,18977,clean build at commit 6b3b5f0; 58.8% utilization with macros; hold at SS with ideal clocks
