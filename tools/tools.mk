@@ -16,3 +16,6 @@ PNR_VERSION            = $(shell laypnr -version | head -n 1)
 
 # Hook of the placement stage
 export SLVT_REPAIR_TCL := tools/repair_slvt.tcl
+
+# Hook of the clock tree stage
+export CLOCK_TREE_TCL  := tools/clock_tree.tcl
