@@ -19,11 +19,14 @@ include tools/equiv.mk
 # Levels
 # ============================================================================
 # Each level runs the stages below in a make of its own, with its settings.
+# The thread count is pinned so that the tile shares the machine with the top.
+TILE_THREADS                   := 4
+
 tile:
-	@$(MAKE) --no-print-directory DESIGN=txs_tile timing views picture
+	@$(MAKE) --no-print-directory DESIGN=txs_tile THREADS=$(TILE_THREADS) timing views picture
 
 tile-%:
-	@$(MAKE) --no-print-directory DESIGN=txs_tile $*
+	@$(MAKE) --no-print-directory DESIGN=txs_tile THREADS=$(TILE_THREADS) $*
 
 clean-tile:
 	rm -rf $(BUILD)/txs_tile
@@ -55,7 +58,7 @@ stamp = $(PYTHON) scripts/stamp.py $@ $(foreach name,$(2),--var $(name)='$($(nam
 run = echo "$(DESIGN_NAME): $(2)" && mkdir -p $(LOG_DIR) $(REPORTS_DIR) && ( $(1) ) > $(LOG_DIR)/$(2).log 2>&1 \
       || { tail -n 40 $(LOG_DIR)/$(2).log; echo "$(2) failed, see $(LOG_DIR)/$(2).log"; exit 1; }
 
-.PHONY: synth floorplan pdn scan place timing views picture
+.PHONY: synth floorplan pdn scan place timing cts global_route detailed_route finish gds views picture
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -126,9 +129,73 @@ $(STAMP_DIR)/timing.sha: $(RESULTS_DIR)/place.odb FORCE
 	  scripts/path_summary.py,$(READ_SETTINGS))
 
 # ----------------------------------------------------------------------------
-# Views for the next level
+# Clock tree, with repair at the slow and fast corners
 # ----------------------------------------------------------------------------
-VIEWS                          := $(VIEW_DIR)/$(DESIGN_NAME).lef \
+CORNER_INPUTS                  := flow/read_corners.tcl flow/stage_figures.tcl $(SDC_INPUTS)
+CORNER_SETTINGS                := PNR PNR_VERSION DESIGN_NAME TECH_LEF LAYOUT_LEF_FILES SLOW_LIB_FILES FAST_LIB_FILES \
+                                  SET_RC_TCL DONT_USE_CELLS REPAIR_ONLY_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+                                  MIN_CLK_ROUTING_LAYER
+
+cts: $(RESULTS_DIR)/cts.odb
+
+$(RESULTS_DIR)/cts.odb: $(STAMP_DIR)/cts.sha
+	@$(call run,$(PNR) flow/cts.tcl,cts)
+	@cat $(REPORTS_DIR)/cts_summary.txt
+
+$(STAMP_DIR)/cts.sha: $(RESULTS_DIR)/place.odb FORCE
+	@$(call stamp,$< $(CORNER_INPUTS) flow/cts.tcl $(CLOCK_TREE_TCL) $(SLVT_REPAIR_TCL), \
+	  $(CORNER_SETTINGS) CLOCK_SKEW_LIMIT CLOCK_USEFUL_SKEW HOLD_MARGIN)
+
+# ----------------------------------------------------------------------------
+# Global route, with repair on its wires
+# ----------------------------------------------------------------------------
+global_route: $(RESULTS_DIR)/grt.odb
+
+$(RESULTS_DIR)/grt.odb: $(STAMP_DIR)/global_route.sha
+	@$(call run,$(PNR) flow/global_route.tcl,global_route)
+	@cat $(REPORTS_DIR)/global_route_summary.txt
+
+$(STAMP_DIR)/global_route.sha: $(RESULTS_DIR)/cts.odb FORCE
+	@$(call stamp,$< $(CORNER_INPUTS) flow/global_route.tcl $(SLVT_REPAIR_TCL), \
+	  $(CORNER_SETTINGS) ROUTE_LAYER_ADJUSTMENT HOLD_MARGIN)
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+detailed_route: $(RESULTS_DIR)/route.odb
+
+$(RESULTS_DIR)/route.odb: $(STAMP_DIR)/detailed_route.sha
+	@$(call run,$(PNR) flow/detailed_route.tcl,detailed_route)
+	@cat $(REPORTS_DIR)/detailed_route_summary.txt
+
+$(STAMP_DIR)/detailed_route.sha: $(RESULTS_DIR)/grt.odb FORCE
+	@$(call stamp,$< $(CORNER_INPUTS) flow/detailed_route.tcl flow/route_checks.tcl,$(CORNER_SETTINGS) RCX_RULES)
+
+# ----------------------------------------------------------------------------
+# Fill, final DEF and stream
+# ----------------------------------------------------------------------------
+finish: $(RESULTS_DIR)/final.odb
+gds: $(RESULTS_DIR)/final.gds
+
+$(RESULTS_DIR)/final.odb: $(STAMP_DIR)/finish.sha
+	@$(call run,$(PNR) flow/finish.tcl,finish)
+	@cat $(REPORTS_DIR)/final_summary.txt
+
+$(STAMP_DIR)/finish.sha: $(RESULTS_DIR)/route.odb FORCE
+	@$(call stamp,$< $(CORNER_INPUTS) flow/finish.tcl,$(CORNER_SETTINGS) FILL_CELLS RCX_RULES)
+
+$(RESULTS_DIR)/final.gds: $(STAMP_DIR)/gds.sha
+	@$(call run,klayout -zz -r flow/merge_gds.py,gds)
+	@tail -n 1 $(LOG_DIR)/gds.log
+
+$(STAMP_DIR)/gds.sha: $(RESULTS_DIR)/final.odb FORCE
+	@$(call stamp,$(RESULTS_DIR)/final.def flow/merge_gds.py $(KLAYOUT_TECH_FILE) $(TECH_LEF) $(LAYOUT_LEF_FILES) \
+	  $(LAYOUT_GDS_FILES),DESIGN_NAME LAYOUT_LEF_FILES LAYOUT_GDS_FILES)
+
+# ----------------------------------------------------------------------------
+# Views of the final layout for the next level
+# ----------------------------------------------------------------------------
+VIEWS                          := $(VIEW_DIR)/$(DESIGN_NAME).lef $(VIEW_DIR)/$(DESIGN_NAME).gds \
                                   $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_NAME)_$(corner).lib)
 VIEW_LIB_FILES                 = $(foreach corner,$(VIEW_CORNERS),$(call corner_libs,$(corner),$(LAYOUT_VT)))
 
@@ -141,19 +208,33 @@ $(VIEW_DIR)/$(DESIGN_NAME).lef: $(STAMP_DIR)/views.sha
 $(VIEW_DIR)/$(DESIGN_NAME)_%.lib: $(STAMP_DIR)/views.sha
 	@$(call run,VIEW=$* LIB_FILES='$(call corner_libs,$*,$(LAYOUT_VT))' $(PNR) flow/write_views.tcl,view_$*)
 
-$(STAMP_DIR)/views.sha: $(RESULTS_DIR)/place.odb FORCE
-	@$(call stamp,$< $(READ_INPUTS) flow/write_views.tcl,$(READ_SETTINGS) VIEW_CORNERS VIEW_LIB_FILES)
+$(VIEW_DIR)/$(DESIGN_NAME).gds: $(RESULTS_DIR)/final.gds
+	@mkdir -p $(VIEW_DIR)
+	@cp $< $@
+
+$(STAMP_DIR)/views.sha: $(RESULTS_DIR)/final.odb FORCE
+	@$(call stamp,$< $(RESULTS_DIR)/final.spef $(READ_INPUTS) flow/write_views.tcl, \
+	  $(READ_SETTINGS) VIEW_CORNERS VIEW_LIB_FILES)
 
 # ----------------------------------------------------------------------------
-# Picture of the placed layout
+# Pictures of the placed and the final layout
 # ----------------------------------------------------------------------------
-picture: $(REPORTS_DIR)/place.png
+PICTURE                        := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/save_picture.tcl
+
+picture: $(REPORTS_DIR)/place.png $(REPORTS_DIR)/final.png
 
 $(REPORTS_DIR)/place.png: $(STAMP_DIR)/picture.sha
-	@$(call run,QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/save_picture.tcl,picture)
+	@$(call run,PICTURE_STAGE=place PICTURE_WIDTH=1200 $(PICTURE),picture)
 
 $(STAMP_DIR)/picture.sha: $(RESULTS_DIR)/place.odb FORCE
 	@$(call stamp,$(RESULTS_DIR)/place.def flow/save_picture.tcl,TECH_LEF LAYOUT_LEF_FILES)
+
+# Small enough for a README
+$(REPORTS_DIR)/final.png: $(STAMP_DIR)/final_picture.sha
+	@$(call run,PICTURE_STAGE=final PICTURE_WIDTH=600 $(PICTURE),final_picture)
+
+$(STAMP_DIR)/final_picture.sha: $(RESULTS_DIR)/final.odb FORCE
+	@$(call stamp,$(RESULTS_DIR)/final.def flow/save_picture.tcl,TECH_LEF LAYOUT_LEF_FILES)
 
 endif
 

@@ -3,7 +3,7 @@
 # Abstract LEF or one corner's Liberty of the level
 # ============================================================================
 
-set input    $::env(RESULTS_DIR)/place.odb
+set input    $::env(RESULTS_DIR)/final.odb
 set design   $::env(DESIGN_NAME)
 set view     $::env(VIEW)
 set view_dir $::env(RESULTS_DIR)/views
@@ -52,6 +52,7 @@ foreach command $commands {
 close $copy
 puts "Constraints for the views: $dropped set_driving_cell commands left out"
 
+set ::clock_tree_built 1
 source flow/read_design.tcl
-estimate_parasitics -placement
+read_spef $::env(RESULTS_DIR)/final.spef
 write_timing_model -library_name ${design}_$view -cell_name $design $view_dir/${design}_$view.lib

@@ -34,3 +34,14 @@ export TAP_CELL_NAME           := TAPCELL_ASAP7_75t_R
 export TIEHI_CELL_AND_PORT     := TIEHIx1_ASAP7_75t_R H
 export TIELO_CELL_AND_PORT     := TIELOx1_ASAP7_75t_R L
 export PORT_BUFFER_CELL        := BUFx4_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Extraction, fill and stream
+# ----------------------------------------------------------------------------
+export RCX_RULES               := $(PLATFORM_DIR)/rcx_patterns.rules
+export KLAYOUT_TECH_FILE       := $(PLATFORM_DIR)/KLayout/asap7.lyt
+cell_gds                       = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(1)_220121a.gds
+
+# Fill must match the implant of its neighbours, so each Vt has its own.
+fill_cells                     = $(foreach vt,$(1),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 \
+                                 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))

@@ -62,6 +62,37 @@ export PLACE_DENSITY           := 0.78
 export SCAN_COLUMN_WIDTH       := 2.16
 
 # ----------------------------------------------------------------------------
+# Corners of repair after placement
+# ----------------------------------------------------------------------------
+export SLOW_LIB_FILES          := $(call corner_libs,SS,$(LAYOUT_VT))
+export FAST_LIB_FILES          := $(call corner_libs,FF,$(LAYOUT_VT))
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Times in ps. The skew limit holds every register within 30 ps of the mean
+# arrival, inside the window of 5% of the period that the port registers must
+# keep. The clock gates of the tap registers are clocked about 140 ps before
+# the registers, and their enables from tap_write lose that much. Useful skew
+# closes those paths, where repair alone stopped 0.5 ps short.
+export CLOCK_SKEW_LIMIT        := 30
+export CLOCK_USEFUL_SKEW       := 30
+export HOLD_MARGIN             := 5
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Share of each layer's tracks held back from global routing. The platform's
+# 0.25 left two gcell edges over capacity beside the tap pins.
+export ROUTE_LAYER_ADJUSTMENT  := 0.2
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+export FILL_CELLS              := $(call fill_cells,$(LAYOUT_VT))
+export LAYOUT_GDS_FILES        := $(foreach vt,$(LAYOUT_VT),$(call cell_gds,$(vt)))
+
+# ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
 export VIEW_CORNERS            := SS TT FF

@@ -1,0 +1,56 @@
+# ============================================================================
+# cts.tcl
+# Clock tree and repair at the slow and fast corners
+# ============================================================================
+
+set input $::env(RESULTS_DIR)/place.odb
+source flow/read_corners.tcl
+source flow/stage_figures.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+                   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+source $::env(CLOCK_TREE_TCL)
+
+# Every register clock pin, those behind the tap clock gates included, is
+# driven by a buffer or inverter of the tree.
+set off_tree {}
+foreach pin [all_registers -clock_pins] {
+  set driver_found 0
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    set lib_cell [[$driver instance] liberty_cell]
+    if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
+      set driver_found 1
+    }
+  }
+  if {!$driver_found} {
+    lappend off_tree [get_full_name $pin]
+  }
+}
+if {[llength $off_tree]} {
+  error "[llength $off_tree] register clock pins off the tree, such as [lrange $off_tree 0 4]"
+}
+
+# Port budgets count from the mean arrival of the built tree, so the
+# constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+repair_timing -setup
+
+unset_dont_use $::env(REPAIR_ONLY_CELLS)
+source $::env(SLVT_REPAIR_TCL)
+set_dont_use $::env(REPAIR_ONLY_CELLS)
+
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+write_stage_figures cts "clock tree"
+
+write_db $::env(RESULTS_DIR)/cts.odb

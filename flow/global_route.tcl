@@ -1,0 +1,52 @@
+# ============================================================================
+# global_route.tcl
+# Global routes and repair on their wires
+# ============================================================================
+
+set input $::env(RESULTS_DIR)/cts.odb
+set ::clock_tree_built 1
+source flow/read_corners.tcl
+source flow/stage_figures.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+                   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  $::env(ROUTE_LAYER_ADJUSTMENT)
+
+global_route
+
+# ----------------------------------------------------------------------------
+# Repair on global routes
+# ----------------------------------------------------------------------------
+estimate_parasitics -global_routing
+set unrepaired_wns [worst_slack -max -corner slow]
+
+global_route -start_incremental
+repair_design
+repair_timing -setup
+
+unset_dont_use $::env(REPAIR_ONLY_CELLS)
+source $::env(SLVT_REPAIR_TCL)
+set_dont_use $::env(REPAIR_ONLY_CELLS)
+
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Routes of the repaired netlist
+# ----------------------------------------------------------------------------
+# They are routed again from scratch, so that the congestion report covers
+# every net.
+tee -variable route_log [list global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -verbose]
+if {![regexp {\nTotal\s+(\d+)\s+(\d+)\s+([\d.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $route_log \
+        -> resource demand usage overflow_h overflow_v overflow]} {
+  error "no congestion report in the global route log"
+}
+
+estimate_parasitics -global_routing
+write_stage_figures global_route "global route" [list \
+  "Setup WNS at SS before repair (ps)" [format %.1f $unrepaired_wns] \
+  "Route usage, overflow (H/V)"        "$usage %, $overflow ($overflow_h / $overflow_v)"]
+
+write_db $::env(RESULTS_DIR)/grt.odb
