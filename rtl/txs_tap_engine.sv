@@ -89,6 +89,7 @@ module txs_tap_engine (
   logic        tap_by_load;
 
   logic [1:0][255:0] valid;
+  logic [1:0][255:0] valid_next;
   logic [7:0][63:0]  valid_column;
   logic [7:0]        active_words;
   logic [7:0]        shadow_words;
@@ -207,17 +208,26 @@ module txs_tap_engine (
   assign bist_clear       = {2{accept_bist}} & packet_bist_select;
   assign bist_clear_words = {{4{bist_clear[1]}}, {4{bist_clear[0]}}};
 
+  // Each bit is decoded on its own: a variable part-select on the packed
+  // array was read differently by the synthesis and the mutation front ends.
+  always_comb begin
+    valid_next = valid;
+    for (int r = 0; r < 2; r++) begin
+      for (int w = 0; w < 256; w++) begin
+        if (bist_clear[r]) begin
+          valid_next[r][w] = 1'b0;
+        end else if (mark[r] & (sram_addr[r][7:2] == 6'(w / 4)) & mark_words[r][w % 4]) begin
+          valid_next[r][w] = 1'b1;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid <= '0;
     end else begin
-      for (int r = 0; r < 2; r++) begin
-        if (bist_clear[r]) begin
-          valid[r] <= '0;
-        end else if (mark[r]) begin
-          valid[r][{sram_addr[r][7:2], 2'b00} +: 4] <= valid[r][{sram_addr[r][7:2], 2'b00} +: 4] | mark_words[r];
-        end
-      end
+      valid <= valid_next;
     end
   end
 
