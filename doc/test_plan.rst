@@ -56,46 +56,99 @@ Run        Content                                        Answers               
 workload   Two tap sets for every dimension, LOAD, SWAP   throughput, power      2,700
            and RESUME, then 1,500 consecutive random      activity
            symbol words inside the throughput window
-packets    Single and broadcast WRITE, LOAD and SWAP      DR-01, DR-02, DR-13,   1,400
+packets    Single and broadcast WRITE, LOAD and SWAP      DR-01, DR-02, DR-13,   67,200
            under full traffic between sets of different   DR-16, interface 5.1
-           shifts. Each busy time at B - 1 and B, LOAD    to 5.4
+           shifts. Each busy time at B - 1 and B, LOAD    to 5.4 and 7
            then SWAP and SWAP then LOAD two cycles apart,
            two SWAPs in a row, reserved opcodes,
            protected words of both sets, LOAD of a set
            with an unwritten word, BIST with no SRAM,
-           then DROPS, SETS and VALID
+           then DROPS, SETS and VALID. Reserved packets
+           in a row take the drop count one refusal past
+           65,535, a refused RESUME then changes only the
+           reason, and unlisted addresses read zero
 power      100G and 200G with RESUME and a bit-exact      DR-05, DR-08, DR-12,   7,000
            restart of dimensions 4 to 7, a pending set    DR-13, DR-15,
-           across an off-on cycle then SWAP, a protected  interface 6.3 and 6.4
-           WRITE while off, BIST of SRAM B while off, the
-           return waiting for valid taps with WRITE
-           accepted and refused at the reload start,
-           BIST, LOAD and SWAP refused during the return
+           across an off-on cycle then SWAP, a SWAP of    interface 6.3 and 6.4
+           that set refused while the rail goes off, a
+           protected WRITE while off, BIST of SRAM B
+           while off, the return waiting for valid taps
+           with WRITE accepted and refused at the reload
+           start, BIST, LOAD and SWAP refused during the
+           return
 handshake  200G while the request is high and the         DR-06, DR-14,          23,100
            acknowledge low, 100G then 200G three cycles   interface 6.1 and 6.2
            apart, RESUME refused until ready, acknowledge
            stuck low and stuck high with both time-out
            bits
-reset_core Core reset in traffic in 200G, in 100G and on  DR-07, DR-14,          5,600
-           a falling rail, the words before and in the    interface 9.1
-           first accepted cycle, the return, new taps and
-           RESUME with a bit-exact restart
-reset_mgmt Management reset in traffic in 200G and 100G,  DR-07, interface 9.2   4,100
-           a status read in the first accepted cycle,
-           dimensions 0 to 3 undisturbed
+reset_core Core reset in traffic in 200G, in 100G and on  DR-07, DR-14,          8,800
+           a falling rail, the words before and in the    interface 6.3 and 9.1
+           first accepted cycle, a SWAP in the last
+           ignored cycle, the return, new taps and RESUME
+           with a bit-exact restart. Then a LOAD without
+           SWAP after a reset, so that the return loads
+           the shadow set alone
+reset_mgmt Management reset in traffic in 200G and 100G,  DR-07, interface 9.2   6,700
+           a status read in the first accepted cycle,     and 6.3
+           dimensions 0 to 3 undisturbed. Then a set
+           loaded in 100G with words for tiles 0 to 3
+           only, and a management reset while the return
+           waits for the other four
 reset_both Both resets together in traffic at the minimum DR-07, interface 9.3   2,500
            length of 8 mgmt_clk cycles, then normal
            operation
-bist       BIST of both SRAMs from one packet, WRITE and  DR-15, interface 5.4   3,300
-           LOAD refused and SWAP accepted during it,      and 8
+bist       BIST of both SRAMs from one packet, WRITE and  DR-15, interface 5.4,  37,100
+           LOAD refused and SWAP accepted during it,      5.3 and 8
            results of fault-free SRAMs, valid bits
-           cleared and the tiles keeping their taps
+           cleared and the tiles keeping their taps. Then
+           eight passes, each after a BIST, in which
+           every set is written but for one dimension,
+           its LOAD is refused, the last word is written
+           and the LOAD is taken, so that each of the 512
+           valid bits is seen set by its own WRITE alone.
+           Last, taps and shifts drawn over their whole
+           range in every dimension
 ========== ============================================== ====================== ======
 
-The handshake run is the longest, because each acknowledge time-out takes
+The packets run is the longest in cycles, because the drop count saturates
+only after 65,535 refusals, and the bist run follows with its eight passes
+over the valid bits. Each acknowledge time-out of the handshake run takes
 1024 ``mgmt_clk`` cycles (6.55 us).
 
-3 Model tests
+3 Tile bench
+============
+
+The top never drives some inputs of ``txs_tile``, such as a beat in the eight
+cycles after a swap, or a reset between the beats of one set. The tile bench
+``tb/txs_tile_tb.sv`` drives one tile alone and is an extra bench of the
+tile's sign-off configuration, so it counts for coverage and mutants. It
+plays one record a ``clk`` cycle from ``tests/cases/tile_<run>.stim.hex``
+and compares the outputs of that cycle with ``tile_<run>.exp.hex``, which
+``TilePorts`` of the model predicts. ``smp_valid`` is compared in every cycle
+after the first reset edge, and ``smp_data`` whenever it is valid. Inputs
+that a cycle does not use carry random values.
+
+The run is listed below.
+
+========== ============================================== ====================== ======
+Run        Content                                        Answers                Cycles
+========== ============================================== ====================== ======
+tile_taps  Beats out of order under traffic, a beat in    interface 11,          2,300
+           the cycle of the swap, beats in the 8 cycles   specification 3
+           after it ignored and the ninth taken, two
+           swaps a cycle apart, a reset in traffic, a
+           set with only its last beat written after the
+           reset, extreme taps and shifts, then 2,000
+           cycles of random beats, swaps, idle cycles and
+           short resets
+========== ============================================== ====================== ======
+
+The interface asks the top not to write a beat within 9 cycles after a swap,
+while the design specification has beats ignored in the 8 cycles after it.
+The run follows the design specification and writes a beat in the ninth
+cycle, which the tile takes.
+
+4 Model tests
 =============
 
 The model's own tests are in ``tests/test_model.py`` and run with
@@ -152,6 +205,79 @@ test_status_after_setup                                register map and status v
 test_bist_results_and_valid_bits                       BIST results and cleared valid bits
 test_march_fault_free, test_march_stuck_bits           MATS++ first address, phase, syndrome and
                                                        count with stuck bits
-test_vectors_replay                                    each committed stimulus file replayed on a
+test_tile_ports_latency_and_samples                    a word leaves the tile 8 cycles after it
+                                                       arrives, samples as the direct convolution
+test_tile_beat_with_the_swap_belongs_to_the_new_set    the beat written with the swap is active
+test_tile_ignores_beats_8_cycles_after_a_swap          beats in the 8 cycles after a swap ignored,
+                                                       the ninth taken
+test_tile_reset_clears_taps_and_words_in_flight        words in flight lost, taps and histories
+                                                       cleared by a reset
+test_vectors_replay, test_tile_vectors_replay          each committed stimulus file replayed on a
                                                        fresh model gives its expected file
 ====================================================== ============================================
+
+5 Coverage and mutants
+======================
+
+Sign-off measures coverage and mutants over all runs of a level together,
+the tile's own bench being the top bench with the tile at ``dut.u_tile0``.
+The figures below were measured with ``signoff run signoff/<level>.toml
+--only coverage`` and ``--only mutants``. The after column names the output
+folder of each run under ``build/``. The before column gives the runs made
+before the scenarios of this plan that answer the gaps (the tile bench, the drop count, the unlisted
+addresses, the shadow-only return, the management reset during the return,
+the ignored SWAP after a core reset, the refused SWAP while the rail goes off
+and the valid-bit passes).
+
+============= ============ ========================= ========================
+Level         Check        Before                    After
+============= ============ ========================= ========================
+txs_tile      lines        100 % (113 of 113)        100 % (113 of 113)
+                                                     ``cov/tile_cov3``
+txs_tile      branches     100 % (25 of 25)          100 % (25 of 25)
+txs_tile      mutants      29 of 30, control 17 of   30 of 30, control 18 of
+                           20                        20, ``cov/tile_mut2``
+txs_top       lines        97.2 % (628 of 646)       98.6 % (635 of 644)
+                                                     ``cov/top_cov4``
+txs_top       branches     96.3 % (258 of 268)       98.9 % (261 of 264)
+txs_top       mutants      25 of 30 (fail), control  26 of 30, control 17 of
+                           17 of 20                  20, ``cov/top_mut``
+============= ============ ========================= ========================
+
+The first mutant run of the top could not draw, because the bench failed on
+the mutation front end's reading of the valid-bit update
+(``runs/05_valid_bit_part_select.rst``). The before column of the top's
+mutants is therefore the first run after that fix, which already had every
+new scenario but the valid-bit passes.
+
+Four points of the top are excluded in ``signoff/txs_top.toml``, each with
+its reason: the default arms of the sequencer and reload state machines, and
+the end of the reload gap, which a set shadow record always leaves for the
+shadow load. Three branches of ``txs_mbist`` stay uncovered (lines 160, 164
+and 193), because only a failing SRAM read reaches them, and the SRAM model of
+the bench has no faults. The netlist run ``netlist_bist_fault`` injects
+stuck bits, outside sign-off.
+
+The survivors that remain change no output, or change it only in ways that
+the contract leaves open:
+
+* ``sum_pending`` of the tap registers stuck at 1, its reset value inverted,
+  or the clock gate of the shadow sums always enabled (tile 93 and 101, top 4
+  and 93). The sums register then reloads the value that it holds, because it
+  is a function of the shadow taps, which change only with a beat. A
+  k-induction proof in SymbiYosys from a reset, with the clock gates taken as
+  enable flops, shows the outputs of ``txs_tap_regs`` equal to the
+  original's for all four, and fails on ``swap_pending`` stuck at 0.
+* The clock of a shadow register's gate inverted (top 11). The register then
+  loads the same beat half a cycle earlier, and every reader samples it at a
+  rising edge after that.
+* ``copy_load`` stuck at 1, or ``~acknowledge_synced`` stuck at 1 in the
+  snapshot load, of the status crossing (top 5 and 90). The copy is then
+  fresher, or taken while the snapshot may change, which a simulation without
+  metastability cannot show and the contract's 16-cycle age allows.
+* ``~reload_busy`` in ``engine_open`` stuck at 1 (top 108). A reload runs
+  only while the sequencer is busy, which refuses LOAD and BIST first.
+* A carry of the pre-emphasis product tree of tile 4 stuck at 0 (top 3). No
+  run drove the operands that set it, the full-range random taps of the bist
+  run included.
+

@@ -197,6 +197,52 @@ class Tile:
 
 
 # ============================================================================
+# Tile ports
+# ============================================================================
+
+TILE_LATENCY = 8
+SWAP_GUARD = 8
+BEATS = 4
+
+
+class TilePorts:
+    """Cycle model of one txs_tile at its own ports"""
+
+    def __init__(self):
+        self.clear()
+
+    def clear(self):
+        self.tile = Tile()
+        self.beats = [0] * BEATS
+        self.guard = 0
+        self.flight = [None] * TILE_LATENCY
+
+    def shadow_word(self):
+        return sum(beat << (32 * index) for index, beat in enumerate(self.beats))
+
+    def cycle(self, rst_n, sym_valid, sym_data, tap_data, tap_addr, tap_write, tap_swap):
+        """Samples that leave in this cycle (None if none), then the clock edge"""
+        leaving = self.flight[-1]
+        if not rst_n:
+            self.clear()
+            return leaving
+
+        # Beats in the cycles after a swap are ignored
+        if tap_write and not self.guard:
+            self.beats[tap_addr & 3] = tap_data & 0xFFFFFFFF
+            self.tile.load(TapSet.from_word(self.shadow_word()))
+        if self.guard:
+            self.guard -= 1
+        if tap_swap:
+            self.tile.swap()
+            self.guard = SWAP_GUARD
+
+        word = self.tile.shape(symbols_of(sym_data, 0)) if sym_valid else None
+        self.flight = [word] + self.flight[:-1]
+        return leaving
+
+
+# ============================================================================
 # Bus fields
 # ============================================================================
 

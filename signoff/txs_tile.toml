@@ -90,6 +90,18 @@ stage  = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched after placement"
 
 # ============================================================================
+# Benches
+# ============================================================================
+
+# The tile alone, for inputs that the top never drives: beats in the cycles
+# after a swap, a reset between the beats of one set, and random beats and
+# swaps under traffic.
+[[extra_bench]]
+top      = "txs_tile_tb"
+files    = ["tb/txs_tile_tb.sv"]
+plusargs = ["+test=tile_taps"]
+
+# ============================================================================
 # Power
 # ============================================================================
 

@@ -128,8 +128,131 @@ from   = ["u_status.core_snapshot"]
 reason = "the snapshot is held while the request is high, and the clock gate of the copy opens only on the synchronized request"
 
 # ============================================================================
+# Coverage
+# ============================================================================
+
+[[coverage.exclude]]
+module = "txs_power_seq"
+text   = ["default: begin"]
+reason = "the state register holds only the ten codes 0 to 9, which the case lists, so no input reaches the default"
+
+[[coverage.exclude]]
+module = "txs_tap_engine"
+text   = ["default: begin"]
+reason = "the reload state holds only the seven listed codes, so no input reaches the default"
+
+[[coverage.exclude]]
+module = "txs_tap_engine"
+text   = ["end else if (reload_count == GAP_END) begin"]
+reason = "the gap follows a reload of the active set. A SWAP sets the active record only from a set shadow record, and only a core reset empties that record again, so the shadow set is always loaded from the gap and the gap never runs to its end"
+
+# ============================================================================
 # Power
 # ============================================================================
 
 [power]
 workload = "test=workload"
+
+# Feed points of each rail on the M9 straps under its 16 um bumps, at the
+# middle and both ends of each strap under the pad, as the power grid stage
+# writes them to build/txs_top/bumps.toml. make top-sources holds the two
+# equal.
+sources.VDD = [
+  ["M9", 35.480, 31.640],
+  ["M9", 35.480, 39.640],
+  ["M9", 35.480, 47.640],
+  ["M9", 24.680, 31.640],
+  ["M9", 24.680, 39.640],
+  ["M9", 24.680, 47.640],
+  ["M9", 132.680, 31.640],
+  ["M9", 132.680, 39.640],
+  ["M9", 132.680, 47.640],
+  ["M9", 121.980, 31.640],
+  ["M9", 121.980, 39.640],
+  ["M9", 121.980, 47.640],
+  ["M9", 229.880, 31.640],
+  ["M9", 229.880, 39.640],
+  ["M9", 229.880, 47.640],
+  ["M9", 337.180, 31.640],
+  ["M9", 337.180, 39.640],
+  ["M9", 337.180, 47.640],
+  ["M9", 327.080, 31.640],
+  ["M9", 327.080, 39.640],
+  ["M9", 327.080, 47.640],
+  ["M9", 78.680, 81.640],
+  ["M9", 78.680, 85.960],
+  ["M9", 78.680, 90.280],
+  ["M9", 186.580, 81.640],
+  ["M9", 186.580, 85.960],
+  ["M9", 186.580, 90.280],
+  ["M9", 175.880, 81.640],
+  ["M9", 175.880, 85.960],
+  ["M9", 175.880, 90.280],
+  ["M9", 283.880, 81.640],
+  ["M9", 283.880, 85.960],
+  ["M9", 283.880, 90.280],
+  ["M9", 273.080, 81.640],
+  ["M9", 273.080, 85.960],
+  ["M9", 273.080, 90.280],
+  ["M9", 35.480, 131.640],
+  ["M9", 35.480, 139.640],
+  ["M9", 35.480, 147.640],
+  ["M9", 24.680, 131.640],
+  ["M9", 24.680, 139.640],
+  ["M9", 24.680, 147.640],
+]
+sources.VDD_SW = [
+  ["M9", 87.224, 131.640],
+  ["M9", 87.224, 139.640],
+  ["M9", 87.224, 147.640],
+  ["M9", 77.168, 131.640],
+  ["M9", 77.168, 139.640],
+  ["M9", 77.168, 147.640],
+  ["M9", 180.416, 131.640],
+  ["M9", 180.416, 139.640],
+  ["M9", 180.416, 147.640],
+  ["M9", 229.664, 131.640],
+  ["M9", 229.664, 139.640],
+  ["M9", 229.664, 147.640],
+  ["M9", 278.912, 131.640],
+  ["M9", 278.912, 139.640],
+  ["M9", 278.912, 147.640],
+]
+sources.VSS = [
+  ["M9", 84.080, 31.640],
+  ["M9", 84.080, 39.640],
+  ["M9", 84.080, 47.640],
+  ["M9", 73.280, 31.640],
+  ["M9", 73.280, 39.640],
+  ["M9", 73.280, 47.640],
+  ["M9", 181.280, 31.640],
+  ["M9", 181.280, 39.640],
+  ["M9", 181.280, 47.640],
+  ["M9", 278.480, 31.640],
+  ["M9", 278.480, 39.640],
+  ["M9", 278.480, 47.640],
+  ["M9", 30.080, 81.640],
+  ["M9", 30.080, 89.640],
+  ["M9", 30.080, 97.640],
+  ["M9", 127.280, 81.640],
+  ["M9", 127.280, 87.760],
+  ["M9", 127.280, 93.880],
+  ["M9", 235.280, 81.640],
+  ["M9", 235.280, 87.760],
+  ["M9", 235.280, 93.880],
+  ["M9", 224.480, 81.640],
+  ["M9", 224.480, 87.760],
+  ["M9", 224.480, 93.880],
+  ["M9", 332.480, 81.640],
+  ["M9", 332.480, 87.760],
+  ["M9", 332.480, 93.880],
+  ["M9", 321.880, 81.640],
+  ["M9", 321.880, 87.760],
+  ["M9", 321.880, 93.880],
+  ["M9", 125.768, 131.640],
+  ["M9", 125.768, 139.640],
+  ["M9", 125.768, 147.640],
+  ["M9", 327.512, 131.640],
+  ["M9", 327.512, 139.640],
+  ["M9", 327.512, 147.640],
+]
