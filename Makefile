@@ -11,6 +11,7 @@ include flow/top.mk
 include tests/bench.mk
 include tools/bench.mk
 include tools/equiv.mk
+include tests/ci.mk
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE tile clean-tile
