@@ -9,3 +9,9 @@ run,level,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc_count
 03,txs_top,placement,55.4,0.0,,0,,,,scan_out held to 100 ps in func modes (carries nothing there)
 04,txs_tile,placement,16.0,0.0,26.9,0,,2728.7,17237,clean build at commit 6b3b5f0; 72.2% utilization; hold at SS with ideal clocks
 04,txs_top,placement,63.3,0.0,30.6,0,,2624.5,18977,clean build at commit 6b3b5f0; 58.8% utilization with macros; hold at SS with ideal clocks
+06,txs_tile,clock tree,-0.5,-0.5,5.2,,,,,tree with default skew; tap clock gates 140 ps early; scratch
+06,txs_tile,clock tree,3.9,0.0,6.3,,,2757.4,,skew limit 30 ps and 30 ps useful skew; hold at FF
+06,txs_tile,global route,4.2,0.0,10.0,2,,2772.8,,layer adjustment 0.25
+06,txs_tile,global route,7.6,0.0,9.9,0,,2771.2,,layer adjustment 0.20
+06,txs_tile,detailed route,14.3,0.0,9.9,,0,2771.2,,routed M1-M6
+06,txs_tile,sign-off,15.5,0.0,9.8,,0,2771.2,17625,whole signoff run: SIGNOFF OPEN (only record open); IR 0.365%; clock slew 31.6 ps at TT

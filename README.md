@@ -16,10 +16,12 @@ The picture shows the placed top of commit 6b3b5f0 (`make tile top`).
 
 ## Status
 
-The design is **not signed off**. Both levels are built at full size from
-RTL to placement; clock trees, routing, GDS and the whole sign-off run are
-the next work. The figures below come from commit 6b3b5f0 and the runs named
-in `runs/`.
+The design is **not signed off**. The tile is routed, streamed to GDS and
+has had a whole sign-off run that ended SIGNOFF OPEN, with only the
+recording of its figures (`record`) open. The top is built at full size to
+placement; its clock tree, routing, GDS and whole sign-off run are the next
+work. The figures below come from commit 6b3b5f0 (placement), commit 20c245d
+(tile back end) and the runs named in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -27,28 +29,35 @@ in `runs/`.
 | Port-to-port latency | at most 12 cycles, equal in all dimensions | 10 in every dimension | every bench run |
 | Bench runs on RTL | all pass | 8 of 8 pass (Verilator and the simulator) | `make bench-verilator bench-poppy` |
 | Tile setup at SS, placed | within 5% of 740.7 ps | +16.0 ps | run 04 |
+| Tile setup and hold, routed (sign-off) | no negative slack at SS and FF | +15.5 ps setup at SS, +9.8 ps hold at FF | run 06 |
+| Tile clock-pin slew at TT | at most 60 ps | 31.6 ps | run 06 |
+| Tile static IR drop | at most 1.4% | 0.365% | run 06 |
+| Tile DRC, LVS, router violations | none | none (DRC on 36 of 49 windows) | run 06 |
 | Top setup at SS, placed | within 5% of 740.7 ps | +63.3 ps | run 04 |
-| Tile utilization | 72% | 72.2% | run 04 |
+| Tile utilization | 72% | 72.2% placed, 73.3% routed | runs 04, 06 |
 | Top outline | 2:1 | 358.56 x 179.28 um | run 04 |
 | Channels between tiles | at most 12 um | 7.884 um (columns), 11.88 um (middle) | run 04 |
 | SLVT share | at most 25% a level | 0% at placement (tile and top) | run 04 |
 | Tile size | planned 35,000 cells | 16,329 synthesized | run 01 |
 | Top size | planned 22,000 cells | 10,456 synthesized | run 01 |
 | Equivalence, placed netlists | equal to RTL | both levels proved equal | `make equiv` |
-| Hold at FF, routing, DRC, LVS, IR | sign-off | not run yet | |
+| Top hold at FF, routing, DRC, LVS, IR | sign-off | not run yet | |
+| Coverage, lines and branches | at least 90% | tile 100 / 100%, top 98.6 / 98.9% | doc/test_plan.rst |
+| Mutants caught | 26 of 30 and 14 of 20 | tile 30 and 18, top 26 and 17 | doc/test_plan.rst |
 
 ## Closed and open
 
 Closed: the specification and interface (doc/), the reference model with
 its tests, the RTL of both levels, the self-checking testbench with eight
 runs, constraints for every mode, the UPF, the flow of both levels through
-placement with scan chains, the floorplan check and the equivalence check of
-the placed netlists.
+placement with scan chains, the floorplan check, the equivalence check of
+the placed netlists, and the tile's back end with a whole sign-off run.
 
-Open: clock trees, routing, GDS, views from the routed tile, the whole
-sign-off run of each level, static IR drop, the clamp check and four-state
-off-on simulation on the final netlists, the scan shift simulation, flat
-timing and coverage. Every open sign-off item is listed in
+Open: the top's clock tree, routing, GDS and whole sign-off run with its
+static IR drop; the tile's `record` item; the clamp check, the four-state
+off-on simulation, the memory BIST with an injected fault and the scan shift
+simulation on the final netlists; the SLVT count and flat timing across the
+hierarchy on the final netlists. The RTL is not frozen yet. Every open sign-off item is listed in
 `signoff/pending` with its reason.
 
 ## Use
