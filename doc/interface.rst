@@ -518,6 +518,7 @@ Port           Width Dir Function
 A word at the tile inputs in cycle c leaves the tile in cycle c+8. ``tap_swap``
 in cycle c makes the shadow set active for the word at the inputs in the same
 cycle and every later word, field by field as each reaches the stage that uses
-it, so every sample uses one whole tap set. ``tap_write`` must not be high
-within 9 cycles after ``tap_swap``; the top guarantees it. While ``rst_n`` is
+it, so every sample uses one whole tap set. A beat written in the same cycle as
+``tap_swap`` belongs to the new set, and beats written in the 8 cycles after it
+are ignored; the top never sends them. While ``rst_n`` is
 low the tile ignores every input; its flags, history and tap registers clear.
