@@ -1,0 +1,179 @@
+.. ==========================================================================
+.. verification.rst
+.. Netlist checks beyond sign-off and their results
+.. ==========================================================================
+
+=================================
+ASARUM-TXS Netlist Verification
+=================================
+
+1 Netlist checks
+================
+
+Sign-off simulates and times each level by itself. The checks in this
+document cover the required results that it does not make on the netlists
+of the layout: the clamps of the switched tiles, four-state simulation
+through reset and through an off-on cycle of VDD_SW, memory BIST with a
+faulty SRAM, scan shift through every chain, the SLVT share of the module and
+timing across the hierarchy. ``make netlist-checks`` runs them all, and each
+has a target of its own in ``tests/netlist.mk``.
+
+Each level's netlist is written from its routed DEF (``build/<level>/final.def``).
+Until the flow has written that, the placed DEF stands in, and every target
+then labels the netlist "placed netlist, not final". ``TILE_NETLIST`` and
+``TOP_NETLIST`` on the command line take any other netlist. Flat timing
+reads the netlists and parasitics that sign-off writes, because their names
+agree, from ``build/signoff/<level>``. ``FLAT_TILE_SIGNOFF`` and
+``FLAT_TOP_SIGNOFF`` name other output folders of sign-off.
+
+The simulations run the top netlist with eight instances of the tile
+netlist, in four states, with the kit's cell models and no timing. The kit
+models RVT cells alone, so LVT and SLVT cells take renamed copies of those
+models. The SRAMs take the bench's model, or the model with stuck bits of
+section 3.
+
+The checks are listed in the table below. Each target first runs its check
+on the bad input of the last column, and fails unless the check fails there.
+
+=============== ========================== ======================================= =============================
+Target          Check                      Passes when                             Bad input, seen to fail
+=============== ========================== ======================================= =============================
+netlist-clamps  ``check_clamps.py``        every output net of ``u_tile4`` to      fixtures with one clamp
+                                           ``u_tile7`` that has a load goes to     missing and with a repeater
+                                           pin A of one AND2x2 cell of a           before a clamp
+                                           ``txs_clamp`` wrapper and to nothing
+                                           else
+netlist-offon   ``txs_offon_tb.sv``, run   section 2                               top with the scan clamp of
+                ``netlist_offon``                                                  tile 7 held open
+netlist-reset-x ``txs_reset_x_tb.sv``      ``smp_valid``, ``mgmt_sw_off_req``,     top whose management reset
+                                           ``mgmt_rd_data`` and ``scan_out`` are   synchronizer never takes the
+                                           known at every edge of both clocks      reset in
+                                           from 16 ``mgmt_clk`` cycles into both
+                                           resets, through a read of all 64
+                                           addresses and the cold start
+netlist-bist    runs ``bist`` and          every status read and sample word       fault run on SRAMs without
+                ``netlist_bist_fault``     equals the model's prediction           faults
+netlist-scan    ``txs_tile_scan_tb.sv``,   every chain output is unknown until     top whose clock gate of tiles
+                ``txs_top_scan_tb.sv``     the first bit has passed all its        4 to 7 ignores ``scan_en``
+                                           flops, then follows the flush pattern
+                                           0011 exactly. In the top,
+                                           ``mgmt_sw_off_req`` stays low, the
+                                           reset of tiles 4 to 7 stays released
+                                           and their clock runs
+netlist-slvt    ``count_slvt.py``          SLVT is at most 25% of the cells of     tile fixture with a third of
+                                           each level and of the module, with      its cells SLVT
+                                           the tile counted eight times
+netlist-timing  ``flat_timing.tcl``        no negative setup or hold slack in      100 ps setup uncertainty on
+                                           modes func, func_sw_off and shift at    ``clk``
+                                           SS and FF, and parasitics on every
+                                           driver that has a load
+=============== ========================== ======================================= =============================
+
+The scripts are in ``scripts/``, the benches and the SRAM model in
+``tests/netlist/`` and the fixtures in ``tests/fixtures/``.
+
+Scan chain lengths and their inversions are traced through the netlists by
+``scripts/netlist_bench.py``, across buffers, inverters, clamps and the tile
+instances. Every scan flop of the kit has only a QN output, so each flop
+inverts the chain.
+
+2 Off-on simulation
+===================
+
+The off-on bench wraps the vector player ``tb/txs_tb.sv``, which compares
+every sample word with the reference model. The vectors of run
+``netlist_offon`` set up taps, run 300 symbol words, command 100G in
+traffic, wait for the rail to go off, return to 200G, send RESUME and run
+300 symbol words in which all eight dimensions are compared.
+
+The regulator's acknowledge marks the rail. While it is high, every output
+of tiles 4 to 7 is forced unknown, and every flop and clock gate of those
+tiles is made unknown through the timing-check notifier of its kit model.
+When the rail returns, the state is made unknown again and the outputs are
+released, so the tiles restart from unknown state. The bench fails if the
+outputs are not unknown while the rail is off, or if any flop of tiles 4 to 7
+is still known when it returns.
+
+From the rising edge of ``mgmt_sw_off_req`` that starts the 100G cycle to the
+end of the run, every flop of the top and of tiles 0 to 3 and every output
+port must be known at each falling edge of ``clk`` and of ``mgmt_clk``.
+
+3 Memory BIST with stuck bits
+=============================
+
+The SRAM model ``tests/netlist/fakeram_256x128_faults.sv`` reads stuck bits
+from the file that ``tests/gen_vectors.py`` writes for the run
+(``tests/cases/netlist_bist_fault.faults.hex``), and finds its own SRAM from
+its instance path. The same faults are injected into the reference model,
+which predicts the status registers. The faults and the predicted results
+are given below.
+
+===== ======= ===== ===== ============= ===== ========== ============
+SRAM  Address Bit   Stuck First address Phase Syndrome   Failures
+===== ======= ===== ===== ============= ===== ========== ============
+A     0x5A    77    1     0x5A          1     bit 77     2
+B     0xC3    9     0     0xC3          2     bit 9      2
+B     0x21    120   0
+===== ======= ===== ===== ============= ===== ========== ============
+
+A stuck 1 fails both reads of zeros. Both stuck 0 bits of SRAM B fail the
+descending read of ones, so its first failure is at the higher address.
+
+4 Results
+=========
+
+The results below were taken on the routed layouts of both levels. The
+simulations ran on netlists written from ``final.def`` of each level. Flat
+timing read the netlists and SS and FF parasitics of the sign-off runs of
+both levels.
+
+=============== ============================================================== ======
+Target          Figures                                                        Result
+=============== ============================================================== ======
+netlist-clamps  400 nets through a clamp (100 a tile: 96 samples and 4 scan    pass
+                outputs), ``smp_valid`` of tiles 4 to 7 left open
+netlist-offon   946 sample words compared, 2 rail-off periods, 9,876 state     pass
+                elements made unknown, 13,153 always-on flops checked at 2,041
+                edges
+netlist-reset-x 5,244 checks of the control outputs                            pass
+netlist-bist    BIST of fault-free SRAMs, and BIST with the stuck bits of      pass
+                section 3, every status read as predicted
+netlist-scan    tile chains of 614, 615, 615 and 615 flops. Top chains 0 to 7  pass
+                of 2,456 to 2,460 flops through four tiles each, chains 8 to
+                10 of 960 and chain 11 of 411
+netlist-slvt    tile 35 of 17,625 cells (0.20%), top 0 of 22,718, module 280   pass
+                of 163,718 (0.17%)
+netlist-timing  worst setup and hold slack in the table below                  pass
+=============== ============================================================== ======
+
+The flat timing of the module is given below.
+
+============ ====== ========== =========
+Mode         Corner Setup (ps) Hold (ps)
+============ ====== ========== =========
+func         SS     21.5       22.6
+func_sw_off  SS     21.5       22.6
+shift        SS     462.5      22.6
+func         FF     213.9      8.6
+func_sw_off  FF     213.9      8.6
+shift        FF     591.7      8.6
+============ ====== ========== =========
+
+5 Notes
+=======
+
+Chains 8 to 10 are stitched by location and may end on any flop of their
+clock. On the placed top that preceded the routed one, chain 9 ended on a
+status snapshot flop and chain 10 on a sample output flop, neither of which
+is reset, and the reset check failed: ``scan_out[9]`` stayed unknown until
+the first status snapshot after reset, and ``scan_out[10]`` until the first
+sample word. The routed top passes because its chains end on reset flops.
+Ending each chain on a reset flop in the stitcher, or gating ``scan_out``
+with ``scan_en``, would make this independent of placement.
+
+The off-on run takes about 11 minutes on two threads, and its target about
+23 with the run on the bad input. The time grows with the number of flops
+whose notifier the bench changes: with one flop a tile, the same vectors took
+5 seconds. Forcing every flop output as well took 15 to 19 minutes on the
+placed netlists, against 8 without, so the bench forces only the tile
+outputs.
