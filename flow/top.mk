@@ -5,7 +5,8 @@
 
 TOP_DIR                        := $(BUILD)/txs_top
 TOP_THREADS                    := 4
-TOP_STAGES                     := synth floorplan pdn scan place timing picture check
+TOP_STAGES                     := synth floorplan pdn scan place timing picture check cts global-route \
+                                  detail-route finish gds final-picture sources
 
 .PHONY: top clean-top $(addprefix top-,$(TOP_STAGES))
 
@@ -16,7 +17,7 @@ ifneq ($(TOP_LEVEL),1)
 
 # The top runs in a make of its own, with its thread count pinned so that it
 # shares the machine with the tile.
-top: top-timing top-picture top-check
+top: top-timing top-picture top-check top-gds top-final-picture top-sources
 
 $(addprefix top-,$(TOP_STAGES)):
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) TOP_LEVEL=1 THREADS=$(TOP_THREADS) $@
@@ -48,6 +49,7 @@ export SRAM_MASTER             := fakeram_256x128
 export CLAMP_CELL              := AND2x2_ASAP7_75t_R
 TILE_LEF                       := $(TILE_VIEW_DIR)/$(TILE_MASTER).lef
 TILE_SLOW_LIB                  := $(TILE_VIEW_DIR)/$(TILE_MASTER)_SS.lib
+TILE_GDS                       := $(TILE_VIEW_DIR)/$(TILE_MASTER).gds
 SRAM_LEF                       := $(PLATFORM_DIR)/lef/$(SRAM_MASTER).lef
 SRAM_LIB                       := $(PLATFORM_DIR)/lib/NLDM/$(SRAM_MASTER).lib
 
@@ -59,6 +61,10 @@ LAYOUT_VT                      := R L SL
 export LAYOUT_LIB_FILES        := $(call corner_libs,SS,$(LAYOUT_VT)) $(TILE_SLOW_LIB) $(SRAM_LIB)
 export LAYOUT_LEF_FILES        := $(foreach vt,$(LAYOUT_VT),$(call cell_lef,$(vt))) $(TILE_LEF) $(SRAM_LEF)
 export LIB_FILES               := $(LAYOUT_LIB_FILES)
+export TOP_CORNERS             := SS TT FF
+export LIB_FILES_SS            := $(LAYOUT_LIB_FILES)
+export LIB_FILES_TT            := $(call corner_libs,TT,$(LAYOUT_VT)) $(TILE_VIEW_DIR)/$(TILE_MASTER)_TT.lib $(SRAM_LIB)
+export LIB_FILES_FF            := $(call corner_libs,FF,$(LAYOUT_VT)) $(TILE_VIEW_DIR)/$(TILE_MASTER)_FF.lib $(SRAM_LIB)
 export DONT_USE_CELLS          := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_*
 export REPAIR_ONLY_CELLS       := *_ASAP7_75t_SL
 
@@ -101,8 +107,10 @@ export MIN_CLK_ROUTING_LAYER   := M4
 # Power grid
 # ============================================================================
 export SWITCHED_TILES          := 4 5 6 7
+export SWITCHED_CLOCK_GATE     := u_upper_clock_gate.*
 export BUMP_PITCH              := 50.0
 export BUMP_PAD                := 16.0
+export BUMP_FEED_STEP          := 4.0
 
 # ============================================================================
 # Placement and scan
@@ -114,13 +122,52 @@ export SCAN_CHAINS             := 8:clk 9:clk 10:clk 11:mgmt_clk
 export SCAN_EXCLUDE            := *u_sync*
 
 # ============================================================================
+# Clock tree
+# ============================================================================
+# Times in ps. Port registers must lie within 37 ps (5% of the period) of
+# the mean arrival, so the skew of each tree is held below that and none is
+# spent on timing.
+# Clock pins may see 60 ps of slew at the typical corner, which is about
+# 80 ps at the slow one.
+export CLOCK_SKEW_LIMIT        := 25
+export CLOCK_USEFUL_SKEW       := 0
+export CLOCK_SLEW_LIMIT        := 75
+export HOLD_MARGIN             := 5
+
+# ============================================================================
+# Routing and fill
+# ============================================================================
+# The global route keeps 10% of each layer back, where the platform keeps
+# 25%, because at 25% the south-east corner, where the samples of tiles 0
+# to 3 turn to their pins, overflowed by 5 tracks. Fillers and decaps are
+# placed before detailed routing, in each threshold voltage, since a gap
+# takes the implant of its neighbours.
+export ROUTE_ADJUSTMENT        := 0.10
+export RCX_RULES               := $(PLATFORM_DIR)/rcx_patterns.rules
+export FILL_CELLS              := $(foreach vt,$(LAYOUT_VT),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 \
+                                    DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
+
+# ============================================================================
+# GDS
+# ============================================================================
+# The platform has no layout of the SRAM, so its cell stays empty, as in any
+# flow on this platform.
+KLAYOUT_TECH                   := $(PLATFORM_DIR)/KLayout/asap7.lyt
+TOP_GDS_FILES                  := $(foreach vt,$(LAYOUT_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+                                  $(TILE_GDS)
+GDS_ALLOW_EMPTY                := $(SRAM_MASTER)
+
+# ============================================================================
 # Stages
 # ============================================================================
 TOP_SDC_INPUTS                 := $(SDC_FILE) $(SIGNOFF_SDC_DIR)/sdc.tcl
 TOP_READ_INPUTS                := flow/read_design.tcl $(TOP_SDC_INPUTS) $(TILE_LEF) $(TILE_SLOW_LIB)
+TOP_CORNER_INPUTS              := flow/top_corners.tcl flow/top_clamp_check.tcl flow/top_summary.tcl \
+                                  $(TOP_SDC_INPUTS) $(TILE_LEF) $(foreach corner,SS TT FF,$(TILE_VIEW_DIR)/$(TILE_MASTER)_$(corner).lib)
 TOP_READ_SETTINGS              := PNR PNR_VERSION DESIGN_NAME TECH_LEF LAYOUT_LEF_FILES LIB_FILES SET_RC_TCL \
                                   DONT_USE_CELLS REPAIR_ONLY_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
                                   MIN_CLK_ROUTING_LAYER TILE_MASTER SRAM_MASTER CLAMP_CELL
+TOP_CORNER_SETTINGS            := $(TOP_READ_SETTINGS) TOP_CORNERS LIB_FILES_SS LIB_FILES_TT LIB_FILES_FF
 
 top_stamp = $(PYTHON) scripts/stamp.py $@ $(foreach name,$(2),--var $(name)='$($(name))') $(1)
 top_run   = echo "$(DESIGN_NAME): $(2)" && mkdir -p $(TOP_LOG_DIR) $(REPORTS_DIR) \
@@ -134,6 +181,12 @@ top-scan: $(TOP_DIR)/scan.odb
 top-place: $(TOP_DIR)/place.odb
 top-timing: $(REPORTS_DIR)/place_summary.txt
 top-picture: $(REPORTS_DIR)/place.png
+top-cts: $(TOP_DIR)/cts.odb
+top-global-route: $(TOP_DIR)/global_route.odb
+top-detail-route: $(TOP_DIR)/route.odb
+top-finish: $(TOP_DIR)/final.def
+top-gds: $(TOP_DIR)/final.gds
+top-final-picture: $(REPORTS_DIR)/final.png
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -166,7 +219,7 @@ $(TOP_DIR)/pdn.odb: $(TOP_STAMP_DIR)/pdn.sha
 
 $(TOP_STAMP_DIR)/pdn.sha: $(TOP_DIR)/floorplan.odb FORCE
 	@$(call top_stamp,$< $(TOP_READ_INPUTS) flow/top_pdn.tcl, \
-	  $(TOP_READ_SETTINGS) SWITCHED_TILES MACRO_HALO_X MACRO_HALO_Y BUMP_PITCH BUMP_PAD)
+	  $(TOP_READ_SETTINGS) SWITCHED_TILES MACRO_HALO_X MACRO_HALO_Y BUMP_PITCH BUMP_PAD BUMP_FEED_STEP)
 
 $(TOP_DIR)/scan.odb: $(TOP_STAMP_DIR)/scan.sha
 	@$(call top_run,$(PNR) flow/top_scan_swap.tcl,scan)
@@ -199,10 +252,95 @@ $(TOP_STAMP_DIR)/timing.sha: $(TOP_DIR)/place.odb FORCE
 	  $(TOP_READ_SETTINGS))
 
 $(REPORTS_DIR)/place.png: $(TOP_STAMP_DIR)/picture.sha
-	@$(call top_run,QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/top_picture.tcl,picture)
+	@$(call top_run,PICTURE=place PICTURE_RESOLUTION=0.12 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/top_picture.tcl,picture)
 
 $(TOP_STAMP_DIR)/picture.sha: $(TOP_DIR)/place.odb FORCE
 	@$(call top_stamp,$(TOP_DIR)/place.def flow/top_picture.tcl,TECH_LEF LAYOUT_LEF_FILES)
+
+# ----------------------------------------------------------------------------
+# Clock tree with setup and hold repair
+# ----------------------------------------------------------------------------
+$(TOP_DIR)/cts.odb: $(TOP_STAMP_DIR)/cts.sha
+	@$(call top_run,$(PNR) flow/top_cts.tcl,cts)
+	@cat $(REPORTS_DIR)/cts_repair.txt $(REPORTS_DIR)/cts_summary.txt
+
+$(TOP_STAMP_DIR)/cts.sha: $(TOP_DIR)/place.odb FORCE
+	@$(call top_stamp,$< $(TOP_CORNER_INPUTS) flow/top_cts.tcl $(CLOCK_TREE_TCL) $(SLVT_REPAIR_TCL), \
+	  $(TOP_CORNER_SETTINGS) CLOCK_SKEW_LIMIT CLOCK_USEFUL_SKEW CLOCK_SLEW_LIMIT HOLD_MARGIN \
+	  SWITCHED_CLOCK_GATE)
+
+# ----------------------------------------------------------------------------
+# Global route with repair and fill, then detailed route
+# ----------------------------------------------------------------------------
+$(TOP_DIR)/global_route.odb: $(TOP_STAMP_DIR)/global_route.sha
+	@$(call top_run,$(PNR) flow/top_global_route.tcl,global_route)
+	@cat $(REPORTS_DIR)/global_route_repair.txt $(REPORTS_DIR)/global_route_summary.txt
+
+$(TOP_STAMP_DIR)/global_route.sha: $(TOP_DIR)/cts.odb FORCE
+	@$(call top_stamp,$< $(TOP_CORNER_INPUTS) flow/top_global_route.tcl $(SLVT_REPAIR_TCL), \
+	  $(TOP_CORNER_SETTINGS) ROUTE_ADJUSTMENT HOLD_MARGIN FILL_CELLS)
+
+$(TOP_DIR)/route.odb: $(TOP_STAMP_DIR)/route.sha
+	@$(call top_run,$(PNR) flow/top_detail_route.tcl,detail_route)
+	@cat $(REPORTS_DIR)/route_summary.txt
+
+$(TOP_STAMP_DIR)/route.sha: $(TOP_DIR)/global_route.odb FORCE
+	@$(call top_stamp,$< $(TOP_CORNER_INPUTS) flow/top_detail_route.tcl $(RCX_RULES),$(TOP_CORNER_SETTINGS))
+
+# ----------------------------------------------------------------------------
+# Final database, GDS and picture
+# ----------------------------------------------------------------------------
+$(TOP_DIR)/final.def: $(TOP_STAMP_DIR)/finish.sha
+	@$(call top_run,$(PNR) flow/top_finish.tcl,finish)
+
+$(TOP_STAMP_DIR)/finish.sha: $(TOP_DIR)/route.odb FORCE
+	@$(call top_stamp,$< $(TOP_CORNER_INPUTS) flow/top_finish.tcl,$(TOP_CORNER_SETTINGS))
+
+# KLayout finds the LEF files from the folder of the DEF, so the technology
+# file is written with paths relative to it.
+$(TOP_DIR)/final.gds: $(TOP_STAMP_DIR)/gds.sha
+	@mkdir -p $(TOP_DIR)/objects
+	@$(call top_run,$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
+	  --output $(TOP_DIR)/objects/klayout.lyt --lef-files $(TECH_LEF) $(LAYOUT_LEF_FILES) \
+	  --reference-dir $(TOP_DIR) \
+	  && GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN_NAME) \
+	  -rd in_def=$(TOP_DIR)/final.def -rd in_files='$(TOP_GDS_FILES)' -rd seal_file= \
+	  -rd out_file=$@ -rd tech_file=$(TOP_DIR)/objects/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py,gds)
+	@grep -h "^\[INFO\] All LEF\|^\[WARNING\] LEF Cell\|^\[INFO\] No orphan" $(TOP_LOG_DIR)/gds.log
+
+$(TOP_STAMP_DIR)/gds.sha: $(TOP_DIR)/final.def FORCE
+	@$(call top_stamp,$< $(TOP_GDS_FILES) $(KLAYOUT_TECH),TECH_LEF LAYOUT_LEF_FILES GDS_ALLOW_EMPTY)
+
+$(REPORTS_DIR)/final.png: $(TOP_STAMP_DIR)/final_picture.sha
+	@$(call top_run,PICTURE=final PICTURE_RESOLUTION=0.45 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/top_picture.tcl,final_picture)
+
+$(TOP_STAMP_DIR)/final_picture.sha: $(TOP_DIR)/final.def FORCE
+	@$(call top_stamp,$< flow/top_picture.tcl,TECH_LEF LAYOUT_LEF_FILES)
+
+# ----------------------------------------------------------------------------
+# Supply sources of sign-off
+# ----------------------------------------------------------------------------
+# The feed points under the bumps are written into the sign-off configuration
+# by hand, from the bump file of the power grid stage, and must stay equal to
+# it. The check is first seen to fail on a copy with one point moved.
+TOP_SIGNOFF_CONFIG             := signoff/txs_top.toml
+power_sources                   = sed -n '/^sources\./,/^\]/p' $(1)
+
+top-sources: $(TOP_DIR)/pdn.odb
+	@mkdir -p $(TOP_DIR)/check
+	@$(call power_sources,$(TOP_DIR)/bumps.toml) > $(TOP_DIR)/check/sources_flow.txt
+	@sed '2s/, [0-9.]*\]/, 0.000]/' $(TOP_DIR)/check/sources_flow.txt > $(TOP_DIR)/check/sources_moved.txt
+	@! cmp -s $(TOP_DIR)/check/sources_moved.txt $(TOP_DIR)/check/sources_flow.txt \
+	  && echo "moved feed point, as it must: differs from the bump file"
+	@$(call power_sources,$(TOP_SIGNOFF_CONFIG)) > $(TOP_DIR)/check/sources_signoff.txt
+	@test -s $(TOP_DIR)/check/sources_flow.txt || { echo "no feed points in $(TOP_DIR)/bumps.toml"; exit 1; }
+	@diff $(TOP_DIR)/check/sources_flow.txt $(TOP_DIR)/check/sources_signoff.txt > $(TOP_DIR)/check/sources.diff \
+	  || { head -n 20 $(TOP_DIR)/check/sources.diff; \
+	       echo "the power sources in $(TOP_SIGNOFF_CONFIG) differ from $(TOP_DIR)/bumps.toml"; exit 1; }
+	@echo "power sources: $$(grep -c '\["M9"' $(TOP_DIR)/check/sources_flow.txt) feed points, equal in both files"
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets

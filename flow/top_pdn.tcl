@@ -69,15 +69,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_SW
 # ----------------------------------------------------------------------------
 # M1 and M2 rails, M5 and M6 straps of the platform's pitch for the top's own
 # cells, M7 over the channels and strips, and M8 and M9 from the bumps. M8
-# carries VDD_SW too, and keeps it only where it meets the switched tiles.
+# and M9 carry all three rails over the whole die, at the widest strap that
+# the rules allow, because the drop limit of 1% leaves no room for a rail
+# that stops at a tile's halo and reaches the strips from their ends.
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3   -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513 -nets {VDD VSS}
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48  -pitch 10.8 -offset 2.0   -nets {VDD VSS}
-add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 2.0   -pitch 10.8 -offset 2.0   -nets {VDD VSS VDD_SW}
-add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 3.8   -pitch 10.8 -offset 2.0   -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48  -pitch 5.4  -offset 2.0   -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M8 -width 2.0   -spacing 1.0   -pitch 9.0  -offset 2.0   -nets {VDD VSS VDD_SW}
+add_pdn_stripe -grid top -layer M9 -width 2.0   -spacing 1.0   -pitch 9.0  -offset 2.0   -nets {VDD VSS VDD_SW}
 
 # Vias from M6 to M7 and from M8 to M9 get wider cut pitches, because
 # pdngen's own arrays break the V6 cut spacing and the V8 arrays of the GDS.
@@ -91,26 +93,25 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # ----------------------------------------------------------------------------
 # Macro grids
 # ----------------------------------------------------------------------------
-# M7 straps cross the tiles' M6 supply pins. The halo reaches half way into
+# M7 straps cross the tiles' M6 supply pins at twice the density of those
+# pins, and take each tile's current up to M8. The halo reaches half way into
 # each column channel, which has no rows. Over the switched tiles the straps
-# are VDD_SW and VSS up to M9, where their own bumps land.
+# are VDD_SW and VSS.
 set channel [expr {[[[lindex $tiles 1] getBBox] xMin] - [[[lindex $tiles 0] getBBox] xMax]}]
 set halo_x [expr {min($::env(MACRO_HALO_X), ($channel / 2 - 1) / double($dbu))}]
 set tile_halo [list $halo_x $::env(MACRO_HALO_Y) $halo_x $::env(MACRO_HALO_Y)]
 
 define_pdn_grid -name tiles_on -macro -instances [name_pattern $always_on] \
   -voltage_domains CORE -halo $tile_halo
-add_pdn_stripe -grid tiles_on -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0 -nets {VDD VSS}
+add_pdn_stripe -grid tiles_on -layer M7 -width 0.544 -spacing 0.48 -pitch 3.6  -offset 2.0 -nets {VDD VSS}
 add_pdn_connect -grid tiles_on -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid tiles_on -layers {M7 M8}
 
 define_pdn_grid -name tiles_switched -macro -instances [name_pattern $switched] \
   -voltage_domains CORE -halo $tile_halo
-add_pdn_stripe -grid tiles_switched -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0 -nets {VDD_SW VSS}
-add_pdn_stripe -grid tiles_switched -layer M9 -width 1.6   -spacing 3.8  -pitch 10.8 -offset 2.0 -nets {VDD_SW VSS}
+add_pdn_stripe -grid tiles_switched -layer M7 -width 0.544 -spacing 0.48 -pitch 3.6  -offset 2.0 -nets {VDD_SW VSS}
 add_pdn_connect -grid tiles_switched -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid tiles_switched -layers {M7 M8}
-add_pdn_connect -grid tiles_switched -layers {M8 M9} -cut_pitch 0.114
 
 # The SRAMs' supply pins run along M4 under the M5 straps.
 define_pdn_grid -name srams -macro -instances [name_pattern $srams] -voltage_domains CORE \
@@ -126,17 +127,28 @@ foreach net {VDD VDD_SW VSS} {
 # ----------------------------------------------------------------------------
 # Bumps
 # ----------------------------------------------------------------------------
-# Bumps stand on a square array centred on the die. Over a switched tile
-# they take VDD_SW and VSS in turn from its west end, so each of those
-# tiles has a bump of its own; elsewhere VDD and VSS alternate as on a
+# Bumps stand in rows at the bump pitch, centred on the die in y. Even rows
+# are centred in x too, which puts a column over the SRAMs; odd rows end in
+# the middle of the east margin, where the P2 registers draw their current,
+# and lie 20 um east of the even rows. Each tile has a bump of its own
+# supply near its centre, and its other bumps are VSS, which carries the
+# current of both rails. The west margin alternates VDD and VSS as on a
 # chessboard. Sign-off feeds each rail at its M9 straps under the pads.
 set die    [$block getDieArea]
 set pitch  [expr {round($::env(BUMP_PITCH) * $dbu)}]
 set pad    [expr {round($::env(BUMP_PAD) * $dbu)}]
-set columns [expr {[$die dx] / $pitch}]
-set rows    [expr {[$die dy] / $pitch}]
-set first_x [expr {([$die dx] - ($columns - 1) * $pitch) / 2}]
+set rows    [expr {([$die dy] - $pad) / $pitch + 1}]
 set first_y [expr {([$die dy] - ($rows - 1) * $pitch) / 2}]
+
+set even_columns [expr {([$die dx] - $pad) / $pitch + 1}]
+set even_x [expr {([$die dx] - ($even_columns - 1) * $pitch) / 2}]
+set east_edge 0
+foreach inst $tiles {
+  set east_edge [expr {max($east_edge, [[$inst getBBox] xMax])}]
+}
+set last_x [expr {($east_edge + [$die xMax]) / 2}]
+set odd_columns [expr {($last_x - $pad / 2) / $pitch + 1}]
+set odd_x [expr {$last_x - ($odd_columns - 1) * $pitch}]
 
 proc strap_boxes {net_name layer_name} {
   set boxes {}
@@ -150,13 +162,16 @@ proc strap_boxes {net_name layer_name} {
   return $boxes
 }
 
-# Switched tile whose grid covers a point; the grids of neighbours meet in
-# the middle of the channel between them
+# Tile whose share of the bumps a point lies in: the tile of its column,
+# in the north row from the switched tiles' south edge up, in the south row
+# below. Neighbours share the channel between them at its middle.
 proc tile_under {x y} {
   set reach [expr {$::channel / 2}]
-  foreach inst $::switched {
+  set north_edge [[[lindex $::switched 0] getBBox] yMin]
+  foreach inst $::tiles {
     set box [$inst getBBox]
-    if {$x >= [$box xMin] - $reach && $x < [$box xMax] + $reach && $y >= [$box yMin] && $y < [$box yMax]} {
+    if {$x < [$box xMin] - $reach || $x >= [$box xMax] + $reach} continue
+    if {($inst in $::switched) == ($y >= $north_edge)} {
       return $inst
     }
   }
@@ -167,45 +182,88 @@ foreach net {VDD VDD_SW VSS} {
   set straps($net) [strap_boxes $net M9]
   set sources($net) {}
 }
-set bump_list {}
+# Sites of the bumps, with the tile that each one serves
+set sites {}
 for {set row 0} {$row < $rows} {incr row} {
   set y [expr {$first_y + $row * $pitch}]
+  set columns [expr {$row % 2 ? $odd_columns : $even_columns}]
+  set first_x [expr {$row % 2 ? $odd_x : $even_x}]
   for {set column 0} {$column < $columns} {incr column} {
     set x [expr {$first_x + $column * $pitch}]
-    set tile [tile_under $x $y]
-    if {$tile ne ""} {
-      set turn [incr turns($tile)]
-      set net [expr {$turn % 2 ? "VDD_SW" : "VSS"}]
-    } else {
-      set net [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
-    }
-
-    # Feed points on each strap of the net under the pad, at its middle and
-    # both ends
-    set points {}
-    foreach box $straps($net) {
-      lassign $box x0 y0 x1 y1
-      set left [expr {max($x0, $x - $pad / 2)}]
-      set right [expr {min($x1, $x + $pad / 2)}]
-      set bottom [expr {max($y0, $y - $pad / 2)}]
-      set top [expr {min($y1, $y + $pad / 2)}]
-      if {$left >= $right || $bottom >= $top} continue
-      set middle_x [expr {($left + $right) / 2}]
-      foreach point_y [list $bottom [expr {($bottom + $top) / 2}] $top] {
-        lappend points [list [microns $middle_x] [microns $point_y]]
-      }
-    }
-    if {![llength $points]} {
-      error "bump at [microns $x] [microns $y] has no $net strap under its pad"
-    }
-    lappend sources($net) {*}$points
-    lappend bump_list [list $net [microns $x] [microns $y] [llength $points]]
+    lappend sites [list $x $y $row $column [tile_under $x $y]]
   }
 }
-foreach inst $switched {
-  if {![info exists turns($inst)]} {
+
+# The site nearest to the centre of each tile takes the tile's own supply,
+# and the other sites over the tile take VSS.
+set supply_sites {}
+foreach inst $tiles {
+  set box [$inst getBBox]
+  set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  foreach site $sites {
+    lassign $site x y row column tile
+    if {$tile ne $inst} continue
+    set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best "$x $y"
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
     error "[$inst getName] has no bump of its own"
   }
+  dict set supply_sites $best [expr {$inst in $switched ? "VDD_SW" : "VDD"}]
+}
+
+# The P2 registers in the east margin draw on the bumps over that margin and
+# the east quarter of the last column, which take VDD and VSS in turn from
+# the north, unless they are a tile's own.
+set east_quarter [expr {$east_edge - [[[lindex $tiles 0] getMaster] getWidth] / 4}]
+set east_sites {}
+foreach site [lreverse $sites] {
+  lassign $site x y
+  if {$x > $east_quarter && ![dict exists $supply_sites "$x $y"]} {
+    dict set east_sites "$x $y" [expr {[dict size $east_sites] % 2 ? "VSS" : "VDD"}]
+  }
+}
+
+set feed_step [expr {round($::env(BUMP_FEED_STEP) * $dbu)}]
+set bump_list {}
+foreach site $sites {
+  lassign $site x y row column tile
+  if {[dict exists $supply_sites "$x $y"]} {
+    set net [dict get $supply_sites "$x $y"]
+  } elseif {[dict exists $east_sites "$x $y"]} {
+    set net [dict get $east_sites "$x $y"]
+  } elseif {$tile ne ""} {
+    set net VSS
+  } else {
+    set net [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
+  }
+
+  # Feed points along each strap of the net under the pad
+  set points {}
+  foreach box $straps($net) {
+    lassign $box x0 y0 x1 y1
+    set left [expr {max($x0, $x - $pad / 2)}]
+    set right [expr {min($x1, $x + $pad / 2)}]
+    set bottom [expr {max($y0, $y - $pad / 2)}]
+    set top [expr {min($y1, $y + $pad / 2)}]
+    if {$left >= $right || $bottom >= $top} continue
+    set middle_x [expr {($left + $right) / 2}]
+    set count [expr {int(($top - $bottom) / $feed_step) + 1}]
+    for {set index 0} {$index <= $count} {incr index} {
+      set point_y [expr {$bottom + ($top - $bottom) * $index / $count}]
+      lappend points [list [microns $middle_x] [microns $point_y]]
+    }
+  }
+  if {![llength $points]} {
+    error "bump at [microns $x] [microns $y] has no $net strap under its pad"
+  }
+  lappend sources($net) {*}$points
+  lappend bump_list [list $net [microns $x] [microns $y] [llength $points]]
 }
 
 set bump_file [open $::env(RESULTS_DIR)/bumps.toml w]

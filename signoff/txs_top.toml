@@ -153,106 +153,348 @@ reason = "the gap follows a reload of the active set. A SWAP sets the active rec
 [power]
 workload = "test=workload"
 
-# Feed points of each rail on the M9 straps under its 16 um bumps, at the
-# middle and both ends of each strap under the pad, as the power grid stage
-# writes them to build/txs_top/bumps.toml. make top-sources holds the two
-# equal.
+# Feed points of each rail on its M9 straps under the 16 um bumps, every
+# 4 um along each strap under a pad, as the power grid stage writes them to
+# build/txs_top/bumps.toml. make top-sources holds the two equal.
 sources.VDD = [
-  ["M9", 35.480, 31.640],
-  ["M9", 35.480, 39.640],
-  ["M9", 35.480, 47.640],
-  ["M9", 24.680, 31.640],
-  ["M9", 24.680, 39.640],
-  ["M9", 24.680, 47.640],
-  ["M9", 132.680, 31.640],
-  ["M9", 132.680, 39.640],
-  ["M9", 132.680, 47.640],
-  ["M9", 121.980, 31.640],
-  ["M9", 121.980, 39.640],
-  ["M9", 121.980, 47.640],
-  ["M9", 229.880, 31.640],
-  ["M9", 229.880, 39.640],
-  ["M9", 229.880, 47.640],
-  ["M9", 337.180, 31.640],
-  ["M9", 337.180, 39.640],
-  ["M9", 337.180, 47.640],
-  ["M9", 327.080, 31.640],
-  ["M9", 327.080, 39.640],
-  ["M9", 327.080, 47.640],
-  ["M9", 78.680, 81.640],
-  ["M9", 78.680, 85.960],
-  ["M9", 78.680, 90.280],
-  ["M9", 186.580, 81.640],
-  ["M9", 186.580, 85.960],
-  ["M9", 186.580, 90.280],
-  ["M9", 175.880, 81.640],
-  ["M9", 175.880, 85.960],
-  ["M9", 175.880, 90.280],
-  ["M9", 283.880, 81.640],
-  ["M9", 283.880, 85.960],
-  ["M9", 283.880, 90.280],
-  ["M9", 273.080, 81.640],
-  ["M9", 273.080, 85.960],
-  ["M9", 273.080, 90.280],
-  ["M9", 35.480, 131.640],
-  ["M9", 35.480, 139.640],
-  ["M9", 35.480, 147.640],
-  ["M9", 24.680, 131.640],
-  ["M9", 24.680, 139.640],
-  ["M9", 24.680, 147.640],
+  ["M9", 30.080, 6.640],
+  ["M9", 30.080, 9.840],
+  ["M9", 30.080, 13.040],
+  ["M9", 30.080, 16.240],
+  ["M9", 30.080, 19.440],
+  ["M9", 30.080, 22.640],
+  ["M9", 21.680, 6.640],
+  ["M9", 21.680, 9.840],
+  ["M9", 21.680, 13.040],
+  ["M9", 21.680, 16.240],
+  ["M9", 21.680, 19.440],
+  ["M9", 21.680, 22.640],
+  ["M9", 336.080, 6.640],
+  ["M9", 336.080, 9.840],
+  ["M9", 336.080, 13.040],
+  ["M9", 336.080, 16.240],
+  ["M9", 336.080, 19.440],
+  ["M9", 336.080, 22.640],
+  ["M9", 327.080, 6.640],
+  ["M9", 327.080, 9.840],
+  ["M9", 327.080, 13.040],
+  ["M9", 327.080, 16.240],
+  ["M9", 327.080, 19.440],
+  ["M9", 327.080, 22.640],
+  ["M9", 102.080, 56.640],
+  ["M9", 102.080, 59.840],
+  ["M9", 102.080, 63.040],
+  ["M9", 102.080, 66.240],
+  ["M9", 102.080, 69.440],
+  ["M9", 102.080, 72.640],
+  ["M9", 93.080, 56.640],
+  ["M9", 93.080, 59.840],
+  ["M9", 93.080, 63.040],
+  ["M9", 93.080, 66.240],
+  ["M9", 93.080, 69.440],
+  ["M9", 93.080, 72.640],
+  ["M9", 156.080, 56.640],
+  ["M9", 156.080, 59.840],
+  ["M9", 156.080, 63.040],
+  ["M9", 156.080, 66.240],
+  ["M9", 156.080, 69.440],
+  ["M9", 156.080, 72.640],
+  ["M9", 147.080, 56.640],
+  ["M9", 147.080, 59.840],
+  ["M9", 147.080, 63.040],
+  ["M9", 147.080, 66.240],
+  ["M9", 147.080, 69.440],
+  ["M9", 147.080, 72.640],
+  ["M9", 255.080, 56.640],
+  ["M9", 255.080, 59.840],
+  ["M9", 255.080, 63.040],
+  ["M9", 255.080, 66.240],
+  ["M9", 255.080, 69.440],
+  ["M9", 255.080, 72.640],
+  ["M9", 246.080, 56.640],
+  ["M9", 246.080, 59.840],
+  ["M9", 246.080, 63.040],
+  ["M9", 246.080, 66.240],
+  ["M9", 246.080, 69.440],
+  ["M9", 246.080, 72.640],
+  ["M9", 300.080, 56.640],
+  ["M9", 300.080, 59.840],
+  ["M9", 300.080, 63.040],
+  ["M9", 300.080, 66.240],
+  ["M9", 300.080, 69.440],
+  ["M9", 300.080, 72.640],
+  ["M9", 291.649, 56.640],
+  ["M9", 291.649, 59.840],
+  ["M9", 291.649, 63.040],
+  ["M9", 291.649, 66.240],
+  ["M9", 291.649, 69.440],
+  ["M9", 291.649, 72.640],
+  ["M9", 30.080, 106.640],
+  ["M9", 30.080, 109.840],
+  ["M9", 30.080, 113.040],
+  ["M9", 30.080, 116.240],
+  ["M9", 30.080, 119.440],
+  ["M9", 30.080, 122.640],
+  ["M9", 21.680, 106.640],
+  ["M9", 21.680, 109.840],
+  ["M9", 21.680, 113.040],
+  ["M9", 21.680, 116.240],
+  ["M9", 21.680, 119.440],
+  ["M9", 21.680, 122.640],
+  ["M9", 354.080, 156.640],
+  ["M9", 354.080, 159.840],
+  ["M9", 354.080, 163.040],
+  ["M9", 354.080, 166.240],
+  ["M9", 354.080, 169.440],
+  ["M9", 354.080, 172.640],
+  ["M9", 345.080, 156.640],
+  ["M9", 345.080, 159.840],
+  ["M9", 345.080, 163.040],
+  ["M9", 345.080, 166.240],
+  ["M9", 345.080, 169.440],
+  ["M9", 345.080, 172.640],
 ]
 sources.VDD_SW = [
-  ["M9", 87.224, 131.640],
-  ["M9", 87.224, 139.640],
-  ["M9", 87.224, 147.640],
-  ["M9", 77.168, 131.640],
-  ["M9", 77.168, 139.640],
-  ["M9", 77.168, 147.640],
-  ["M9", 180.416, 131.640],
-  ["M9", 180.416, 139.640],
-  ["M9", 180.416, 147.640],
-  ["M9", 229.664, 131.640],
-  ["M9", 229.664, 139.640],
-  ["M9", 229.664, 147.640],
-  ["M9", 278.912, 131.640],
-  ["M9", 278.912, 139.640],
-  ["M9", 278.912, 147.640],
+  ["M9", 81.080, 106.640],
+  ["M9", 81.080, 109.840],
+  ["M9", 81.080, 113.040],
+  ["M9", 81.080, 116.240],
+  ["M9", 81.080, 119.440],
+  ["M9", 81.080, 122.640],
+  ["M9", 72.180, 106.640],
+  ["M9", 72.180, 109.840],
+  ["M9", 72.180, 113.040],
+  ["M9", 72.180, 116.240],
+  ["M9", 72.180, 119.440],
+  ["M9", 72.180, 122.640],
+  ["M9", 180.080, 106.640],
+  ["M9", 180.080, 109.840],
+  ["M9", 180.080, 113.040],
+  ["M9", 180.080, 116.240],
+  ["M9", 180.080, 119.440],
+  ["M9", 180.080, 122.640],
+  ["M9", 171.680, 106.640],
+  ["M9", 171.680, 109.840],
+  ["M9", 171.680, 113.040],
+  ["M9", 171.680, 116.240],
+  ["M9", 171.680, 119.440],
+  ["M9", 171.680, 122.640],
+  ["M9", 234.080, 106.640],
+  ["M9", 234.080, 109.840],
+  ["M9", 234.080, 113.040],
+  ["M9", 234.080, 116.240],
+  ["M9", 234.080, 119.440],
+  ["M9", 234.080, 122.640],
+  ["M9", 225.080, 106.640],
+  ["M9", 225.080, 109.840],
+  ["M9", 225.080, 113.040],
+  ["M9", 225.080, 116.240],
+  ["M9", 225.080, 119.440],
+  ["M9", 225.080, 122.640],
+  ["M9", 333.080, 106.640],
+  ["M9", 333.080, 109.840],
+  ["M9", 333.080, 113.040],
+  ["M9", 333.080, 116.240],
+  ["M9", 333.080, 119.440],
+  ["M9", 333.080, 122.640],
+  ["M9", 324.080, 106.640],
+  ["M9", 324.080, 109.840],
+  ["M9", 324.080, 113.040],
+  ["M9", 324.080, 116.240],
+  ["M9", 324.080, 119.440],
+  ["M9", 324.080, 122.640],
 ]
 sources.VSS = [
-  ["M9", 84.080, 31.640],
-  ["M9", 84.080, 39.640],
-  ["M9", 84.080, 47.640],
-  ["M9", 73.280, 31.640],
-  ["M9", 73.280, 39.640],
-  ["M9", 73.280, 47.640],
-  ["M9", 181.280, 31.640],
-  ["M9", 181.280, 39.640],
-  ["M9", 181.280, 47.640],
-  ["M9", 278.480, 31.640],
-  ["M9", 278.480, 39.640],
-  ["M9", 278.480, 47.640],
-  ["M9", 30.080, 81.640],
-  ["M9", 30.080, 89.640],
-  ["M9", 30.080, 97.640],
-  ["M9", 127.280, 81.640],
-  ["M9", 127.280, 87.760],
-  ["M9", 127.280, 93.880],
-  ["M9", 235.280, 81.640],
-  ["M9", 235.280, 87.760],
-  ["M9", 235.280, 93.880],
-  ["M9", 224.480, 81.640],
-  ["M9", 224.480, 87.760],
-  ["M9", 224.480, 93.880],
-  ["M9", 332.480, 81.640],
-  ["M9", 332.480, 87.760],
-  ["M9", 332.480, 93.880],
-  ["M9", 321.880, 81.640],
-  ["M9", 321.880, 87.760],
-  ["M9", 321.880, 93.880],
-  ["M9", 125.768, 131.640],
-  ["M9", 125.768, 139.640],
-  ["M9", 125.768, 147.640],
-  ["M9", 327.512, 131.640],
-  ["M9", 327.512, 139.640],
-  ["M9", 327.512, 147.640],
+  ["M9", 86.680, 6.640],
+  ["M9", 86.680, 9.840],
+  ["M9", 86.680, 13.040],
+  ["M9", 86.680, 16.240],
+  ["M9", 86.680, 19.440],
+  ["M9", 86.680, 22.640],
+  ["M9", 78.080, 6.640],
+  ["M9", 78.080, 9.840],
+  ["M9", 78.080, 13.040],
+  ["M9", 78.080, 16.240],
+  ["M9", 78.080, 19.440],
+  ["M9", 78.080, 22.640],
+  ["M9", 132.080, 6.640],
+  ["M9", 132.080, 9.840],
+  ["M9", 132.080, 13.040],
+  ["M9", 132.080, 16.240],
+  ["M9", 132.080, 19.440],
+  ["M9", 132.080, 22.640],
+  ["M9", 123.080, 6.640],
+  ["M9", 123.080, 9.840],
+  ["M9", 123.080, 13.040],
+  ["M9", 123.080, 16.240],
+  ["M9", 123.080, 19.440],
+  ["M9", 123.080, 22.640],
+  ["M9", 186.080, 6.640],
+  ["M9", 186.080, 9.840],
+  ["M9", 186.080, 13.040],
+  ["M9", 186.080, 16.240],
+  ["M9", 186.080, 19.440],
+  ["M9", 186.080, 22.640],
+  ["M9", 177.080, 6.640],
+  ["M9", 177.080, 9.840],
+  ["M9", 177.080, 13.040],
+  ["M9", 177.080, 16.240],
+  ["M9", 177.080, 19.440],
+  ["M9", 177.080, 22.640],
+  ["M9", 231.080, 6.640],
+  ["M9", 231.080, 9.840],
+  ["M9", 231.080, 13.040],
+  ["M9", 231.080, 16.240],
+  ["M9", 231.080, 19.440],
+  ["M9", 231.080, 22.640],
+  ["M9", 222.180, 6.640],
+  ["M9", 222.180, 9.840],
+  ["M9", 222.180, 13.040],
+  ["M9", 222.180, 16.240],
+  ["M9", 222.180, 19.440],
+  ["M9", 222.180, 22.640],
+  ["M9", 285.080, 6.640],
+  ["M9", 285.080, 9.840],
+  ["M9", 285.080, 13.040],
+  ["M9", 285.080, 16.240],
+  ["M9", 285.080, 19.440],
+  ["M9", 285.080, 22.640],
+  ["M9", 276.080, 6.640],
+  ["M9", 276.080, 9.840],
+  ["M9", 276.080, 13.040],
+  ["M9", 276.080, 16.240],
+  ["M9", 276.080, 19.440],
+  ["M9", 276.080, 22.640],
+  ["M9", 51.080, 56.640],
+  ["M9", 51.080, 59.840],
+  ["M9", 51.080, 63.040],
+  ["M9", 51.080, 66.240],
+  ["M9", 51.080, 69.440],
+  ["M9", 51.080, 72.640],
+  ["M9", 42.149, 56.640],
+  ["M9", 42.149, 59.840],
+  ["M9", 42.149, 63.040],
+  ["M9", 42.149, 66.240],
+  ["M9", 42.149, 69.440],
+  ["M9", 42.149, 72.640],
+  ["M9", 204.080, 56.640],
+  ["M9", 204.080, 59.840],
+  ["M9", 204.080, 63.040],
+  ["M9", 204.080, 66.240],
+  ["M9", 204.080, 69.440],
+  ["M9", 204.080, 72.640],
+  ["M9", 195.080, 56.640],
+  ["M9", 195.080, 59.840],
+  ["M9", 195.080, 63.040],
+  ["M9", 195.080, 66.240],
+  ["M9", 195.080, 69.440],
+  ["M9", 195.080, 72.640],
+  ["M9", 356.649, 56.640],
+  ["M9", 356.649, 59.840],
+  ["M9", 356.649, 63.040],
+  ["M9", 356.649, 66.240],
+  ["M9", 356.649, 69.440],
+  ["M9", 356.649, 72.640],
+  ["M9", 348.080, 56.640],
+  ["M9", 348.080, 59.840],
+  ["M9", 348.080, 63.040],
+  ["M9", 348.080, 66.240],
+  ["M9", 348.080, 69.440],
+  ["M9", 348.080, 72.640],
+  ["M9", 132.080, 106.640],
+  ["M9", 132.080, 109.840],
+  ["M9", 132.080, 113.040],
+  ["M9", 132.080, 116.240],
+  ["M9", 132.080, 119.440],
+  ["M9", 132.080, 122.640],
+  ["M9", 123.080, 106.640],
+  ["M9", 123.080, 109.840],
+  ["M9", 123.080, 113.040],
+  ["M9", 123.080, 116.240],
+  ["M9", 123.080, 119.440],
+  ["M9", 123.080, 122.640],
+  ["M9", 285.080, 106.640],
+  ["M9", 285.080, 109.840],
+  ["M9", 285.080, 113.040],
+  ["M9", 285.080, 116.240],
+  ["M9", 285.080, 119.440],
+  ["M9", 285.080, 122.640],
+  ["M9", 276.080, 106.640],
+  ["M9", 276.080, 109.840],
+  ["M9", 276.080, 113.040],
+  ["M9", 276.080, 116.240],
+  ["M9", 276.080, 119.440],
+  ["M9", 276.080, 122.640],
+  ["M9", 51.080, 156.640],
+  ["M9", 51.080, 159.840],
+  ["M9", 51.080, 163.040],
+  ["M9", 51.080, 166.240],
+  ["M9", 51.080, 169.440],
+  ["M9", 51.080, 172.640],
+  ["M9", 42.149, 156.640],
+  ["M9", 42.149, 159.840],
+  ["M9", 42.149, 163.040],
+  ["M9", 42.149, 166.240],
+  ["M9", 42.149, 169.440],
+  ["M9", 42.149, 172.640],
+  ["M9", 105.080, 156.640],
+  ["M9", 105.080, 159.840],
+  ["M9", 105.080, 163.040],
+  ["M9", 105.080, 166.240],
+  ["M9", 105.080, 169.440],
+  ["M9", 105.080, 172.640],
+  ["M9", 96.080, 156.640],
+  ["M9", 96.080, 159.840],
+  ["M9", 96.080, 163.040],
+  ["M9", 96.080, 166.240],
+  ["M9", 96.080, 169.440],
+  ["M9", 96.080, 172.640],
+  ["M9", 150.080, 156.640],
+  ["M9", 150.080, 159.840],
+  ["M9", 150.080, 163.040],
+  ["M9", 150.080, 166.240],
+  ["M9", 150.080, 169.440],
+  ["M9", 150.080, 172.640],
+  ["M9", 141.649, 156.640],
+  ["M9", 141.649, 159.840],
+  ["M9", 141.649, 163.040],
+  ["M9", 141.649, 166.240],
+  ["M9", 141.649, 169.440],
+  ["M9", 141.649, 172.640],
+  ["M9", 204.080, 156.640],
+  ["M9", 204.080, 159.840],
+  ["M9", 204.080, 163.040],
+  ["M9", 204.080, 166.240],
+  ["M9", 204.080, 169.440],
+  ["M9", 204.080, 172.640],
+  ["M9", 195.080, 156.640],
+  ["M9", 195.080, 159.840],
+  ["M9", 195.080, 163.040],
+  ["M9", 195.080, 166.240],
+  ["M9", 195.080, 169.440],
+  ["M9", 195.080, 172.640],
+  ["M9", 257.149, 156.640],
+  ["M9", 257.149, 159.840],
+  ["M9", 257.149, 163.040],
+  ["M9", 257.149, 166.240],
+  ["M9", 257.149, 169.440],
+  ["M9", 257.149, 172.640],
+  ["M9", 249.080, 156.640],
+  ["M9", 249.080, 159.840],
+  ["M9", 249.080, 163.040],
+  ["M9", 249.080, 166.240],
+  ["M9", 249.080, 169.440],
+  ["M9", 249.080, 172.640],
+  ["M9", 303.080, 156.640],
+  ["M9", 303.080, 159.840],
+  ["M9", 303.080, 163.040],
+  ["M9", 303.080, 166.240],
+  ["M9", 303.080, 169.440],
+  ["M9", 303.080, 172.640],
+  ["M9", 294.080, 156.640],
+  ["M9", 294.080, 159.840],
+  ["M9", 294.080, 163.040],
+  ["M9", 294.080, 166.240],
+  ["M9", 294.080, 169.440],
+  ["M9", 294.080, 172.640],
 ]

@@ -1,0 +1,78 @@
+# ============================================================================
+# top_global_route.tcl
+# Global route, repair on its wires, and fill
+# ============================================================================
+
+set ::clock_tree_built 1
+set input $::env(RESULTS_DIR)/cts.odb
+source flow/top_corners.tcl
+source flow/top_clamp_check.tcl
+source flow/top_summary.tcl
+
+set block [ord::get_db_block]
+set clamp_nets [check_clamp_nets]
+
+# ----------------------------------------------------------------------------
+# Global route and repair on its wires
+# ----------------------------------------------------------------------------
+# A fresh route of the repaired netlist lengthens some nets again, so route
+# and repair alternate until timing is met on a fresh route, three times at
+# most. The last fresh route gives the congestion figures.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
+
+set steps [open $::env(REPORTS_DIR)/global_route_repair.txt w]
+proc step {label} {
+  set row [list $label [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
+  puts $::steps [format "%-30s %10.1f %12.1f %10.1f %12.1f" {*}$row]
+}
+puts $steps [format "%-30s %10s %12s %10s %12s" Step "WNS (ps)" "TNS (ps)" "Hold WNS" "Hold TNS"]
+
+for {set round 1} {1} {incr round} {
+  tee -variable route_log [list global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -verbose]
+  if {![regexp {\nTotal\s+(\d+)\s+(\d+)\s+([\d.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $route_log \
+          -> resource demand usage overflow_h overflow_v overflow]} {
+    error "no congestion report in the global route log"
+  }
+  estimate_parasitics -global_routing
+  step "Routed, round $round"
+  if {($round == 3) || ([worst_slack -max] >= 0 && [worst_slack -min] >= 0)} break
+
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  if {[worst_slack -max] < 0} {
+    unset_dont_use $::env(REPAIR_ONLY_CELLS)
+    source $::env(SLVT_REPAIR_TCL)
+    set_dont_use $::env(REPAIR_ONLY_CELLS)
+  }
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  step "Repaired, round $round"
+}
+close $steps
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+# Fillers go in ahead of detailed routing, so the router sees their metal.
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+set clamp_count [check_clamp_nets]
+if {$clamp_count != $clamp_nets} {
+  error "$clamp_count clamp nets after repair, $clamp_nets before"
+}
+
+write_stage_summary $::env(REPORTS_DIR)/global_route_summary.txt "global route" [list \
+  "Route usage, overflow (most H, V)" "$usage %, $overflow ($overflow_h, $overflow_v)" \
+  "Antenna violations" [check_antennas] \
+  "Clamp nets kept" $clamp_count]
+
+if {$overflow > 0} {
+  error "global route left an overflow of $overflow"
+}
+
+write_db $::env(RESULTS_DIR)/global_route.odb
