@@ -1,0 +1,15 @@
+name,figure,value
+txs_tile,bench_gbaud_per_dimension,16.2009
+txs_tile,bench_latency_cycles,10
+txs_tile,cell_area_um2,2771.21
+txs_tile,core_area_um2,3809.58
+txs_tile,die_area_um2,3944.06
+txs_tile,excepted_endpoints,0
+txs_tile,exceptions,2
+txs_tile,hold_slack_ns,0.009797
+txs_tile,period_ns,0.7407
+txs_tile,power_mw,9.95434
+txs_tile,setup_slack_ns,0.015536
+txs_tile,synth_cells,16329
+txs_tile,timed_endpoints,10058
+txs_tile,wire_length_um,88537.1
