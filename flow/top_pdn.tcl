@@ -75,8 +75,27 @@ set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_SW
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3   -nets {VDD VSS}
+
+# The rows east of the SRAMs start at their halo, where the clock tree puts
+# its buffers for the west of the die and the SRAMs. The M5 pitch is aligned
+# so that a pair stands 0.6 um inside those rows, else their first VDD via
+# would lie 5 um in, along thin rails.
+set core [$block getCoreArea]
+set sram_rows [expr {double([[[lindex $srams 0] getBBox] xMax] - [$core xMin]) / $dbu + $::env(MACRO_HALO_X)}]
+set m5_offset [expr {fmod($sram_rows + 0.6, 5.4)}]
+add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset $m5_offset -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513 -nets {VDD VSS}
+
+# The pitch leaves the last M5 pair 5 um short of the east edge, where the
+# P2 clock buffers sit, and the last M6 pair 3 um short of the north edge.
+# One more pair at each of those edges feeds the cells there.
+set east_pair [expr {double([$core dx]) / $dbu - 0.3 - 0.312}]
+set north_pair [expr {double([$core dy]) / $dbu - 0.513 - 0.672}]
+add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset $east_pair \
+  -number_of_straps 1 -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset $north_pair \
+  -number_of_straps 1 -nets {VDD VSS}
+
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48  -pitch 5.4  -offset 2.0   -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M8 -width 2.0   -spacing 1.0   -pitch 9.0  -offset 2.0   -nets {VDD VSS VDD_SW}
 add_pdn_stripe -grid top -layer M9 -width 2.0   -spacing 1.0   -pitch 9.0  -offset 2.0   -nets {VDD VSS VDD_SW}
