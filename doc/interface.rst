@@ -490,7 +490,10 @@ clock, at 100 MHz. Chains 0 to 3 run through tiles 0 to 3 in order, chains 4 to
 through the top's ``clk`` registers and chain 11 through its ``mgmt_clk``
 registers. While ``scan_en`` is high the clamps pass, the clock of tiles 4 to 7
 runs, their reset is released and ``mgmt_sw_off_req`` is held low, so shift
-needs VDD_SW on. Synchronizer flip-flops are not on any chain.
+needs VDD_SW on. Synchronizer flip-flops are not on any chain. Chains 8 to
+11 each end on a register with a synchronous reset, so with ``scan_en`` low
+``scan_out[8]`` to ``scan_out[11]`` are known once the core reset (chains 8
+to 10) or the management reset (chain 11) has taken effect.
 
 11 Ports of txs_tile
 ====================

@@ -116,10 +116,13 @@ export BUMP_FEED_STEP          := 4.0
 # Placement and scan
 # ============================================================================
 # Chains 8 to 10 run on clk and chain 11 on mgmt_clk. Synchronizer flops,
-# all under instances named u_sync*, stay off the chains.
+# all under instances named u_sync*, stay off the chains. Each chain ends on
+# a flop with a synchronous reset, named $_SDFF_ or $_SDFFE_ by synthesis.
+# $_SDFFCE_ flops are left out, because their reset acts only when enabled.
 export PLACE_DENSITY           := 0.60
 export SCAN_CHAINS             := 8:clk 9:clk 10:clk 11:mgmt_clk
 export SCAN_EXCLUDE            := *u_sync*
+export SCAN_END_FLOPS          := *$$_SDFF[_E]*
 
 # ============================================================================
 # Clock tree
@@ -237,7 +240,7 @@ $(TOP_DIR)/place.odb: $(TOP_STAMP_DIR)/place.sha
 
 $(TOP_STAMP_DIR)/place.sha: $(TOP_DIR)/scan.odb FORCE
 	@$(call top_stamp,$< $(TOP_READ_INPUTS) flow/top_place.tcl flow/top_scan_stitch.tcl, \
-	  $(TOP_READ_SETTINGS) PLACE_DENSITY SCAN_CHAINS PORT_BUFFER_CELL)
+	  $(TOP_READ_SETTINGS) PLACE_DENSITY SCAN_CHAINS SCAN_END_FLOPS PORT_BUFFER_CELL)
 
 # ----------------------------------------------------------------------------
 # Timing at the slow corner, and picture

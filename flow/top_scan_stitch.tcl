@@ -73,8 +73,13 @@ foreach clock [array names flops] {
 # The flops of a clock are cut west to east into its chains, of sizes that
 # differ by one at most. Each chain then starts at the flop nearest to its
 # scan input and goes on to the nearest flop not yet taken.
+#
+# The flop of the band with a synchronous reset (SCAN_END_FLOPS) that lies
+# nearest to the scan output is then moved to the end, so that scan_out is
+# known after reset. A flop without reset, such as an enable flop of the
+# egress, stays unknown until its first load.
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
-puts $report [format "%-6s %-9s %6s %10s  %-44s %s" Chain Clock Flops "Wire (um)" First Last]
+puts $report [format "%-6s %-9s %6s %10s  %-28s %-44s %s" Chain Clock Flops "Wire (um)" "End rule" First Last]
 
 dict for {clock chains} $chains_of {
   set members [lsort -integer -index 1 $flops($clock)]
@@ -91,9 +96,27 @@ dict for {clock chains} $chains_of {
     if {$chain_input eq "NULL" || $chain_output eq "NULL"} {
       error "scan_in\[$chain\] or scan_out\[$chain\] missing"
     }
-    set from [centre [[lindex [$chain_input getBPins] 0] getBBox]]
+    set input_centre  [centre [[lindex [$chain_input getBPins] 0] getBBox]]
+    set output_centre [centre [[lindex [$chain_output getBPins] 0] getBBox]]
+
+    # Flop with a reset nearest to the output
+    set end ""
+    set best -1
+    foreach flop $left {
+      if {![string match $::env(SCAN_END_FLOPS) [[lindex $flop 0] getName]]} continue
+      set step [distance $output_centre [lrange $flop 1 2]]
+      if {$best < 0 || $step < $best} {
+        set best $step
+        set end [lindex $flop 0]
+      }
+    }
+    if {$end eq ""} {
+      error "chain $chain has no flop matching $::env(SCAN_END_FLOPS) in its band to end on"
+    }
+
+    # Nearest neighbour from the input
+    set from $input_centre
     set order {}
-    set wire 0
     while {[llength $left]} {
       set nearest 0
       set best -1
@@ -109,10 +132,22 @@ dict for {clock chains} $chains_of {
       set flop [lindex $left $nearest]
       set left [lreplace $left $nearest $nearest]
       lappend order [lindex $flop 0]
-      incr wire $best
       set from [lrange $flop 1 2]
     }
-    incr wire [distance $from [centre [[lindex [$chain_output getBPins] 0] getBBox]]]
+
+    # Reset flop last
+    set position [lsearch -exact $order $end]
+    set order    [linsert [lreplace $order $position $position] end $end]
+
+    # Wire length
+    set from $input_centre
+    set wire 0
+    foreach inst $order {
+      set to [centre [$inst getBBox]]
+      incr wire [distance $from $to]
+      set from $to
+    }
+    incr wire [distance $from $output_centre]
 
     # Stitch
     set previous [$chain_input getNet]
@@ -153,8 +188,9 @@ dict for {clock chains} $chains_of {
       odb::dbNet_destroy $constant
     }
 
-    puts $report [format "%-6d %-9s %6d %10.1f  %-44s %s" $chain $clock [llength $order] \
-                    [expr {double($wire) / $dbu}] [[lindex $order 0] getName] [[lindex $order end] getName]]
+    puts $report [format "%-6d %-9s %6d %10.1f  %-28s %-44s %s" $chain $clock [llength $order] \
+                    [expr {double($wire) / $dbu}] "sync reset nearest scan_out" \
+                    [[lindex $order 0] getName] [[lindex $order end] getName]]
   }
 }
 close $report
