@@ -14,9 +14,10 @@ EQUIV_REF_LIBS   := $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
                     $(EQUIV_LIB_DIR)/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz \
                     $(EQUIV_LIB_DIR)/fakeram_256x128.lib
 
-# Last database of each level's flow
-EQUIV_TILE_DB    ?= $(BUILD)/txs_tile/place.odb
-EQUIV_TOP_DB     ?= $(BUILD)/txs_top/place.odb
+# Routed and filled database of each level. Fill and decap cells have no
+# outputs, so the checker drops them with the taps.
+EQUIV_TILE_DB    ?= $(BUILD)/txs_tile/final.odb
+EQUIV_TOP_DB     ?= $(BUILD)/txs_top/final.odb
 
 .PHONY: equiv tile-equiv top-equiv
 
@@ -26,6 +27,7 @@ equiv: tile-equiv top-equiv
 # it runs in the real folder with its inputs one level below.
 # $(1) level, $(2) database, $(3) design file, $(4) macro LEFs, $(5) boxes, $(6) clocks
 define equiv_level
+	@test -f $(2) || { echo "$(1): no database $(2)"; exit 1; }
 	@rm -rf $(EQUIV_DIR)/$(1) && mkdir -p $(EQUIV_DIR)/$(1)/in
 	@echo "$(1): equivalence of $(2) with the RTL"
 	@gatesyn ref --top $(1) $(foreach lib,$(EQUIV_REF_LIBS),--lib $(lib)) \
