@@ -11,7 +11,10 @@ include flow/top.mk
 include tests/bench.mk
 include tools/bench.mk
 include tools/equiv.mk
+include tests/netlist.mk
+include tools/netlist_sim.mk
 include tests/ci.mk
+include tests/signoff.mk
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE tile clean-tile

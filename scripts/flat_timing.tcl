@@ -78,6 +78,11 @@ foreach entry $::env(FLAT_MODES) {
   }
   set_propagated_clock [all_clocks]
 
+  # The derates of the constraints apply early and late on one clock path
+  # only in on-chip-variation analysis, which also removes the pessimism of
+  # the path that launch and capture share, as sign-off does.
+  set_operating_conditions -analysis_type on_chip_variation
+
   set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
   set hold  [expr {[sta::worst_slack_cmd min] * 1e12}]
   lappend summary [format "%-12s %-6s %12.1f %12.1f" $mode $corner $setup $hold]

@@ -7,9 +7,9 @@ CI_DIR           := $(BUILD)/ci
 CI_JOBS          := 4
 SIGNOFF          := signoff
 
-.PHONY: ci ci-model ci-function ci-flow ci-early ci-equiv
+.PHONY: ci ci-model ci-function ci-flow ci-slack ci-early ci-equiv slack-check
 
-ci: ci-model ci-function ci-flow ci-early ci-equiv
+ci: ci-model ci-function ci-flow ci-slack ci-early ci-equiv
 	@echo "ci: every check passed"
 
 # Reference model and the committed vectors
@@ -17,19 +17,49 @@ ci-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
 	$(PYTHON) tests/gen_vectors.py --check
 
-# Sources, bench and mutants of each level
+# Sources, bench, coverage and mutants of each level
 ci-function:
-	$(SIGNOFF) run signoff/txs_tile.toml --only lock,design,bench,mutants --out $(CI_DIR)/txs_tile.function -j $(CI_JOBS)
-	$(SIGNOFF) run signoff/txs_top.toml --only lock,design,bench,mutants --out $(CI_DIR)/txs_top.function -j $(CI_JOBS)
+	$(SIGNOFF) run signoff/txs_tile.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/txs_tile.function \
+	  -j $(CI_JOBS)
+	$(SIGNOFF) run signoff/txs_top.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/txs_top.function \
+	  -j $(CI_JOBS)
 
-# Both levels at full size, as far as the flow goes, with the floorplan check
+# Both levels at full size to GDS, with the floorplan check. The detailed
+# route of each level stops the build on a router or antenna violation or an
+# unrouted net.
 ci-flow:
 	$(MAKE) tile top
+
+ci-slack: ci-flow
+	$(MAKE) slack-check
 
 # Constraints and taps of the placed layouts
 ci-early: ci-flow
 	$(SIGNOFF) run signoff/txs_tile.toml --early $(BUILD)/txs_tile/place.def -j $(CI_JOBS)
 	$(SIGNOFF) run signoff/txs_top.toml --early $(BUILD)/txs_top/place.def -j $(CI_JOBS)
 
+# Last netlists of both levels
 ci-equiv: ci-flow
 	$(MAKE) equiv
+
+# ============================================================================
+# Slack of the routed levels
+# ============================================================================
+# The top's last timing is that of its detailed route, because its fill is
+# placed ahead of routing. Negative slack fails unless signoff/pending lists
+# it. The check is first seen to fail on copies with a negative figure in
+# each format and no pending list.
+SLACK_DIR        := $(CI_DIR)/slack
+TILE_SLACK       := $(BUILD)/txs_tile/reports/final_summary.txt
+TOP_SLACK        := $(BUILD)/txs_top/reports/route_summary.txt
+
+slack-check:
+	@mkdir -p $(SLACK_DIR)
+	@sed 's/^\(Setup WNS at SS (ps) *\)[0-9.]*/\1-2.5/' $(TILE_SLACK) > $(SLACK_DIR)/tile_negative.txt
+	@sed 's/^\(Hold WNS, TNS at FF (ps) *\)[0-9.]*/\1-4.0/' $(TOP_SLACK) > $(SLACK_DIR)/top_negative.txt
+	@! $(PYTHON) scripts/check_slack.py --pending /dev/null txs_tile=$(SLACK_DIR)/tile_negative.txt \
+	  txs_top=$(SLACK_DIR)/top_negative.txt > $(SLACK_DIR)/negative.log
+	@grep "^FAIL txs_tile setup/SS\|^FAIL txs_top hold/FF" $(SLACK_DIR)/negative.log \
+	  | sed 's/^FAIL /negative slack, as it must: /' > $(SLACK_DIR)/caught.txt
+	@cat $(SLACK_DIR)/caught.txt && test $$(wc -l < $(SLACK_DIR)/caught.txt) -eq 2
+	@$(PYTHON) scripts/check_slack.py txs_tile=$(TILE_SLACK) txs_top=$(TOP_SLACK)
