@@ -86,15 +86,65 @@ set m5_offset [expr {fmod($sram_rows + 0.6, 5.4)}]
 add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset $m5_offset -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513 -nets {VDD VSS}
 
-# The pitch leaves the last M5 pair 5 um short of the east edge, where the
-# P2 clock buffers sit, and the last M6 pair 3 um short of the north edge.
-# One more pair at each of those edges feeds the cells there.
-set east_pair [expr {double([$core dx]) / $dbu - 0.3 - 0.312}]
-set north_pair [expr {double([$core dy]) / $dbu - 0.513 - 0.672}]
-add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset $east_pair \
-  -number_of_straps 1 -nets {VDD VSS}
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset $north_pair \
-  -number_of_straps 1 -nets {VDD VSS}
+# Rows end at the core edges and at the macros' halos. Wherever the pitch
+# leaves the nearest pair more than 1.5 um inside a row end, one more pair
+# stands 0.6 um inside it, so that the cells there draw on a via close by and
+# not along the thin M1 and M2 rails: M5 pairs at the ends of each row, M6
+# pairs at the first and last row of each band. Edges are in um from the
+# core origin; side is 1 where the rows lie above or east of the edge.
+proc edge_pair {layer width spacing offset edge side} {
+  set pair [expr {2 * $width + $spacing}]
+  if {$side > 0} {
+    set inner [expr {$offset + 5.4 * ceil(($edge - $offset) / 5.4)}]
+    set gap [expr {$inner - $edge}]
+    set start [expr {$edge + 0.6}]
+  } else {
+    set inner [expr {$offset + 5.4 * floor(($edge - $pair - $offset) / 5.4) + $pair}]
+    set gap [expr {$edge - $inner}]
+    set start [expr {$edge - 0.6 - $pair}]
+  }
+  if {$gap <= 1.5} {
+    return 0
+  }
+  add_pdn_stripe -grid top -layer $layer -width $width -spacing $spacing -pitch 5.4 -offset $start \
+    -number_of_straps 1 -nets {VDD VSS}
+  return 1
+}
+
+set row_ends {}
+set band_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set x0 [expr {double([$box xMin] - [$core xMin]) / $dbu}]
+  set x1 [expr {double([$box xMax] - [$core xMin]) / $dbu}]
+  dict set row_ends "$x0 1" 1
+  dict set row_ends "$x1 -1" 1
+  dict lappend band_rows "$x0 $x1" [expr {double([$box yMin] - [$core yMin]) / $dbu}]
+}
+set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
+set band_ends {}
+dict for {span ys} $band_rows {
+  set ys [lsort -real -unique $ys]
+  set bottom [lindex $ys 0]
+  set previous $bottom
+  foreach y [concat [lrange $ys 1 end] 1e9] {
+    if {$y - $previous > 1.5 * $row_height} {
+      dict set band_ends "$bottom 1" 1
+      dict set band_ends "[expr {$previous + $row_height}] -1" 1
+      set bottom $y
+    }
+    set previous $y
+  }
+}
+
+set added 0
+foreach end [dict keys $row_ends] {
+  incr added [edge_pair M5 0.12 0.072 $m5_offset {*}$end]
+}
+foreach end [dict keys $band_ends] {
+  incr added [edge_pair M6 0.288 0.096 0.513 {*}$end]
+}
+puts "Row ends: [dict size $row_ends] in x, [dict size $band_ends] in y, $added pairs added"
 
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48  -pitch 5.4  -offset 2.0   -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M8 -width 2.0   -spacing 1.0   -pitch 9.0  -offset 2.0   -nets {VDD VSS VDD_SW}
