@@ -10,7 +10,7 @@ NETLIST_THREADS        := 2
 NETLIST_NOT_FINAL      := placed netlist, not final
 comma                  := ,
 
-ifndef PLATFORM_DIR
+ifeq ($(origin corner_libs),undefined)
 include flow/settings/asap7.mk
 endif
 
