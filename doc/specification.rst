@@ -227,11 +227,40 @@ all east-west traffic of the top runs in the channels and strips.
 The static IR limit is 3% at 1.25 times full-rate random-symbol power, that
 is 2.4% at the workload's own power, which sign-off measures. The drops of the
 two levels add, so the tile takes 1.4% and the top 1.0% on each rail, with
-each SRAM at 3 mW. The tile has M1 and M2 rails and M5 and M6 straps every
-5.4 um, with its supply pins on M6. The top joins the tiles' M6 pins with M7
-and carries M8 and M9 straps from 16 um bumps on a 50 um pitch: VDD and VSS
-alternate, and VDD_SW has its own bumps over the north row only. VSS is
-shared and joined in metal.
+each SRAM at 3 mW. Sign-off takes the SRAMs' power from their Liberty model,
+3.76 mW each in the workload, which is above that figure. The model is
+typical only, so the SRAM power and the top's drop are estimates. The tile
+has M1 and M2 rails and M5 and M6 straps every
+5.4 um, with its supply pins on M6.
+
+The top's grid is described in the table below. M8 and M9 carry all three
+rails over the whole die, because a rail that stopped at a tile's halo would
+reach the strips only from their ends. VSS is shared and joined in metal.
+
+======== ============================ =====================================================
+Layer    Straps                       Purpose
+======== ============================ =====================================================
+M1, M2   rails on every row           cells
+M5, M6   pairs every 5.4 um           cells of the margins, strips and channels
+M7       pairs every 5.4 um; over     the tiles' M6 supply pins (VDD_SW and VSS over tiles
+         the tiles every 3.6 um       4 to 7)
+M8, M9   2.0 um, three rails every    all rails from the bumps
+         9.0 um
+======== ============================ =====================================================
+
+Wherever a row ends at a core edge or a macro halo and the 5.4 um pitch
+leaves the nearest pair more than 1.5 um away, one more M5 or M6 pair stands
+0.6 um inside the row end. The M5 pitch is aligned so that a pair stands
+0.6 um inside the rows that start at the SRAMs' halo. Without these, the
+cells at a row end draw along 5 um of M1 and M2 rail, and the clock buffers
+there dropped up to 1.27%.
+
+Twenty-eight 16 um bumps stand in four rows on a 50 um pitch, the odd rows
+20 um east of the even ones so that a column falls in the east margin. Each
+tile has a bump of its own supply near its centre (VDD_SW for tiles 4 to 7),
+the other bumps over the tiles are VSS, the east band takes VDD and VSS in
+turn, and the west margin alternates VDD and VSS. That gives 8 VDD, 4 VDD_SW
+and 16 VSS bumps.
 
 10 Test
 =======

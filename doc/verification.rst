@@ -122,10 +122,11 @@ descending read of ones, so its first failure is at the higher address.
 4 Results
 =========
 
-The results below were taken on the routed layouts of both levels. The
-simulations ran on netlists written from ``final.def`` of each level. Flat
-timing read the netlists and SS and FF parasitics of the sign-off runs of
-both levels.
+The results below were taken by ``make signoff`` on the routed layouts of
+commit f5a55a9 (the layouts of the sign-off runs in ``runs/signoff.csv``).
+The simulations ran on netlists written from ``final.def`` of each level.
+Flat timing read the netlists and SS and FF parasitics of the sign-off runs
+of both levels.
 
 =============== ============================================================== ======
 Target          Figures                                                        Result
@@ -141,8 +142,8 @@ netlist-bist    BIST of fault-free SRAMs, and BIST with the stuck bits of      p
 netlist-scan    tile chains of 614, 615, 615 and 615 flops. Top chains 0 to 7  pass
                 of 2,456 to 2,460 flops through four tiles each, chains 8 to
                 10 of 960 and chain 11 of 411
-netlist-slvt    tile 35 of 17,625 cells (0.20%), top 0 of 22,718, module 280   pass
-                of 163,718 (0.17%)
+netlist-slvt    tile 35 of 17,625 cells (0.20%), top 306 of 23,584 (1.30%),    pass
+                module 586 of 164,584 (0.36%)
 netlist-timing  worst setup and hold slack in the table below                  pass
 =============== ============================================================== ======
 
@@ -151,25 +152,29 @@ The flat timing of the module is given below.
 ============ ====== ========== =========
 Mode         Corner Setup (ps) Hold (ps)
 ============ ====== ========== =========
-func         SS     21.5       22.6
-func_sw_off  SS     21.5       22.6
-shift        SS     462.5      22.6
-func         FF     213.9      8.6
-func_sw_off  FF     213.9      8.6
-shift        FF     591.7      8.6
+func         SS     21.5       21.7
+func_sw_off  SS     21.5       21.7
+shift        SS     497.1      21.7
+func         FF     201.1      4.1
+func_sw_off  FF     201.1      4.1
+shift        FF     627.7      4.1
 ============ ====== ========== =========
+
+Flat timing runs in on-chip-variation analysis, as sign-off does, so the
+derates of the constraints apply early and late on each clock path and the
+part that launch and capture share counts once. Hold at FF is 5.7 ps below
+the tile's own sign-off figure (9.8 ps) and 6.9 ps below the top's (11.0 ps).
 
 5 Notes
 =======
 
-Chains 8 to 10 are stitched by location and may end on any flop of their
-clock. On the placed top that preceded the routed one, chain 9 ended on a
-status snapshot flop and chain 10 on a sample output flop, neither of which
-is reset, and the reset check failed: ``scan_out[9]`` stayed unknown until
-the first status snapshot after reset, and ``scan_out[10]`` until the first
-sample word. The routed top passes because its chains end on reset flops.
-Ending each chain on a reset flop in the stitcher, or gating ``scan_out``
-with ``scan_en``, would make this independent of placement.
+Chains 8 to 11 end on the register with a synchronous reset that lies
+nearest their ``scan_out`` pin, so ``scan_out[8]`` to ``scan_out[11]`` are
+known once the reset of their clock domain has acted. On the placed top
+before that rule, chain 9 ended on a status snapshot flop and chain 10 on a
+sample output flop, neither of which is reset, and the reset check failed.
+Chains 0 to 7 end on the last flop of a tile chain, a pipeline register that
+becomes known from data cleared by reset.
 
 The off-on run takes about 11 minutes on two threads, and its target about
 23 with the run on the bad input. The time grows with the number of flops

@@ -15,3 +15,9 @@ run,level,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc_count
 06,txs_tile,global route,7.6,0.0,9.9,0,,2771.2,,layer adjustment 0.20
 06,txs_tile,detailed route,14.3,0.0,9.9,,0,2771.2,,routed M1-M6
 06,txs_tile,sign-off,15.5,0.0,9.8,,0,2771.2,17625,whole signoff run: SIGNOFF OPEN (only record open); IR 0.365%; clock slew 31.6 ps at TT
+07,txs_top,sign-off,19.8,,9.5,,0,2900.9,,first whole run (commit faf05bb): SIGNOFF FAIL on ir (VSS 1.23%) and levels (tile run before the last RTL change)
+07,txs_tile,sign-off,15.5,0.0,9.8,,0,2771.2,17625,whole run with --record (commit 61c2b17): every check passed but record (stale pending row)
+07,txs_top,sign-off,,,,,0,,,whole run (commit b50ed9f): SIGNOFF FAIL on ir only (VSS 1.115%); other figures not kept
+07,txs_top,detailed route,26.3,0.0,10.6,0,0,,,commit f5a55a9; flow figures at FF for hold
+07,txs_tile,sign-off,15.5,0.0,9.8,,0,2771.2,17625,make signoff on commit f5a55a9: SIGNOFF PASS
+07,txs_top,sign-off,24.7,0.0,11.0,,0,3055.6,23584,make signoff on commit f5a55a9: SIGNOFF PASS; IR VDD 0.797% VDD_SW 0.918% VSS 0.968%; clock slew 36.5 ps at TT
