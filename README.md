@@ -10,62 +10,84 @@ a top (`txs_top`) with two 256 x 128 tap SRAMs, memory BIST, in-band
 configuration packets, and a switched supply VDD_SW for tiles 4 to 7 with
 clamps and a rail-off handshake.
 
-![Placed top: SRAMs in the west margin, tiles 0 to 3 (south) and 4 to 7 (north, VDD_SW)](doc/images/txs_top_place.png)
+![Routed top: SRAMs in the west margin, tiles 0 to 3 (south) and 4 to 7 (north, VDD_SW)](doc/images/txs_top_final.png)
 
-The picture shows the placed top of commit 6b3b5f0 (`make tile top`).
+The picture shows the routed top of commit f5a55a9 (`make tile top`).
 
 ## Status
 
-The design is **not signed off**. CI (`make ci`) passed on commit b5365e6 in 18 minutes. The tile is routed, streamed to GDS and
-has had a whole sign-off run that ended SIGNOFF OPEN, with only the
-recording of its figures (`record`) open. The top is built at full size to
-placement; its clock tree, routing, GDS and whole sign-off run are the next
-work. The figures below come from commit 6b3b5f0 (placement), commit 20c245d
-(tile back end) and the runs named in `runs/`.
+Both levels are **signed off**: `make signoff` on commit f5a55a9 gave
+SIGNOFF PASS for `txs_tile` and for `txs_top`, in every mode at every
+corner, and every netlist check of the project passed on the same layouts
+(after the fix of commit f2fcc19, which changed no layout). The RTL is frozen
+at commit 61b76ef (runs/08). CI (`make ci`) passed on a clean checkout of
+commit d222b7d in 22 minutes. The figures below come from that
+`make signoff` run unless the last column names another.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput per dimension | at least 16.2 GBd | 16.2009 GBd | bench run `workload` |
 | Port-to-port latency | at most 12 cycles, equal in all dimensions | 10 in every dimension | every bench run |
-| Bench runs on RTL | all pass | 8 of 8 pass (Verilator and the simulator) | `make bench-verilator bench-poppy` |
-| Tile setup at SS, placed | within 5% of 740.7 ps | +16.0 ps | run 04 |
-| Tile setup and hold, routed (sign-off) | no negative slack at SS and FF | +15.5 ps setup at SS, +9.8 ps hold at FF | run 06 |
-| Tile clock-pin slew at TT | at most 60 ps | 31.6 ps | run 06 |
-| Tile static IR drop | at most 1.4% | 0.365% | run 06 |
-| Tile DRC, LVS, router violations | none | none (DRC on 36 of 49 windows) | run 06 |
-| Top setup at SS, placed | within 5% of 740.7 ps | +63.3 ps | run 04 |
+| Bench runs on RTL | all pass | every run passes (12 of 12 bench items at the top) | sign-off `bench` |
+| Tile setup / hold, routed | no negative slack at SS and FF | +15.5 ps at SS / +9.8 ps at FF | sign-off |
+| Top setup / hold, routed | no negative slack at SS and FF | +24.7 ps at SS / +11.0 ps at FF | sign-off |
+| Flat timing across the hierarchy | no negative slack | setup +21.5 ps at SS, hold +4.1 ps at FF | `make netlist-timing` |
+| Clock-pin slew at TT | at most 60 ps | tile 31.6 ps, top 36.5 ps | sign-off |
+| Port registers from the mean arrival | at most 37 ps | tile 13.9 ps, top 21.4 ps | sign-off |
+| Static IR drop, tile | at most 1.4% | VDD 0.365%, VSS 0.329% | sign-off |
+| Static IR drop, top | at most 1.0% | VDD 0.797%, VDD_SW 0.918%, VSS 0.968% | sign-off |
+| Router violations, DRC, LVS | none | none at both levels (DRC on 36 of 49 tile windows, 130 of 648 top windows) | sign-off |
+| Power at the workload | | 106.8 mW (tile 9.95 mW) | sign-off |
 | Tile utilization | 72% | 72.2% placed, 73.3% routed | runs 04, 06 |
 | Top outline | 2:1 | 358.56 x 179.28 um | run 04 |
-| Channels between tiles | at most 12 um | 7.884 um (columns), 11.88 um (middle) | run 04 |
-| SLVT share | at most 25% a level | 0% at placement (tile and top) | run 04 |
+| Channels between tiles | at most 12 um | 7.884 um (columns), 11.88 um (middle) | `make top-check` |
+| SLVT share | at most 25% | tile 0.20%, top 1.30%, module 0.36% | `make netlist-slvt` |
+| Clamps of VDD_SW outputs | every one, alone on its net | 400 of 400 | `make netlist-clamps` |
+| Off-on cycle of VDD_SW, four states | bit-exact after resume | pass, 946 words compared | `make netlist-offon` |
+| Outputs after reset, four states | all known | pass, 5,244 checks | `make netlist-reset-x` |
+| Memory BIST on the netlist | status as predicted, with and without stuck bits | pass | `make netlist-bist` |
+| Scan shift | flush through every chain | 4 tile and 12 top chains pass | `make netlist-scan` |
+| Equivalence, final netlists | equal to RTL | both levels EQUIVALENT | `make equiv` |
+| Coverage, lines and branches | at least 90% | tile 100 / 100%, top 98.6 / 98.9% | sign-off |
+| Mutants caught | 26 of 30 and 14 of 20 | tile 30 and 18, top 26 and 17 | sign-off |
 | Tile size | planned 35,000 cells | 16,329 synthesized | run 01 |
-| Top size | planned 22,000 cells | 10,456 synthesized | run 01 |
-| Equivalence, placed netlists | equal to RTL | both levels proved equal | `make equiv` |
-| Top hold at FF, routing, DRC, LVS, IR | sign-off | not run yet | |
-| Coverage, lines and branches | at least 90% | tile 100 / 100%, top 98.6 / 98.9% | doc/test_plan.rst |
-| Mutants caught | 26 of 30 and 14 of 20 | tile 30 and 18, top 26 and 17 | doc/test_plan.rst |
+| Top size | planned 22,000 cells | 10,429 synthesized | sign-off |
 
 ## Closed and open
 
 Closed: the specification and interface (doc/), the reference model with
-its tests, the RTL of both levels, the self-checking testbench with eight
-runs, constraints for every mode, the UPF, the flow of both levels through
-placement with scan chains, the floorplan check, the equivalence check of
-the placed netlists, and the tile's back end with a whole sign-off run.
+its tests, the RTL of both levels (frozen), the self-checking testbench,
+constraints for every mode, the UPF, the flow of both levels from RTL to GDS
+with scan chains, clock trees and the power grid with its bumps, the views of
+the tile, the whole sign-off of both levels, and the netlist checks: clamps,
+four-state off-on and reset simulation, memory BIST with stuck bits, scan
+shift, SLVT share, flat timing and equivalence. `signoff/pending` lists no
+open item.
 
-Open: the top's clock tree, routing, GDS and whole sign-off run with its
-static IR drop; the tile's `record` item; the clamp check, the four-state
-off-on simulation, the memory BIST with an injected fault and the scan shift
-simulation on the final netlists; the SLVT count and flat timing across the
-hierarchy on the final netlists. The RTL is not frozen yet. Every open sign-off item is listed in
-`signoff/pending` with its reason.
+Open, or with little margin:
+
+- The VSS drop of the top is 0.968% against 1.0%. It moved by up to 0.15%
+  between placements of the same grid, and lies in the 8 um west margin
+  (runs/07).
+- Top mutants stand exactly at the bar of 26 of 30. The survivors are listed
+  in doc/test_plan.rst.
+- Flat hold at FF is +4.1 ps, 5.7 ps below the tile's own figure.
+- The SRAM model is typical only, so the SRAM power (3.76 mW each, above the
+  plan's 3 mW), the drop and the paths through the SRAMs are estimates.
+- Sign-off's DRC samples windows of each die, ASAP7 has no LVS deck (metal
+  and vias are traced to the cells' pins), and the top traces the tiles only
+  to their pins.
+- No tool here reads the UPF in full. The clamps and the off-on behaviour are
+  checked on the netlists instead.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, vector check, bench and mutants through sign-off, both levels through the flow, early sign-off checks, equivalence |
-| `make tile top` | the tile from RTL to GDS and its views, the top from RTL to placement, with the floorplan check |
+| `make ci` | the test command: model tests, vector check, bench, coverage and mutants through sign-off, both levels from RTL to GDS, slack of the routed levels, early sign-off checks, equivalence of the final netlists |
+| `make tile top` | both levels from RTL to GDS, with the tile's views and the floorplan check |
+| `make signoff` | both levels to GDS, the whole sign-off of each, and every netlist check (about an hour at `SIGNOFF_JOBS=8`) |
+| `make netlist-checks` | clamps, off-on, reset, BIST, scan, SLVT and flat timing on the final netlists |
 | `make bench-verilator` | every bench run in Verilator |
 | `make equiv` | equivalence of each level's last netlist with its RTL |
 | `signoff run signoff/txs_tile.toml` | the whole sign-off of a level |
@@ -84,5 +106,6 @@ committed.
 | [doc/interface.rst](doc/interface.rst) | ports, packet format, busy times, status registers, resets, scan |
 | [doc/design_review.rst](doc/design_review.rst) | review findings and the runs that cover them |
 | [doc/test_plan.rst](doc/test_plan.rst) | bench runs and model tests |
+| [doc/verification.rst](doc/verification.rst) | netlist checks beyond sign-off and their results |
 | [upf/txs_top.upf](upf/txs_top.upf) | power intent |
 | [runs/](runs/) | run table and run records |
