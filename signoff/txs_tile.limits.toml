@@ -29,3 +29,7 @@ uncertainty_ns = [0.008, 0.022]
 [[goal]]
 figure = "bench_gbaud_per_dimension"  # FIGURE gbaud_per_dimension, workload run
 min = 16.2
+
+[[goal]]
+figure = "die_area_um2"               # outline at 72% utilization, fixed at RTL freeze (62.964 x 62.640 um)
+max = 3950

@@ -58,3 +58,7 @@ min = 16.2
 [[goal]]
 figure = "bench_latency_cycles"       # FIGURE latency_cycles, port to port, equal in all dimensions
 max = 12
+
+[[goal]]
+figure = "die_area_um2"               # 2:1 outline from the tile array, fixed at RTL freeze (358.56 x 179.28 um)
+max = 64300
