@@ -393,6 +393,10 @@ module txs_top (
   // Tiles
   // ==========================================================================
 
+  // Sample valid is taken from tile 3, the always-on tile next to the sample
+  // pipeline. The valid of the other tiles is left open, and on tiles 4 to 7
+  // any load on it would need a clamp.
+  // verilator lint_off PINCONNECTEMPTY
   txs_tile u_tile0 (
     .clk       (clk),
     .rst_n     (core_rst_n),
@@ -402,16 +406,13 @@ module txs_top (
     .tap_addr  (tap_addr[0]),
     .tap_write (tap_write[0]),
     .tap_swap  (tap_swap[0]),
-    .smp_valid (lower_sample_valid),
+    .smp_valid (),
     .smp_data  (lower_samples[95:0]),
     .scan_en   (scan_en),
     .scan_in   (scan_in[3:0]),
     .scan_out  (lower_scan[0])
   );
 
-  // Sample valid is taken from tile 0 alone. The valid of tiles 4 to 7 is left
-  // open, because any load on it would need a clamp.
-  // verilator lint_off PINCONNECTEMPTY
   txs_tile u_tile1 (
     .clk       (clk),
     .rst_n     (core_rst_n),
@@ -453,7 +454,7 @@ module txs_top (
     .tap_addr  (tap_addr[0]),
     .tap_write (tap_write[3]),
     .tap_swap  (tap_swap[3]),
-    .smp_valid (),
+    .smp_valid (lower_sample_valid),
     .smp_data  (lower_samples[383:288]),
     .scan_en   (scan_en),
     .scan_in   (lower_scan[2]),
