@@ -97,19 +97,25 @@ does not depend on them.
 4.1 Format
 ----------
 
-A packet holds one whole command. Its fields are given in the table below.
-Bits that a command does not use are ignored.
+A packet is one cycle of the symbol bus with ``sym_valid`` and ``sym_cfg``
+both high, and it holds one whole command. Every bit of ``sym_data`` in that
+cycle is listed in the table below. Bits that a command does not use, and
+the unused bits, are ignored, so the host can send any value there. The
+examples of section 4.4 send zeros.
 
 ================ =========== ====================================================
 Field            Bits        Use
 ================ =========== ====================================================
 opcode           [3:0]       command, table in section 4.2
-dimension        [6:4]       WRITE: target dimension 0 to 7
+dimension        [6:4]       WRITE: target dimension 0 to 7, ignored for a
+                             broadcast
 broadcast        [7]         WRITE: 1 writes the word to all eight dimensions
 set              [13:8]      WRITE, LOAD: tap set 0 to 63
+unused           [15:14]
 mode             [16]        MODE: 1 selects 100G, 0 selects 200G
 bist_a           [17]        BIST: test SRAM A
 bist_b           [18]        BIST: test SRAM B
+unused           [63:19]
 tap word         [191:64]    WRITE: 128-bit tap word, format in section 4.3
 ================ =========== ====================================================
 
@@ -163,6 +169,39 @@ Bits        Field     Meaning
 On the tap bus the word travels as four beats, beat m holding bits
 [32m+31 : 32m].
 
+4.4 Examples
+------------
+
+The table below gives one packet word for each command, as the host drives
+it on ``sym_data`` in a cycle with ``sym_valid`` and ``sym_cfg`` high. The
+words are written most significant bit first, in groups of 32 bits, so the
+last group holds bits [31:0]. Each is the output of ``encode_packet`` of the
+reference model for the fields listed. The two WRITE packets carry the tap
+set h = (-2, 4, -8, 14, -29, 96, 96, -29, 14, -8, 4, -2), c = (72, -14, 4),
+s = 3 and p = 6, which is the tap word 0x6304f248_fe04f80e_e36060e3_0ef804fe.
+
+========= =================== =====================================================
+Command   Fields              ``sym_data[191:0]``, hex, with ``sym_cfg`` = 1
+========= =================== =====================================================
+NOP                           00000000_00000000_00000000_00000000_00000000_00000000
+WRITE     set 5, dimension 2  6304f248_fe04f80e_e36060e3_0ef804fe_00000000_00000521
+WRITE     set 5, broadcast    6304f248_fe04f80e_e36060e3_0ef804fe_00000000_00000581
+LOAD      set 5               00000000_00000000_00000000_00000000_00000000_00000502
+SWAP                          00000000_00000000_00000000_00000000_00000000_00000003
+MODE      100G                00000000_00000000_00000000_00000000_00000000_00010004
+MODE      200G                00000000_00000000_00000000_00000000_00000000_00000004
+RESUME                        00000000_00000000_00000000_00000000_00000000_00000005
+BIST      SRAM A              00000000_00000000_00000000_00000000_00000000_00020006
+BIST      SRAM B              00000000_00000000_00000000_00000000_00000000_00040006
+BIST      both SRAMs          00000000_00000000_00000000_00000000_00000000_00060006
+reserved  opcode 7            00000000_00000000_00000000_00000000_00000000_00000007
+========= =================== =====================================================
+
+With the busy times of section 5 between them, the broadcast WRITE, LOAD,
+SWAP and RESUME above bring every dimension up on set 5. A single-dimension
+WRITE of set 5 sent after that is refused as PROTECTED, because set 5 is then
+both the active and the shadow set.
+
 5 Acceptance and busy times
 ===========================
 
@@ -194,30 +233,49 @@ The SRAM engine also serves the return reload (section 6.3), which has
 priority over every packet. While a reload runs, the SRAM engine and the tap
 buses are both busy. A packet that needs them and meets a reload is refused.
 
-5.2 Other refusals
-------------------
+5.2 Other refusals and reasons
+------------------------------
 
-The following rules also refuse a packet, in addition to the resource rule.
+Every refusal is listed in the table below with the reason code that it
+records (section 7). The rows of reason 1 are the resource rule of section
+5.1.
 
-=========== ==================================================================
-Command     Refused when
-=========== ==================================================================
-WRITE       the target word is valid and its set is recorded as the active or
-            the shadow set (section 5.3); for a broadcast, when any of the
-            eight words is
-LOAD        the power sequencer is busy (STATUS.seq_busy); or any word of the
-            set for a running tile is not valid
-SWAP        the power sequencer is busy; or a LOAD is under way (tap buses
-            busy from a LOAD)
-BIST        the power sequencer is busy; or neither bist_a nor bist_b is set
-RESUME      the sequencer is not ready; or 100G is commanded; or dimensions
-            4 to 7 are already running; or a 100G command is still waiting
-            for the sequencer to leave the ready state
-reserved    always
-=========== ==================================================================
+======== ================================================================ ======
+Command  Refused when                                                     Reason
+======== ================================================================ ======
+reserved always (opcodes 7 to 15)                                         6
+BIST     neither bist_a nor bist_b is set                                 6
+LOAD     the power sequencer is busy (STATUS.seq_busy)                    2
+SWAP     the power sequencer is busy                                      2
+BIST     the power sequencer is busy                                      2
+WRITE    the SRAM engine is busy, or the return reload starts in the      1
+         same cycle
+LOAD     the SRAM engine or the tap buses are busy                        1
+SWAP     a LOAD or the return reload is under way                         1
+BIST     the SRAM engine is busy                                          1
+WRITE    the target word is valid and its set is recorded as the active   3
+         or the shadow set (section 5.3); for a broadcast, when any of
+         the eight words is
+LOAD     any word of the set for a running tile is not valid              4
+RESUME   the sequencer is not ready; or 100G is commanded; or dimensions  5
+         4 to 7 are already running, or armed by an earlier RESUME; or a
+         100G command is still waiting for the sequencer to leave the
+         ready state
+======== ================================================================ ======
 
-WRITE is accepted while the sequencer is busy, including a return that waits
-for valid taps, so that the host can supply them.
+When several rules apply, the reason recorded is the first in the order of
+the table (6, 2, 1, 3, 4, 5). NOP and MODE are never refused. WRITE is
+accepted while the sequencer is busy, including a return that waits for
+valid taps, so that the host can supply them.
+
+A refused packet has no effect other than its count. The drop count
+(DROPS[15:0]) increments by one and saturates at 65535, DROPS[19:16] takes
+the reason of this refusal even when the count is saturated, and
+STATUS.drop_error is set and stays set. The busy times, the SRAMs, the valid
+bits, the set records and the tiles are unchanged. Only a core reset clears
+the count, the reason and the error bit. The core updates them one ``clk``
+cycle after the packet, and a status read sees them within the copy age of
+section 7.
 
 5.3 Valid bits and set records
 ------------------------------
@@ -242,13 +300,16 @@ The outcome of each meeting of requests on one resource is given below.
 Case                                   Outcome
 ====================================== ========================================
 packet while its resource is busy      refused, counted, reason BUSY
-LOAD then SWAP 2 cycles later          SWAP refused (load under way)
-SWAP then LOAD 2 cycles later          LOAD refused (tap buses busy)
+LOAD then SWAP 2 cycles later          SWAP refused (load under way), reason
+                                       BUSY
+SWAP then LOAD 2 cycles later          LOAD refused (tap buses busy), reason
+                                       BUSY
 WRITE or LOAD during BIST              refused, reason BUSY
 BIST during return                     refused, reason SEQ_BUSY
 WRITE while the return waits for taps  accepted; the reload starts the cycle
                                        after the last needed valid bit is set
-WRITE meets the start of a reload      reload first; the WRITE is refused
+WRITE meets the start of a reload      reload first; the WRITE is refused,
+                                       reason BUSY
 RESUME before ready                    refused, reason RESUME
 MODE while the sequencer is busy       accepted; the sequencer finishes its
                                        current handshake phase first
