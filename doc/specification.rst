@@ -226,12 +226,18 @@ all east-west traffic of the top runs in the channels and strips.
 
 The static IR limit is 3% at 1.25 times full-rate random-symbol power, that
 is 2.4% at the workload's own power, which sign-off measures. The drops of the
-two levels add, so the tile takes 1.4% and the top 1.0% on each rail, with
-each SRAM at 3 mW. Sign-off takes the SRAMs' power from their Liberty model,
-3.76 mW each in the workload, which is above that figure. The model is
-typical only, so the SRAM power and the top's drop are estimates. The tile
-has M1 and M2 rails and M5 and M6 straps every
-5.4 um, with its supply pins on M6.
+two levels add, so the tile takes 1.4% and the top 1.0% on each rail. The
+plan counted each SRAM at 3 mW.
+
+Sign-off counts each SRAM, in its power figure and in the drop analysis of
+VDD and VSS, with the power that its Liberty model gives in the workload
+(3.76 mW) plus the 3.0 mW of ``power.macro_mw`` in the top's limits, so with
+6.76 mW. In the sign-off run of commit f5a55a9 the two SRAMs take 13.5 mW of
+the top's 106.8 mW. The SRAM model is typical only, so the SRAM power, the
+top's power and its drop are estimates.
+
+The tile has M1 and M2 rails and M5 and M6 straps every 5.4 um, with its
+supply pins on M6.
 
 The top's grid is described in the table below. M8 and M9 carry all three
 rails over the whole die, because a rail that stopped at a tile's halo would
