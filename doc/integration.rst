@@ -1,0 +1,517 @@
+.. ==========================================================================
+.. integration.rst
+.. Integration datasheet of the transmit shaper
+.. ==========================================================================
+
+==================================
+ASARUM-TXS Integration Datasheet
+==================================
+
+1 Design
+========
+
+ASARUM-TXS is the faster-than-Nyquist transmit shaper of a 200G coherent DSP
+in ASAP7. The hard macro ``txs_top`` takes 192 symbol bits a cycle on a
+1.35 GHz core clock and returns 768 sample bits 10 cycles later, in eight
+dimensions of 16.2 GBd. It contains eight hardened tiles (``txs_tile``), two
+256 x 128 tap SRAMs with memory BIST, the packet decoder and the power
+sequencer of the switched supply VDD_SW. Tiles 4 to 7 (dimensions 4 to 7)
+run on VDD_SW, which the board regulator turns off in 100G mode, and
+everything else runs on VDD. The ports, the packet format and the status
+registers are given in the interface specification, and this document gives
+what the chip team needs to place, supply, clock and test the macro.
+
+The figures in this document come from the runs listed below, and each
+table or paragraph names the run that it quotes. The top was laid out again
+at commit d0c62b2, which takes the sample valid from tile 3 instead of tile 0
+and changes nothing else in the RTL. The sign-off figures are those of
+commit f5a55a9, the last whole sign-off of both levels.
+
+=================================== ==========================================================
+Run                                 Results read
+=================================== ==========================================================
+layout of commit d0c62b2            ``build/txs_top``: ``final.def``, ``bumps.toml``,
+                                    ``reports/floorplan.txt``, ``reports/route_summary.txt``,
+                                    ``reports/scan_chains.txt``
+sign-off run of commit f5a55a9      ``build/signoff/txs_top`` and ``build/signoff/txs_tile``
+                                    (``make signoff``, SIGNOFF PASS for both levels)
+netlist checks of commit f5a55a9    ``build/netlist`` (the netlist checks of the same
+                                    ``make signoff`` run)
+tile views                          ``build/txs_tile/views/txs_tile_{SS,TT,FF}.lib``, the
+                                    views that both runs above read
+=================================== ==========================================================
+
+2 Outline and orientation
+=========================
+
+The die is 358.56 um by 179.28 um (64,282.6 um2) with the origin at its
+south-west corner, and the core is inset by 1.08 um on each side
+(356.40 um by 177.12 um, sign-off run of commit f5a55a9). Symbols enter on
+the west edge, samples leave on the east edge, and the clocks, resets,
+management and test pins are on the south edge. The north edge has no pins.
+
+.. figure:: images/txs_top_final.png
+
+   Routed top of commit f5a55a9. SRAM A and SRAM B stand in the west margin,
+   tiles 0 to 3 in the south row and tiles 4 to 7 (VDD_SW) in the north row.
+
+The macros stand as listed below (layout of commit d0c62b2). Origins are
+the lower left corners of the placed instances.
+
+=============== ================= ========== ===================== ========
+Instance        Master            Supply     Origin x, y (um)      Orient
+=============== ================= ========== ===================== ========
+``u_sram_a``    fakeram_256x128   VDD        13.122, 2.160         MY
+``u_sram_b``    fakeram_256x128   VDD        13.122, 92.880        MY
+``u_tile0``     txs_tile          VDD        64.368, 23.760        R0
+``u_tile1``     txs_tile          VDD        135.216, 23.760       R0
+``u_tile2``     txs_tile          VDD        206.064, 23.760       R0
+``u_tile3``     txs_tile          VDD        276.912, 23.760       R0
+``u_tile4``     txs_tile          VDD_SW     64.368, 98.280        MX
+``u_tile5``     txs_tile          VDD_SW     135.216, 98.280       MX
+``u_tile6``     txs_tile          VDD_SW     206.064, 98.280       MX
+``u_tile7``     txs_tile          VDD_SW     276.912, 98.280       MX
+=============== ================= ========== ===================== ========
+
+A tile is 62.964 um by 62.640 um and an SRAM 16.720 um by 84.000 um. The
+regions between them are given below (``reports/floorplan.txt`` of the
+layout of commit d0c62b2).
+
+=============== ========= ==================================================
+Region          Size (um) Contents
+=============== ========= ==================================================
+West margin     64.368    symbol pins and P1, both SRAMs, decoder, tap
+                          engine and BIST
+East margin     18.684    P2 and the sample pins
+South strip     23.760    samples of tiles 0 to 3, management logic, south
+                          pins
+North strip     18.360    the 400 clamps at the outputs of tiles 4 to 7
+Middle channel  11.880    symbol and tap wires to both rows
+Column channels 7.884     vertical wires only
+=============== ========= ==================================================
+
+Note that the design specification gives the north strip as 16 um. The
+floorplan script derives it, and the layout of commit d0c62b2 reports
+18.360 um.
+
+The top routes signals on M2 to M7, and over the tiles on M7 alone. M8 and
+M9 carry only the power grid. The tile abstract blocks all layers below M7
+over its whole outline.
+
+3 Pins
+======
+
+All 1,033 signal pins are on the die edge, and the macro has no supply pins
+in its DEF (the supplies come from the bumps of section 4). The pins are
+listed below by interface as read from ``final.def`` of the layout of
+commit d0c62b2. Positions run along the edge from the south-west
+corner, in y on the west and east edges and in x on the south edge. Pins on
+M4 are 0.084 um by 0.024 um, and pins on M5 are 0.024 um by 0.084 um.
+
+======================== ===== ====== ===== ====================== ==============================
+Ports                    Count Side   Layer Position (um)          Order
+======================== ===== ====== ===== ====================== ==============================
+``sym_data[191:0]``      192   west   M4    1.068 to 178.188       bit 0 south, bits 0 to 95
+                                                                   below ``sym_valid``
+``sym_valid``            1     west   M4    89.196
+``sym_cfg``              1     west   M4    90.108
+``smp_data[767:0]``      768   east   M4    1.068 to 178.188       bit 0 south, bits 0 to 383
+                                                                   below ``smp_valid``
+``smp_valid``            1     east   M4    89.628
+``mgmt_clk``             1     south  M5    162.684
+``mgmt_rst_n``           1     south  M5    162.876
+``mgmt_rd_en``           1     south  M5    163.068
+``mgmt_addr[5:0]``       6     south  M5    163.260 to 164.220     bit 0 west
+``mgmt_sw_off_ack``      1     south  M5    164.412
+``mgmt_sw_off_req``      1     south  M5    164.604
+``mgmt_rd_data[31:0]``   32    south  M5    164.796 to 170.748     bit 0 west
+``clk``                  1     south  M5    179.196                centre of the south edge
+``rst_n``                1     south  M5    179.388
+``scan_in[7:0]``         8     south  M5    63.708 to 65.052       bit 0 west, under the west
+                                                                   side of tile 0
+``scan_en``              1     south  M5    236.796
+``scan_in[11:8]``        4     south  M5    236.988 to 237.564     bit 8 west, under tile 2
+``scan_out[11:8]``       4     south  M5    237.756 to 238.332     bit 8 west, under tile 2
+``scan_out[7:0]``        8     south  M5    339.228 to 340.572     bit 0 west, under the east
+                                                                   side of tile 3
+======================== ===== ====== ===== ====================== ==============================
+
+Both buses are spread evenly over the core height in the order of their
+bits, so dimensions 0 to 3 face the south row and dimensions 4 to 7 the
+north row. The symbol pins stand at about 0.92 um and the sample pins at
+about 0.23 um along the edge. The ports were timed with a BUFx4_ASAP7_75t_R
+driver on each input and 5 fF on each output (about 20 um of wire and one
+buffer input), so the mapper, the mixer and the management controller must
+sit close to their edges.
+
+4 Bumps and supplies
+====================
+
+The macro has three rails: VDD and VDD_SW at 0.70 V and a shared VSS. Both
+supplies run at the same voltage, so no level shifter is used. The grid is
+given in section 9 of the design specification. M8 and M9 carry all three
+rails over the whole die in 2 um straps, the three rails every 9 um, and the
+macro is fed from 28 bumps of 16 um on a 50 um pitch in four rows. Each bump
+feeds its rail at 12 points on the M9 straps under its pad, and sign-off
+feeds the drop analysis at these points. The count per rail is given below
+(``reports/pdn.txt`` of the layout of commit d0c62b2, equal to the feed
+points of the sign-off run of commit f5a55a9).
+
+======== ===== =========== ===============================================
+Rail     Bumps Feed points Serves
+======== ===== =========== ===============================================
+VDD      8     96          tiles 0 to 3, SRAMs, all logic of the top
+VDD_SW   4     48          tiles 4 to 7 only
+VSS      16    192         all cells and macros
+======== ===== =========== ===============================================
+
+The bump centres are listed below (``bumps.toml`` of the layout of commit
+d0c62b2). Rows are at y = 14.64, 64.64, 114.64 and 164.64 um, and the second
+and fourth rows stand about 20 um east of the first and third. Each tile has one bump
+of its own supply near its centre, which is where the four VDD_SW bumps
+stand, one over each of tiles 4 to 7.
+
+======== =================================================================
+Rail     Bump centres x, y (um)
+======== =================================================================
+VDD      (29.280, 14.640), (329.280, 14.640), (99.218, 64.640),
+         (149.218, 64.640), (249.218, 64.640), (299.218, 64.640),
+         (29.280, 114.640), (349.218, 164.640)
+VDD_SW   (79.280, 114.640) over tile 4, (179.280, 114.640) over tile 5,
+         (229.280, 114.640) over tile 6, (329.280, 114.640) over tile 7
+VSS      (79.280, 14.640), (129.280, 14.640), (179.280, 14.640),
+         (229.280, 14.640), (279.280, 14.640), (49.218, 64.640),
+         (199.218, 64.640), (349.218, 64.640), (129.280, 114.640),
+         (279.280, 114.640), (49.218, 164.640), (99.218, 164.640),
+         (149.218, 164.640), (199.218, 164.640), (249.218, 164.640),
+         (299.218, 164.640)
+======== =================================================================
+
+The static drop at the workload, with ideal supplies at the feed points, is
+given below (sign-off run of commit f5a55a9, limit 1.0% on each rail). The
+drop of the tile itself adds to these (0.365% in the tile's sign-off run of
+the same commit, limit 1.4%).
+
+======== ========= ======= ===================================
+Rail     Drop      mV      Worst instance
+======== ========= ======= ===================================
+VDD      0.797%    5.58    ``load_slew15555``
+VDD_SW   0.918%    6.42    ``u_tile7``
+VSS      0.968%    6.77    ``clkbuf_leaf_12_clk``
+======== ========= ======= ===================================
+
+5 Switched supply VDD_SW
+========================
+
+5.1 Regulator handshake
+-----------------------
+
+VDD_SW feeds tiles 4 to 7 and nothing else. The macro has no power switch,
+so the board regulator turns the rail off and on when the macro asks for it
+on ``mgmt_sw_off_req``, and answers on ``mgmt_sw_off_ack``. The regulator
+must meet the rules below.
+
+- When ``mgmt_sw_off_req`` rises, turn VDD_SW off, and raise
+  ``mgmt_sw_off_ack`` only when the rail is off.
+- When ``mgmt_sw_off_req`` falls, turn VDD_SW on, and lower
+  ``mgmt_sw_off_ack`` only when the rail is in regulation at 0.70 V.
+- Change ``mgmt_sw_off_ack`` only with the rail state, without glitches. It
+  is asynchronous and passes a two-flip-flop synchronizer on ``mgmt_clk``.
+- Answer each edge of the request within 1024 ``mgmt_clk`` cycles (6.55 us)
+  to avoid the time-out flags.
+
+After either reset the request is high, and the sequencer waits for the
+acknowledge to be high before it asks for the rail again, even if the rail
+was on. If 200G is commanded, as it is after a core reset, the request then
+falls at once, so every reset costs one full off and on cycle of the rail.
+
+The sequencer on ``mgmt_clk`` runs the phases below (interface
+specification, section 6.2). Times are in ``mgmt_clk`` cycles of 6.4 ns.
+
+======== =========== ==================================================== =================
+Code     State       Action                                               Leaves after
+======== =========== ==================================================== =================
+0        ON          ready, clamps released                               MODE 100G
+1        CLAMP       clamps closed                                        4 cycles
+2        RESET       reset of tiles 4 to 7 asserted                       4 cycles
+3        STOP        clock of tiles 4 to 7 stopped                        4 cycles
+4        REQ_OFF     ``mgmt_sw_off_req`` high                             acknowledge high
+5        OFF         rail off                                             MODE 200G
+6        REQ_ON      ``mgmt_sw_off_req`` low                              acknowledge low
+7        WAKE        clock running, reset still asserted                  16 cycles
+8        UNRESET     reset released                                       4 cycles
+9        RELOAD      tiles 4 to 7 reloaded from SRAM B                    end of the reload
+======== =========== ==================================================== =================
+
+REQ_OFF and REQ_ON have no exit on a time-out. After 1024 cycles in either
+state the sticky bit STATUS.ack_high_timeout or STATUS.ack_low_timeout is
+set and the sequencer keeps waiting, because the rail state is unknown until
+the acknowledge arrives. Either reset clears both bits. The reload ends when
+the active and shadow sets of tiles 4 to 7 are valid in SRAM B and loaded.
+The host then reads STATUS.ready and sends RESUME.
+
+5.2 While VDD_SW is off
+-----------------------
+
+Every output of tiles 4 to 7 that is read (96 sample bits and 4 scan outputs
+a tile) passes one AND2 clamp in the always-on north strip, 400 clamps in all
+(layout of commit d0c62b2, and 400 of 400 nets found by the netlist check
+``netlist-clamps`` of commit f5a55a9). A closed clamp drives 0, so
+``smp_data[767:384]`` and ``scan_out[7:4]`` read 0 while the rail is off.
+The sample valid comes from tile 3, so ``smp_valid`` does not depend on the
+rail.
+
+A clamp passes only while the sequencer is in ON and the core runs
+dimensions 4 to 7, or while ``scan_en`` is high. The inputs of tiles 4 to 7
+have no isolation. While the rail is off, the macro holds their clock stopped
+and their reset asserted, and sends them no symbol word and no tap write.
+Their symbol and tap buses still carry the values of P1 and of the tap
+engine, which the power intent allows. The chip must hold ``scan_en`` low
+while VDD_SW is off or on its way up or down, because ``scan_en`` opens the
+clamps, starts the clock and releases the reset of tiles 4 to 7, and forces
+``mgmt_sw_off_req`` low.
+
+5.3 Power intent
+----------------
+
+``upf/txs_top.upf`` gives two domains (PD_TOP on VDD and PD_SW on VDD_SW
+with ``u_tile4`` to ``u_tile7``), the supply states of 200G and 100G, the
+clamps as isolation with clamp value 0 in the always-on parent, no isolation
+on the inputs and no level shifters. The layout tool's UPF reader was run on
+``upf/txs_top.upf`` against the final netlist of the top, with the result
+below.
+
+UPF-READER-RESULT
+
+6 Clocks
+========
+
+Both clocks enter on the south edge (section 3) and are asynchronous to each
+other. Each signal between them passes a two-flip-flop synchronizer or is
+data held under a request and acknowledge handshake. The clocks of each mode
+are listed below (constraints in ``constraints/``).
+
+============ ========== ========== ====================================================
+Clock        func       shift      Use
+============ ========== ========== ====================================================
+``clk``      740.7 ps   10 ns      datapath, decoder, tap engine, BIST, status capture,
+                                   tiles 0 to 7 (4 to 7 through a clock gate)
+``mgmt_clk`` 6.4 ns     10 ns      sequencer, status registers, regulator handshake
+============ ========== ========== ====================================================
+
+All modes assume 22 ps of setup and 8 ps of hold uncertainty on both
+clocks, and a derate of 5% early and late on cells and nets (10% on the
+SRAMs, whose model is typical only). The mode func_sw_off is func with the
+clamps held shut.
+
+The insertion delay of the macro is the clock arrival at its registers,
+measured from the clock port. The mean arrival, over which the port budgets
+of section 7 are taken, is given below for both runs of the top.
+
+============ ====== ========================== =========================== =====================
+Clock        Corner Sign-off, commit f5a55a9   Layout, commit d0c62b2      Port registers from
+                    (mean, ps)                 (mean and range, ps)        the mean, f5a55a9
+============ ====== ========================== =========================== =====================
+``clk``      SS     412.0                      373.2 (364.0 to 413.9)      21.4 ps
+``clk``      TT     296.0                      271.5 (261.0 to 298.5)      11.5 ps
+``clk``      FF     229.3                      212.8 (201.1 to 231.8)      10.8 ps
+``mgmt_clk`` SS     310.7                      312.2 (302.3 to 313.7)      8.4 ps
+``mgmt_clk`` TT     223.7                      215.3 (209.9 to 217.4)      2.3 ps
+``mgmt_clk`` FF     173.7                      160.6 (155.4 to 163.1)      1.8 ps
+============ ====== ========================== =========================== =====================
+
+The layout figures come from the report of the layout tool
+(``reports/route_summary.txt``) and the sign-off figures from sign-off's
+timing on extracted parasitics. The clock-pin slew at TT is 36.5 ps in the
+sign-off run of commit f5a55a9 (limit 60 ps) and 41.6 ps at
+``u_sram_b.u_ram`` in the layout of commit d0c62b2.
+
+The top's clock tree balances the tiles' own insertion delay, which their
+Liberty views carry as clock tree paths from the tile's ``clk`` pin. At an
+input transition of 40 ps they give the figures below (tile views, rising
+edge).
+
+====== ============== ==============
+Corner Shortest (ps)  Longest (ps)
+====== ============== ==============
+SS     155.2          188.2
+TT     113.0          135.1
+FF     87.2           104.2
+====== ============== ==============
+
+7 Port budgets
+==============
+
+Each budget is an external delay taken from the clock edge as it arrives at
+the port registers (at the register nearest the mean arrival of section 6),
+and not from the clock port. The mapper, the mixer and the management
+controller must therefore be clocked in step with that arrival, which lies
+one insertion delay after the clock port. An input budget is the latest
+arrival at the pin after that edge, and an output budget is the time taken
+outside the macro before the capture edge. The minimum of 0 on each port is
+its hold budget, so new data must not reach an input pin before the clock
+edge reaches the port registers. The budgets of each mode are given below
+(``constraints/txs_top_*.sdc``), with func_sw_off as func.
+
+================================== ============ ============ ============
+Ports                              Clock        func         shift
+================================== ============ ============ ============
+``sym_valid``, ``sym_cfg``,        ``clk``      in 300 ps    in 3.2 ns
+``sym_data``
+``smp_valid``, ``smp_data``        ``clk``      out 330 ps   out 3.2 ns
+``mgmt_rd_en``, ``mgmt_addr``      ``mgmt_clk`` in 3.2 ns    in 3.2 ns
+``mgmt_rd_data``,                  ``mgmt_clk`` out 3.2 ns   out 3.2 ns
+``mgmt_sw_off_req``
+``scan_in[10:0]``                  ``clk``      in 100 ps    in 3.2 ns
+``scan_out[10:0]``                 ``clk``      out 100 ps   out 3.2 ns
+``scan_in[11]``                    ``mgmt_clk`` in 100 ps    in 3.2 ns
+``scan_out[11]``                   ``mgmt_clk`` out 100 ps   out 3.2 ns
+``rst_n``, ``mgmt_rst_n``,         none         740.7 ps     740.7 ps
+``mgmt_sw_off_ack``
+``scan_en``                        none         held at 0    held at 1
+================================== ============ ============ ============
+
+The scan ports carry nothing in func, so their 100 ps is nominal. The three
+asynchronous inputs are bounded to one core period from the pin to their
+synchronizer and have no hold check. In the sign-off run of commit f5a55a9
+the worst slack was +24.7 ps setup at SS and +11.0 ps hold at FF in both
+functional modes, and +497.1 ps setup at SS and +11.0 ps hold at FF in
+shift.
+
+8 Resets
+========
+
+Both reset pins are active low and asynchronous. Each passes a
+two-flip-flop synchronizer of its own clock, and all resets inside are
+synchronous, so both clocks must run while a reset is held. Each reset must
+be held low for at least 8 ``mgmt_clk`` cycles (51.2 ns). The domains and
+their resets are listed below (interface specification, section 9).
+
+================ ============== ====================================== ======================================
+Domain           Reset          Asserted                               Released
+================ ============== ====================================== ======================================
+core, ``clk``    ``rst_n``      third rising edge of ``clk`` with      third rising edge of ``clk`` with
+                                ``rst_n`` sampled low                  ``rst_n`` sampled high
+management,      ``mgmt_rst_n`` third rising edge of ``mgmt_clk``      third rising edge of ``mgmt_clk``
+``mgmt_clk``                    with ``mgmt_rst_n`` sampled low        with ``mgmt_rst_n`` sampled high
+tiles 4 to 7     sequencer      RESET phase (section 5.1), and after   UNRESET phase, after 16 cycles of
+                                either reset above                     WAKE with the rail back
+================ ============== ====================================== ======================================
+
+The core reset clears the tiles, the decoder, the SRAM engine, the valid
+bits, the set records, the drop count, the BIST results and the commanded
+mode (200G), and restarts the sequencer. The management reset clears
+``mgmt_rd_data``, the status copies and the sequencer, while dimensions 0 to
+3 run on. After either reset the sequencer starts in REQ_OFF with the clamps
+closed, and completes one off and on handshake with the regulator before
+the rail can return, so tiles 4 to 7 always restart from reset. ``scan_en``
+high also releases the reset of tiles 4 to 7, so that shift does not clear
+their chains.
+
+9 Scan
+======
+
+The macro has 12 scan chains with one scan enable for all of them, and shift
+runs at 100 MHz on both clocks. The chains are listed below. The flop counts
+and inversions were traced through the netlists by the netlist check
+``netlist-scan`` of commit f5a55a9, which also shifted a flush pattern
+through each chain. Chains 8 to 11 have the same lengths in the layout of
+commit d0c62b2 (``reports/scan_chains.txt``).
+
+======= ============== ============ ========== ============================================
+Chain   Port bits      Clock        Flops      Path
+======= ============== ============ ========== ============================================
+0       0              ``clk``      2,456      tile chain 0 of tiles 0, 1, 2 and 3
+1 to 3  1 to 3         ``clk``      2,460 each tile chains 1 to 3 of tiles 0, 1, 2 and 3
+4       4              ``clk``      2,456      tile chain 0 of tiles 4, 5, 6 and 7, each
+                                               tile's output through its clamp
+5 to 7  5 to 7         ``clk``      2,460 each tile chains 1 to 3 of tiles 4, 5, 6 and 7,
+                                               through the clamps
+8 to 10 8 to 10        ``clk``      960 each   the top's own ``clk`` registers
+11      11             ``mgmt_clk`` 411        the top's own ``mgmt_clk`` registers
+======= ============== ============ ========== ============================================
+
+The scan flip-flops of the kit have only an inverting output. Chain 11 has an
+odd length and inverts its data, and chains 0 to 10 do not. Synchronizer
+flip-flops are on no chain.
+
+While ``scan_en`` is high the clamps pass, the clock gate of tiles 4 to 7 is
+enabled, their reset is released and ``mgmt_sw_off_req`` is held low, so
+shift needs VDD_SW on. The rail must be up and in regulation before
+``scan_en`` rises. Chains 8 to
+11 each end on a register with a synchronous reset, so with ``scan_en`` low
+``scan_out[11:8]`` are known once the core reset (chains 8 to 10) or the
+management reset (chain 11) has taken effect.
+
+10 Power
+========
+
+The power of the bench run ``workload`` is given below from the sign-off run
+of commit f5a55a9, at TT in mode func. The run loads two tap sets and then
+sends symbol words in all eight dimensions at full rate, and the power is
+its average over 1,973 ns. The activity comes from a simulation without cell
+delays, so glitch power is left out. Each tile counts with the 9.954 mW of
+the tile's own sign-off run.
+
+===================================== =========== ========
+Part                                  Power (mW)  Rail
+===================================== =========== ========
+tiles 0 to 3 (4 x 9.954)              39.82       VDD
+tiles 4 to 7 (4 x 9.954)              39.82       VDD_SW
+SRAMs A and B (2 x 6.762), estimate   13.52       VDD
+cells of the top                      13.60       VDD
+total                                 106.76
+===================================== =========== ========
+
+Per rail this is 66.94 mW on VDD and 39.82 mW on VDD_SW, about 96 mA and
+57 mA at 0.70 V.
+
+The SRAM model is typical only, so the SRAM figures are estimates. Sign-off
+counts each SRAM, in the power total and in the drop analysis of VDD and
+VSS, with the power that its Liberty model gives at the workload plus the
+``power.macro_mw`` of the top's limits (3.0 mW an SRAM). Its power report
+shows this as below (``build/signoff/txs_top/power`` and ``ir`` of the
+sign-off run of commit f5a55a9).
+
+================ =========================== ===============================
+Instance         Liberty at the workload     Counted in power and drop
+================ =========================== ===============================
+``u_sram_a``     3.762 mW                    6.762 mW
+``u_sram_b``     3.762 mW                    6.762 mW
+================ =========================== ===============================
+
+The cells and SRAMs of the top give 21.12 mW from Liberty and the eight
+tiles 79.63 mW, and the total of 106.76 mW holds the 6.0 mW of the two macro
+additions on top of both. The drop of section 4 was computed with the same
+6.762 mW at each SRAM.
+
+11 Hand-off views
+=================
+
+``make handoff`` writes the views of each level under
+``build/handoff/<level>/``, for ``txs_tile`` and ``txs_top``, with a manifest
+that names each file. The view for each use is given below.
+
+====================================== ================================================================
+View                                   Use
+====================================== ================================================================
+odb                                    further work in the layout tool of the flow, whose databases
+                                       OpenROAD cannot read
+DEF                                    placement and routing, for other layout tools and for pictures
+merged GDS                             the whole layout with all cells, for tape-out, DRC and LVS
+abstract LEF                           placing the level as a macro: outline, pins and blockages
+Liberty SS, TT, FF                     timing of the level as a macro at each corner
+netlist without physical cells, with   simulation, equivalence and power-aware checks. Taps, fill and
+supply connections                     decaps are left out, and VDD, VDD_SW and VSS are connected.
+SPEF                                   parasitics of the routed level, for timing and power of the
+                                       level itself
+SDC per mode                           timing constraints of func, func_sw_off (top only) and shift,
+                                       standing alone without the project's scripts
+UPF                                    power intent of the top (section 5.3)
+manifest                               the list of the files of the hand-off
+====================================== ================================================================
+
+Timing of the macro in a chip takes the Liberty of each corner. Timing
+across the hierarchy takes the netlists with the SPEF of each level, as the
+flat timing check of the project does. The SRAMs have a typical model only,
+so their timing at SS and FF and their power are estimates in all views.
