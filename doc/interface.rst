@@ -227,7 +227,9 @@ BIST, one or both SRAMs       1544                 --
 A host that spaces its packets by these times never loses one through a busy
 resource. The tap buses stay busy for 12 cycles after a SWAP because the swap
 flag travels down the tile pipeline for 9 cycles, and a tile's shadow
-registers must not be written until it has left.
+registers must not be written until it has left. That busy time holds off a
+LOAD only. A SWAP finds the tap buses free unless a LOAD or the return reload
+holds them, so a second SWAP within 12 cycles is accepted (section 5.4).
 
 The SRAM engine also serves the return reload (section 6.3), which has
 priority over every packet. While a reload runs, the SRAM engine and the tap
@@ -273,9 +275,9 @@ A refused packet has no effect other than its count. The drop count
 the reason of this refusal even when the count is saturated, and
 STATUS.drop_error is set and stays set. The busy times, the SRAMs, the valid
 bits, the set records and the tiles are unchanged. Only a core reset clears
-the count, the reason and the error bit. The core updates them one ``clk``
-cycle after the packet, and a status read sees them within the copy age of
-section 7.
+the count, the reason and the error bit. They change at the second rising
+edge of ``clk`` after the edge that samples the packet, and a status read
+sees them within the copy age of section 7.
 
 5.3 Valid bits and set records
 ------------------------------
