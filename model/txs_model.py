@@ -91,6 +91,9 @@ CORE_RESET_DELAY = (2 * CLK_PERIOD, 2 * CLK_PERIOD + 5 * MGMT_PERIOD)
 # Words after a management reset record whose dimensions 4 to 7 are not compared
 MGMT_RESET_WINDOW = 64
 
+# Shortest reset, in mgmt_clk cycles, for either pin
+RESET_MGMT_CYCLES = 8
+
 
 class ScenarioError(Exception):
     """Scenario outcome not fixed by the contract"""
@@ -467,6 +470,7 @@ class Sequencer:
         self.floor = -INF
         self.arrival = None
         self.release = None
+        self.restart_end = None
 
     # Relative times
     def relative(self, time):
@@ -616,6 +620,12 @@ class Sequencer:
         known = known & ~RETURN_WAIT | wait_known
         return value & ~RETURN_WAIT | wait_value, known
 
+    def restarting(self, time):
+        """True if a reset recorded earlier may not have reached the sequencer yet"""
+        if self.restart_end is None:
+            return False
+        return self.model.clock.before(time, self.restart_end) is not False
+
     # Changes
     def advance(self, time):
         """Drop the phases that have surely ended"""
@@ -682,6 +692,9 @@ class Sequencer:
             leaves_new = self.step(phase, self.model.held and first)[0] != 'end'
             if leaves_old and not leaves_new:
                 raise ScenarioError('a mode command races a sequencer read')
+        self.note_arrival(time)
+
+    def note_arrival(self, time):
         arrival = (time, MGMT_PERIOD, 5 * MGMT_PERIOD)
         if self.arrival is not None:
             earlier, low, latest = self.arrival
@@ -724,6 +737,7 @@ class Sequencer:
 
     def restart(self, time, entry, prior_ack):
         """Reset into REQ_OFF, held until release"""
+        self.restart_end = time.after(entry[1])
         self.base = time
         self.anchor = Phase(REQ_OFF, req=1, ack=prior_ack)
         self.entry = entry
@@ -753,6 +767,20 @@ class Sequencer:
         else:
             earliest = max(self.entry[0] + handshake[0], release[0])
         self.exit_override = (earliest, latest)
+
+
+def covering_clk_cycles(mgmt_cycles):
+    """Fewest whole clk cycles that last mgmt_cycles of mgmt_clk"""
+    return -(-mgmt_cycles * MGMT_PERIOD // CLK_PERIOD)
+
+
+def copied_fields(address):
+    """Bits of a register that come from the status copies"""
+    if address == STATUS:
+        return CORE_BITS | RETURN_WAIT
+    if address in (DROPS, SETS, VALID) or BIST_A <= address <= BIST_A + 4 or BIST_B <= address <= BIST_B + 4:
+        return 0xFFFFFFFF
+    return 0
 
 
 def merge_predictions(values):
@@ -800,7 +828,6 @@ class TxsModel:
         self.in_reset = True
         self.core_reset_record = None
         self.mgmt_reset_record = None
-        self.last_packet = None
         self.mask_window = None
         self.prior = (0, None)
         self.last_decision = None
@@ -840,10 +867,6 @@ class TxsModel:
         if resets & 1:
             self.rst_n = 0
             self.core_reset_record = now
-            if self.last_packet is not None:
-                distance = self.clock.difference(now, self.last_packet)[0]
-                if distance < 8 * CLK_PERIOD:
-                    raise ScenarioError('packet at or after edge R - 9 of a core reset')
             entry = CORE_RESET_DELAY
         if resets & 2:
             self.mgmt_rst_n = 0
@@ -881,7 +904,7 @@ class TxsModel:
     def check_reset_length(self, start, now):
         if start is None or start.epoch != now.epoch:
             raise ScenarioError('a reset must be released after clk words alone')
-        if now.offset - start.offset < 8 * MGMT_PERIOD:
+        if now.offset - start.offset < RESET_MGMT_CYCLES * MGMT_PERIOD:
             raise ScenarioError('reset shorter than 8 mgmt cycles')
 
     def regulator(self, mode, delay):
@@ -969,7 +992,26 @@ class TxsModel:
         time, low, high = self.mgmt_release
         shortest, longest = self.clock.difference(time, self.clock.now)
         self.clock.wait(shortest + low, longest + high + MGMT_PERIOD)
-        value, known = self.predict(address, self.clock.now, before=MGMT_PERIOD)
+        return self.first_read(address, mask, self.clock.now, MGMT_PERIOD)
+
+    def pulse_first_read(self, address, mask=None):
+        """Value and mask of the first read after a management reset released at this
+        edge, read while words go on; no mask means every bit that is fixed"""
+        low, high = MGMT_RESET_DELAY
+        time = self.clock.now.after(high + MGMT_PERIOD)
+        if mask is None:
+            mask = self.first_read_known(address, time, high - low + 2 * MGMT_PERIOD)
+        return self.first_read(address, mask, time, high - low + 2 * MGMT_PERIOD), mask
+
+    def first_read_known(self, address, time, before):
+        return self.predict(address, time, before=before)[1] | copied_fields(address)
+
+    def first_read(self, address, mask, time, before):
+        # The copies are cleared, and the first refill lands at the edge of the read
+        value, known = self.predict(address, time, before=before)
+        cleared = copied_fields(address)
+        value &= ~cleared
+        known |= cleared
         if known & mask != mask:
             raise ScenarioError('first read after reset of bits that are not fixed')
         return value & mask
@@ -1001,7 +1043,6 @@ class TxsModel:
             if cfg:
                 if self.rst_n == 0:
                     raise ScenarioError('packet while rst_n is low')
-                self.last_packet = now
                 self.packet(decode_packet(data), now)
             else:
                 self.symbol_word(data, now, edge)
@@ -1195,7 +1236,9 @@ class TxsModel:
 
     def mode(self, hundred, now):
         sequencer = self.sequencer
-        sequencer.advance(now)
+        restarting = sequencer.restarting(now)
+        if not restarting:
+            sequencer.advance(now)
         if not hundred and any(bist is not None and not self.clock.before(bist.end, now.after(1))
                                for bist in self.bist):
             raise ScenarioError('a return that may meet a running BIST')
@@ -1205,13 +1248,19 @@ class TxsModel:
                 if self.upper != 'stopped':
                     self.upper = 'stopped'
                     self.event(now, 'upper')
-                if sequencer.core_view(now, 0):
+                # A pending reset of the sequencer ends any hold, because the
+                # core then sees ready fall before the next mode read.
+                if not restarting and sequencer.core_view(now, 0):
                     self.held = True
             if self.commanded_100g != hundred:
                 self.event(now, 'commanded')
             self.commanded_100g = hundred
 
-        sequencer.change_mode(now, update)
+        if restarting:
+            update()
+            sequencer.note_arrival(now)
+        else:
+            sequencer.change_mode(now, update)
 
     def resume(self, now):
         self.sequencer.advance(now)

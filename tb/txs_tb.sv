@@ -31,6 +31,7 @@ module txs_tb;
   localparam logic [7:0] OP_DRAIN           = 8'h08;
   localparam logic [7:0] OP_MEASURE         = 8'h09;
   localparam logic [7:0] OP_MGMT_READ_FIRST = 8'h0A;
+  localparam logic [7:0] OP_MGMT_PULSE      = 8'h0B;
 
   // Expected operations
   localparam logic [7:0] EXPECT_END    = 8'h00;
@@ -191,7 +192,7 @@ module txs_tb;
         fail($sformatf("the stimulus file ends at record %0d without an END record", i));
         return;
       end
-      if (stimulus[i][1023:1016] > OP_MGMT_READ_FIRST) begin
+      if (stimulus[i][1023:1016] > OP_MGMT_PULSE) begin
         fail($sformatf("stimulus record %0d has the unknown op 0x%02h", i, stimulus[i][1023:1016]));
         return;
       end
@@ -433,6 +434,42 @@ module txs_tb;
       mgmt_release_pending = 1'b0;
     end
   end
+
+  // ==========================================================================
+  // Reset cases
+  // ==========================================================================
+
+  // Management reset held for exactly record[1015:984] mgmt_clk cycles while
+  // the player goes on driving words, then a read in the first accepted cycle.
+  // The pulse starts 0.1 ns after the next clk falling edge, so that its
+  // release stays inside the window that the model allows for RESET_OFF.
+  task automatic mgmt_pulse(input logic [1023:0] record, input int index);
+    logic [31:0] data;
+
+    @(negedge clk);
+    #0.1;
+    @(negedge mgmt_clk);
+    mgmt_rst_n = 1'b0;
+    repeat (record[1015:984]) @(negedge mgmt_clk);
+    mgmt_rst_n = 1'b1;
+
+    // First accepted cycle
+    repeat (2) @(negedge mgmt_clk);
+    if (mgmt_high != 2) begin
+      fail($sformatf("MGMT_PULSE at stimulus record %0d: %0d edges high before the read, not 2", index, mgmt_high));
+      return;
+    end
+    mgmt_rd_en = 1'b1;
+    mgmt_addr  = record[5:0];
+    @(negedge mgmt_clk);
+    mgmt_rd_en = 1'b0;
+    data       = mgmt_rd_data;
+    status_reads++;
+    if ((data & record[983:952]) !== record[951:920]) begin
+      fail($sformatf("MGMT_PULSE at stimulus record %0d: register 0x%02h reads 0x%h in the first accepted cycle, wanted (x & 0x%h) == 0x%h",
+                     index, record[5:0], data, record[983:952], record[951:920]));
+    end
+  endtask
 
   // ==========================================================================
   // Player
@@ -689,6 +726,13 @@ module txs_tb;
         end
         OP_MGMT_READ_FIRST: begin
           read_first(record);
+        end
+        OP_MGMT_PULSE: begin
+          automatic logic [1023:0] pulse_record = record;
+          automatic int            pulse_index  = i;
+          fork
+            mgmt_pulse(pulse_record, pulse_index);
+          join_none
         end
         default: begin
           fail($sformatf("stimulus record %0d has the unknown op 0x%02h", i, record[1023:1016]));

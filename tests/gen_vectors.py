@@ -713,6 +713,347 @@ def bist(scenario):
 
 
 # ============================================================================
+# Reset cases
+# ============================================================================
+# Minimum-length resets with an access in the first accepted cycle, resets
+# from random reachable states, and resets swept over the clock crossings.
+
+from model.txs_model import (  # noqa: E402
+    CORE_BITS, RESET_MGMT_CYCLES, UNRESET, WAKE, covering_clk_cycles)
+
+MGMT_PULSE = 11
+SHORT_RESET_WORDS = covering_clk_cycles(RESET_MGMT_CYCLES)
+PULSE_TAIL_WORDS = 40
+FAST_REGULATOR = 1
+
+# Offsets of the reset record in clk cycles. Mode sweeps count from the MODE
+# packet, reload sweeps from the status read that saw UNRESET (core) or WAKE
+# (management), status sweeps from the release of an anchoring core reset.
+MODE_CORE_OFFSETS = range(0, 41)
+MODE_MGMT_OFFSETS = range(-30, 11, 2)
+RELOAD_CORE_OFFSETS = range(4, 90)
+RELOAD_MGMT_OFFSETS = range(110, 206, 2)
+STATUS_CORE_OFFSETS = range(0, 64)
+STATUS_MGMT_OFFSETS = range(0, 66, 3)
+
+
+def short_reset(scenario, resets, words=None):
+    """Both or the core reset alone for 8 mgmt_clk cycles, rounded up to clk cycles"""
+    scenario.reset_on(resets)
+    (words or scenario.idle)(SHORT_RESET_WORDS)
+    scenario.reset_off(resets)
+
+
+def mgmt_pulse(scenario, address, mask=None, traffic=True):
+    """Management reset of exactly 8 mgmt_clk cycles and a read in its first accepted cycle"""
+    index = len(scenario.stimulus)
+    scenario.record(MGMT_PULSE, arg0=RESET_MGMT_CYCLES)
+    scenario.model.reset_on(2)
+    words = scenario.symbols if traffic else scenario.idle
+    words(SHORT_RESET_WORDS)
+    scenario.model.reset_off(2)
+    value, mask = scenario.model.pulse_first_read(address, mask)
+    scenario.stimulus[index] |= ((mask & ALL) << 952 | (value & ALL) << 920 | address)
+
+    # The bench reads on its own while these words go by
+    words(PULSE_TAIL_WORDS)
+    return value
+
+
+def any_packet(scenario, data):
+    """A packet whose outcome the model decides"""
+    scenario.record(WORD, valid=1, cfg=1, data=data)
+    scenario.model.last_decision = None
+    scenario.model.word(1, 1, data)
+    return scenario.model.last_decision
+
+
+def reserved_packet(scenario):
+    scenario.packet(encode_packet(15), REASON_OPCODE)
+
+
+def restart_with_taps(scenario, tap_set, sets, traffic=120):
+    scenario.wait_until_ready()
+    scenario.status_settled()
+    scenario.write_all(tap_set, sets)
+    scenario.load_and_swap(tap_set)
+    scenario.resume()
+    scenario.symbols(traffic)
+
+
+def reset_short(scenario):
+    narrow = scenario.narrow_sets()
+    wide = scenario.wide_sets()
+    scenario.setup(1, narrow)
+    scenario.symbols(100)
+
+    # Core reset in traffic, a symbol word in the first accepted cycle
+    reserved_packet(scenario)
+    scenario.symbols(30)
+    short_reset(scenario, 1, scenario.symbols)
+    scenario.symbols(40)
+    restart_with_taps(scenario, 1, narrow)
+
+    # Core reset in traffic, a WRITE in the first accepted cycle, then the
+    # rest of set 2 so that its samples show the write
+    short_reset(scenario, 1, scenario.symbols)
+    scenario.symbols(2)
+    scenario.write(2, 0, wide[0])
+    scenario.symbols(BUSY_WRITE - 1)
+    for dimension in range(1, 8):
+        scenario.write(2, dimension, wide[dimension])
+        scenario.symbols(BUSY_WRITE - 1)
+    scenario.wait_until_ready()
+    scenario.status_settled()
+    scenario.load_and_swap(2)
+    scenario.resume()
+    scenario.symbols(100)
+
+    # Management reset in traffic, STATUS in the first accepted cycle
+    reserved_packet(scenario)
+    scenario.symbols(10)
+    status = mgmt_pulse(scenario, STATUS, ALL)
+    if status & SEQ_STATE != state_code(REQ_OFF) or status & CORE_BITS:
+        raise AssertionError('%s: first STATUS read %#x' % (scenario.name, status))
+    scenario.wait_until_ready()
+    scenario.status_settled()
+    scenario.resume()
+    scenario.symbols(100)
+
+    # Management reset in traffic, DROPS in the first accepted cycle reads
+    # zero while the core still counts one drop
+    mgmt_pulse(scenario, DROPS, ALL)
+    scenario.wait_until_ready()
+    scenario.status_settled()
+    if scenario.model.drops != 1:
+        raise AssertionError('%s: the core should hold one drop' % scenario.name)
+    scenario.resume()
+    scenario.symbols(100)
+    scenario.drain()
+    scenario.status_settled()
+
+
+# Random reachable states, one for each reset: both, core alone, management
+# alone, then core and management again from the other sequencer states
+RANDOM_RESETS = (3, 1, 2, 1, 2)
+RANDOM_SETS = 6
+UNWRITTEN_SET = 50
+
+
+def random_state(scenario, ending):
+    """Taps, records, valid bits and drops from random packets, sequencer left at ending"""
+    rng = scenario.random
+    tap_sets = {tap_set: [scenario.random_taps() for _ in range(8)] for tap_set in range(RANDOM_SETS)}
+    for _ in range(rng.randint(8, 14)):
+        action = rng.choice(('write', 'write', 'write', 'broadcast', 'load', 'swap', 'reserved', 'bist'))
+        tap_set = rng.randrange(RANDOM_SETS)
+        if action == 'write':
+            dimensions = rng.sample(range(8), rng.randint(2, 8))
+            for dimension in dimensions:
+                any_packet(scenario, encode_packet(WRITE, dimension=dimension, tap_set=tap_set,
+                                                   tap_word=tap_sets[tap_set][dimension].word()))
+                scenario.symbols(rng.randint(BUSY_WRITE - 1, 4))
+        elif action == 'broadcast':
+            any_packet(scenario, encode_packet(WRITE, broadcast=True, tap_set=tap_set,
+                                               tap_word=tap_sets[tap_set][0].word()))
+            scenario.symbols(rng.randint(BUSY_BROADCAST - 1, 8))
+        elif action == 'load':
+            any_packet(scenario, encode_packet(LOAD, tap_set=tap_set))
+            scenario.symbols(rng.randint(BUSY_LOAD - 1, 40))
+        elif action == 'swap':
+            any_packet(scenario, encode_packet(SWAP))
+            scenario.symbols(rng.randint(BUSY_SWAP - 1, 30))
+        elif action == 'reserved':
+            any_packet(scenario, encode_packet(rng.randint(7, 15)))
+            scenario.symbols(rng.randint(1, 10))
+        elif not getattr(scenario, 'random_bist', False):
+            # One BIST a run is enough to clear valid bits, and it is slow to simulate
+            scenario.random_bist = True
+            scenario.bist(rng.random() < 0.5, True)
+            scenario.symbols(20)
+            scenario.idle(BUSY_BIST)
+
+    stopped = scenario.model.upper == 'stopped'
+    if ending == 'running':
+        if scenario.model.active is None:
+            any_packet(scenario, encode_packet(SWAP))
+            scenario.symbols(BUSY_SWAP - 1)
+        if stopped:
+            scenario.resume()
+        scenario.symbols(rng.randint(60, 120))
+    elif ending == 'off':
+        if stopped:
+            scenario.resume()
+        scenario.symbols(40)
+        scenario.mode(True)
+        scenario.symbols(40)
+        scenario.wait_until_off()
+        scenario.symbols(rng.randint(20, 60))
+    elif ending == 'waiting':
+        # A set loaded in 100G with the words of tiles 0 to 3 alone, so the
+        # return waits for the other four
+        scenario.mode(True)
+        scenario.symbols(40)
+        scenario.wait_until_off()
+        for dimension in range(4):
+            scenario.write(UNWRITTEN_SET, dimension, tap_sets[0][dimension])
+            scenario.symbols(BUSY_WRITE - 1)
+        scenario.load(UNWRITTEN_SET)
+        scenario.symbols(BUSY_LOAD - 1)
+        scenario.mode(False)
+        scenario.wait_status(SEQ_STATE | RETURN_WAIT, state_code(RELOAD) | RETURN_WAIT)
+        scenario.symbols(rng.randint(20, 60))
+    else:
+        scenario.symbols(rng.randint(20, 60))
+    return tap_sets
+
+
+def complete_return(scenario, tap_sets):
+    """Wait for ready, writing the words that the return waits for"""
+    model = scenario.model
+    if model.commanded_100g:
+        scenario.wait_until_off()
+        scenario.status_settled()
+        scenario.mode(False)
+    if not model.return_words_valid():
+        scenario.wait_status(SEQ_STATE | RETURN_WAIT, state_code(RELOAD) | RETURN_WAIT)
+        for tap_set in (model.active, model.shadow):
+            if tap_set is None:
+                continue
+            for dimension in range(4, 8):
+                if not model.valid[1][tap_set << 2 | dimension % 4]:
+                    scenario.write(tap_set, dimension, tap_sets[0][dimension])
+                    scenario.symbols(BUSY_WRITE - 1)
+    scenario.wait_until_ready()
+    scenario.status_settled()
+
+
+def reset_random(scenario):
+    endings = ('running', 'off', 'waiting', 'ready', 'running')
+    for resets, ending in zip(RANDOM_RESETS, endings):
+        tap_sets = random_state(scenario, ending)
+        before = scenario.model
+        valid_sets = [tap_set for tap_set in range(64)
+                      if all(before.valid[k // 4][tap_set << 2 | k % 4] for k in range(8))]
+
+        if resets == 2:
+            mgmt_pulse(scenario, STATUS)
+            complete_return(scenario, tap_sets)
+            if scenario.model.active is not None:
+                scenario.resume()
+                scenario.symbols(80)
+            if scenario.model.shadow is not None:
+                scenario.swap()
+                scenario.symbols(60)
+            continue
+
+        short_reset(scenario, resets, scenario.symbols)
+        scenario.symbols(30)
+        scenario.wait_until_ready()
+        scenario.status_settled()
+        if valid_sets:
+            scenario.load(valid_sets[0], expect=REASON_INVALID_SET)
+            scenario.symbols(10)
+        taps = tap_sets[scenario.random.randrange(RANDOM_SETS)]
+        scenario.write_all(1, taps)
+        scenario.load_and_swap(1)
+        scenario.resume()
+        scenario.symbols(80)
+
+    scenario.drain()
+    scenario.status_settled()
+
+
+# ============================================================================
+# Reset sweeps over the clock crossings
+# ============================================================================
+
+def sweep_mode(scenario):
+    """Resets across the crossing of a 100G request into the sequencer"""
+    for offset in MODE_MGMT_OFFSETS:
+        if offset < 0:
+            scenario.reset_on(2)
+            scenario.idle(-offset)
+            scenario.mode(True)
+            scenario.idle(SHORT_RESET_WORDS + offset - 1)
+            scenario.reset_off(2)
+        else:
+            scenario.mode(True)
+            scenario.idle(offset)
+            short_reset(scenario, 2)
+        scenario.wait_until_off()
+        scenario.mode(False)
+        scenario.wait_until_ready()
+    scenario.check(STATUS)
+
+    for offset in MODE_CORE_OFFSETS:
+        scenario.mode(True)
+        scenario.idle(offset)
+        short_reset(scenario, 1)
+        scenario.wait_until_ready()
+        scenario.check(STATUS)
+
+
+def sweep_reload(scenario):
+    """Resets across the reload request and done levels of an empty return"""
+    if not scenario.model.records_empty():
+        raise AssertionError('%s: the reload sweep needs empty records' % scenario.name)
+    scenario.mode(True)
+    scenario.wait_until_off()
+    scenario.mode(False)
+    for offset in RELOAD_CORE_OFFSETS:
+        scenario.wait_status(SEQ_STATE, state_code(UNRESET))
+        scenario.idle(offset)
+        short_reset(scenario, 1)
+    for offset in RELOAD_MGMT_OFFSETS:
+        scenario.wait_status(SEQ_STATE, state_code(WAKE))
+        scenario.idle(offset)
+        short_reset(scenario, 2)
+    scenario.wait_until_ready()
+    scenario.check(STATUS)
+
+
+def sweep_status(scenario):
+    """Resets across the status copy handshake, with the sequencer parked in REQ_OFF"""
+    scenario.regulator(REGULATOR_STUCK_LOW)
+    for resets, offsets in ((1, STATUS_CORE_OFFSETS), (2, STATUS_MGMT_OFFSETS)):
+        for offset in offsets:
+            short_reset(scenario, 1)
+            scenario.idle(2)
+            reserved_packet(scenario)
+            scenario.idle(offset)
+            short_reset(scenario, resets)
+            scenario.idle(2)
+            reserved_packet(scenario)
+            scenario.mgmt_wait(26)
+            scenario.check(DROPS)
+            scenario.check(STATUS)
+
+    # Back to a regulator that answers, once the time-out has settled REQ_OFF
+    scenario.wait_status(ACK_HIGH_TIMEOUT, ACK_HIGH_TIMEOUT, timeout=1400)
+    scenario.regulator(REGULATOR_NORMAL, FAST_REGULATOR)
+
+
+def reset_sweep(scenario):
+    narrow = scenario.narrow_sets()
+    scenario.regulator(REGULATOR_NORMAL, FAST_REGULATOR)
+    sweep_mode(scenario)
+    sweep_reload(scenario)
+    sweep_status(scenario)
+    restart_with_taps(scenario, 1, narrow, traffic=100)
+    scenario.drain()
+    scenario.status_settled()
+
+
+RESET_SEED = 20460
+RESET_RUNS = {
+    'reset_short': reset_short,
+    'reset_random': reset_random,
+    'reset_sweep': reset_sweep,
+}
+
+
+# ============================================================================
 # Netlist runs
 # ============================================================================
 # These runs belong to the netlist simulations of tests/netlist, not to the
@@ -942,6 +1283,13 @@ def generate(folder):
         (folder / (name + '.exp.hex')).write_text(expected)
         if scenario.faults:
             (folder / (name + '.faults.hex')).write_text(scenario.fault_file())
+    for index, (name, run) in enumerate(RESET_RUNS.items()):
+        scenario = Scenario(name, RESET_SEED + index)
+        run(scenario)
+        scenario.finish()
+        stimulus, expected = scenario.files()
+        (folder / (name + '.stim.hex')).write_text(stimulus)
+        (folder / (name + '.exp.hex')).write_text(expected)
     for index, (name, run) in enumerate(TILE_RUNS.items()):
         scenario = TileScenario(name, TILE_SEED + index)
         run(scenario)

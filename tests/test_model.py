@@ -15,7 +15,7 @@ sys.path.insert(0, str(ROOT))
 from model import txs_model as m  # noqa: E402
 
 RUNS = ('workload', 'packets', 'power', 'handshake', 'reset_core', 'reset_mgmt',
-        'reset_both', 'bist')
+        'reset_both', 'bist', 'reset_short', 'reset_random', 'reset_sweep')
 TILE_RUNS = ('tile_taps',)
 
 NARROW = m.TapSet((-2, 4, -8, 14, -29, 96, 96, -29, 14, -8, 4, -2), (72, -14, 4), 3, 6)
@@ -791,6 +791,74 @@ def test_tile_reset_clears_taps_and_words_in_flight():
 
 
 # ============================================================================
+# Reset cases
+# ============================================================================
+
+def test_shortest_reset_in_clk_cycles():
+    assert m.covering_clk_cycles(m.RESET_MGMT_CYCLES) == 70
+    assert 69 * m.CLK_PERIOD < m.RESET_MGMT_CYCLES * m.MGMT_PERIOD <= 70 * m.CLK_PERIOD
+
+
+def test_packets_from_r_minus_9_leave_nothing():
+    model = configured_model()
+    model.mgmt_wait(24)
+    model.reset_on(1)
+    model.word(0, 0, 0, 70)
+    model.reset_off(1)
+    settle_ready(model)
+    masks = {m.DROPS: 0xFFFFFFFF, m.SETS: 1 << 6 | 1 << 14, m.VALID: 0xFFFFFFFF}
+    clean = [model.read_status(address, mask) for address, mask in masks.items()]
+
+    # The same reset with packets at edges R - 9 to R - 3
+    model = configured_model()
+    write_set(model, 2, WIDE)
+    for data in (load(2), m.encode_packet(9), MODE_100G, write(3, 0), RESUME):
+        send(model, data)
+    model.reset_on(1)
+    model.word(0, 0, 0, 70)
+    model.reset_off(1)
+    settle_ready(model)
+    assert [model.read_status(address, mask) for address, mask in masks.items()] == clean
+    assert model.read_status(m.STATUS, m.COMMANDED_100G | m.UPPER_RUNNING | m.DROP_ERROR) == 0
+    assert send(model, load(2)) == m.REASON_INVALID_SET
+
+
+def test_first_read_after_management_reset_has_cleared_copies():
+    model = configured_model()
+    assert send(model, m.encode_packet(9)) == m.REASON_OPCODE
+    model.mgmt_wait(24)
+    assert model.read_status(m.DROPS, 0xFFFFFFFF) == 1 | m.REASON_OPCODE << 16
+    model.reset_on(2)
+    idle(model, 70)
+    model.reset_off(2)
+    assert model.pulse_first_read(m.DROPS, 0xFFFFFFFF) == (0, 0xFFFFFFFF)
+    status, known = model.pulse_first_read(m.STATUS)
+    assert known & (m.CORE_BITS | m.RETURN_WAIT | m.SEQ_STATE | m.READY) == \
+        m.CORE_BITS | m.RETURN_WAIT | m.SEQ_STATE | m.READY
+    assert status & (m.CORE_BITS | m.RETURN_WAIT | m.READY) == 0
+    assert status & m.SEQ_STATE == m.REQ_OFF << 8
+    assert model.mgmt_read_first(m.SETS, 0xFFFFFFFF) == 0
+
+    # The copies hold core state again 20 cycles later
+    model.mgmt_wait(24)
+    assert model.read_status(m.DROPS, 0xFFFFFFFF) == 1 | m.REASON_OPCODE << 16
+
+
+def test_mode_during_a_pending_management_reset():
+    model = configured_model()
+    model.reset_on(2)
+    idle(model, 20)
+    assert send(model, MODE_100G) == 0
+    idle(model, 49)
+    model.reset_off(2)
+    settle_off(model)
+    assert model.read_status(m.STATUS, m.MODE_100G | m.SEQ_STATE) == m.MODE_100G | m.OFF << 8
+    assert send(model, MODE_200G) == 0
+    settle_ready(model)
+    assert send(model, RESUME) == 0
+
+
+# ============================================================================
 # Vector files
 # ============================================================================
 
@@ -817,11 +885,27 @@ def field(value, high, low):
     return (value >> low) & ((1 << (high - low + 1)) - 1)
 
 
+def replay_pulse(model, pulse, valid, cfg, data, count):
+    """Words of a record while a management reset pulse runs, then its first read"""
+    for _ in range(max(count, 1)):
+        if pulse is not None and pulse[0] == 0:
+            value, _ = model.pulse_first_read(pulse[1], pulse[2])
+            assert value == pulse[3]
+            pulse = None
+        model.word(valid, cfg, data)
+        if pulse is not None:
+            pulse[0] -= 1
+            if pulse[0] == 0:
+                model.reset_off(2)
+    return pulse
+
+
 @pytest.mark.parametrize('run', RUNS)
 def test_vectors_replay(run):
     """Drive a fresh model from the stimulus file alone and compare both files"""
     cases = ROOT / 'tests' / 'cases'
     model = m.TxsModel()
+    pulse = None
     for value in records(cases / (run + '.stim.hex')):
         op = field(value, 1023, 1016)
         arg0, arg1, arg2 = field(value, 1015, 984), field(value, 983, 952), field(value, 951, 920)
@@ -829,8 +913,13 @@ def test_vectors_replay(run):
         if op == 0x00:
             model.end()
             break
-        if op == 0x01:
+        if op == 0x01 and pulse is not None:
+            pulse = replay_pulse(model, pulse, field(value, 192, 192), field(value, 193, 193), data, arg0)
+        elif op == 0x01:
             model.word(field(value, 192, 192), field(value, 193, 193), data, arg0)
+        elif op == 0x0B:
+            model.reset_on(2)
+            pulse = [m.covering_clk_cycles(arg0), data & 0x3F, arg1, arg2]
         elif op == 0x02:
             model.wait_status(arg0, arg1, arg2, data & 0xFFFFFFFF)
         elif op == 0x03:
