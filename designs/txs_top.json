@@ -47,7 +47,10 @@
       "+test=reset_core",
       "+test=reset_mgmt",
       "+test=reset_both",
-      "+test=bist"
+      "+test=bist",
+      "+test=reset_short",
+      "+test=reset_random",
+      "+test=reset_sweep"
     ]
   },
   "spec": "doc/specification.rst",

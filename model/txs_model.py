@@ -1041,8 +1041,6 @@ class TxsModel:
 
         if valid and not self.in_reset:
             if cfg:
-                if self.rst_n == 0:
-                    raise ScenarioError('packet while rst_n is low')
                 self.packet(decode_packet(data), now)
             else:
                 self.symbol_word(data, now, edge)

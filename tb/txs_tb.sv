@@ -32,6 +32,7 @@ module txs_tb;
   localparam logic [7:0] OP_MEASURE         = 8'h09;
   localparam logic [7:0] OP_MGMT_READ_FIRST = 8'h0A;
   localparam logic [7:0] OP_MGMT_PULSE      = 8'h0B;
+  localparam logic [7:0] OP_WAIT_EXACT      = 8'h0C;
 
   // Expected operations
   localparam logic [7:0] EXPECT_END    = 8'h00;
@@ -192,7 +193,7 @@ module txs_tb;
         fail($sformatf("the stimulus file ends at record %0d without an END record", i));
         return;
       end
-      if (stimulus[i][1023:1016] > OP_MGMT_PULSE) begin
+      if (stimulus[i][1023:1016] > OP_WAIT_EXACT) begin
         fail($sformatf("stimulus record %0d has the unknown op 0x%02h", i, stimulus[i][1023:1016]));
         return;
       end
@@ -471,6 +472,35 @@ module txs_tb;
     end
   endtask
 
+  // WAIT_STATUS with a read in every mgmt_clk cycle, so that it ends a fixed
+  // time after the register changes. Sweeps place their resets from here.
+  task automatic wait_exact(input logic [1023:0] record);
+    logic [31:0] data;
+    int unsigned elapsed;
+
+    idle_cycle();
+    @(negedge mgmt_clk);
+    mgmt_rd_en = 1'b1;
+    mgmt_addr  = record[989:984];
+    elapsed    = 0;
+    forever begin
+      @(negedge mgmt_clk);
+      elapsed++;
+      data = mgmt_rd_data;
+      status_reads++;
+      if ((data & record[983:952]) === record[951:920]) begin
+        break;
+      end
+      if (elapsed >= record[31:0]) begin
+        mgmt_rd_en = 1'b0;
+        fail($sformatf("WAIT_EXACT at stimulus record %0d: register 0x%02h reads 0x%h after %0d mgmt cycles, wanted (x & 0x%h) == 0x%h",
+                       current_record, record[989:984], data, elapsed, record[983:952], record[951:920]));
+        return;
+      end
+    end
+    mgmt_rd_en = 1'b0;
+  endtask
+
   // ==========================================================================
   // Player
   // ==========================================================================
@@ -726,6 +756,9 @@ module txs_tb;
         end
         OP_MGMT_READ_FIRST: begin
           read_first(record);
+        end
+        OP_WAIT_EXACT: begin
+          wait_exact(record);
         end
         OP_MGMT_PULSE: begin
           automatic logic [1023:0] pulse_record = record;

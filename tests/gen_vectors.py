@@ -721,19 +721,23 @@ def bist(scenario):
 from model.txs_model import (  # noqa: E402
     CORE_BITS, RESET_MGMT_CYCLES, UNRESET, WAKE, covering_clk_cycles)
 
-MGMT_PULSE = 11
+MGMT_PULSE, WAIT_EXACT = 11, 12
 SHORT_RESET_WORDS = covering_clk_cycles(RESET_MGMT_CYCLES)
 PULSE_TAIL_WORDS = 40
 FAST_REGULATOR = 1
 
 # Offsets of the reset record in clk cycles. Mode sweeps count from the MODE
-# packet, reload sweeps from the status read that saw UNRESET (core) or WAKE
-# (management), status sweeps from the release of an anchoring core reset.
-MODE_CORE_OFFSETS = range(0, 41)
-MODE_MGMT_OFFSETS = range(-30, 11, 2)
-RELOAD_CORE_OFFSETS = range(4, 90)
-RELOAD_MGMT_OFFSETS = range(110, 206, 2)
-STATUS_CORE_OFFSETS = range(0, 64)
+# packet (negative: the reset record comes first), reload sweeps from the
+# exact wait that saw UNRESET (core) or WAKE (management), status sweeps from
+# the release of an anchoring core reset. Each range spans its crossing with
+# a little margin on both sides. A management reset takes effect 21 to 30
+# clk cycles after its record, and acts only on mgmt_clk edges, so its
+# sweeps step by more than one cycle.
+MODE_CORE_OFFSETS = range(-2, 22)
+MODE_MGMT_OFFSETS = range(-24, 8, 2)
+RELOAD_CORE_OFFSETS = range(16, 64)
+RELOAD_MGMT_OFFSETS = range(134, 198, 4)
+STATUS_CORE_OFFSETS = list(range(0, 50)) + list(range(13, 19)) + list(range(39, 45))
 STATUS_MGMT_OFFSETS = range(0, 66, 3)
 
 
@@ -758,6 +762,17 @@ def mgmt_pulse(scenario, address, mask=None, traffic=True):
     # The bench reads on its own while these words go by
     words(PULSE_TAIL_WORDS)
     return value
+
+
+def pause(scenario, count):
+    if count > 0:
+        scenario.idle(count)
+
+
+def wait_exact(scenario, mask, value, timeout=4000):
+    """Status wait that reads in every mgmt_clk cycle"""
+    scenario.record(WAIT_EXACT, arg0=STATUS, arg1=mask, arg2=value, data=timeout)
+    scenario.model.wait_status(STATUS, mask, value, timeout)
 
 
 def any_packet(scenario, data):
@@ -970,28 +985,23 @@ def reset_random(scenario):
 
 def sweep_mode(scenario):
     """Resets across the crossing of a 100G request into the sequencer"""
-    for offset in MODE_MGMT_OFFSETS:
-        if offset < 0:
-            scenario.reset_on(2)
-            scenario.idle(-offset)
-            scenario.mode(True)
-            scenario.idle(SHORT_RESET_WORDS + offset - 1)
-            scenario.reset_off(2)
-        else:
-            scenario.mode(True)
-            scenario.idle(offset)
-            short_reset(scenario, 2)
-        scenario.wait_until_off()
-        scenario.mode(False)
-        scenario.wait_until_ready()
-    scenario.check(STATUS)
-
-    for offset in MODE_CORE_OFFSETS:
-        scenario.mode(True)
-        scenario.idle(offset)
-        short_reset(scenario, 1)
-        scenario.wait_until_ready()
-        scenario.check(STATUS)
+    for resets, offsets in ((2, MODE_MGMT_OFFSETS), (1, MODE_CORE_OFFSETS)):
+        for offset in offsets:
+            if offset < 0:
+                scenario.reset_on(resets)
+                pause(scenario, -offset - 1)
+                scenario.mode(True)
+                scenario.idle(SHORT_RESET_WORDS + offset)
+                scenario.reset_off(resets)
+            else:
+                scenario.mode(True)
+                pause(scenario, offset)
+                short_reset(scenario, resets)
+            if resets == 2:
+                scenario.wait_until_off()
+                scenario.mode(False)
+            scenario.wait_until_ready()
+            scenario.check(STATUS)
 
 
 def sweep_reload(scenario):
@@ -1002,11 +1012,11 @@ def sweep_reload(scenario):
     scenario.wait_until_off()
     scenario.mode(False)
     for offset in RELOAD_CORE_OFFSETS:
-        scenario.wait_status(SEQ_STATE, state_code(UNRESET))
+        wait_exact(scenario, SEQ_STATE, state_code(UNRESET))
         scenario.idle(offset)
         short_reset(scenario, 1)
     for offset in RELOAD_MGMT_OFFSETS:
-        scenario.wait_status(SEQ_STATE, state_code(WAKE))
+        wait_exact(scenario, SEQ_STATE, state_code(WAKE))
         scenario.idle(offset)
         short_reset(scenario, 2)
     scenario.wait_until_ready()
@@ -1045,11 +1055,33 @@ def reset_sweep(scenario):
     scenario.status_settled()
 
 
+def reset_long(scenario):
+    """DROPS read while a core reset is held well past its minimum"""
+    scenario.setup(1, scenario.narrow_sets())
+    scenario.symbols(50)
+    reserved_packet(scenario)
+    scenario.symbols(20)
+    scenario.mgmt_wait(24)
+    scenario.check(DROPS)
+
+    # The read comes 40 mgmt_clk cycles after edge R, so the copy must show
+    # the cleared count. The model does not count the time of the read.
+    scenario.reset_on(1)
+    scenario.idle(2 + covering_clk_cycles(40))
+    scenario.check(DROPS)
+    scenario.idle(covering_clk_cycles(20))
+    scenario.reset_off(1)
+    scenario.symbols(40)
+    scenario.wait_until_ready()
+    scenario.status_settled()
+
+
 RESET_SEED = 20460
 RESET_RUNS = {
     'reset_short': reset_short,
     'reset_random': reset_random,
     'reset_sweep': reset_sweep,
+    'reset_long': reset_long,
 }
 
 

@@ -15,7 +15,7 @@ sys.path.insert(0, str(ROOT))
 from model import txs_model as m  # noqa: E402
 
 RUNS = ('workload', 'packets', 'power', 'handshake', 'reset_core', 'reset_mgmt',
-        'reset_both', 'bist', 'reset_short', 'reset_random', 'reset_sweep')
+        'reset_both', 'bist', 'reset_short', 'reset_random', 'reset_sweep', 'reset_long')
 TILE_RUNS = ('tile_taps',)
 
 NARROW = m.TapSet((-2, 4, -8, 14, -29, 96, 96, -29, 14, -8, 4, -2), (72, -14, 4), 3, 6)
@@ -920,7 +920,7 @@ def test_vectors_replay(run):
         elif op == 0x0B:
             model.reset_on(2)
             pulse = [m.covering_clk_cycles(arg0), data & 0x3F, arg1, arg2]
-        elif op == 0x02:
+        elif op in (0x02, 0x0C):
             model.wait_status(arg0, arg1, arg2, data & 0xFFFFFFFF)
         elif op == 0x03:
             assert model.read_status(arg0, arg1) == arg2
