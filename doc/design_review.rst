@@ -50,7 +50,10 @@ DR-06 high     100G then 200G 74 ns later: the    Each handshake phase runs to i
 DR-07 high     rst_n alone with the rail off      Clamps pass only with a sequencer     bench runs
                opens the clamps on floating       flag and a core flag, both reset to   ``reset_core``,
                outputs; mgmt_rst_n alone brings   clamped. After either reset the       ``reset_mgmt``,
-               the rail back under a 100G core.   sequencer starts clamped.             ``reset_both``
+               the rail back under a 100G core.   sequencer starts clamped.             ``reset_both``,
+                                                                                        ``reset_short``,
+                                                                                        ``reset_random``,
+                                                                                        ``reset_sweep``
 DR-08 medium   Set 9 pending across an off-on     The top records active and shadow     bench run ``power``
                cycle leaves dimensions on         sets. The return loads the active
                different sets.                    set, swaps tiles 4 to 7 alone and
@@ -62,16 +65,16 @@ DR-10 medium   SLVT counted once per netlist      Each level held to 25%, and th
                                                   times.
 DR-11 medium   LANES = 14 breaks the 192 and      LANES stays 12 and an off count       trial synthesis count
                768-bit buses.                     corrects the planned size.            (runs record)
-DR-12 high     The return waits for valid taps    WRITE is accepted while the return    bench run ``power``
-               while every tap write is refused,  waits. LOAD, SWAP and BIST are
+DR-12 high     The return waits for valid taps    WRITE is accepted while the return    bench runs ``power``
+               while every tap write is refused,  waits. LOAD, SWAP and BIST are        and ``reset_random``
                so it never ends (also at cold     refused while the sequencer is busy.
                start).
 DR-13 high     Rewriting the active set in 100G   WRITE to a valid word of the active   bench run ``packets``
                makes the return load new taps     or shadow set is refused and counted.
                into tiles 4 to 7 only.
-DR-14 high     A reset while the rail is falling  After any reset the sequencer runs    bench run ``handshake``
-               is read as a rail in regulation.   one full handshake (ack high, then    and ``reset_core``
-                                                  low) before the return.
+DR-14 high     A reset while the rail is falling  After any reset the sequencer runs    bench runs ``handshake``,
+               is read as a rail in regulation.   one full handshake (ack high, then    ``reset_core`` and
+                                                  low) before the return.               ``reset_sweep``
 DR-15 high     One WRITE after a BIST sets the    One valid bit per SRAM word. The      bench run ``power``
                single taps-valid bit, so the      return waits for the words that it
                return loads erased taps.          loads; LOAD needs every word valid.

@@ -441,9 +441,9 @@ bits. The tiles keep their taps.
 
 Both resets are asynchronous at the pins and synchronized inside by two
 flip-flops of their own clock. Each must be held low for at least 8
-``mgmt_clk`` cycles (51.2 ns) while both clocks run. That covers the
-synchronizers of both domains, the tile pipelines, and the handshakes between
-the domains.
+``mgmt_clk`` cycles (51.2 ns, or 70 ``clk`` cycles) while both clocks run.
+That covers the synchronizers of both domains, the tile pipelines, and the
+handshakes between the domains.
 
 9.1 Core reset alone
 --------------------
@@ -453,6 +453,11 @@ The core reset takes effect at the third rising edge of ``clk`` at which
 later is discarded, and its sample word never appears. From edge R
 ``smp_valid`` is low. Symbol words and packets are accepted again from the
 third rising edge of ``clk`` at which ``rst_n`` is sampled high.
+
+A packet sampled at edge R-9 or later may act before the reset or not. This
+includes the two edges before R that already sample ``rst_n`` low. The reset
+undoes whatever such a packet did, so only the contents of SRAM words can
+differ, and those words are invalid after the reset.
 
 A core reset clears the tiles (taps, precoder state and histories), the packet
 decoder, the SRAM engine (aborting any command or BIST), the valid bits, the
@@ -475,6 +480,14 @@ sees the sequencer leave ON, so dimensions 4 to 7 stay at zero until the next
 restart word. ``mgmt_rd_en`` is
 accepted again from the third rising edge of ``mgmt_clk`` at which
 ``mgmt_rst_n`` is sampled high.
+
+A read in that first accepted cycle returns the restarted sequencer in
+STATUS bits 0 to 11, and zero in STATUS bits 12 to 22 and in every register
+from DROPS on, because the copies are cleared and are refilled only from that
+cycle on. Until 16 ``mgmt_clk`` cycles after it, a core field may read zero or
+a value from before the reset. A MODE packet that arrives while the reset is
+on its way to the sequencer is accepted as usual, and the restarted sequencer
+reads the commanded mode when it reaches OFF.
 
 9.3 Both resets
 ---------------

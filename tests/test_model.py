@@ -823,7 +823,7 @@ def test_packets_from_r_minus_9_leave_nothing():
     assert send(model, load(2)) == m.REASON_INVALID_SET
 
 
-def test_first_read_after_management_reset_has_cleared_copies():
+def test_first_read_after_mgmt_reset_shows_cleared_copies():
     model = configured_model()
     assert send(model, m.encode_packet(9)) == m.REASON_OPCODE
     model.mgmt_wait(24)

@@ -1,0 +1,109 @@
+.. ==========================================================================
+.. 10_reset_cases.rst
+.. Reset runs across states and clock crossings
+.. ==========================================================================
+
+===========================
+Run 10: Reset Cases
+===========================
+
+Three bench runs were added for the reset cases of the statement of work.
+``reset_short`` applies each reset alone at its minimum length in traffic,
+with an access in the first accepted cycle. ``reset_random`` reaches five
+random states by packets alone and then applies both resets, the core reset
+or the management reset. ``reset_sweep`` places core and management resets
+across the three crossings between the clocks. Every run is checked against
+the model, and all three pass on the frozen RTL in Verilator.
+
+The bench gained two operations in a section of its own. ``MGMT_PULSE``
+holds ``mgmt_rst_n`` low for exactly 8 ``mgmt_clk`` cycles while the player
+goes on driving words, and reads a register in the first accepted cycle.
+``WAIT_EXACT`` is a status wait that reads in every ``mgmt_clk`` cycle, so
+the sweeps that start from it land within one ``clk`` cycle of the same
+point of the crossing. The older ``RESET_OFF`` of the management reset
+releases at the next ``mgmt_clk`` falling edge, so its resets last 8 or 9
+cycles.
+
+Four points were settled in the interface specification (section 9) and in
+the model before the runs were written. They are listed below.
+
+========================================== ================================================
+Point                                      Settled as
+========================================== ================================================
+shortest core reset in ``clk`` cycles      70 cycles (51.85 ns), the first whole number of
+                                           cycles that lasts 8 ``mgmt_clk`` cycles
+packet from edge R-9 of a core reset on    may act or not, also at the two edges that
+                                           already sample ``rst_n`` low; the reset undoes
+                                           it, and only SRAM contents can differ, which are
+                                           invalid
+first read after a management reset        restarted sequencer in STATUS bits 0 to 11, zero
+                                           in every core field; core state again from 16
+                                           cycles later
+MODE before a management reset acts        accepted; the restarted sequencer reads the mode
+                                           in OFF
+========================================== ================================================
+
+The sweep offsets were cut with a probe build, a copy of the bench that
+traced the synchronizer and handshake flip-flops (not part of the project).
+A placement covers a state of a crossing when the reset acts while the
+crossing's flip-flops on both sides hold that state. The table below counts
+the states that occur in undisturbed crossings and those that the
+placements hit.
+
+================================= ========== ========== ====== ====
+Crossing                          Reset      Placements States Hit
+================================= ========== ========== ====== ====
+100G request into the sequencer   core       24         4      4
+100G request into the sequencer   management 16         3      3
+reload request and done levels    core       48         12     12
+reload request and done levels    management 16         5      5
+status copy handshake             core       62         10     10
+status copy handshake             management 22         4      4
+================================= ========== ========== ====== ====
+
+Counted in ``clk`` cycles, the core resets of the mode sweep fall on every
+cycle from 0 to 22 after the request rises (the crossing ends at 21 or 22),
+and those of the status sweep on every cycle from 0 to 45 of one handshake.
+The first pass of the reload and status sweeps missed four one-cycle states,
+because the two clocks drift and each placement may land one cycle early or
+late. A few offsets around those states are therefore repeated.
+
+A fifth run, ``reset_long``, shows a disagreement between the RTL and
+section 7 of the interface, which says that the copies follow a core reset
+within 16 ``mgmt_clk`` cycles. The run holds a core reset for 60 cycles and
+reads DROPS 40 cycles after edge R. The RTL still returns the count from
+before the reset:
+
+.. code-block:: text
+
+   BENCH FAIL CHECK_STATUS at stimulus record 133: register 0x02 reads
+   0x00060001, wanted (x & 0xffffffff) == 0x00000000
+
+In ``txs_status.sv`` the snapshot loads only while ``rst_n`` is high, so
+the management side keeps the last copy for as long as the core reset is
+held. At the minimum length the copies still follow in time. The RTL was
+not changed, and the run is left out of the bench list. Either the
+specification counts the 16 cycles from the release of a core reset, or the
+snapshot takes the reset values while the reset is held.
+
+The bench figures before and after are given below. Wall times were
+measured with the Verilator build of ``make bench-verilator`` on this
+machine, one run at a time.
+
+================================= ============ ================
+Figure                            Before       After
+================================= ============ ================
+bench runs                        8            11
+wall time of all runs             14.3 s       21.4 s
+wall time of ``reset_short``      --           0.4 to 0.6 s
+wall time of ``reset_random``     --           0.8 to 0.9 s
+wall time of ``reset_sweep``      --           4.5 to 5.7 s
+model tests                       92           100
+================================= ============ ================
+
+The model bounds the three runs at 5,900, 11,400 and 94,500 ``clk`` cycles.
+
+Not covered: the sweeps use an empty return, so a reset during the loads of
+a non-empty reload is reached only by the random starts. A management reset
+that meets a MODE 200G command was not swept. The runs were not simulated on
+the netlists or in the second simulator.
