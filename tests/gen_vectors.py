@@ -732,7 +732,8 @@ FAST_REGULATOR = 1
 # the release of an anchoring core reset. Each range spans its crossing with
 # a little margin on both sides. A management reset takes effect 21 to 30
 # clk cycles after its record, and acts only on mgmt_clk edges, so its
-# sweeps step by more than one cycle.
+# sweeps step by more than one cycle. A core reset lands within one clk cycle
+# of its point, so the core sweeps repeat the offsets near one-cycle states.
 MODE_CORE_OFFSETS = range(-2, 22)
 MODE_MGMT_OFFSETS = range(-24, 8, 2)
 RELOAD_CORE_OFFSETS = range(16, 64)
@@ -748,19 +749,19 @@ def short_reset(scenario, resets, words=None):
     scenario.reset_off(resets)
 
 
-def mgmt_pulse(scenario, address, mask=None, traffic=True):
-    """Management reset of exactly 8 mgmt_clk cycles and a read in its first accepted cycle"""
+def mgmt_pulse(scenario, address, mask=None):
+    """Management reset of exactly 8 mgmt_clk cycles in traffic, and a read in its
+    first accepted cycle"""
     index = len(scenario.stimulus)
     scenario.record(MGMT_PULSE, arg0=RESET_MGMT_CYCLES)
     scenario.model.reset_on(2)
-    words = scenario.symbols if traffic else scenario.idle
-    words(SHORT_RESET_WORDS)
+    scenario.symbols(SHORT_RESET_WORDS)
     scenario.model.reset_off(2)
     value, mask = scenario.model.pulse_first_read(address, mask)
     scenario.stimulus[index] |= ((mask & ALL) << 952 | (value & ALL) << 920 | address)
 
     # The bench reads on its own while these words go by
-    words(PULSE_TAIL_WORDS)
+    scenario.symbols(PULSE_TAIL_WORDS)
     return value
 
 
