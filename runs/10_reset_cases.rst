@@ -102,6 +102,11 @@ model tests                       92           100
 ================================= ============ ================
 
 The model bounds the three runs at 5,900, 11,400 and 94,500 ``clk`` cycles.
+In ``signoff run signoff/txs_top.toml --only bench,coverage -j 4`` (output
+``build/so_reset``) the bench passed 15 of 15 items. The eleven runs took
+20.5 s there, of which the three new ones took 0.34, 0.86 and 4.50 s.
+Coverage passed at 98.6 % of lines and 98.9 % of branches, the same as
+before, because the existing reset runs already reached the reset branches.
 
 Not covered: the sweeps use an empty return, so a reset during the loads of
 a non-empty reload is reached only by the random starts. A management reset
