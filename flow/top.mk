@@ -254,9 +254,11 @@ $(TOP_STAMP_DIR)/timing.sha: $(TOP_DIR)/place.odb FORCE
 	@$(call top_stamp,$< $(TOP_READ_INPUTS) flow/top_timing.tcl scripts/path_summary.py, \
 	  $(TOP_READ_SETTINGS))
 
+# The pictures run the GUI offscreen, because save_image draws highlights and
+# labels only there.
 $(REPORTS_DIR)/place.png: $(TOP_STAMP_DIR)/picture.sha
 	@$(call top_run,PICTURE=place PICTURE_RESOLUTION=0.12 QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -exit flow/top_picture.tcl,picture)
+	  openroad -gui -no_init -no_splash -exit flow/top_picture.tcl,picture)
 
 $(TOP_STAMP_DIR)/picture.sha: $(TOP_DIR)/place.odb FORCE
 	@$(call top_stamp,$(TOP_DIR)/place.def flow/top_picture.tcl,TECH_LEF LAYOUT_LEF_FILES)
@@ -318,7 +320,7 @@ $(TOP_STAMP_DIR)/gds.sha: $(TOP_DIR)/final.def FORCE
 
 $(REPORTS_DIR)/final.png: $(TOP_STAMP_DIR)/final_picture.sha
 	@$(call top_run,PICTURE=final PICTURE_RESOLUTION=0.45 QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -exit flow/top_picture.tcl,final_picture)
+	  openroad -gui -no_init -no_splash -exit flow/top_picture.tcl,final_picture)
 
 $(TOP_STAMP_DIR)/final_picture.sha: $(TOP_DIR)/final.def FORCE
 	@$(call top_stamp,$< flow/top_picture.tcl,TECH_LEF LAYOUT_LEF_FILES)
