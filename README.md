@@ -10,9 +10,15 @@ a top (`txs_top`) with two 256 x 128 tap SRAMs, memory BIST, in-band
 configuration packets, and a switched supply VDD_SW for tiles 4 to 7 with
 clamps and a rail-off handshake.
 
-![Routed top: SRAMs in the west margin, tiles 0 to 3 (south) and 4 to 7 (north, VDD_SW)](doc/images/txs_top_final.png)
+![Routed top: SRAMs in the west margin, tiles 0 to 3 (south) and 4 to 7 (north, VDD_SW), clamps above the north row, P1 in the west and P2 in the east](doc/images/txs_top_final.png)
 
-The picture shows the routed top of commit f5a55a9 (`make tile top`).
+The picture of the top was made by `make top-final-picture` from the routed
+top of commit d0c62b2. The power grid is hidden, the signal wires are grey,
+and the SRAMs, tiles, clamps, P1 and P2 are coloured as the legend gives.
+The picture of the tile below was made by `make tile-picture` from the routed
+tile of commit f5a55a9, with the supply nets hidden.
+
+![Routed tile](doc/images/txs_tile_final.png)
 
 ## Status
 
