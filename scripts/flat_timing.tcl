@@ -40,6 +40,7 @@ read_verilog $::env(FLAT_TOP_NETLIST)
 # ============================================================================
 
 set summary [list [format "%-12s %-6s %12s %12s" Mode Corner "Setup (ps)" "Hold (ps)"]]
+set hold_paths {}
 set failed {}
 
 foreach entry $::env(FLAT_MODES) {
@@ -86,6 +87,20 @@ foreach entry $::env(FLAT_MODES) {
   set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
   set hold  [expr {[sta::worst_slack_cmd min] * 1e12}]
   lappend summary [format "%-12s %-6s %12.1f %12.1f" $mode $corner $setup $hold]
+
+  # Five worst hold paths of the mode, listed and then in full with both clock paths
+  set ends [lrange [find_timing_paths -path_delay min -group_path_count 5 -endpoint_path_count 1 -sort_by_slack] 0 4]
+  lappend hold_paths "" "Worst hold paths in $mode at $corner" [format "%10s  %s" "Slack (ps)" "Startpoint -> endpoint"]
+  foreach end $ends {
+    lappend hold_paths [format "%10.1f  %s -> %s" [get_property $end slack] \
+      [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+  }
+  foreach end $ends {
+    with_output_to_variable text {
+      report_checks -path_delay min -to [get_property $end endpoint] -format full_clock_expanded -digits 1
+    }
+    lappend hold_paths $text
+  }
   if {$setup < 0 || $hold < 0} {
     lappend failed $mode
     report_checks -path_delay min_max -format full_clock -digits 1 > $::env(FLAT_REPORT).$mode.paths
@@ -93,6 +108,7 @@ foreach entry $::env(FLAT_MODES) {
 }
 set report [open $::env(FLAT_REPORT) w]
 puts $report [join $summary \n]
+puts $report [join $hold_paths \n]
 close $report
 puts [join $summary \n]
 if {[llength $failed]} {
