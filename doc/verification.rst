@@ -164,6 +164,9 @@ Flat timing runs in on-chip-variation analysis, as sign-off does, so the
 derates of the constraints apply early and late on each clock path and the
 part that launch and capture share counts once. Hold at FF is 5.7 ps below
 the tile's own sign-off figure (9.8 ps) and 6.9 ps below the top's (11.0 ps).
+The worst hold paths run from the symbol ports into P1, whose input delays
+count from the mean clock arrival, and the tiles' registers move that mean
+in the flat netlist. Run 12 traces them.
 
 5 Notes
 =======

@@ -21,3 +21,4 @@ run,level,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc_count
 07,txs_top,detailed route,26.3,0.0,10.6,0,0,,,commit f5a55a9; flow figures at FF for hold
 07,txs_tile,sign-off,15.5,0.0,9.8,,0,2771.2,17625,make signoff on commit f5a55a9: SIGNOFF PASS
 07,txs_top,sign-off,24.7,0.0,11.0,,0,3055.6,23584,make signoff on commit f5a55a9: SIGNOFF PASS; IR VDD 0.797% VDD_SW 0.918% VSS 0.968%; clock slew 36.5 ps at TT
+12,txs_top,flat timing,21.5,,4.1,,,,,flat netlists of the sign-off layouts (commit f5a55a9): setup at SS and hold at FF; worst hold sym_cfg into P1 (13.7 ps in sign-off); tile pins within 1 ps of the Liberty

@@ -77,7 +77,10 @@ Open, or with little margin:
   (runs/07).
 - Top mutants stand exactly at the bar of 26 of 30. The survivors are listed
   in doc/test_plan.rst.
-- Flat hold at FF is +4.1 ps, 5.7 ps below the tile's own figure.
+- Flat hold at FF is +4.1 ps, on the symbol ports into P1. With the tiles
+  flattened, their registers move the mean clock arrival that the port
+  budgets count from, which costs 9.6 ps against the top's sign-off. The
+  tile's pins agree with its Liberty within 1 ps (runs/12).
 - The SRAM model is typical only, so the SRAM power (3.76 mW each, above the
   plan's 3 mW), the drop and the paths through the SRAMs are estimates.
 - Sign-off's DRC samples windows of each die, ASAP7 has no LVS deck (metal
