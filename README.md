@@ -10,9 +10,15 @@ a top (`txs_top`) with two 256 x 128 tap SRAMs, memory BIST, in-band
 configuration packets, and a switched supply VDD_SW for tiles 4 to 7 with
 clamps and a rail-off handshake.
 
-![Routed top: SRAMs in the west margin, tiles 0 to 3 (south) and 4 to 7 (north, VDD_SW)](doc/images/txs_top_final.png)
+![Routed top: SRAMs in the west margin, tiles 0 to 3 (south) and 4 to 7 (north, VDD_SW), clamps above the north row, P1 in the west and P2 in the east](doc/images/txs_top_final.png)
 
-The picture shows the routed top of commit f5a55a9 (`make tile top`).
+The picture of the top was made by `make top-final-picture` from the routed
+top of commit d0c62b2. The power grid is hidden, the signal wires are grey,
+and the SRAMs, tiles, clamps, P1 and P2 are coloured as the legend gives.
+The picture of the tile below was made by `make tile-picture` from the routed
+tile of commit f5a55a9, with the supply nets hidden.
+
+![Routed tile](doc/images/txs_tile_final.png)
 
 ## Status
 
@@ -71,7 +77,10 @@ Open, or with little margin:
   (runs/07).
 - Top mutants stand exactly at the bar of 26 of 30. The survivors are listed
   in doc/test_plan.rst.
-- Flat hold at FF is +4.1 ps, 5.7 ps below the tile's own figure.
+- Flat hold at FF is +4.1 ps, on the symbol ports into P1. With the tiles
+  flattened, their registers move the mean clock arrival that the port
+  budgets count from, which costs 9.6 ps against the top's sign-off. The
+  tile's pins agree with its Liberty within 1 ps (runs/12).
 - The SRAM model is typical only, so the SRAM power (3.76 mW each, above the
   plan's 3 mW), the drop and the paths through the SRAMs are estimates.
 - Sign-off's DRC samples windows of each die, ASAP7 has no LVS deck (metal
