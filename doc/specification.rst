@@ -210,9 +210,9 @@ West margin      64.4 um      symbol pins and P1, SRAM A (south) and SRAM B (nor
                               with their pins toward the tiles, decoder, tap engine, BIST
 Column channels  7.884 um     vertical wires only (no rows)
 Middle channel   11.88 um     192 symbol bits and the two tap buses
-South strip      24 um        samples of tiles 0 to 3, management logic, management and
+South strip      23.76 um     samples of tiles 0 to 3, management logic, management and
                               test pins, core clock pin at the centre
-North strip      16 um        clamps at the pins of tiles 4 to 7, their 384 sample bits
+North strip      18.36 um     clamps at the pins of tiles 4 to 7, their 384 sample bits
 East margin      18.7 um      P2 and the sample pins
 ================ ============ ================================================================
 
