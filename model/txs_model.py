@@ -614,11 +614,42 @@ class Sequencer:
         spans = self.timeline()
         phases = [spans[index].phase.status() for index in self.possible(time, before, spans)]
         value, known = merge_predictions(phases)
+        if self.exit_override == (INF, INF):
+            value, known = self.held_ack(time, before, value, known)
         copies = [(spans[index].phase.return_wait << 21, RETURN_WAIT)
                   for index in self.possible(time, COPY_AGE, spans)]
         wait_value, wait_known = merge_predictions(copies)
         known = known & ~RETURN_WAIT | wait_known
         return value & ~RETURN_WAIT | wait_value, known
+
+    def held_ack(self, time, before, value, known):
+        """Acknowledge while a reset holds the sequencer in REQ_OFF.
+
+        The request is high from the reset on, so the regulator may answer
+        before the release, and the synchronized acknowledge shows it.
+        """
+        phase = self.anchor
+        steady = self.steady_ack(phase.req)
+        if phase.ack is None or phase.ack == steady:
+            return value, known
+        earliest, latest = self.held_answer()
+        low, high = self.relative(time)
+        if high < earliest:
+            return value, known
+        if low - before > latest:
+            return value & ~SW_OFF_ACK | steady << 4, known
+        return value & ~SW_OFF_ACK, known & ~SW_OFF_ACK
+
+    def held_answer(self):
+        """Bounds of the acknowledge change that a reset of the sequencer started"""
+        if self.regulator == REGULATOR_NORMAL:
+            shortest, longest = self.handshake_time()
+        else:
+            shortest, longest = 0, 3 * MGMT_PERIOD
+        # A request already high before the reset may be answered at any time
+        if self.model.prior[0]:
+            shortest = 0
+        return self.entry[0] + shortest, self.entry[1] + longest
 
     def restarting(self, time):
         """True if a reset recorded earlier may not have reached the sequencer yet"""

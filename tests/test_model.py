@@ -844,6 +844,20 @@ def test_first_read_after_mgmt_reset_shows_cleared_copies():
     assert model.read_status(m.DROPS, 0xFFFFFFFF) == 1 | m.REASON_OPCODE << 16
 
 
+def test_acknowledge_rises_while_a_core_reset_is_held():
+    model = configured_model()
+    model.mgmt_wait(24)
+    model.reset_on(1)
+    idle(model, 2 + m.covering_clk_cycles(10))
+    assert model.read_status(m.STATUS, m.SW_OFF_REQ | m.SW_OFF_ACK | m.SEQ_STATE) == \
+        m.SW_OFF_REQ | m.REQ_OFF << 8
+    idle(model, m.covering_clk_cycles(30))
+    assert model.read_status(m.STATUS, m.SW_OFF_REQ | m.SW_OFF_ACK | m.SEQ_STATE) == \
+        m.SW_OFF_REQ | m.SW_OFF_ACK | m.REQ_OFF << 8
+    model.reset_off(1)
+    settle_ready(model)
+
+
 def test_mode_during_a_pending_management_reset():
     model = configured_model()
     model.reset_on(2)
