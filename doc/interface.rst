@@ -419,8 +419,9 @@ Registers are read with ``mgmt_rd_en`` high for one ``mgmt_clk`` cycle; the
 data appears on ``mgmt_rd_data`` in the next cycle and holds until the next
 read. An address that is not listed reads zero. Values of the core domain are
 copied continuously into the management domain; a read returns core state at
-most 16 ``mgmt_clk`` cycles old. A core reset clears them (the copies follow
-within that time).
+most 16 ``mgmt_clk`` cycles old. While a core reset is held, the copies keep
+the values copied before it took effect, and they show the cleared values at
+most 16 ``mgmt_clk`` cycles after its release edge A (section 9.1).
 
 The register map is given below.
 
@@ -515,7 +516,7 @@ The core reset takes effect at the third rising edge of ``clk`` at which
 ``rst_n`` is sampled low (edge R). Every symbol word sampled at edge R-9 or
 later is discarded, and its sample word never appears. From edge R
 ``smp_valid`` is low. Symbol words and packets are accepted again from the
-third rising edge of ``clk`` at which ``rst_n`` is sampled high.
+third rising edge of ``clk`` at which ``rst_n`` is sampled high (edge A).
 
 A packet sampled at edge R-9 or later may act before the reset or not. This
 includes the two edges before R that already sample ``rst_n`` low. The reset
@@ -525,8 +526,9 @@ differ, and those words are invalid after the reset.
 A core reset clears the tiles (taps, precoder state and histories), the packet
 decoder, the SRAM engine (aborting any command or BIST), the valid bits, the
 set records, the drop count and error, the BIST results, and the running flag
-of dimensions 4 to 7. The commanded mode becomes 200G. The sequencer restarts
-as in section 6.2, so the rail goes through one off and on cycle.
+of dimensions 4 to 7. The commanded mode becomes 200G. The status copies keep
+their values until edge A (section 7). The sequencer restarts as in section
+6.2, so the rail goes through one off and on cycle.
 
 9.2 Management reset alone
 --------------------------

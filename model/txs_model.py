@@ -814,6 +814,10 @@ def copied_fields(address):
     return 0
 
 
+COPIED_REGISTERS = ((STATUS, DROPS, SETS, VALID) + tuple(range(BIST_A, BIST_A + 5))
+                    + tuple(range(BIST_B, BIST_B + 5)))
+
+
 def merge_predictions(values):
     """Bits known where every (value, known) pair agrees"""
     value, known = values[0]
@@ -836,6 +840,13 @@ class Decision:
 class Bist:
     result: BistResult
     end: Time
+
+
+@dataclasses.dataclass
+class CopyHold:
+    """Status copies frozen by a core reset, until the window after its release"""
+    frozen: dict
+    release: Time = None
 
 
 class TxsModel:
@@ -863,6 +874,8 @@ class TxsModel:
         self.prior = (0, None)
         self.last_decision = None
         self.mgmt_release = None
+        self.copy_hold = None
+        self.return_wait_copy = (0, 0)
         self.clear_core()
 
     def clear_core(self):
@@ -899,10 +912,16 @@ class TxsModel:
             self.rst_n = 0
             self.core_reset_record = now
             entry = CORE_RESET_DELAY
+            value, known = self.sequencer.status(now.after(2 * CLK_PERIOD))
+            self.return_wait_copy = (value & RETURN_WAIT, known & RETURN_WAIT)
         if resets & 2:
             self.mgmt_rst_n = 0
             self.mgmt_reset_record = now
             self.held = False
+            # The management reset clears the copies, and a held core reset
+            # keeps them from refilling
+            if self.copy_hold is not None and self.hold_stage(now) != 'after':
+                self.copy_hold.frozen = {address: (0, 0) for address in COPIED_REGISTERS}
             if self.upper != 'stopped':
                 self.upper = 'stopped'
                 self.mask_window = (now.epoch, now.offset // CLK_PERIOD + MGMT_RESET_WINDOW)
@@ -921,6 +940,8 @@ class TxsModel:
             self.rst_n = 1
             release = CORE_RESET_DELAY
             self.check_reset_length(self.core_reset_record, now)
+            if self.copy_hold is not None:
+                self.copy_hold.release = now.after(2 * CLK_PERIOD)
         if resets & 2:
             self.mgmt_rst_n = 1
             self.check_reset_length(self.mgmt_reset_record, now)
@@ -1119,8 +1140,18 @@ class TxsModel:
         self.port = (0, self.port[1])
         self.in_reset = True
         self.mask_window = None
+        self.copy_hold = CopyHold(self.frozen_copies(now))
         self.clear_core()
-        self.event(now, 'all')
+
+    def frozen_copies(self, now):
+        """Copies as a core reset at edge R leaves them"""
+        if not self.mgmt_rst_n:
+            return {address: (0, 0) for address in COPIED_REGISTERS}
+        frozen = {address: self.predict(address, now) for address in COPIED_REGISTERS}
+        value, known = frozen[STATUS]
+        wait_value, wait_known = self.return_wait_copy
+        frozen[STATUS] = (value & ~RETURN_WAIT | wait_value, known & ~RETURN_WAIT | wait_known)
+        return frozen
 
     # ========================================================================
     # Packets
@@ -1359,6 +1390,10 @@ class TxsModel:
     def core_settle_time(self, now):
         times = [self.engine_until, self.load_until, self.swap_until, now]
         times += [bist.end for bist in self.bist if bist is not None]
+        if self.copy_hold is not None and self.hold_stage(now) != 'after':
+            if self.copy_hold.release is None:
+                raise ScenarioError('a status wait on core fields while a core reset is held')
+            times.append(self.copy_hold.release)
         latest = now
         for time in times:
             if self.clock.difference(time, latest)[1] > 0:
@@ -1381,6 +1416,31 @@ class TxsModel:
 
     def predict(self, address, now, settled=False, before=3 * MGMT_PERIOD):
         """Value and known mask of a status read"""
+        value, known = self.present(address, now, settled, before)
+        copied = copied_fields(address)
+        hold = self.copy_hold
+        if settled or not copied or hold is None:
+            return value, known
+        stage = self.hold_stage(now)
+        if stage == 'after':
+            return value, known
+        frozen_value, frozen_known = hold.frozen[address]
+        held = (value & ~copied | frozen_value & copied, known & ~copied | frozen_known & copied)
+        if stage == 'held':
+            return held
+        return merge_predictions([held, (value, known)])
+
+    def hold_stage(self, now):
+        """Copies held, possibly changing after the release, or following the core"""
+        release = self.copy_hold.release
+        if release is None:
+            return 'held'
+        if self.clock.difference(now, release)[0] >= COPY_AGE:
+            return 'after'
+        return 'window'
+
+    def present(self, address, now, settled, before):
+        """Prediction from the present core state and its events"""
         if address == ID:
             return ID_VALUE, 0xFFFFFFFF
         if address == STATUS:

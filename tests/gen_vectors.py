@@ -719,7 +719,7 @@ def bist(scenario):
 # from random reachable states, and resets swept over the clock crossings.
 
 from model.txs_model import (  # noqa: E402
-    CORE_BITS, RESET_MGMT_CYCLES, UNRESET, WAKE, covering_clk_cycles)
+    CORE_BITS, RESET_MGMT_CYCLES, UNRESET, WAKE, copied_fields, covering_clk_cycles)
 
 MGMT_PULSE, WAIT_EXACT = 11, 12
 SHORT_RESET_WORDS = covering_clk_cycles(RESET_MGMT_CYCLES)
@@ -1056,23 +1056,49 @@ def reset_sweep(scenario):
     scenario.status_settled()
 
 
+def copies(scenario, addresses):
+    """Copied fields of each register that the model fixes, and their mask"""
+    values = []
+    for address in addresses:
+        mask = scenario.known_mask(address)
+        fields = copied_fields(address) & mask
+        values.append((scenario.check(address, mask) & fields, fields))
+    return values
+
+
 def reset_long(scenario):
-    """DROPS read while a core reset is held well past its minimum"""
+    """Status copies through a core reset held well past its minimum"""
+    registers = (STATUS,) + CORE_REGISTERS
     scenario.setup(1, scenario.narrow_sets())
     scenario.symbols(50)
     reserved_packet(scenario)
     scenario.symbols(20)
     scenario.mgmt_wait(24)
-    scenario.check(DROPS)
+    before = copies(scenario, registers)
+    if any(fields != copied_fields(address) or not value
+           for address, (value, fields) in zip(registers, before)):
+        raise AssertionError('%s: every copied field should be known and set' % scenario.name)
 
-    # The read comes 40 mgmt_clk cycles after edge R, so the copy must show
-    # the cleared count. The model does not count the time of the read.
+    # Reads 40 mgmt_clk cycles after edge R still return the copies from
+    # before it. The model does not count the time of the reads.
     scenario.reset_on(1)
     scenario.idle(2 + covering_clk_cycles(40))
-    scenario.check(DROPS)
+    if copies(scenario, registers) != before:
+        raise AssertionError('%s: the held copies should keep the values from before the reset'
+                             % scenario.name)
     scenario.idle(covering_clk_cycles(20))
     scenario.reset_off(1)
+
+    # A symbol word in the first accepted cycle, a read while the copies may
+    # change, then the cleared values once they have followed
+    scenario.symbols(3)
+    scenario.check(DROPS, scenario.known_mask(DROPS))
     scenario.symbols(40)
+    scenario.mgmt_wait(24)
+    cleared = copies(scenario, registers)
+    if any(value for value, _ in cleared) or cleared[1][1] != ALL \
+            or cleared[0][1] != copied_fields(STATUS):
+        raise AssertionError('%s: STATUS and DROPS should show the cleared core' % scenario.name)
     scenario.wait_until_ready()
     scenario.status_settled()
 

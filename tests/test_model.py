@@ -844,6 +844,28 @@ def test_first_read_after_mgmt_reset_shows_cleared_copies():
     assert model.read_status(m.DROPS, 0xFFFFFFFF) == 1 | m.REASON_OPCODE << 16
 
 
+def test_core_reset_holds_the_copies_until_its_release():
+    model = configured_model()
+    assert send(model, m.encode_packet(9)) == m.REASON_OPCODE
+    model.mgmt_wait(24)
+    counted = 1 | m.REASON_OPCODE << 16
+    model.reset_on(1)
+    idle(model, 2 + m.covering_clk_cycles(40))
+    assert model.read_status(m.DROPS, 0xFFFFFFFF) == counted
+    assert model.read_status(m.STATUS, m.CORE_BITS) == m.UPPER_RUNNING | m.DROP_ERROR
+    assert model.read_status(m.SETS, 0xFFFFFFFF) == 1 | 1 << 6 | 1 << 8 | 1 << 14
+    idle(model, m.covering_clk_cycles(20))
+    model.reset_off(1)
+
+    # Right after the release only the bits that change are open
+    idle(model, 3)
+    assert model.predict(m.DROPS, model.clock.now) == (0, 0xFFFFFFFF & ~counted)
+    idle(model, 40)
+    model.mgmt_wait(24)
+    assert model.read_status(m.DROPS, 0xFFFFFFFF) == 0
+    assert model.read_status(m.STATUS, m.CORE_BITS) == 0
+
+
 def test_acknowledge_rises_while_a_core_reset_is_held():
     model = configured_model()
     model.mgmt_wait(24)
