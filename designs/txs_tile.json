@@ -50,7 +50,8 @@
       "+test=bist",
       "+test=reset_short",
       "+test=reset_random",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=reset_long"
     ]
   },
   "spec": "doc/specification.rst",

@@ -31,7 +31,9 @@ fixed by the contract:
 
 * A core value (STATUS bits 12 to 22, DROPS, SETS, VALID, BIST results) is
   read no sooner than 20 ``mgmt_clk`` cycles after it last changed, because
-  the copies may be 16 cycles old.
+  the copies may be 16 cycles old. A core reset counts as a change at its
+  release (edge A). While it is held, the copies keep the values from before
+  edge R.
 * A packet that depends on the sequencer (LOAD, SWAP, BIST, RESUME) follows
   the status wait that showed the sequencer state by at least 24 ``clk``
   cycles.
@@ -135,6 +137,13 @@ reset_sweep  Core and management resets placed across three DR-07, DR-14,       
              by a stuck acknowledge. After each placement
              the sequencer, the commanded mode or DROPS is
              checked, and at the end taps and traffic
+reset_long   Core reset held for over 60 mgmt_clk cycles    DR-07, interface 7     2,500
+             after STATUS, DROPS, SETS and VALID were read. and 9.1
+             The same four read 40 cycles after edge R give
+             the values from before the reset. A symbol
+             word in the first accepted cycle, DROPS read
+             while the copies may change, then the cleared
+             values once the copies have followed
 ============ ============================================== ====================== ======
 
 The offsets of ``reset_sweep`` are cut to the crossings that they cover. A
@@ -145,11 +154,6 @@ reset lands within one ``clk`` cycle of its intended point, because the two
 clocks drift against each other, so the core sweeps of the reload and status
 crossings repeat a few offsets around their one-cycle states. A management
 reset acts only on ``mgmt_clk`` edges, so its sweeps step by 2 to 4 cycles.
-
-The run ``reset_long`` is generated with the others but is left out of the
-bench list, because it fails on the RTL. A core reset held for 60
-``mgmt_clk`` cycles leaves DROPS at its old value 40 cycles after edge R,
-against section 7 of the interface (``runs/10_reset_cases.rst``).
 
 The packets run is the longest in cycles, because the drop count saturates
 only after 65,535 refusals, and the bist run follows with its eight passes
@@ -261,6 +265,13 @@ test_tile_ignores_beats_8_cycles_after_a_swap          beats in the 8 cycles aft
                                                        the ninth taken
 test_tile_reset_clears_taps_and_words_in_flight        words in flight lost, taps and histories
                                                        cleared by a reset
+test_core_reset_holds_the_copies_until_its_release     DROPS, STATUS and SETS keep their values
+                                                       during a long core reset, only the changing
+                                                       bits are open after the release, cleared
+                                                       values 20 cycles later
+test_acknowledge_rises_while_a_core_reset_is_held      the synchronized acknowledge follows the
+                                                       request while the sequencer is held in
+                                                       REQ_OFF
 test_vectors_replay, test_tile_vectors_replay          each committed stimulus file replayed on a
                                                        fresh model gives its expected file
 ====================================================== ============================================
