@@ -68,10 +68,10 @@ The first pass of the reload and status sweeps missed four one-cycle states,
 because the two clocks drift and each placement may land one cycle early or
 late. A few offsets around those states are therefore repeated.
 
-A fifth run, ``reset_long``, shows a disagreement between the RTL and
-section 7 of the interface, which says that the copies follow a core reset
-within 16 ``mgmt_clk`` cycles. The run holds a core reset for 60 cycles and
-reads DROPS 40 cycles after edge R. The RTL still returns the count from
+A fifth run, ``reset_long``, showed a disagreement between the RTL and
+section 7 of the interface, which then said that the copies follow a core
+reset within 16 ``mgmt_clk`` cycles. The run held a core reset for 60 cycles
+and read DROPS 40 cycles after edge R. The RTL still returned the count from
 before the reset:
 
 .. code-block:: text
@@ -81,10 +81,10 @@ before the reset:
 
 In ``txs_status.sv`` the snapshot loads only while ``rst_n`` is high, so
 the management side keeps the last copy for as long as the core reset is
-held. At the minimum length the copies still follow in time. The RTL was
-not changed, and the run is left out of the bench list. Either the
-specification counts the 16 cycles from the release of a core reset, or the
-snapshot takes the reset values while the reset is held.
+held. At the minimum length the copies still follow in time. The snapshot
+has no reset on purpose, because a core reset must not change it while the
+management side may be sampling it. The RTL stays frozen, and the
+specification was settled to this behaviour (see below).
 
 The bench figures before and after are given below. Wall times were
 measured with the Verilator build of ``make bench-verilator`` on this
@@ -108,7 +108,73 @@ In ``signoff run signoff/txs_top.toml --only bench,coverage -j 4`` (output
 Coverage passed at 98.6 % of lines and 98.9 % of branches, the same as
 before, because the existing reset runs already reached the reset branches.
 
+After these figures the specification was settled for ``reset_long``.
+Section 7 of the interface now says that the copies keep the values
+copied before a core reset took effect for as long as it is held, and show
+the cleared values at most 16 ``mgmt_clk`` cycles after its release edge A.
+Section 9.1 names edge A, the third rising edge of ``clk`` that samples
+``rst_n`` high. The model freezes its prediction of every copied field at
+edge R, with the fields that changed in the 20 cycles before it left
+unknown. From edge A for 20 cycles it leaves open only the bits in which the
+frozen and the cleared values differ, and after that it follows the core
+again. Every other run's vectors stayed byte-identical.
+
+``reset_long`` was rewritten to check this. It reads STATUS, DROPS, SETS and
+VALID before the reset and again 40 cycles after edge R, which give the same
+values. After the release it sends a symbol word in the first accepted cycle
+and reads DROPS with the changing bits masked (``0xfff9fffe``), and once the
+copies have followed it reads the cleared values. The first simulation of
+the new vectors failed on the acknowledge bit of STATUS:
+
+.. code-block:: text
+
+   BENCH FAIL CHECK_STATUS at stimulus record 136: register 0x01 reads
+   0x0000341a, wanted (x & 0xffffffff) == 0x0000340a
+
+The core bits 12 and 13 were already right. A reset sets the sequencer's
+request at once, and the regulator answers after its delay of 20 cycles
+while the reset is still held, which the synchronized acknowledge shows. The
+model kept the acknowledge of a held restart at its old level until the
+release, and no earlier run read STATUS during a held reset. The model now
+lets it move from the regulator's delay on. Two model tests cover the two
+changes, and each failed on the previous model:
+
+.. code-block:: text
+
+   E       assert 0 == 393217
+   E        +  where 0 = read_status(2, 4294967295)
+   E       assert 1032 == ((8 | 16) | (4 << 8))
+
+The run now passes and is in the bench lists of both levels. The figures
+below were measured on a loaded machine (load average about 15 on 15
+cores), so the wall times are longer than those of the table above.
+
+================================= ============ ================
+Figure                            Before       After
+================================= ============ ================
+bench runs                        11           12
+``make bench-verilator``          --           32.6 s, 12 of 12 pass
+wall time of ``reset_long``       --           0.16 s
+model tests                       100          102
+================================= ============ ================
+
+The model bounds ``reset_long`` at 2,500 ``clk`` cycles. In ``signoff run
+signoff/txs_top.toml --only bench --out build/so_bench -j 4`` the bench
+passed 16 of 16 items:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 88 s
+   figures: bench_gbaud_per_dimension=16.201 bench_latency_cycles=10
+
+The twelve runs took 22.6 s of simulation there, of which ``reset_long``
+took 0.26 s.
+
 Not covered: the sweeps use an empty return, so a reset during the loads of
 a non-empty reload is reached only by the random starts. A management reset
 that meets a MODE 200G command was not swept. The runs were not simulated on
-the netlists or in the second simulator.
+the netlists or in the second simulator. A management reset during a held
+core reset is predicted as unknown in every copied field and was not run.
+After a long core reset the model still gives the acknowledge its old level
+from the release until the sequencer sees the release, so no run reads
+STATUS there.
