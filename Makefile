@@ -242,4 +242,6 @@ $(STAMP_DIR)/final_picture.sha: $(RESULTS_DIR)/final.odb FORCE
 
 endif
 
+include flow/handoff.mk
+
 FORCE:
