@@ -66,6 +66,24 @@ HANDOFF_ENV                     = DESIGN_NAME=$(HANDOFF_LEVEL) HANDOFF_DIR=$(HAN
 handoff_corner                  = $(lastword $(subst _, ,$(1)))
 handoff_mode                    = $(patsubst %_$(call handoff_corner,$(1)),%,$(1))
 
+# ----------------------------------------------------------------------------
+# Liberty as the timer reads it
+# ----------------------------------------------------------------------------
+# Sign-off reads the clock gates without the condition on their CLK to GCLK
+# fall arc, so the handoff does too. With the condition, shift mode found
+# another register nearest the mean arrival and moved the tile's port
+# budgets at SS by 2.5 ps.
+HANDOFF_LIB_DIR                := $(HANDOFF_ROOT)/liberty
+HANDOFF_GATE_LIBS              := $(foreach corner,$(HANDOFF_CORNERS),$(foreach lib,$(call handoff_libs,$(corner)), \
+                                    $(if $(findstring _SEQ_,$(lib)),$(HANDOFF_LIB_DIR)/$(notdir $(lib)))))
+handoff_timer_libs              = $(foreach lib,$(call handoff_libs,$(1)), \
+                                    $(if $(findstring _SEQ_,$(lib)),$(HANDOFF_LIB_DIR)/$(notdir $(lib)),$(lib)))
+
+$(HANDOFF_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib
+	@mkdir -p $(HANDOFF_LIB_DIR)
+	@sed '/timing_type : combinational_fall;/{n;/^ *when : "(ENA) + (!ENA \* SE)";/d}' $< > $@
+	@test $$(grep -c "when : " $<) -gt $$(grep -c "when : " $@) || { echo "$@: no condition removed"; rm -f $@; exit 1; }
+
 handoff_run = echo "$(HANDOFF_LEVEL): $(2)" && mkdir -p $(HANDOFF_LOG_DIR) $(HANDOFF_CHECK_DIR) \
               && ( $(1) ) > $(HANDOFF_LOG_DIR)/$(2).log 2>&1 \
               || { tail -n 30 $(HANDOFF_LOG_DIR)/$(2).log; echo "$(2) failed, see $(HANDOFF_LOG_DIR)/$(2).log"; exit 1; }
@@ -136,16 +154,16 @@ $(HANDOFF_DIR)/$(notdir $(HANDOFF_UPF)): $(HANDOFF_STAMP)
 # The layout tool's timer puts the clock arrivals some 0.03 ps away from
 # OpenROAD's, which picks another register as the nearest to the mean and
 # moved the tile's port budgets at SS by 1.1 ps.
-$(HANDOFF_NAME)_%.sdc: $(HANDOFF_NAME).spef
+$(HANDOFF_NAME)_%.sdc: $(HANDOFF_NAME).spef $(HANDOFF_GATE_LIBS)
 	@$(call handoff_run,$(HANDOFF_ENV) HANDOFF_DEF=$(HANDOFF_NAME).def HANDOFF_SPEF=$< HANDOFF_OUTPUT=$@ \
 	  HANDOFF_MODE=$(call handoff_mode,$*) HANDOFF_CORNER=$(call handoff_corner,$*) \
 	  HANDOFF_SDC_FILES='$(call handoff_mode_sdc,$(call handoff_mode,$*))' \
-	  LIB_FILES='$(call handoff_libs,$(call handoff_corner,$*))' $(HANDOFF_OPENROAD) flow/handoff_sdc.tcl,sdc_$*)
+	  LIB_FILES='$(call handoff_timer_libs,$(call handoff_corner,$*))' $(HANDOFF_OPENROAD) flow/handoff_sdc.tcl,sdc_$*)
 
 # One corner a session, or every model gets the slow delays.
-$(HANDOFF_NAME)_%.lib: $(HANDOFF_NAME)_func_%.sdc $(HANDOFF_NAME).spef $(HANDOFF_NAME).odb
+$(HANDOFF_NAME)_%.lib: $(HANDOFF_NAME)_func_%.sdc $(HANDOFF_NAME).spef $(HANDOFF_NAME).odb $(HANDOFF_GATE_LIBS)
 	@$(call handoff_run,$(HANDOFF_ENV) HANDOFF_DB=$(HANDOFF_NAME).odb HANDOFF_SPEF=$(HANDOFF_NAME).spef \
-	  HANDOFF_SDC=$< HANDOFF_CORNER=$* LIB_FILES='$(call handoff_libs,$*)' $(PNR) flow/handoff_liberty.tcl,liberty_$*)
+	  HANDOFF_SDC=$< HANDOFF_CORNER=$* LIB_FILES='$(call handoff_timer_libs,$*)' $(PNR) flow/handoff_liberty.tcl,liberty_$*)
 
 # ----------------------------------------------------------------------------
 # Timing read back
@@ -157,7 +175,7 @@ $(HANDOFF_CHECK_DIR)/timing_%.txt: $(HANDOFF_NAME)_%.sdc $(HANDOFF_NAME).v $(HAN
 	@$(call handoff_run,$(HANDOFF_ENV) HANDOFF_NETLIST=$(HANDOFF_NAME).v HANDOFF_SPEF=$(HANDOFF_NAME).spef \
 	  HANDOFF_SDC=$< HANDOFF_MODE=$(call handoff_mode,$*) HANDOFF_CORNER=$(call handoff_corner,$*) \
 	  HANDOFF_LIBERTY=$(HANDOFF_NAME)_$(call handoff_corner,$*).lib HANDOFF_RESULT=$@ \
-	  LIB_FILES='$(call handoff_libs,$(call handoff_corner,$*))' $(PNR) flow/handoff_check_timing.tcl,check_timing_$*)
+	  LIB_FILES='$(call handoff_timer_libs,$(call handoff_corner,$*))' $(PNR) flow/handoff_check_timing.tcl,check_timing_$*)
 
 HANDOFF_COMPARE                 = $(PYTHON) scripts/handoff_compare_timing.py --level $(HANDOFF_LEVEL) \
                                   --def $(HANDOFF_RESULTS)/final.def --signoff $(call HANDOFF_SIGNOFF_REPORTS,$(HANDOFF_LEVEL)) \
@@ -175,7 +193,7 @@ $(HANDOFF_CHECK_DIR)/wrong_spef.txt: $(HANDOFF_NAME)_func_SS.sdc $(HANDOFF_NAME)
 	@! cmp -s $(HANDOFF_WRONG)/doubled.spef $(HANDOFF_NAME).spef || { echo "wrong_spef: capacitance unit not found"; exit 1; }
 	@$(call handoff_run,$(HANDOFF_ENV) HANDOFF_NETLIST=$(HANDOFF_NAME).v HANDOFF_SPEF=$(HANDOFF_WRONG)/doubled.spef \
 	  HANDOFF_SDC=$< HANDOFF_MODE=func HANDOFF_CORNER=SS HANDOFF_LIBERTY=$(HANDOFF_NAME)_SS.lib \
-	  HANDOFF_RESULT=$(HANDOFF_WRONG)/timing_func_SS.txt LIB_FILES='$(call handoff_libs,SS)' \
+	  HANDOFF_RESULT=$(HANDOFF_WRONG)/timing_func_SS.txt LIB_FILES='$(call handoff_timer_libs,SS)' \
 	  $(PNR) flow/handoff_check_timing.tcl,check_timing_wrong_spef)
 	@! $(HANDOFF_COMPARE) --output $(HANDOFF_WRONG)/timing.txt $(HANDOFF_WRONG)/timing_func_SS.txt > $@ 2>&1
 	@grep "FAIL\|differ" $@ | sed 's/^/wrong parasitics, as it must fail: /'

@@ -57,7 +57,7 @@ def main():
     failed = 0
     for result in args.results:
         words = pathlib.Path(result).read_text().split()
-        if len(words) < 12 or words[3] != "setup" or words[5] != "hold":
+        if len(words) != 11 or words[3] != "setup" or words[5] != "hold":
             sys.exit(f"compare: cannot read {result}")
         level, mode, corner = words[0:3]
         timer = {"setup": float(words[4]), "hold": float(words[6])}
