@@ -90,6 +90,7 @@ Open, or with little margin:
 | `make netlist-checks` | clamps, off-on, reset, BIST, scan, SLVT and flat timing on the final netlists |
 | `make bench-verilator` | every bench run in Verilator |
 | `make equiv` | equivalence of each level's last netlist with its RTL |
+| `make handoff` | views of both final layouts for integration under `build/handoff/`, each read back, with the timer held to sign-off's slack (runs/11) |
 | `signoff run signoff/txs_tile.toml` | the whole sign-off of a level |
 
 The project needs the machine's `signoff` command, which is its sign-off,
