@@ -12,9 +12,12 @@ link_design $::env(DESIGN_NAME)
 
 set block [ord::get_db_block]
 set instances [llength [$block getInsts]]
-set supplies [lsort [lmap net [$block getNets] { if {[$net getSigType] ni {POWER GROUND}} continue; $net getName }]]
+set supplies [lmap name $::env(HANDOFF_SUPPLIES) { if {[$block findBTerm $name] eq "NULL"} continue; set name }]
 set ports [llength [$block getBTerms]]
-set line "[file tail $::env(HANDOFF_NETLIST)]: $instances instances, $ports ports, supply nets {$supplies}"
+set line "[file tail $::env(HANDOFF_NETLIST)]: $instances instances, $ports ports"
+if {[llength $::env(HANDOFF_SUPPLIES)]} {
+  append line ", supply ports [join $supplies {, }]"
+}
 puts $line
 
 set faults {}
@@ -22,8 +25,8 @@ if {$instances != $::env(HANDOFF_INSTANCES)} {
   lappend faults "$instances instances where $::env(HANDOFF_INSTANCES) are expected"
 }
 foreach supply $::env(HANDOFF_SUPPLIES) {
-  if {[$block findNet $supply] eq "NULL"} {
-    lappend faults "no supply net $supply"
+  if {$supply ni $supplies} {
+    lappend faults "no supply port $supply"
   }
 }
 set report [open $::env(HANDOFF_RESULT) w]

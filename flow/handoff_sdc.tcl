@@ -31,6 +31,8 @@ proc call_site {} {
   return ""
 }
 
+# The timer reads the command text of each frame as a list, so every line
+# of the wrapper is kept a valid list.
 foreach command $recorded {
   rename $command ::real_$command
   proc $command {args} [format {
@@ -38,7 +40,7 @@ foreach command $recorded {
     if {$site ne ""} {
       lappend ::calls [list %1$s $site $args]
     }
-    uplevel 1 [list ::real_%1$s {*}$args]
+    uplevel 1 [linsert $args 0 ::real_%1$s]
   } $command]
 }
 
