@@ -61,6 +61,7 @@ HANDOFF_CHECK_DIR              := $(HANDOFF_DIR)/readback
 HANDOFF_LOG_DIR                := $(HANDOFF_DIR)/logs
 HANDOFF_STAMP                  := $(HANDOFF_DIR)/stamps/inputs.sha
 HANDOFF_NAME                   := $(HANDOFF_DIR)/$(HANDOFF_LEVEL)
+HANDOFF_RUN                    ?= $(shell date -u +%Y-%m-%dT%H:%M:%SZ), make $(MAKECMDGOALS) in $(CURDIR)
 HANDOFF_OPENROAD               := openroad -no_init -no_splash -threads $(THREADS) -exit
 HANDOFF_ENV                     = DESIGN_NAME=$(HANDOFF_LEVEL) HANDOFF_DIR=$(HANDOFF_DIR)
 handoff_corner                  = $(lastword $(subst _, ,$(1)))
@@ -128,8 +129,8 @@ $(HANDOFF_NAME).gds: $(HANDOFF_STAMP)
 	@mkdir -p $(HANDOFF_DIR)
 	@cp $(HANDOFF_RESULTS)/final.gds $@
 
-# OpenROAD's extractor, the one of sign-off, because the router's own moves
-# the tile's worst setup at SS by 5 ps against sign-off.
+# OpenROAD's extractor, the one of sign-off, because the layout tool's own
+# moved the tile's worst setup at SS by 5 ps against sign-off.
 $(HANDOFF_NAME).spef: $(HANDOFF_NAME).def
 	@$(call handoff_run,$(HANDOFF_ENV) HANDOFF_DEF=$< HANDOFF_OUTPUT=$@ $(HANDOFF_OPENROAD) flow/handoff_spef.tcl,spef)
 

@@ -36,13 +36,12 @@ def main():
         faults.append(f"top cells {tops}, expected {args.design}")
     top = layout.cell(args.design)
 
-    # The die's origin sits at 0, so the shapes lie within it
+    # The stream carries the die's outline, so its shapes span the die exactly
     die = die_of(args.def_path)
     box = top.dbbox() if top else kdb.DBox()
-    inside = box.left >= die[0] - 1e-3 and box.bottom >= die[1] - 1e-3 and \
-        box.right <= die[2] + 1e-3 and box.top <= die[3] + 1e-3
-    if not inside:
-        faults.append(f"shapes span {box}, beyond the die {die}")
+    edges = (box.left, box.bottom, box.right, box.top)
+    if any(abs(edge - bound) > 1e-3 for edge, bound in zip(edges, die)):
+        faults.append(f"shapes span {box}, the die {die}")
 
     empty = sorted(cell.name for cell in layout.each_cell() if cell.is_empty() and cell.name not in args.allow_empty)
     if empty:
