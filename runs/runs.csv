@@ -21,3 +21,5 @@ run,level,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc_count
 07,txs_top,detailed route,26.3,0.0,10.6,0,0,,,commit f5a55a9; flow figures at FF for hold
 07,txs_tile,sign-off,15.5,0.0,9.8,,0,2771.2,17625,make signoff on commit f5a55a9: SIGNOFF PASS
 07,txs_top,sign-off,24.7,0.0,11.0,,0,3055.6,23584,make signoff on commit f5a55a9: SIGNOFF PASS; IR VDD 0.797% VDD_SW 0.918% VSS 0.968%; clock slew 36.5 ps at TT
+11,txs_tile,handoff,15.5,,9.8,,,,,make handoff: the timer on the written netlist and SPEF and SDC within 0.08 ps of sign-off
+11,txs_top,handoff,44.7,,7.8,,,,,make handoff on the top rebuilt after d0c62b2: within 0.15 ps of sign-off --only timing on that layout
