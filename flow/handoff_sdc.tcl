@@ -93,7 +93,7 @@ proc braced {names} {
 # pattern finds exactly the same ports.
 proc port_patterns {ports} {
   set names [lsort [lmap port $ports { get_full_name $port }]]
-  foreach {pattern finder} {* all_inputs * all_outputs} {
+  foreach finder {all_inputs all_outputs} {
     if {$names eq [lsort [lmap port [$finder] { get_full_name $port }]]} {
       return "\[$finder\]"
     }
@@ -213,10 +213,9 @@ puts $stream "# [file tail $output]"
 puts $stream "# Mode $mode of $::env(DESIGN_NAME) at $corner, stand-alone"
 puts $stream $rule
 puts $stream ""
-puts $stream "# Written from [join [lmap file $::env(HANDOFF_SDC_FILES) { file tail $file }] { and }] on the final layout"
-puts $stream "# with its extracted parasitics. Times are in ps. Clocks are propagated"
-puts $stream "# through the built tree, and port delays hold the clock arrival at $corner"
-puts $stream "# as a number, so this file holds for $corner alone."
+puts $stream "# Written from [join [lmap file $::env(HANDOFF_SDC_FILES) { file tail $file }] { and }] on the final"
+puts $stream "# layout and its extracted parasitics, in ps. Port delays hold the clock"
+puts $stream "# arrival at $corner as a number, so this file holds for $corner alone."
 
 foreach call $calls {
   lassign $call command site words
