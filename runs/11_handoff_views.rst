@@ -11,7 +11,7 @@ Run 11: Handoff Views
 one folder per level under ``build/handoff/``, and reads each view back in
 the tool that takes it. The run below used the tile of the last whole
 sign-off and the top as rebuilt after commit d0c62b2. The manifests name
-commit 40a08de and the run of 22:10 UTC.
+commit ff14d03 and the run of 22:23 UTC, which took 9 minutes at 4 threads.
 
 1 Views
 =======
