@@ -69,9 +69,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_SW
 # ----------------------------------------------------------------------------
 # M1 and M2 rails, M5 and M6 straps of the platform's pitch for the top's own
 # cells, M7 over the channels and strips, and M8 and M9 from the bumps. M8
-# and M9 carry all three rails over the whole die, at the widest strap that
-# the rules allow, because the drop limit of 1% leaves no room for a rail
-# that stops at a tile's halo and reaches the strips from their ends.
+# and M9 straps are of the widest that the rules allow and run over the whole
+# die, because the drop limit of 1% leaves no room for a rail that stops at a
+# tile's halo and reaches the strips from their ends.
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -147,8 +147,47 @@ foreach end [dict keys $band_ends] {
 puts "Row ends: [dict size $row_ends] in x, [dict size $band_ends] in y, $added pairs added"
 
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48  -pitch 5.4  -offset 2.0   -nets {VDD VSS}
-add_pdn_stripe -grid top -layer M8 -width 2.0   -spacing 1.0   -pitch 9.0  -offset 2.0   -nets {VDD VSS VDD_SW}
-add_pdn_stripe -grid top -layer M9 -width 2.0   -spacing 1.0   -pitch 9.0  -offset 2.0   -nets {VDD VSS VDD_SW}
+
+# M8 and M9 bands
+# Most of the drop lies in M8 and M9 between the bumps, so each band carries
+# only the rails that draw current under it, in proportion to that current:
+# M8 takes VDD and VSS in turn over the south row and the north strip, and
+# two VDD_SW and two VSS straps to each VDD over the north row; M9 takes VDD
+# and VSS in turn over the west and east margins and all three rails over the
+# tile columns. A band starts where the one before it ends, and the north
+# row's band covers the tiles to their north edge. Bounds are in um from the
+# core origin.
+proc strap_band {layer nets start end cover} {
+  set group [expr {3.0 * [llength $nets]}]
+  if {$cover} {
+    set count [expr {int(ceil(($end - $start) / $group))}]
+  } else {
+    set count [expr {int(floor(($end - $start + 1.0) / $group))}]
+  }
+  add_pdn_stripe -grid top -layer $layer -width 2.0 -spacing 1.0 -pitch $group -offset $start \
+    -number_of_straps $count -nets $nets
+  puts "$layer band $nets from $start um: $count groups"
+  return [expr {$start + $count * $group}]
+}
+
+proc core_microns {value axis} {
+  set core [[ord::get_db_block] getCoreArea]
+  set origin [expr {$axis eq "x" ? [$core xMin] : [$core yMin]}]
+  expr {double($value - $origin) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+set south_box [[lindex $tiles 0] getBBox]
+set north_box [[lindex $tiles 4] getBBox]
+set middle    [expr {([core_microns [$south_box yMax] y] + [core_microns [$north_box yMin] y]) / 2}]
+set next [strap_band M8 {VDD VSS} 2.0 $middle 0]
+set next [strap_band M8 {VDD_SW VSS VDD_SW VSS VDD} $next [core_microns [$north_box yMax] y] 1]
+strap_band M8 {VDD VSS} $next [expr {double([$core dy]) / $dbu - 1.0}] 0
+
+set west [expr {[core_microns [$south_box xMin] x] - $::env(MACRO_HALO_X)}]
+set east [expr {[core_microns [[[lindex $tiles 3] getBBox] xMax] x] + $::env(MACRO_HALO_X)}]
+set next [strap_band M9 {VDD VSS} 2.0 $west 0]
+set next [strap_band M9 {VDD VSS VDD_SW} $next $east 1]
+strap_band M9 {VDD VSS} $next [expr {double([$core dx]) / $dbu - 1.0}] 0
 
 # Vias from M6 to M7 and from M8 to M9 get wider cut pitches, because
 # pdngen's own arrays break the V6 cut spacing and the V8 arrays of the GDS.

@@ -157,12 +157,18 @@ workload = "test=workload"
 # 4 um along each strap under a pad, as the power grid stage writes them to
 # build/txs_top/bumps.toml. make top-sources holds the two equal.
 sources.VDD = [
-  ["M9", 30.080, 6.640],
-  ["M9", 30.080, 9.840],
-  ["M9", 30.080, 13.040],
-  ["M9", 30.080, 16.240],
-  ["M9", 30.080, 19.440],
-  ["M9", 30.080, 22.640],
+  ["M9", 33.080, 6.640],
+  ["M9", 33.080, 9.840],
+  ["M9", 33.080, 13.040],
+  ["M9", 33.080, 16.240],
+  ["M9", 33.080, 19.440],
+  ["M9", 33.080, 22.640],
+  ["M9", 27.080, 6.640],
+  ["M9", 27.080, 9.840],
+  ["M9", 27.080, 13.040],
+  ["M9", 27.080, 16.240],
+  ["M9", 27.080, 19.440],
+  ["M9", 27.080, 22.640],
   ["M9", 21.680, 6.640],
   ["M9", 21.680, 9.840],
   ["M9", 21.680, 13.040],
@@ -229,30 +235,28 @@ sources.VDD = [
   ["M9", 291.649, 66.240],
   ["M9", 291.649, 69.440],
   ["M9", 291.649, 72.640],
-  ["M9", 30.080, 106.640],
-  ["M9", 30.080, 109.840],
-  ["M9", 30.080, 113.040],
-  ["M9", 30.080, 116.240],
-  ["M9", 30.080, 119.440],
-  ["M9", 30.080, 122.640],
+  ["M9", 33.080, 106.640],
+  ["M9", 33.080, 109.840],
+  ["M9", 33.080, 113.040],
+  ["M9", 33.080, 116.240],
+  ["M9", 33.080, 119.440],
+  ["M9", 33.080, 122.640],
+  ["M9", 27.080, 106.640],
+  ["M9", 27.080, 109.840],
+  ["M9", 27.080, 113.040],
+  ["M9", 27.080, 116.240],
+  ["M9", 27.080, 119.440],
+  ["M9", 27.080, 122.640],
   ["M9", 21.680, 106.640],
   ["M9", 21.680, 109.840],
   ["M9", 21.680, 113.040],
   ["M9", 21.680, 116.240],
   ["M9", 21.680, 119.440],
   ["M9", 21.680, 122.640],
-  ["M9", 354.080, 156.640],
-  ["M9", 354.080, 159.840],
-  ["M9", 354.080, 163.040],
-  ["M9", 354.080, 166.240],
-  ["M9", 354.080, 169.440],
-  ["M9", 354.080, 172.640],
-  ["M9", 345.080, 156.640],
-  ["M9", 345.080, 159.840],
-  ["M9", 345.080, 163.040],
-  ["M9", 345.080, 166.240],
-  ["M9", 345.080, 169.440],
-  ["M9", 345.080, 172.640],
+  ["M9", 351.080, 156.640],
+  ["M9", 351.080, 159.786],
+  ["M9", 351.080, 162.933],
+  ["M9", 351.080, 166.080],
 ]
 sources.VDD_SW = [
   ["M9", 81.080, 106.640],
@@ -365,12 +369,18 @@ sources.VSS = [
   ["M9", 276.080, 16.240],
   ["M9", 276.080, 19.440],
   ["M9", 276.080, 22.640],
-  ["M9", 51.080, 56.640],
-  ["M9", 51.080, 59.840],
-  ["M9", 51.080, 63.040],
-  ["M9", 51.080, 66.240],
-  ["M9", 51.080, 69.440],
-  ["M9", 51.080, 72.640],
+  ["M9", 54.080, 56.640],
+  ["M9", 54.080, 59.840],
+  ["M9", 54.080, 63.040],
+  ["M9", 54.080, 66.240],
+  ["M9", 54.080, 69.440],
+  ["M9", 54.080, 72.640],
+  ["M9", 48.080, 56.640],
+  ["M9", 48.080, 59.840],
+  ["M9", 48.080, 63.040],
+  ["M9", 48.080, 66.240],
+  ["M9", 48.080, 69.440],
+  ["M9", 48.080, 72.640],
   ["M9", 42.149, 56.640],
   ["M9", 42.149, 59.840],
   ["M9", 42.149, 63.040],
@@ -389,12 +399,12 @@ sources.VSS = [
   ["M9", 195.080, 66.240],
   ["M9", 195.080, 69.440],
   ["M9", 195.080, 72.640],
-  ["M9", 356.649, 56.640],
-  ["M9", 356.649, 59.840],
-  ["M9", 356.649, 63.040],
-  ["M9", 356.649, 66.240],
-  ["M9", 356.649, 69.440],
-  ["M9", 356.649, 72.640],
+  ["M9", 354.080, 56.640],
+  ["M9", 354.080, 59.840],
+  ["M9", 354.080, 63.040],
+  ["M9", 354.080, 66.240],
+  ["M9", 354.080, 69.440],
+  ["M9", 354.080, 72.640],
   ["M9", 348.080, 56.640],
   ["M9", 348.080, 59.840],
   ["M9", 348.080, 63.040],
@@ -425,76 +435,69 @@ sources.VSS = [
   ["M9", 276.080, 116.240],
   ["M9", 276.080, 119.440],
   ["M9", 276.080, 122.640],
-  ["M9", 51.080, 156.640],
-  ["M9", 51.080, 159.840],
-  ["M9", 51.080, 163.040],
-  ["M9", 51.080, 166.240],
-  ["M9", 51.080, 169.440],
-  ["M9", 51.080, 172.640],
+  ["M9", 54.080, 156.640],
+  ["M9", 54.080, 160.500],
+  ["M9", 54.080, 164.360],
+  ["M9", 54.080, 168.220],
+  ["M9", 54.080, 172.080],
+  ["M9", 48.080, 156.640],
+  ["M9", 48.080, 160.500],
+  ["M9", 48.080, 164.360],
+  ["M9", 48.080, 168.220],
+  ["M9", 48.080, 172.080],
   ["M9", 42.149, 156.640],
-  ["M9", 42.149, 159.840],
-  ["M9", 42.149, 163.040],
-  ["M9", 42.149, 166.240],
-  ["M9", 42.149, 169.440],
-  ["M9", 42.149, 172.640],
+  ["M9", 42.149, 160.500],
+  ["M9", 42.149, 164.360],
+  ["M9", 42.149, 168.220],
+  ["M9", 42.149, 172.080],
   ["M9", 105.080, 156.640],
-  ["M9", 105.080, 159.840],
-  ["M9", 105.080, 163.040],
-  ["M9", 105.080, 166.240],
-  ["M9", 105.080, 169.440],
-  ["M9", 105.080, 172.640],
+  ["M9", 105.080, 160.500],
+  ["M9", 105.080, 164.360],
+  ["M9", 105.080, 168.220],
+  ["M9", 105.080, 172.080],
   ["M9", 96.080, 156.640],
-  ["M9", 96.080, 159.840],
-  ["M9", 96.080, 163.040],
-  ["M9", 96.080, 166.240],
-  ["M9", 96.080, 169.440],
-  ["M9", 96.080, 172.640],
+  ["M9", 96.080, 160.500],
+  ["M9", 96.080, 164.360],
+  ["M9", 96.080, 168.220],
+  ["M9", 96.080, 172.080],
   ["M9", 150.080, 156.640],
-  ["M9", 150.080, 159.840],
-  ["M9", 150.080, 163.040],
-  ["M9", 150.080, 166.240],
-  ["M9", 150.080, 169.440],
-  ["M9", 150.080, 172.640],
+  ["M9", 150.080, 160.500],
+  ["M9", 150.080, 164.360],
+  ["M9", 150.080, 168.220],
+  ["M9", 150.080, 172.080],
   ["M9", 141.649, 156.640],
-  ["M9", 141.649, 159.840],
-  ["M9", 141.649, 163.040],
-  ["M9", 141.649, 166.240],
-  ["M9", 141.649, 169.440],
-  ["M9", 141.649, 172.640],
+  ["M9", 141.649, 160.500],
+  ["M9", 141.649, 164.360],
+  ["M9", 141.649, 168.220],
+  ["M9", 141.649, 172.080],
   ["M9", 204.080, 156.640],
-  ["M9", 204.080, 159.840],
-  ["M9", 204.080, 163.040],
-  ["M9", 204.080, 166.240],
-  ["M9", 204.080, 169.440],
-  ["M9", 204.080, 172.640],
+  ["M9", 204.080, 160.500],
+  ["M9", 204.080, 164.360],
+  ["M9", 204.080, 168.220],
+  ["M9", 204.080, 172.080],
   ["M9", 195.080, 156.640],
-  ["M9", 195.080, 159.840],
-  ["M9", 195.080, 163.040],
-  ["M9", 195.080, 166.240],
-  ["M9", 195.080, 169.440],
-  ["M9", 195.080, 172.640],
+  ["M9", 195.080, 160.500],
+  ["M9", 195.080, 164.360],
+  ["M9", 195.080, 168.220],
+  ["M9", 195.080, 172.080],
   ["M9", 257.149, 156.640],
-  ["M9", 257.149, 159.840],
-  ["M9", 257.149, 163.040],
-  ["M9", 257.149, 166.240],
-  ["M9", 257.149, 169.440],
-  ["M9", 257.149, 172.640],
+  ["M9", 257.149, 160.500],
+  ["M9", 257.149, 164.360],
+  ["M9", 257.149, 168.220],
+  ["M9", 257.149, 172.080],
   ["M9", 249.080, 156.640],
-  ["M9", 249.080, 159.840],
-  ["M9", 249.080, 163.040],
-  ["M9", 249.080, 166.240],
-  ["M9", 249.080, 169.440],
-  ["M9", 249.080, 172.640],
+  ["M9", 249.080, 160.500],
+  ["M9", 249.080, 164.360],
+  ["M9", 249.080, 168.220],
+  ["M9", 249.080, 172.080],
   ["M9", 303.080, 156.640],
-  ["M9", 303.080, 159.840],
-  ["M9", 303.080, 163.040],
-  ["M9", 303.080, 166.240],
-  ["M9", 303.080, 169.440],
-  ["M9", 303.080, 172.640],
+  ["M9", 303.080, 160.500],
+  ["M9", 303.080, 164.360],
+  ["M9", 303.080, 168.220],
+  ["M9", 303.080, 172.080],
   ["M9", 294.080, 156.640],
-  ["M9", 294.080, 159.840],
-  ["M9", 294.080, 163.040],
-  ["M9", 294.080, 166.240],
-  ["M9", 294.080, 169.440],
-  ["M9", 294.080, 172.640],
+  ["M9", 294.080, 160.500],
+  ["M9", 294.080, 164.360],
+  ["M9", 294.080, 168.220],
+  ["M9", 294.080, 172.080],
 ]
