@@ -281,7 +281,17 @@ on the inputs and no level shifters. The layout tool's UPF reader was run on
 ``upf/txs_top.upf`` against the final netlist of the top, with the result
 below.
 
-UPF-READER-RESULT
+The reader took 22 of the 26 commands: the supply ports, nets and sets,
+both domains, the port states and the supply table, the input rule without
+isolation and the rule without level shifters. It refused the four
+``set_isolation`` commands of the outputs of tiles 4 to 7, because it does
+not know their ``-instance`` option, which names the clamp wrappers that
+already stand in the netlist; without that option each of them was taken.
+``make handoff`` writes the command-by-command record to
+``build/handoff/txs_top/upf_read.txt`` (run 11 of ``runs/``). No tool here
+applies the isolation rules to the netlist, so the clamp check
+(``make netlist-clamps``, every VDD_SW output through its clamp) and the
+four-state off-on simulation (``make netlist-offon``) stand in for them.
 
 6 Clocks
 ========
