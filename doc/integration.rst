@@ -149,24 +149,24 @@ sit close to their edges.
 
 The macro has three rails: VDD and VDD_SW at 0.70 V and a shared VSS. Both
 supplies run at the same voltage, so no level shifter is used. The grid is
-given in section 9 of the design specification. M8 and M9 carry all three
-rails over the whole die in 2 um straps, the three rails every 9 um, and the
-macro is fed from 28 bumps of 16 um on a 50 um pitch in four rows. Each bump
-feeds its rail at 12 points on the M9 straps under its pad, and sign-off
-feeds the drop analysis at these points. The count per rail is given below
-(``reports/pdn.txt`` of the layout of commit d0c62b2, equal to the feed
-points of the sign-off run of commit f5a55a9).
+given in section 9 of the design specification. M8 and M9 run over the
+whole die in 2 um straps at a 3 um pitch, each band with the rails that draw
+current under it, and the macro is fed from 28 bumps of 16 um on a 50 um
+pitch in four rows. Each bump feeds its rail at points 4 um apart on each
+M9 strap of that rail under its pad, and sign-off feeds the drop analysis at
+these points. The count per rail is given below (``reports/pdn.txt`` of the
+layout of commit 66a1582).
 
 ======== ===== =========== ===============================================
 Rail     Bumps Feed points Serves
 ======== ===== =========== ===============================================
-VDD      8     96          tiles 0 to 3, SRAMs, all logic of the top
+VDD      8     100         tiles 0 to 3, SRAMs, all logic of the top
 VDD_SW   4     48          tiles 4 to 7 only
-VSS      16    192         all cells and macros
+VSS      16    191         all cells and macros
 ======== ===== =========== ===============================================
 
 The bump centres are listed below (``bumps.toml`` of the layout of commit
-d0c62b2). Rows are at y = 14.64, 64.64, 114.64 and 164.64 um, and the second
+66a1582). Rows are at y = 14.64, 64.64, 114.64 and 164.64 um, and the second
 and fourth rows stand about 20 um east of the first and third. Each tile has one bump
 of its own supply near its centre, which is where the four VDD_SW bumps
 stand, one over each of tiles 4 to 7.

@@ -239,9 +239,11 @@ top's power and its drop are estimates.
 The tile has M1 and M2 rails and M5 and M6 straps every 5.4 um, with its
 supply pins on M6.
 
-The top's grid is described in the table below. M8 and M9 carry all three
-rails over the whole die, because a rail that stopped at a tile's halo would
-reach the strips only from their ends. VSS is shared and joined in metal.
+The top's grid is described in the table below. M8 and M9 run over the
+whole die, because a rail that stopped at a tile's halo would reach the
+strips only from their ends, and each of their bands carries the rails that
+draw current under it, in proportion to that current (run 13). VSS is shared
+and joined in metal.
 
 ======== ============================ =====================================================
 Layer    Straps                       Purpose
@@ -250,8 +252,10 @@ M1, M2   rails on every row           cells
 M5, M6   pairs every 5.4 um           cells of the margins, strips and channels
 M7       pairs every 5.4 um; over     the tiles' M6 supply pins (VDD_SW and VSS over tiles
          the tiles every 3.6 um       4 to 7)
-M8, M9   2.0 um, three rails every    all rails from the bumps
-         9.0 um
+M8       2.0 um at 3.0 um pitch       south row and north strip: VDD and VSS in turn;
+                                      north row: VDD_SW, VSS, VDD_SW, VSS, VDD
+M9       2.0 um at 3.0 um pitch       margins: VDD and VSS in turn; tile columns:
+                                      VDD, VSS and VDD_SW
 ======== ============================ =====================================================
 
 Wherever a row ends at a core edge or a macro halo and the 5.4 um pitch
