@@ -15,6 +15,7 @@ include tests/netlist.mk
 include tools/netlist_sim.mk
 include tests/ci.mk
 include tests/signoff.mk
+include formal/proofs.mk
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE tile clean-tile

@@ -1,0 +1,34 @@
+# ============================================================================
+# proofs.mk
+# SymbiYosys proofs of mutants that change no output
+# ============================================================================
+# Not part of make ci. Each proof compares txs_tap_regs with a copy that sed
+# changes in one place. The bad_ tasks change an output and must fail, which
+# SymbiYosys checks through their expect option.
+
+FORMAL_DIR        := $(BUILD)/formal
+FORMAL_MUTANTS    := $(FORMAL_DIR)/mutants
+FORMAL_JOBS       := 4
+TAP_REGS_RTL      := rtl/txs_tap_regs.sv
+TAP_REGS_MODULE   := s/^module txs_tap_regs (/module txs_tap_regs_mutant (/
+
+# Mutant, sed expression that makes it, and the text it must change
+TAP_REGS_MUTANTS  := sum_pending_stuck sum_pending_reset sums_load_on swap_guard_off sums_load_off
+sum_pending_stuck := s/sum_pending <= |beat_write\[2:0\];/sum_pending <= 1'b1;/
+sum_pending_reset := s/sum_pending <= 1'b0;/sum_pending <= 1'b1;/
+sums_load_on      := s/\.load    (sum_pending),/.load    (1'b1),/
+swap_guard_off    := s/assign swap_pending = |swap_stage;/assign swap_pending = 1'b0;/
+sums_load_off     := s/\.load    (sum_pending),/.load    (1'b0),/
+
+.PHONY: proofs
+
+proofs: $(foreach name,$(TAP_REGS_MUTANTS),$(FORMAL_MUTANTS)/$(name).sv)
+	sby -f -j $(FORMAL_JOBS) --prefix $(FORMAL_DIR)/tap_regs formal/tap_regs.sby \
+	  > $(FORMAL_DIR)/tap_regs.log 2>&1 || { grep "summary\|DONE\|ERROR" $(FORMAL_DIR)/tap_regs.log; exit 1; }
+	@grep "DONE" $(FORMAL_DIR)/tap_regs.log
+
+# A copy that sed leaves unchanged would prove nothing, so it stops the target.
+$(FORMAL_MUTANTS)/%.sv: $(TAP_REGS_RTL) formal/proofs.mk
+	@mkdir -p $(@D)
+	sed -e "$(TAP_REGS_MODULE)" -e "$($*)" $< > $@
+	@test $$(diff $< $@ | grep -c '^>') -eq 2 || { echo "$*: sed did not change exactly one line"; rm -f $@; exit 1; }
