@@ -47,7 +47,8 @@
       "+test=reset_core",
       "+test=reset_mgmt",
       "+test=reset_both",
-      "+test=bist"
+      "+test=bist",
+      "+test=tap_arithmetic"
     ]
   },
   "spec": "doc/specification.rst",

@@ -31,6 +31,7 @@ module txs_tb;
   localparam logic [7:0] OP_DRAIN           = 8'h08;
   localparam logic [7:0] OP_MEASURE         = 8'h09;
   localparam logic [7:0] OP_MGMT_READ_FIRST = 8'h0A;
+  localparam logic [7:0] OP_STATE_LENGTHS   = 8'h0B;
 
   // Expected operations
   localparam logic [7:0] EXPECT_END    = 8'h00;
@@ -191,7 +192,7 @@ module txs_tb;
         fail($sformatf("the stimulus file ends at record %0d without an END record", i));
         return;
       end
-      if (stimulus[i][1023:1016] > OP_MGMT_READ_FIRST) begin
+      if (stimulus[i][1023:1016] > OP_STATE_LENGTHS) begin
         fail($sformatf("stimulus record %0d has the unknown op 0x%02h", i, stimulus[i][1023:1016]));
         return;
       end
@@ -634,6 +635,82 @@ module txs_tb;
     $finish;
   endtask
 
+  // ==========================================================================
+  // Sequencer state lengths
+  // ==========================================================================
+
+  // STATUS is read in every mgmt_clk cycle until the sequencer shows the
+  // state of arg0. Each state with a length in data[16k +: 16] must be seen
+  // for exactly that many cycles. The first state seen may have begun before
+  // the trace, so its length is not judged.
+  task automatic state_lengths(input logic [1023:0] record);
+    logic [3:0]  final_state;
+    logic [3:0]  state;
+    logic [3:0]  previous;
+    logic [15:0] wanted;
+    logic [15:0] checked;
+    int unsigned limit;
+    int unsigned elapsed;
+    int unsigned length;
+    bit          first;
+
+    final_state = record[987:984];
+    limit       = record[983:952];
+    checked     = '0;
+    elapsed     = 0;
+    length      = 0;
+    first       = 1'b1;
+    previous    = 'x;
+
+    idle_cycle();
+    @(negedge mgmt_clk);
+    mgmt_rd_en = 1'b1;
+    mgmt_addr  = 6'h01;
+    @(negedge mgmt_clk);
+    forever begin
+      @(negedge mgmt_clk);
+      elapsed++;
+      status_reads++;
+      state = mgmt_rd_data[11:8];
+      if (state === previous) begin
+        length++;
+      end else begin
+        if (!first) begin
+          wanted = record[16*previous +: 16];
+          if (wanted != 0 && length != wanted) begin
+            mgmt_rd_en = 1'b0;
+            fail($sformatf("STATE_LENGTHS at stimulus record %0d: state %0d lasted %0d mgmt cycles, not %0d",
+                           current_record, previous, length, wanted));
+            return;
+          end
+          checked[previous] = 1'b1;
+        end
+        first    = (previous === 4'bx);
+        previous = state;
+        length   = 1;
+      end
+      if (state == final_state) begin
+        break;
+      end
+      if (elapsed >= limit) begin
+        mgmt_rd_en = 1'b0;
+        fail($sformatf("STATE_LENGTHS at stimulus record %0d: state %0d not reached after %0d mgmt cycles",
+                       current_record, final_state, elapsed));
+        return;
+      end
+    end
+    mgmt_rd_en = 1'b0;
+
+    // Every state given a length must have been passed in full
+    for (int code = 0; code < 16; code++) begin
+      if (code < 12 && record[16*code +: 16] != 0 && !checked[code]) begin
+        fail($sformatf("STATE_LENGTHS at stimulus record %0d: state %0d was not passed in full",
+                       current_record, code));
+        return;
+      end
+    end
+  endtask
+
   initial begin
     logic [1023:0] record;
 
@@ -689,6 +766,9 @@ module txs_tb;
         end
         OP_MGMT_READ_FIRST: begin
           read_first(record);
+        end
+        OP_STATE_LENGTHS: begin
+          state_lengths(record);
         end
         default: begin
           fail($sformatf("stimulus record %0d has the unknown op 0x%02h", i, record[1023:1016]));

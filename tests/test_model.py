@@ -15,7 +15,7 @@ sys.path.insert(0, str(ROOT))
 from model import txs_model as m  # noqa: E402
 
 RUNS = ('workload', 'packets', 'power', 'handshake', 'reset_core', 'reset_mgmt',
-        'reset_both', 'bist')
+        'reset_both', 'bist', 'tap_arithmetic')
 TILE_RUNS = ('tile_taps',)
 
 NARROW = m.TapSet((-2, 4, -8, 14, -29, 96, 96, -29, 14, -8, 4, -2), (72, -14, 4), 3, 6)
@@ -847,6 +847,8 @@ def test_vectors_replay(run):
             model.drain()
         elif op == 0x0A:
             assert model.mgmt_read_first(arg0, arg1) == arg2
+        elif op == 0x0B:
+            model.wait_status(m.STATUS, m.SEQ_STATE, (arg0 & 0xF) << 8, arg1)
         else:
             assert op == 0x09
     expected = records(cases / (run + '.exp.hex'))
