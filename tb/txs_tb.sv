@@ -32,6 +32,7 @@ module txs_tb;
   localparam logic [7:0] OP_MEASURE         = 8'h09;
   localparam logic [7:0] OP_MGMT_READ_FIRST = 8'h0A;
   localparam logic [7:0] OP_STATE_LENGTHS   = 8'h0B;
+  localparam logic [7:0] OP_CLOCK_RATIO     = 8'h0C;
 
   // Expected operations
   localparam logic [7:0] EXPECT_END    = 8'h00;
@@ -192,7 +193,7 @@ module txs_tb;
         fail($sformatf("the stimulus file ends at record %0d without an END record", i));
         return;
       end
-      if (stimulus[i][1023:1016] > OP_STATE_LENGTHS) begin
+      if (stimulus[i][1023:1016] > OP_CLOCK_RATIO) begin
         fail($sformatf("stimulus record %0d has the unknown op 0x%02h", i, stimulus[i][1023:1016]));
         return;
       end
@@ -636,8 +637,19 @@ module txs_tb;
   endtask
 
   // ==========================================================================
-  // Sequencer state lengths
+  // Sequencer state lengths and locked clocks
   // ==========================================================================
+
+  // The clk period becomes exactly 1/arg0 of the 6.4 ns mgmt_clk period. Only
+  // the first record may do so, at time 0, ahead of the first clock edge.
+  task automatic clock_ratio(input logic [1023:0] record);
+    if ($realtime != 0.0 || current_record != 0 || record[1015:984] == 0) begin
+      fail($sformatf("CLOCK_RATIO at stimulus record %0d: only the first record may set a ratio, and not 0",
+                     current_record));
+      return;
+    end
+    period_ns = 6.4 / record[1015:984];
+  endtask
 
   // STATUS is read in every mgmt_clk cycle until the sequencer shows the
   // state of arg0. Each state with a length in data[16k +: 16] must be seen
@@ -769,6 +781,9 @@ module txs_tb;
         end
         OP_STATE_LENGTHS: begin
           state_lengths(record);
+        end
+        OP_CLOCK_RATIO: begin
+          clock_ratio(record);
         end
         default: begin
           fail($sformatf("stimulus record %0d has the unknown op 0x%02h", i, record[1023:1016]));

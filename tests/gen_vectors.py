@@ -32,7 +32,7 @@ SEED = 20260
 # Record opcodes
 END, WORD, WAIT_STATUS, CHECK_STATUS, RESET_ON, RESET_OFF = range(6)
 REGULATOR, MGMT_WAIT, DRAIN, MEASURE, MGMT_READ_FIRST = range(6, 11)
-STATE_LENGTHS = 11
+STATE_LENGTHS, CLOCK_RATIO = 11, 12
 
 # Root-raised-cosine pulses sampled at 0.9 and 0.85 of the symbol period
 # (roll-off 0.2 and 0.15), peak scaled to 96
@@ -769,7 +769,17 @@ def state_lengths(scenario, final, lengths, timeout=4000):
     scenario.model.wait_status(STATUS, SEQ_STATE, state_code(final), timeout)
 
 
+def lock_clocks(scenario, ratio):
+    """clk at exactly 1/ratio of the mgmt_clk period, set by the run's first record"""
+    scenario.record(CLOCK_RATIO, arg0=ratio)
+    scenario.stimulus.insert(0, scenario.stimulus.pop())
+
+
 def tap_arithmetic(scenario):
+    # With the clocks locked 8 to 1, the status request toggling in every clk
+    # cycle would be sampled at the same phase by every mgmt_clk edge, so a
+    # handshake that does not wait for the acknowledge stalls the copies.
+    lock_clocks(scenario, 8)
     scenario.setup(1, scenario.narrow_sets())
     scenario.symbols(40)
 

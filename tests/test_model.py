@@ -849,6 +849,8 @@ def test_vectors_replay(run):
             assert model.mgmt_read_first(arg0, arg1) == arg2
         elif op == 0x0B:
             model.wait_status(m.STATUS, m.SEQ_STATE, (arg0 & 0xF) << 8, arg1)
+        elif op == 0x0C:
+            assert arg0 > 0
         else:
             assert op == 0x09
     expected = records(cases / (run + '.exp.hex'))
