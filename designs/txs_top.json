@@ -48,7 +48,7 @@
       "+test=reset_mgmt",
       "+test=reset_both",
       "+test=bist",
-      "+test=tap_arithmetic"
+      "+test=corners"
     ]
   },
   "spec": "doc/specification.rst",

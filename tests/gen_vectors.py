@@ -714,15 +714,14 @@ def bist(scenario):
 
 
 # ============================================================================
-# Tap arithmetic
+# Corners of the arithmetic and of the crossings
 # ============================================================================
 # Pre-emphasis sets picked by scripts/product_tree_sets.py, which models the
-# tree bit by bit. The shaper passes gain x a through unchanged (taps
-# (gain, 0, ..., 0), shift 0), so a word of constant amplitude a gives every
-# lane the samples y[n] = y[n-1] = y[n-2] = gain x a. The first set makes the
-# inputs of the first full adder of column 11 on the third level 1, 1, 0, so
-# the carry into column 12 is the only one that sets it. The others reach 266
-# of the 270 carry terms of the tree. Each entry: c, gain, p.
+# tree bit by bit. With the shaper taps (gain, 0, ..., 0) and shift 0, a word
+# of constant amplitude a gives every lane y[n] = y[n-1] = y[n-2] = gain x a.
+# The first set gives the first full adder of column 11 on the third level
+# the inputs 1, 1, 0, so its carry into column 12 rests on one AND term. All
+# fourteen reach 266 of the 270 carry terms of the tree. Each entry: c, gain, p.
 PRODUCT_TREE_SETS = (
     ((-102, 42, -15), -16, 10),
     ((82, 91, -123), 6, 5),
@@ -740,7 +739,6 @@ PRODUCT_TREE_SETS = (
     ((-61, 20, -85), 12, 10),
 )
 PRODUCT_TREE_TAP_SETS = (40, 41)
-ARITHMETIC_SEED = 20460
 AMPLITUDE_SYMBOLS = {-3: 0, -1: 1, 1: 2, 3: 3}
 SATURATING_SETS = (
     TapSet((127,) * 12, (1, 0, 0), 0, 0),
@@ -775,10 +773,9 @@ def lock_clocks(scenario, ratio):
     scenario.stimulus.insert(0, scenario.stimulus.pop())
 
 
-def tap_arithmetic(scenario):
-    # With the clocks locked 8 to 1, the status request toggling in every clk
-    # cycle would be sampled at the same phase by every mgmt_clk edge, so a
-    # handshake that does not wait for the acknowledge stalls the copies.
+def corners(scenario):
+    # Locked clocks put every mgmt_clk edge at the same phase of clk, which
+    # the status handshake must also survive.
     lock_clocks(scenario, 8)
     scenario.setup(1, scenario.narrow_sets())
     scenario.symbols(40)
@@ -903,8 +900,9 @@ NETLIST_RUNS = {
 }
 
 # Bench runs with seeds of their own, so that runs added above leave them as they are
-ARITHMETIC_RUNS = {
-    'tap_arithmetic': tap_arithmetic,
+CORNER_SEED = 20460
+CORNER_RUNS = {
+    'corners': corners,
 }
 
 RUNS = {
@@ -1067,8 +1065,8 @@ def generate(folder):
         (folder / (name + '.exp.hex')).write_text(expected)
         if scenario.faults:
             (folder / (name + '.faults.hex')).write_text(scenario.fault_file())
-    for index, (name, run) in enumerate(ARITHMETIC_RUNS.items()):
-        scenario = Scenario(name, ARITHMETIC_SEED + index)
+    for index, (name, run) in enumerate(CORNER_RUNS.items()):
+        scenario = Scenario(name, CORNER_SEED + index)
         run(scenario)
         scenario.finish()
         stimulus, expected = scenario.files()

@@ -15,7 +15,7 @@ sys.path.insert(0, str(ROOT))
 from model import txs_model as m  # noqa: E402
 
 RUNS = ('workload', 'packets', 'power', 'handshake', 'reset_core', 'reset_mgmt',
-        'reset_both', 'bist', 'tap_arithmetic')
+        'reset_both', 'bist', 'corners')
 TILE_RUNS = ('tile_taps',)
 
 NARROW = m.TapSet((-2, 4, -8, 14, -29, 96, 96, -29, 14, -8, 4, -2), (72, -14, 4), 3, 6)
