@@ -20,12 +20,24 @@ sums_load_on      := s/\.load    (sum_pending),/.load    (1'b1),/
 swap_guard_off    := s/assign swap_pending = |swap_stage;/assign swap_pending = 1'b0;/
 sums_load_off     := s/\.load    (sum_pending),/.load    (1'b0),/
 
-.PHONY: proofs
+# The gate of one shadow beat, or of an output register, on the falling edge
+CLOCK_EDGE_MUTANTS:= beat_1_falling taps_falling
+beat_1_falling    := /) u_shadow (/{n;s/(clk)/(beat == 1 ? ~clk : clk)/}
+taps_falling      := /) u_shaper_taps (/{n;s/(clk)/(~clk)/}
 
-proofs: $(foreach name,$(TAP_REGS_MUTANTS),$(FORMAL_MUTANTS)/$(name).sv)
-	sby -f -j $(FORMAL_JOBS) --prefix $(FORMAL_DIR)/tap_regs formal/tap_regs.sby \
-	  > $(FORMAL_DIR)/tap_regs.log 2>&1 || { grep "summary\|DONE\|ERROR" $(FORMAL_DIR)/tap_regs.log; exit 1; }
-	@grep "DONE" $(FORMAL_DIR)/tap_regs.log
+.PHONY: proofs proofs-tap-regs proofs-clock-edge
+
+proofs: proofs-tap-regs proofs-clock-edge
+
+# $(1) name of the .sby file and of its log
+sby_run = sby -f -j $(FORMAL_JOBS) --prefix $(FORMAL_DIR)/$(1) formal/$(1).sby > $(FORMAL_DIR)/$(1).log 2>&1 \
+          || { grep "summary\|DONE\|ERROR" $(FORMAL_DIR)/$(1).log; exit 1; }; grep "DONE" $(FORMAL_DIR)/$(1).log
+
+proofs-tap-regs: $(foreach name,$(TAP_REGS_MUTANTS),$(FORMAL_MUTANTS)/$(name).sv)
+	@$(call sby_run,tap_regs)
+
+proofs-clock-edge: $(foreach name,$(CLOCK_EDGE_MUTANTS),$(FORMAL_MUTANTS)/$(name).sv)
+	@$(call sby_run,clock_edge)
 
 # A copy that sed leaves unchanged would prove nothing, so it stops the target.
 $(FORMAL_MUTANTS)/%.sv: $(TAP_REGS_RTL) formal/proofs.mk
