@@ -219,36 +219,40 @@ test_vectors_replay, test_tile_vectors_replay          each committed stimulus f
 5 Coverage and mutants
 ======================
 
+5.1 Figures
+-----------
+
 Sign-off measures coverage and mutants over all runs of a level together,
-the tile's own bench being the top bench with the tile at ``dut.u_tile0``.
-The figures below were measured with ``signoff run signoff/<level>.toml
---only coverage`` and ``--only mutants``. The after column names the output
-folder of each run under ``build/``. The before column gives the runs made
-before the scenarios of this plan that answer the gaps (the tile bench, the drop count, the unlisted
-addresses, the shadow-only return, the management reset during the return,
-the ignored SWAP after a core reset, the refused SWAP while the rail goes off
-and the valid-bit passes).
+the tile's own bench being the top bench with the tile at ``dut.u_tile0``. At
+a release only that bench counts, so the tile's figures below come from a
+copy of its configuration without the tile bench, made with
+``sed '/^\[\[extra_bench\]\]/,/^plusargs/d' signoff/txs_tile.toml``, and run
+with ``--only coverage,mutants``. Seed 1 stands for the default draw (no
+``--seed``), seed 2 for ``--seed 2``. The before column gives commit d0c62b2, the after column
+commit baff902 (the corners run under its first name, tap_arithmetic, with the
+same vectors). Folders are under ``build/``.
 
-============= ============ ========================= ========================
-Level         Check        Before                    After
-============= ============ ========================= ========================
-txs_tile      lines        100 % (113 of 113)        100 % (113 of 113)
-                                                     ``cov/tile_cov3``
-txs_tile      branches     100 % (25 of 25)          100 % (25 of 25)
-txs_tile      mutants      29 of 30, control 17 of   30 of 30, control 18 of
-                           20                        20, ``cov/tile_mut2``
-txs_top       lines        97.2 % (628 of 646)       98.6 % (635 of 644)
-                                                     ``cov/top_cov4``
-txs_top       branches     96.3 % (258 of 268)       98.9 % (261 of 264)
-txs_top       mutants      25 of 30 (fail), control  26 of 30, control 17 of
-                           17 of 20                  20, ``cov/top_mut``
-============= ============ ========================= ========================
+The figures of both levels are given below. The bars are 90% of lines and
+branches, 26 of 30 mutants and 14 of 20 in control logic.
 
-The first mutant run of the top could not draw, because the bench failed on
-the mutation front end's reading of the valid-bit update
-(``runs/05_valid_bit_part_select.rst``). The before column of the top's
-mutants is therefore the first run after that fix, which already had every
-new scenario but the valid-bit passes.
+========= ============ ==== ======================= ======================= =======================
+Level     Check        Seed Before                  After                   Folder (after)
+========= ============ ==== ======================= ======================= =======================
+txs_tile  lines        --   100 % (113 of 113)      100 % (113 of 113)      ``rel_tile_final``
+txs_tile  branches     --   100 % (25 of 25)        100 % (25 of 25)        ``rel_tile_final``
+txs_tile  mutants      1    29 of 30, control 17    29 of 30, control 17    ``rel_tile_final``
+txs_tile  mutants      2    28 of 30, control 15    30 of 30, control 15    ``mut_tile_s2_final``
+txs_top   mutants      1    26 of 30, control 17    27 of 30, control 18    ``mut_top_after``
+txs_top   mutants      2    24 of 30 (fail),        28 of 30, control 17    ``mut_top_s2_after``
+                            control 17
+========= ============ ==== ======================= ======================= =======================
+
+The top's seed 1 before figures are those of ``cov/top_mut`` of the shared
+build, one commit earlier. The other before runs are in ``rel_tile``,
+``mut_tile_s2_before`` and ``mut_top_s2_before``. With the tile bench, the tile's seed 1 draw catches 30
+and 18 (``cov/tile_mut2``), because it also catches the tile's survivors 23
+and 100 below. The tile's main bench reaches every line and branch by itself,
+so it needs no exclusion.
 
 Four points of the top are excluded in ``signoff/txs_top.toml``, each with
 its reason: the default arms of the sequencer and reload state machines, and
@@ -258,26 +262,130 @@ and 193), because only a failing SRAM read reaches them, and the SRAM model of
 the bench has no faults. The netlist run ``netlist_bist_fault`` injects
 stuck bits, outside sign-off.
 
-The survivors that remain change no output, or change it only in ways that
-the contract leaves open:
+5.2 Survivors and their answers
+-------------------------------
 
-* ``sum_pending`` of the tap registers stuck at 1, its reset value inverted,
-  or the clock gate of the shadow sums always enabled (tile 93 and 101, top 4
-  and 93). The sums register then reloads the value that it holds, because it
-  is a function of the shadow taps, which change only with a beat. A
-  k-induction proof in SymbiYosys from a reset, with the clock gates taken as
-  enable flops, shows the outputs of ``txs_tap_regs`` equal to the
-  original's for all four, and fails on ``swap_pending`` stuck at 0.
-* The clock of a shadow register's gate inverted (top 11). The register then
-  loads the same beat half a cycle earlier, and every reader samples it at a
-  rising edge after that.
-* ``copy_load`` stuck at 1, or ``~acknowledge_synced`` stuck at 1 in the
-  snapshot load, of the status crossing (top 5 and 90). The copy is then
-  fresher, or taken while the snapshot may change, which a simulation without
-  metastability cannot show and the contract's 16-cycle age allows.
-* ``~reload_busy`` in ``engine_open`` stuck at 1 (top 108). A reload runs
-  only while the sequencer is busy, which refuses LOAD and BIST first.
-* A carry of the pre-emphasis product tree of tile 4 stuck at 0 (top 3). No
-  run drove the operands that set it, the full-range random taps of the bist
-  run included.
+Each survivor of the before column is listed below with its answer. A
+survivor is named by its level, seed and number in ``mutants.csv``.
 
+=================== ====================================================== ==========================
+Survivor            Change                                                 Answer
+=================== ====================================================== ==========================
+top 1/3             carry into column 12 of the third level of the         corners, pre-emphasis set 1
+                    pre-emphasis tree of tile 4, lane 4, its term
+                    inputs[0] & inputs[1] stuck at 0
+top 2/10            shaper saturation of tile 2 gives 0x00 and 0xFF        corners, saturating sets
+tile 2/10           a Booth digit of c[0] reads bit 4 as 1 in its test     corners, pre-emphasis sets
+                    for 2
+tile 2/23           bit 0 of a shaper sum stuck at 0                       corners, pre-emphasis sets
+top 2/7, 2/11       syndrome register of BIST B loads outside a failure    corners, syndromes read
+                                                                           after a LOAD
+top 2/9             CLAMP lasts 3 ``mgmt_clk`` cycles                      corners, STATE_LENGTHS
+top 1/90            snapshot loads without waiting for the acknowledge     corners, locked clocks
+top 1/4, 2/15,      ``sum_pending`` stuck at 1, its reset value inverted,  proof, ``make proofs``
+1/93, 2/92;         or the load of the shadow sums always on
+tile 1/93, 1/101,
+2/93
+top 1/11            clock of the gate of shadow beat 1 inverted            proof, ``make proofs``
+top 1/5             status copy taken in every ``mgmt_clk`` cycle          allowed by the contract
+top 1/108           ``engine_open`` ignores a running reload               no input within the contract
+top 2/19            core reset leaves tiles 4 to 7 out of reset            no output
+top 2/94, 2/100     BIST first failure and saturated count                 no failing SRAM in the bench
+tile 1/23, 2/96     a shadow or active register keeps its value in reset   no top input
+tile 1/100, 2/104,  beats accepted in the 8 cycles after a swap            no top input
+2/108
+tile 2/107          beat 3's register takes every beat                     no top input
+=================== ====================================================== ==========================
+
+The corners run was seen to fail on each survivor it answers, with the
+mutant binaries of the before runs (``+signoff_mutant=N``). On top 1/3 it
+fails on dimension 4, lane 4 (expected 0x88, got 0x80). Top 2/9 was built with
+CLAMP ending at count 2, and the run fails with "state 1 lasted 3 mgmt
+cycles, not 4". Top 1/90 was built with the snapshot load of
+``txs_status`` rewritten, and the run fails with STATUS read as 0x00000001
+where 0x00061001 is expected. At the bench's usual clocks, where
+``clk`` is 1/8.64 of ``mgmt_clk``, the same mutant passes every run.
+
+5.3 Proofs
+----------
+
+``make proofs`` runs SymbiYosys on two miters of ``txs_tap_regs`` against a
+copy that ``sed`` changes in one line (``formal/proofs.mk``). It is not part
+of ``make ci``. The tasks whose names begin with bad change an output, and
+their configuration expects them to fail, so the target passes only if the
+check catches them. The results are listed below.
+
+=========================== ================================================ ============== ========
+Task                        Copy                                             Engine         Result
+=========================== ================================================ ============== ========
+tap_regs sum_pending_stuck  ``sum_pending`` stuck at 1                       smtbmc z3      PASS
+tap_regs sum_pending_reset  reset value of ``sum_pending`` inverted          smtbmc z3      PASS
+tap_regs sums_load_on       load of the shadow sums always on                smtbmc z3      PASS
+tap_regs bad_swap_guard_off ``swap_pending`` stuck at 0                      smtbmc z3      FAIL
+tap_regs bad_sums_load_off  load of the shadow sums always off               smtbmc z3      FAIL
+clock_edge beat_1_falling   clock of the gate of shadow beat 1 inverted      abc pdr        PASS
+clock_edge bad_taps_falling clock of the gate of the active h inverted       abc pdr        FAIL
+=========================== ================================================ ============== ========
+
+The tap_regs miter starts both copies in reset, takes each clock gate as an
+enable flop (``formal/gated_enable.sv``) and compares every output in every
+cycle, proved by k-induction at depth 6. The sums register of a mutant loads
+in cycles where the original holds, but it then loads the sums of the shadow
+taps that it already holds, because those taps change only with a beat,
+which sets ``sum_pending``. The sums hold 12 bits a beat, and every proof runs
+on z3.
+
+The clock_edge miter keeps the kit's gate as a latch and an AND
+(``formal/icg_model.sv``), steps the solver by half clock periods with the
+inputs changing only where ``clk`` rises, as they do when the top's registers
+drive them, and builds ``swap_stage`` as the tile does. A shadow beat clocked
+on the falling edge takes its beat half a cycle early. The active h could
+take it at the next rising edge only with ``swap_stage[1]`` set, which ignores
+the beat, and the shadow sums take it one cycle early but load once more
+before the offset can copy them. The same edge on the active h fails at once.
+The tap_regs tasks take about 10 s together, the clock_edge proof about 16
+minutes.
+
+5.4 Survivors without a test
+----------------------------
+
+The survivors below have no test, for the reasons given.
+
+* Top 1/5, ``copy_load`` stuck at 1: the management side copies the
+  snapshot in every cycle, so its copy is never older than the original's.
+  The contract bounds only the age (16 ``mgmt_clk`` cycles), so no output
+  that it fixes can differ.
+* Top 1/108, ``~reload_busy`` stuck at 1 in ``engine_open``: the difference
+  needs a LOAD or BIST while a reload runs and the sequencer is in ON or
+  OFF. A reload ends before the sequencer reaches ON. It leaves RELOAD
+  otherwise only for REQ_OFF through a reset, and a management reset holds it
+  there for at least 8 ``mgmt_clk`` cycles (51.2 ns) after it takes effect,
+  because the pin stays low for 8 cycles and its release crosses two flops.
+  A reload keeps ``reload_busy`` for at most 59 ``clk`` cycles (43.7 ns with
+  an active and a shadow set, measured in the power run) and can start at
+  most 3 ``clk`` cycles after the reset takes effect, so it has ended before
+  the core can see OFF.
+* Top 2/19, core reset leaving ``upper_reset_n`` high: the core reset also
+  clears the running flag and restarts the sequencer, which holds tiles 4 to
+  7 clamped, stopped and then in reset through WAKE before any word reaches
+  them.
+* Top 2/94 and 2/100, BIST first failure stuck at 0 and count full stuck at
+  1: both need a read that fails, and the bench's SRAM model has none. One
+  BIST makes 768 reads, so the count never reaches 65,535.
+* Tile 1/23 and 2/96, the gate of shadow beat 0 or of the active p not
+  enabled in reset, so that the register keeps its value: after a reset c is
+  zero until a swap, so every sample is zero whatever p holds, and a swap
+  copies every active field from the shadow. A LOAD writes all four beats
+  before its SWAP, and a SWAP without a LOAD copies the cleared beat 3, so
+  the kept h of beat 0 then meets c = 0.
+* Tile 1/100, 2/104 and 2/108, the swap guard off: the top writes no beat in
+  the 8 cycles after a swap. A SWAP keeps the tap buses busy for 12 cycles,
+  and the return reload starts its shadow load 8 cycles after its swap, so
+  the first beat reaches a tile 11 cycles after the swap.
+* Tile 2/107, the address compare of beat 3 stuck at 1: beat 3's register
+  also takes beats 0 to 2, but the top writes the beats of a tile in the
+  order 0 to 3 and swaps only after the last, so beat 3 holds its own beat
+  whenever a swap copies it.
+
+The tile bench catches tile 1/23 and 1/100, and the tile's bars are met
+without it.

@@ -69,8 +69,10 @@ Open, or with little margin:
 - The VSS drop of the top is 0.968% against 1.0%. It moved by up to 0.15%
   between placements of the same grid, and lies in the 8 um west margin
   (runs/07).
-- Top mutants stand exactly at the bar of 26 of 30. The survivors are listed
-  in doc/test_plan.rst.
+- Top mutants stood exactly at the bar of 26 of 30, and a second draw
+  (`--seed 2`) failed at 24. With the bench run `corners` they catch 27 and
+  28 of 30 (runs/09). The survivors left are listed with their proofs and
+  reasons in doc/test_plan.rst section 5.
 - Flat hold at FF is +4.1 ps, 5.7 ps below the tile's own figure.
 - The SRAM model is typical only, so the SRAM power (3.76 mW each, above the
   plan's 3 mW), the drop and the paths through the SRAMs are estimates.
