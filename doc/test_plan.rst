@@ -242,17 +242,21 @@ txs_tile  lines        --   100 % (113 of 113)      100 % (113 of 113)      ``re
 txs_tile  branches     --   100 % (25 of 25)        100 % (25 of 25)        ``rel_tile_final``
 txs_tile  mutants      1    29 of 30, control 17    29 of 30, control 17    ``rel_tile_final``
 txs_tile  mutants      2    28 of 30, control 15    30 of 30, control 15    ``mut_tile_s2_final``
+txs_top   lines        --   98.6 % (635 of 644)     98.6 % (635 of 644)     ``cov_top_after``
+txs_top   branches     --   98.9 % (261 of 264)     98.9 % (261 of 264)     ``cov_top_after``
 txs_top   mutants      1    26 of 30, control 17    27 of 30, control 18    ``mut_top_after``
 txs_top   mutants      2    24 of 30 (fail),        28 of 30, control 17    ``mut_top_s2_after``
                             control 17
 ========= ============ ==== ======================= ======================= =======================
 
 The top's seed 1 before figures are those of ``cov/top_mut`` of the shared
-build, one commit earlier. The other before runs are in ``rel_tile``,
-``mut_tile_s2_before`` and ``mut_top_s2_before``. With the tile bench, the tile's seed 1 draw catches 30
-and 18 (``cov/tile_mut2``), because it also catches the tile's survivors 23
-and 100 below. The tile's main bench reaches every line and branch by itself,
-so it needs no exclusion.
+build, one commit earlier, and its coverage before is that of
+``cov/top_cov4``. The other before runs are in ``rel_tile``,
+``mut_tile_s2_before`` and ``mut_top_s2_before``. With the tile bench, the
+tile's seed 1 draw catches 30 and 18 before and after (``cov/tile_mut2``,
+``tile_full_after``), because that bench also catches the tile's survivors
+23 and 100 below. The tile's main bench reaches every line and branch by
+itself, so it needs no exclusion.
 
 Four points of the top are excluded in ``signoff/txs_top.toml``, each with
 its reason: the default arms of the sequencer and reload state machines, and

@@ -25,8 +25,8 @@ did. No run saturated the shaper in dimension 2, read a BIST syndrome after a
 later LOAD, timed a sequencer state to the cycle, or ran the clocks at a
 locked ratio, where a snapshot that skips the acknowledge stalls the status
 copies. The new bench run ``corners`` (first named tap_arithmetic) answers
-each of these. It takes 0.6 to 0.8 s in Verilator, against 13 s for the other
-eight runs on a quiet machine.
+each of these. It took 0.4 to 0.8 s in Verilator, against 13 to 14 s for
+the other eight runs, so the bench stays near 15 s.
 It was seen to fail on each of them with the mutant binaries of the before
 runs, for example::
 
@@ -50,11 +50,13 @@ Folders are under ``build/``.
 Level     Seed Before                         After                          Folder (after)
 ========= ==== ============================== ============================== =======================
 txs_tile  1    29 of 30, control 17 of 20     29 of 30, control 17 of 20     ``rel_tile_final``
-txs_tile  2    28 of 30, control 15 of 20     30 of 30, control 15 of 20      ``mut_tile_s2_final``
-txs_top   1    26 of 30, control 17 of 20     27 of 30, control 18 of 20      ``mut_top_after``
-txs_top   2    24 of 30 (fail), control 17    28 of 30, control 17 of 20      ``mut_top_s2_after``
+txs_tile  2    28 of 30, control 15 of 20     30 of 30, control 15 of 20     ``mut_tile_s2_final``
+txs_top   1    26 of 30, control 17 of 20     27 of 30, control 18 of 20     ``mut_top_after``
+txs_top   2    24 of 30 (fail), control 17    28 of 30, control 17 of 20     ``mut_top_s2_after``
 ========= ==== ============================== ============================== =======================
 
-Not checked: the whole sign-off of either level with the new run (bench,
-gatesim and coverage of the top were not rerun), and the mutant check of the
-tile with its extra bench after the change.
+The top's coverage is unchanged at 98.6% of lines and 98.9% of branches, and
+the tile with its extra bench still catches 30 and 18. Not checked: the whole
+sign-off of either level with the new run (its bench and gate-level runs in
+sign-off), and the poppy runs of the eight older runs. The corners run passes
+in poppy as well.
