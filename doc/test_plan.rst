@@ -301,14 +301,14 @@ tile 1/100, 2/104,  beats accepted in the 8 cycles after a swap            no to
 tile 2/107          beat 3's register takes every beat                     no top input
 =================== ====================================================== ==========================
 
-The corners run was seen to fail on each survivor it answers, with the
-mutant binaries of the before runs (``+signoff_mutant=N``). On top 1/3 it
-fails on dimension 4, lane 4 (expected 0x88, got 0x80). Top 2/9 was built with
-CLAMP ending at count 2, and the run fails with "state 1 lasted 3 mgmt
-cycles, not 4". Top 1/90 was built with the snapshot load of
-``txs_status`` rewritten, and the run fails with STATUS read as 0x00000001
-where 0x00061001 is expected. At the bench's usual clocks, where
-``clk`` is 1/8.64 of ``mgmt_clk``, the same mutant passes every run.
+The corners run was first seen to fail on each survivor it answers with the
+mutant binaries of the before runs (``+signoff_mutant=N``), or with a copy of
+the RTL changed by hand for top 2/9 and 1/90, and the after runs name it as
+the run that catches each of them. On top 1/3 it fails in dimension 4, lane 4
+(expected 0x88, got 0x80), on top 2/9 with "state 1 lasted 3 mgmt cycles, not
+4", and on top 1/90 with STATUS read as 0x00000001 where 0x00061001 is
+expected. At the bench's usual clock ratio of 8.64 the last passes every
+run.
 
 5.3 Proofs
 ----------

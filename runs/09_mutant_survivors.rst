@@ -27,13 +27,16 @@ locked ratio, where a snapshot that skips the acknowledge stalls the status
 copies. The new bench run ``corners`` (first named tap_arithmetic) answers
 each of these. It took 0.4 to 0.8 s in Verilator, against 13 to 14 s for
 the other eight runs, so the bench stays near 15 s.
-It was seen to fail on each of them with the mutant binaries of the before
-runs, for example::
+The sign-off runs after the change name it as the run that catches each of
+them, for example (``mut_top_after`` and ``mut_top_s2_after``, mutants 3, 90
+and 9)::
 
-    mismatch: sample word 173 at cycle 855 (632.928 ns), symbol word of stimulus record 197, dimension 4
-      lane 4: expected 0x88, got 0x80
-    BENCH FAIL STATE_LENGTHS at stimulus record 906: state 1 lasted 3 mgmt cycles, not 4
+    BENCH FAIL sample word 173 at cycle 801 differs in dimension 4: expected b6c04a7fc5282188cc3844a6, got b6c04a7fc5282180cc3844a6
     BENCH FAIL CHECK_STATUS at stimulus record 1099: register 0x01 reads 0x00000001, wanted (x & 0xffffffff) == 0x00061001
+    BENCH FAIL STATE_LENGTHS at stimulus record 907: state 1 lasted 3 mgmt cycles, not 4
+
+With the clocks at the bench's usual ratio (8.64), mutant 90 passes every
+run, the corners run included.
 
 The survivors that only reload the shadow sums with the value they hold are
 proved equal at the outputs of ``txs_tap_regs`` by ``make proofs`` on
