@@ -739,6 +739,10 @@ PRODUCT_TREE_SETS = (
     ((-61, 20, -85), 12, 10),
 )
 PRODUCT_TREE_TAP_SETS = (40, 41)
+
+# Stuck bits of the SRAM model, away from the words of sets 1, 40 and 41:
+# SRAM, address, bit, value
+CORNER_FAULTS = ((0, 0x3C, 5, 1), (0, 0xE1, 90, 0), (1, 0x97, 100, 0), (1, 0x12, 33, 1))
 AMPLITUDE_SYMBOLS = {-3: 0, -1: 1, 1: 2, 3: 3}
 SATURATING_SETS = (
     TapSet((127,) * 12, (1, 0, 0), 0, 0),
@@ -777,6 +781,8 @@ def corners(scenario):
     # Locked clocks put every mgmt_clk edge at the same phase of clk, which
     # the status handshake must also survive.
     lock_clocks(scenario, 8)
+    for fault in CORNER_FAULTS:
+        scenario.stuck_bit(*fault)
     scenario.setup(1, scenario.narrow_sets())
     scenario.symbols(40)
 
@@ -814,8 +820,8 @@ def corners(scenario):
     scenario.resume()
     scenario.symbols(40)
 
-    # A fault-free BIST leaves its syndromes at zero while later loads pass
-    # tap words through the same read registers
+    # BIST results with two stuck bits in each SRAM, which hold while later
+    # loads pass tap words through the same read registers
     scenario.bist(True, True)
     scenario.idle(BUSY_BIST - 1)
     scenario.write_all(1, scenario.narrow_sets())
@@ -1072,6 +1078,8 @@ def generate(folder):
         stimulus, expected = scenario.files()
         (folder / (name + '.stim.hex')).write_text(stimulus)
         (folder / (name + '.exp.hex')).write_text(expected)
+        if scenario.faults:
+            (folder / (name + '.faults.hex')).write_text(scenario.fault_file())
     for index, (name, run) in enumerate(TILE_RUNS.items()):
         scenario = TileScenario(name, TILE_SEED + index)
         run(scenario)

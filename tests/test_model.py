@@ -822,6 +822,10 @@ def test_vectors_replay(run):
     """Drive a fresh model from the stimulus file alone and compare both files"""
     cases = ROOT / 'tests' / 'cases'
     model = m.TxsModel()
+    faults = cases / (run + '.faults.hex')
+    if faults.exists():
+        for value in (int(line, 16) for line in faults.read_text().splitlines() if not line.startswith('//')):
+            model.srams[value >> 24].inject(value >> 16 & 0xFF, value >> 8 & 0xFF, value & 1)
     for value in records(cases / (run + '.stim.hex')):
         op = field(value, 1023, 1016)
         arg0, arg1, arg2 = field(value, 1015, 984), field(value, 983, 952), field(value, 951, 920)
