@@ -108,6 +108,14 @@ bist       BIST of both SRAMs from one packet, WRITE and  DR-15, interface 5.4, 
            valid bits is seen set by its own WRITE alone.
            Last, taps and shifts drawn over their whole
            range in every dimension
+corners    ``clk`` locked at one eighth of the            specification 2.2,     5,000
+           ``mgmt_clk`` period. Fourteen pre-emphasis     2.3 and 6, interface
+           sets chosen from the product tree, each with   6.2, 7 and 8
+           words of constant amplitude in every lane,
+           then both saturations in both signs, the
+           length of every timed sequencer state, and a
+           BIST with two stuck bits in each SRAM whose
+           results hold through a LOAD
 ========== ============================================== ====================== ======
 
 The packets run is the longest in cycles, because the drop count saturates
@@ -115,13 +123,46 @@ only after 65,535 refusals, and the bist run follows with its eight passes
 over the valid bits. Each acknowledge time-out of the handshake run takes
 1024 ``mgmt_clk`` cycles (6.55 us).
 
+The corners run sets the shaper taps to (g, 0, ..., 0) with s = 0, so that a
+word of constant amplitude a gives every lane y[n] = y[n-1] = y[n-2] = g a,
+and holds each amplitude for two words so that lanes 0 and 1 see it in their
+history as well. Its pre-emphasis sets (c, g, p) come from
+``scripts/product_tree_sets.py``, which evaluates the Dadda tree of
+``txs_preemph`` bit by bit from the column heights of ``txs_csa_pkg`` and
+checks each evaluation against c y. A full adder's carry is 1 for any two of
+its three inputs, and each pair is one AND term of the carry. The script
+picks sets in which each term is the only one set, with a sample that moves
+when the carry's 2^column is lost. The first set, c = (-102, 42, -15),
+g = -16, p = 10, gives the first full adder of column 11 on the third level
+the inputs 1, 1, 0 at amplitudes -3, -1 and +3, so the carry into column 12
+rests on its first term alone. The fourteen sets reach 266 of the 270 terms
+of the tree. The other four, on columns 14 and 15 of the third level, are
+set by no candidate with equal samples.
+
+The clocks of that run are locked at exactly 8 ``clk`` periods (0.8 ns) per
+``mgmt_clk`` period, a case of the asynchronous pair that the other runs do
+not reach. Every ``mgmt_clk`` edge then samples a ``clk`` signal at the same
+phase, so a status handshake that lets its request toggle in every ``clk``
+cycle without waiting for the acknowledge leaves the status copies stale.
+The stimulus operation ``CLOCK_RATIO`` sets the ratio in the first record,
+before the first clock edge. The operation ``STATE_LENGTHS`` reads STATUS in
+every ``mgmt_clk`` cycle until a given state and fails if CLAMP, RESET, STOP
+or UNRESET does not last exactly 4 cycles, or WAKE 16.
+
+The SRAM model ``tb/fakeram_256x128.sv`` takes the stuck bits of a run from
+``tests/cases/<run>.faults.hex`` when that file exists, as the netlist run
+``netlist_bist_fault`` does through its own model. Only the corners run has
+one. Its stuck bits lie outside the words of the sets that it loads, and the
+run fails without them.
+
 3 Tile bench
 ============
 
 The top never drives some inputs of ``txs_tile``, such as a beat in the eight
 cycles after a swap, or a reset between the beats of one set. The tile bench
 ``tb/txs_tile_tb.sv`` drives one tile alone and is an extra bench of the
-tile's sign-off configuration, so it counts for coverage and mutants. It
+tile's sign-off configuration, so it counts for coverage and mutants, but
+not at a release (section 5 gives the figures without it). It
 plays one record a ``clk`` cycle from ``tests/cases/tile_<run>.stim.hex``
 and compares the outputs of that cycle with ``tile_<run>.exp.hex``, which
 ``TilePorts`` of the model predicts. ``smp_valid`` is compared in every cycle
@@ -242,8 +283,8 @@ txs_tile  lines        --   100 % (113 of 113)      100 % (113 of 113)      ``re
 txs_tile  branches     --   100 % (25 of 25)        100 % (25 of 25)        ``rel_tile_final``
 txs_tile  mutants      1    29 of 30, control 17    29 of 30, control 17    ``rel_tile_final``
 txs_tile  mutants      2    28 of 30, control 15    30 of 30, control 15    ``mut_tile_s2_final``
-txs_top   lines        --   98.6 % (635 of 644)     98.6 % (635 of 644)     ``cov_top_after``
-txs_top   branches     --   98.9 % (261 of 264)     98.9 % (261 of 264)     ``cov_top_after``
+txs_top   lines        --   98.6 % (635 of 644)     100 % (644 of 644)      ``cov_top_final``
+txs_top   branches     --   98.9 % (261 of 264)     100 % (264 of 264)      ``cov_top_final``
 txs_top   mutants      1    26 of 30, control 17    27 of 30, control 18    ``mut_top_after``
 txs_top   mutants      2    24 of 30 (fail),        28 of 30, control 17    ``mut_top_s2_after``
                             control 17
@@ -261,10 +302,9 @@ itself, so it needs no exclusion.
 Four points of the top are excluded in ``signoff/txs_top.toml``, each with
 its reason: the default arms of the sequencer and reload state machines, and
 the end of the reload gap, which a set shadow record always leaves for the
-shadow load. Three branches of ``txs_mbist`` stay uncovered (lines 160, 164
-and 193), because only a failing SRAM read reaches them, and the SRAM model of
-the bench has no faults. The netlist run ``netlist_bist_fault`` injects
-stuck bits, outside sign-off.
+shadow load. The three branches of ``txs_mbist`` that only a failing SRAM
+read reaches (lines 160, 164 and 193) are covered by the stuck bits of the
+corners run.
 
 5.2 Survivors and their answers
 -------------------------------
