@@ -3,8 +3,9 @@
 # SymbiYosys proofs of mutants that change no output
 # ============================================================================
 # Not part of make ci. Each proof compares txs_tap_regs with a copy that sed
-# changes in one place. The bad_ tasks change an output and must fail, which
-# SymbiYosys checks through their expect option.
+# changes in one line. The bad_ tasks change an output and must fail, which
+# SymbiYosys checks through their expect option. The clock_edge proof takes
+# about 16 minutes on abc pdr.
 
 FORMAL_DIR        := $(BUILD)/formal
 FORMAL_MUTANTS    := $(FORMAL_DIR)/mutants
@@ -12,7 +13,7 @@ FORMAL_JOBS       := 4
 TAP_REGS_RTL      := rtl/txs_tap_regs.sv
 TAP_REGS_MODULE   := s/^module txs_tap_regs (/module txs_tap_regs_mutant (/
 
-# Mutant, sed expression that makes it, and the text it must change
+# Copies that only reload the shadow sums, and two that change an output
 TAP_REGS_MUTANTS  := sum_pending_stuck sum_pending_reset sums_load_on swap_guard_off sums_load_off
 sum_pending_stuck := s/sum_pending <= |beat_write\[2:0\];/sum_pending <= 1'b1;/
 sum_pending_reset := s/sum_pending <= 1'b0;/sum_pending <= 1'b1;/
@@ -21,7 +22,7 @@ swap_guard_off    := s/assign swap_pending = |swap_stage;/assign swap_pending = 
 sums_load_off     := s/\.load    (sum_pending),/.load    (1'b0),/
 
 # The gate of one shadow beat, or of an output register, on the falling edge
-CLOCK_EDGE_MUTANTS:= beat_1_falling taps_falling
+CLOCK_EDGE_MUTANTS := beat_1_falling taps_falling
 beat_1_falling    := /) u_shadow (/{n;s/(clk)/(beat == 1 ? ~clk : clk)/}
 taps_falling      := /) u_shaper_taps (/{n;s/(clk)/(~clk)/}
 
