@@ -269,9 +269,8 @@ a release only that bench counts, so the tile's figures below come from a
 copy of its configuration without the tile bench, made with
 ``sed '/^\[\[extra_bench\]\]/,/^plusargs/d' signoff/txs_tile.toml``, and run
 with ``--only coverage,mutants``. Seed 1 stands for the default draw (no
-``--seed``), seed 2 for ``--seed 2``. The before column gives commit d0c62b2, the after column
-commit baff902 (the corners run under its first name, tap_arithmetic, with the
-same vectors). Folders are under ``build/``.
+``--seed``), seed 2 for ``--seed 2``. The before column gives commit
+d0c62b2, the after column commit c7b4e82. Folders are under ``build/``.
 
 The figures of both levels are given below. The bars are 90% of lines and
 branches, 26 of 30 mutants and 14 of 20 in control logic.
@@ -279,14 +278,14 @@ branches, 26 of 30 mutants and 14 of 20 in control logic.
 ========= ============ ==== ======================= ======================= =======================
 Level     Check        Seed Before                  After                   Folder (after)
 ========= ============ ==== ======================= ======================= =======================
-txs_tile  lines        --   100 % (113 of 113)      100 % (113 of 113)      ``rel_tile_final``
-txs_tile  branches     --   100 % (25 of 25)        100 % (25 of 25)        ``rel_tile_final``
-txs_tile  mutants      1    29 of 30, control 17    29 of 30, control 17    ``rel_tile_final``
-txs_tile  mutants      2    28 of 30, control 15    30 of 30, control 15    ``mut_tile_s2_final``
+txs_tile  lines        --   100 % (113 of 113)      100 % (113 of 113)      ``rel_tile_final2``
+txs_tile  branches     --   100 % (25 of 25)        100 % (25 of 25)        ``rel_tile_final2``
+txs_tile  mutants      1    29 of 30, control 17    29 of 30, control 17    ``rel_tile_final2``
+txs_tile  mutants      2    28 of 30, control 15    30 of 30, control 15    ``mut_tile_s2_final2``
 txs_top   lines        --   98.6 % (635 of 644)     100 % (644 of 644)      ``cov_top_final``
 txs_top   branches     --   98.9 % (261 of 264)     100 % (264 of 264)      ``cov_top_final``
-txs_top   mutants      1    26 of 30, control 17    27 of 30, control 18    ``mut_top_after``
-txs_top   mutants      2    24 of 30 (fail),        28 of 30, control 17    ``mut_top_s2_after``
+txs_top   mutants      1    26 of 30, control 17    27 of 30, control 17    ``mut_top_final``
+txs_top   mutants      2    24 of 30 (fail),        28 of 30, control 19    ``mut_top_s2_final``
                             control 17
 ========= ============ ==== ======================= ======================= =======================
 
@@ -295,8 +294,15 @@ build, one commit earlier, and its coverage before is that of
 ``cov/top_cov4``. The other before runs are in ``rel_tile``,
 ``mut_tile_s2_before`` and ``mut_top_s2_before``. With the tile bench, the
 tile's seed 1 draw catches 30 and 18 before and after (``cov/tile_mut2``,
-``tile_full_after``), because that bench also catches the tile's survivors
-23 and 100 below. The tile's main bench reaches every line and branch by
+``tile_full_final``), because that bench also catches the tile's survivors
+23 and 100 below. At commit baff902, before the stuck bits, the top caught
+27 and 18 at seed 1 and 28 and 17 at seed 2 (``mut_top_after``,
+``mut_top_s2_after``). The stuck bits answer seed 2's 94 and 100. Seed 1's
+control 94 (the write enable of SRAM A high while it is idle) was set aside
+at baff902 as a change of idle RAM pins. At c7b4e82 the check's proof of
+that rule fails in frame 3 (``proofs/spread94.log``), so the draw counts it
+as a survivor. Only the SRAM model and the vectors changed between the two
+commits. The tile's main bench reaches every line and branch by
 itself, so it needs no exclusion.
 
 Four points of the top are excluded in ``signoff/txs_top.toml``, each with
@@ -334,7 +340,7 @@ top 1/11            clock of the gate of shadow beat 1 inverted            proof
 top 1/5             status copy taken in every ``mgmt_clk`` cycle          allowed by the contract
 top 1/108           ``engine_open`` ignores a running reload               no input within the contract
 top 2/19            core reset leaves tiles 4 to 7 out of reset            no output
-top 2/94, 2/100     BIST first failure and saturated count                 no failing SRAM in the bench
+top 2/94, 2/100     BIST first failure stuck at 0, failure count stopped   corners, stuck bits
 tile 1/23, 2/96     a shadow or active register keeps its value in reset   no top input
 tile 1/100, 2/104,  beats accepted in the 8 cycles after a swap            no top input
 2/108
@@ -413,9 +419,9 @@ The survivors below have no test, for the reasons given.
   clears the running flag and restarts the sequencer, which holds tiles 4 to
   7 clamped, stopped and then in reset through WAKE before any word reaches
   them.
-* Top 2/94 and 2/100, BIST first failure stuck at 0 and count full stuck at
-  1: both need a read that fails, and the bench's SRAM model has none. One
-  BIST makes 768 reads, so the count never reaches 65,535.
+* Top 1/94 after the change, the write enable of SRAM A stuck high in the
+  cycles without a write or a load: the SRAM is then disabled, so only its
+  idle pins change.
 * Tile 1/23 and 2/96, the gate of shadow beat 0 or of the active p not
   enabled in reset, so that the register keeps its value: after a reset c is
   zero until a swap, so every sample is zero whatever p holds, and a swap
