@@ -76,5 +76,6 @@ its extra bench still catches 30 and 18, and every bench run passes in
 sign-off's own bench check (``bench_top_final``).
 
 Not checked: the whole sign-off of either level with the new run, its
-gate-level runs included, and the poppy runs of the eight older runs. The
-corners run passes in poppy as well.
+gate-level runs included, the netlist checks that use the SRAM model, and
+the eight older runs in the team's other simulator (tools/README.rst), where
+the corners run passes as well.
