@@ -350,7 +350,8 @@ tile 2/107          beat 3's register takes every beat                     no to
 The corners run was first seen to fail on each survivor it answers with the
 mutant binaries of the before runs (``+signoff_mutant=N``), or with a copy of
 the RTL changed by hand for top 2/9 and 1/90, and the after runs name it as
-the run that catches each of them. On top 1/3 it fails in dimension 4, lane 4
+the run that catches each of them. Top 2/94 and 2/100 were seen caught in
+the after run alone. On top 1/3 it fails in dimension 4, lane 4
 (expected 0x88, got 0x80), on top 2/9 with "state 1 lasted 3 mgmt cycles, not
 4", and on top 1/90 with STATUS read as 0x00000001 where 0x00061001 is
 expected. At the bench's usual clock ratio of 8.64 the last passes every
