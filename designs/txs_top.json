@@ -51,7 +51,8 @@
       "+test=reset_short",
       "+test=reset_random",
       "+test=reset_sweep",
-      "+test=reset_long"
+      "+test=reset_long",
+      "+test=corners"
     ]
   },
   "spec": "doc/specification.rst",

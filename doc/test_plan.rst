@@ -144,6 +144,14 @@ reset_long   Core reset held for over 60 mgmt_clk cycles    DR-07, interface 7  
              word in the first accepted cycle, DROPS read
              while the copies may change, then the cleared
              values once the copies have followed
+corners      ``clk`` locked at one eighth of the            specification 2.2,     5,000
+             ``mgmt_clk`` period. Fourteen pre-emphasis     2.3 and 6, interface
+             sets chosen from the product tree, each with   6.2, 7 and 8
+             words of constant amplitude in every lane,
+             then both saturations in both signs, the
+             length of every timed sequencer state, and a
+             BIST with two stuck bits in each SRAM whose
+             results hold through a LOAD
 ============ ============================================== ====================== ======
 
 The offsets of ``reset_sweep`` are cut to the crossings that they cover. A
@@ -160,13 +168,46 @@ only after 65,535 refusals, and the bist run follows with its eight passes
 over the valid bits. Each acknowledge time-out of the handshake run takes
 1024 ``mgmt_clk`` cycles (6.55 us).
 
+The corners run sets the shaper taps to (g, 0, ..., 0) with s = 0, so that a
+word of constant amplitude a gives every lane y[n] = y[n-1] = y[n-2] = g a,
+and holds each amplitude for two words so that lanes 0 and 1 see it in their
+history as well. Its pre-emphasis sets (c, g, p) come from
+``scripts/product_tree_sets.py``, which evaluates the Dadda tree of
+``txs_preemph`` bit by bit from the column heights of ``txs_csa_pkg`` and
+checks each evaluation against c y. A full adder's carry is 1 for any two of
+its three inputs, and each pair is one AND term of the carry. The script
+picks sets in which each term is the only one set, with a sample that moves
+when the carry's 2^column is lost. The first set, c = (-102, 42, -15),
+g = -16, p = 10, gives the first full adder of column 11 on the third level
+the inputs 1, 1, 0 at amplitudes -3, -1 and +3, so the carry into column 12
+rests on its first term alone. The fourteen sets reach 266 of the 270 terms
+of the tree. The other four, on columns 14 and 15 of the third level, are
+set by no candidate with equal samples.
+
+The clocks of that run are locked at exactly 8 ``clk`` periods (0.8 ns) per
+``mgmt_clk`` period, a case of the asynchronous pair that the other runs do
+not reach. Every ``mgmt_clk`` edge then samples a ``clk`` signal at the same
+phase, so a status handshake that lets its request toggle in every ``clk``
+cycle without waiting for the acknowledge leaves the status copies stale.
+The stimulus operation ``CLOCK_RATIO`` sets the ratio in the first record,
+before the first clock edge. The operation ``STATE_LENGTHS`` reads STATUS in
+every ``mgmt_clk`` cycle until a given state and fails if CLAMP, RESET, STOP
+or UNRESET does not last exactly 4 cycles, or WAKE 16.
+
+The SRAM model ``tb/fakeram_256x128.sv`` takes the stuck bits of a run from
+``tests/cases/<run>.faults.hex`` when that file exists, as the netlist run
+``netlist_bist_fault`` does through its own model. Only the corners run has
+one. Its stuck bits lie outside the words of the sets that it loads, and the
+run fails without them.
+
 3 Tile bench
 ============
 
 The top never drives some inputs of ``txs_tile``, such as a beat in the eight
 cycles after a swap, or a reset between the beats of one set. The tile bench
 ``tb/txs_tile_tb.sv`` drives one tile alone and is an extra bench of the
-tile's sign-off configuration, so it counts for coverage and mutants. It
+tile's sign-off configuration, so it counts for coverage and mutants, but
+not at a release (section 5 gives the figures without it). It
 plays one record a ``clk`` cycle from ``tests/cases/tile_<run>.stim.hex``
 and compares the outputs of that cycle with ``tile_<run>.exp.hex``, which
 ``TilePorts`` of the model predicts. ``smp_valid`` is compared in every cycle
@@ -279,65 +320,183 @@ test_vectors_replay, test_tile_vectors_replay          each committed stimulus f
 5 Coverage and mutants
 ======================
 
+5.1 Figures
+-----------
+
 Sign-off measures coverage and mutants over all runs of a level together,
-the tile's own bench being the top bench with the tile at ``dut.u_tile0``.
-The figures below were measured with ``signoff run signoff/<level>.toml
---only coverage`` and ``--only mutants``. The after column names the output
-folder of each run under ``build/``. The before column gives the runs made
-before the scenarios of this plan that answer the gaps (the tile bench, the drop count, the unlisted
-addresses, the shadow-only return, the management reset during the return,
-the ignored SWAP after a core reset, the refused SWAP while the rail goes off
-and the valid-bit passes).
+the tile's own bench being the top bench with the tile at ``dut.u_tile0``. At
+a release only that bench counts, so the tile's figures below come from a
+copy of its configuration without the tile bench, made with
+``sed '/^\[\[extra_bench\]\]/,/^plusargs/d' signoff/txs_tile.toml``, and run
+with ``--only coverage,mutants``. Seed 1 stands for the default draw (no
+``--seed``), seed 2 for ``--seed 2``. The before column gives commit
+d0c62b2, the after column commit c7b4e82. Folders are under ``build/``.
 
-============= ============ ========================= ========================
-Level         Check        Before                    After
-============= ============ ========================= ========================
-txs_tile      lines        100 % (113 of 113)        100 % (113 of 113)
-                                                     ``cov/tile_cov3``
-txs_tile      branches     100 % (25 of 25)          100 % (25 of 25)
-txs_tile      mutants      29 of 30, control 17 of   30 of 30, control 18 of
-                           20                        20, ``cov/tile_mut2``
-txs_top       lines        97.2 % (628 of 646)       98.6 % (635 of 644)
-                                                     ``cov/top_cov4``
-txs_top       branches     96.3 % (258 of 268)       98.9 % (261 of 264)
-txs_top       mutants      25 of 30 (fail), control  26 of 30, control 17 of
-                           17 of 20                  20, ``cov/top_mut``
-============= ============ ========================= ========================
+The figures of both levels are given below. The bars are 90% of lines and
+branches, 26 of 30 mutants and 14 of 20 in control logic.
 
-The first mutant run of the top could not draw, because the bench failed on
-the mutation front end's reading of the valid-bit update
-(``runs/05_valid_bit_part_select.rst``). The before column of the top's
-mutants is therefore the first run after that fix, which already had every
-new scenario but the valid-bit passes.
+========= ============ ==== ======================= ======================= =======================
+Level     Check        Seed Before                  After                   Folder (after)
+========= ============ ==== ======================= ======================= =======================
+txs_tile  lines        --   100 % (113 of 113)      100 % (113 of 113)      ``rel_tile_final2``
+txs_tile  branches     --   100 % (25 of 25)        100 % (25 of 25)        ``rel_tile_final2``
+txs_tile  mutants      1    29 of 30, control 17    29 of 30, control 17    ``rel_tile_final2``
+txs_tile  mutants      2    28 of 30, control 15    30 of 30, control 15    ``mut_tile_s2_final2``
+txs_top   lines        --   98.6 % (635 of 644)     100 % (644 of 644)      ``cov_top_final``
+txs_top   branches     --   98.9 % (261 of 264)     100 % (264 of 264)      ``cov_top_final``
+txs_top   mutants      1    26 of 30, control 17    27 of 30, control 17    ``mut_top_final``
+txs_top   mutants      2    24 of 30 (fail),        28 of 30, control 19    ``mut_top_s2_final``
+                            control 17
+========= ============ ==== ======================= ======================= =======================
+
+The top's seed 1 before figures are those of ``cov/top_mut`` of the shared
+build, one commit earlier, and its coverage before is that of
+``cov/top_cov4``. The other before runs are in ``rel_tile``,
+``mut_tile_s2_before`` and ``mut_top_s2_before``. With the tile bench, the
+tile's seed 1 draw catches 30 and 18 before and after (``cov/tile_mut2``,
+``tile_full_final``), because that bench also catches the tile's survivors
+23 and 100 below. At commit baff902, before the stuck bits, the top caught
+27 and 18 at seed 1 and 28 and 17 at seed 2 (``mut_top_after``,
+``mut_top_s2_after``). The stuck bits answer seed 2's 94 and 100. Seed 1's
+control 94 (the write enable of SRAM A high while it is idle) was set aside
+at baff902 as a change of idle RAM pins. At c7b4e82 the check's proof of
+that rule fails in frame 3 (``proofs/spread94.log``), so the draw counts it
+as a survivor. Only the SRAM model and the vectors changed between the two
+commits. The tile's main bench reaches every line and branch by
+itself, so it needs no exclusion.
 
 Four points of the top are excluded in ``signoff/txs_top.toml``, each with
 its reason: the default arms of the sequencer and reload state machines, and
 the end of the reload gap, which a set shadow record always leaves for the
-shadow load. Three branches of ``txs_mbist`` stay uncovered (lines 160, 164
-and 193), because only a failing SRAM read reaches them, and the SRAM model of
-the bench has no faults. The netlist run ``netlist_bist_fault`` injects
-stuck bits, outside sign-off.
+shadow load. The three branches of ``txs_mbist`` that only a failing SRAM
+read reaches (lines 160, 164 and 193) are covered by the stuck bits of the
+corners run.
 
-The survivors that remain change no output, or change it only in ways that
-the contract leaves open:
+5.2 Survivors and their answers
+-------------------------------
 
-* ``sum_pending`` of the tap registers stuck at 1, its reset value inverted,
-  or the clock gate of the shadow sums always enabled (tile 93 and 101, top 4
-  and 93). The sums register then reloads the value that it holds, because it
-  is a function of the shadow taps, which change only with a beat. A
-  k-induction proof in SymbiYosys from a reset, with the clock gates taken as
-  enable flops, shows the outputs of ``txs_tap_regs`` equal to the
-  original's for all four, and fails on ``swap_pending`` stuck at 0.
-* The clock of a shadow register's gate inverted (top 11). The register then
-  loads the same beat half a cycle earlier, and every reader samples it at a
-  rising edge after that.
-* ``copy_load`` stuck at 1, or ``~acknowledge_synced`` stuck at 1 in the
-  snapshot load, of the status crossing (top 5 and 90). The copy is then
-  fresher, or taken while the snapshot may change, which a simulation without
-  metastability cannot show and the contract's 16-cycle age allows.
-* ``~reload_busy`` in ``engine_open`` stuck at 1 (top 108). A reload runs
-  only while the sequencer is busy, which refuses LOAD and BIST first.
-* A carry of the pre-emphasis product tree of tile 4 stuck at 0 (top 3). No
-  run drove the operands that set it, the full-range random taps of the bist
-  run included.
+Each survivor of the before column is listed below with its answer. A
+survivor is named by its level, seed and number in ``mutants.csv``.
 
+=================== ====================================================== ==========================
+Survivor            Change                                                 Answer
+=================== ====================================================== ==========================
+top 1/3             carry into column 12 of the third level of the         corners, pre-emphasis set 1
+                    pre-emphasis tree of tile 4, lane 4, its term
+                    inputs[0] & inputs[1] stuck at 0
+top 2/10            shaper saturation of tile 2 gives 0x00 and 0xFF        corners, saturating sets
+tile 2/10           a Booth digit of c[0] reads bit 4 as 1 in its test     corners, pre-emphasis sets
+                    for 2
+tile 2/23           bit 0 of a shaper sum stuck at 0                       corners, pre-emphasis sets
+top 2/7, 2/11       syndrome register of BIST B loads outside a failure    corners, syndromes read
+                                                                           after a LOAD
+top 2/9             CLAMP lasts 3 ``mgmt_clk`` cycles                      corners, STATE_LENGTHS
+top 1/90            snapshot loads without waiting for the acknowledge     corners, locked clocks
+top 1/4, 2/15,      ``sum_pending`` stuck at 1, its reset value inverted,  proof, ``make proofs``
+1/93, 2/92;         or the load of the shadow sums always on
+tile 1/93, 1/101,
+2/93
+top 1/11            clock of the gate of shadow beat 1 inverted            proof, ``make proofs``
+top 1/5             status copy taken in every ``mgmt_clk`` cycle          allowed by the contract
+top 1/108           ``engine_open`` ignores a running reload               no input within the contract
+top 2/19            core reset leaves tiles 4 to 7 out of reset            no output
+top 2/94, 2/100     BIST first failure stuck at 0, failure count stopped   corners, stuck bits
+tile 1/23, 2/96     a shadow or active register keeps its value in reset   no top input
+tile 1/100, 2/104,  beats accepted in the 8 cycles after a swap            no top input
+2/108
+tile 2/107          beat 3's register takes every beat                     no top input
+=================== ====================================================== ==========================
+
+The corners run was first seen to fail on each survivor it answers with the
+mutant binaries of the before runs (``+signoff_mutant=N``), or with a copy of
+the RTL changed by hand for top 2/9 and 1/90, and the after runs name it as
+the run that catches each of them. Top 2/94 and 2/100 were seen caught in
+the after run alone. On top 1/3 it fails in dimension 4, lane 4
+(expected 0x88, got 0x80), on top 2/9 with "state 1 lasted 3 mgmt cycles, not
+4", and on top 1/90 with STATUS read as 0x00000001 where 0x00061001 is
+expected. At the bench's usual clock ratio of 8.64 the last passes every
+run.
+
+5.3 Proofs
+----------
+
+``make proofs`` runs SymbiYosys on two miters of ``txs_tap_regs`` against a
+copy that ``sed`` changes in one line (``formal/proofs.mk``). It is not part
+of ``make ci``. The tasks whose names begin with bad change an output, and
+their configuration expects them to fail, so the target passes only if the
+check catches them. The results are listed below.
+
+=========================== ================================================ ============== ========
+Task                        Copy                                             Engine         Result
+=========================== ================================================ ============== ========
+tap_regs sum_pending_stuck  ``sum_pending`` stuck at 1                       smtbmc z3      PASS
+tap_regs sum_pending_reset  reset value of ``sum_pending`` inverted          smtbmc z3      PASS
+tap_regs sums_load_on       load of the shadow sums always on                smtbmc z3      PASS
+tap_regs bad_swap_guard_off ``swap_pending`` stuck at 0                      smtbmc z3      FAIL
+tap_regs bad_sums_load_off  load of the shadow sums always off               smtbmc z3      FAIL
+clock_edge beat_1_falling   clock of the gate of shadow beat 1 inverted      abc pdr        PASS
+clock_edge bad_taps_falling clock of the gate of the active h inverted       abc pdr        FAIL
+=========================== ================================================ ============== ========
+
+The tap_regs miter starts both copies in reset, takes each clock gate as an
+enable flop (``formal/gated_enable.sv``) and compares every output in every
+cycle, proved by k-induction at depth 6. The sums register of a mutant loads
+in cycles where the original holds, but it then loads the sums of the shadow
+taps that it already holds, because those taps change only with a beat,
+which sets ``sum_pending``. The sums hold 12 bits a beat, and every proof runs
+on z3.
+
+The clock_edge miter keeps the kit's gate as a latch and an AND
+(``formal/icg_model.sv``), steps the solver by half clock periods with the
+inputs changing only where ``clk`` rises, as they do when the top's registers
+drive them, and builds ``swap_stage`` as the tile does. A shadow beat clocked
+on the falling edge takes its beat half a cycle early. The active h could
+take it at the next rising edge only with ``swap_stage[1]`` set, which ignores
+the beat, and the shadow sums take it one cycle early but load once more
+before the offset can copy them. The same edge on the active h fails at once.
+The tap_regs tasks take about 10 s together, the clock_edge proof about 16
+minutes.
+
+5.4 Survivors without a test
+----------------------------
+
+The survivors below have no test, for the reasons given.
+
+* Top 1/5, ``copy_load`` stuck at 1: the management side copies the
+  snapshot in every cycle, so its copy is never older than the original's.
+  The contract bounds only the age (16 ``mgmt_clk`` cycles), so no output
+  that it fixes can differ.
+* Top 1/108, ``~reload_busy`` stuck at 1 in ``engine_open``: the difference
+  needs a LOAD or BIST while a reload runs and the sequencer is in ON or
+  OFF. A reload ends before the sequencer reaches ON. It leaves RELOAD
+  otherwise only for REQ_OFF through a reset, and a management reset holds it
+  there for at least 8 ``mgmt_clk`` cycles (51.2 ns) after it takes effect,
+  because the pin stays low for 8 cycles and its release crosses two flops.
+  A reload keeps ``reload_busy`` for at most 59 ``clk`` cycles (43.7 ns with
+  an active and a shadow set, measured in the power run) and can start at
+  most 3 ``clk`` cycles after the reset takes effect, so it has ended before
+  the core can see OFF.
+* Top 2/19, core reset leaving ``upper_reset_n`` high: the core reset also
+  clears the running flag and restarts the sequencer, which holds tiles 4 to
+  7 clamped, stopped and then in reset through WAKE before any word reaches
+  them.
+* Top 1/94 after the change, the write enable of SRAM A stuck high in the
+  cycles without a write or a load: the SRAM is then disabled, so only its
+  idle pins change.
+* Tile 1/23 and 2/96, the gate of shadow beat 0 or of the active p not
+  enabled in reset, so that the register keeps its value: after a reset c is
+  zero until a swap, so every sample is zero whatever p holds, and a swap
+  copies every active field from the shadow. A LOAD writes all four beats
+  before its SWAP, and a SWAP without a LOAD copies the cleared beat 3, so
+  the kept h of beat 0 then meets c = 0.
+* Tile 1/100, 2/104 and 2/108, the swap guard off: the top writes no beat in
+  the 8 cycles after a swap. A SWAP keeps the tap buses busy for 12 cycles,
+  and the return reload starts its shadow load 8 cycles after its swap, so
+  the first beat reaches a tile 11 cycles after the swap.
+* Tile 2/107, the address compare of beat 3 stuck at 1: beat 3's register
+  also takes beats 0 to 2, but the top writes the beats of a tile in the
+  order 0 to 3 and swaps only after the last, so beat 3 holds its own beat
+  whenever a swap copies it.
+
+The tile bench catches tile 1/23 and 1/100, and the tile's bars are met
+without it.

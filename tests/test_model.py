@@ -15,7 +15,8 @@ sys.path.insert(0, str(ROOT))
 from model import txs_model as m  # noqa: E402
 
 RUNS = ('workload', 'packets', 'power', 'handshake', 'reset_core', 'reset_mgmt',
-        'reset_both', 'bist', 'reset_short', 'reset_random', 'reset_sweep', 'reset_long')
+        'reset_both', 'bist', 'reset_short', 'reset_random', 'reset_sweep', 'reset_long',
+        'corners')
 TILE_RUNS = ('tile_taps',)
 
 NARROW = m.TapSet((-2, 4, -8, 14, -29, 96, 96, -29, 14, -8, 4, -2), (72, -14, 4), 3, 6)
@@ -942,6 +943,10 @@ def test_vectors_replay(run):
     cases = ROOT / 'tests' / 'cases'
     model = m.TxsModel()
     pulse = None
+    faults = cases / (run + '.faults.hex')
+    if faults.exists():
+        for value in (int(line, 16) for line in faults.read_text().splitlines() if not line.startswith('//')):
+            model.srams[value >> 24].inject(value >> 16 & 0xFF, value >> 8 & 0xFF, value & 1)
     for value in records(cases / (run + '.stim.hex')):
         op = field(value, 1023, 1016)
         arg0, arg1, arg2 = field(value, 1015, 984), field(value, 983, 952), field(value, 951, 920)
@@ -972,6 +977,10 @@ def test_vectors_replay(run):
             model.drain()
         elif op == 0x0A:
             assert model.mgmt_read_first(arg0, arg1) == arg2
+        elif op == 0x0D:
+            model.wait_status(m.STATUS, m.SEQ_STATE, (arg0 & 0xF) << 8, arg1)
+        elif op == 0x0E:
+            assert arg0 > 0
         else:
             assert op == 0x09
     expected = records(cases / (run + '.exp.hex'))

@@ -75,8 +75,10 @@ Open, or with little margin:
 - The VSS drop of the top is 0.968% against 1.0%. It moved by up to 0.15%
   between placements of the same grid, and lies in the 8 um west margin
   (runs/07).
-- Top mutants stand exactly at the bar of 26 of 30. The survivors are listed
-  in doc/test_plan.rst.
+- Top mutants stood exactly at the bar of 26 of 30, and a second draw
+  (`--seed 2`) failed at 24. With the bench run `corners` they catch 27 and
+  28 of 30 (runs/09). The survivors left are listed with their proofs and
+  reasons in doc/test_plan.rst section 5.
 - Flat hold at FF is +4.1 ps, on the symbol ports into P1. With the tiles
   flattened, their registers move the mean clock arrival that the port
   budgets count from, which costs 9.6 ps against the top's sign-off. The
