@@ -1462,33 +1462,19 @@ TILE_RUNS = {
 
 def generate(folder):
     folder.mkdir(parents=True, exist_ok=True)
-    for index, (name, run) in enumerate({**RUNS, **NETLIST_RUNS}.items()):
-        scenario = Scenario(name, SEED + index)
-        run(scenario)
-        scenario.finish()
-        stimulus, expected = scenario.files()
-        (folder / (name + '.stim.hex')).write_text(stimulus)
-        (folder / (name + '.exp.hex')).write_text(expected)
-        if scenario.faults:
-            (folder / (name + '.faults.hex')).write_text(scenario.fault_file())
-    for index, (name, run) in enumerate(RESET_RUNS.items()):
-        scenario = Scenario(name, RESET_SEED + index)
-        run(scenario)
-        scenario.finish()
-        stimulus, expected = scenario.files()
-        (folder / (name + '.stim.hex')).write_text(stimulus)
-        (folder / (name + '.exp.hex')).write_text(expected)
-        if scenario.faults:
-            (folder / (name + '.faults.hex')).write_text(scenario.fault_file())
-    for index, (name, run) in enumerate(CORNER_RUNS.items()):
-        scenario = Scenario(name, CORNER_SEED + index)
-        run(scenario)
-        scenario.finish()
-        stimulus, expected = scenario.files()
-        (folder / (name + '.stim.hex')).write_text(stimulus)
-        (folder / (name + '.exp.hex')).write_text(expected)
-        if scenario.faults:
-            (folder / (name + '.faults.hex')).write_text(scenario.fault_file())
+    # Each group of runs draws from a seed of its own, so that adding a run
+    # to one group leaves the vectors of the others as they are.
+    groups = (({**RUNS, **NETLIST_RUNS}, SEED), (RESET_RUNS, RESET_SEED), (CORNER_RUNS, CORNER_SEED))
+    for runs, seed in groups:
+        for index, (name, run) in enumerate(runs.items()):
+            scenario = Scenario(name, seed + index)
+            run(scenario)
+            scenario.finish()
+            stimulus, expected = scenario.files()
+            (folder / (name + '.stim.hex')).write_text(stimulus)
+            (folder / (name + '.exp.hex')).write_text(expected)
+            if scenario.faults:
+                (folder / (name + '.faults.hex')).write_text(scenario.fault_file())
     for index, (name, run) in enumerate(TILE_RUNS.items()):
         scenario = TileScenario(name, TILE_SEED + index)
         run(scenario)
