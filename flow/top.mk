@@ -137,6 +137,12 @@ export CLOCK_USEFUL_SKEW       := 0
 export CLOCK_SLEW_LIMIT        := 75
 export HOLD_MARGIN             := 5
 
+# The symbol ports get 15 ps more hold margin at the tree's repair. Flat
+# timing counts their budgets from the mean arrival of the whole module,
+# which the tiles' registers pull about 10 ps earlier than the top's own,
+# and the routed top reads their hold about 5 ps below the placed estimate.
+export SYMBOL_HOLD_MARGIN      := 15
+
 # ============================================================================
 # Routing and fill
 # ============================================================================
@@ -273,7 +279,7 @@ $(TOP_DIR)/cts.odb: $(TOP_STAMP_DIR)/cts.sha
 $(TOP_STAMP_DIR)/cts.sha: $(TOP_DIR)/place.odb FORCE
 	@$(call top_stamp,$< $(TOP_CORNER_INPUTS) flow/top_cts.tcl $(CLOCK_TREE_TCL) $(SLVT_REPAIR_TCL), \
 	  $(TOP_CORNER_SETTINGS) CLOCK_SKEW_LIMIT CLOCK_USEFUL_SKEW CLOCK_SLEW_LIMIT HOLD_MARGIN \
-	  SWITCHED_CLOCK_GATE)
+	  SYMBOL_HOLD_MARGIN SWITCHED_CLOCK_GATE)
 
 # ----------------------------------------------------------------------------
 # Global route with repair and fill, then detailed route

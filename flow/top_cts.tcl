@@ -200,7 +200,13 @@ step "Slew and load repaired"
 repair_timing -setup
 step "Setup repaired"
 
+# The symbol ports' minimum input delay is lowered for the hold repair alone
+# and set back after it, so that their paths get the larger margin and every
+# report reads the constraints as written.
+set core [at_mean_arrival clk]
+set_input_delay {*}$core -min [expr {-$::env(SYMBOL_HOLD_MARGIN)}] [get_ports sym_*]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_input_delay {*}$core -min 0 [get_ports sym_*]
 step "Hold repaired"
 
 if {[worst_slack -max] < 0} {
