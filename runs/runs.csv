@@ -24,3 +24,9 @@ run,level,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc_count
 11,txs_tile,handoff,15.5,,9.8,,,,,make handoff: the timer on the written netlist and SPEF and SDC within 0.08 ps of sign-off
 11,txs_top,handoff,44.7,,7.8,,,,,make handoff on the top rebuilt after d0c62b2: within 0.15 ps of sign-off --only timing on that layout
 12,txs_top,flat timing,21.5,,4.1,,,,,flat netlists of the sign-off layouts (commit f5a55a9): setup at SS and hold at FF; worst hold sym_cfg into P1 (13.7 ps in sign-off); tile pins within 1 ps of the Liberty
+13,txs_top,sign-off ir,,,,,,,,layout of d0c62b2 with three rails in turn on M8 and M9: IR VDD 0.778% VDD_SW 0.918% VSS 0.933%
+13,txs_top,sign-off ir,,,,,,,,M8 banded by rail up to the north edge of the north row: IR VDD 0.746% VDD_SW 0.881% VSS 0.940%
+13,txs_top,sign-off ir,,,,,,,,commit 66a1582 with M9 banded over the margins too: IR VDD 0.766% VDD_SW 0.888% VSS 0.809%
+13,txs_top,detailed route,2.0,0.0,6.2,0,0,,,commit 66a1582 placed at density 0.55: IR VDD 0.789% VDD_SW 0.888% VSS 0.792%
+14,txs_top,sign-off,44.4,0.0,3.8,,0,2930.9,,make signoff on commit 66a1582: top record and flat hold at FF (-4.2 ps on sym_data into P1) failed
+14,txs_top,sign-off timing,5.7,0.0,9.1,,0,2973.8,,symbol ports with 15 ps more hold margin at the tree (commit 1fa0165): flat hold +6.3 ps at FF
