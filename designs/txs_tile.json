@@ -48,10 +48,9 @@
       "+test=reset_mgmt",
       "+test=reset_both",
       "+test=bist",
-      "+test=reset_short",
+      "+test=reset_lengths",
       "+test=reset_random",
       "+test=reset_sweep",
-      "+test=reset_long",
       "+test=corners"
     ]
   },

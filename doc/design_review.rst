@@ -51,7 +51,7 @@ DR-07 high     rst_n alone with the rail off      Clamps pass only with a sequen
                opens the clamps on floating       flag and a core flag, both reset to   ``reset_core``,
                outputs; mgmt_rst_n alone brings   clamped. After either reset the       ``reset_mgmt``,
                the rail back under a 100G core.   sequencer starts clamped.             ``reset_both``,
-                                                                                        ``reset_short``,
+                                                                                        ``reset_lengths``,
                                                                                         ``reset_random``,
                                                                                         ``reset_sweep``
 DR-08 medium   Set 9 pending across an off-on     The top records active and shadow     bench run ``power``

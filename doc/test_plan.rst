@@ -53,106 +53,106 @@ idle cycles and a wait for STATUS.ready, which covers the cold start. The
 last column gives the number of ``clk`` cycles of the run as bounded by the
 model, waits included.
 
-============ ============================================== ====================== ======
-Run          Content                                        Answers                Cycles
-============ ============================================== ====================== ======
-workload     Two tap sets for every dimension, LOAD, SWAP   throughput, power      2,700
-             and RESUME, then 1,500 consecutive random      activity
-             symbol words inside the throughput window
-packets      Single and broadcast WRITE, LOAD and SWAP      DR-01, DR-02, DR-13,   67,200
-             under full traffic between sets of different   DR-16, interface 5.1
-             shifts. Each busy time at B - 1 and B, LOAD    to 5.4 and 7
-             then SWAP and SWAP then LOAD two cycles apart,
-             two SWAPs in a row, reserved opcodes,
-             protected words of both sets, LOAD of a set
-             with an unwritten word, BIST with no SRAM,
-             then DROPS, SETS and VALID. Reserved packets
-             in a row take the drop count one refusal past
-             65,535, a refused RESUME then changes only the
-             reason, and unlisted addresses read zero
-power        100G and 200G with RESUME and a bit-exact      DR-05, DR-08, DR-12,   7,000
-             restart of dimensions 4 to 7, a pending set    DR-13, DR-15,
-             across an off-on cycle then SWAP, a SWAP of    interface 6.3 and 6.4
-             that set refused while the rail goes off, a
-             protected WRITE while off, BIST of SRAM B
-             while off, the return waiting for valid taps
-             with WRITE accepted and refused at the reload
-             start, BIST, LOAD and SWAP refused during the
-             return
-handshake    200G while the request is high and the         DR-06, DR-14,          23,100
-             acknowledge low, 100G then 200G three cycles   interface 6.1 and 6.2
-             apart, RESUME refused until ready, acknowledge
-             stuck low and stuck high with both time-out
-             bits
-reset_core   Core reset in traffic in 200G, in 100G and on  DR-07, DR-14,          8,800
-             a falling rail, the words before and in the    interface 6.3 and 9.1
-             first accepted cycle, a SWAP in the last
-             ignored cycle, the return, new taps and RESUME
-             with a bit-exact restart. Then a LOAD without
-             SWAP after a reset, so that the return loads
-             the shadow set alone
-reset_mgmt   Management reset in traffic in 200G and 100G,  DR-07, interface 9.2   6,700
-             a status read in the first accepted cycle,     and 6.3
-             dimensions 0 to 3 undisturbed. Then a set
-             loaded in 100G with words for tiles 0 to 3
-             only, and a management reset while the return
-             waits for the other four
-reset_both   Both resets together in traffic at the minimum DR-07, interface 9.3   2,500
-             length of 8 mgmt_clk cycles, then normal
-             operation
-bist         BIST of both SRAMs from one packet, WRITE and  DR-15, interface 5.4,  37,100
-             LOAD refused and SWAP accepted during it,      5.3 and 8
-             results of fault-free SRAMs, valid bits
-             cleared and the tiles keeping their taps. Then
-             eight passes, each after a BIST, in which
-             every set is written but for one dimension,
-             its LOAD is refused, the last word is written
-             and the LOAD is taken, so that each of the 512
-             valid bits is seen set by its own WRITE alone.
-             Last, taps and shifts drawn over their whole
-             range in every dimension
-reset_short  Core reset alone at its minimum of 70 clk      DR-07, interface 9.1   5,900
-             cycles in traffic, once with a symbol word and and 9.2
-             once with a WRITE in the first accepted cycle,
-             the WRITE seen in the samples of its set.
-             Management reset alone of exactly 8 mgmt_clk
-             cycles in traffic, with STATUS and then DROPS
-             read in the first accepted cycle, then the
-             return and a bit-exact restart
-reset_random Five random starts reached by packets alone:   DR-07, DR-12,          11,400
-             WRITE, broadcast, LOAD, SWAP and reserved      interface 5.3 and 9
-             opcodes under random traffic, one BIST, and
-             the sequencer left running, ready, off, or in
-             a return that waits for taps. Then both
-             resets, the core reset or the management reset
-             at minimum length, and checked operation:
-             status, a LOAD refused for a set that was
-             valid, new taps, or the return with the kept
-             records, RESUME and SWAP
-reset_sweep  Core and management resets placed across three DR-07, DR-14,          94,500
-             crossings: the 100G request into the           interface 6.2, 7 and 9
-             sequencer, the reload request and done levels
-             of an empty return, and the status copy
-             handshake with the sequencer held in REQ_OFF
-             by a stuck acknowledge. After each placement
-             the sequencer, the commanded mode or DROPS is
-             checked, and at the end taps and traffic
-reset_long   Core reset held for over 60 mgmt_clk cycles    DR-07, interface 7     2,500
-             after STATUS, DROPS, SETS and VALID were read. and 9.1
-             The same four read 40 cycles after edge R give
-             the values from before the reset. A symbol
-             word in the first accepted cycle, DROPS read
-             while the copies may change, then the cleared
-             values once the copies have followed
-corners      ``clk`` locked at one eighth of the            specification 2.2,     5,000
-             ``mgmt_clk`` period. Fourteen pre-emphasis     2.3 and 6, interface
-             sets chosen from the product tree, each with   6.2, 7 and 8
-             words of constant amplitude in every lane,
-             then both saturations in both signs, the
-             length of every timed sequencer state, and a
-             BIST with two stuck bits in each SRAM whose
-             results hold through a LOAD
-============ ============================================== ====================== ======
+============= ============================================== ====================== ======
+Run           Content                                        Answers                Cycles
+============= ============================================== ====================== ======
+workload      Two tap sets for every dimension, LOAD, SWAP   throughput, power      2,700
+              and RESUME, then 1,500 consecutive random      activity
+              symbol words inside the throughput window
+packets       Single and broadcast WRITE, LOAD and SWAP      DR-01, DR-02, DR-13,   67,200
+              under full traffic between sets of different   DR-16, interface 5.1
+              shifts. Each busy time at B - 1 and B, LOAD    to 5.4 and 7
+              then SWAP and SWAP then LOAD two cycles apart,
+              two SWAPs in a row, reserved opcodes,
+              protected words of both sets, LOAD of a set
+              with an unwritten word, BIST with no SRAM,
+              then DROPS, SETS and VALID. Reserved packets
+              in a row take the drop count one refusal past
+              65,535, a refused RESUME then changes only the
+              reason, and unlisted addresses read zero
+power         100G and 200G with RESUME and a bit-exact      DR-05, DR-08, DR-12,   7,000
+              restart of dimensions 4 to 7, a pending set    DR-13, DR-15,
+              across an off-on cycle then SWAP, a SWAP of    interface 6.3 and 6.4
+              that set refused while the rail goes off, a
+              protected WRITE while off, BIST of SRAM B
+              while off, the return waiting for valid taps
+              with WRITE accepted and refused at the reload
+              start, BIST, LOAD and SWAP refused during the
+              return
+handshake     200G while the request is high and the         DR-06, DR-14,          23,100
+              acknowledge low, 100G then 200G three cycles   interface 6.1 and 6.2
+              apart, RESUME refused until ready, acknowledge
+              stuck low and stuck high with both time-out
+              bits
+reset_core    Core reset in traffic in 200G, in 100G and on  DR-07, DR-14,          8,800
+              a falling rail, the words before and in the    interface 6.3 and 9.1
+              first accepted cycle, a SWAP in the last
+              ignored cycle, the return, new taps and RESUME
+              with a bit-exact restart. Then a LOAD without
+              SWAP after a reset, so that the return loads
+              the shadow set alone
+reset_mgmt    Management reset in traffic in 200G and 100G,  DR-07, interface 9.2   6,700
+              a status read in the first accepted cycle,     and 6.3
+              dimensions 0 to 3 undisturbed. Then a set
+              loaded in 100G with words for tiles 0 to 3
+              only, and a management reset while the return
+              waits for the other four
+reset_both    Both resets together in traffic at the minimum DR-07, interface 9.3   2,500
+              length of 8 mgmt_clk cycles, then normal
+              operation
+bist          BIST of both SRAMs from one packet, WRITE and  DR-15, interface 5.4,  37,100
+              LOAD refused and SWAP accepted during it,      5.3 and 8
+              results of fault-free SRAMs, valid bits
+              cleared and the tiles keeping their taps. Then
+              eight passes, each after a BIST, in which
+              every set is written but for one dimension,
+              its LOAD is refused, the last word is written
+              and the LOAD is taken, so that each of the 512
+              valid bits is seen set by its own WRITE alone.
+              Last, taps and shifts drawn over their whole
+              range in every dimension
+reset_lengths Core reset alone at its minimum of 70 clk      DR-07, interface 7,    8,400
+              cycles in traffic, once with a symbol word and 9.1 and 9.2
+              once with a WRITE in the first accepted cycle,
+              the WRITE seen in the samples of its set.
+              Management reset alone of exactly 8 mgmt_clk
+              cycles in traffic, with STATUS and then DROPS
+              read in the first accepted cycle, then the
+              return and a bit-exact restart. Last, a core
+              reset held for over 60 mgmt_clk cycles after
+              STATUS, DROPS, SETS and VALID were read: the
+              same four read 40 cycles after edge R give the
+              values from before the reset, a symbol word
+              goes in the first accepted cycle, and the
+              cleared values follow once the copies have
+              followed
+reset_random  Five random starts reached by packets alone:   DR-07, DR-12,          11,400
+              WRITE, broadcast, LOAD, SWAP and reserved      interface 5.3 and 9
+              opcodes under random traffic, one BIST, and
+              the sequencer left running, ready, off, or in
+              a return that waits for taps. Then both
+              resets, the core reset or the management reset
+              at minimum length, and checked operation:
+              status, a LOAD refused for a set that was
+              valid, new taps, or the return with the kept
+              records, RESUME and SWAP
+reset_sweep   Core and management resets placed across three DR-07, DR-14,          94,500
+              crossings: the 100G request into the           interface 6.2, 7 and 9
+              sequencer, the reload request and done levels
+              of an empty return, and the status copy
+              handshake with the sequencer held in REQ_OFF
+              by a stuck acknowledge. After each placement
+              the sequencer, the commanded mode or DROPS is
+              checked, and at the end taps and traffic
+corners       ``clk`` locked at one eighth of the            specification 2.2,     5,000
+              ``mgmt_clk`` period. Fourteen pre-emphasis     2.3 and 6, interface
+              sets chosen from the product tree, each with   6.2, 7 and 8
+              words of constant amplitude in every lane,
+              then both saturations in both signs, the
+              length of every timed sequencer state, and a
+              BIST with two stuck bits in each SRAM whose
+              results hold through a LOAD
+============= ============================================== ====================== ======
 
 The offsets of ``reset_sweep`` are cut to the crossings that they cover. A
 probe build, which traced the synchronizer and handshake flip-flops and is

@@ -178,3 +178,11 @@ core reset is predicted as unknown in every copied field and was not run.
 After a long core reset the model still gives the acknowledge its old level
 from the release until the sequencer sees the release, so no run reads
 STATUS there.
+
+With the corners run of run 09 the bench had 13 runs, and sign-off's design
+check allows 12 (``bench/runs: 13 runs (at most 12)`` in the first CI run
+of commit 1fa0165). ``reset_short`` and ``reset_long`` were therefore joined
+into one run, ``reset_lengths``: the short resets as before, then the long
+core reset on tap set 3, which is neither active nor shadow at that point,
+loaded without a RESUME because the sequencer is already on. Only the
+vectors of the joined run changed, and all runs passed again in Verilator.

@@ -1067,10 +1067,11 @@ def copies(scenario, addresses):
     return values
 
 
-def reset_long(scenario):
+def reset_long(scenario, tap_set):
     """Status copies through a core reset held well past its minimum"""
     registers = (STATUS,) + CORE_REGISTERS
-    scenario.setup(1, scenario.narrow_sets())
+    scenario.write_all(tap_set, scenario.narrow_sets())
+    scenario.load_and_swap(tap_set)
     scenario.symbols(50)
     reserved_packet(scenario)
     scenario.symbols(20)
@@ -1104,12 +1105,19 @@ def reset_long(scenario):
     scenario.status_settled()
 
 
+# The bench takes twelve runs at most, so the shortest resets and the long
+# core reset share a run. Set 3 is neither active nor shadow at the end of
+# the short resets.
+def reset_lengths(scenario):
+    reset_short(scenario)
+    reset_long(scenario, 3)
+
+
 RESET_SEED = 20460
 RESET_RUNS = {
-    'reset_short': reset_short,
+    'reset_lengths': reset_lengths,
     'reset_random': reset_random,
     'reset_sweep': reset_sweep,
-    'reset_long': reset_long,
 }
 
 

@@ -15,7 +15,7 @@ sys.path.insert(0, str(ROOT))
 from model import txs_model as m  # noqa: E402
 
 RUNS = ('workload', 'packets', 'power', 'handshake', 'reset_core', 'reset_mgmt',
-        'reset_both', 'bist', 'reset_short', 'reset_random', 'reset_sweep', 'reset_long',
+        'reset_both', 'bist', 'reset_lengths', 'reset_random', 'reset_sweep',
         'corners')
 TILE_RUNS = ('tile_taps',)
 
