@@ -30,3 +30,5 @@ run,level,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc_count
 13,txs_top,detailed route,2.0,0.0,6.2,0,0,,,commit 66a1582 placed at density 0.55: IR VDD 0.789% VDD_SW 0.888% VSS 0.792%
 14,txs_top,sign-off,44.4,0.0,3.8,,0,2930.9,,make signoff on commit 66a1582: top record and flat hold at FF (-4.2 ps on sym_data into P1) failed
 14,txs_top,sign-off timing,5.7,0.0,9.1,,0,2973.8,,symbol ports with 15 ps more hold margin at the tree (commit 1fa0165): flat hold +6.3 ps at FF
+14,txs_tile,sign-off,15.5,0.0,9.8,,0,2771.2,17625,release run (make signoff --record on a clean checkout of e9a724b; release ca6b495): SIGNOFF PASS and --release PASS; IR VDD 0.365% VSS 0.329%
+14,txs_top,sign-off,5.7,0.0,9.1,,0,2973.8,23197,release run (make signoff --record on a clean checkout of e9a724b; release ca6b495): SIGNOFF PASS and --release PASS; IR VDD 0.784% VDD_SW 0.888% VSS 0.802%; flat hold +6.3 ps at FF

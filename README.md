@@ -10,86 +10,108 @@ a top (`txs_top`) with two 256 x 128 tap SRAMs, memory BIST, in-band
 configuration packets, and a switched supply VDD_SW for tiles 4 to 7 with
 clamps and a rail-off handshake.
 
-![Routed top: SRAMs in the west margin, tiles 0 to 3 (south) and 4 to 7 (north, VDD_SW), clamps above the north row, P1 in the west and P2 in the east](doc/images/txs_top_final.png)
+![Routed top of release 1.0: SRAMs in the west margin, tiles 0 to 3 (south) and 4 to 7 (north, VDD_SW), clamps above the north row, P1 in the west and P2 in the east](doc/images/txs_top_final.png)
 
-The picture of the top was made by `make top-final-picture` from the routed
-top of commit d0c62b2. The power grid is hidden, the signal wires are grey,
-and the SRAMs, tiles, clamps, P1 and P2 are coloured as the legend gives.
-The picture of the tile below was made by `make tile-picture` from the routed
-tile of commit f5a55a9, with the supply nets hidden.
+The picture was made by `make top-final-picture` in the release run. The
+power grid is hidden, the signal wires are grey, and the SRAMs, tiles,
+clamps, P1 and P2 are coloured as the legend gives. The routed tile is in
+[doc/images/txs_tile_final.png](doc/images/txs_tile_final.png).
 
-![Routed tile](doc/images/txs_tile_final.png)
+## Release 1.0
 
-## Status
+Release 1.0 is commit ca6b495. A clean checkout of commit e9a724b, with an
+empty `build/`, ran `make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8`:
+both levels from RTL to GDS, SIGNOFF PASS for `txs_tile` and for
+`txs_top`, and every netlist check of the project passing, in 41 minutes. Commit ca6b495
+adds only the `runs/signoff.csv` that this run wrote. On that commit
+`signoff run --release` passed for both levels, and a second draw of the
+DRC windows and the mutants (`--seed 2`) was taken on the same layouts
+(runs/14). CI (`make ci`) passed on a clean checkout of commit e9a724b in
+22 minutes. Every figure below comes from the release run unless the last
+column names another.
 
-Both levels are **signed off**: `make signoff` on commit f5a55a9 gave
-SIGNOFF PASS for `txs_tile` and for `txs_top`, in every mode at every
-corner, and every netlist check of the project passed on the same layouts
-(after the fix of commit f2fcc19, which changed no layout). The RTL is frozen
-at commit 61b76ef (runs/08). CI (`make ci`) passed on a clean checkout of
-commit d222b7d in 22 minutes. The figures below come from that
-`make signoff` run unless the last column names another.
-
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Check |
 |---|---|---|---|
 | Throughput per dimension | at least 16.2 GBd | 16.2009 GBd | bench run `workload` |
 | Port-to-port latency | at most 12 cycles, equal in all dimensions | 10 in every dimension | every bench run |
-| Bench runs on RTL | all pass | every run passes (12 of 12 bench items at the top) | sign-off `bench` |
+| Bench runs on RTL and netlists | all pass | 12 of 12 runs pass, on RTL and on both netlists | sign-off `bench`, `gatesim` |
 | Tile setup / hold, routed | no negative slack at SS and FF | +15.5 ps at SS / +9.8 ps at FF | sign-off |
-| Top setup / hold, routed | no negative slack at SS and FF | +24.7 ps at SS / +11.0 ps at FF | sign-off |
-| Flat timing across the hierarchy | no negative slack | setup +21.5 ps at SS, hold +4.1 ps at FF | `make netlist-timing` |
-| Clock-pin slew at TT | at most 60 ps | tile 31.6 ps, top 36.5 ps | sign-off |
-| Port registers from the mean arrival | at most 37 ps | tile 13.9 ps, top 21.4 ps | sign-off |
+| Top setup / hold, routed | no negative slack at SS and FF | +5.7 ps at SS / +9.1 ps at FF | sign-off |
+| Flat timing across the hierarchy | no negative slack | setup +17.1 ps at SS, hold +6.3 ps at FF | `make netlist-timing` |
+| Clock-pin slew at TT | at most 60 ps | tile 31.6 ps, top 38.3 ps | sign-off |
+| Port registers from the mean arrival | at most 37 ps | tile 13.9 ps, top 17.0 ps | sign-off |
 | Static IR drop, tile | at most 1.4% | VDD 0.365%, VSS 0.329% | sign-off |
-| Static IR drop, top | at most 1.0% | VDD 0.797%, VDD_SW 0.918%, VSS 0.968% | sign-off |
-| Router violations, DRC, LVS | none | none at both levels (DRC on 36 of 49 tile windows, 130 of 648 top windows) | sign-off |
-| Power at the workload | | 106.8 mW (tile 9.95 mW) | sign-off |
-| Tile utilization | 72% | 72.2% placed, 73.3% routed | runs 04, 06 |
-| Top outline | 2:1 | 358.56 x 179.28 um | run 04 |
+| Static IR drop, top | at most 1.0% | VDD 0.784%, VDD_SW 0.888%, VSS 0.802% | sign-off |
+| Router violations, DRC, LVS | none | none at both levels (DRC on 36 of 49 tile windows and 130 of 648 top windows) | sign-off |
+| Power at the workload (estimate) | | 106.1 mW, of which each tile 9.95 mW and each SRAM 6.76 mW | sign-off |
+| Tile outline | at most 3,950 um2 at 72% | 62.964 x 62.640 um (3,944 um2), 73.3% routed | sign-off `goals` |
+| Top outline | 2:1, at most 64,300 um2 | 358.56 x 179.28 um (64,283 um2) | sign-off `goals` |
 | Channels between tiles | at most 12 um | 7.884 um (columns), 11.88 um (middle) | `make top-check` |
-| SLVT share | at most 25% | tile 0.20%, top 1.30%, module 0.36% | `make netlist-slvt` |
+| SLVT share | at most 25% | tile 0.20%, top 0.00%, module 0.17% | `make netlist-slvt` |
 | Clamps of VDD_SW outputs | every one, alone on its net | 400 of 400 | `make netlist-clamps` |
-| Off-on cycle of VDD_SW, four states | bit-exact after resume | pass, 946 words compared | `make netlist-offon` |
+| Off-on cycle of VDD_SW, four states | bit-exact after resume | pass, 946 sample words compared | `make netlist-offon` |
 | Outputs after reset, four states | all known | pass, 5,244 checks | `make netlist-reset-x` |
 | Memory BIST on the netlist | status as predicted, with and without stuck bits | pass | `make netlist-bist` |
 | Scan shift | flush through every chain | 4 tile and 12 top chains pass | `make netlist-scan` |
 | Equivalence, final netlists | equal to RTL | both levels EQUIVALENT | `make equiv` |
-| Coverage, lines and branches | at least 90% | tile 100 / 100%, top 98.6 / 98.9% | sign-off |
-| Mutants caught | 26 of 30 and 14 of 20 | tile 30 and 18, top 26 and 17 | sign-off |
-| Tile size | planned 35,000 cells | 16,329 synthesized | run 01 |
-| Top size | planned 22,000 cells | 10,429 synthesized | sign-off |
+| Coverage, lines and branches | at least 90% | tile 100 / 100% (main bench alone), top 100 / 100% | sign-off |
+| Mutants caught | 26 of 30 and 14 of 20 | tile 29 and 17 by the main bench alone, top 27 and 17; second draw (`--seed 2`) tile 30 and 19 (main bench alone 30 and 15), top 28 and 19 | sign-off, `--seed 2` |
+| Tile size | planned 35,000 cells | 16,329 synthesized | sign-off |
+| Top size | planned 22,000 cells | 10,435 synthesized | sign-off |
+
+The SRAM model is typical only. Sign-off counts each SRAM, in the power
+figure and in the drop of VDD and VSS, with its Liberty power at the workload
+(3.76 mW) plus the 3.0 mW of `power.macro_mw` in the top's limits, so the
+power, the drop and the paths through the SRAMs are estimates.
 
 ## Closed and open
 
-Closed: the specification and interface (doc/), the reference model with
-its tests, the RTL of both levels (frozen), the self-checking testbench,
-constraints for every mode, the UPF, the flow of both levels from RTL to GDS
-with scan chains, clock trees and the power grid with its bumps, the views of
-the tile, the whole sign-off of both levels, and the netlist checks: clamps,
-four-state off-on and reset simulation, memory BIST with stuck bits, scan
-shift, SLVT share, flat timing and equivalence. `signoff/pending` lists no
-open item.
+Closed: the specification, the interface with the full packet format, and
+the integration notes (doc/); the reference model with its tests; the RTL of
+both levels; the self-checking testbench with reset cases at the minimum
+lengths, from random states and swept over the clock crossings; constraints
+for every mode; the UPF; the flow of both levels from RTL to GDS with scan
+chains, clock trees and the power grid with its bumps; the whole sign-off
+of both levels at release bars; the netlist checks (clamps, four-state
+off-on and reset simulation, memory BIST with stuck bits, scan shift, SLVT
+share, flat timing, equivalence); the hand-off views. `signoff/pending`
+lists no open item.
 
 Open, or with little margin:
 
-- The VSS drop of the top is 0.968% against 1.0%. It moved by up to 0.15%
-  between placements of the same grid, and lies in the 8 um west margin
-  (runs/07).
-- Top mutants stood exactly at the bar of 26 of 30, and a second draw
-  (`--seed 2`) failed at 24. With the bench run `corners` they catch 27 and
-  28 of 30 (runs/09). The survivors left are listed with their proofs and
-  reasons in doc/test_plan.rst section 5.
-- Flat hold at FF is +4.1 ps, on the symbol ports into P1. With the tiles
-  flattened, their registers move the mean clock arrival that the port
-  budgets count from, which costs 9.6 ps against the top's sign-off. The
-  tile's pins agree with its Liberty within 1 ps (runs/12).
-- The SRAM model is typical only, so the SRAM power (3.76 mW each, above the
-  plan's 3 mW), the drop and the paths through the SRAMs are estimates.
+- Top setup at SS is +5.7 ps, on `sym_data[0]` into a packet register
+  through two hold buffers. They come from the extra hold margin that the
+  symbol ports get at the tree, without which flat timing missed hold by
+  4.2 ps (runs/14).
+- VDD_SW drops 0.888% against the top's 1.0%. It depends only on the tiles'
+  power and the grid, and was the same on a second placement (runs/13). A
+  second VDD_SW bump on tiles 4 and 7 would lower it at the cost of a VSS
+  bump.
+- Top mutants catch 27 of 30 at the default draw. The survivors are answered
+  by proofs (`make proofs`, not in CI) or by reasons in doc/test_plan.rst
+  section 5. `~reload_busy` in `engine_open` has only an argument, no proof.
 - Sign-off's DRC samples windows of each die, ASAP7 has no LVS deck (metal
   and vias are traced to the cells' pins), and the top traces the tiles only
   to their pins.
-- No tool here reads the UPF in full. The clamps and the off-on behaviour are
-  checked on the netlists instead.
+- The layout tool's UPF reader takes 22 of the 26 commands of the UPF; it
+  refuses the four output isolation rules with `-instance`. No tool applies
+  the UPF to the netlist, so the clamp check and the four-state off-on
+  simulation stand in for it.
+- The kit gives one extraction model, so one SPEF per level serves all
+  corners.
+
+## Hand-off views
+
+`make handoff` writes, from the final databases of both levels, one folder
+per level under `build/handoff/`: database and DEF, merged GDS, abstract
+LEF (the top's with its supply pins on the M9 straps under the bumps),
+Liberty at SS, TT and FF (each written in a session of its own), the netlist
+with and without supply connections, SPEF, stand-alone SDC for each mode and
+corner, the UPF with the reader's record, and a manifest with the commit and
+run. Each view is read back by the tool that takes it, and the timer,
+given the written netlist, SPEF and SDC, repeats sign-off's worst setup and
+hold within 1 ps (runs/11). doc/integration.rst tells the chip team which
+view serves what.
 
 ## Use
 
@@ -102,6 +124,7 @@ Open, or with little margin:
 | `make bench-verilator` | every bench run in Verilator |
 | `make equiv` | equivalence of each level's last netlist with its RTL |
 | `make handoff` | views of both final layouts for integration under `build/handoff/`, each read back, with the timer held to sign-off's slack (runs/11) |
+| `make proofs` | the formal proofs that answer mutant survivors (not in CI, about 20 minutes) |
 | `signoff run signoff/txs_tile.toml` | the whole sign-off of a level |
 
 The project needs the machine's `signoff` command, which is its sign-off,
@@ -119,5 +142,6 @@ committed.
 | [doc/design_review.rst](doc/design_review.rst) | review findings and the runs that cover them |
 | [doc/test_plan.rst](doc/test_plan.rst) | bench runs and model tests |
 | [doc/verification.rst](doc/verification.rst) | netlist checks beyond sign-off and their results |
+| [doc/integration.rst](doc/integration.rst) | integration notes: outline, pins, bumps, switched supply, clocks, budgets, resets, scan, power, views |
 | [upf/txs_top.upf](upf/txs_top.upf) | power intent |
 | [runs/](runs/) | run table and run records |
