@@ -22,13 +22,13 @@ clamps, P1 and P2 are coloured as the legend gives. The routed tile is in
 Release 1.0 is commit ca6b495. A clean checkout of commit e9a724b, with an
 empty `build/`, ran `make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8`:
 both levels from RTL to GDS, SIGNOFF PASS for `txs_tile` and for
-`txs_top`, and every netlist check of the project passing, in 41 minutes. Commit ca6b495
-adds only the `runs/signoff.csv` that this run wrote. On that commit
+`txs_top`, and every netlist check of the project passing, in 41
+minutes. Commit ca6b495 adds only the `runs/signoff.csv` that this run wrote. On that commit
 `signoff run --release` passed for both levels, and a second draw of the
 DRC windows and the mutants (`--seed 2`) was taken on the same layouts
 (runs/14). CI (`make ci`) passed on a clean checkout of commit e9a724b in
-22 minutes. Every figure below comes from the release run unless the last
-column names another.
+22 minutes. Every figure below comes from the release run, and the last
+column names the check that measured it.
 
 | Target | Specification | Measured | Check |
 |---|---|---|---|
