@@ -21,24 +21,27 @@ everything else runs on VDD. The ports, the packet format and the status
 registers are given in the interface specification, and this document gives
 what the chip team needs to place, supply, clock and test the macro.
 
-The figures in this document come from the runs listed below, and each
-table or paragraph names the run that it quotes. The top was laid out again
-at commit d0c62b2, which takes the sample valid from tile 3 instead of tile 0
-and changes nothing else in the RTL. The sign-off figures are those of
-commit f5a55a9, the last whole sign-off of both levels.
+The figures in this document come from the release run of commit ca6b495,
+and each table or paragraph names the run that it quotes. That run is
+``make signoff`` on a clean checkout of commit e9a724b with an empty build,
+so it laid out both levels, signed them off (SIGNOFF PASS for ``txs_tile`` and
+``txs_top``) and ran the netlist checks. Commit ca6b495 adds only the record
+file that the run wrote, so its layouts are those of the run. Both levels
+were then signed off with ``--release`` on these layouts, with SIGNOFF PASS
+for each. The results read are listed below.
 
 =================================== ==========================================================
-Run                                 Results read
+Results                             Files read
 =================================== ==========================================================
-layout of commit d0c62b2            ``build/txs_top``: ``final.def``, ``bumps.toml``,
-                                    ``reports/floorplan.txt``, ``reports/route_summary.txt``,
-                                    ``reports/scan_chains.txt``
-sign-off run of commit f5a55a9      ``build/signoff/txs_top`` and ``build/signoff/txs_tile``
-                                    (``make signoff``, SIGNOFF PASS for both levels)
-netlist checks of commit f5a55a9    ``build/netlist`` (the netlist checks of the same
-                                    ``make signoff`` run)
+layouts                             ``build/txs_top``: ``final.def``, ``bumps.toml``,
+                                    ``reports/floorplan.txt``, ``reports/pdn.txt``,
+                                    ``reports/route_summary.txt``,
+                                    ``reports/scan_chains.txt``, and
+                                    ``build/txs_tile/reports/scan_chains.txt``
+sign-off                            ``build/signoff/txs_top`` and ``build/signoff/txs_tile``
+netlist checks                      ``build/netlist`` and ``build/signoff/logs``
 tile views                          ``build/txs_tile/views/txs_tile_{SS,TT,FF}.lib``, the
-                                    views that both runs above read
+                                    views that sign-off of the top read
 =================================== ==========================================================
 
 2 Outline and orientation
@@ -46,17 +49,19 @@ tile views                          ``build/txs_tile/views/txs_tile_{SS,TT,FF}.l
 
 The die is 358.56 um by 179.28 um (64,282.6 um2) with the origin at its
 south-west corner, and the core is inset by 1.08 um on each side
-(356.40 um by 177.12 um, sign-off run of commit f5a55a9). Symbols enter on
+(356.40 um by 177.12 um, release run of commit ca6b495). Symbols enter on
 the west edge, samples leave on the east edge, and the clocks, resets,
 management and test pins are on the south edge. The north edge has no pins.
 
 .. figure:: images/txs_top_final.png
 
-   Routed top of commit f5a55a9. SRAM A and SRAM B stand in the west margin,
-   tiles 0 to 3 in the south row and tiles 4 to 7 (VDD_SW) in the north row.
+   Routed top of the release run of commit ca6b495. SRAM A and SRAM B stand
+   in the west margin, tiles 0 to 3 in the south row and tiles 4 to 7
+   (VDD_SW) in the north row.
 
-The macros stand as listed below (layout of commit d0c62b2). Origins are
-the lower left corners of the placed instances.
+The macros stand as listed below (``final.def`` of the release run of
+commit ca6b495). Origins are the lower left corners of the placed
+instances.
 
 =============== ================= ========== ===================== ========
 Instance        Master            Supply     Origin x, y (um)      Orient
@@ -75,7 +80,7 @@ Instance        Master            Supply     Origin x, y (um)      Orient
 
 A tile is 62.964 um by 62.640 um and an SRAM 16.720 um by 84.000 um. The
 regions between them are given below (``reports/floorplan.txt`` of the
-layout of commit d0c62b2).
+release run of commit ca6b495).
 
 =============== ========= ==================================================
 Region          Size (um) Contents
@@ -91,8 +96,8 @@ Column channels 7.884     vertical wires only
 =============== ========= ==================================================
 
 Note that the design specification gives the north strip as 16 um. The
-floorplan script derives it, and the layout of commit d0c62b2 reports
-18.360 um.
+floorplan script derives it, and the layout of the release run of commit
+ca6b495 reports 18.360 um.
 
 The top routes signals on M2 to M7, and over the tiles on M7 alone. M8 and
 M9 carry only the power grid. The tile abstract blocks all layers below M7
@@ -103,10 +108,11 @@ over its whole outline.
 
 All 1,033 signal pins are on the die edge, and the macro has no supply pins
 in its DEF (the supplies come from the bumps of section 4). The pins are
-listed below by interface as read from ``final.def`` of the layout of
-commit d0c62b2. Positions run along the edge from the south-west
-corner, in y on the west and east edges and in x on the south edge. Pins on
-M4 are 0.084 um by 0.024 um, and pins on M5 are 0.024 um by 0.084 um.
+listed below by interface as read from ``final.def`` of the release run of
+commit ca6b495, where they stand as in the earlier layouts. Positions run
+along the edge from the south-west corner, in y on the west and east edges
+and in x on the south edge. Pins on M4 are 0.084 um by 0.024 um, and pins on
+M5 are 0.024 um by 0.084 um.
 
 ======================== ===== ====== ===== ====================== ==============================
 Ports                    Count Side   Layer Position (um)          Order
@@ -152,10 +158,10 @@ supplies run at the same voltage, so no level shifter is used. The grid is
 given in section 9 of the design specification. M8 and M9 run over the
 whole die in 2 um straps at a 3 um pitch, each band with the rails that draw
 current under it, and the macro is fed from 28 bumps of 16 um on a 50 um
-pitch in four rows. Each bump feeds its rail at points 4 um apart on each
-M9 strap of that rail under its pad, and sign-off feeds the drop analysis at
-these points. The count per rail is given below (``reports/pdn.txt`` of the
-layout of commit 66a1582).
+pitch in four rows. Each bump feeds its rail at points at most 4 um apart
+(3.2 um under a whole pad) along each M9 strap of that rail under its pad,
+and sign-off feeds the drop analysis at these points. The count per rail is
+given below (``reports/pdn.txt`` of the release run of commit ca6b495).
 
 ======== ===== =========== ===============================================
 Rail     Bumps Feed points Serves
@@ -165,11 +171,11 @@ VDD_SW   4     48          tiles 4 to 7 only
 VSS      16    191         all cells and macros
 ======== ===== =========== ===============================================
 
-The bump centres are listed below (``bumps.toml`` of the layout of commit
-66a1582). Rows are at y = 14.64, 64.64, 114.64 and 164.64 um, and the second
-and fourth rows stand about 20 um east of the first and third. Each tile has one bump
-of its own supply near its centre, which is where the four VDD_SW bumps
-stand, one over each of tiles 4 to 7.
+The bump centres are listed below (``bumps.toml`` of the release run of
+commit ca6b495). Rows are at y = 14.64, 64.64, 114.64 and 164.64 um, and the
+second and fourth rows stand about 20 um east of the first and third. Each
+tile has one bump of its own supply near its centre, which is where the four
+VDD_SW bumps stand, one over each of tiles 4 to 7.
 
 ======== =================================================================
 Rail     Bump centres x, y (um)
@@ -188,16 +194,16 @@ VSS      (79.280, 14.640), (129.280, 14.640), (179.280, 14.640),
 ======== =================================================================
 
 The static drop at the workload, with ideal supplies at the feed points, is
-given below (sign-off run of commit f5a55a9, limit 1.0% on each rail). The
-drop of the tile itself adds to these (0.365% in the tile's sign-off run of
-the same commit, limit 1.4%).
+given below (sign-off in the release run of commit ca6b495, limit 1.0% on
+each rail). The drop of the tile itself adds to these (0.365% on VDD and
+0.329% on VSS in the tile's sign-off of the same run, limit 1.4%).
 
 ======== ========= ======= ===================================
 Rail     Drop      mV      Worst instance
 ======== ========= ======= ===================================
-VDD      0.797%    5.58    ``load_slew15555``
-VDD_SW   0.918%    6.42    ``u_tile7``
-VSS      0.968%    6.77    ``clkbuf_leaf_12_clk``
+VDD      0.784%    5.49    ``clkbuf_3_1__f_clk``
+VDD_SW   0.888%    6.22    ``u_tile7``
+VSS      0.802%    5.61    ``clkbuf_leaf_84_clk``
 ======== ========= ======= ===================================
 
 5 Switched supply VDD_SW
@@ -255,8 +261,8 @@ The host then reads STATUS.ready and sends RESUME.
 
 Every output of tiles 4 to 7 that is read (96 sample bits and 4 scan outputs
 a tile) passes one AND2 clamp in the always-on north strip, 400 clamps in all
-(layout of commit d0c62b2, and 400 of 400 nets found by the netlist check
-``netlist-clamps`` of commit f5a55a9). A closed clamp drives 0, so
+(release run of commit ca6b495, in ``reports/floorplan.txt`` and as 400 nets
+found by the netlist check ``netlist-clamps``). A closed clamp drives 0, so
 ``smp_data[767:384]`` and ``scan_out[7:4]`` read 0 while the rail is off.
 The sample valid comes from tile 3, so ``smp_valid`` does not depend on the
 rail.
@@ -288,7 +294,7 @@ isolation and the rule without level shifters. It refused the four
 not know their ``-instance`` option, which names the clamp wrappers that
 already stand in the netlist; without that option each of them was taken.
 ``make handoff`` writes the command-by-command record to
-``build/handoff/txs_top/upf_read.txt`` (run 11 of ``runs/``). No tool here
+``build/handoff/txs_top/upf_read.txt`` (run 11 of ``runs/``, and the same 22 of 26 on the release layout, run 14). No tool here
 applies the isolation rules to the netlist, so the clamp check
 (``make netlist-clamps``, every VDD_SW output through its clamp) and the
 four-state off-on simulation (``make netlist-offon``) stand in for them.
@@ -316,30 +322,32 @@ clamps held shut.
 
 The insertion delay of the macro is the clock arrival at its registers,
 measured from the clock port. The mean arrival, over which the port budgets
-of section 7 are taken, is given below for both runs of the top.
+of section 7 are taken, is given below from sign-off and from the layout
+report of the release run of commit ca6b495. The last column gives how far
+the port register farthest from the mean lies from it in sign-off.
 
 ============ ====== ========================== =========================== =====================
-Clock        Corner Sign-off, commit f5a55a9   Layout, commit d0c62b2      Port registers from
-                    (mean, ps)                 (mean and range, ps)        the mean, f5a55a9
+Clock        Corner Sign-off                   Layout                      Port registers from
+                    (mean, ps)                 (mean and range, ps)        the mean, sign-off
 ============ ====== ========================== =========================== =====================
-``clk``      SS     412.0                      373.2 (364.0 to 413.9)      21.4 ps
-``clk``      TT     296.0                      271.5 (261.0 to 298.5)      11.5 ps
-``clk``      FF     229.3                      212.8 (201.1 to 231.8)      10.8 ps
-``mgmt_clk`` SS     310.7                      312.2 (302.3 to 313.7)      8.4 ps
-``mgmt_clk`` TT     223.7                      215.3 (209.9 to 217.4)      2.3 ps
-``mgmt_clk`` FF     173.7                      160.6 (155.4 to 163.1)      1.8 ps
+``clk``      SS     393.2                      389.4 (378.7 to 415.5)      17.0 ps
+``clk``      TT     283.3                      279.6 (271.9 to 300.2)      14.2 ps
+``clk``      FF     220.0                      216.6 (208.8 to 234.4)      12.9 ps
+``mgmt_clk`` SS     284.6                      280.0 (268.5 to 282.0)      4.0 ps
+``mgmt_clk`` TT     204.8                      200.8 (194.2 to 201.9)      3.2 ps
+``mgmt_clk`` FF     158.7                      155.3 (150.9 to 156.8)      3.9 ps
 ============ ====== ========================== =========================== =====================
 
 The layout figures come from the report of the layout tool
 (``reports/route_summary.txt``) and the sign-off figures from sign-off's
-timing on extracted parasitics. The clock-pin slew at TT is 36.5 ps in the
-sign-off run of commit f5a55a9 (limit 60 ps) and 41.6 ps at
-``u_sram_b.u_ram`` in the layout of commit d0c62b2.
+timing on extracted parasitics. In the same run the clock-pin slew at TT is
+38.3 ps at ``u_tap_engine.valid[56]`` in sign-off (limit 60 ps) and 41.3 ps
+at ``u_sram_a.u_ram`` in the layout report.
 
 The top's clock tree balances the tiles' own insertion delay, which their
 Liberty views carry as clock tree paths from the tile's ``clk`` pin. At an
 input transition of 40 ps they give the figures below (tile views, rising
-edge).
+edge, views of the release run of commit ca6b495).
 
 ====== ============== ==============
 Corner Shortest (ps)  Longest (ps)
@@ -383,10 +391,10 @@ Ports                              Clock        func         shift
 
 The scan ports carry nothing in func, so their 100 ps is nominal. The three
 asynchronous inputs are bounded to one core period from the pin to their
-synchronizer and have no hold check. In the sign-off run of commit f5a55a9
-the worst slack was +24.7 ps setup at SS and +11.0 ps hold at FF in both
-functional modes, and +497.1 ps setup at SS and +11.0 ps hold at FF in
-shift.
+synchronizer and have no hold check. In the sign-off of the release run of
+commit ca6b495 the worst slack was +5.7 ps setup at SS (``sym_data[0]`` into
+P1) and +9.1 ps hold at FF in both functional modes, and +463.8 ps setup at
+SS and +9.1 ps hold at FF in shift.
 
 8 Resets
 ========
@@ -424,9 +432,9 @@ their chains.
 The macro has 12 scan chains with one scan enable for all of them, and shift
 runs at 100 MHz on both clocks. The chains are listed below. The flop counts
 and inversions were traced through the netlists by the netlist check
-``netlist-scan`` of commit f5a55a9, which also shifted a flush pattern
-through each chain. Chains 8 to 11 have the same lengths in the layout of
-commit d0c62b2 (``reports/scan_chains.txt``).
+``netlist-scan`` of the release run of commit ca6b495, which also shifted a
+flush pattern through each chain. The layouts of the same run report the
+same lengths (``reports/scan_chains.txt`` of both levels).
 
 ======= ============== ============ ========== ============================================
 Chain   Port bits      Clock        Flops      Path
@@ -456,12 +464,12 @@ management reset (chain 11) has taken effect.
 10 Power
 ========
 
-The power of the bench run ``workload`` is given below from the sign-off run
-of commit f5a55a9, at TT in mode func. The run loads two tap sets and then
-sends symbol words in all eight dimensions at full rate, and the power is
-its average over 1,973 ns. The activity comes from a simulation without cell
-delays, so glitch power is left out. Each tile counts with the 9.954 mW of
-the tile's own sign-off run.
+The power of the bench run ``workload`` is given below from the sign-off of
+the release run of commit ca6b495, at TT in mode func. The run loads two tap
+sets and then sends symbol words in all eight dimensions at full rate, and
+the power is its average over 1,973 ns. The activity comes from a simulation
+without cell delays, so glitch power is left out. Each tile counts with the
+9.954 mW of the tile's own sign-off in the same run.
 
 ===================================== =========== ========
 Part                                  Power (mW)  Rail
@@ -469,19 +477,20 @@ Part                                  Power (mW)  Rail
 tiles 0 to 3 (4 x 9.954)              39.82       VDD
 tiles 4 to 7 (4 x 9.954)              39.82       VDD_SW
 SRAMs A and B (2 x 6.762), estimate   13.52       VDD
-cells of the top                      13.60       VDD
-total                                 106.76
+cells of the top                      12.93       VDD
+total                                 106.09
 ===================================== =========== ========
 
-Per rail this is 66.94 mW on VDD and 39.82 mW on VDD_SW, about 96 mA and
+Per rail this is 66.27 mW on VDD and 39.82 mW on VDD_SW, about 95 mA and
 57 mA at 0.70 V.
 
 The SRAM model is typical only, so the SRAM figures are estimates. Sign-off
 counts each SRAM, in the power total and in the drop analysis of VDD and
 VSS, with the power that its Liberty model gives at the workload plus the
 ``power.macro_mw`` of the top's limits (3.0 mW an SRAM). Its power report
-shows this as below (``build/signoff/txs_top/power`` and ``ir`` of the
-sign-off run of commit f5a55a9).
+shows this as below (``build/signoff/txs_top/power/instances.tsv`` and the
+instance powers of ``build/signoff/txs_top/ir`` of the release run of
+commit ca6b495).
 
 ================ =========================== ===============================
 Instance         Liberty at the workload     Counted in power and drop
@@ -490,8 +499,8 @@ Instance         Liberty at the workload     Counted in power and drop
 ``u_sram_b``     3.762 mW                    6.762 mW
 ================ =========================== ===============================
 
-The cells and SRAMs of the top give 21.12 mW from Liberty and the eight
-tiles 79.63 mW, and the total of 106.76 mW holds the 6.0 mW of the two macro
+The cells and SRAMs of the top give 20.45 mW from Liberty and the eight
+tiles 79.63 mW, and the total of 106.09 mW holds the 6.0 mW of the two macro
 additions on top of both. The drop of section 4 was computed with the same
 6.762 mW at each SRAM.
 

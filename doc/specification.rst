@@ -232,8 +232,8 @@ plan counted each SRAM at 3 mW.
 Sign-off counts each SRAM, in its power figure and in the drop analysis of
 VDD and VSS, with the power that its Liberty model gives in the workload
 (3.76 mW) plus the 3.0 mW of ``power.macro_mw`` in the top's limits, so with
-6.76 mW. In the sign-off run of commit f5a55a9 the two SRAMs take 13.5 mW of
-the top's 106.8 mW. The SRAM model is typical only, so the SRAM power, the
+6.76 mW. In the release run of commit ca6b495 the two SRAMs take 13.5 mW of
+the top's 106.1 mW. The SRAM model is typical only, so the SRAM power, the
 top's power and its drop are estimates.
 
 The tile has M1 and M2 rails and M5 and M6 straps every 5.4 um, with its

@@ -365,6 +365,38 @@ as a survivor. Only the SRAM model and the vectors changed between the two
 commits. The tile's main bench reaches every line and branch by
 itself, so it needs no exclusion.
 
+The release run of commit ca6b495 measured both levels again from an empty
+build, on the layouts of commit e9a724b. Its sign-off of each level with
+``--release`` judges the tile by its main bench alone and gave the figures
+below. The seed 2 draw ran with ``--seed 2`` on the same layouts, for DRC
+and mutants only, and the tile's figure is again that of its main bench
+alone, which the draw reports beside the figure with every bench. Folders
+are under the run's build folder.
+
+========= ============ ==== ============================= ======================
+Level     Check        Seed Release run of commit ca6b495 Folder
+========= ============ ==== ============================= ======================
+txs_tile  lines        --   100 % (113 of 113)            ``release_tile``
+txs_tile  branches     --   100 % (25 of 25)              ``release_tile``
+txs_tile  mutants      1    29 of 30, control 17          ``release_tile``
+txs_tile  mutants      2    30 of 30, control 15          ``seed2_tile``
+txs_top   lines        --   100 % (644 of 644)            ``release_top``
+txs_top   branches     --   100 % (264 of 264)            ``release_top``
+txs_top   mutants      1    27 of 30, control 17          ``release_top``
+txs_top   mutants      2    28 of 30, control 19          ``seed2_top``
+========= ============ ==== ============================= ======================
+
+These equal the after column. Both levels were signed off with
+``--release``: SIGNOFF PASS for ``txs_tile`` (28 checks passed, 6 not
+applicable) and for ``txs_top`` (30 passed, 4 not applicable). The survivors
+are the tile's 23, 93, 100 and 101 and the top's 4, 5, 11, 93, 94 and 108 at
+seed 1, and the tile's 93, 96, 104, 107 and 108 and the top's 15, 19 and 92
+at seed 2, where one more control mutant of the top was proved equivalent.
+With the tile bench as well, the tile caught 30 and 18 at seed 1
+(``signoff/txs_tile``) and 30 and 19 at seed 2, where only 96 survives. The
+seed 2 draws passed DRC and mutants and ran no other check, so their verdict
+is SIGNOFF PARTIAL.
+
 Four points of the top are excluded in ``signoff/txs_top.toml``, each with
 its reason: the default arms of the sequencer and reload state machines, and
 the end of the reload gap, which a set shadow record always leaves for the

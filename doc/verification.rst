@@ -122,11 +122,13 @@ descending read of ones, so its first failure is at the higher address.
 4 Results
 =========
 
-The results below were taken by ``make signoff`` on the routed layouts of
-commit f5a55a9 (the layouts of the sign-off runs in ``runs/signoff.csv``).
-The simulations ran on netlists written from ``final.def`` of each level.
-Flat timing read the netlists and SS and FF parasitics of the sign-off runs
-of both levels.
+The results below come from the release run of commit ca6b495. That run is
+``make signoff`` on a clean checkout of commit e9a724b with an empty build,
+which laid out and signed off both levels and then ran the netlist checks.
+Commit ca6b495 adds only the record that the run wrote to
+``runs/signoff.csv``. The simulations ran on netlists written from
+``final.def`` of each level. Flat timing read the netlists and SS and FF
+parasitics of the sign-off of both levels.
 
 =============== ============================================================== ======
 Target          Figures                                                        Result
@@ -142,8 +144,8 @@ netlist-bist    BIST of fault-free SRAMs, and BIST with the stuck bits of      p
 netlist-scan    tile chains of 614, 615, 615 and 615 flops. Top chains 0 to 7  pass
                 of 2,456 to 2,460 flops through four tiles each, chains 8 to
                 10 of 960 and chain 11 of 411
-netlist-slvt    tile 35 of 17,625 cells (0.20%), top 306 of 23,584 (1.30%),    pass
-                module 586 of 164,584 (0.36%)
+netlist-slvt    tile 35 of 17,625 cells (0.20%), top 0 of 23,197 (0.00%),      pass
+                module 280 of 164,197 (0.17%)
 netlist-timing  worst setup and hold slack in the table below                  pass
 =============== ============================================================== ======
 
@@ -152,21 +154,28 @@ The flat timing of the module is given below.
 ============ ====== ========== =========
 Mode         Corner Setup (ps) Hold (ps)
 ============ ====== ========== =========
-func         SS     21.5       21.7
-func_sw_off  SS     21.5       21.7
-shift        SS     497.1      21.7
-func         FF     201.1      4.1
-func_sw_off  FF     201.1      4.1
-shift        FF     627.7      4.1
+func         SS     17.1       25.2
+func_sw_off  SS     17.1       25.2
+shift        SS     463.8      25.2
+func         FF     211.5      6.3
+func_sw_off  FF     211.5      6.3
+shift        FF     597.9      6.3
 ============ ====== ========== =========
 
 Flat timing runs in on-chip-variation analysis, as sign-off does, so the
 derates of the constraints apply early and late on each clock path and the
-part that launch and capture share counts once. Hold at FF is 5.7 ps below
-the tile's own sign-off figure (9.8 ps) and 6.9 ps below the top's (11.0 ps).
-The worst hold paths run from the symbol ports into P1, whose input delays
-count from the mean clock arrival, and the tiles' registers move that mean
-in the flat netlist. Run 12 traces them.
+part that launch and capture share counts once. Hold at FF is 3.5 ps below
+the tile's own sign-off figure (9.8 ps) and 2.8 ps below the top's (9.1 ps).
+The worst hold paths at FF still run from the symbol ports into P1
+(``sym_data[13]`` into ``u_ingress.word_data[13]`` at 6.3 ps, then
+``sym_data[36]`` at 8.2 ps). Their input delays count from the mean clock
+arrival, and the tiles' registers move that mean in the flat netlist
+(run 12), so the top's tree repair gives these ports 15 ps of extra hold
+margin (commit 1fa0165). The top's own worst hold path, the scan hop from
+``u_egress.smp_data[145]`` to ``u_egress.smp_data[206]``, follows at
+9.1 ps. At SS the worst hold is a scan hop inside each tile's shaper
+(``u_shaper.g_lane[3].partial[19]`` to ``partial[17]``, 25.2 ps).
+``build/netlist/timing/SS.txt`` and ``FF.txt`` list the worst paths.
 
 5 Notes
 =======
