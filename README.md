@@ -26,8 +26,9 @@ both levels from RTL to GDS, SIGNOFF PASS for `txs_tile` and for
 minutes. Commit ca6b495 adds only the `runs/signoff.csv` that this run wrote. On that commit
 `signoff run --release` passed for both levels, and a second draw of the
 DRC windows and the mutants (`--seed 2`) was taken on the same layouts
-(runs/14). CI (`make ci`) passed on a clean checkout of commit e9a724b in
-22 minutes. Every figure below comes from the release run, and the last
+(runs/14). CI (`make ci`) passed on clean checkouts of commit e9a724b in
+22 minutes and of commit cdc075a, which adds the records and documents of
+the release, in 21 minutes. Every figure below comes from the release run, and the last
 column names the check that measured it.
 
 | Target | Specification | Measured | Check |
