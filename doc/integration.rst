@@ -534,3 +534,32 @@ Timing of the macro in a chip takes the Liberty of each corner. Timing
 across the hierarchy takes the netlists with the SPEF of each level, as the
 flat timing check of the project does. The SRAMs have a typical model only,
 so their timing at SS and FF and their power are estimates in all views.
+
+12 Drop statistics
+==================
+
+The macro counts every configuration packet that it refuses in DROPS[15:0],
+keeps the reason of the last refusal in DROPS[19:16] and sets
+STATUS.drop_error (interface specification, sections 5.2 and 7). From
+release 1.1 the packet CLEAR (opcode 7, ``sym_data`` = 0x7 with ``sym_cfg``
+high) sets all three to zero, so firmware can restart the count without a
+core reset, which would also clear the valid bits, the set records and the
+taps, and take the switched rail through an off and on cycle.
+
+CLEAR needs no resource and is never refused, so it can be sent in any cycle,
+between other packets and during traffic, without changing their outcome. It
+acts at the second ``clk`` edge after it is sampled, in the order of the
+packets: a refusal sampled before it is cleared, and one sampled after it
+counts from zero. A saturated count (65535) restarts as well. A status read
+returns the cleared values at most 16 ``mgmt_clk`` cycles (102.4 ns) after
+that edge. The testbench waits 20 cycles (128 ns) before a read, and an
+earlier read can return the values from before the CLEAR. A read 20
+``mgmt_clk`` cycles or more after the last packet counts exactly the
+refusals sampled after the CLEAR.
+
+Release 1.0 refuses opcode 7 as a reserved opcode, with reason 6 (OPCODE),
+and counts it. The ID register reads 0x54585301 in both releases, so
+firmware that must run on both cannot tell them apart by ID. After a CLEAR
+and the wait above, with no other packet in between, DROPS reads zero on
+release 1.1 and a count of at least 1 with reason 6 on release 1.0. Opcodes
+8 to 15 stay reserved in both.

@@ -138,7 +138,9 @@ Opcode Name     Action                                                 Resources
 4      MODE     select 100G or 200G                                    none
 5      RESUME   restart dimensions 4 to 7 on the next symbol word      none
 6      BIST     run MATS++ on SRAM A, SRAM B or both                   SRAM engine
-7-15   reserved refused                                                none
+7      CLEAR    set the drop count, the reason of the last drop and    none
+                STATUS.drop_error to zero
+8-15   reserved refused                                                none
 ====== ======== ====================================================== ==================
 
 SRAM A holds dimensions 0 to 3 and SRAM B dimensions 4 to 7, each word at
@@ -194,7 +196,8 @@ RESUME                        00000000_00000000_00000000_00000000_00000000_00000
 BIST      SRAM A              00000000_00000000_00000000_00000000_00000000_00020006
 BIST      SRAM B              00000000_00000000_00000000_00000000_00000000_00040006
 BIST      both SRAMs          00000000_00000000_00000000_00000000_00000000_00060006
-reserved  opcode 7            00000000_00000000_00000000_00000000_00000000_00000007
+CLEAR                         00000000_00000000_00000000_00000000_00000000_00000007
+reserved  opcode 8            00000000_00000000_00000000_00000000_00000000_00000008
 ========= =================== =====================================================
 
 With the busy times of section 5 between them, the broadcast WRITE, LOAD,
@@ -245,7 +248,7 @@ records (section 7). The rows of reason 1 are the resource rule of section
 ======== ================================================================ ======
 Command  Refused when                                                     Reason
 ======== ================================================================ ======
-reserved always (opcodes 7 to 15)                                         6
+reserved always (opcodes 8 to 15)                                         6
 BIST     neither bist_a nor bist_b is set                                 6
 LOAD     the power sequencer is busy (STATUS.seq_busy)                    2
 SWAP     the power sequencer is busy                                      2
@@ -266,7 +269,7 @@ RESUME   the sequencer is not ready; or 100G is commanded; or dimensions  5
 ======== ================================================================ ======
 
 When several rules apply, the reason recorded is the first in the order of
-the table (6, 2, 1, 3, 4, 5). NOP and MODE are never refused. WRITE is
+the table (6, 2, 1, 3, 4, 5). NOP, MODE and CLEAR are never refused. WRITE is
 accepted while the sequencer is busy, including a return that waits for
 valid taps, so that the host can supply them.
 
@@ -274,10 +277,22 @@ A refused packet has no effect other than its count. The drop count
 (DROPS[15:0]) increments by one and saturates at 65535, DROPS[19:16] takes
 the reason of this refusal even when the count is saturated, and
 STATUS.drop_error is set and stays set. The busy times, the SRAMs, the valid
-bits, the set records and the tiles are unchanged. Only a core reset clears
-the count, the reason and the error bit. They change at the second rising
-edge of ``clk`` after the edge that samples the packet, and a status read
-sees them within the copy age of section 7.
+bits, the set records and the tiles are unchanged.
+
+A CLEAR sets the count, the reason and the error bit to zero and changes
+nothing else. It needs no resource, is never refused and is not counted, and
+it leaves the outcome of every other packet as it would be without it. A
+saturated count restarts from zero, so the next refusal counts 1. A core
+reset also clears the three (section 9.1).
+
+A refusal or a CLEAR sampled at edge n changes the count, the reason and the
+error bit at edge n+2, the second rising edge of ``clk`` after it. They take
+effect in the order in which the packets are sampled, so every refusal
+sampled before a CLEAR is cleared with the rest and every refusal sampled
+after it counts from zero. A status read shows the new values at most 16
+``mgmt_clk`` cycles after edge n+2, the copy age of section 7. An earlier
+read can return the values from before that edge, and when a refusal was
+sampled one cycle before the CLEAR, also the count with that refusal.
 
 5.3 Valid bits and set records
 ------------------------------
@@ -296,7 +311,9 @@ change the records.
 5.4 Outcomes when requests meet
 -------------------------------
 
-The outcome of each meeting of requests on one resource is given below.
+The outcome of each meeting of requests on one resource, and of a CLEAR
+near a refusal, is given below. Edge n is the edge that samples the first
+packet of a case.
 
 ====================================== ========================================
 Case                                   Outcome
@@ -317,6 +334,23 @@ MODE while the sequencer is busy       accepted; the sequencer finishes its
                                        current handshake phase first
 two SWAPs 1 cycle apart                both accepted; the second re-copies
                                        the same shadow
+refused packet, then CLEAR 1 cycle     the refusal counts at edge n+1, the
+later                                  CLEAR zeroes at n+2: count 0, reason 0,
+                                       drop_error 0
+CLEAR, then refused packet 1 cycle     zeroed at edge n+2, the refusal counts
+later                                  at n+3: count 1, reason of that
+                                       refusal, drop_error 1
+CLEAR with the count saturated at      count 0, reason 0, drop_error 0; the
+65535                                  next refusal counts 1
+two CLEARs 1 cycle apart               both act (edges n+2 and n+3), neither
+                                       is counted; a refusal sampled at n+2
+                                       counts 1 at n+4
+CLEAR while a core reset is held       ignored as every packet from edge R to
+                                       edge A; the reset clears the count, and
+                                       reads show it as for any core reset
+                                       (sections 7 and 9.1)
+CLEAR between two other packets        no effect on their acceptance, reasons
+                                       or busy times
 ====================================== ========================================
 
 6 Modes and power sequencing
@@ -431,7 +465,8 @@ Address Name         Contents
 0x00    ID           constant 0x54585301
 0x01    STATUS       see the table below
 0x02    DROPS        [15:0] drop count, saturating at 65535;
-                     [19:16] reason of the last drop
+                     [19:16] reason of the last drop; both zero after a
+                     CLEAR (section 5.2)
 0x03    SETS         [5:0] active set; [6] active record valid;
                      [13:8] shadow set; [14] shadow record valid
 0x04    VALID        [0] all words of the active set valid; [1] all words of
@@ -461,7 +496,8 @@ Bit   Name               Meaning
 6     ack_low_timeout    sticky, cleared by either reset
 11:8  seq_state          state code of section 6.2
 12    upper_running      dimensions 4 to 7 running (core)
-13    drop_error         sticky: a packet has been refused (core)
+13    drop_error         sticky: a packet has been refused since the last
+                         CLEAR or core reset (core)
 14    engine_busy        SRAM engine busy (core)
 15    bist_a_running
 16    bist_b_running

@@ -128,6 +128,13 @@ The packet decoder reads P1. The valid of a symbol word and the swap flag are
 decoded from the port before P1, so that only register outputs drive the long
 wires to the tiles.
 
+The decoder registers the outcome of each packet at the edge after P1, and
+the drop count, its reason and STATUS.drop_error take that outcome one edge
+later. A refusal and a CLEAR (opcode 7) share this path, so both act at the
+second edge after the packet is sampled and in the order of the packets. The
+ingress flags opcodes 7 to 15 with one register, and bit 3 of the word in P1
+tells CLEAR from the reserved opcodes 8 to 15.
+
 The core clock reaches the tiles as it reaches P1 and P2, so the top's clock
 tree balances the tiles' own insertion delay, which their Liberty views
 carry, against P1 and P2. Otherwise the P1-to-tile and tile-to-P2 paths lose
