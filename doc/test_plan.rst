@@ -273,6 +273,18 @@ test_sequencer_busy_refusals                           LOAD, SWAP and BIST while
 test_reserved_opcodes, test_bist_without_sram          reason OPCODE
 test_resume_refusals, test_resume_before_ready         every RESUME rule, the held 100G command
 test_drop_count_and_reason                             DROPS count and last reason
+test_clear_zeroes_count_reason_and_error               CLEAR zeroes DROPS and STATUS.drop_error
+test_refusal_one_cycle_before_a_clear,                 a refusal just before a CLEAR is cleared, one
+test_refusal_one_cycle_after_a_clear                   just after it counts 1 with its reason
+test_clear_on_a_saturated_count                        CLEAR at 65535, then the next refusal counts 1
+test_two_clears_in_a_row_then_a_refusal                two CLEARs, then a refusal that counts 1
+test_clear_while_a_core_reset_is_held_is_ignored       CLEAR between edges R and A is not decided,
+                                                       the held copies keep the count
+test_clear_read_within_the_copy_age_is_open            DROPS right after a CLEAR is not fixed, 20
+                                                       mgmt_clk cycles later it reads zero
+test_clear_needs_no_resource                           busy times and refusals of WRITE, LOAD and
+                                                       SWAP around a CLEAR, SETS, VALID and STATUS
+                                                       unchanged
 test_load_then_swap_two_cycles_later to                one test for each row of the table of
 test_two_swaps_one_cycle_apart                         interface section 5.4
 test_held_100g_runs_a_full_cycle                       100G then 200G still runs off and on

@@ -17,7 +17,7 @@ LATENCY = 10
 SRAM_WORDS = 256
 WORD_MASK = (1 << 128) - 1
 
-NOP, WRITE, LOAD, SWAP, MODE, RESUME, BIST = range(7)
+NOP, WRITE, LOAD, SWAP, MODE, RESUME, BIST, CLEAR = range(8)
 
 REASON_BUSY = 1
 REASON_SEQ_BUSY = 2
@@ -1177,7 +1177,10 @@ class TxsModel:
             return Decision(True)
         if opcode == RESUME:
             return self.resume(now)
-        if opcode > BIST or opcode == BIST and not (packet.bist_a or packet.bist_b):
+        if opcode == CLEAR:
+            self.clear_drops(now)
+            return Decision(True)
+        if opcode > CLEAR or opcode == BIST and not (packet.bist_a or packet.bist_b):
             return Decision(False, REASON_OPCODE)
         ready = False
         if opcode in (LOAD, SWAP, BIST):
@@ -1223,6 +1226,12 @@ class TxsModel:
             return Decision(False, REASON_BUSY)
         self.start_bist(packet, now)
         return Decision(True)
+
+    def clear_drops(self, now):
+        self.drops = 0
+        self.reason = 0
+        self.drop_error = False
+        self.event(now, 'drops')
 
     def free(self, until, now):
         before = self.clock.before(now, until)

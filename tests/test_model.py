@@ -105,6 +105,8 @@ RESUME = m.encode_packet(m.RESUME)
 MODE_100G = m.encode_packet(m.MODE, mode_100g=True)
 MODE_200G = m.encode_packet(m.MODE, mode_100g=False)
 BIST_BOTH = m.encode_packet(m.BIST, bist_a=True, bist_b=True)
+CLEAR = m.encode_packet(m.CLEAR)
+RESERVED = m.encode_packet(12)
 
 
 def idle(model, count):
@@ -390,7 +392,7 @@ def test_sequencer_busy_refusals():
     assert send(model, write(3, 0)) == 0
 
 
-@pytest.mark.parametrize('opcode', range(7, 16))
+@pytest.mark.parametrize('opcode', range(8, 16))
 def test_reserved_opcodes(opcode):
     model = ready_model()
     assert send(model, m.encode_packet(opcode)) == m.REASON_OPCODE
@@ -422,6 +424,115 @@ def test_drop_count_and_reason():
     model.mgmt_wait(24)
     assert model.read_status(m.DROPS, 0xFFFFFFFF) == 4 | m.REASON_RESUME << 16
     assert model.read_status(m.STATUS, m.DROP_ERROR) == m.DROP_ERROR
+
+
+def drop_statistics(model):
+    model.mgmt_wait(24)
+    return model.read_status(m.DROPS, 0xFFFFFFFF), model.read_status(m.STATUS, m.DROP_ERROR)
+
+
+# ============================================================================
+# Clear of the drop statistics
+# ============================================================================
+
+def test_clear_zeroes_count_reason_and_error():
+    model = configured_model()
+    for _ in range(3):
+        send(model, RESERVED)
+    send(model, RESUME)
+    assert drop_statistics(model) == (4 | m.REASON_RESUME << 16, m.DROP_ERROR)
+    assert send(model, CLEAR) == 0
+    assert drop_statistics(model) == (0, 0)
+
+
+def test_refusal_one_cycle_before_a_clear():
+    model = configured_model()
+    assert send(model, RESERVED) == m.REASON_OPCODE
+    assert send(model, CLEAR) == 0
+    assert drop_statistics(model) == (0, 0)
+
+
+def test_refusal_one_cycle_after_a_clear():
+    model = configured_model()
+    send(model, RESERVED)
+    send(model, RESERVED)
+    model.mgmt_wait(24)
+    assert send(model, CLEAR) == 0
+    assert send(model, RESUME) == m.REASON_RESUME
+    assert drop_statistics(model) == (1 | m.REASON_RESUME << 16, m.DROP_ERROR)
+
+
+def test_clear_on_a_saturated_count():
+    model = ready_model()
+    for _ in range(0xFFFF + 1):
+        send(model, RESERVED)
+    assert drop_statistics(model) == (0xFFFF | m.REASON_OPCODE << 16, m.DROP_ERROR)
+    assert send(model, CLEAR) == 0
+    assert drop_statistics(model) == (0, 0)
+    assert send(model, m.encode_packet(m.BIST)) == m.REASON_OPCODE
+    assert drop_statistics(model) == (1 | m.REASON_OPCODE << 16, m.DROP_ERROR)
+
+
+def test_two_clears_in_a_row_then_a_refusal():
+    model = configured_model()
+    send(model, RESERVED)
+    model.mgmt_wait(24)
+    assert send(model, CLEAR) == 0
+    assert send(model, CLEAR) == 0
+    assert send(model, RESERVED) == m.REASON_OPCODE
+    assert drop_statistics(model) == (1 | m.REASON_OPCODE << 16, m.DROP_ERROR)
+
+
+def test_clear_while_a_core_reset_is_held_is_ignored():
+    model = configured_model()
+    send(model, RESERVED)
+    counted = 1 | m.REASON_OPCODE << 16
+    assert drop_statistics(model) == (counted, m.DROP_ERROR)
+    model.reset_on(1)
+    idle(model, 2 + m.covering_clk_cycles(10))
+    model.last_decision = None
+    model.word(1, 1, CLEAR)
+    assert model.last_decision is None
+    idle(model, m.covering_clk_cycles(30))
+    assert model.read_status(m.DROPS, 0xFFFFFFFF) == counted
+    model.reset_off(1)
+    idle(model, 40)
+    assert drop_statistics(model) == (0, 0)
+
+
+def test_clear_read_within_the_copy_age_is_open():
+    model = configured_model()
+    send(model, RESERVED)
+    model.mgmt_wait(24)
+    assert send(model, CLEAR) == 0
+    with pytest.raises(m.ScenarioError):
+        model.read_status(m.DROPS, 0xFFFFFFFF)
+    assert drop_statistics(model) == (0, 0)
+
+
+def test_clear_needs_no_resource():
+    model = configured_model()
+    model.mgmt_wait(24)
+    status = model.read_status(m.STATUS, m.CORE_BITS)
+    registers = [model.read_status(address, 0xFFFFFFFF) for address in (m.SETS, m.VALID)]
+
+    # Busy times run on through a CLEAR
+    assert send(model, write(2, 0)) == 0
+    assert send(model, CLEAR) == 0
+    assert send(model, write(2, 1)) == 0
+    idle(model, m.BUSY_WRITE - 1)
+    assert send(model, load(1)) == 0
+    assert send(model, CLEAR) == 0
+    assert send(model, SWAP) == m.REASON_BUSY
+    idle(model, m.BUSY_LOAD - 3)
+    assert send(model, SWAP) == 0
+    assert send(model, CLEAR) == 0
+    assert send(model, load(1)) == m.REASON_BUSY
+    assert send(model, RESUME) == m.REASON_RESUME
+    model.mgmt_wait(24)
+    assert model.read_status(m.STATUS, m.CORE_BITS) == status | m.DROP_ERROR
+    assert [model.read_status(address, 0xFFFFFFFF) for address in (m.SETS, m.VALID)] == registers
+    assert model.read_status(m.DROPS, 0xFFFFFFFF) == 2 | m.REASON_RESUME << 16
 
 
 # ============================================================================
