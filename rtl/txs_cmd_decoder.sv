@@ -13,6 +13,7 @@ module txs_cmd_decoder (
   input  logic        packet_resume,
   input  logic        packet_bist,
   input  logic        packet_reserved,
+  input  logic        opcode_high,
   input  logic        mode_100g_field,
   input  logic        bist_a_field,
   input  logic        bist_b_field,
@@ -45,6 +46,9 @@ module txs_cmd_decoder (
   localparam logic [3:0] REASON_RESUME      = 4'd5;
   localparam logic [3:0] REASON_OPCODE      = 4'd6;
 
+  // Code of a CLEAR in the counted outcome, where no reason uses it
+  localparam logic [3:0] OUTCOME_CLEAR      = 4'd7;
+
   logic       held_100g;
   logic       held_100g_next;
   logic       commanded_100g_next;
@@ -53,6 +57,8 @@ module txs_cmd_decoder (
   logic       resume_allowed;
   logic       bist_unselected;
   logic       load_set_valid;
+  logic       packet_clear;
+  logic       packet_refused_opcode;
   logic [3:0] refusal;
   logic [3:0] refusal_counted;
   logic       drop_count_full;
@@ -60,6 +66,11 @@ module txs_cmd_decoder (
   assign bist_unselected = ~bist_a_field & ~bist_b_field;
   assign resume_allowed  = seq_ready & ~commanded_100g & ~held_100g & ~upper_running;
   assign load_set_valid  = (&load_words_valid[3:0]) & (~seq_ready | (&load_words_valid[7:4]));
+
+  // The ingress flags opcodes 7 to 15 together; bit 3 of the P1 word tells
+  // CLEAR (7) from the reserved opcodes 8 to 15.
+  assign packet_clear          = packet_reserved & ~opcode_high;
+  assign packet_refused_opcode = packet_reserved & opcode_high;
 
   // Acceptance
   assign accept_write  = packet_write & engine_free & ~write_protected;
@@ -71,7 +82,7 @@ module txs_cmd_decoder (
   // Drop reason, first match wins
   always_comb begin
     refusal = REASON_NONE;
-    if (packet_reserved | (packet_bist & bist_unselected)) begin
+    if (packet_refused_opcode | (packet_bist & bist_unselected)) begin
       refusal = REASON_OPCODE;
     end else if ((packet_load | packet_swap | packet_bist) & seq_busy) begin
       refusal = REASON_SEQ_BUSY;
@@ -112,6 +123,8 @@ module txs_cmd_decoder (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       refusal_counted <= REASON_NONE;
+    end else if (packet_clear) begin
+      refusal_counted <= OUTCOME_CLEAR;
     end else begin
       refusal_counted <= refusal;
     end
@@ -119,6 +132,11 @@ module txs_cmd_decoder (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      drop_count      <= '0;
+      drop_count_full <= 1'b0;
+      drop_reason     <= REASON_NONE;
+      drop_error      <= 1'b0;
+    end else if (refusal_counted == OUTCOME_CLEAR) begin
       drop_count      <= '0;
       drop_count_full <= 1'b0;
       drop_reason     <= REASON_NONE;

@@ -165,6 +165,7 @@ module txs_top (
     .packet_resume      (packet_resume),
     .packet_bist        (packet_bist),
     .packet_reserved    (packet_reserved),
+    .opcode_high        (word_data[3]),
     .mode_100g_field    (word_data[16]),
     .bist_a_field       (word_data[17]),
     .bist_b_field       (word_data[18]),
