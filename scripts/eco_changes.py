@@ -1,0 +1,98 @@
+#!/usr/bin/env python3
+# ============================================================================
+# eco_changes.py
+# Cells and nets changed between two layouts
+# ============================================================================
+
+import argparse
+import re
+import sys
+
+FILL = re.compile(r"^(FILLER|FILLERxp5|DECAPx\d+)_ASAP7_75t_(R|L|SL)$")
+
+
+def statements(text, section):
+    match = re.search(rf"^{section} (\d+) ;\n(.*?)^END {section}$", text, re.S | re.M)
+    if not match:
+        sys.exit(f"no {section} section")
+    items = [item.strip() for item in match.group(2).split(";") if item.strip()]
+    if len(items) != int(match.group(1)):
+        sys.exit(f"{section}: {len(items)} statements, the header says {match.group(1)}")
+    return items
+
+
+def components(text):
+    cells = {}
+    for item in statements(text, "COMPONENTS"):
+        match = re.match(r"- (\S+) (\S+)(.*)$", item, re.S)
+        if not match:
+            sys.exit(f"unread component: {item[:80]}")
+        name, master, rest = match.groups()
+        place = re.search(r"\+ (PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", rest)
+        cells[name] = (master, place.groups() if place else None)
+    return cells
+
+
+def nets(text):
+    found = {}
+    for item in statements(text, "NETS"):
+        match = re.match(r"- (\S+)(.*)$", item, re.S)
+        if not match:
+            sys.exit(f"unread net: {item[:80]}")
+        name, rest = match.groups()
+        head, _, route = rest.partition("+ ROUTED")
+        pins = frozenset(re.findall(r"\( (\S+) (\S+) \)", head.split("+")[0]))
+        found[name] = (pins, " ".join(route.split()))
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("start")
+    parser.add_argument("final")
+    parser.add_argument("--list", action="store_true", help="name every changed cell and net")
+    args = parser.parse_args()
+
+    start_text = open(args.start).read()
+    final_text = open(args.final).read()
+    start_cells, final_cells = components(start_text), components(final_text)
+    start_nets, final_nets = nets(start_text), nets(final_text)
+
+    added = sorted(set(final_cells) - set(start_cells))
+    removed = sorted(set(start_cells) - set(final_cells))
+    common = set(start_cells) & set(final_cells)
+    resized = sorted(name for name in common if start_cells[name][0] != final_cells[name][0])
+    moved = sorted(name for name in common if start_cells[name][1] != final_cells[name][1])
+    new_nets = sorted(set(final_nets) - set(start_nets))
+    lost_nets = sorted(set(start_nets) - set(final_nets))
+    both = set(start_nets) & set(final_nets)
+    repinned = sorted(name for name in both if start_nets[name][0] != final_nets[name][0])
+    rerouted = sorted(name for name in both if start_nets[name][1] != final_nets[name][1])
+
+    def fill_split(names, cells):
+        fill = [name for name in names if FILL.match(cells[name][0])]
+        return len(names) - len(fill), len(fill)
+
+    rows = [
+        ("cells_added", len(added), "%d logic, %d fill" % fill_split(added, final_cells)),
+        ("cells_removed", len(removed), "%d logic, %d fill" % fill_split(removed, start_cells)),
+        ("cells_resized", len(resized), ""),
+        ("cells_moved", len(moved), ""),
+        ("nets_added", len(new_nets), ""),
+        ("nets_removed", len(lost_nets), ""),
+        ("nets_repinned", len(repinned), "nets of the start whose pins changed"),
+        ("nets_rerouted", len(rerouted) + len(new_nets), "nets of the start with other wires, and new nets"),
+        ("nets_rerouted_unchanged_pins", len(set(rerouted) - set(repinned)), "the router's moves of neighbours"),
+    ]
+    for name, value, note in rows:
+        print(f"{name:30s} {value:6d}  {note}")
+    if args.list:
+        for label, names in [("added", added), ("removed", removed), ("resized", resized), ("moved", moved),
+                             ("new net", new_nets), ("lost net", lost_nets), ("repinned", repinned),
+                             ("rerouted", rerouted)]:
+            for name in names:
+                print(f"{label:10s} {name}")
+
+
+if __name__ == "__main__":
+    main()
