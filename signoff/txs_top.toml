@@ -17,6 +17,16 @@ def   = "build/txs_top/final.def"
 gds   = "build/txs_top/final.gds"
 
 # ============================================================================
+# Frozen layout
+# ============================================================================
+# Release 1.1 is the routed top of release 1.0 with a functional ECO, and
+# the start build remakes that top from the 1.0 RTL. The ECO adds no
+# register, so the clock tree is kept too.
+[frozen]
+start = "build/txs_top_1_0/final.def"
+keep  = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+
+# ============================================================================
 # Modes
 # ============================================================================
 

@@ -11,13 +11,13 @@ SIGNOFF_JOBS           := 4
 SIGNOFF_FLAGS          :=
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from both runs.
 SIGNOFF_OWN_CHECKS     := netlist-clamps netlist-slvt netlist-offon netlist-reset-x netlist-bist netlist-scan \
-                          netlist-timing equiv slack-check top-check top-sources
+                          netlist-timing equiv slack-check top-start-check top-start-sources release-check
 
 # Steps run through this name, not through MAKE, so that "make -n signoff"
 # lists them without starting the long runs.
 SIGNOFF_MAKE            = $(MAKE) --no-print-directory
 
-.PHONY: signoff signoff-build
+.PHONY: signoff signoff-build release-check
 
 # ============================================================================
 # Steps
@@ -56,3 +56,23 @@ signoff: signoff-build
 	@failed=$$(grep -v " exit 0$$" $(SIGNOFF_VERDICTS) | cut -d ' ' -f 1 | tr '\n' ' '); \
 	  if [ -n "$$failed" ]; then echo "signoff: failed steps: $$failed"; exit 1; fi; \
 	  echo "signoff: no step failed"
+
+# ============================================================================
+# Release 1.0 rebuilt
+# ============================================================================
+# The tile and the start build of the top must equal release 1.0 byte for
+# byte. The list holds sha256sum's lines for the files of the release run
+# of commit ca6b495, with paths in the build folder; the tile's netlist is
+# the one that the tile's sign-off run writes. The check is first seen to
+# fail on a copy of the list with one hash changed.
+RELEASE_SUMS           := runs/release_1_0.sha256
+RELEASE_CHECK_DIR      := $(SIGNOFF_OUT)/release_1_0
+
+release-check:
+	@mkdir -p $(RELEASE_CHECK_DIR)
+	@head -n 1 $(RELEASE_SUMS) | awk '{ print (substr($$1, 1, 1) == "0" ? "1" : "0") substr($$1, 2) "  " $$2 }' \
+	  > $(RELEASE_CHECK_DIR)/changed.sha256
+	@cd $(BUILD) && ! sha256sum --strict -c $(abspath $(RELEASE_CHECK_DIR))/changed.sha256 \
+	  > $(abspath $(RELEASE_CHECK_DIR))/changed.log 2>&1
+	@grep ": FAILED$$" $(RELEASE_CHECK_DIR)/changed.log | sed 's/^/changed hash, as it must: /'
+	@cd $(BUILD) && sha256sum --strict -c $(abspath $(RELEASE_SUMS))
