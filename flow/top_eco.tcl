@@ -360,6 +360,107 @@ foreach inst $new_cells {
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
+# Hold buffers of the symbol decode
+# ----------------------------------------------------------------------------
+# Hold repair left buffers on the paths from the symbol ports into the P1
+# flags, where setup at SS is tightest. A buffer that serves only those
+# flags goes if every path through it keeps 30 ps of hold at each corner
+# once its delay is taken off (bounded by the delays below, in ps). The
+# most critical goes first, and timing is read again after each removal.
+set flag_pins     [get_pins u_ingress.packet_*/D]
+set setup_limit   20.0
+set hold_left     30.0
+set buffer_delays {SS 40.0 TT 25.0 FF 20.0}
+
+proc through_paths {pin delay corner} {
+  find_timing_paths -through $pin -path_delay $delay -corner $corner -group_path_count 1000 -endpoint_path_count 1
+}
+
+proc worst {paths} {
+  set slack 1e9
+  foreach path $paths {
+    set slack [expr {min($slack, [get_property $path slack])}]
+  }
+  return $slack
+}
+
+proc flag_setup {} {
+  worst [find_timing_paths -to $::flag_pins -path_delay max -corner SS -group_path_count 1]
+}
+
+proc flag_hold {} {
+  worst [find_timing_paths -to $::flag_pins -path_delay min -corner FF -group_path_count 1]
+}
+
+proc bypass_buffer {inst} {
+  set in_net  [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  if {[llength [$out_net getBTerms]]} {
+    error "[$inst getName] drives a port"
+  }
+  regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> vt
+  set box [$inst getBBox]
+  set place [list [$box yMin] [$box xMin] [$box xMax]]
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $in_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+  touch $in_net
+  refill {*}$place $vt
+}
+
+set decode_buffers {}
+foreach pin [get_fanin -to $flag_pins -flat -only_cells] {
+  set name [get_full_name $pin]
+  if {![string match hold* $name]} continue
+  set inst [$block findInst $name]
+  if {![string match BUFx2_* [[$inst getMaster] getName]]} continue
+  set ends [lmap path [through_paths [get_pins $name/Y] max SS] { get_full_name [get_property $path endpoint] }]
+  if {[llength $ends] && [llength [lsearch -all -inline -not -glob $ends u_ingress.packet_*/D]] == 0} {
+    lappend decode_buffers $name
+  }
+}
+
+set removed_buffers {}
+set hold_step_log [list [format "Before: flags' worst setup at SS %.1f ps, hold at FF %.1f ps; %d buffers serve only the flags" \
+  [flag_setup] [flag_hold] [llength $decode_buffers]]]
+while {1} {
+  set next ""
+  set next_setup $setup_limit
+  foreach name $decode_buffers {
+    set setup [worst [through_paths [get_pins $name/Y] max SS]]
+    if {$setup < $next_setup} {
+      set next $name
+      set next_setup $setup
+    }
+  }
+  if {$next eq ""} break
+  set decode_buffers [lsearch -all -inline -not -exact $decode_buffers $next]
+
+  set holds {}
+  set allowed 1
+  dict for {corner bound} $buffer_delays {
+    set hold [worst [through_paths [get_pins $next/Y] min $corner]]
+    lappend holds [format "%s %.1f" $corner $hold]
+    if {$hold - $bound < $hold_left} {
+      set allowed 0
+    }
+  }
+  set verdict [expr {$allowed ? "removed" : "kept"}]
+  lappend hold_step_log [format "%-12s %-8s setup SS %6.1f, hold %s" $next $verdict $next_setup [join $holds ", "]]
+  if {$allowed} {
+    bypass_buffer [$block findInst $next]
+    lappend removed_buffers $next
+  }
+}
+lappend hold_step_log [format "After, on estimated wires: flags' worst setup at SS %.1f ps, hold at FF %.1f ps" \
+  [flag_setup] [flag_hold]]
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
 # Route of the touched nets
 # ----------------------------------------------------------------------------
 foreach net $touched_nets {
@@ -403,6 +504,8 @@ puts $log "New cells and their places (um), with the mean of their pins"
 puts $log [join $placement_log "\n"]
 puts $log "\nFill taken out ([llength $removed_fill]): [lsort $removed_fill]"
 puts $log "Fill put back: $fill_count cells named eco_fill_*"
+puts $log "\nHold buffers of the symbol decode"
+puts $log [join $hold_step_log "\n"]
 puts $log "\nNets whose pins changed ([llength $touched_nets]):"
 foreach net $touched_nets {
   puts $log "  [$net getName]"
@@ -419,11 +522,16 @@ write_spef $::env(RESULTS_DIR)/route.spef
 read_spef $::env(RESULTS_DIR)/route.spef
 
 report_watched $reports/eco_paths_after.txt
+set hold_step_after [format "After the route: flags' worst setup at SS %.1f ps, hold at FF %.1f ps" [flag_setup] [flag_hold]]
+set log [open $reports/eco_cells.txt a]
+puts $log $hold_step_after
+close $log
 report_checks -to [get_pins u_ingress.packet_bist*/D] -path_delay max -corner SS -fields {slew cap fanout} \
   -digits 1 > $reports/eco_packet_bist_after.txt
 
 write_stage_summary $reports/route_summary.txt "functional ECO" [list \
   "New cells"             [llength $new_cells] \
+  "Hold buffers removed"  [llength $removed_buffers] \
   "Fill taken out, put back" "[llength $removed_fill], $fill_count" \
   "Nets whose pins changed" [llength $touched_nets] \
   "Router violations"     $router_violations \
