@@ -69,21 +69,25 @@ def main():
     repinned = sorted(name for name in both if start_nets[name][0] != final_nets[name][0])
     rerouted = sorted(name for name in both if start_nets[name][1] != final_nets[name][1])
 
-    def fill_split(names, cells):
-        fill = [name for name in names if FILL.match(cells[name][0])]
-        return len(names) - len(fill), len(fill)
+    def logic(names, cells):
+        return [name for name in names if not FILL.match(cells[name][0])]
 
+    added_logic, removed_logic = logic(added, final_cells), logic(removed, start_cells)
+    moved_logic = logic(moved, final_cells)
+    neighbours = sorted(set(rerouted) - set(repinned))
+
+    # Fill is counted apart, as sign-off's frozen check leaves it out
     rows = [
-        ("cells_added", len(added), "%d logic, %d fill" % fill_split(added, final_cells)),
-        ("cells_removed", len(removed), "%d logic, %d fill" % fill_split(removed, start_cells)),
+        ("cells_added", len(added_logic), "fill cells put in: %d" % (len(added) - len(added_logic))),
+        ("cells_removed", len(removed_logic), "fill cells taken out: %d" % (len(removed) - len(removed_logic))),
         ("cells_resized", len(resized), ""),
-        ("cells_moved", len(moved), ""),
-        ("nets_added", len(new_nets), ""),
-        ("nets_removed", len(lost_nets), ""),
-        ("nets_repinned", len(repinned), "nets of the start whose pins changed"),
-        ("nets_rerouted", len(rerouted) + len(new_nets), "nets of the start with other wires, and new nets"),
-        ("nets_rerouted_unchanged_pins", len(set(rerouted) - set(repinned)), "the router's moves of neighbours"),
+        ("cells_moved", len(moved_logic), "fill cells moved: %d" % (len(moved) - len(moved_logic))),
+        ("nets_rerouted", len(rerouted) + len(new_nets) + len(lost_nets),
+         "%d with changed pins, %d moved by the router, %d new, %d removed"
+         % (len(set(rerouted) & set(repinned)), len(neighbours), len(new_nets), len(lost_nets))),
     ]
+    if set(repinned) - set(rerouted):
+        sys.exit("nets with changed pins but the same wires: " + " ".join(sorted(set(repinned) - set(rerouted))))
     for name, value, note in rows:
         print(f"{name:30s} {value:6d}  {note}")
     if args.list:
