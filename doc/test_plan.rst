@@ -59,17 +59,25 @@ Run           Content                                        Answers            
 workload      Two tap sets for every dimension, LOAD, SWAP   throughput, power      2,700
               and RESUME, then 1,500 consecutive random      activity
               symbol words inside the throughput window
-packets       Single and broadcast WRITE, LOAD and SWAP      DR-01, DR-02, DR-13,   67,200
+packets       Single and broadcast WRITE, LOAD and SWAP      DR-01, DR-02, DR-13,   69,100
               under full traffic between sets of different   DR-16, interface 5.1
               shifts. Each busy time at B - 1 and B, LOAD    to 5.4 and 7
               then SWAP and SWAP then LOAD two cycles apart,
-              two SWAPs in a row, reserved opcodes,
+              two SWAPs in a row, reserved opcodes 8 and 15,
               protected words of both sets, LOAD of a set
               with an unwritten word, BIST with no SRAM,
               then DROPS, SETS and VALID. Reserved packets
               in a row take the drop count one refusal past
               65,535, a refused RESUME then changes only the
-              reason, and unlisted addresses read zero
+              reason. Then CLEAR on the saturated count and
+              a refusal that counts 1, a refusal one cycle
+              before and one cycle after a CLEAR, two CLEARs
+              in a row with a refusal two cycles after the
+              first, a CLEAR between a LOAD and its refused
+              SWAP, and CLEARs between WRITEs at the busy
+              times, each outcome read in STATUS, DROPS,
+              SETS and VALID once settled. Last, unlisted
+              addresses read zero
 power         100G and 200G with RESUME and a bit-exact      DR-05, DR-08, DR-12,   7,000
               restart of dimensions 4 to 7, a pending set    DR-13, DR-15,
               across an off-on cycle then SWAP, a SWAP of    interface 6.3 and 6.4
@@ -111,7 +119,7 @@ bist          BIST of both SRAMs from one packet, WRITE and  DR-15, interface 5.
               valid bits is seen set by its own WRITE alone.
               Last, taps and shifts drawn over their whole
               range in every dimension
-reset_lengths Core reset alone at its minimum of 70 clk      DR-07, interface 7,    8,400
+reset_lengths Core reset alone at its minimum of 70 clk      DR-07, interface 7,    7,600
               cycles in traffic, once with a symbol word and 9.1 and 9.2
               once with a WRITE in the first accepted cycle,
               the WRITE seen in the samples of its set.
@@ -120,22 +128,23 @@ reset_lengths Core reset alone at its minimum of 70 clk      DR-07, interface 7,
               read in the first accepted cycle, then the
               return and a bit-exact restart. Last, a core
               reset held for over 60 mgmt_clk cycles after
-              STATUS, DROPS, SETS and VALID were read: the
-              same four read 40 cycles after edge R give the
-              values from before the reset, a symbol word
-              goes in the first accepted cycle, and the
-              cleared values follow once the copies have
-              followed
+              STATUS, DROPS, SETS and VALID were read: a
+              CLEAR and a reserved opcode sent while it is
+              held are ignored, the same four read 40 cycles
+              after edge R give the values from before the
+              reset, a symbol word goes in the first
+              accepted cycle, and the cleared values follow
+              once the copies have followed
 reset_random  Five random starts reached by packets alone:   DR-07, DR-12,          11,400
-              WRITE, broadcast, LOAD, SWAP and reserved      interface 5.3 and 9
-              opcodes under random traffic, one BIST, and
-              the sequencer left running, ready, off, or in
-              a return that waits for taps. Then both
-              resets, the core reset or the management reset
-              at minimum length, and checked operation:
-              status, a LOAD refused for a set that was
-              valid, new taps, or the return with the kept
-              records, RESUME and SWAP
+              WRITE, broadcast, LOAD, SWAP and opcodes 7 to  interface 5.3 and 9
+              15 (CLEAR or reserved) under random traffic,
+              one BIST, and the sequencer left running,
+              ready, off, or in a return that waits for
+              taps. Then both resets, the core reset or the
+              management reset at minimum length, and
+              checked operation: status, a LOAD refused for
+              a set that was valid, new taps, or the return
+              with the kept records, RESUME and SWAP
 reset_sweep   Core and management resets placed across three DR-07, DR-14,          94,500
               crossings: the 100G request into the           interface 6.2, 7 and 9
               sequencer, the reload request and done levels

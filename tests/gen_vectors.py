@@ -16,7 +16,7 @@ sys.path.insert(0, str(ROOT))
 
 from model.txs_model import (  # noqa: E402
     ACK_HIGH_TIMEOUT, ACK_LOW_TIMEOUT, BIST, BIST_A, BIST_A_DONE, BIST_B,
-    BIST_B_DONE, BUSY_BIST, CLAMP, BUSY_BROADCAST, BUSY_LOAD, BUSY_SWAP, BUSY_WRITE, DROPS, ID,
+    BIST_B_DONE, BUSY_BIST, CLAMP, CLEAR, BUSY_BROADCAST, BUSY_LOAD, BUSY_SWAP, BUSY_WRITE, DROPS, ID,
     LOAD, MODE, MODE_100G, NOP, OFF, ON, READY, REASON_BUSY, REASON_INVALID_SET,
     REASON_OPCODE, REASON_PROTECTED, REASON_RESUME, REASON_SEQ_BUSY,
     REGULATOR_NORMAL, REGULATOR_STUCK_HIGH, REGULATOR_STUCK_LOW, RELOAD,
@@ -151,6 +151,9 @@ class Scenario:
 
     def bist(self, sram_a, sram_b, expect=0):
         self.packet(encode_packet(BIST, bist_a=sram_a, bist_b=sram_b), expect)
+
+    def clear(self):
+        self.packet(encode_packet(CLEAR), 0)
 
     # Management side
     def wait_status(self, mask, value, timeout=4000, address=STATUS):
@@ -342,7 +345,7 @@ def packets(scenario):
     scenario.symbols(60)
 
     # Reserved opcodes, NOP, and BIST without an SRAM
-    scenario.packet(encode_packet(7), REASON_OPCODE)
+    scenario.packet(encode_packet(8), REASON_OPCODE)
     scenario.symbols(3)
     scenario.packet(encode_packet(15), REASON_OPCODE)
     scenario.packet(encode_packet(NOP), 0)
@@ -380,9 +383,77 @@ def packets(scenario):
     scenario.drain()
     scenario.status_settled()
 
+    clear_cases(scenario)
+
     # Addresses outside the map read zero
     for address in UNLISTED_ADDRESSES:
         scenario.check(address)
+
+
+def settled_drops(scenario, count, reason):
+    scenario.symbols(20)
+    scenario.drain()
+    scenario.status_settled()
+    if (scenario.model.drops, scenario.model.reason) != (count, reason):
+        raise AssertionError('%s: %d drops with reason %d, the case expects %d with %d'
+                             % (scenario.name, scenario.model.drops, scenario.model.reason,
+                                count, reason))
+
+
+def clear_cases(scenario):
+    """CLEAR next to refusals and other commands, each outcome read once settled"""
+    if scenario.model.drops != DROPS_FULL:
+        raise AssertionError('%s: the clear cases start from a saturated count' % scenario.name)
+
+    # A saturated count restarts from zero
+    scenario.clear()
+    settled_drops(scenario, 0, 0)
+    scenario.bist(False, False, expect=REASON_OPCODE)
+    settled_drops(scenario, 1, REASON_OPCODE)
+
+    # Refusal one cycle before a CLEAR
+    scenario.resume(expect=REASON_RESUME)
+    scenario.clear()
+    settled_drops(scenario, 0, 0)
+
+    # Refusal one cycle after a CLEAR
+    scenario.packet(encode_packet(8), REASON_OPCODE)
+    scenario.symbols(3)
+    scenario.packet(encode_packet(8), REASON_OPCODE)
+    scenario.symbols(30)
+    scenario.clear()
+    scenario.resume(expect=REASON_RESUME)
+    settled_drops(scenario, 1, REASON_RESUME)
+
+    # Two CLEARs in a row, and a refusal two cycles after the first
+    scenario.clear()
+    scenario.clear()
+    scenario.packet(encode_packet(8), REASON_OPCODE)
+    settled_drops(scenario, 1, REASON_OPCODE)
+
+    # CLEAR between other commands: busy times and refusals as without it,
+    # and set 2 becomes active under traffic
+    scenario.load(2)
+    scenario.clear()
+    scenario.swap(expect=REASON_BUSY)
+    scenario.symbols(BUSY_LOAD - 3)
+    scenario.swap()
+    scenario.symbols(BUSY_SWAP - 1)
+    settled_drops(scenario, 1, REASON_BUSY)
+
+    taps = scenario.narrow_sets()
+    scenario.write(4, 0, taps[0])
+    scenario.clear()
+    scenario.write(4, 1, taps[1])
+    scenario.symbols(1)
+    scenario.broadcast(5, taps[5])
+    scenario.clear()
+    scenario.write(5, 0, taps[0], expect=REASON_BUSY)
+    scenario.clear()
+    scenario.write(5, 1, taps[1], expect=REASON_BUSY)
+    scenario.write(5, 1, taps[1])
+    scenario.symbols(60)
+    settled_drops(scenario, 1, REASON_BUSY)
 
 
 def power(scenario):
@@ -881,6 +952,8 @@ def random_state(scenario, ending):
             any_packet(scenario, encode_packet(SWAP))
             scenario.symbols(rng.randint(BUSY_SWAP - 1, 30))
         elif action == 'reserved':
+            # Opcode 7 is CLEAR from release 1.1, kept in the draw so that
+            # the stimulus stays as it was
             any_packet(scenario, encode_packet(rng.randint(7, 15)))
             scenario.symbols(rng.randint(1, 10))
         elif not getattr(scenario, 'random_bist', False):
@@ -1082,9 +1155,14 @@ def reset_long(scenario, tap_set):
         raise AssertionError('%s: every copied field should be known and set' % scenario.name)
 
     # Reads 40 mgmt_clk cycles after edge R still return the copies from
-    # before it. The model does not count the time of the reads.
+    # before it, also after a CLEAR and a reserved opcode sent while the
+    # reset is held. The model does not count the time of the reads.
     scenario.reset_on(1)
-    scenario.idle(2 + covering_clk_cycles(40))
+    scenario.idle(2 + covering_clk_cycles(10))
+    scenario.ignored_packet(encode_packet(CLEAR))
+    scenario.idle(covering_clk_cycles(10))
+    scenario.ignored_packet(encode_packet(8))
+    scenario.idle(covering_clk_cycles(20))
     if copies(scenario, registers) != before:
         raise AssertionError('%s: the held copies should keep the values from before the reset'
                              % scenario.name)
