@@ -418,6 +418,11 @@ With the tile bench as well, the tile caught 30 and 18 at seed 1
 seed 2 draws passed DRC and mutants and ran no other check, so their verdict
 is SIGNOFF PARTIAL.
 
+With the CLEAR command of release 1.1 (run 15) the top reached 100% of 651
+lines and 266 branches, and both draws gave the figures of the release, 27
+and 17 at seed 1 and 28 and 19 at seed 2, with the same survivors
+(``so_fn``, ``so_mut1`` and ``so_mut2`` of that run's build).
+
 Four points of the top are excluded in ``signoff/txs_top.toml``, each with
 its reason: the default arms of the sequencer and reload state machines, and
 the end of the reload gap, which a set shadow record always leaves for the
