@@ -1,0 +1,657 @@
+#!/usr/bin/env python3
+# ============================================================================
+# handoff_compare_views.py
+# Abstract LEF and Liberty of two releases compared
+# ============================================================================
+
+import argparse
+import bisect
+import pathlib
+import re
+import sys
+
+TABLES = ("cell_rise", "cell_fall", "rise_transition", "fall_transition", "rise_constraint", "fall_constraint")
+CAPACITANCES = ("capacitance", "rise_capacitance", "fall_capacitance")
+
+
+class Unreadable(Exception):
+    pass
+
+
+# ============================================================================
+# LEF
+# ============================================================================
+
+def lef_statements(path):
+    """Statements of a LEF file as lists of words"""
+    statements = []
+    words = []
+    for line in pathlib.Path(path).read_text().splitlines():
+        tokens = re.findall(r'"[^"]*"|;|[^\s;]+', line.split("#", 1)[0])
+
+        # Block openers and END lines carry no semicolon
+        if not words and tokens and ";" not in tokens and tokens[0] in ("END", "PORT", "OBS", "UNITS", "MACRO", "PIN"):
+            statements.append(tokens)
+            continue
+        for token in tokens:
+            if token != ";":
+                words.append(token)
+            elif words:
+                statements.append(words)
+                words = []
+            else:
+                raise Unreadable(f"{path}: empty statement")
+    if words:
+        raise Unreadable(f"{path}: statement not closed at the end: {' '.join(words[:6])}")
+    return statements
+
+
+def lef_shape(words, path):
+    """A RECT or POLYGON as a tuple of rounded coordinates"""
+    kind = words[0]
+    numbers = words[1:]
+    if numbers and numbers[0] == "MASK":
+        numbers = numbers[2:]
+    try:
+        coordinates = tuple(round(float(number), 4) for number in numbers)
+    except ValueError:
+        raise Unreadable(f"{path}: bad {kind}: {' '.join(words)}")
+    if kind == "RECT" and len(coordinates) != 4 or kind == "POLYGON" and (len(coordinates) < 6 or len(coordinates) % 2):
+        raise Unreadable(f"{path}: bad {kind}: {' '.join(words)}")
+    return kind, coordinates
+
+
+def lef_geometry(statements, index, path, block):
+    """Shapes of a PORT or OBS block up to its END, as (layer, kind, coordinates)"""
+    shapes = []
+    layer = None
+    while index < len(statements):
+        words = statements[index]
+        index += 1
+        if words == ["END"]:
+            return shapes, index
+        if words[0] == "LAYER":
+            layer = words[1]
+        elif words[0] in ("RECT", "POLYGON"):
+            if layer is None:
+                raise Unreadable(f"{path}: {words[0]} before any LAYER")
+            shapes.append((layer,) + lef_shape(words, path))
+        elif words[0] == "VIA":
+            shapes.append(("via " + words[-1], "VIA", tuple(round(float(value), 4) for value in words[1:3])))
+        elif words[0] in ("CLASS", "WIDTH", "DESIGNRULEWIDTH", "SPACING"):
+            continue
+        else:
+            raise Unreadable(f"{path}: unknown statement in {block}: {' '.join(words)}")
+    raise Unreadable(f"{path}: file ends inside {block}")
+
+
+def read_lef(path):
+    """Macros of a LEF file with size, class, pins and obstructions"""
+    if not pathlib.Path(path).is_file():
+        raise Unreadable(f"{path}: no such file")
+    statements = lef_statements(path)
+    macros = {}
+    index = 0
+    ended = False
+    while index < len(statements):
+        words = statements[index]
+        index += 1
+        if words[0] in ("VERSION", "BUSBITCHARS", "DIVIDERCHAR", "NAMESCASESENSITIVE"):
+            continue
+        if words == ["UNITS"]:
+            while index < len(statements) and statements[index] != ["END", "UNITS"]:
+                index += 1
+            index += 1
+            continue
+        if words == ["END", "LIBRARY"]:
+            ended = True
+            break
+        if words[0] != "MACRO" or len(words) != 2:
+            raise Unreadable(f"{path}: unknown statement: {' '.join(words)}")
+        name = words[1]
+        macro = {"class": "", "size": None, "foreign": "", "origin": "", "pins": {}, "obstructions": []}
+        while True:
+            if index >= len(statements):
+                raise Unreadable(f"{path}: file ends inside MACRO {name}")
+            words = statements[index]
+            index += 1
+            if words == ["END", name]:
+                break
+            if words[0] == "CLASS":
+                macro["class"] = " ".join(words[1:])
+            elif words[0] == "SIZE":
+                if len(words) != 4 or words[2] != "BY":
+                    raise Unreadable(f"{path}: bad SIZE of {name}")
+                macro["size"] = (float(words[1]), float(words[3]))
+            elif words[0] == "FOREIGN":
+                macro["foreign"] = " ".join(words[1:])
+            elif words[0] == "ORIGIN":
+                macro["origin"] = " ".join(words[1:])
+            elif words[0] in ("SYMMETRY", "SITE", "PROPERTY"):
+                continue
+            elif words[0] == "PIN" and len(words) == 2:
+                pin = {"direction": "", "use": "", "shape": "", "shapes": []}
+                while True:
+                    if index >= len(statements):
+                        raise Unreadable(f"{path}: file ends inside PIN {words[1]}")
+                    line = statements[index]
+                    index += 1
+                    if line == ["END", words[1]]:
+                        break
+                    if line[0] == "DIRECTION":
+                        pin["direction"] = " ".join(line[1:])
+                    elif line[0] == "USE":
+                        pin["use"] = line[1]
+                    elif line[0] == "SHAPE":
+                        pin["shape"] = line[1]
+                    elif line == ["PORT"]:
+                        shapes, index = lef_geometry(statements, index, path, f"PORT of {words[1]}")
+                        pin["shapes"].extend(shapes)
+                    elif line[0].startswith("ANTENNA") or line[0] in ("TAPERRULE", "MUSTJOIN", "NETEXPR",
+                                                                      "SUPPLYSENSITIVITY", "GROUNDSENSITIVITY"):
+                        continue
+                    else:
+                        raise Unreadable(f"{path}: unknown statement in PIN {words[1]}: {' '.join(line)}")
+                pin["shapes"].sort()
+                macro["pins"][words[1]] = pin
+            elif words == ["OBS"]:
+                shapes, index = lef_geometry(statements, index, path, "OBS")
+                macro["obstructions"].extend(shapes)
+            else:
+                raise Unreadable(f"{path}: unknown statement in MACRO {name}: {' '.join(words)}")
+        if macro["size"] is None:
+            raise Unreadable(f"{path}: MACRO {name} has no SIZE")
+        macro["obstructions"].sort()
+        macros[name] = macro
+    if not ended:
+        raise Unreadable(f"{path}: no END LIBRARY")
+    if not macros:
+        raise Unreadable(f"{path}: no MACRO")
+    return macros
+
+
+def row(view, item, what, before, after, change=None, unit="", note=""):
+    return (view, item, what, before, after, change, unit, note)
+
+
+def presence(view, item, before, after):
+    return row(view, item, "present", "yes" if before else "no", "yes" if after else "no")
+
+
+def compare_lef(before, after, names, differences):
+    """Differences of two LEF files, and what is equal"""
+    equal = []
+    for name in sorted(set(before) | set(after)):
+        if name not in after or name not in before:
+            differences.append(presence("LEF", f"macro {name}", name in before, name in after))
+            continue
+        old, new = before[name], after[name]
+        parts = []
+        if old["size"] == new["size"]:
+            parts.append("size {:g} x {:g} um".format(*old["size"]))
+        else:
+            change = max(abs(a - b) for a, b in zip(old["size"], new["size"]))
+            differences.append(row("LEF", f"macro {name}", "size", "{:g} x {:g}".format(*old["size"]),
+                                   "{:g} x {:g}".format(*new["size"]), change, "um"))
+        for field in ("class", "foreign", "origin"):
+            if old[field] != new[field]:
+                differences.append(row("LEF", f"macro {name}", field, old[field] or "none", new[field] or "none"))
+            elif field == "class":
+                parts.append(f"class {old[field] or 'none'}")
+
+        pins_equal = 0
+        shapes = 0
+        for pin in sorted(set(old["pins"]) | set(new["pins"])):
+            if pin not in new["pins"] or pin not in old["pins"]:
+                differences.append(presence("LEF", f"pin {pin}", pin in old["pins"], pin in new["pins"]))
+                continue
+            first, second = old["pins"][pin], new["pins"][pin]
+            same = True
+            for field in ("direction", "use", "shape"):
+                if first[field] != second[field]:
+                    differences.append(row("LEF", f"pin {pin}", field, first[field] or "none", second[field] or "none"))
+                    same = False
+            if first["shapes"] != second["shapes"]:
+                layers_before = " ".join(sorted({shape[0] for shape in first["shapes"]}))
+                layers_after = " ".join(sorted({shape[0] for shape in second["shapes"]}))
+                apart = len(set(first["shapes"]) ^ set(second["shapes"]))
+                differences.append(row("LEF", f"pin {pin}", "shapes", f"{len(first['shapes'])} on {layers_before}",
+                                       f"{len(second['shapes'])} on {layers_after}",
+                                       note=f"{apart} shapes in one view only"))
+                same = False
+            if same:
+                pins_equal += 1
+                shapes += len(first["shapes"])
+        total = len(set(old["pins"]) | set(new["pins"]))
+        parts.append(f"{pins_equal:,} of {total:,} pins with direction, use, layers and shapes ({shapes:,} shapes)")
+
+        if old["obstructions"] == new["obstructions"]:
+            layers = {shape[0] for shape in old["obstructions"]}
+            parts.append(f"obstructions ({len(old['obstructions'])} shapes on {len(layers)} layers)")
+        else:
+            removed = len(set(old["obstructions"]) - set(new["obstructions"]))
+            added = len(set(new["obstructions"]) - set(old["obstructions"]))
+            differences.append(row("LEF", f"macro {name}", "obstructions", f"{len(old['obstructions'])} shapes",
+                                   f"{len(new['obstructions'])} shapes",
+                                   note=f"{removed} only in {names[0]}, {added} only in {names[1]}"))
+        equal.append(f"macro {name}: " + ", ".join(parts))
+    return equal
+
+
+# ============================================================================
+# Liberty
+# ============================================================================
+
+class Group:
+    def __init__(self, kind, arguments):
+        self.kind = kind
+        self.arguments = arguments
+        self.attributes = {}
+        self.complex = {}
+        self.groups = []
+
+    def name(self):
+        return self.arguments[0] if self.arguments else ""
+
+    def children(self, kind):
+        return [group for group in self.groups if group.kind == kind]
+
+
+TOKEN = re.compile(r'\s+|"(?:[^"\\]|\\.)*"|[(){}:;,]|[^\s(){}:;,"]+|(.)', re.S)
+
+
+def liberty_tokens(path):
+    text = pathlib.Path(path).read_text()
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    if "/*" in text:
+        raise Unreadable(f"{path}: comment not closed")
+    text = re.sub(r"\\\r?\n", " ", text)
+    tokens = []
+    for match in TOKEN.finditer(text):
+        if match.group(1) is not None:
+            line = text.count("\n", 0, match.start()) + 1
+            raise Unreadable(f"{path}: line {line}: unexpected character {match.group(1)!r}")
+        word = match.group(0)
+        if not word.isspace():
+            tokens.append(word)
+    return tokens
+
+
+def unquote(word):
+    return word[1:-1] if len(word) >= 2 and word[0] == '"' and word[-1] == '"' else word
+
+
+def read_liberty(path):
+    """The library group of a Liberty file, parsed in full"""
+    if not pathlib.Path(path).is_file():
+        raise Unreadable(f"{path}: no such file")
+    tokens = liberty_tokens(path)
+    position = 0
+
+    def take(expected=None):
+        nonlocal position
+        if position >= len(tokens):
+            raise Unreadable(f"{path}: file ends early" + (f", {expected!r} expected" if expected else ""))
+        word = tokens[position]
+        if expected and word != expected:
+            raise Unreadable(f"{path}: {expected!r} expected at token {position}, found {word!r}")
+        position += 1
+        return word
+
+    def group_body(group):
+        while True:
+            word = take()
+            if word == "}":
+                return
+            if word in "(){}:;,":
+                raise Unreadable(f"{path}: unexpected {word!r} at token {position} in {group.kind}({group.name()})")
+            following = take()
+            if following == ":":
+                value = []
+                while True:
+                    part = take()
+                    if part == ";":
+                        break
+                    if part in "{}":
+                        raise Unreadable(f"{path}: attribute {word} not closed in {group.kind}({group.name()})")
+                    value.append(part)
+                group.attributes[word] = unquote(" ".join(value))
+            elif following == "(":
+                arguments = []
+                while True:
+                    part = take()
+                    if part == ")":
+                        break
+                    if part == ",":
+                        continue
+                    if part in "{};:":
+                        raise Unreadable(f"{path}: bad arguments of {word} in {group.kind}({group.name()})")
+                    arguments.append(unquote(part))
+                after = take()
+                if after == "{":
+                    child = Group(word, arguments)
+                    group_body(child)
+                    group.groups.append(child)
+                elif after == ";":
+                    group.complex.setdefault(word, []).append(arguments)
+                else:
+                    raise Unreadable(f"{path}: ';' or '{{' expected after {word}(...), found {after!r}")
+            else:
+                raise Unreadable(f"{path}: ':' or '(' expected after {word!r}, found {following!r}")
+
+    take("library")
+    take("(")
+    name = unquote(take())
+    take(")")
+    take("{")
+    library = Group("library", [name])
+    group_body(library)
+    if position != len(tokens):
+        raise Unreadable(f"{path}: text after the library group")
+    return library
+
+
+def numbers(text, path, where):
+    try:
+        return [float(value) for value in text.replace('"', "").split(",") if value.strip()]
+    except ValueError:
+        raise Unreadable(f"{path}: bad numbers in {where}: {text[:60]}")
+
+
+def table_of(group, templates, path, where):
+    """Indices and values of one lookup table"""
+    template = group.name()
+    indices = []
+    if template != "scalar":
+        if template not in templates:
+            raise Unreadable(f"{path}: {where} uses unknown template {template}")
+        indices = list(templates[template])
+    for axis in (1, 2, 3):
+        key = f"index_{axis}"
+        if key in group.complex:
+            while len(indices) < axis:
+                indices.append([])
+            indices[axis - 1] = numbers(",".join(group.complex[key][0]), path, where)
+    if "values" not in group.complex:
+        raise Unreadable(f"{path}: {where} has no values")
+    rows = [numbers(row, path, where) for row in group.complex["values"][0]]
+    if len(indices) > 2:
+        raise Unreadable(f"{path}: {where} has more than two indices")
+    shape = [len(index) for index in indices]
+    if template == "scalar" or not shape:
+        if len(rows) != 1 or len(rows[0]) != 1:
+            raise Unreadable(f"{path}: {where} is scalar with {sum(len(row) for row in rows)} values")
+    elif len(shape) == 1:
+        if len(rows) != 1 or len(rows[0]) != shape[0]:
+            raise Unreadable(f"{path}: {where} has {sum(len(row) for row in rows)} values for {shape[0]} indices")
+    elif len(rows) != shape[0] or any(len(row) != shape[1] for row in rows):
+        raise Unreadable(f"{path}: {where} has values that do not fit {shape[0]} x {shape[1]} indices")
+    return indices, rows
+
+
+def interpolate(index, values, point):
+    """Linear interpolation along one axis, extrapolated beyond its ends as timers do"""
+    if len(index) == 1:
+        return values[0]
+    at = min(max(bisect.bisect_right(index, point) - 1, 0), len(index) - 2)
+    low, high = index[at], index[at + 1]
+    fraction = (point - low) / (high - low) if high != low else 0.0
+    return values[at] + fraction * (values[at + 1] - values[at])
+
+
+def resample(table, indices):
+    """Values of a table at other index points"""
+    own, rows = table
+    if not own:
+        return rows
+    if len(own) == 1:
+        return [[interpolate(own[0], rows[0], point) for point in indices[0]]]
+    columns = [[interpolate(own[0], [row[column] for row in rows], point) for point in indices[0]]
+               for column in range(len(own[1]))]
+    return [[interpolate(own[1], [column[row] for column in columns], point) for point in indices[1]]
+            for row in range(len(indices[0]))]
+
+
+def largest_change(first, second):
+    """Largest change of a table and where, with both values there"""
+    indices, rows = first
+    moved = second[0] != indices
+    other = resample(second, indices) if moved else second[1]
+    if len(other) != len(rows) or any(len(a) != len(b) for a, b in zip(rows, other)):
+        raise Unreadable("tables of different shapes")
+    best = (0.0, rows[0][0], other[0][0])
+    for row, row_other in zip(rows, other):
+        for old, new in zip(row, row_other):
+            if abs(new - old) > abs(best[0]):
+                best = (new - old, old, new)
+    return best + (moved,)
+
+
+def time_scale(library, path):
+    unit = library.attributes.get("time_unit", "1ns")
+    match = re.fullmatch(r"(\d+(?:\.\d+)?)\s*(ps|ns)", unit)
+    if not match:
+        raise Unreadable(f"{path}: time unit {unit} not understood")
+    return float(match.group(1)) * (1.0 if match.group(2) == "ps" else 1000.0)
+
+
+def capacitance_scale(library, path):
+    unit = library.complex.get("capacitive_load_unit", [["1", "pf"]])[0]
+    if len(unit) != 2 or unit[1].lower() not in ("ff", "pf"):
+        raise Unreadable(f"{path}: capacitance unit {unit} not understood")
+    return float(unit[0]) * (1.0 if unit[1].lower() == "ff" else 1000.0)
+
+
+def read_model(path):
+    """Cells of a Liberty file: area, pins, and arcs with their tables in ps"""
+    library = read_liberty(path)
+    scale = time_scale(library, path)
+    farads = capacitance_scale(library, path)
+    templates = {}
+    for template in library.children("lu_table_template"):
+        templates[template.name()] = [numbers(",".join(index[0]), path, f"template {template.name()}")
+                                      for key, index in sorted(template.complex.items()) if key.startswith("index_")]
+    cells = {}
+    for cell in library.children("cell"):
+        pins = {}
+        groups = cell.children("pin") + [pin for bus in cell.children("bus") for pin in bus.children("pin")]
+        for pin in groups:
+            name = pin.name()
+            if name in pins:
+                raise Unreadable(f"{path}: pin {name} of {cell.name()} twice")
+            capacitance = {}
+            for key in CAPACITANCES:
+                if key in pin.attributes:
+                    try:
+                        capacitance[key] = float(pin.attributes[key]) * farads
+                    except ValueError:
+                        raise Unreadable(f"{path}: bad {key} of pin {name}")
+            arcs = {}
+            for timing in pin.children("timing"):
+                key = (timing.attributes.get("related_pin", ""), timing.attributes.get("timing_type", "combinational"),
+                       timing.attributes.get("timing_sense", ""),
+                       " ".join(f"{field} {timing.attributes[field]}" for field in ("when", "sdf_cond")
+                                if field in timing.attributes))
+                if key in arcs:
+                    raise Unreadable(f"{path}: arc {arc_name(name, key)} of {cell.name()} twice")
+                tables = {}
+                for table in timing.groups:
+                    if table.kind not in TABLES:
+                        continue
+                    indices, rows = table_of(table, templates, path, f"{table.kind} of {arc_name(name, key)}")
+                    tables[table.kind] = (indices, [[value * scale for value in row] for row in rows])
+                arcs[key] = tables
+            pins[name] = {"direction": pin.attributes.get("direction", ""), "clock": pin.attributes.get("clock", ""),
+                          "capacitance": capacitance, "arcs": arcs}
+        try:
+            area = float(cell.attributes.get("area", "nan"))
+        except ValueError:
+            raise Unreadable(f"{path}: bad area of {cell.name()}")
+        cells[cell.name()] = {"area": area, "pins": pins}
+    if not cells:
+        raise Unreadable(f"{path}: no cell")
+    return cells
+
+
+def arc_name(pin, key):
+    related, kind, sense, condition = key
+    words = [f"{related} -> {pin}" if related else pin, kind, sense, condition]
+    return " ".join(word for word in words if word)
+
+
+def compare_liberty(corner, before, after, differences):
+    """Differences of two Liberty files of one corner, and what is equal"""
+    equal = []
+    for cell in sorted(set(before) | set(after)):
+        if cell not in before or cell not in after:
+            differences.append(presence(corner, f"cell {cell}", cell in before, cell in after))
+            continue
+        old, new = before[cell], after[cell]
+        parts = []
+        if old["area"] == new["area"]:
+            parts.append(f"area {old['area']:,.3f} um2")
+        else:
+            differences.append(row(corner, f"cell {cell}", "area", f"{old['area']:.3f}", f"{new['area']:.3f}",
+                                   new["area"] - old["area"], "um2"))
+
+        pins_equal = 0
+        arcs_total = 0
+        arcs_equal = 0
+        for pin in sorted(set(old["pins"]) | set(new["pins"])):
+            if pin not in old["pins"] or pin not in new["pins"]:
+                differences.append(presence(corner, f"pin {pin}", pin in old["pins"], pin in new["pins"]))
+                continue
+            first, second = old["pins"][pin], new["pins"][pin]
+            same = True
+            for field in ("direction", "clock"):
+                if first[field] != second[field]:
+                    differences.append(row(corner, f"pin {pin}", field, first[field] or "none", second[field] or "none"))
+                    same = False
+            for key in CAPACITANCES:
+                old_value, new_value = first["capacitance"].get(key), second["capacitance"].get(key)
+                if old_value != new_value:
+                    change = None if old_value is None or new_value is None else new_value - old_value
+                    differences.append(row(corner, f"pin {pin}", key, fmt(old_value), fmt(new_value), change, "fF"))
+                    same = False
+            pins_equal += same
+
+            for key in sorted(set(first["arcs"]) | set(second["arcs"])):
+                arcs_total += 1
+                name = arc_name(pin, key)
+                if key not in first["arcs"] or key not in second["arcs"]:
+                    differences.append(presence(corner, f"arc {name}", key in first["arcs"], key in second["arcs"]))
+                    continue
+                tables_old, tables_new = first["arcs"][key], second["arcs"][key]
+                if set(tables_old) != set(tables_new):
+                    differences.append(row(corner, f"arc {name}", "tables", " ".join(sorted(tables_old)) or "none",
+                                           " ".join(sorted(tables_new)) or "none"))
+                    continue
+                worst = None
+                for kind in TABLES:
+                    if kind not in tables_old:
+                        continue
+                    try:
+                        change = largest_change(tables_old[kind], tables_new[kind])
+                    except Unreadable:
+                        raise Unreadable(f"{kind} of {name} at {corner}: tables cannot be matched")
+                    if worst is None or abs(change[0]) > abs(worst[1][0]):
+                        worst = (kind, change)
+                if worst is None or (worst[1][0] == 0.0 and not worst[1][3]):
+                    arcs_equal += 1
+                    continue
+                kind, (change, old_value, new_value, moved) = worst
+                differences.append(row(corner, f"arc {name}", kind, f"{old_value:.2f}", f"{new_value:.2f}", change,
+                                       "ps", "indices differ" if moved else ""))
+        total = len(set(old["pins"]) | set(new["pins"]))
+        parts.append(f"{pins_equal:,} of {total:,} pins with direction and capacitance")
+        parts.append(f"{arcs_equal:,} of {arcs_total:,} arcs with equal tables")
+        equal.append(f"cell {cell}: " + ", ".join(parts))
+    return equal
+
+
+def fmt(value):
+    return "none" if value is None else f"{value:.4f}"
+
+
+# ============================================================================
+# Report
+# ============================================================================
+
+def order(line):
+    """Rows without a figure first, then timing, then the rest, each largest first"""
+    change, unit = line[5], line[6]
+    if change is None:
+        return (0, 0.0)
+    return (1 if unit == "ps" else 2, -abs(change))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--lef", nargs=2, metavar=("BEFORE", "AFTER"))
+    parser.add_argument("--liberty", nargs=3, action="append", default=[], metavar=("CORNER", "BEFORE", "AFTER"))
+    parser.add_argument("--names", nargs=2, default=["before", "after"])
+    parser.add_argument("--rows", type=int, default=40)
+    parser.add_argument("--output", required=True)
+    args = parser.parse_args()
+    if not args.lef and not args.liberty:
+        sys.exit("compare: no views given")
+
+    names = args.names
+    differences = []
+    equal = []
+    try:
+        if args.lef:
+            before, after = (read_lef(path) for path in args.lef)
+            equal += [("LEF", line) for line in compare_lef(before, after, names, differences)]
+        for corner, first, second in args.liberty:
+            before, after = read_model(first), read_model(second)
+            equal += [(corner, line) for line in compare_liberty(corner, before, after, differences)]
+    except (Unreadable, OSError, UnicodeDecodeError) as error:
+        sys.exit(f"compare: cannot read {error}")
+
+    # ------------------------------------------------------------------------
+    # Files compared
+    # ------------------------------------------------------------------------
+    views = ([("LEF", args.lef)] if args.lef else []) + [(corner, [a, b]) for corner, a, b in args.liberty]
+    width = max(len(view) for view, _ in views)
+    lines = [f"Views of {names[0]} against {names[1]}", ""]
+    for view, paths in views:
+        lines.append(f"  {view:<{width}}  {names[0]:<6} {paths[0]}")
+        lines.append(f"  {'':<{width}}  {names[1]:<6} {paths[1]}")
+
+    # ------------------------------------------------------------------------
+    # Equal, then the differences largest first
+    # ------------------------------------------------------------------------
+    lines += ["", "Equal", ""]
+    lines += [f"  {view:<{width}}  {line}" for view, line in equal] or ["  nothing"]
+
+    counts = ", ".join(f"{view} {sum(line[0] == view for line in differences)}" for view, _ in views)
+    lines += ["", f"Differences ({counts})", ""]
+    if differences:
+        ordered = sorted(differences, key=order)
+        shown = ordered[:args.rows]
+        headings = ["view", "item", "table or field", names[0], names[1], "difference"]
+        table = [[line[0], line[1], line[2], line[3], line[4],
+                  f"{line[5]:+.3f} {line[6]}" if line[5] is not None else "", line[7]] for line in shown]
+        sizes = [max(len(heading), *(len(cells[index]) for cells in table)) for index, heading in enumerate(headings)]
+        right = (3, 4, 5)
+        for cells in [headings + [""]] + table:
+            text = "  ".join(f"{cell:>{size}}" if index in right else f"{cell:<{size}}"
+                             for index, (cell, size) in enumerate(zip(cells, sizes)))
+            lines.append(("  " + text + ("  " + cells[6] if cells[6] else "")).rstrip())
+        if len(ordered) > len(shown):
+            rest = [abs(line[5]) for line in ordered[len(shown):] if line[5] is not None and line[6] == "ps"]
+            below = f", none above {max(rest):.3f} ps" if rest else ""
+            lines.append(f"  and {len(ordered) - len(shown)} more{below}")
+    else:
+        lines.append("  none")
+
+    text = "\n".join(lines).rstrip() + "\n"
+    output = pathlib.Path(args.output)
+    output.parent.mkdir(parents=True, exist_ok=True)
+    output.write_text(text)
+    print(text, end="")
+
+
+if __name__ == "__main__":
+    main()
