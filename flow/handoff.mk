@@ -10,7 +10,7 @@ HANDOFF_CHECK_CORNERS          := SS FF
 HANDOFF_SIGNOFF_REPORTS         = $(BUILD)/signoff/$(1)/report.json $(BUILD)/so_timing_$(1)/report.json
 HANDOFF_EXPLAINED              := flow/handoff_explained.txt
 
-.PHONY: handoff handoff-level
+.PHONY: handoff handoff-level handoff-compare handoff-models
 
 # Each level runs in a make of its own with its settings, on the same run.
 handoff: HANDOFF_RUN := $(shell date -u +%Y-%m-%dT%H:%M:%SZ), make $(MAKECMDGOALS) in $(CURDIR)
@@ -19,6 +19,34 @@ handoff:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) TOP_LEVEL=1 THREADS=$(HANDOFF_THREADS) \
 	  HANDOFF_RUN='$(HANDOFF_RUN)' handoff-level
 	@for level in txs_tile txs_top; do cat $(HANDOFF_ROOT)/$$level/readback/timing.txt; echo; done
+
+# ============================================================================
+# Release 1.0 against the ECO top
+# ============================================================================
+# The top's abstract and timing models are also written from the start
+# build, which remakes release 1.0, into a folder of their own. The readback
+# is left out there, because sign-off reports are kept for the ECO top only.
+HANDOFF_START_ROOT             := $(BUILD)/handoff_1_0
+HANDOFF_START_CHECK            := $(HANDOFF_START_ROOT)/check
+HANDOFF_TOP_MAKE                = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) TOP_LEVEL=1 \
+                                  THREADS=$(HANDOFF_THREADS)
+handoff_view_pairs              = --lef $(1)/txs_top.lef $(2)/txs_top.lef \
+                                  $(foreach corner,$(HANDOFF_CORNERS),--liberty $(corner) $(1)/txs_top_$(corner).lib $(2)/txs_top_$(corner).lib)
+
+# The comparison is first seen to fail on the ECO top's SS model cut in half.
+handoff-compare:
+	@$(HANDOFF_TOP_MAKE) TOP_BUILD=start HANDOFF_ROOT=$(HANDOFF_START_ROOT) handoff-models
+	@$(HANDOFF_TOP_MAKE) handoff-models
+	@mkdir -p $(HANDOFF_START_CHECK)
+	@head -n $$(( $$(wc -l < $(HANDOFF_ROOT)/txs_top/txs_top_SS.lib) / 2 )) $(HANDOFF_ROOT)/txs_top/txs_top_SS.lib \
+	  > $(HANDOFF_START_CHECK)/truncated_SS.lib
+	@! $(PYTHON) scripts/handoff_compare_views.py --liberty SS $(HANDOFF_START_ROOT)/txs_top/txs_top_SS.lib \
+	  $(HANDOFF_START_CHECK)/truncated_SS.lib --output $(HANDOFF_START_CHECK)/truncated.txt \
+	  > $(HANDOFF_START_CHECK)/truncated.log 2>&1
+	@grep "^compare: " $(HANDOFF_START_CHECK)/truncated.log | sed 's/^compare: /truncated Liberty, as it must fail: /'
+	@$(PYTHON) scripts/handoff_compare_views.py --names 1.0 1.1 \
+	  $(call handoff_view_pairs,$(HANDOFF_START_ROOT)/txs_top,$(HANDOFF_ROOT)/txs_top) \
+	  --output $(HANDOFF_ROOT)/txs_top/compare_1_0.txt
 
 # ============================================================================
 # Level settings
@@ -103,15 +131,18 @@ HANDOFF_CHECKS                 := $(HANDOFF_CHECK_DIR)/timing.txt $(HANDOFF_CHEC
 
 handoff-level: $(HANDOFF_DIR)/MANIFEST.txt
 
+handoff-models: $(HANDOFF_NAME).lef $(HANDOFF_LIBS)
+
 $(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
 	@$(PYTHON) scripts/handoff_manifest.py $(HANDOFF_DIR) --run '$(HANDOFF_RUN)'
 
 # Every view is redone when the final layout, a script or a setting changes.
+# The comparison with release 1.0 only reads views, so it is left out.
 $(HANDOFF_STAMP): FORCE
 	@$(call handoff_stamp,$(HANDOFF_RESULTS)/final.odb $(HANDOFF_RESULTS)/final.def $(HANDOFF_RESULTS)/final.gds \
 	  $(HANDOFF_BUMPS) $(HANDOFF_UPF) $(HANDOFF_LEF_FILES) $(foreach mode,$(HANDOFF_MODES),$(call handoff_mode_sdc,$(mode))) \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_libs,$(corner))) $(SIGNOFF_SDC_DIR)/sdc.tcl \
-	  $(wildcard flow/handoff_*.tcl scripts/handoff_*.py) flow/handoff.mk, \
+	  $(filter-out scripts/handoff_compare_views.py,$(wildcard flow/handoff_*.tcl scripts/handoff_*.py)) flow/handoff.mk, \
 	  PNR PNR_VERSION TECH_LEF RCX_RULES SET_RC_TCL HANDOFF_TOP_LAYER BUMP_PAD)
 
 # ----------------------------------------------------------------------------
