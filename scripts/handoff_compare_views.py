@@ -12,6 +12,7 @@ import sys
 
 TABLES = ("cell_rise", "cell_fall", "rise_transition", "fall_transition", "rise_constraint", "fall_constraint")
 CAPACITANCES = ("capacitance", "rise_capacitance", "fall_capacitance")
+LARGE_PS = 0.1
 
 
 class Unreadable(Exception):
@@ -527,12 +528,20 @@ def compare_liberty(corner, before, after, differences):
                 if first[field] != second[field]:
                     differences.append(row(corner, f"pin {pin}", field, first[field] or "none", second[field] or "none"))
                     same = False
-            for key in CAPACITANCES:
-                old_value, new_value = first["capacitance"].get(key), second["capacitance"].get(key)
-                if old_value != new_value:
-                    change = None if old_value is None or new_value is None else new_value - old_value
-                    differences.append(row(corner, f"pin {pin}", key, fmt(old_value), fmt(new_value), change, "fF"))
-                    same = False
+            changed = [key for key in CAPACITANCES if first["capacitance"].get(key) != second["capacitance"].get(key)]
+            if changed:
+                note = "" if len(changed) == len(CAPACITANCES) else "only " + ", ".join(changed)
+                old_values = [first["capacitance"].get(key) for key in changed]
+                new_values = [second["capacitance"].get(key) for key in changed]
+                if None in old_values or None in new_values:
+                    differences.append(row(corner, f"pin {pin}", "capacitance", fmt(old_values[0]), fmt(new_values[0]),
+                                           note=note))
+                else:
+                    largest = max(range(len(changed)), key=lambda at: abs(new_values[at] - old_values[at]))
+                    differences.append(row(corner, f"pin {pin}", "capacitance", fmt(old_values[largest]),
+                                           fmt(new_values[largest]), new_values[largest] - old_values[largest], "fF",
+                                           note))
+                same = False
             pins_equal += same
 
             for key in sorted(set(first["arcs"]) | set(second["arcs"])):
@@ -578,11 +587,25 @@ def fmt(value):
 # ============================================================================
 
 def order(line):
-    """Rows without a figure first, then timing, then the rest, each largest first"""
+    """Rows without a figure first, then other figures, then timing, each largest first"""
     change, unit = line[5], line[6]
     if change is None:
         return (0, 0.0)
-    return (1 if unit == "ps" else 2, -abs(change))
+    return (2 if unit == "ps" else 1, -abs(change))
+
+
+def table_lines(headings, table, right):
+    sizes = [max(len(heading), *(len(cells[index]) for cells in table)) for index, heading in enumerate(headings)]
+    lines = []
+    for cells in [headings] + table:
+        text = "  ".join(f"{cell:>{size}}" if index in right else f"{cell:<{size}}"
+                         for index, (cell, size) in enumerate(zip(cells, sizes)))
+        lines.append(("  " + text + ("  " + cells[len(headings)] if len(cells) > len(headings) else "")).rstrip())
+    return lines
+
+
+def timing_rows(ordered, count):
+    return [line for line in ordered if line[6] == "ps"][:count]
 
 
 def main():
@@ -625,24 +648,32 @@ def main():
     lines += ["", "Equal", ""]
     lines += [f"  {view:<{width}}  {line}" for view, line in equal] or ["  nothing"]
 
+    # Arcs whose tables changed, each view in one line
+    timing = [line for line in differences if line[6] == "ps"]
+    if timing:
+        lines += ["", "Arcs whose tables changed, in ps", ""]
+        table = []
+        for view, _ in views:
+            changes = [line for line in timing if line[0] == view]
+            if not changes:
+                continue
+            largest = max(changes, key=lambda line: abs(line[5]))
+            table.append([view, f"{len(changes)}", f"{sum(abs(line[5]) > LARGE_PS for line in changes)}",
+                          f"{largest[5]:+.3f}", largest[1].removeprefix("arc ")])
+        lines += table_lines(["view", "arcs", f"above {LARGE_PS}", "largest", "arc"], table, (1, 2, 3))
+
     counts = ", ".join(f"{view} {sum(line[0] == view for line in differences)}" for view, _ in views)
-    lines += ["", f"Differences ({counts})", ""]
+    lines += ["", f"Differences, largest first ({counts})", ""]
     if differences:
         ordered = sorted(differences, key=order)
-        shown = ordered[:args.rows]
-        headings = ["view", "item", "table or field", names[0], names[1], "difference"]
+        fixed = [line for line in ordered if line[6] != "ps"]
+        shown = fixed + timing_rows(ordered, args.rows)
         table = [[line[0], line[1], line[2], line[3], line[4],
                   f"{line[5]:+.3f} {line[6]}" if line[5] is not None else "", line[7]] for line in shown]
-        sizes = [max(len(heading), *(len(cells[index]) for cells in table)) for index, heading in enumerate(headings)]
-        right = (3, 4, 5)
-        for cells in [headings + [""]] + table:
-            text = "  ".join(f"{cell:>{size}}" if index in right else f"{cell:<{size}}"
-                             for index, (cell, size) in enumerate(zip(cells, sizes)))
-            lines.append(("  " + text + ("  " + cells[6] if cells[6] else "")).rstrip())
+        lines += table_lines(["view", "item", "table or field", names[0], names[1], "difference"], table, (3, 4, 5))
         if len(ordered) > len(shown):
-            rest = [abs(line[5]) for line in ordered[len(shown):] if line[5] is not None and line[6] == "ps"]
-            below = f", none above {max(rest):.3f} ps" if rest else ""
-            lines.append(f"  and {len(ordered) - len(shown)} more{below}")
+            rest = max(abs(line[5]) for line in ordered[len(shown):])
+            lines.append(f"  and {len(ordered) - len(shown)} arcs more, none above {rest:.3f} ps")
     else:
         lines.append("  none")
 
