@@ -420,11 +420,14 @@ def largest_change(first, second):
     other = resample(second, indices) if moved else second[1]
     if len(other) != len(rows) or any(len(a) != len(b) for a, b in zip(rows, other)):
         raise Unreadable("tables of different shapes")
+    # Changes are rounded to 1e-6, because the subtraction of two-decimal values
+    # leaves float error that would count a change of 0.1 ps as above 0.1 ps.
     best = (0.0, rows[0][0], other[0][0])
     for row, row_other in zip(rows, other):
         for old, new in zip(row, row_other):
-            if abs(new - old) > abs(best[0]):
-                best = (new - old, old, new)
+            change = round(new - old, 6)
+            if abs(change) > abs(best[0]):
+                best = (change, old, new)
     return best + (moved,)
 
 
