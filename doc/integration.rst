@@ -563,3 +563,84 @@ firmware that must run on both cannot tell them apart by ID. After a CLEAR
 and the wait above, with no other packet in between, DROPS reads zero on
 release 1.1 and a count of at least 1 with reason 6 on release 1.0. Opcodes
 8 to 15 stay reserved in both.
+
+13 Release 1.1 views
+====================
+
+Release 1.1 is the routed top of release 1.0 with the CLEAR command brought
+in by a functional ECO. The ECO adds 29 logic cells in the decoder's region
+of the west margin and removes, resizes and moves none, so the outline, the
+macros, the pins and the bumps of sections 2 to 4 are those of release 1.0.
+The ECO changes the top only.
+
+``make handoff-compare`` writes the abstract LEF and the Liberty views of
+the start build, which remakes the 1.0 top from the 1.0 RTL, into
+``build/handoff_1_0/txs_top`` and compares them with the views of the ECO top
+that ``make handoff`` writes into ``build/handoff/txs_top``. Its report is
+``build/handoff/txs_top/compare_1_0.txt``. The figures below come from
+``make handoff`` on commit fe37c77 of branch handoff11 (its manifests name
+that commit) and ``make handoff-compare`` on commit 17453ca, whose view
+scripts are those of fe37c77. The comparison was first seen to fail on the
+SS model of the ECO top cut to half its lines.
+
+The result of each view is given below.
+
+====================== ========================================= ==============================================
+View                   Compared                                  1.1 against 1.0
+====================== ========================================= ==============================================
+abstract LEF           size, class, pins with direction, use,    equal: 358.56 x 179.28 um, BLOCK, 1,036 pins
+                       layers and shapes, obstructions           with 1,092 shapes (VDD, VDD_SW and VSS on M9),
+                                                                 obstructions on 15 layers
+Liberty SS, TT, FF     cell area                                 27,897.950 um2, up by 2.639 um2, the area of
+                                                                 the 29 new cells
+Liberty SS, TT, FF     pins with direction and capacitance       1,033 pins, the same set, all equal but
+                                                                 ``smp_data[246]`` (1.5252 fF, down 0.004 fF)
+Liberty SS, TT, FF     arcs by pin, related pin, timing type     2,065 arcs at each corner, the same set
+                       and sense
+====================== ========================================= ==============================================
+
+No pin, port or arc was added or removed. The arcs whose delay, transition
+or constraint tables changed are counted below, with the largest change of
+any table entry.
+
+====== =============== ================= ============== ==========================================
+Corner Arcs changed    Above 0.1 ps      Largest (ps)   Arc
+====== =============== ================= ============== ==========================================
+SS     350 of 2,065    14                +1.18          ``clk`` to ``sym_data[48]``, setup
+TT     308 of 2,065    12                +0.74          ``clk`` to ``sym_data[48]``, setup
+FF     405 of 2,065    8                 +0.49          ``clk`` to ``sym_data[48]``, setup
+====== =============== ================= ============== ==========================================
+
+Of the 1,063 changed arcs of the three corners, 947 moved by 0.02 ps or
+less. The largest changes at SS are listed below.
+
+=============================================== ================ ========== ========== ==========
+Arc                                             Table            1.0 (ps)   1.1 (ps)   Change (ps)
+=============================================== ================ ========== ========== ==========
+``clk`` to ``sym_data[48]``, setup              rise_constraint  -72.89     -71.71     +1.18
+``clk`` to ``sym_data[48]``, hold               rise_constraint  170.08     169.01     -1.07
+``clk`` to ``sym_data[44]``, hold               fall_constraint  288.15     288.73     +0.58
+``clk`` to ``sym_data[44]``, setup              fall_constraint  -183.45    -183.97    -0.52
+``clk`` to ``sym_data[29]``, setup              fall_constraint  -136.33    -135.89    +0.44
+``mgmt_clk`` to ``mgmt_rd_data[29]``, late      cell_rise        1043.94    1043.62    -0.32
+=============================================== ================ ========== ========== ==========
+
+The changes come from the parasitics. The ECO's wires change the extracted
+capacitance of 662 of the 24,473 nets of the 1.0 top (the SPEF files of both
+hand-off folders compared net by net), 171 of them by 0.01 fF or more, among
+them four leaf nets of the clock trees by 0.07 to 0.25 fF. The input paths
+of ``sym_data[48]``, ``sym_data[44]`` and ``sym_data[29]`` pass buffers
+placed beside the new cells, and the path of ``sym_data[29]`` takes one of
+the two nets that the router moved. The
+output tables of ``smp_data[246]`` are indexed from its own capacitance,
+which moved by 0.004 fF, and changed by 0.01 ps.
+
+For integration the 1.1 abstract replaces the 1.0 one with no change to the
+floorplan, and the 1.1 Liberty views must replace the 1.0 ones for timing.
+Sign-off's timing of the ECO top alone
+(``signoff run signoff/txs_top.toml --only timing``) gave +8.7 ps of setup
+at SS and +9.1 ps of hold at FF, and the timing read back by
+``make handoff`` came within 0.12 ps of each of its figures. The views of
+the 1.0 top were not read back, and no timing of the start build was run,
+so the change in the top's worst slack from release 1.0 is not measured by
+this comparison.
