@@ -125,6 +125,7 @@ view serves what.
 | `make bench-verilator` | every bench run in Verilator |
 | `make equiv` | equivalence of each level's last netlist with its RTL |
 | `make handoff` | views of both final layouts for integration under `build/handoff/`, each read back, with the timer held to sign-off's slack (runs/11) |
+| `make handoff-compare` | the top's abstract and timing models of release 1.0, remade by the start build, compared with those of the ECO top (doc/integration.rst section 12) |
 | `make proofs` | the formal proofs that answer mutant survivors (not in CI, about 20 minutes) |
 | `signoff run signoff/txs_tile.toml` | the whole sign-off of a level |
 
