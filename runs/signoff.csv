@@ -15,7 +15,7 @@ txs_tile,timed_endpoints,10058
 txs_tile,wire_length_um,88537.1
 txs_top,bench_gbaud_per_dimension,16.2009
 txs_top,bench_latency_cycles,10
-txs_top,cell_area_um2,2973.78
+txs_top,cell_area_um2,2975.91
 txs_top,core_area_um2,63125.6
 txs_top,die_area_um2,64282.6
 txs_top,excepted_endpoints,2208
@@ -24,7 +24,7 @@ txs_top,hold_slack_ns,0.009096
 txs_top,max_delays_ns,0.7407
 txs_top,period_ns,0.7407
 txs_top,power_mw,106.089
-txs_top,setup_slack_ns,0.005696
-txs_top,synth_cells,10435
+txs_top,setup_slack_ns,0.017138
+txs_top,synth_cells,10433
 txs_top,timed_endpoints,24678
-txs_top,wire_length_um,313729
+txs_top,wire_length_um,313869
