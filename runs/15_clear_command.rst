@@ -8,7 +8,7 @@ Run 15: CLEAR Command (Release 1.1)
 ==========================================
 
 Release 1.1 gives opcode 7 to CLEAR, which sets DROPS[15:0], DROPS[19:16]
-and STATUS.drop_error to zero. The RTL change (commit e10b771) splits the
+and STATUS.drop_error to zero. The RTL change (commit 012dfc3) splits the
 ingress flag of opcodes 7 to 15 with bit 3 of the word in P1 and gives a
 CLEAR the unused code 7 in the decoder's registered outcome, so it reaches
 the drop registers at edge n+2, the edge at which a refusal sampled at edge
@@ -108,7 +108,7 @@ The packets run grew from 67,200 to 69,100 cycles. The model's bound for
 ``reset_lengths`` is 7,600 cycles with the new case and was 7,630 before it,
 while the test plan of release 1.0 gave 8,400, so that figure is corrected.
 
-The new vectors were played on the 1.0 RTL (rtl/ of main with this commit's
+The new vectors were played on the 1.0 RTL (rtl/ of commit e73fe21 with this record's
 ``tests/cases``). Two runs failed, as they must::
 
     FAIL packets: BENCH FAIL CHECK_STATUS at stimulus record 464: register 0x01 reads 0x00003001, wanted (x & 0xffffffff) == 0x00001001
@@ -123,7 +123,7 @@ STATUS reads 0x00003001 where 0x00001001 is wanted.
 15.4 Vectors changed
 ====================
 
-``git diff --stat main -- tests/cases`` lists four files:
+``git diff --stat e73fe21 -- tests/cases`` lists four files:
 
 =================================== =========================================================
 File                                Why it changed

@@ -32,4 +32,7 @@ run,level,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc_count
 14,txs_top,sign-off timing,5.7,0.0,9.1,,0,2973.8,,symbol ports with 15 ps more hold margin at the tree (commit 1fa0165): flat hold +6.3 ps at FF
 14,txs_tile,sign-off,15.5,0.0,9.8,,0,2771.2,17625,release run (make signoff --record on a clean checkout of e9a724b; release ca6b495): SIGNOFF PASS and --release PASS; IR VDD 0.365% VSS 0.329%
 14,txs_top,sign-off,5.7,0.0,9.1,,0,2973.8,23197,release run (make signoff --record on a clean checkout of e9a724b; release ca6b495): SIGNOFF PASS and --release PASS; IR VDD 0.784% VDD_SW 0.888% VSS 0.802%; flat hold +6.3 ps at FF
-15,txs_top,bench,,,,,,,,CLEAR command of release 1.1 (RTL e10b771): 12 of 12 bench runs pass in 21.1 s; coverage 100% of 651 lines and 266 branches; mutants 27 and 17 at seed 1 and 28 and 19 at seed 2
+15,txs_top,bench,,,,,,,,CLEAR command of release 1.1 (RTL 012dfc3): 12 of 12 bench runs pass in 21.1 s; coverage 100% of 651 lines and 266 branches; mutants 27 and 17 at seed 1 and 28 and 19 at seed 2
+16,txs_top,functional ECO,13.1,0.0,9.5,,0,2975.9,,CLEAR decode and hold step on the 1.0 top (flow timing): 29 cells added and 7 hold buffers removed; 75 nets rerouted; 0 router violations
+16,txs_tile,sign-off,15.5,0.0,9.8,,0,2771.2,17625,release 1.1 run (make signoff --record on a clean checkout of 683dd19; release 66b827c): SIGNOFF PASS; final DEF and netlist equal release 1.0's
+16,txs_top,sign-off,17.1,0.0,9.1,,0,2975.9,23219,release 1.1 run (make signoff --record on a clean checkout of 683dd19; release 66b827c): SIGNOFF PASS with frozen; IR VDD 0.784% VDD_SW 0.888% VSS 0.802%; flat setup +17.2 ps SS hold +6.3 ps FF
