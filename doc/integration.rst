@@ -449,6 +449,10 @@ Chain   Port bits      Clock        Flops      Path
 11      11             ``mgmt_clk`` 411        the top's own ``mgmt_clk`` registers
 ======= ============== ============ ========== ============================================
 
+Release 1.1 adds no register, so its chains are those above. The
+``netlist-scan`` check of the release 1.1 run (commit 683dd19) flushed every
+chain of the ECO netlist with the same lengths.
+
 The scan flip-flops of the kit have only an inverting output. Chain 11 has an
 odd length and inverts its data, and chains 0 to 10 do not. Synchronizer
 flip-flops are on no chain.
@@ -569,19 +573,21 @@ release 1.1 and a count of at least 1 with reason 6 on release 1.0. Opcodes
 
 Release 1.1 is the routed top of release 1.0 with the CLEAR command brought
 in by a functional ECO. The ECO adds 29 logic cells in the decoder's region
-of the west margin and removes, resizes and moves none, so the outline, the
-macros, the pins and the bumps of sections 2 to 4 are those of release 1.0.
-The ECO changes the top only.
+of the west margin and removes seven hold buffers on the paths from the
+symbol ports into the P1 flags. No other cell is moved, resized or removed,
+so the outline, the macros, the pins and the bumps of sections 2 to 4 are
+those of release 1.0. The tile is unchanged.
 
 ``make handoff-compare`` writes the abstract LEF and the Liberty views of
 the start build, which remakes the 1.0 top from the 1.0 RTL, into
 ``build/handoff_1_0/txs_top`` and compares them with the views of the ECO top
 that ``make handoff`` writes into ``build/handoff/txs_top``. Its report is
-``build/handoff/txs_top/compare_1_0.txt``. The figures below come from
-``make handoff`` on commit fe37c77 of branch handoff11 (its manifests name
-that commit) and ``make handoff-compare`` on commit 17453ca, whose view
-scripts are those of fe37c77. The comparison was first seen to fail on the
-SS model of the ECO top cut to half its lines.
+``build/handoff/txs_top/compare_1_0.txt``. The figures below come from both
+targets on the release 1.1 layouts (the clean build of commit 683dd19, with
+the manifests naming the release commit 66b827c). The comparison was first
+seen to fail on the SS model cut to half its lines. In the same run the
+timer read back all 20 worst slacks of both levels within 0.08 ps of
+sign-off.
 
 The result of each view is given below.
 
@@ -591,56 +597,52 @@ View                   Compared                                  1.1 against 1.0
 abstract LEF           size, class, pins with direction, use,    equal: 358.56 x 179.28 um, BLOCK, 1,036 pins
                        layers and shapes, obstructions           with 1,092 shapes (VDD, VDD_SW and VSS on M9),
                                                                  obstructions on 15 layers
-Liberty SS, TT, FF     cell area                                 27,897.950 um2, up by 2.639 um2, the area of
-                                                                 the 29 new cells
+Liberty SS, TT, FF     cell area                                 27,897.440 um2, up by 2.129 um2 (29 cells in,
+                                                                 7 buffers out)
 Liberty SS, TT, FF     pins with direction and capacitance       1,033 pins, the same set, all equal but
-                                                                 ``smp_data[246]`` (1.5252 fF, down 0.004 fF)
+                                                                 ``smp_data[246]`` (up by less than 0.001 fF)
 Liberty SS, TT, FF     arcs by pin, related pin, timing type     2,065 arcs at each corner, the same set
                        and sense
 ====================== ========================================= ==============================================
 
-No pin, port or arc was added or removed. The arcs whose delay, transition
-or constraint tables changed are counted below, with the largest change of
-any table entry.
+No pin, port or arc was added or removed. The arcs whose tables changed are
+counted below.
 
 ====== =============== ================= ============== ==========================================
 Corner Arcs changed    Above 0.1 ps      Largest (ps)   Arc
 ====== =============== ================= ============== ==========================================
-SS     350 of 2,065    14                +1.18          ``clk`` to ``sym_data[48]``, setup
-TT     308 of 2,065    12                +0.74          ``clk`` to ``sym_data[48]``, setup
-FF     405 of 2,065    8                 +0.49          ``clk`` to ``sym_data[48]``, setup
+SS     499 of 2,065    29                +51.56         ``clk`` to ``sym_data[2]``, hold
+TT     477 of 2,065    24                +33.09         ``clk`` to ``sym_data[2]``, hold
+FF     477 of 2,065    18                +23.64         ``clk`` to ``sym_data[2]``, hold
 ====== =============== ================= ============== ==========================================
 
-Of the 1,063 changed arcs of the three corners, 947 moved by 0.02 ps or
-less. The largest changes at SS are listed below.
+The large changes are those of the six inputs whose hold buffers the ECO
+took out: ``sym_data[3:0]``, ``sym_cfg`` and ``sym_valid``. Their paths
+into the P1 flags are now shorter, so the setup constraint falls and the
+hold constraint rises by the same amount, as listed below at SS.
 
-=============================================== ================ ========== ========== ==========
-Arc                                             Table            1.0 (ps)   1.1 (ps)   Change (ps)
-=============================================== ================ ========== ========== ==========
-``clk`` to ``sym_data[48]``, setup              rise_constraint  -72.89     -71.71     +1.18
-``clk`` to ``sym_data[48]``, hold               rise_constraint  170.08     169.01     -1.07
-``clk`` to ``sym_data[44]``, hold               fall_constraint  288.15     288.73     +0.58
-``clk`` to ``sym_data[44]``, setup              fall_constraint  -183.45    -183.97    -0.52
-``clk`` to ``sym_data[29]``, setup              fall_constraint  -136.33    -135.89    +0.44
-``mgmt_clk`` to ``mgmt_rd_data[29]``, late      cell_rise        1043.94    1043.62    -0.32
-=============================================== ================ ========== ========== ==========
+=========================== ================ ========== ========== ==========
+Input                       Constraint       1.0 (ps)   1.1 (ps)   Change (ps)
+=========================== ================ ========== ========== ==========
+``sym_data[2]``             hold             183.25     234.81     +51.56
+``sym_data[2]``             setup            -11.56     -43.48     -31.92
+``sym_data[0]``             setup            -9.81      -36.60     -26.79
+``sym_data[1]``             setup            6.03       -20.72     -26.75
+``sym_data[3]``             hold             212.50     239.45     +26.95
+``sym_cfg``                 hold             142.89     169.43     +26.54
+``sym_valid``               hold             185.45     211.99     +26.54
+=========================== ================ ========== ========== ==========
 
-The changes come from the parasitics. The ECO's wires change the extracted
-capacitance of 662 of the 24,473 nets of the 1.0 top (the SPEF files of both
-hand-off folders compared net by net), 171 of them by 0.01 fF or more, among
-them four leaf nets of the clock trees by 0.07 to 0.25 fF. The input paths
-of ``sym_data[48]``, ``sym_data[44]`` and ``sym_data[29]`` pass buffers
-placed beside the new cells, and the path of ``sym_data[29]`` takes one of
-the two nets that the router moved. The
-output tables of ``smp_data[246]`` are indexed from its own capacitance,
-which moved by 0.004 fF, and changed by 0.01 ps.
+The top meets them within the port budgets of section 7, with which it was
+signed off: the paths through the removed buffers keep at least 30 ps of
+hold at each corner in the top's own timing. Every other arc moved
+by 1.3 ps or less, through the parasitics. The ECO's wires change the
+extracted capacitance of nets near them, among them clock leaf nets, and the
+input paths of ``sym_data[48]``, ``sym_data[44]`` and ``sym_data[29]`` pass
+buffers placed beside the new cells.
 
 For integration the 1.1 abstract replaces the 1.0 one with no change to the
-floorplan, and the 1.1 Liberty views must replace the 1.0 ones for timing.
-Sign-off's timing of the ECO top alone
-(``signoff run signoff/txs_top.toml --only timing``) gave +8.7 ps of setup
-at SS and +9.1 ps of hold at FF, and the timing read back by
-``make handoff`` came within 0.12 ps of each of its figures. The views of
-the 1.0 top were not read back, and no timing of the start build was run,
-so the change in the top's worst slack from release 1.0 is not measured by
-this comparison.
+floorplan, and the 1.1 Liberty views must replace the 1.0 ones for timing:
+the six inputs above need up to 52 ps more hold at the macro's pins at SS
+and 24 ps more at FF than the 1.0 models asked. The views of the 1.0 top
+were not read back against a sign-off of the start build.

@@ -177,6 +177,19 @@ margin (commit 1fa0165). The top's own worst hold path, the scan hop from
 (``u_shaper.g_lane[3].partial[19]`` to ``partial[17]``, 25.2 ps).
 ``build/netlist/timing/SS.txt`` and ``FF.txt`` list the worst paths.
 
+The release 1.1 run (``make signoff`` on a clean checkout of commit
+683dd19, release 66b827c) ran every check on the netlist of the ECO top
+with the tile of release 1.0. Each passed. The figures that changed are
+given below, and all others are those of the table above.
+
+=============== =============================================================
+Target          Release 1.1
+=============== =============================================================
+netlist-slvt    top 0 of 23,219 cells (0.00%), module 280 of 164,219 (0.17%)
+netlist-timing  setup at SS 17.2 ps in func and func_sw_off, at FF 211.4 ps;
+                hold unchanged
+=============== =============================================================
+
 5 Notes
 =======
 

@@ -12,14 +12,86 @@ clamps and a rail-off handshake.
 
 ![Routed top of release 1.0: SRAMs in the west margin, tiles 0 to 3 (south) and 4 to 7 (north, VDD_SW), clamps above the north row, P1 in the west and P2 in the east](doc/images/txs_top_final.png)
 
-The picture was made by `make top-final-picture` in the release run. The
-power grid is hidden, the signal wires are grey, and the SRAMs, tiles,
-clamps, P1 and P2 are coloured as the legend gives. The routed tile is in
+The picture was made by `make top-final-picture` in the release 1.0 run.
+The power grid is hidden, the signal wires are grey, and the SRAMs, tiles,
+clamps, P1 and P2 are coloured as the legend gives. Release 1.1 has the
+same floorplan and differs by the cells of its ECO in the west margin,
+shown below. The routed tile is in
 [doc/images/txs_tile_final.png](doc/images/txs_tile_final.png).
+
+## Release 1.1
+
+Release 1.1 is commit 66b827c. It adds the packet CLEAR (opcode 7), which
+sets the drop count, the reason of the last drop and STATUS.drop_error to
+zero without a core reset (doc/interface.rst sections 4.2, 5.2 and 5.4;
+doc/integration.rst section 12). The tile is that of release 1.0, byte for
+byte. The top is release 1.0's routed top with a scripted functional ECO
+(`flow/top_eco.tcl`, run 16):
+
+- the CLEAR decode and the clearing of the drop statistics, 29 cells placed
+  in fill sites next to their logic, with no register added, so the clock
+  trees and the scan chains are those of 1.0;
+- seven hold buffers taken out of the paths from the symbol ports into the
+  P1 flags, where every path through them keeps 30 ps of hold at each
+  corner, which gives the worst setup at SS back from +5.7 to +17.1 ps;
+- no start cell moved or resized, 75 nets rerouted, ports, pins, outline,
+  placement and clock tree kept, as sign-off's `frozen` check confirms
+  against the 1.0 layout;
+- for integration, the abstract LEF is unchanged and the Liberty views must
+  be replaced: the six inputs whose hold buffers went (`sym_data[3:0]`,
+  `sym_cfg`, `sym_valid`) need up to 52 ps more hold at SS and 24 ps more
+  at FF, and every other arc moved by 1.3 ps or less (doc/integration.rst
+  section 13, `make handoff-compare`).
+
+![ECO cells of release 1.1 (red) and their nets (green) beside P1 (yellow) and the decoder (cyan) in the west margin](doc/images/txs_top_eco.png)
+
+`make top-eco-picture` made the pictures in the release 1.1 run; the
+whole die with the same colours is
+[doc/images/txs_top_eco_die.png](doc/images/txs_top_eco_die.png).
+
+How it is built: `make top` first remakes the 1.0 top in
+`build/txs_top_1_0/` from the current RTL with `rtl/release_1_0.patch`
+applied (`make top-start`), then synthesizes the current RTL for the
+equivalence checks and runs the ECO on the 1.0 top's final database into
+`build/txs_top/` (`make top-eco`). `make release-check` shows that the tile
+and the remade 1.0 top equal the files of the release 1.0 run
+(`runs/release_1_0.sha256`).
+
+A clean clone of commit 683dd19, with an empty `build/`, ran
+`make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8` in 45 minutes: SIGNOFF
+PASS for `txs_tile` and for `txs_top`, and every own check passing, the
+release check among them. Commit 66b827c adds only the `runs/signoff.csv`
+that this run wrote. On that commit `signoff run --release` passed for both levels (own `--out` each; the tile's main bench alone caught 29 and 17 mutants, the top's 27 and 17), and `make handoff` rebuilt the views from the ECO database and read each back within 0.08 ps of sign-off's slack. CI (`make ci`) passed on a clean clone of commit 683dd19 with an empty HOME in 21 minutes.
+The release 1.1 column below comes from the release 1.1 run unless the
+row names another run, the release 1.0 column from the release 1.0 run of
+the next section, and the last column names the check that measured each.
+
+| Target | Specification | Release 1.1 | Release 1.0 | Check |
+|---|---|---|---|---|
+| Bench runs on RTL and netlists | all pass | 12 of 12 on RTL and on both netlists | 12 of 12 | sign-off `bench`, `gatesim` |
+| Throughput, latency | at least 16.2 GBd, at most 12 cycles | 16.2009 GBd, 10 cycles | the same | bench |
+| Top setup / hold, routed | no negative slack at SS and FF, every mode | +17.1 ps at SS / +9.1 ps at FF | +5.7 / +9.1 ps | sign-off |
+| Tile setup / hold, routed | no negative slack | +15.5 ps / +9.8 ps (tile of 1.0) | the same | sign-off |
+| Flat timing across the hierarchy | no negative slack | setup +17.2 ps at SS, hold +6.3 ps at FF | +17.1 / +6.3 ps | `make netlist-timing` |
+| Layout kept from 1.0 | ports, pins, pin order, outline, placement, clock tree | 0 changes; 29 cells added, 7 removed (listed), 0 resized or moved, 75 nets rerouted | | sign-off `frozen` |
+| Equivalence of the ECO netlist | equal to the RTL of 1.1 | EQUIVALENT | | `make equiv`, sign-off `equiv`, `rtl` |
+| Static IR drop, top | at most 1.0% | VDD 0.784%, VDD_SW 0.888%, VSS 0.802% | the same | sign-off |
+| Clock-pin slew at TT; port registers from the mean arrival | at most 60 ps; at most 37 ps | top 38.3 ps; 17.0 ps | 38.3; 17.0 ps | sign-off |
+| Router violations, DRC, LVS | none | none (DRC on sampled windows) | none | sign-off |
+| Power at the workload (estimate) | | 106.1 mW | 106.1 mW | sign-off |
+| Die area | tile at most 3,950 um2, top at most 64,300 um2 | 3,944 and 64,283 um2 | the same | sign-off `goals` |
+| Clamps, off-on, reset, BIST, scan, SLVT | as in 1.0 | all pass on the ECO netlist; chains of 960, 960, 960 and 411 top flops | all pass | netlist checks |
+| Coverage, top | at least 90% | 100 / 100% (651 lines, 266 branches) | 100 / 100% (644, 264) | sign-off |
+| Mutants, top | 26 of 30 and 14 of 20 | 27 and 17; `--seed 2` 28 and 19 (run 15) | the same | sign-off |
+| Tile and 1.0 top remade | byte-equal to release 1.0 | 8 of 8 files equal | | `make release-check` |
 
 ## Release 1.0
 
-Release 1.0 is commit ca6b495. A clean checkout of commit e9a724b, with an
+Release 1.0 is commit ca6b495, and its documents are read from that
+commit. It is built by a checkout of ca6b495 and `make signoff`; from a
+later commit, `make top-start` remakes its top in `build/txs_top_1_0/` and
+`make release-check` compares the result with the release run's files.
+A clean checkout of commit e9a724b, with an
 empty `build/`, ran `make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8`:
 both levels from RTL to GDS, SIGNOFF PASS for `txs_tile` and for
 `txs_top`, and every netlist check of the project passing, in 41
@@ -67,30 +139,43 @@ power, the drop and the paths through the SRAMs are estimates.
 
 ## Closed and open
 
-Closed: the specification, the interface with the full packet format, and
-the integration notes (doc/); the reference model with its tests; the RTL of
-both levels; the self-checking testbench with reset cases at the minimum
-lengths, from random states and swept over the clock crossings; constraints
-for every mode; the UPF; the flow of both levels from RTL to GDS with scan
-chains, clock trees and the power grid with its bumps; the whole sign-off
-of both levels at release bars; the netlist checks (clamps, four-state
-off-on and reset simulation, memory BIST with stuck bits, scan shift, SLVT
-share, flat timing, equivalence); the hand-off views. `signoff/pending`
-lists no open item.
+The figures of this section are those of the release 1.1 run (commit
+683dd19, release 66b827c) unless another run is named.
+
+Closed: the specification, the interface with the full packet format and
+the CLEAR command, and the integration notes (doc/); the reference model
+with its tests; the RTL of both levels; the self-checking testbench with the
+CLEAR cases, reset cases at the minimum lengths, from random states and
+swept over the clock crossings; constraints for every mode; the UPF; the
+flow of both levels from RTL to GDS with scan chains, clock trees and the
+power grid with its bumps; the rebuild of the 1.0 top from committed files
+and the functional ECO on it; the whole sign-off of both levels at release
+bars, with the top's layout held to 1.0's by `frozen`; the netlist checks
+(clamps, four-state off-on and reset simulation, memory BIST with stuck
+bits, scan shift, SLVT share, flat timing, equivalence); the hand-off views
+and their comparison with 1.0's. `signoff/pending` lists no open item.
 
 Open, or with little margin:
 
-- Top setup at SS is +5.7 ps, on `sym_data[0]` into a packet register
-  through two hold buffers. They come from the extra hold margin that the
-  symbol ports get at the tree, without which flat timing missed hold by
-  4.2 ps (runs/14).
-- VDD_SW drops 0.888% against the top's 1.0%. It depends only on the tiles'
-  power and the grid, and was the same on a second placement (runs/13). A
-  second VDD_SW bump on tiles 4 and 7 would lower it at the cost of a VSS
-  bump.
+- Top hold at FF is +9.1 ps (a scan path in P2) and flat hold +6.3 ps
+  (`sym_data[13]` into P1), as at 1.0. Top setup at SS is +17.1 ps, on
+  `word_data[18]` into the BIST syndrome of SRAM B.
+- The ECO's hold step bounds the delay of each removed buffer by fixed
+  figures (40, 25 and 20 ps at SS, TT and FF) rather than measuring it
+  (runs/16).
+- The ID register reads 0x54585301 in both releases, so firmware tells
+  1.1 from 1.0 only by the effect of a CLEAR (doc/integration.rst section
+  12). The request limits the RTL change to the command.
+- CI remakes the 1.0 top on every landing but does not compare its hashes
+  with release 1.0's, because a replaced machine may give other bytes for
+  the same layout; `make signoff` does (`release-check`).
+- VDD_SW drops 0.888% against the top's 1.0%. A second VDD_SW bump on tiles
+  4 and 7 would lower it at the cost of a VSS bump (runs/13).
 - Top mutants catch 27 of 30 at the default draw. The survivors are answered
   by proofs (`make proofs`, not in CI) or by reasons in doc/test_plan.rst
   section 5. `~reload_busy` in `engine_open` has only an argument, no proof.
+  No mutant of either draw fell on the CLEAR lines; three hand-made copies
+  of the RTL without a part of the CLEAR each fail the packets run (runs/15).
 - Sign-off's DRC samples windows of each die, ASAP7 has no LVS deck (metal
   and vias are traced to the cells' pins), and the top traces the tiles only
   to their pins.
@@ -119,13 +204,14 @@ view serves what.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model tests, vector check, bench, coverage and mutants through sign-off, both levels from RTL to GDS, slack of the routed levels, early sign-off checks, equivalence of the final netlists |
-| `make tile top` | both levels from RTL to GDS, with the tile's views and the floorplan check |
+| `make tile top` | both levels from RTL to GDS: the tile with its views, the 1.0 top remade (`make top-start`, with the floorplan check) and the ECO top (`make top-eco`) |
+| `make release-check` | the tile and the remade 1.0 top against the files of the release 1.0 run |
 | `make signoff` | both levels to GDS, the whole sign-off of each, and every netlist check (about an hour at `SIGNOFF_JOBS=8`) |
 | `make netlist-checks` | clamps, off-on, reset, BIST, scan, SLVT and flat timing on the final netlists |
 | `make bench-verilator` | every bench run in Verilator |
 | `make equiv` | equivalence of each level's last netlist with its RTL |
 | `make handoff` | views of both final layouts for integration under `build/handoff/`, each read back, with the timer held to sign-off's slack (runs/11) |
-| `make handoff-compare` | the top's abstract and timing models of release 1.0, remade by the start build, compared with those of the ECO top (doc/integration.rst section 12) |
+| `make handoff-compare` | the top's abstract and timing models of release 1.0, remade by the start build, compared with those of the ECO top (doc/integration.rst section 13) |
 | `make proofs` | the formal proofs that answer mutant survivors (not in CI, about 20 minutes) |
 | `signoff run signoff/txs_tile.toml` | the whole sign-off of a level |
 
