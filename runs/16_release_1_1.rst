@@ -153,7 +153,14 @@ A clean clone of commit 683dd19, with an empty ``build/``, ran
 both levels built (the tile, the 1.0 top, the ECO top), SIGNOFF PASS for
 ``txs_tile`` and for ``txs_top``, and every own check passing. Release 1.1
 is commit 66b827c, which adds only the ``runs/signoff.csv`` of that run.
-Excerpts are in ``runs/16_signoff_excerpt.txt``.
+Excerpts are in ``runs/16_signoff_excerpt.txt``. On commit 66b827c,
+``signoff run --release`` passed for ``txs_tile`` (``--out
+build/release_tile``; the main bench alone caught 29 of 30 and 17 of 20
+mutants) and for ``txs_top`` (``--out build/release_top``; 27 and 17, with
+``frozen`` passing). ``make handoff`` wrote the views of the ECO top, whose
+manifest names 66b827c, and read back all 20 worst slacks of both levels
+within 0.08 ps of sign-off. ``make handoff-compare`` found the abstract LEF
+equal and the Liberty changes of integration notes section 13.
 
 The worst slack of the top by mode and corner, in sign-off, before and
 after:
@@ -199,6 +206,9 @@ of 1.0, because the ECO adds no register.
 - Only the top's abstract and Liberty were compared with 1.0's
   (``make handoff-compare``, integration notes section 13). The 1.0 views
   were not read back against a sign-off of the start build.
+- The second draws (``--seed 2``) of the DRC windows were not taken on the
+  release 1.1 layouts; the mutants' second draw is that of run 15, on the
+  same RTL and bench.
 - The hold step's bounds on buffer delay are fixed figures that cover the
   BUFx2 cells that the repair used, not a measured delay of each buffer.
 - DRC is sampled as at 1.0, and the window draw is sign-off's.
