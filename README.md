@@ -61,7 +61,7 @@ A clean clone of commit 683dd19, with an empty `build/`, ran
 `make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8` in 45 minutes: SIGNOFF
 PASS for `txs_tile` and for `txs_top`, and every own check passing, the
 release check among them. Commit 66b827c adds only the `runs/signoff.csv`
-that this run wrote. On that commit `signoff run --release` passed for both levels (own `--out` each; the tile's main bench alone caught 29 and 17 mutants, the top's 27 and 17), and `make handoff` rebuilt the views from the ECO database and read each back within 0.08 ps of sign-off's slack. CI (`make ci`) passed on a clean clone of commit 683dd19 with an empty HOME in 21 minutes.
+that this run wrote. On that commit `signoff run --release` passed for both levels (own `--out` each; the tile's main bench alone caught 29 and 17 mutants, the top's 27 and 17), and `make handoff` rebuilt the views from the ECO database and read each back within 0.08 ps of sign-off's slack. CI (`make ci`) passed on clean clones of commit 683dd19 and of commit 98e1bb2, which adds the records and documents of the release, with an empty HOME, in 21 and 22 minutes.
 The release 1.1 column below comes from the release 1.1 run unless the
 row names another run, the release 1.0 column from the release 1.0 run of
 the next section, and the last column names the check that measured each.
