@@ -287,4 +287,163 @@ The scan flip-flop (SDFH) has only an inverting output, so a chain of odd
 length inverts its data. The top joins the tiles' chains tile to tile in
 chains 0 to 7, the north row's through the clamps, and has its own chains 8 to
 10 on clk (960 flip-flops each) and chain 11 on mgmt_clk (411). Synchronizer
-flip-flops are on no chain.
+flip-flops and the spare flip-flops of section 11 are on no chain.
+
+11 Spare cells and revision code
+================================
+
+Release 1.2 is an all-layer revision of both levels, built from RTL. Once
+its masks are made, a fix may change metal and vias only. Spare cells at
+both levels give such a fix its gates, and the revision code in the ID
+register (section 11.6) lets a metal-only fix change the value that
+firmware reads.
+
+11.1 What a fix is likely to touch
+----------------------------------
+
+At the top, the logic that decides behaviour rather than carrying data: the
+command decoder (packet decode, refusal reasons, the drop statistics), the
+status registers and their copy into the management domain, the tap engine
+(reload sequence and tap buses) and the power sequencer (handshake, waits
+and time-outs). In the tile, the tap registers (active and shadow sets, the
+swap guard) and the pre-emphasis control. The fixes that such logic needs
+are of a few kinds: invert or gate a condition, add a term to a decode,
+select between two values, delay or hold a flag by one cycle, and tie an
+input to a constant.
+
+11.2 Cluster
+------------
+
+Spare cells stand in clusters, each with the mix below, which gives every
+kind of fix in section 11.1 at least one gate. Areas are those of the kit's
+LEF.
+
+================= ===== ========= =================================================
+Cell              Count um2 each  Use in a fix
+================= ===== ========= =================================================
+INVx2             2     0.0583    invert a condition; with AO22x1, a multiplexer
+BUFx2             1     0.0729    repeat or delay a signal
+NAND2x1           1     0.0875    gate or decode
+NOR2x1            1     0.0875    gate or decode
+AND2x2            1     0.0875    gate or decode
+OR2x2             1     0.0875    gate or decode
+XNOR2x1           1     0.1750    compare; with an inverter, XOR
+AOI21x1           1     0.1166    and-or term of a decode
+OAI21x1           1     0.1166    or-and term of a decode
+AO22x1            1     0.1312    two-input multiplexer with one inverter (the kit
+                                  has no multiplexer cell)
+DFFHQNx1          2     0.2916    delay or hold a flag by one cycle
+TIELOx1           1     0.0437    drives every spare input of the cluster
+TIEHIx1           1     0.0437    a constant one for a fix
+================= ===== ========= =================================================
+
+A cluster holds 16 cells and 1.750 um2. Its cells are placed together and
+its centre is the centre of the box around them.
+
+11.3 Reach and count
+--------------------
+
+The reach of a level is the largest straight-line distance from the centre
+of one of its registers (every flip-flop but the spares themselves) to the
+centre of the nearest cluster. It is at most 20 um in the tile and 40 um in
+the top's standard-cell regions, so that a fix's new wires stay short enough
+to keep a path's timing. The number of clusters follows from the reach and
+the floorplan, not from an area quota. The flow places clusters for a reach
+4 um (tile) and 8 um (top) shorter than the limit, which leaves room for the
+spread of a cluster's cells in legalization and for registers that move
+after the spares are placed; the spare check (section 11.7) measures the
+reach on the final layout.
+
+- Tile: the clusters stand on the smallest grid of columns and rows over the
+  core whose farthest core point lies within 16 um of a grid point. The core
+  of 61.884 by 61.560 um gives 3 by 3 = 9 clusters (2 by 3 would leave its
+  corners 18.6 um away). Their 15.75 um2 are 0.41 points of the core's
+  3,809.6 um2. Release 1.1's placed tile stands at 72.2 %, so the placed tile
+  of 1.2 is expected at about 72.6 %, inside the floorplan check's band of
+  71 to 73 %.
+- Top: one cluster first at the centre of the registers of each of the
+  decoder, the status registers, the tap engine and the power sequencer,
+  moved to the nearest free place in the standard-cell rows; then one more
+  at a time, each at the register that brings the most registers within
+  32 um of a cluster, until every register is. The count comes from the run
+  (about 20 on release 1.1's placement, some 35 um2, 0.05 % of the die).
+
+11.4 Connections
+----------------
+
+- Every spare input, flip-flop D pins included, is on the cluster's
+  TIELOx1, never on a rail: the tie cell keeps the rail off the gate oxide
+  and gives a fix one net to take the input from, where a rail would have to
+  be cut. Every spare output loads nothing, so that spares add no load and
+  no wire that a fix would have to cut first.
+- Spare flip-flops are clocked from their level's clock tree: clk in the
+  tile and at the top, and mgmt_clk at the top for both flip-flops of the
+  cluster beside the power sequencer and one of the cluster beside the
+  status registers. With D tied they are timed as every register is (no
+  path ends at a constant D), hold a known value after the first clock edge,
+  and need no exclusion from sign-off's constrained and clocks checks, the
+  four-state off-on simulation or the reset check. A flip-flop with a tied
+  clock would be an unclocked register and is not used.
+- Scan: the spare flip-flops are non-scan (DFFHQNx1) and are placed after the
+  scan chains are stitched. The chains and their lengths are those of
+  release 1.1, and the floorplan check's count of scan flip-flops (cells
+  with an SI pin) on the chains is unchanged. A fix that uses a spare
+  flip-flop gives an unscanned register, whose stuck-at faults the scan test
+  then misses; the fix's record must say so.
+- Threshold voltage: RVT, that of every register and of most logic at both
+  levels. Not SLVT, which is held to its share limit and leaks most; a
+  spare idles for the life of the part, so its leakage counts and its speed
+  rarely does.
+- Supply: VDD at both levels. At the top only tiles 4 to 7 are on VDD_SW and
+  every standard-cell row is on VDD; no cluster may stand on VDD_SW, where a
+  fix would lose its state and float its outputs while the rail is off.
+- Spares are fixed once placed: their placement is FIRM after legalization,
+  and gates, tie cells and the tie nets are dont_touch from placement on, the
+  flip-flops from the clock tree on (a dont_touch flip-flop stops the tree
+  builder). No later repair moves, resizes or removes them.
+
+A later metal-only fix may change signal wires and vias from V1 and M2 up to
+the level's top routing layer (M6 in the tile, M7 at the top), and the M1 of
+the signal routes only. It keeps the cells, their places and layouts, the
+fill, the base layers and the supply grid.
+
+11.5 Scan and size
+------------------
+
+The spares add no register to the chains and no port. The tile's synthesized
+netlist, outline and pins are those of release 1.1, and so are the top's
+outline and pins.
+
+11.6 Revision code
+------------------
+
+ID[31:8] reads 0x545853 and ID[7:0] is the revision: 0x12 for release 1.2.
+Releases 1.0 and 1.1 read 0x01. The high nibble counts all-layer revisions
+and the low nibble metal sets, so a metal-only fix of 1.2 reads 0x13. Each
+of the eight revision bits is driven by a tie cell of its own (TIEHIx1 for a
+one, TIELOx1 for a zero) with its opposite placed beside it and its output
+net kept, unloaded. The RTL instantiates both cells of each bit, synthesis
+keeps them (dont_touch on the instances) and the flow keeps the cells and
+both nets (dont_touch), places the pair beside the gate that reads the bit
+and fixes them. One bit then changes by moving that gate's input from one
+tie's net to the other's, in metal alone.
+
+11.7 Checks
+-----------
+
+The spare check of the project (``make spare-check``, run by
+``make signoff`` at both levels) lists every spare cell with its master,
+place, supply and clock, and reports the count and area by type and the
+reach measured. It fails where a spare input other than a flip-flop's clock
+is not on a tie cell, a spare output has a load, a spare flip-flop's clock is
+not on a clock net of the tree, a top cluster stands on VDD_SW, a register
+lies beyond the reach, or a revision tie does not drive a gate input of its
+own in the cone of its ``mgmt_rd_data`` bit with its opposite beside it. It
+is seen to fail once on each kind of bad input: a connected spare output, a
+floating spare input and a folded revision bit.
+
+The metal-only path is shown once on a copy of the final top database
+(``make top-metal-demo``): revision bit 0 is flipped by a net edit only, the
+touched nets are routed again, a netlist simulation of the edited netlist
+reads 0x54585313, and the project's change list shows no cell added,
+removed, moved or resized. The copy is a test and is not released.
