@@ -568,6 +568,19 @@ and the wait above, with no other packet in between, DROPS reads zero on
 release 1.1 and a count of at least 1 with reason 6 on release 1.0. Opcodes
 8 to 15 stay reserved in both.
 
+From release 1.2 the low byte of ID is a revision code (interface
+specification, section 7). Release 1.2 reads 0x54585312, and a later
+metal-only fix of it changes only that byte (0x13 for the first). The
+table below gives how firmware tells the releases apart.
+
+=========== =========== ===================================================
+Release     ID          Test
+=========== =========== ===================================================
+1.0         0x54585301  CLEAR then DROPS: count of 1 or more, reason 6
+1.1         0x54585301  CLEAR then DROPS: zero
+1.2         0x54585312  ID alone
+=========== =========== ===================================================
+
 13 Release 1.1 views
 ====================
 

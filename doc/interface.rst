@@ -462,7 +462,8 @@ The register map is given below.
 ======= ============ =========================================================
 Address Name         Contents
 ======= ============ =========================================================
-0x00    ID           constant 0x54585301
+0x00    ID           [31:8] constant 0x545853; [7:0] revision, 0x12 in
+                     release 1.2 (0x01 in releases 1.0 and 1.1)
 0x01    STATUS       see the table below
 0x02    DROPS        [15:0] drop count, saturating at 65535;
                      [19:16] reason of the last drop; both zero after a
@@ -481,6 +482,12 @@ Address Name         Contents
 0x11    BIST_B_SYN0  as BIST_A_SYN0 to SYN3, for SRAM B
 to 0x14
 ======= ============ =========================================================
+
+ID[7:0] counts all-layer revisions in its high nibble and metal sets in its
+low nibble, so a metal-only fix of release 1.2 reads 0x13. Each bit comes
+from a tie cell of its own (design specification, section 11.6). Firmware
+that must run on every release reads ID[7:0]: 0x01 is release 1.0 or 1.1,
+which a CLEAR tells apart, and 0x12 or more is release 1.2 or later.
 
 The fields of STATUS are given below. Bits not listed read zero.
 
