@@ -42,7 +42,8 @@ module txs_status (
   output logic [31:0]       mgmt_rd_data
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5458_5301;
+  localparam logic [23:0] ID_NAME  = 24'h545853;
+  localparam logic [7:0]  REVISION = 8'h12;
 
   typedef struct packed {
     logic [1:0][127:0] bist_syndrome;
@@ -202,9 +203,28 @@ module txs_status (
     status_word[22]   = mgmt_copy.commanded_100g;
   end
 
+  // Revision code
+  // Each bit takes its own tie cell, with the opposite cell beside it on a
+  // kept net, so that a metal-only fix can flip the bit.
+  logic [7:0] revision;
+
+  for (genvar k = 0; k < 8; k++) begin : g_revision
+    (* keep *) logic tie_high;
+    (* keep *) logic tie_low;
+
+    TIEHIx1_ASAP7_75t_R u_tie_high (.H (tie_high));
+    TIELOx1_ASAP7_75t_R u_tie_low  (.L (tie_low));
+
+    if (REVISION[k]) begin : g_one
+      assign revision[k] = tie_high;
+    end else begin : g_zero
+      assign revision[k] = tie_low;
+    end
+  end
+
   always_comb begin
     case (mgmt_addr)
-      6'h00:   read_value = ID_VALUE;
+      6'h00:   read_value = {ID_NAME, revision};
       6'h01:   read_value = status_word;
       6'h02:   read_value = {12'd0, mgmt_copy.drop_reason, mgmt_copy.drop_count};
       6'h03:   read_value = {17'd0, mgmt_copy.shadow_present, mgmt_copy.shadow_set, 1'b0, mgmt_copy.active_present, mgmt_copy.active_set};
