@@ -102,7 +102,7 @@ export REPAIR_ONLY_CELLS       := *_ASAP7_75t_SL
 export SYNTH_LIB_FILES         := $(call corner_libs,SS,R L) $(TILE_SLOW_LIB) $(SRAM_LIB)
 export SYNTH_DONT_USE_CELLS    := $(DONT_USE_CELLS) SDF*
 export SYNTH_LEF_FILES         := $(call cell_lef,R) $(call cell_lef,L) $(TILE_LEF) $(SRAM_LEF)
-export SYNTH_KEEP_CELLS        := ref_name =~ ICG* || ref_name =~ $(CLAMP_CELL)
+export SYNTH_KEEP_CELLS        := ref_name =~ ICG* || ref_name =~ $(CLAMP_CELL) || ref_name =~ TIE*
 
 # ============================================================================
 # Floorplan
