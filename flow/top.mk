@@ -3,46 +3,26 @@
 # Flow settings and stages of the top level
 # ============================================================================
 
-# Release 1.1 is release 1.0's routed top with a functional ECO. The start
-# build remakes the 1.0 top from the 1.0 RTL, which the patch below restores
-# from the current one. The ECO build synthesizes the current RTL for the
-# equivalence checks and patches the start database.
-TOP_START_DIR                  := $(BUILD)/txs_top_1_0
-TOP_START_PATCH                := rtl/release_1_0.patch
-ifeq ($(TOP_BUILD),start)
-TOP_DIR                        := $(TOP_START_DIR)
-else
 TOP_DIR                        := $(BUILD)/txs_top
-endif
 TOP_THREADS                    := 4
 TOP_STAGES                     := synth floorplan pdn scan place timing picture check cts global-route \
-                                  detail-route finish gds final-picture sources eco-changes eco-picture
+                                  detail-route finish gds final-picture sources
 
-.PHONY: top top-start top-eco clean-top $(addprefix top-,$(TOP_STAGES)) $(addprefix top-start-,$(TOP_STAGES))
+.PHONY: top clean-top $(addprefix top-,$(TOP_STAGES))
 
 clean-top:
-	rm -rf $(BUILD)/txs_top $(TOP_START_DIR)
+	rm -rf $(TOP_DIR)
 
 ifneq ($(TOP_LEVEL),1)
 
 # The top runs in a make of its own, with its thread count pinned so that it
 # shares the machine with the tile.
-top: top-start top-eco
-
-top-start:
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) TOP_LEVEL=1 TOP_BUILD=start THREADS=$(TOP_THREADS) \
-	  top-timing top-picture top-check top-gds top-final-picture top-sources
-
-top-eco: top-start
+top:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) TOP_LEVEL=1 THREADS=$(TOP_THREADS) \
-	  top-synth top-gds top-final-picture top-eco-changes top-eco-picture
+	  top-timing top-picture top-check top-gds top-final-picture top-sources
 
 $(addprefix top-,$(TOP_STAGES)):
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) TOP_LEVEL=1 THREADS=$(TOP_THREADS) $@
-
-$(addprefix top-start-,$(TOP_STAGES)):
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) TOP_LEVEL=1 TOP_BUILD=start THREADS=$(TOP_THREADS) \
-	  $(patsubst top-start-%,top-%,$@)
 
 else
 
@@ -60,10 +40,6 @@ TOP_STAMP_DIR                  := $(TOP_DIR)/stamps
 export RTL_FILES               := $(shell $(PYTHON) scripts/design_files.py designs/txs_top.json)
 ifneq ($(.SHELLSTATUS),0)
 $(error the RTL file list of the top could not be read)
-endif
-ifeq ($(TOP_BUILD),start)
-TOP_START_SOURCE               := $(TOP_DIR)/source
-export RTL_FILES               := $(addprefix $(TOP_START_SOURCE)/,$(RTL_FILES))
 endif
 
 # ============================================================================
@@ -230,14 +206,7 @@ $(TOP_DIR)/synth.v: $(TOP_STAMP_DIR)/synth.sha
 	@$(call top_run,$(SYNTH) $(SYNTH_SCRIPT),synth)
 	@grep -h "^cells\|^registers\|^area\|^worst slack" $(REPORTS_DIR)/synth_results.txt
 
-# The 1.0 RTL is the current RTL with the patch applied, which must apply
-# exactly.
 $(TOP_STAMP_DIR)/synth.sha: FORCE
-ifeq ($(TOP_BUILD),start)
-	@rm -rf $(TOP_START_SOURCE) && mkdir -p $(TOP_START_SOURCE) && cp -r rtl $(TOP_START_SOURCE)/
-	@patch --quiet --fuzz=0 --no-backup-if-mismatch -p1 -d $(TOP_START_SOURCE) < $(TOP_START_PATCH) \
-	  || { echo "$(TOP_START_PATCH) does not apply to rtl/"; exit 1; }
-endif
 	@$(call top_stamp,$(RTL_FILES) $(TOP_SDC_INPUTS) $(SYNTH_SCRIPT) $(TILE_SLOW_LIB) $(TILE_LEF), \
 	  SYNTH SYNTH_VERSION THREADS DESIGN_NAME SYNTH_LIB_FILES SYNTH_LEF_FILES SYNTH_DONT_USE_CELLS \
 	  SYNTH_KEEP_CELLS TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT)
@@ -325,34 +294,12 @@ $(TOP_STAMP_DIR)/global_route.sha: $(TOP_DIR)/cts.odb FORCE
 	@$(call top_stamp,$< $(TOP_CORNER_INPUTS) flow/top_global_route.tcl $(SLVT_REPAIR_TCL), \
 	  $(TOP_CORNER_SETTINGS) ROUTE_ADJUSTMENT HOLD_MARGIN FILL_CELLS)
 
-ifeq ($(TOP_BUILD),start)
 $(TOP_DIR)/route.odb: $(TOP_STAMP_DIR)/route.sha
 	@$(call top_run,$(PNR) flow/top_detail_route.tcl,detail_route)
 	@cat $(REPORTS_DIR)/route_summary.txt
 
 $(TOP_STAMP_DIR)/route.sha: $(TOP_DIR)/global_route.odb FORCE
 	@$(call top_stamp,$< $(TOP_CORNER_INPUTS) flow/top_detail_route.tcl $(RCX_RULES),$(TOP_CORNER_SETTINGS))
-
-else
-
-# ----------------------------------------------------------------------------
-# Functional ECO on the routed start
-# ----------------------------------------------------------------------------
-# The ECO takes the final database of the start build, with its extracted
-# wires for the paths before the change, and writes the routed database of
-# this build. The bump file of the power grid comes with it.
-export ECO_START_DIR           := $(TOP_START_DIR)
-
-$(TOP_DIR)/route.odb: $(TOP_STAMP_DIR)/eco.sha
-	@$(call top_run,$(PNR) flow/top_eco.tcl,eco)
-	@cp $(TOP_START_DIR)/bumps.toml $(TOP_DIR)/bumps.toml
-	@cat $(REPORTS_DIR)/eco_cells.txt $(REPORTS_DIR)/route_summary.txt
-
-$(TOP_STAMP_DIR)/eco.sha: $(TOP_START_DIR)/final.odb FORCE
-	@$(call top_stamp,$< $(TOP_START_DIR)/route.spef $(TOP_START_DIR)/bumps.toml $(TOP_CORNER_INPUTS) \
-	  flow/top_eco.tcl $(RCX_RULES),$(TOP_CORNER_SETTINGS) ECO_START_DIR)
-
-endif
 
 # ----------------------------------------------------------------------------
 # Final database, GDS and picture
@@ -385,21 +332,6 @@ $(REPORTS_DIR)/final.png: $(TOP_STAMP_DIR)/final_picture.sha
 
 $(TOP_STAMP_DIR)/final_picture.sha: $(TOP_DIR)/final.def FORCE
 	@$(call top_stamp,$< flow/top_picture.tcl,TECH_LEF LAYOUT_LEF_FILES)
-
-# ----------------------------------------------------------------------------
-# Cells and nets changed by the ECO
-# ----------------------------------------------------------------------------
-top-eco-changes: $(TOP_DIR)/final.def
-	@$(PYTHON) scripts/eco_changes.py --list $(TOP_START_DIR)/final.def $< > $(REPORTS_DIR)/eco_changes_list.txt
-	@$(PYTHON) scripts/eco_changes.py $(TOP_START_DIR)/final.def $< | tee $(REPORTS_DIR)/eco_changes.txt
-
-top-eco-picture: $(REPORTS_DIR)/eco.png
-
-$(REPORTS_DIR)/eco.png: $(TOP_STAMP_DIR)/eco_picture.sha
-	@$(call top_run,QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit flow/top_eco_picture.tcl,eco_picture)
-
-$(TOP_STAMP_DIR)/eco_picture.sha: $(TOP_DIR)/final.def FORCE
-	@$(call top_stamp,$< flow/top_eco_picture.tcl,TECH_LEF LAYOUT_LEF_FILES)
 
 # ----------------------------------------------------------------------------
 # Supply sources of sign-off

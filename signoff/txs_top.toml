@@ -17,18 +17,6 @@ def   = "build/txs_top/final.def"
 gds   = "build/txs_top/final.gds"
 
 # ============================================================================
-# Frozen layout
-# ============================================================================
-# Release 1.1 is the routed top of release 1.0 with a functional ECO, and
-# the start build remakes that top from the 1.0 RTL. The ECO adds no
-# register, so the clock tree is kept too.
-[frozen]
-start  = "build/txs_top_1_0/final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["hold17307", "hold19370", "hold19497", "hold19502", "hold19542", "hold19693", "hold19694"]
-reason = "hold buffers that served only the P1 flags, taken out by the ECO where every path through them keeps 30 ps of hold at each corner, to give setup at SS back on the symbol paths"
-
-# ============================================================================
 # Modes
 # ============================================================================
 

@@ -33,10 +33,10 @@ ci-flow:
 ci-slack: ci-flow
 	$(MAKE) slack-check
 
-# Constraints and taps of the placed tile and of the top after its ECO
+# Constraints and taps of both placed levels
 ci-early: ci-flow
 	$(SIGNOFF) run signoff/txs_tile.toml --early $(BUILD)/txs_tile/place.def -j $(CI_JOBS)
-	$(SIGNOFF) run signoff/txs_top.toml --early $(BUILD)/txs_top/final.def -j $(CI_JOBS)
+	$(SIGNOFF) run signoff/txs_top.toml --early $(BUILD)/txs_top/place.def -j $(CI_JOBS)
 
 # Last netlists of both levels
 ci-equiv: ci-flow

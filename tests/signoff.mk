@@ -9,15 +9,17 @@ SIGNOFF_LOG_DIR        := $(SIGNOFF_OUT)/logs
 SIGNOFF_VERDICTS       := $(SIGNOFF_LOG_DIR)/verdicts.txt
 SIGNOFF_JOBS           := 4
 SIGNOFF_FLAGS          :=
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from both runs.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from both runs, and
+# RELEASE_RECORD=1 writes the release's hashes in place of the release check.
 SIGNOFF_OWN_CHECKS     := netlist-clamps netlist-slvt netlist-offon netlist-reset-x netlist-bist netlist-scan \
-                          netlist-timing equiv slack-check top-start-check top-start-sources release-check
+                          netlist-timing equiv slack-check top-check top-sources \
+                          $(if $(RELEASE_RECORD),release-record,release-check)
 
 # Steps run through this name, not through MAKE, so that "make -n signoff"
 # lists them without starting the long runs.
 SIGNOFF_MAKE            = $(MAKE) --no-print-directory
 
-.PHONY: signoff signoff-build release-check
+.PHONY: signoff signoff-build release-check release-record
 
 # ============================================================================
 # Steps
@@ -58,17 +60,25 @@ signoff: signoff-build
 	  echo "signoff: no step failed"
 
 # ============================================================================
-# Release 1.0 rebuilt
+# Release 1.2 rebuilt
 # ============================================================================
-# The tile and the start build of the top must equal release 1.0 byte for
-# byte. The list holds sha256sum's lines for the files of the release run
-# of commit ca6b495, with paths in the build folder; the tile's netlist is
-# the one that the tile's sign-off run writes. The check is first seen to
-# fail on a copy of the list with one hash changed.
-RELEASE_SUMS           := runs/release_1_0.sha256
-RELEASE_CHECK_DIR      := $(SIGNOFF_OUT)/release_1_0
+# A rebuild must equal the release run byte for byte before a metal-only fix
+# starts from it. The record holds sha256sum's lines for the synthesized
+# netlists, final DEFs, databases and GDS of both levels, with paths in the
+# build folder. The check is first seen to fail on a copy of the record with
+# one hash changed, and fails where there is no record.
+RELEASE_SUMS           := runs/release_1_2.sha256
+RELEASE_FILES          := $(foreach level,txs_tile txs_top,$(addprefix $(level)/,synth.v final.def final.odb final.gds))
+RELEASE_CHECK_DIR      := $(SIGNOFF_OUT)/release_1_2
+
+release-record:
+	@cd $(BUILD) && sha256sum $(RELEASE_FILES) > $(abspath $(RELEASE_SUMS))
+	@echo "release record: $(RELEASE_SUMS) written for $(words $(RELEASE_FILES)) files, not compared in this run"
 
 release-check:
+	@test -s $(RELEASE_SUMS) || { echo "FAIL no release record $(RELEASE_SUMS)"; exit 1; }
+	@test $$(wc -l < $(RELEASE_SUMS)) -eq $(words $(RELEASE_FILES)) \
+	  || { echo "FAIL $(RELEASE_SUMS) does not list the $(words $(RELEASE_FILES)) release files"; exit 1; }
 	@mkdir -p $(RELEASE_CHECK_DIR)
 	@head -n 1 $(RELEASE_SUMS) | awk '{ print (substr($$1, 1, 1) == "0" ? "1" : "0") substr($$1, 2) "  " $$2 }' \
 	  > $(RELEASE_CHECK_DIR)/changed.sha256
