@@ -213,7 +213,13 @@ is the release's survivor with the argument of the same section.
 ============
 
 The gate-level runs of sign-off (``gatesim``), equivalence and the layout
-checks were not run, because the ECO and its netlist belong to the lead.
+checks were not run here. This run covers the CLEAR command in the
+specification, the model, the RTL and the bench, and release 1.1's netlist
+did not exist yet: it is made by the functional ECO of run 16 on the
+routed top of release 1.0. Those checks belong to the netlist that the
+ECO makes, and run 16 ran them on it (section 16.5: ``gatesim``,
+``equiv`` and ``rtl`` of sign-off, and every netlist check of the
+project in the release run).
 The whole sign-off of the top with ``--release`` was not run. The tile is
 unchanged and was not run. The bound of 16 ``mgmt_clk`` cycles for a read is
 checked only through the bench's rule of reading 20 cycles after a change,
