@@ -14,7 +14,10 @@ The plan was reviewed twice against the requirements alone, by working
 concrete cases through it. Every finding below held for the plan as it stood
 and has its fix in the interface specification or the design specification.
 The last column names the bench run (section 2 of the test plan) or the
-implementation run that covers it.
+implementation run that covers it. The spare-cell plan of release 1.2
+(design specification section 11) was reviewed in the same way, by working
+concrete cases through it, and its findings from DR-22 on wait for their
+fixes in the plan.
 
 2 Findings
 ==========
@@ -81,4 +84,144 @@ DR-15 high     One WRITE after a BIST sets the    One valid bit per SRAM word. T
 DR-16 high     A LOAD right after a SWAP sends    The tap buses stay busy 12 cycles     bench run ``packets``
                beats while the shadow refuses     after a SWAP, for host loads and the
                writes, so they are lost.          return's shadow load alike.
+DR-17 high     A quota of 1 % of cell area gives  The cluster count follows from the    ``make top-check`` (tile
+               16 tile clusters of about 2 um2    reach. Nine tile clusters of          utilization in the band)
+               and puts the placed tile at about  1.750 um2 put the placed tile at      and ``make spare-check``
+               73.0 %, on the upper edge of the   about 72.6 %.                         (reach)
+               floorplan check's band of 71 to
+               73 %, with no room left for
+               repair.
+DR-18 high     Spare flip-flops with a tied clock Spare flip-flops are clocked from the CI's
+               are unclocked registers. CI's      tree of their level with D tied, so   ``signoff run --early`` on
+               ``signoff run --early`` fails      they are timed and known after the    both placed levels,
+               ``constrained``, and the off-on    first edge.                           ``constrained`` and
+               simulation leaves them unknown.                                          ``clocks`` in the whole
+                                                                                        run,
+                                                                                        ``make netlist-offon``,
+                                                                                        ``make netlist-reset-x``
+                                                                                        and the clock trace of
+                                                                                        ``make spare-check``
+DR-19 high     The scan swap converts every       Spare flip-flops are non-scan         ``make top-check`` (N of
+               register and the stitchers take    (DFFHQNx1) and are placed after the   N) and
+               every cell with an SI pin, so      chains are stitched.                  ``make netlist-scan``
+               spare scan flip-flops trip "N of N                                       (flush through every
+               scan flops on the chains" or join                                        chain, lengths unchanged)
+               the chains with live SI and SE.
+DR-20 high     Synthesis can fold the constant of The spare check traces each revision  ``make spare-check`` (seen
+               a revision tie into the read       tie to a gate input of its own in the to fail on a folded bit)
+               multiplexer, and nothing would     cone of its ``mgmt_rd_data`` bit, and and
+               show that the bit can still be     a demonstration edit flips one bit.   ``make top-metal-demo``
+               changed in metal alone.                                                  (bit 0 flipped by a net
+                                                                                        edit, netlist simulation
+                                                                                        reads 0x54585313, no cell
+                                                                                        changed)
+DR-21 medium   Dropping the 1.0 start build       ``[frozen]`` goes with the start      ``make signoff`` steps
+               leaves ``[frozen] start`` unbuilt, build. ``make top-check`` and         top-check, top-sources and
+               takes the floorplan and source     ``make top-sources`` run in the 1.2   release-check (seen to
+               checks out of their build and      top build, and ``make release-check`` fail on a changed hash)
+               leaves no byte record of the 1.2   compares a rebuild with
+               base.                              ``runs/release_1_2.sha256``.
+DR-22 high     A spare flip-flop hung on the      Spare flip-flops take the ungated     ``make spare-check``
+               clock net of its nearest register  root of ``clk`` or ``mgmt_clk``. The  (clock traced to the
+               passes the spare check, which      spare check traces each spare clock   port), seen to fail on a
+               accepts any clock net of the tree. pin to its port through buffers and   copy with one spare
+               On the placed 1.2 top 1,350 of     inverters alone and fails on any      flip-flop on the output of
+               3,317 registers sit behind seven   other cell on the way.                ``u_upper_clock_gate``
+               clock gates (the status copy on
+               ``mgmt_clk`` among them), 527 of
+               2,459 in the tile behind ten, and
+               tiles 4 to 7 are clocked through
+               ``u_upper_clock_gate``. A fix
+               flip-flop there is clocked only
+               while its gate is open, and behind
+               the gate of tiles 4 to 7 not at
+               all in 100G.
+DR-23 high     A fix that holds the synchronized  The reach of flip-flops is measured   ``make spare-check``
+               regulator acknowledge one more     by clock. Every register lies within  (reach of flip-flops by
+               ``mgmt_clk`` cycle. Only the       the reach of a spare flip-flop on its clock, reported and judged
+               sequencer and status clusters have own clock, and a cluster that serves  for each clock)
+               ``mgmt_clk`` flip-flops, but on    registers of both clocks carries one
+               the placed 1.2 top                 flip-flop of each.
+               ``u_power_seq.u_sync_ack`` and
+               ``u_mgmt_reset_sync`` stand at the
+               south edge, 62 to 115 um from the
+               centres of those groups. The reach
+               counts any cluster, so the check
+               passes.
+DR-24 high     On the placed 1.2 top, which has   The 16 revision cells and their nets  ``make spare-check`` (a
+               no spares yet, the placement       are dont_touch from the floorplan on, tie of its own for each
+               repair took out four revision ties ahead of the first repair (this needs bit, the pair and the
+               as redundant. Bits 3, 5, 6 and 7   DR-25). Each pair is placed after the reader within 2 um), seen
+               now read the TIELOx1 of bit 2,     last legalization of the place stage, to fail on that placed top
+               which drives five inverters, and   within 2 um of its reader, and fixed.
+               global placement left the unloaded The tie cells of the spare clusters
+               opposites at the die centre, 135   are dont_touch from their insertion
+               to 145 um from their readers.      for the same reason.
+               Section 11.6 gives no stage for
+               the dont_touch and no distance for
+               "beside".
+DR-25 high     The place and timing stages of the Clamp nets are found from the outputs ``make top`` with the
+               top take every dont_touch net for  of the switched tiles to the clamp    revision and spare tie
+               a clamp net. Placement fails on a  cell, as the clamp check of the later nets dont_touch, and the
+               net made dont_touch before it that stages already finds them, and never  placed summary's count of
+               is not one tile pin and one clamp, from dont_touch.                      400 clamp nets
+               and the timing stage reads two
+               pins of each, so the unloaded
+               opposite of a revision bit (one
+               pin) stops it and a spare tie net
+               is measured as a clamp.
+DR-26 high     A metal set that uses a NAND2x1 of A committed list names the spares     ``make spare-check`` on
+               a cluster gives it a load and      that each metal set uses. The check   the copy of
+               inputs off the tie, and a flipped  judges listed spares as logic and     ``make top-metal-demo``
+               revision bit reads the other tie.  leaves them out of the reach and the  (passes with the list,
+               The spare check fails on both, so  count, and takes the expected         fails without it)
+               no metal set can pass              revision from the parameter REVISION
+               ``make signoff``, and the reach    of the RTL.
+               still counts the spares that the
+               set used.
+DR-27 medium   A fix on a 1.35 GHz path through a Section 11.3 states the delay of a    ``make spare-check``
+               spare at the reach. From the kit's spare at the reach as a budget. The   (slack by cluster) and one
+               tables at SS and the platform's    spare check reports, for each         spare gate put into a
+               wire estimate of 0.173 fF/um, a    cluster, the worst setup slack of the timed path on the
+               NAND2x1 placed 40 um from its      registers that it serves, so that fix demonstration copy and
+               source and its load adds about     sites without that budget are known   judged by the ``slack``
+               90 ps against a gate beside them,  before the masks are made.            check of sign-off
+               and about 40 ps at the tile's
+               20 um. The routed levels of
+               release 1.1 keep +15.5 ps (tile)
+               and +17.1 ps (top), and a spare
+               cannot be upsized in metal.
+DR-28 medium   Spare flip-flops are not           Spares are inserted at the end of the ``make spare-check``, seen
+               dont_touch until the tree is       place stage, after its repair, and    to fail on a copy with one
+               built, while the placement repair  the spare check fails on any spare    spare swapped to SLVT
+               resizes and swaps the threshold    whose master differs from section
+               voltage of cells on paths that     11.2.
+               meet (2,812 swaps on the placed
+               1.2 top). The spare check lists
+               each master but does not fail on
+               one other than the RVT cell of
+               section 11.2.
+DR-29 medium   The demonstration edit routes the  The demonstration keeps the fill in   ``make top-metal-demo``,
+               touched nets again. The router     place and passes only with no fill    seen to fail on a copy
+               also moves neighbouring wires and  change, no difference from the        with one filler moved
+               clock trunks, and a route that     released GDS on any layer below V1 or
+               first takes the fill out can put   on the supply grid, and the edited
+               it back elsewhere. The change list copy timed again with no negative
+               counts fill apart and compares no  slack.
+               layer, so "no cell changed" holds
+               while base layers change.
+DR-30 low      Section 11.6 counts all-layer      0x12 marks the base of release 1.2.   interface section 7 and
+               revisions in the high nibble and   Each metal set adds one to the low    the model's test of the
+               metal sets in the low nibble. By   nibble (0x13 to 0x1F, as many bits    revision field
+               that rule 0x12 means one all-layer flipping as the value needs), the
+               revision with two metal sets,      next all-layer revision starts at
+               which release 1.2 is not, and a    0x20, and firmware tells releases
+               later release 1.3 read as 0x13     apart by ID[7:4].
+               could not be told from a metal set
+               of 1.2.
+DR-31 low      Section 11.2 gives 16 cells a      A cluster holds 15 cells.             ``make spare-check``
+               cluster, but its table lists 15,                                         (count by type against
+               whose area is the 1.750 um2 given.                                       section 11.2)
+               A count by type held to 16 fails
+               on every cluster.
 ===== ======== ================================== ===================================== ==========================
