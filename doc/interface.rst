@@ -483,11 +483,12 @@ Address Name         Contents
 to 0x14
 ======= ============ =========================================================
 
-ID[7:0] counts all-layer revisions in its high nibble and metal sets in its
-low nibble, so a metal-only fix of release 1.2 reads 0x13. Each bit comes
-from a tie cell of its own (design specification, section 11.6). Firmware
-that must run on every release reads ID[7:0]: 0x01 is release 1.0 or 1.1,
-which a CLEAR tells apart, and 0x12 or more is release 1.2 or later.
+ID[7:0] is 0x12 for release 1.2. Each metal-only fix of it adds one to the
+low nibble (0x13 to 0x1F), and the next all-layer revision starts at 0x20,
+so ID[7:4] names the all-layer base. Each bit comes from a tie cell of its
+own (design specification, section 11.6). Firmware that must run on every
+release reads ID[7:0]: 0x01 is release 1.0 or 1.1, which a CLEAR tells
+apart, and 0x12 or more is release 1.2 or later.
 
 The fields of STATUS are given below. Bits not listed read zero.
 

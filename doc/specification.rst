@@ -337,7 +337,7 @@ TIELOx1           1     0.0437    drives every spare input of the cluster
 TIEHIx1           1     0.0437    a constant one for a fix
 ================= ===== ========= =================================================
 
-A cluster holds 16 cells and 1.750 um2. Its cells are placed together and
+A cluster holds 15 cells and 1.750 um2. Its cells are placed together and
 its centre is the centre of the box around them.
 
 11.3 Reach and count
@@ -346,8 +346,10 @@ its centre is the centre of the box around them.
 The reach of a level is the largest straight-line distance from the centre
 of one of its registers (every flip-flop but the spares themselves) to the
 centre of the nearest cluster. It is at most 20 um in the tile and 40 um in
-the top's standard-cell regions, so that a fix's new wires stay short enough
-to keep a path's timing. The number of clusters follows from the reach and
+the top's standard-cell regions. For flip-flops it is measured by clock:
+every register lies within the reach of a cluster with a spare flip-flop on
+its own clock, so that a fix that delays a flag by a cycle stays in its
+domain. The number of clusters follows from the reach and
 the floorplan, not from an area quota. The flow places clusters for a reach
 4 um (tile) and 8 um (top) shorter than the limit, which leaves room for the
 spread of a cluster's cells in legalization and for registers that move
@@ -367,6 +369,14 @@ reach on the final layout.
   at a time, each at the register that brings the most registers within
   32 um of a cluster, until every register is. The count comes from the run
   (about 20 on release 1.1's placement, some 35 um2, 0.05 % of the die).
+  A cluster with registers of both clocks within 32 um carries one spare
+  flip-flop on each clock, otherwise both on the one clock.
+
+A spare gate adds its own delay and the wire to and from the cluster. From
+the kit's tables at SS and the platform's wire estimate, a NAND2x1 placed
+40 um from its source and load adds about 90 ps against a gate beside them,
+and about 40 ps at 20 um. A fix on a path with less slack than that needs a
+nearer cluster or is not possible in metal, and its record must time it.
 
 11.4 Connections
 ----------------
@@ -376,10 +386,12 @@ reach on the final layout.
   and gives a fix one net to take the input from, where a rail would have to
   be cut. Every spare output loads nothing, so that spares add no load and
   no wire that a fix would have to cut first.
-- Spare flip-flops are clocked from their level's clock tree: clk in the
-  tile and at the top, and mgmt_clk at the top for both flip-flops of the
-  cluster beside the power sequencer and one of the cluster beside the
-  status registers. With D tied they are timed as every register is (no
+- Spare flip-flops are clocked from the ungated root of their level's
+  clock tree, reached from the clock port through buffers and inverters
+  alone, never behind a clock gate (a gated branch runs only while its gate
+  is open, and the branch of tiles 4 to 7 stops in 100G). The tile's spares
+  take clk, and the top's take clk or mgmt_clk as section 11.3 gives. With D
+  tied they are timed as every register is (no
   path ends at a constant D), hold a known value after the first clock edge,
   and need no exclusion from sign-off's constrained and clocks checks, the
   four-state off-on simulation or the reset check. A flip-flop with a tied
@@ -397,10 +409,14 @@ reach on the final layout.
 - Supply: VDD at both levels. At the top only tiles 4 to 7 are on VDD_SW and
   every standard-cell row is on VDD; no cluster may stand on VDD_SW, where a
   fix would lose its state and float its outputs while the rail is off.
-- Spares are fixed once placed: their placement is FIRM after legalization,
-  and gates, tie cells and the tie nets are dont_touch from placement on, the
-  flip-flops from the clock tree on (a dont_touch flip-flop stops the tree
-  builder). No later repair moves, resizes or removes them.
+- Spares are created after the timing-driven global placement, ahead of the
+  placement repair, and fixed once placed: their placement is FIRM after
+  legalization, gates, tie cells and the tie nets are dont_touch from their
+  creation, and the flip-flops from global routing on (a dont_touch
+  flip-flop stops the tree builder). No later repair moves, resizes or
+  removes them, and the spare check fails on any spare whose master is not
+  that of section 11.2, so that a swap of size or threshold voltage cannot
+  pass unseen.
 
 A later metal-only fix may change signal wires and vias from V1 and M2 up to
 the level's top routing layer (M6 in the tile, M7 at the top), and the M1 of
@@ -418,15 +434,19 @@ outline and pins.
 ------------------
 
 ID[31:8] reads 0x545853 and ID[7:0] is the revision: 0x12 for release 1.2.
-Releases 1.0 and 1.1 read 0x01. The high nibble counts all-layer revisions
-and the low nibble metal sets, so a metal-only fix of 1.2 reads 0x13. Each
+Releases 1.0 and 1.1 read 0x01. Each metal-only fix of release 1.2 adds one
+to the low nibble (0x13 to 0x1F), flipping as many bits as the new value
+needs, and the next all-layer revision starts at 0x20, so ID[7:4] names the
+all-layer base. Each
 of the eight revision bits is driven by a tie cell of its own (TIEHIx1 for a
 one, TIELOx1 for a zero) with its opposite placed beside it and its output
 net kept, unloaded. The RTL instantiates both cells of each bit, synthesis
 keeps them (dont_touch on the instances) and the flow keeps the cells and
-both nets (dont_touch), places the pair beside the gate that reads the bit
-and fixes them. One bit then changes by moving that gate's input from one
-tie's net to the other's, in metal alone.
+both nets dont_touch from before the placement repair, which would otherwise
+merge the ties of equal value into one. The flow places the used tie within
+5 um of the gate that reads the bit and the opposite within 1.5 um of the
+used tie, and fixes both. One bit then changes by moving that gate's input
+from one tie's net to the other's, in metal alone.
 
 11.7 Checks
 -----------
@@ -434,13 +454,18 @@ tie's net to the other's, in metal alone.
 The spare check of the project (``make spare-check``, run by
 ``make signoff`` at both levels) lists every spare cell with its master,
 place, supply and clock, and reports the count and area by type and the
-reach measured. It fails where a spare input other than a flip-flop's clock
-is not on a tie cell, a spare output has a load, a spare flip-flop's clock is
-not on a clock net of the tree, a top cluster stands on VDD_SW, a register
-lies beyond the reach, or a revision tie does not drive a gate input of its
-own in the cone of its ``mgmt_rd_data`` bit with its opposite beside it. It
-is seen to fail once on each kind of bad input: a connected spare output, a
-floating spare input and a folded revision bit.
+reach measured, by clock for the flip-flops. It fails where a spare input
+other than a flip-flop's clock is not on a tie cell, a spare output has a
+load, a spare flip-flop's clock is not on the ungated root of a clock, a
+spare's master is not that of section 11.2, a top cluster stands on VDD_SW,
+a register lies beyond the reach, or a revision tie does not drive a gate
+input of its own in the cone of its ``mgmt_rd_data`` bit with its opposite
+beside it. It is seen to fail once on each kind of bad input: a connected
+spare output, a floating spare input and a folded revision bit. A metal set
+lists the spares that it uses in ``flow/spares_used.txt`` (empty in release
+1.2), which the check judges as logic and leaves out of the mix and the
+reach, and the check takes the expected revision from the parameter
+REVISION of the RTL.
 
 The metal-only path is shown once on a copy of the final top database
 (``make top-metal-demo``): revision bit 0 is flipped by a net edit only, the
