@@ -51,6 +51,10 @@ def main():
     parser.add_argument("start")
     parser.add_argument("final")
     parser.add_argument("--list", action="store_true", help="name every changed cell and net")
+    parser.add_argument("--metal-only", action="store_true",
+                        help="fail unless every cell, fill included, keeps its master and place and every net stays")
+    parser.add_argument("--repinned", nargs="+", metavar="NET",
+                        help="with --metal-only, the nets whose pins must have changed, and no others")
     args = parser.parse_args()
 
     start_text = open(args.start).read()
@@ -96,6 +100,20 @@ def main():
                              ("rerouted", rerouted)]:
             for name in names:
                 print(f"{label:10s} {name}")
+
+    # Metal-only verdict
+    if args.metal_only:
+        faults = [("cells added", added), ("cells removed", removed), ("cells resized", resized),
+                  ("cells moved", moved), ("nets new", new_nets), ("nets removed", lost_nets)]
+        if args.repinned:
+            faults += [("nets with changed pins not given", sorted(set(repinned) - set(args.repinned))),
+                       ("nets given without changed pins", sorted(set(args.repinned) - set(repinned)))]
+        faults = [(label, names) for label, names in faults if names]
+        for label, names in faults:
+            print(f"FAIL metal only: {len(names)} {label}, first {names[0]}")
+        if faults:
+            sys.exit(1)
+        print(f"PASS metal only: no cell changed, fill included, {len(repinned)} nets with changed pins")
 
 
 if __name__ == "__main__":
