@@ -15,6 +15,7 @@ include tests/netlist.mk
 include tools/netlist_sim.mk
 include tests/metal_demo.mk
 include tests/ci.mk
+include tests/spares.mk
 include tests/signoff.mk
 include formal/proofs.mk
 
