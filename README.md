@@ -208,6 +208,7 @@ view serves what.
 | `make release-check` | the tile and the remade 1.0 top against the files of the release 1.0 run |
 | `make signoff` | both levels to GDS, the whole sign-off of each, and every netlist check (about an hour at `SIGNOFF_JOBS=8`) |
 | `make netlist-checks` | clamps, off-on, reset, BIST, scan, SLVT and flat timing on the final netlists |
+| `make spare-check` | spare cells and revision ties of both final databases (doc/specification.rst section 11.7), with reports in `build/<level>/reports/spares_check.txt` |
 | `make bench-verilator` | every bench run in Verilator |
 | `make equiv` | equivalence of each level's last netlist with its RTL |
 | `make handoff` | views of both final layouts for integration under `build/handoff/`, each read back, with the timer held to sign-off's slack (runs/11) |
