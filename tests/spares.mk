@@ -8,14 +8,17 @@
 .PHONY: spare-check top-spare-check
 
 # ============================================================================
-# Limits
+# Limits and inputs
 # ============================================================================
-# Reach in um, from a register's centre to the nearest cluster centre
+# Reach in um, from a register's centre to the nearest cluster centre. A
+# metal set lists the spares that it uses, and the revision code is the
+# RTL's REVISION parameter.
 SPARE_REACH_TILE               := 20
 SPARE_REACH_TOP                := 40
 SPARE_CLOCKS_TILE              := clk
 SPARE_CLOCKS_TOP               := clk mgmt_clk
-REVISION_CODE                  := 0x12
+SPARE_USED                     := flow/spares_used.txt
+REVISION_RTL                   := rtl/txs_status.sv
 
 # ============================================================================
 # Check of one level
@@ -24,17 +27,22 @@ REVISION_CODE                  := 0x12
 # fixture and must fail on the line given here. The real check runs even
 # when a bad copy could not be made, so that its report is written, and the
 # target then fails.
-SPARE_FAULTS_TILE              := output input
-SPARE_FAULTS_TOP               := output input revision
+SPARE_FAULTS_TILE              := output input gated slvt
+SPARE_FAULTS_TOP               := output input revision gated slvt
 SPARE_CAUGHT_output            := ^FAIL spare output .* fault_load/
 SPARE_CAUGHT_input             := ^FAIL spare input .*: floating$$
 SPARE_CAUGHT_revision          := ^FAIL revision bit 0: .* drives 0 loads
+SPARE_CAUGHT_gated             := ^FAIL spare clock .*: behind clock gate
+SPARE_CAUGHT_slvt              := ^FAIL spare .* is [A-Za-z0-9]*_ASAP7_75t_SL, not a master
 SPARE_LABEL_output             := connected spare output
 SPARE_LABEL_input              := floating spare input
 SPARE_LABEL_revision           := folded revision bit
+SPARE_LABEL_gated              := gated spare clock
+SPARE_LABEL_slvt               := spare swapped to SLVT
 
-# $(1) level folder, $(2) level, $(3) reach, $(4) clock ports, $(5) revision code
-spare_env                       = SPARE_LEVEL=$(2) SPARE_REACH=$(3) SPARE_CLOCKS='$(4)' REVISION_CODE=$(5)
+# $(1) level folder, $(2) level, $(3) reach, $(4) clock ports, $(5) RTL of the revision code
+spare_env                       = SPARE_LEVEL=$(2) SPARE_REACH=$(3) SPARE_CLOCKS='$(4)' SPARE_USED=$(SPARE_USED) \
+                                  REVISION_RTL=$(5)
 
 # $(1) to $(5) as above, $(6) fault
 spare_fault                     = skip=; SPARE_DATABASE=$(1)/final.odb SPARE_FAULT=$(6) \
@@ -68,7 +76,7 @@ spare_check                     = mkdir -p $(1)/check; failed=; \
 ifeq ($(TOP_LEVEL),1)
 
 top-spare-check:
-	@$(call spare_check,$(TOP_DIR),txs_top,$(SPARE_REACH_TOP),$(SPARE_CLOCKS_TOP),$(REVISION_CODE),$(SPARE_FAULTS_TOP))
+	@$(call spare_check,$(TOP_DIR),txs_top,$(SPARE_REACH_TOP),$(SPARE_CLOCKS_TOP),$(REVISION_RTL),$(SPARE_FAULTS_TOP))
 
 else ifdef DESIGN
 
