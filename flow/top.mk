@@ -312,16 +312,19 @@ $(TOP_STAMP_DIR)/finish.sha: $(TOP_DIR)/route.odb FORCE
 
 # KLayout finds the LEF files from the folder of the DEF, so the technology
 # file is written with paths relative to it.
+top_stream = mkdir -p $(dir $(2))objects \
+             && $(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
+             --output $(dir $(2))objects/klayout.lyt --lef-files $(TECH_LEF) $(LAYOUT_LEF_FILES) \
+             --reference-dir $(dir $(1)) \
+             && GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN_NAME) \
+             -rd in_def=$(1) -rd in_files='$(TOP_GDS_FILES)' -rd seal_file= \
+             -rd out_file=$(2) -rd tech_file=$(dir $(2))objects/klayout.lyt -rd layer_map= \
+             -r $(FLOW_HOME)/util/def2stream.py
+stream_notes = grep -h "^\[INFO\] All LEF\|^\[WARNING\] LEF Cell\|^\[INFO\] No orphan" $(1)
+
 $(TOP_DIR)/final.gds: $(TOP_STAMP_DIR)/gds.sha
-	@mkdir -p $(TOP_DIR)/objects
-	@$(call top_run,$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
-	  --output $(TOP_DIR)/objects/klayout.lyt --lef-files $(TECH_LEF) $(LAYOUT_LEF_FILES) \
-	  --reference-dir $(TOP_DIR) \
-	  && GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN_NAME) \
-	  -rd in_def=$(TOP_DIR)/final.def -rd in_files='$(TOP_GDS_FILES)' -rd seal_file= \
-	  -rd out_file=$@ -rd tech_file=$(TOP_DIR)/objects/klayout.lyt -rd layer_map= \
-	  -r $(FLOW_HOME)/util/def2stream.py,gds)
-	@grep -h "^\[INFO\] All LEF\|^\[WARNING\] LEF Cell\|^\[INFO\] No orphan" $(TOP_LOG_DIR)/gds.log
+	@$(call top_run,$(call top_stream,$(TOP_DIR)/final.def,$@),gds)
+	@$(call stream_notes,$(TOP_LOG_DIR)/gds.log)
 
 $(TOP_STAMP_DIR)/gds.sha: $(TOP_DIR)/final.def FORCE
 	@$(call top_stamp,$< $(TOP_GDS_FILES) $(KLAYOUT_TECH),TECH_LEF LAYOUT_LEF_FILES GDS_ALLOW_EMPTY)
