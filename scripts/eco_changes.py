@@ -11,9 +11,11 @@ import sys
 FILL = re.compile(r"^(FILLER|FILLERxp5|DECAPx\d+)_ASAP7_75t_(R|L|SL)$")
 
 
-def statements(text, section):
+def statements(text, section, required=True):
     match = re.search(rf"^{section} (\d+) ;\n(.*?)^END {section}$", text, re.S | re.M)
     if not match:
+        if not required:
+            return []
         sys.exit(f"no {section} section")
     items = [item.strip() for item in match.group(2).split(";") if item.strip()]
     if len(items) != int(match.group(1)):
@@ -46,13 +48,33 @@ def nets(text):
     return found
 
 
+# Each supply net with the definitions of the vias that it names
+def special_nets(text):
+    vias = {}
+    for item in statements(text, "VIAS", required=False):
+        match = re.match(r"- (\S+)(.*)$", item, re.S)
+        if not match:
+            sys.exit(f"unread via: {item[:80]}")
+        vias[match.group(1)] = " ".join(match.group(2).split())
+    found = {}
+    for item in statements(text, "SPECIALNETS"):
+        match = re.match(r"- (\S+)(.*)$", item, re.S)
+        if not match:
+            sys.exit(f"unread special net: {item[:80]}")
+        name, rest = match.groups()
+        words = rest.split()
+        found[name] = (" ".join(words), sorted((via, vias[via]) for via in set(words) & set(vias)))
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("start")
     parser.add_argument("final")
     parser.add_argument("--list", action="store_true", help="name every changed cell and net")
     parser.add_argument("--metal-only", action="store_true",
-                        help="fail unless every cell, fill included, keeps its master and place and every net stays")
+                        help="fail unless every cell, fill included, keeps its master and place, every net "
+                        "stays and every supply net keeps its wires and vias")
     parser.add_argument("--repinned", nargs="+", metavar="NET",
                         help="with --metal-only, the nets whose pins must have changed, and no others")
     args = parser.parse_args()
@@ -61,6 +83,7 @@ def main():
     final_text = open(args.final).read()
     start_cells, final_cells = components(start_text), components(final_text)
     start_nets, final_nets = nets(start_text), nets(final_text)
+    start_special, final_special = special_nets(start_text), special_nets(final_text)
 
     added = sorted(set(final_cells) - set(start_cells))
     removed = sorted(set(start_cells) - set(final_cells))
@@ -79,6 +102,8 @@ def main():
     added_logic, removed_logic = logic(added, final_cells), logic(removed, start_cells)
     moved_logic = logic(moved, final_cells)
     neighbours = sorted(set(rerouted) - set(repinned))
+    supply = sorted(name for name in set(start_special) | set(final_special)
+                    if start_special.get(name) != final_special.get(name))
 
     # Fill is counted apart, as sign-off's frozen check leaves it out
     rows = [
@@ -89,6 +114,7 @@ def main():
         ("nets_rerouted", len(rerouted) + len(new_nets) + len(lost_nets),
          "%d with changed pins, %d moved by the router, %d new, %d removed"
          % (len(set(rerouted) & set(repinned)), len(neighbours), len(new_nets), len(lost_nets))),
+        ("supply_nets_changed", len(supply), "of %d, wires and vias" % len(start_special)),
     ]
     if set(repinned) - set(rerouted):
         sys.exit("nets with changed pins but the same wires: " + " ".join(sorted(set(repinned) - set(rerouted))))
@@ -97,14 +123,15 @@ def main():
     if args.list:
         for label, names in [("added", added), ("removed", removed), ("resized", resized), ("moved", moved),
                              ("new net", new_nets), ("lost net", lost_nets), ("repinned", repinned),
-                             ("rerouted", rerouted)]:
+                             ("rerouted", rerouted), ("supply", supply)]:
             for name in names:
                 print(f"{label:10s} {name}")
 
     # Metal-only verdict
     if args.metal_only:
         faults = [("cells added", added), ("cells removed", removed), ("cells resized", resized),
-                  ("cells moved", moved), ("nets new", new_nets), ("nets removed", lost_nets)]
+                  ("cells moved", moved), ("nets new", new_nets), ("nets removed", lost_nets),
+                  ("supply nets changed", supply)]
         if args.repinned:
             faults += [("nets with changed pins not given", sorted(set(repinned) - set(args.repinned))),
                        ("nets given without changed pins", sorted(set(args.repinned) - set(repinned)))]
@@ -113,7 +140,8 @@ def main():
             print(f"FAIL metal only: {len(names)} {label}, first {names[0]}")
         if faults:
             sys.exit(1)
-        print(f"PASS metal only: no cell changed, fill included, {len(repinned)} nets with changed pins")
+        print(f"PASS metal only: no cell changed, fill included, no supply net changed, "
+              f"{len(repinned)} nets with changed pins")
 
 
 if __name__ == "__main__":
