@@ -13,7 +13,7 @@ FIGURE = re.compile(r"^(Setup|Hold) WNS\b")
 VALUE = re.compile(r"^(Setup|Hold) WNS(?:, TNS)? at (\w+) \(ps\)\s+(-?\d+(?:\.\d+)?)(?:,|\s*$)")
 
 
-def read_summary(path):
+def read_summary(path, corners):
     figures = []
     problems = []
     with open(path) as summary:
@@ -29,6 +29,9 @@ def read_summary(path):
     for kind in ("setup", "hold"):
         if not any(figure[0] == kind for figure in figures):
             problems.append("%s: no %s WNS" % (path, kind))
+        for corner in corners:
+            if not any(figure[:2] == (kind, corner) for figure in figures):
+                problems.append("%s: no %s WNS at %s" % (path, kind, corner))
     return figures, problems
 
 
@@ -50,6 +53,7 @@ def main():
     parser = argparse.ArgumentParser(description="Fail on negative setup or hold WNS that the pending list lacks.")
     parser.add_argument("summaries", nargs="+", metavar="LEVEL=SUMMARY")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--corner", action="append", default=[], help="a corner that every summary must give")
     arguments = parser.parse_args()
 
     try:
@@ -69,7 +73,7 @@ def main():
             continue
         levels.append(level)
         try:
-            figures, problems = read_summary(path)
+            figures, problems = read_summary(path, arguments.corner)
         except OSError as error:
             print("FAIL %s: %s" % (level, error))
             failed = True
