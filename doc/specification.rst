@@ -471,4 +471,8 @@ The metal-only path is shown once on a copy of the final top database
 (``make top-metal-demo``): revision bit 0 is flipped by a net edit only, the
 touched nets are routed again, a netlist simulation of the edited netlist
 reads 0x54585313, and the project's change list shows no cell added,
-removed, moved or resized. The copy is a test and is not released.
+removed, moved or resized, fill included, and no change of the supply nets.
+The edited copy is streamed to GDS as the final top is, and its XOR with the
+final top's GDS must be empty on every layer below V1 (the cell layers and
+M1). It is timed again and must have no negative slack at SS and FF. The
+copy is a test and is not released.
