@@ -319,7 +319,8 @@ top_stream = mkdir -p $(dir $(2))objects \
              && GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN_NAME) \
              -rd in_def=$(1) -rd in_files='$(TOP_GDS_FILES)' -rd seal_file= \
              -rd out_file=$(2) -rd tech_file=$(dir $(2))objects/klayout.lyt -rd layer_map= \
-             -r $(FLOW_HOME)/util/def2stream.py
+             -r $(FLOW_HOME)/util/def2stream.py \
+             && klayout -zz -rd gds=$(2) -r flow/gds_without_dates.py
 stream_notes = grep -h "^\[INFO\] All LEF\|^\[WARNING\] LEF Cell\|^\[INFO\] No orphan" $(1)
 
 $(TOP_DIR)/final.gds: $(TOP_STAMP_DIR)/gds.sha
@@ -327,7 +328,7 @@ $(TOP_DIR)/final.gds: $(TOP_STAMP_DIR)/gds.sha
 	@$(call stream_notes,$(TOP_LOG_DIR)/gds.log)
 
 $(TOP_STAMP_DIR)/gds.sha: $(TOP_DIR)/final.def FORCE
-	@$(call top_stamp,$< $(TOP_GDS_FILES) $(KLAYOUT_TECH),TECH_LEF LAYOUT_LEF_FILES GDS_ALLOW_EMPTY)
+	@$(call top_stamp,$< $(TOP_GDS_FILES) $(KLAYOUT_TECH) flow/gds_without_dates.py,TECH_LEF LAYOUT_LEF_FILES GDS_ALLOW_EMPTY)
 
 $(REPORTS_DIR)/final.png: $(TOP_STAMP_DIR)/final_picture.sha
 	@$(call top_run,PICTURE=final PICTURE_RESOLUTION=0.45 QT_QPA_PLATFORM=offscreen \
