@@ -139,10 +139,11 @@ export CLOCK_USEFUL_SKEW       := 0
 export CLOCK_SLEW_LIMIT        := 75
 export HOLD_MARGIN             := 5
 
-# The symbol ports get 15 ps more hold margin at the tree's repair. Flat
-# timing counts their budgets from the mean arrival of the whole module,
-# which the tiles' registers pull about 10 ps earlier than the top's own,
-# and the routed top reads their hold about 5 ps below the placed estimate.
+# The symbol ports get 15 ps more hold margin, at the tree's repair and again
+# on the global route's wires. Flat timing counts their budgets from the
+# mean arrival of the whole module, which the tiles' registers pull about
+# 10 ps earlier than the top's own, and the routed top reads their hold
+# about 5 ps below the placed estimate.
 export SYMBOL_HOLD_MARGIN      := 15
 
 # ============================================================================
