@@ -17,6 +17,20 @@ source flow/top_scan_stitch.tcl
 
 buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER_CELL)
 
+# Port buffers are kept from repair, which would otherwise rebuffer a port
+# net and later remove the new buffer, leaving a port wired straight to a
+# register (mgmt_sw_off_ack into its synchronizer)
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq $::env(PORT_BUFFER_CELL)} {
+      $inst setDoNotTouch 1
+    }
+  }
+}
+
 # Timing-driven placement of the stitched netlist
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
