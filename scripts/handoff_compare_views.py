@@ -11,8 +11,11 @@ import re
 import sys
 
 TABLES = ("cell_rise", "cell_fall", "rise_transition", "fall_transition", "rise_constraint", "fall_constraint")
+TABLE_GROUPS = {"cell_rise": "delay", "cell_fall": "delay", "rise_transition": "transition",
+                "fall_transition": "transition", "rise_constraint": "constraint", "fall_constraint": "constraint"}
 CAPACITANCES = ("capacitance", "rise_capacitance", "fall_capacitance")
 LARGE_PS = 0.1
+EDGES = ("west", "east", "south", "north")
 
 
 class Unreadable(Exception):
@@ -179,38 +182,74 @@ def presence(view, item, before, after):
     return row(view, item, "present", "yes" if before else "no", "yes" if after else "no")
 
 
-def compare_lef(before, after, names, differences):
-    """Differences of two LEF files, and what is equal"""
+def pin_edges(shapes, size):
+    """Edges of the outline that a pin touches, with its place along each"""
+    width, height = size
+    edges = {}
+    for layer, kind, coordinates in shapes:
+        if kind == "VIA":
+            continue
+        xs, ys = coordinates[0::2], coordinates[1::2]
+        centre_x = round((min(xs) + max(xs)) / 2, 4)
+        centre_y = round((min(ys) + max(ys)) / 2, 4)
+        for edge, touches, along in (("west", min(xs) <= 0, centre_y), ("east", max(xs) >= width, centre_y),
+                                     ("south", min(ys) <= 0, centre_x), ("north", max(ys) >= height, centre_x)):
+            if touches:
+                edges[edge] = min(edges.get(edge, along), along)
+    return edges
+
+
+def pin_order(macro):
+    """Pins of each edge from its low end, west and east from the south, south and north from the west"""
+    order = {edge: [] for edge in EDGES}
+    inside = 0
+    for name, pin in macro["pins"].items():
+        edges = pin_edges(pin["shapes"], macro["size"])
+        if not edges:
+            inside += 1
+        for edge, along in edges.items():
+            order[edge].append((along, name))
+    return {edge: [name for _, name in sorted(pins)] for edge, pins in order.items()}, inside
+
+
+def compare_lef(before, after, names, differences, failures):
+    """Differences of two LEF files, and what is equal. Outline, pins and pin order must match."""
     equal = []
     for name in sorted(set(before) | set(after)):
         if name not in after or name not in before:
             differences.append(presence("LEF", f"macro {name}", name in before, name in after))
+            failures.append(f"macro {name} only in {names[0] if name in before else names[1]}")
             continue
         old, new = before[name], after[name]
         parts = []
+        size_old, size_new = ("{:g} x {:g}".format(*macro["size"]) for macro in (old, new))
         if old["size"] == new["size"]:
-            parts.append("size {:g} x {:g} um".format(*old["size"]))
+            parts.append(f"size {size_old} um")
         else:
             change = max(abs(a - b) for a, b in zip(old["size"], new["size"]))
-            differences.append(row("LEF", f"macro {name}", "size", "{:g} x {:g}".format(*old["size"]),
-                                   "{:g} x {:g}".format(*new["size"]), change, "um"))
+            differences.append(row("LEF", f"macro {name}", "size", size_old, size_new, change, "um"))
+            failures.append(f"outline of {name}: {size_old} against {size_new} um")
         for field in ("class", "foreign", "origin"):
             if old[field] != new[field]:
                 differences.append(row("LEF", f"macro {name}", field, old[field] or "none", new[field] or "none"))
+                failures.append(f"{field} of {name}: {old[field] or 'none'} against {new[field] or 'none'}")
             elif field == "class":
                 parts.append(f"class {old[field] or 'none'}")
 
+        # Pins
         pins_equal = 0
         shapes = 0
         for pin in sorted(set(old["pins"]) | set(new["pins"])):
             if pin not in new["pins"] or pin not in old["pins"]:
                 differences.append(presence("LEF", f"pin {pin}", pin in old["pins"], pin in new["pins"]))
+                failures.append(f"pin {pin} only in {names[0] if pin in old['pins'] else names[1]}")
                 continue
             first, second = old["pins"][pin], new["pins"][pin]
             same = True
             for field in ("direction", "use", "shape"):
                 if first[field] != second[field]:
                     differences.append(row("LEF", f"pin {pin}", field, first[field] or "none", second[field] or "none"))
+                    failures.append(f"{field} of pin {pin}: {first[field] or 'none'} against {second[field] or 'none'}")
                     same = False
             if first["shapes"] != second["shapes"]:
                 layers_before = " ".join(sorted({shape[0] for shape in first["shapes"]}))
@@ -219,6 +258,7 @@ def compare_lef(before, after, names, differences):
                 differences.append(row("LEF", f"pin {pin}", "shapes", f"{len(first['shapes'])} on {layers_before}",
                                        f"{len(second['shapes'])} on {layers_after}",
                                        note=f"{apart} shapes in one view only"))
+                failures.append(f"shapes of pin {pin}: {apart} in one view only")
                 same = False
             if same:
                 pins_equal += 1
@@ -226,15 +266,40 @@ def compare_lef(before, after, names, differences):
         total = len(set(old["pins"]) | set(new["pins"]))
         parts.append(f"{pins_equal:,} of {total:,} pins with direction, use, layers and shapes ({shapes:,} shapes)")
 
+        # Pin order along each edge
+        order_old, inside_old = pin_order(old)
+        order_new, inside_new = pin_order(new)
+        counts = []
+        for edge in EDGES:
+            first, second = order_old[edge], order_new[edge]
+            if first == second:
+                if first:
+                    counts.append(f"{edge} {len(first):,}")
+                continue
+            place = next((index for index, (a, b) in enumerate(zip(first, second)) if a != b),
+                         min(len(first), len(second)))
+            seen = [order[place] if place < len(order) else "end" for order in (first, second)]
+            differences.append(row("LEF", f"pin order {edge}", "order", f"{len(first)} pins", f"{len(second)} pins",
+                                   note=f"first apart at place {place + 1}: {seen[0]} against {seen[1]}"))
+            failures.append(f"pin order on the {edge} edge: apart from place {place + 1} "
+                            f"({seen[0]} against {seen[1]})")
+        inside = f", {inside_old:,} inside" if inside_old == inside_new else ""
+        parts.append(f"pin order on each edge ({', '.join(counts) or 'no edge pins'}{inside})")
+
+        # Obstructions are listed, because the layers that the abstract bloats
+        # follow the cells used, but they do not fail the comparison.
         if old["obstructions"] == new["obstructions"]:
             layers = {shape[0] for shape in old["obstructions"]}
             parts.append(f"obstructions ({len(old['obstructions'])} shapes on {len(layers)} layers)")
         else:
             removed = len(set(old["obstructions"]) - set(new["obstructions"]))
             added = len(set(new["obstructions"]) - set(old["obstructions"]))
+            apart = {shape[0] for shape in old["obstructions"]} ^ {shape[0] for shape in new["obstructions"]}
+            note = f"{removed} only in {names[0]}, {added} only in {names[1]}"
+            if apart:
+                note += ", layers in one view only " + " ".join(sorted(apart))
             differences.append(row("LEF", f"macro {name}", "obstructions", f"{len(old['obstructions'])} shapes",
-                                   f"{len(new['obstructions'])} shapes",
-                                   note=f"{removed} only in {names[0]}, {added} only in {names[1]}"))
+                                   f"{len(new['obstructions'])} shapes", note=note))
         equal.append(f"macro {name}: " + ", ".join(parts))
     return equal
 
@@ -413,11 +478,33 @@ def resample(table, indices):
             for row in range(len(indices[0]))]
 
 
+def common_points(first, second):
+    """Index points of both tables that lie inside both ranges, on each axis"""
+    if len(first) != len(second):
+        raise Unreadable("tables with different numbers of indices")
+    points = []
+    for own, other in zip(first, second):
+        low, high = max(min(own), min(other)), min(max(own), max(other))
+        inside = sorted({point for point in own + other if low <= point <= high})
+        if not inside:
+            return first
+        points.append(inside)
+    return points
+
+
 def largest_change(first, second):
     """Largest change of a table and where, with both values there"""
     indices, rows = first
     moved = second[0] != indices
-    other = resample(second, indices) if moved else second[1]
+
+    # Where the indices differ, both tables are read at the points that lie
+    # inside both ranges. Extrapolated far beyond the newer table's last load,
+    # an output's transition grew by hundreds of ps that no load there reaches.
+    if moved:
+        points = common_points(indices, second[0])
+        rows, other = resample(first, points), resample(second, points)
+    else:
+        other = second[1]
     if len(other) != len(rows) or any(len(a) != len(b) for a, b in zip(rows, other)):
         raise Unreadable("tables of different shapes")
     # Changes are rounded to 1e-6, because the subtraction of two-decimal values
@@ -503,12 +590,13 @@ def arc_name(pin, key):
     return " ".join(word for word in words if word)
 
 
-def compare_liberty(corner, before, after, differences):
-    """Differences of two Liberty files of one corner, and what is equal"""
+def compare_liberty(corner, before, after, differences, failures, arcs_seen, names):
+    """Differences of two Liberty files of one corner, and what is equal. The pins must match."""
     equal = []
     for cell in sorted(set(before) | set(after)):
         if cell not in before or cell not in after:
             differences.append(presence(corner, f"cell {cell}", cell in before, cell in after))
+            failures.append(f"{corner}: cell {cell} only in {names[0] if cell in before else names[1]}")
             continue
         old, new = before[cell], after[cell]
         parts = []
@@ -524,12 +612,15 @@ def compare_liberty(corner, before, after, differences):
         for pin in sorted(set(old["pins"]) | set(new["pins"])):
             if pin not in old["pins"] or pin not in new["pins"]:
                 differences.append(presence(corner, f"pin {pin}", pin in old["pins"], pin in new["pins"]))
+                failures.append(f"{corner}: pin {pin} only in {names[0] if pin in old['pins'] else names[1]}")
                 continue
             first, second = old["pins"][pin], new["pins"][pin]
             same = True
             for field in ("direction", "clock"):
                 if first[field] != second[field]:
                     differences.append(row(corner, f"pin {pin}", field, first[field] or "none", second[field] or "none"))
+                    failures.append(f"{corner}: {field} of pin {pin}: {first[field] or 'none'} against "
+                                    f"{second[field] or 'none'}")
                     same = False
             changed = [key for key in CAPACITANCES if first["capacitance"].get(key) != second["capacitance"].get(key)]
             if changed:
@@ -559,6 +650,7 @@ def compare_liberty(corner, before, after, differences):
                                            " ".join(sorted(tables_new)) or "none"))
                     continue
                 worst = None
+                groups = {}
                 for kind in TABLES:
                     if kind not in tables_old:
                         continue
@@ -568,6 +660,11 @@ def compare_liberty(corner, before, after, differences):
                         raise Unreadable(f"{kind} of {name} at {corner}: tables cannot be matched")
                     if worst is None or abs(change[0]) > abs(worst[1][0]):
                         worst = (kind, change)
+                    group = TABLE_GROUPS[kind]
+                    if abs(change[0]) >= abs(groups.get(group, 0.0)):
+                        groups[group] = change[0]
+                for group, change in groups.items():
+                    arcs_seen.append((corner, pin, key[1], group, change, name))
                 if worst is None or (worst[1][0] == 0.0 and not worst[1][3]):
                     arcs_equal += 1
                     continue
@@ -590,11 +687,11 @@ def fmt(value):
 # ============================================================================
 
 def order(line):
-    """Rows without a figure first, then other figures, then timing, each largest first"""
+    """Rows without a figure first, then area, capacitance and timing, each largest first"""
     change, unit = line[5], line[6]
     if change is None:
         return (0, 0.0)
-    return (2 if unit == "ps" else 1, -abs(change))
+    return ({"ps": 3, "fF": 2}.get(unit, 1), -abs(change))
 
 
 def table_lines(headings, table, right):
@@ -607,8 +704,49 @@ def table_lines(headings, table, right):
     return lines
 
 
-def timing_rows(ordered, count):
-    return [line for line in ordered if line[6] == "ps"][:count]
+def difference_lines(rows, names):
+    table = [[line[0], line[1], line[2], line[3], line[4],
+              f"{line[5]:+.3f} {line[6]}" if line[5] is not None else "", line[7]] for line in rows]
+    return table_lines(["view", "item", "table or field", names[0], names[1], "difference"], table, (3, 4, 5))
+
+
+def arc_type_lines(views, arcs_seen):
+    """Count and largest change of each timing type and table, per corner"""
+    table = []
+    for view, _ in views:
+        types = {}
+        for corner, pin, kind, group, change, name in arcs_seen:
+            if corner == view:
+                types.setdefault((kind, group), []).append((change, name))
+        for (kind, group), changes in sorted(types.items()):
+            largest = max(changes, key=lambda item: abs(item[0]))
+            moved = sum(change != 0.0 for change, _ in changes)
+            table.append([view, kind, group, f"{len(changes):,}", f"{moved:,}",
+                          f"{sum(abs(change) > LARGE_PS for change, _ in changes):,}",
+                          f"{largest[0]:+.3f}" if moved else "0", largest[1] if moved else ""])
+    return table_lines(["view", "arc type", "table", "arcs", "changed", f"above {LARGE_PS}", "largest", "arc"],
+                       table, (3, 4, 5, 6))
+
+
+def port_lines(arcs_seen, count):
+    """Ports whose delays or constraints moved most at any corner"""
+    ports = {}
+    for corner, pin, kind, group, change, name in arcs_seen:
+        if change == 0.0 or group == "transition":
+            continue
+        entry = ports.setdefault(pin, {"largest": (0.0, "", ""), "changed": set()})
+        entry["changed"].add(name)
+        if abs(change) > abs(entry["largest"][0]):
+            entry["largest"] = (change, corner, name)
+    ranked = sorted(ports.items(), key=lambda item: (-abs(item[1]["largest"][0]), item[0]))
+    table = [[pin, f"{entry['largest'][0]:+.3f}", entry["largest"][1], f"{len(entry['changed']):,}",
+              entry["largest"][2]]
+             for pin, entry in ranked[:count]]
+    lines = table_lines(["port", "largest", "view", "arcs changed", "arc"], table, (1, 3))
+    if len(ranked) > count:
+        rest = max(abs(entry["largest"][0]) for _, entry in ranked[count:])
+        lines.append(f"  and {len(ranked) - count:,} ports more, none above {rest:.3f} ps")
+    return lines
 
 
 def main():
@@ -616,7 +754,9 @@ def main():
     parser.add_argument("--lef", nargs=2, metavar=("BEFORE", "AFTER"))
     parser.add_argument("--liberty", nargs=3, action="append", default=[], metavar=("CORNER", "BEFORE", "AFTER"))
     parser.add_argument("--names", nargs=2, default=["before", "after"])
+    parser.add_argument("--level", default="")
     parser.add_argument("--rows", type=int, default=40)
+    parser.add_argument("--ports", type=int, default=20)
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
     if not args.lef and not args.liberty:
@@ -624,14 +764,17 @@ def main():
 
     names = args.names
     differences = []
+    failures = []
+    arcs_seen = []
     equal = []
     try:
         if args.lef:
             before, after = (read_lef(path) for path in args.lef)
-            equal += [("LEF", line) for line in compare_lef(before, after, names, differences)]
+            equal += [("LEF", line) for line in compare_lef(before, after, names, differences, failures)]
         for corner, first, second in args.liberty:
             before, after = read_model(first), read_model(second)
-            equal += [(corner, line) for line in compare_liberty(corner, before, after, differences)]
+            equal += [(corner, line) for line in compare_liberty(corner, before, after, differences, failures,
+                                                                 arcs_seen, names)]
     except (Unreadable, OSError, UnicodeDecodeError) as error:
         sys.exit(f"compare: cannot read {error}")
 
@@ -640,18 +783,18 @@ def main():
     # ------------------------------------------------------------------------
     views = ([("LEF", args.lef)] if args.lef else []) + [(corner, [a, b]) for corner, a, b in args.liberty]
     width = max(len(view) for view, _ in views)
-    lines = [f"Views of {names[0]} against {names[1]}", ""]
+    level = f" ({args.level})" if args.level else ""
+    lines = [f"Views of {names[0]} against {names[1]}{level}", ""]
     for view, paths in views:
         lines.append(f"  {view:<{width}}  {names[0]:<6} {paths[0]}")
         lines.append(f"  {'':<{width}}  {names[1]:<6} {paths[1]}")
 
     # ------------------------------------------------------------------------
-    # Equal, then the differences largest first
+    # Equal, then timing by view, arc type and port
     # ------------------------------------------------------------------------
     lines += ["", "Equal", ""]
     lines += [f"  {view:<{width}}  {line}" for view, line in equal] or ["  nothing"]
 
-    # Arcs whose tables changed, each view in one line
     timing = [line for line in differences if line[6] == "ps"]
     if timing:
         lines += ["", "Arcs whose tables changed, in ps", ""]
@@ -664,27 +807,54 @@ def main():
             table.append([view, f"{len(changes)}", f"{sum(abs(line[5]) > LARGE_PS for line in changes)}",
                           f"{largest[5]:+.3f}", largest[1].removeprefix("arc ")])
         lines += table_lines(["view", "arcs", f"above {LARGE_PS}", "largest", "arc"], table, (1, 2, 3))
+    if arcs_seen:
+        lines += ["", "Largest change by arc type, in ps", ""]
+        lines += arc_type_lines(views, arcs_seen)
+    if timing:
+        lines += ["", "Ports that moved most, by the largest change of a delay or constraint, in ps", ""]
+        lines += port_lines(arcs_seen, args.ports)
 
+    # ------------------------------------------------------------------------
+    # Differences: all without a figure and in area, the largest of the rest
+    # ------------------------------------------------------------------------
     counts = ", ".join(f"{view} {sum(line[0] == view for line in differences)}" for view, _ in views)
     lines += ["", f"Differences, largest first ({counts})", ""]
     if differences:
         ordered = sorted(differences, key=order)
-        fixed = [line for line in ordered if line[6] != "ps"]
-        shown = fixed + timing_rows(ordered, args.rows)
-        table = [[line[0], line[1], line[2], line[3], line[4],
-                  f"{line[5]:+.3f} {line[6]}" if line[5] is not None else "", line[7]] for line in shown]
-        lines += table_lines(["view", "item", "table or field", names[0], names[1], "difference"], table, (3, 4, 5))
-        if len(ordered) > len(shown):
-            rest = max(abs(line[5]) for line in ordered[len(shown):])
-            lines.append(f"  and {len(ordered) - len(shown)} arcs more, none above {rest:.3f} ps")
+        fixed = [line for line in ordered if line[6] not in ("ps", "fF")]
+        shown = list(fixed)
+        rest = []
+        for unit, what in (("fF", "pins"), ("ps", "arcs")):
+            rows = [line for line in ordered if line[6] == unit]
+            shown += rows[:args.rows]
+            if len(rows) > args.rows:
+                largest = max(abs(line[5]) for line in rows[args.rows:])
+                rest.append(f"  and {len(rows) - args.rows:,} {what} more in {unit}, none above {largest:.3f} {unit}")
+        lines += difference_lines(shown, names) + rest
     else:
         lines.append("  none")
+
+    # ------------------------------------------------------------------------
+    # Verdict
+    # ------------------------------------------------------------------------
+    checked = (["outline, pins and pin order of the abstract"] if args.lef else []) \
+        + (["pins of the models"] if args.liberty else [])
+    lines += ["", "Verdict", ""]
+    if failures:
+        lines += [f"  FAIL {failure}" for failure in failures[:args.rows]]
+        if len(failures) > args.rows:
+            lines.append(f"  and {len(failures) - args.rows:,} failures more")
+        lines.append(f"  FAIL {len(failures):,} differences where {' and '.join(checked)} must be equal")
+    else:
+        lines.append(f"  PASS {' and '.join(checked)} equal")
 
     text = "\n".join(lines).rstrip() + "\n"
     output = pathlib.Path(args.output)
     output.parent.mkdir(parents=True, exist_ok=True)
     output.write_text(text)
     print(text, end="")
+    if failures:
+        sys.exit(f"compare: {len(failures):,} differences in {' and '.join(checked)}")
 
 
 if __name__ == "__main__":
