@@ -591,16 +591,18 @@ symbol ports into the P1 flags. No other cell is moved, resized or removed,
 so the outline, the macros, the pins and the bumps of sections 2 to 4 are
 those of release 1.0. The tile is unchanged.
 
-``make handoff-compare`` writes the abstract LEF and the Liberty views of
-the start build, which remakes the 1.0 top from the 1.0 RTL, into
-``build/handoff_1_0/txs_top`` and compares them with the views of the ECO top
-that ``make handoff`` writes into ``build/handoff/txs_top``. Its report is
-``build/handoff/txs_top/compare_1_0.txt``. The figures below come from both
-targets on the release 1.1 layouts (the clean build of commit 683dd19, with
-the manifests naming the release commit 66b827c). The comparison was first
-seen to fail on the SS model cut to half its lines. In the same run the
-timer read back all 20 worst slacks of both levels within 0.08 ps of
-sign-off.
+At release 1.1, ``make handoff-compare`` wrote the abstract LEF and the
+Liberty views of the start build, which remade the 1.0 top from the 1.0 RTL,
+into ``build/handoff_1_0/txs_top`` and compared them with the views of the
+ECO top that ``make handoff`` wrote into ``build/handoff/txs_top``. Its
+report was ``build/handoff/txs_top/compare_1_0.txt``. From release 1.2 the
+target compares with release 1.1 instead (section 14), so this comparison
+can only be repeated on a checkout of commit 66b827c. The figures below come
+from both targets on the release 1.1 layouts (the clean build of commit
+683dd19, with the manifests naming the release commit 66b827c). The
+comparison was first seen to fail on the SS model cut to half its lines. In
+the same run the timer read back all 20 worst slacks of both levels within
+0.08 ps of sign-off.
 
 The result of each view is given below.
 
@@ -659,3 +661,124 @@ floorplan, and the 1.1 Liberty views must replace the 1.0 ones for timing:
 the six inputs above need up to 52 ps more hold at the macro's pins at SS
 and 24 ps more at FF than the 1.0 models asked. The views of the 1.0 top
 were not read back against a sign-off of the start build.
+
+14 Release 1.2 views
+====================
+
+Release 1.2 is an all-layer revision of both levels, built from RTL, with
+spare-cell clusters at both levels and the revision code in ID[7:0] (design
+specification, section 11). It must drop into the floorplan that holds
+release 1.1 with no change. The abstract of each level must therefore keep
+the outline, the pins and the order of the pins along each edge of release
+1.1, while its Liberty views change and must be replaced.
+
+14.1 Comparison with release 1.1
+--------------------------------
+
+``make handoff-compare`` rebuilds release 1.1 from its commit 66b827c. The
+commit is unpacked with ``git archive`` into ``build/release_1_1/source``,
+and the make of that commit builds the tile and the top (the 1.0 start build
+and the ECO) into ``build/release_1_1/build`` and writes the abstract LEF
+and the Liberty views of both levels with its ``handoff-models`` target. The
+rebuild takes about 6 minutes at 4 threads. It is done again only when the
+commit or the version of the synthesis or layout tool changes, as recorded
+in ``build/release_1_1/inputs.sha``, and its log is
+``build/release_1_1/rebuild.log``. The rebuilt views of both levels are
+byte-equal to the views of the release 1.1 run.
+
+The target then writes the same views of the current build at each level
+and compares them with those of release 1.1. The report of each level is
+``build/handoff/<level>/compare_1_1.txt``, and it ends with the verdict of
+the level. The items compared and the effect of a difference are given
+below.
+
+================== ================================================ ======================
+View               Compared                                         A difference
+================== ================================================ ======================
+abstract LEF       outline: size, origin, foreign name and class    fails
+abstract LEF       pins with direction, use, layers and shapes      fails
+abstract LEF       order of the pins along each edge, from the      fails
+                   south on the west and east edges and from the
+                   west on the south and north edges
+abstract LEF       obstructions                                     is listed
+Liberty SS, TT, FF pins and their direction                         fails
+Liberty SS, TT, FF cell area and pin capacitance                    is listed
+Liberty SS, TT, FF arcs by pin, related pin, timing type, sense and is listed, with the
+                   condition, each with the largest change of its   largest change of each
+                   tables                                           arc type and the ports
+                                                                    that moved most
+================== ================================================ ======================
+
+Obstructions are listed but do not fail, because the abstract blocks every
+layer up to its top one over the whole die and adds the threshold-voltage
+layers of the cells that the level uses. Where the indices of two tables
+differ, both tables are read at the index points that lie inside both
+ranges, so that no change comes from extrapolation. Ports are ranked by the
+largest change of a delay or constraint, and transitions are counted apart.
+
+At each level the comparison is first seen to fail on the level's SS model
+cut to half its lines and on its abstract with one pin moved by 2 um along
+its edge, past its neighbours (``sym_data[4]`` in the tile, ``sym_valid`` at
+the top). A view that cannot be read fails the target.
+
+14.2 Results
+------------
+
+The abstracts and models of release 1.1 are given below beside those of the
+release 1.2 run. The release 1.1 figures were read from its rebuilt views.
+
+========== ==================== ========================================= ======================================
+Level      Item                 Release 1.1                               Release 1.2
+========== ==================== ========================================= ======================================
+txs_tile   outline              62.964 x 62.640 um, class BLOCK           TO BE FILLED FROM THE RELEASE RUN
+txs_tile   pins                 171 (169 signal, VDD and VSS on M6),      TO BE FILLED FROM THE RELEASE RUN
+                                193 shapes
+txs_tile   pins along each edge west 4, east 4, south 97, north 64        TO BE FILLED FROM THE RELEASE RUN
+txs_tile   Liberty area         2,771.206 um2                             TO BE FILLED FROM THE RELEASE RUN
+txs_tile   Liberty pins, arcs   169 pins, 338 arcs at each corner         TO BE FILLED FROM THE RELEASE RUN
+txs_tile   verdict                                                        TO BE FILLED FROM THE RELEASE RUN
+txs_top    outline              358.560 x 179.280 um, class BLOCK         TO BE FILLED FROM THE RELEASE RUN
+txs_top    pins                 1,036 (1,033 signal, VDD, VDD_SW and VSS  TO BE FILLED FROM THE RELEASE RUN
+                                on M9), 1,092 shapes
+txs_top    pins along each edge west 194, east 769, south 70, north 0     TO BE FILLED FROM THE RELEASE RUN
+txs_top    Liberty area         27,897.440 um2                            TO BE FILLED FROM THE RELEASE RUN
+txs_top    Liberty pins, arcs   1,033 pins, 2,065 arcs at each corner     TO BE FILLED FROM THE RELEASE RUN
+txs_top    verdict                                                        TO BE FILLED FROM THE RELEASE RUN
+========== ==================== ========================================= ======================================
+
+The changes of the models are summed up below for each level, over the
+corners SS, TT and FF, as the report lists them. Clock to output is the
+delay of the ``rising_edge`` arcs, and setup and hold are the constraints at
+the input ports.
+
+========== ================================ ======================================
+Level      Item                             Release 1.2 against 1.1
+========== ================================ ======================================
+txs_tile   arcs changed at each corner      TO BE FILLED FROM THE RELEASE RUN
+txs_tile   largest change of setup          TO BE FILLED FROM THE RELEASE RUN
+txs_tile   largest change of hold           TO BE FILLED FROM THE RELEASE RUN
+txs_tile   largest change of clock to       TO BE FILLED FROM THE RELEASE RUN
+           output
+txs_tile   ports that moved most            TO BE FILLED FROM THE RELEASE RUN
+txs_top    arcs changed at each corner      TO BE FILLED FROM THE RELEASE RUN
+txs_top    largest change of setup          TO BE FILLED FROM THE RELEASE RUN
+txs_top    largest change of hold           TO BE FILLED FROM THE RELEASE RUN
+txs_top    largest change of clock to       TO BE FILLED FROM THE RELEASE RUN
+           output
+txs_top    ports that moved most            TO BE FILLED FROM THE RELEASE RUN
+========== ================================ ======================================
+
+14.3 Integration notes
+----------------------
+
+- Once both levels pass the comparison, the 1.2 abstracts replace those of
+  release 1.1 with no change to the floorplan, the bumps or the wires to the
+  pins, and sections 2 to 4 still apply.
+- The Liberty views of both levels must be replaced. An all-layer revision
+  places and routes every cell again, so any arc can move, and the 1.1
+  models must not be used to time release 1.2.
+- The spare cells add no port and no register to the scan chains (design
+  specification, section 11.5), so the ports of section 3 and the chains of
+  section 9 are those of release 1.1.
+- ID reads 0x54585312 (interface specification, section 7), and firmware
+  tells release 1.2 from the earlier releases by ID alone (section 12).

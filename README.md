@@ -212,7 +212,7 @@ view serves what.
 | `make bench-verilator` | every bench run in Verilator |
 | `make equiv` | equivalence of each level's last netlist with its RTL |
 | `make handoff` | views of both final layouts for integration under `build/handoff/`, each read back, with the timer held to sign-off's slack (runs/11) |
-| `make handoff-compare` | the top's abstract and timing models of release 1.0, remade by the start build, compared with those of the ECO top (doc/integration.rst section 13) |
+| `make handoff-compare` | the abstract and timing models of both levels against those of release 1.1, rebuilt from commit 66b827c, with outline, pins and pin order held equal and the Liberty changes listed (doc/integration.rst section 14) |
 | `make top-metal-demo` | revision bit 0 flipped by a net edit alone on a copy of the final top in `build/txs_top_metal/`, routed again, then the change list with fill and supply nets, the slack at SS and FF, an XOR of its GDS below V1 with the final top's, and an ID read of the edited and the final netlist (design specification section 11.7, a test that is never released) |
 | `make proofs` | the formal proofs that answer mutant survivors (not in CI, about 20 minutes) |
 | `signoff run signoff/txs_tile.toml` | the whole sign-off of a level |
