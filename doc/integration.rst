@@ -782,3 +782,8 @@ txs_top    ports that moved most            TO BE FILLED FROM THE RELEASE RUN
   section 9 are those of release 1.1.
 - ID reads 0x54585312 (interface specification, section 7), and firmware
   tells release 1.2 from the earlier releases by ID alone (section 12).
+- The stand-alone SDC of release 1.2 count the -max output delays from the
+  late clock arrival at the reference register and the -min output delays
+  from the early one, as sign-off does. Those of release 1.1 took the two
+  arrivals the other way round, which made both output checks tighter than
+  sign-off's by the spread between the arrivals.

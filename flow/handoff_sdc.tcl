@@ -64,7 +64,8 @@ read_spef $::env(HANDOFF_SPEF)
 # ----------------------------------------------------------------------------
 # Port delays count from the register that the arrival helper finds nearest
 # the mean clock arrival. Its late and early arrival become plain numbers:
-# late for -max inputs and -min outputs, early for the others.
+# late for -max delays and early for -min delays, of inputs and outputs
+# alike, as sign-off's timer takes a reference pin.
 proc rise_arrival {pin clock} {
   with_output_to_variable text [list report_arrival -digits 6 $pin]
   set head "($clock ^) r "
@@ -152,7 +153,7 @@ proc resolve_delay {command words} {
   if {$side eq ""} {
     error "$command with a reference pin names neither -max nor -min"
   }
-  set late_side [expr {($command eq "set_input_delay") == ($side eq "max")}]
+  set late_side [expr {$side eq "max"}]
   set arrival [expr {$late_side ? $late : $early}]
   set value_at [expr {[lsearch -exact $words -$side] + 1}]
   if {![string is double -strict [lindex $words $value_at]]} {
