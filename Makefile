@@ -117,8 +117,8 @@ $(RESULTS_DIR)/place.odb: $(STAMP_DIR)/place.sha
 	@$(call run,$(PNR) flow/place.tcl,place)
 
 $(STAMP_DIR)/place.sha: $(RESULTS_DIR)/scan.odb FORCE
-	@$(call stamp,$< $(READ_INPUTS) flow/place.tcl flow/scan_stitch.tcl $(SLVT_REPAIR_TCL), \
-	  $(READ_SETTINGS) PLACE_DENSITY SCAN_COLUMN_WIDTH PORT_BUFFER_CELL)
+	@$(call stamp,$< $(READ_INPUTS) flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl $(SLVT_REPAIR_TCL), \
+	  $(READ_SETTINGS) PLACE_DENSITY SCAN_COLUMN_WIDTH PORT_BUFFER_CELL SPARE_REACH SPARE_CLOCK SPARE_SEEDS)
 
 # ----------------------------------------------------------------------------
 # Timing at the slow corner

@@ -12,6 +12,13 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   $::env(ROUTE_LAYER_ADJUSTMENT)
 
+# Spare flops are on the clock tree now and are kept from repair from here on
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare\[0-9\]\[0-9\]_flop* [$inst getName]]} {
+    set_dont_touch [$inst getName]
+  }
+}
+
 global_route
 
 # ----------------------------------------------------------------------------

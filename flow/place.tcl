@@ -17,6 +17,9 @@ buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER_CELL)
 # Timing-driven placement of the stitched netlist
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
+# Spare clusters, fixed ahead of repair
+source flow/spares.tcl
+
 # Buffer trees on scan enable, reset and other wide nets
 estimate_parasitics -placement
 repair_design
@@ -48,6 +51,7 @@ close $steps
 detailed_placement
 improve_placement
 check_placement -verbose
+write_spare_report $::env(REPORTS_DIR)/spares.txt
 
 write_db  $::env(RESULTS_DIR)/place.odb
 write_def $::env(RESULTS_DIR)/place.def

@@ -12,6 +12,13 @@ source flow/top_summary.tcl
 set block [ord::get_db_block]
 set clamp_nets [check_clamp_nets]
 
+# Spare flops are on the clock tree now and are kept from repair from here on
+foreach inst [$block getInsts] {
+  if {[string match spare\[0-9\]\[0-9\]_flop* [$inst getName]]} {
+    set_dont_touch [$inst getName]
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Global route and repair on its wires
 # ----------------------------------------------------------------------------

@@ -57,11 +57,14 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 
-# Clamps: the farthest from the tile pin it faces
+# Clamps: the farthest from the tile pin it faces. Spare and revision tie
+# nets are under dont_touch too, so a clamp net is told by its two cells.
 set clamp_nets 0
 set clamp_distance 0
+set clamp_pair [lsort [list $::env(CLAMP_CELL) $::env(TILE_MASTER)]]
 foreach net [$block getNets] {
   if {![$net isDoNotTouch]} continue
+  if {[lsort [lmap pin [$net getITerms] { [[$pin getInst] getMaster] getName }]] ne $clamp_pair} continue
   incr clamp_nets
   lassign [$net getITerms] first second
   if {[[[$first getInst] getMaster] isBlock]} {

@@ -61,6 +61,13 @@ export PDN_PIN_LAYER           := M6
 export PLACE_DENSITY           := 0.78
 export SCAN_COLUMN_WIDTH       := 2.16
 
+# Spare clusters stand on the fewest columns and rows over the core that put
+# every core point within SPARE_REACH um of a cluster, 4 um inside the reach
+# of 20 um that the plan allows. Both flops of each run on clk.
+export SPARE_REACH             := 16
+export SPARE_CLOCK             := clk
+export SPARE_SEEDS             :=
+
 # ----------------------------------------------------------------------------
 # Corners of repair after placement
 # ----------------------------------------------------------------------------
