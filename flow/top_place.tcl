@@ -34,11 +34,12 @@ foreach bterm [$block getBTerms] {
 # Timing-driven placement of the stitched netlist
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
-# Spare clusters, fixed ahead of repair. Global placement leaves some
-# registers over the macros, so the clusters are sited on a legalized
-# placement.
+# Spare clusters and revision ties, fixed ahead of repair. Global placement
+# leaves some registers over the macros, so the clusters are sited on a
+# legalized placement.
 detailed_placement
 source flow/spares.tcl
+source flow/top_revision_ties.tcl
 
 # Scan enable is held at 0 by case analysis in the functional constraints,
 # so its tree is built only when repair is told to take such ports too.
@@ -83,6 +84,7 @@ foreach net $clamp_nets {
 }
 
 write_spare_report $::env(REPORTS_DIR)/spares.txt
+write_revision_report $::env(REPORTS_DIR)/spares.txt
 
 write_db  $::env(RESULTS_DIR)/place.odb
 write_def $::env(RESULTS_DIR)/place.def
