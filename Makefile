@@ -65,7 +65,8 @@ stamp = $(PYTHON) scripts/stamp.py $@ $(foreach name,$(2),--var $(name)='$($(nam
 run = echo "$(DESIGN_NAME): $(2)" && mkdir -p $(LOG_DIR) $(REPORTS_DIR) && ( $(1) ) > $(LOG_DIR)/$(2).log 2>&1 \
       || { tail -n 40 $(LOG_DIR)/$(2).log; echo "$(2) failed, see $(LOG_DIR)/$(2).log"; exit 1; }
 
-.PHONY: synth floorplan pdn scan place timing cts global_route detailed_route finish gds views picture
+.PHONY: synth floorplan pdn scan place timing cts global_route detailed_route finish gds views picture \
+        spare-picture
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -242,6 +243,17 @@ $(REPORTS_DIR)/final.png: $(STAMP_DIR)/final_picture.sha
 
 $(STAMP_DIR)/final_picture.sha: $(RESULTS_DIR)/final.odb FORCE
 	@$(call stamp,$(RESULTS_DIR)/final.def flow/save_picture.tcl,TECH_LEF LAYOUT_LEF_FILES)
+
+# Spare clusters on the final layout, drawn by the GUI offscreen for its
+# highlights and labels
+spare-picture: $(REPORTS_DIR)/spares.png
+
+$(REPORTS_DIR)/spares.png: $(STAMP_DIR)/spare_picture.sha
+	@$(call run,PICTURE_RESOLUTION=0.06 QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init -no_splash -exit flow/spare_picture.tcl,spare_picture)
+
+$(STAMP_DIR)/spare_picture.sha: $(RESULTS_DIR)/final.odb FORCE
+	@$(call stamp,$(RESULTS_DIR)/final.def flow/spare_picture.tcl,TECH_LEF LAYOUT_LEF_FILES)
 
 endif
 

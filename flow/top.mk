@@ -6,7 +6,7 @@
 TOP_DIR                        := $(BUILD)/txs_top
 TOP_THREADS                    := 4
 TOP_STAGES                     := synth floorplan pdn scan place timing picture check cts global-route \
-                                  detail-route finish gds final-picture sources
+                                  detail-route finish gds final-picture spare-picture sources
 
 .PHONY: top clean-top $(addprefix top-,$(TOP_STAGES))
 
@@ -208,6 +208,7 @@ top-detail-route: $(TOP_DIR)/route.odb
 top-finish: $(TOP_DIR)/final.def
 top-gds: $(TOP_DIR)/final.gds
 top-final-picture: $(REPORTS_DIR)/final.png
+top-spare-picture: $(REPORTS_DIR)/spares.png
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -347,6 +348,13 @@ $(REPORTS_DIR)/final.png: $(TOP_STAMP_DIR)/final_picture.sha
 
 $(TOP_STAMP_DIR)/final_picture.sha: $(TOP_DIR)/final.def FORCE
 	@$(call top_stamp,$< flow/top_picture.tcl,TECH_LEF LAYOUT_LEF_FILES)
+
+$(REPORTS_DIR)/spares.png: $(TOP_STAMP_DIR)/spare_picture.sha
+	@$(call top_run,PICTURE_RESOLUTION=0.12 QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init -no_splash -exit flow/spare_picture.tcl,spare_picture)
+
+$(TOP_STAMP_DIR)/spare_picture.sha: $(TOP_DIR)/final.def FORCE
+	@$(call top_stamp,$< flow/spare_picture.tcl,TECH_LEF LAYOUT_LEF_FILES)
 
 # ----------------------------------------------------------------------------
 # Supply sources of sign-off
