@@ -119,7 +119,7 @@ $(RESULTS_DIR)/place.odb: $(STAMP_DIR)/place.sha
 
 $(STAMP_DIR)/place.sha: $(RESULTS_DIR)/scan.odb FORCE
 	@$(call stamp,$< $(READ_INPUTS) flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl $(SLVT_REPAIR_TCL), \
-	  $(READ_SETTINGS) PLACE_DENSITY SCAN_COLUMN_WIDTH PORT_BUFFER_CELL SPARE_REACH SPARE_CLOCK SPARE_SEEDS)
+	  $(READ_SETTINGS) PLACE_DENSITY SCAN_COLUMN_WIDTH PORT_BUFFER_CELL SPARE_REACH SPARE_SEEDS)
 
 # ----------------------------------------------------------------------------
 # Timing at the slow corner

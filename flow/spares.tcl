@@ -16,13 +16,39 @@ proc spare_distance {from to} {
   expr {hypot([lindex $to 0] - [lindex $from 0], [lindex $to 1] - [lindex $from 1])}
 }
 
-# Registers by name, spares and macros left out
+# Clock port of a register, through clock gates, buffers and inverters
+proc register_clock {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} break
+    set inputs [lmap iterm [$driver getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+    if {[$driver findITerm CLK] ne "NULL"} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[llength $inputs] == 1} {
+      set net [[lindex $inputs 0] getNet]
+    } else {
+      break
+    }
+  }
+  error "no clock port found for [$inst getName]"
+}
+
+# Registers by name with centre and clock, spares and macros left out
 proc level_registers {} {
   set registers {}
   foreach cell [all_registers -edge_triggered -cells] {
     set inst [sta::sta_to_db_inst $cell]
     if {[[$inst getMaster] isBlock] || [string match spare\[0-9\]\[0-9\]_* [$inst getName]]} continue
-    lappend registers [list [$inst getName] {*}[centre [$inst getBBox]]]
+    lappend registers [list [$inst getName] {*}[centre [$inst getBBox]] [register_clock $inst]]
   }
   lsort -index 0 $registers
 }
@@ -211,10 +237,33 @@ set cluster_width [tcl::mathfunc::max {*}$row_widths]
 set clusters {}
 set spare_taken [taken_by {apply {{inst} { expr {[$inst getPlacementStatus] ne "PLACED"} }}}]
 
-proc add_cluster {target clocks} {
+# The flops take the clocks of the registers within reach, one each where
+# there are two, or else the clock of the nearest register.
+proc add_cluster {target} {
   set index [llength $::clusters]
   set prefix [format spare%02d $index]
   lassign [free_place $::cluster_width $::cluster_rows $target ::spare_taken] x0 y0
+  set centre [list [expr {$x0 + $::cluster_width / 2}] [expr {$y0 + $::cluster_rows * $::row_height / 2}]]
+
+  set clocks {}
+  set nearest ""
+  foreach register $::registers {
+    set distance [spare_distance $centre [lrange $register 1 2]]
+    if {$distance <= $::reach} {
+      lappend clocks [lindex $register 3]
+    }
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest [lindex $register 3]
+      set nearest_distance $distance
+    }
+  }
+  set clocks [lsort -unique $clocks]
+  switch [llength $clocks] {
+    0       { set clocks [list $nearest $nearest] }
+    1       { set clocks [list $clocks $clocks] }
+    2       {}
+    default { error "$prefix reaches registers of [llength $clocks] clocks: $clocks" }
+  }
 
   # A netlist may not give a net the name of a cell, so the tie net is not
   # named after its tie.
@@ -247,7 +296,7 @@ proc add_cluster {target clocks} {
   set_dont_touch [get_nets [$tie_net getName]]
 
   lappend ::clusters $prefix
-  list [expr {$x0 + $::cluster_width / 2}] [expr {$y0 + $::cluster_rows * $::row_height / 2}]
+  return $centre
 }
 
 # ----------------------------------------------------------------------------
@@ -275,11 +324,10 @@ if {![llength $::env(SPARE_SEEDS)]} {
     }
   }
   lassign [lindex [lsort -real -index 0 $fits] 0] corner columns grid_rows
-  set clocks [list $::env(SPARE_CLOCK) $::env(SPARE_CLOCK)]
   for {set row 0} {$row < $grid_rows} {incr row} {
     for {set column 0} {$column < $columns} {incr column} {
       add_cluster [list [expr {$x0 + ($column + 0.5) * ($x1 - $x0) / $columns}] \
-                        [expr {$y0 + ($row + 0.5) * ($y1 - $y0) / $grid_rows}]] $clocks
+                        [expr {$y0 + ($row + 0.5) * ($y1 - $y0) / $grid_rows}]]
     }
   }
   set site_rule [format "grid of %d by %d, core corners within %.1f um" $columns $grid_rows [expr {$corner / $dbu}]]
@@ -288,7 +336,7 @@ if {![llength $::env(SPARE_SEEDS)]} {
   # Registers within reach of each register, through buckets one reach wide
   set register_count [llength $registers]
   for {set index 0} {$index < $register_count} {incr index} {
-    lassign [lindex $registers $index] name x y
+    lassign [lindex $registers $index] name x y clock
     lappend bucket([expr {int($x / $reach)}],[expr {int($y / $reach)}]) $index
   }
   proc near_point {x y} {
@@ -299,7 +347,7 @@ if {![llength $::env(SPARE_SEEDS)]} {
       for {set j [expr {$row - 1}]} {$j <= $row + 1} {incr j} {
         if {![info exists ::bucket($i,$j)]} continue
         foreach other $::bucket($i,$j) {
-          lassign [lindex $::registers $other] name other_x other_y
+          lassign [lindex $::registers $other] name other_x other_y clock
           if {hypot($other_x - $x, $other_y - $y) <= $::reach} {
             lappend found $other
           }
@@ -330,19 +378,17 @@ if {![llength $::env(SPARE_SEEDS)]} {
   }
 
   # Seeds at the register centre of each named module
-  foreach seed $::env(SPARE_SEEDS) {
-    lassign [split $seed :] module first_clock second_clock
+  foreach module $::env(SPARE_SEEDS) {
     set members [lsearch -all -inline -glob -index 0 $registers $module.*]
     if {![llength $members]} {
       error "no register in $module"
     }
     set x [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 1 }]] / [llength $members]}]
     set y [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 2 }]] / [llength $members]}]
-    cover [add_cluster [list $x $y] [list $first_clock $second_clock]]
+    cover [add_cluster [list $x $y]]
   }
 
   # Then the register of the largest gain, until every register is reached
-  set clocks [list $::env(SPARE_CLOCK) $::env(SPARE_CLOCK)]
   while {1} {
     set best -1
     for {set index 0} {$index < $register_count} {incr index} {
@@ -351,7 +397,7 @@ if {![llength $::env(SPARE_SEEDS)]} {
       }
     }
     if {$gain($best) == 0} break
-    if {[cover [add_cluster [lrange [lindex $registers $best] 1 2] $clocks]] == 0} {
+    if {[cover [add_cluster [lrange [lindex $registers $best] 1 2]]] == 0} {
       error "a cluster for [lindex $registers $best 0] reaches no new register"
     }
   }
@@ -375,11 +421,25 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
+# Register farthest from its nearest centre, and that distance
+proc farthest_register {registers centres} {
+  set farthest {0.0 ""}
+  foreach register $registers {
+    set nearest [tcl::mathfunc::min {*}[lmap centre $centres { spare_distance [lrange $register 1 2] $centre }]]
+    if {$nearest > [lindex $farthest 0]} {
+      set farthest [list $nearest [lindex $register 0]]
+    }
+  }
+  return $farthest
+}
+
 # Cluster centres are the centres of the boxes around their cells, and the
-# reach is that of the registers where they stand when the report is written.
+# reach is that of the registers where they stand when the report is written:
+# to any cluster, and for flops to a cluster with a spare flop on their clock.
 proc write_spare_report {file} {
   set dbu [$::block getDbUnitsPerMicron]
   set centres {}
+  set clock_centres {}
   set report [open $file w]
   puts $report "Spare cells of $::env(DESIGN_NAME): $::site_rule"
   puts $report ""
@@ -402,6 +462,9 @@ proc write_spare_report {file} {
     set clocks [lmap name [lsort [lsearch -all -inline $cells ${prefix}_flop*]] {
       [[[$::block findInst $name] findITerm CLK] getNet] getName
     }]
+    foreach clock [lsort -unique $clocks] {
+      dict lappend clock_centres $clock $centre
+    }
     puts $report [format "%-8s (%7.3f, %7.3f)   %-22s %5d %4.2f x %4.2f" [string range $prefix 5 end] \
                     [expr {[lindex $centre 0] / $dbu}] [expr {[lindex $centre 1] / $dbu}] [join $clocks ", "] \
                     [llength $cells] [expr {double($x1 - $x0) / $dbu}] [expr {double($y1 - $y0) / $dbu}]]
@@ -426,18 +489,19 @@ proc write_spare_report {file} {
   }
   puts $report [format "%-24s %6d %11.4f" Total $count $area]
 
-  set farthest 0.0
-  set farthest_name ""
   set registers [level_registers]
-  foreach register $registers {
-    set nearest [tcl::mathfunc::min {*}[lmap centre $centres { spare_distance [lrange $register 1 2] $centre }]]
-    if {$nearest > $farthest} {
-      set farthest $nearest
-      set farthest_name [lindex $register 0]
-    }
-  }
   puts $report ""
-  puts $report [format "%-24s %d" Registers [llength $registers]]
-  puts $report [format "%-24s %.2f um, at %s" "Reach at placement" [expr {$farthest / $dbu}] $farthest_name]
+  puts $report [format "%-28s %9s %10s  %s" "Reach at placement" Registers "Reach (um)" Farthest]
+  lassign [farthest_register $registers $centres] distance name
+  puts $report [format "%-28s %9d %10.2f  %s" "any cluster" [llength $registers] [expr {$distance / $dbu}] $name]
+  foreach clock [lsort -unique [lmap register $registers { lindex $register 3 }]] {
+    set members [lsearch -all -inline -exact -index 3 $registers $clock]
+    if {![dict exists $clock_centres $clock]} {
+      error "no spare flop on $clock, which clocks [llength $members] registers"
+    }
+    lassign [farthest_register $members [dict get $clock_centres $clock]] distance name
+    puts $report [format "%-28s %9d %10.2f  %s" "a spare flop on $clock" [llength $members] \
+                    [expr {$distance / $dbu}] $name]
+  }
   close $report
 }

@@ -126,14 +126,12 @@ export SCAN_CHAINS             := 8:clk 9:clk 10:clk 11:mgmt_clk
 export SCAN_EXCLUDE            := *u_sync*
 export SCAN_END_FLOPS          := *$$_SDFF[_E]*
 
-# Spare clusters: one at the register centre of each seed module, written as
-# module:clock of flop0:clock of flop1, then more with both flops on
-# SPARE_CLOCK until every register lies within SPARE_REACH um of a cluster.
-# The plan allows a reach of 40 um.
+# Spare clusters: one at the register centre of each seed module, then more
+# until every register lies within SPARE_REACH um of a cluster, 8 um inside
+# the reach of 40 um that the plan allows. Each cluster's flops take the
+# clocks of the registers within that reach.
 export SPARE_REACH             := 32
-export SPARE_CLOCK             := clk
-export SPARE_SEEDS             := u_decoder:clk:clk u_status:clk:mgmt_clk u_tap_engine:clk:clk \
-                                  u_power_seq:mgmt_clk:mgmt_clk
+export SPARE_SEEDS             := u_decoder u_status u_tap_engine u_power_seq
 
 # ============================================================================
 # Clock tree
@@ -260,7 +258,7 @@ $(TOP_DIR)/place.odb: $(TOP_STAMP_DIR)/place.sha
 $(TOP_STAMP_DIR)/place.sha: $(TOP_DIR)/scan.odb FORCE
 	@$(call top_stamp,$< $(TOP_READ_INPUTS) flow/top_place.tcl flow/top_scan_stitch.tcl flow/spares.tcl \
 	  flow/top_revision_ties.tcl,$(TOP_READ_SETTINGS) PLACE_DENSITY SCAN_CHAINS SCAN_END_FLOPS PORT_BUFFER_CELL \
-	  SPARE_REACH SPARE_CLOCK SPARE_SEEDS)
+	  SPARE_REACH SPARE_SEEDS)
 
 # ----------------------------------------------------------------------------
 # Timing at the slow corner, and picture

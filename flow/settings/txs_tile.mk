@@ -63,9 +63,8 @@ export SCAN_COLUMN_WIDTH       := 2.16
 
 # Spare clusters stand on the fewest columns and rows over the core that put
 # every core point within SPARE_REACH um of a cluster, 4 um inside the reach
-# of 20 um that the plan allows. Both flops of each run on clk.
+# of 20 um that the plan allows.
 export SPARE_REACH             := 16
-export SPARE_CLOCK             := clk
 export SPARE_SEEDS             :=
 
 # ----------------------------------------------------------------------------
