@@ -59,8 +59,16 @@ puts "bit $bit: $gate_pin_name moves from [$from getName] to [$to getName]"
 # ----------------------------------------------------------------------------
 global_route -start_incremental
 
+# The revision nets are dont_touch from placement on, so the edit lifts it
+# for the move alone
+foreach net [list $from $to] {
+  $net setDoNotTouch 0
+}
 $gate_pin disconnect
 $gate_pin connect $to
+foreach net [list $from $to] {
+  $net setDoNotTouch 1
+}
 
 foreach net [list $from $to] {
   if {[$net getWire] ne "NULL"} {

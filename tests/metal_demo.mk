@@ -140,3 +140,14 @@ top-metal-demo: $(METAL_DIR)/final.v $(METAL_DIR)/final.gds $(TOP_DIR)/final.gds
 	  $(call netlist_verdict,$(METAL_DIR)/edited.log,ID PASS,edited top reads 0x$(METAL_ID_EDITED))
 
 endif
+
+	@echo "txs_top: spare check of $(METAL_DIR)/final.odb"
+	@mkdir -p $(METAL_DIR)/reports $(METAL_DIR)/check
+	@sed "s/REVISION = 8'h$(METAL_ID_START:545853%=%)/REVISION = 8'h$(METAL_ID_EDITED:545853%=%)/" $(REVISION_RTL) \
+	  > $(METAL_DIR)/check/txs_status_edited.sv
+	@! cmp -s $(REVISION_RTL) $(METAL_DIR)/check/txs_status_edited.sv || { echo "FAIL no REVISION in $(REVISION_RTL)"; exit 1; }
+	@status=0; SPARE_DATABASE=$(METAL_DIR)/final.odb SPARE_REPORT=$(METAL_DIR)/check/spares_release_rtl.txt \
+	  $(call spare_env,$(METAL_DIR),txs_top,$(SPARE_REACH_TOP),$(SPARE_CLOCKS_TOP),$(REVISION_RTL)) \
+	  $(PNR) scripts/check_spares.tcl > $(METAL_DIR)/check/spares_release_rtl.log 2>&1 || status=$$?; \
+	  $(call netlist_must_fail,$(METAL_DIR)/check/spares_release_rtl.log,^FAIL revision bit $(METAL_BIT),edited top against the revision of the release RTL)
+	@$(call spare_check,$(METAL_DIR),txs_top,$(SPARE_REACH_TOP),$(SPARE_CLOCKS_TOP),$(METAL_DIR)/check/txs_status_edited.sv,)
