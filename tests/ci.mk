@@ -7,9 +7,9 @@ CI_DIR           := $(BUILD)/ci
 CI_JOBS          := 4
 SIGNOFF          := signoff
 
-.PHONY: ci ci-model ci-function ci-flow ci-slack ci-early ci-equiv slack-check
+.PHONY: ci ci-model ci-function ci-flow ci-slack ci-early ci-equiv ci-spares slack-check
 
-ci: ci-model ci-function ci-flow ci-slack ci-early ci-equiv
+ci: ci-model ci-function ci-flow ci-slack ci-early ci-equiv ci-spares
 	@echo "ci: every check passed"
 
 # Reference model and the committed vectors
@@ -37,6 +37,11 @@ ci-slack: ci-flow
 ci-early: ci-flow
 	$(SIGNOFF) run signoff/txs_tile.toml --early $(BUILD)/txs_tile/place.def -j $(CI_JOBS)
 	$(SIGNOFF) run signoff/txs_top.toml --early $(BUILD)/txs_top/place.def -j $(CI_JOBS)
+
+# Spare cells and revision ties of both levels, and the metal-only flip of
+# a revision bit
+ci-spares: ci-flow
+	$(MAKE) spare-check top-metal-demo
 
 # Last netlists of both levels
 ci-equiv: ci-flow

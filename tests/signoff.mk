@@ -12,7 +12,7 @@ SIGNOFF_FLAGS          :=
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from both runs, and
 # RELEASE_RECORD=1 writes the release's hashes in place of the release check.
 SIGNOFF_OWN_CHECKS     := netlist-clamps netlist-slvt netlist-offon netlist-reset-x netlist-bist netlist-scan \
-                          netlist-timing equiv slack-check top-check top-sources \
+                          netlist-timing equiv slack-check top-check top-sources spare-check top-metal-demo \
                           $(if $(RELEASE_RECORD),release-record,release-check)
 
 # Steps run through this name, not through MAKE, so that "make -n signoff"
