@@ -16,8 +16,9 @@ and has its fix in the interface specification or the design specification.
 The last column names the bench run (section 2 of the test plan) or the
 implementation run that covers it. The spare-cell plan of release 1.2
 (design specification section 11) was reviewed in the same way, by working
-concrete cases through it, and its findings from DR-22 on wait for their
-fixes in the plan.
+concrete cases through it. Its findings from DR-22 on were fixed in the
+plan, which was revised after the review, except the slack report of
+DR-27, which stays open.
 
 2 Findings
 ==========
@@ -125,8 +126,8 @@ DR-22 high     A spare flip-flop hung on the      Spare flip-flops take the unga
                clock net of its nearest register  root of ``clk`` or ``mgmt_clk``. The  (clock traced to the
                passes the spare check, which      spare check traces each spare clock   port), seen to fail on a
                accepts any clock net of the tree. pin to its port through buffers and   copy with one spare
-               On the placed 1.2 top 1,350 of     inverters alone and fails on any      flip-flop on the output of
-               3,317 registers sit behind seven   other cell on the way.                ``u_upper_clock_gate``
+               On the placed 1.2 top 1,350 of     inverters alone and fails on any      flip-flop behind a clock
+               3,317 registers sit behind seven   other cell on the way.                gate
                clock gates (the status copy on
                ``mgmt_clk`` among them), 527 of
                2,459 in the tile behind ten, and
@@ -149,53 +150,53 @@ DR-23 high     A fix that holds the synchronized  The reach of flip-flops is mea
                counts any cluster, so the check
                passes.
 DR-24 high     On the placed 1.2 top, which has   The 16 revision cells and their nets  ``make spare-check`` (a
-               no spares yet, the placement       are dont_touch from the floorplan on, tie of its own for each
-               repair took out four revision ties ahead of the first repair (this needs bit, the pair and the
-               as redundant. Bits 3, 5, 6 and 7   DR-25). Each pair is placed after the reader within 2 um), seen
-               now read the TIELOx1 of bit 2,     last legalization of the place stage, to fail on that placed top
-               which drives five inverters, and   within 2 um of its reader, and fixed.
-               global placement left the unloaded The tie cells of the spare clusters
-               opposites at the die centre, 135   are dont_touch from their insertion
-               to 145 um from their readers.      for the same reason.
+               no spares yet, the placement       are dont_touch before the placement   tie of its own for each
+               repair took out four revision ties repair. Each pair is placed on free   bit in its bit's cone, the
+               as redundant. Bits 3, 5, 6 and 7   sites beside the gate input that it   opposite within 1.5 um,
+               now read the TIELOx1 of bit 2,     drives (section 11.6: within 5 um,    the distance to the reader
+               which drives five inverters, and   the opposite within 1.5 um) and       reported), seen to fail on
+               global placement left the unloaded fixed. The tie cells of the spare     a copy with a folded bit
+               opposites at the die centre, 135   clusters are dont_touch from their    and on the placed top of
+               to 145 um from their readers.      creation for the same reason.         this row
                Section 11.6 gives no stage for
                the dont_touch and no distance for
                "beside".
-DR-25 high     The place and timing stages of the Clamp nets are found from the outputs ``make top`` with the
-               top take every dont_touch net for  of the switched tiles to the clamp    revision and spare tie
-               a clamp net. Placement fails on a  cell, as the clamp check of the later nets dont_touch, and the
-               net made dont_touch before it that stages already finds them, and never  placed summary's count of
-               is not one tile pin and one clamp, from dont_touch.                      400 clamp nets
-               and the timing stage reads two
+DR-25 high     The place and timing stages of the The place stage takes its clamp nets  ``make top`` with the
+               top take every dont_touch net for  before any other net is made          revision and spare tie
+               a clamp net. Placement fails on a  dont_touch, and the timing stage      nets dont_touch, and the
+               net made dont_touch before it that tells a clamp net by its two cells, a placed summary's count of
+               is not one tile pin and one clamp, switched tile's output and the clamp  400 clamp nets
+               and the timing stage reads two     cell.
                pins of each, so the unloaded
                opposite of a revision bit (one
                pin) stops it and a spare tie net
                is measured as a clamp.
-DR-26 high     A metal set that uses a NAND2x1 of A committed list names the spares     ``make spare-check`` on
-               a cluster gives it a load and      that each metal set uses. The check   the copy of
-               inputs off the tie, and a flipped  judges listed spares as logic and     ``make top-metal-demo``
-               revision bit reads the other tie.  leaves them out of the reach and the  (passes with the list,
-               The spare check fails on both, so  count, and takes the expected         fails without it)
-               no metal set can pass              revision from the parameter REVISION
-               ``make signoff``, and the reach    of the RTL.
-               still counts the spares that the
-               set used.
-DR-27 medium   A fix on a 1.35 GHz path through a Section 11.3 states the delay of a    ``make spare-check``
-               spare at the reach. From the kit's spare at the reach as a budget. The   (slack by cluster) and one
-               tables at SS and the platform's    spare check reports, for each         spare gate put into a
-               wire estimate of 0.173 fF/um, a    cluster, the worst setup slack of the timed path on the
-               NAND2x1 placed 40 um from its      registers that it serves, so that fix demonstration copy and
-               source and its load adds about     sites without that budget are known   judged by the ``slack``
-               90 ps against a gate beside them,  before the masks are made.            check of sign-off
-               and about 40 ps at the tile's
-               20 um. The routed levels of
-               release 1.1 keep +15.5 ps (tile)
-               and +17.1 ps (top), and a spare
-               cannot be upsized in metal.
-DR-28 medium   Spare flip-flops are not           Spares are inserted at the end of the ``make spare-check``, seen
-               dont_touch until the tree is       place stage, after its repair, and    to fail on a copy with one
-               built, while the placement repair  the spare check fails on any spare    spare swapped to SLVT
-               resizes and swaps the threshold    whose master differs from section
-               voltage of cells on paths that     11.2.
+DR-26 high     A metal set that uses a NAND2x1 of A committed list names the spares     ``make top-metal-demo``
+               a cluster gives it a load and      that each metal set uses. The check   (the spare check of the
+               inputs off the tie, and a flipped  judges listed spares as logic and     edited copy fails against
+               revision bit reads the other tie.  leaves them out of the reach and the  the release RTL's revision
+               The spare check fails on both, so  count, and takes the expected         and passes against
+               no metal set can pass ``make       revision from the parameter REVISION  REVISION 0x13) and every
+               signoff``, and the reach still     of the RTL.                           ``make spare-check``
+               counts the spares that the set                                           (reads the list, empty in
+               used.                                                                    release 1.2)
+DR-27 medium   A fix on a 1.35 GHz path through a Section 11.3 states the delay of a    none yet (open, listed in
+               spare at the reach. From the kit's spare at the reach (about 90 ps at 40 the README)
+               tables at SS and the platform's    um and 40 ps at 20 um at SS), which a
+               wire estimate of 0.173 fF/um, a    fix's record must time. Open: no
+               NAND2x1 placed 40 um from its      check reports the slack of the
+               source and its load adds about 90  registers that each cluster serves.
+               ps against a gate beside them, and
+               about 40 ps at the tile's 20 um.
+               The routed levels of release 1.1
+               keep +15.5 ps (tile) and +17.1 ps
+               (top), and a spare cannot be
+               upsized in metal.
+DR-28 medium   Spare flip-flops are not           Spares are created ahead of the       ``make spare-check``, seen
+               dont_touch until the tree is       placement repair with gates and ties  to fail on a copy with one
+               built, while the placement repair  dont_touch, and the spare check fails spare swapped to SLVT
+               resizes and swaps the threshold    on any spare whose master differs
+               voltage of cells on paths that     from section 11.2.
                meet (2,812 swaps on the placed
                1.2 top). The spare check lists
                each master but does not fail on
