@@ -289,7 +289,7 @@ $(TOP_DIR)/cts.odb: $(TOP_STAMP_DIR)/cts.sha
 	@cat $(REPORTS_DIR)/cts_repair.txt $(REPORTS_DIR)/cts_summary.txt
 
 $(TOP_STAMP_DIR)/cts.sha: $(TOP_DIR)/place.odb FORCE
-	@$(call top_stamp,$< $(TOP_CORNER_INPUTS) flow/top_cts.tcl $(CLOCK_TREE_TCL) $(SLVT_REPAIR_TCL), \
+	@$(call top_stamp,$< $(TOP_CORNER_INPUTS) flow/top_cts.tcl flow/symbol_hold.tcl $(CLOCK_TREE_TCL) $(SLVT_REPAIR_TCL), \
 	  $(TOP_CORNER_SETTINGS) CLOCK_SKEW_LIMIT CLOCK_USEFUL_SKEW CLOCK_SLEW_LIMIT HOLD_MARGIN \
 	  SYMBOL_HOLD_MARGIN SWITCHED_CLOCK_GATE)
 
@@ -301,7 +301,7 @@ $(TOP_DIR)/global_route.odb: $(TOP_STAMP_DIR)/global_route.sha
 	@cat $(REPORTS_DIR)/global_route_repair.txt $(REPORTS_DIR)/global_route_summary.txt
 
 $(TOP_STAMP_DIR)/global_route.sha: $(TOP_DIR)/cts.odb FORCE
-	@$(call top_stamp,$< $(TOP_CORNER_INPUTS) flow/top_global_route.tcl $(SLVT_REPAIR_TCL), \
+	@$(call top_stamp,$< $(TOP_CORNER_INPUTS) flow/top_global_route.tcl flow/symbol_hold.tcl $(SLVT_REPAIR_TCL), \
 	  $(TOP_CORNER_SETTINGS) ROUTE_ADJUSTMENT HOLD_MARGIN FILL_CELLS)
 
 $(TOP_DIR)/route.odb: $(TOP_STAMP_DIR)/route.sha

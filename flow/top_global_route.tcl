@@ -40,33 +40,7 @@ puts $steps [format "%-30s %10s %12s %10s %12s" Step "WNS (ps)" "TNS (ps)" "Hold
 # Hold of the symbol ports as at the clock tree. The placement read their
 # hold about 5 ps above the routed value, and up to 20 ps on the longest
 # input wires, so it is repaired again on the global route's wires.
-proc repair_symbol_hold {} {
-  set core [at_mean_arrival clk]
-  set_input_delay {*}$core -min [expr {-$::env(HOLD_MARGIN) - $::env(SYMBOL_HOLD_MARGIN)}] [get_ports sym_*]
-  set buffers {}
-  foreach end [get_fanout -from [get_ports sym_*] -endpoints_only] {
-    for {set count 0} {$count < 10} {incr count} {
-      set path [lindex [find_timing_paths -path_delay min -from [get_ports sym_*] -to $end] 0]
-      if {[get_property $path slack] >= 0} break
-      # Past the port's own buffer
-      set best ""
-      foreach point [lrange [get_property $path points] 2 end] {
-        set pin [get_property $point pin]
-        if {[get_property $pin direction] eq "input" && ![[[sta::sta_to_db_pin $pin] getInst] isDoNotTouch]
-            && ($best eq "" || [get_property $pin slack_max] > [get_property $best slack_max])} {
-          set best $pin
-        }
-      }
-      if {[get_property $best slack_max] <= 0} break
-      lappend buffers [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $best \
-        -buffer_name symbol_hold -net_name symbol_hold]
-    }
-  }
-  foreach buffer $buffers {
-    set_dont_touch $buffer
-  }
-  set_input_delay {*}$core -min 0 [get_ports sym_*]
-}
+source flow/symbol_hold.tcl
 
 for {set round 1} {1} {incr round} {
   tee -variable route_log [list global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -verbose]
