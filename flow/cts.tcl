@@ -11,6 +11,18 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 
 source $::env(CLOCK_TREE_TCL)
 
+# Clock gates of the tap beats hung straight on the root buffer get a leaf
+# buffer of their own, as the tree gave them at release 1.1, since their
+# enables come from tap_write and its port budget
+foreach pin [get_pins -quiet u_tap_regs.g_tap_beat*.u_shadow.u_clock_gate.u_icg/CLK] {
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  set source [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects [$driver instance] -filter "direction == input"]] -filter "direction == output"]
+  if {[llength $source] == 0} {
+    puts "leaf buffer for [get_full_name $pin]"
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -load_pins [get_full_name $pin] -buffer_name tap_gate_leaf -net_name tap_gate_leaf
+  }
+}
+
 # Every register clock pin, those behind the tap clock gates included, is
 # driven by a buffer or inverter of the tree.
 set off_tree {}
