@@ -190,6 +190,27 @@ netlist-timing  setup at SS 17.2 ps in func and func_sw_off, at FF 211.4 ps;
                 hold unchanged
 =============== =============================================================
 
+The release 1.2 run (``make signoff`` on a clean clone of commit 66ead6d,
+release 4426130) ran every check on the netlists of both levels built from
+RTL, with the spare clusters and the revision ties, and added the spare
+check and the metal-only demonstration (design specification section
+11.7). Each passed. The figures that changed are given below.
+
+=============== =============================================================
+Target          Release 1.2
+=============== =============================================================
+netlist-slvt    tile 25 of 17,899 cells (0.14%), top 231 of 22,754 (1.02%),
+                module 431 of 165,946 (0.26%)
+netlist-timing  setup at SS 16.1 ps (func) and 19.6 ps (func_sw_off); hold
+                at FF 9.3 ps (``sym_data[12]`` into P1)
+netlist-scan    chains of 614 and 615 tile flops and 960, 960, 960 and 411
+                top flops, as at 1.1; the spare flip-flops are on no chain
+spare-check     tile 135 spares in 9 clusters, reach 14.3 um of 20; top 330
+                spares in 22 clusters, reach 31.8 um of 40; revision 0x12
+top-metal-demo  bit 0 flipped by a net edit, 0 cells changed, XOR below V1
+                empty, the edited netlist reads 0x54585313
+=============== =============================================================
+
 5 Notes
 =======
 
