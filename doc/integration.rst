@@ -725,25 +725,32 @@ the top). A view that cannot be read fails the target.
 ------------
 
 The abstracts and models of release 1.1 are given below beside those of the
-release 1.2 run. The release 1.1 figures were read from its rebuilt views.
+release 1.2 run. The release 1.1 figures were read from its rebuilt views,
+and the release 1.2 figures come from ``make handoff`` and
+``make handoff-compare`` on the layouts of the release 1.2 run (clean clone
+of commit 66ead6d, with the manifests naming the release commit 4426130).
+The 1.1 views were rebuilt in 435 s, and each level's comparison was first
+seen to fail on the truncated model and on the moved pin. In the same run
+the timer read back all 40 slacks of both levels within 0.32 ps of
+sign-off.
 
 ========== ==================== ========================================= ======================================
 Level      Item                 Release 1.1                               Release 1.2
 ========== ==================== ========================================= ======================================
-txs_tile   outline              62.964 x 62.640 um, class BLOCK           TO BE FILLED FROM THE RELEASE RUN
-txs_tile   pins                 171 (169 signal, VDD and VSS on M6),      TO BE FILLED FROM THE RELEASE RUN
+txs_tile   outline              62.964 x 62.640 um, class BLOCK           equal
+txs_tile   pins                 171 (169 signal, VDD and VSS on M6),      equal, 193 shapes
                                 193 shapes
-txs_tile   pins along each edge west 4, east 4, south 97, north 64        TO BE FILLED FROM THE RELEASE RUN
-txs_tile   Liberty area         2,771.206 um2                             TO BE FILLED FROM THE RELEASE RUN
-txs_tile   Liberty pins, arcs   169 pins, 338 arcs at each corner         TO BE FILLED FROM THE RELEASE RUN
-txs_tile   verdict                                                        TO BE FILLED FROM THE RELEASE RUN
-txs_top    outline              358.560 x 179.280 um, class BLOCK         TO BE FILLED FROM THE RELEASE RUN
-txs_top    pins                 1,036 (1,033 signal, VDD, VDD_SW and VSS  TO BE FILLED FROM THE RELEASE RUN
+txs_tile   pins along each edge west 4, east 4, south 97, north 64        equal
+txs_tile   Liberty area         2,771.206 um2                             2,795.555 um2 (+24.349)
+txs_tile   Liberty pins, arcs   169 pins, 338 arcs at each corner         169 pins (capacitance changed on 168), every arc changed
+txs_tile   verdict                                                        PASS
+txs_top    outline              358.560 x 179.280 um, class BLOCK         equal
+txs_top    pins                 1,036 (1,033 signal, VDD, VDD_SW and VSS  equal, 1,092 shapes
                                 on M9), 1,092 shapes
-txs_top    pins along each edge west 194, east 769, south 70, north 0     TO BE FILLED FROM THE RELEASE RUN
-txs_top    Liberty area         27,897.440 um2                            TO BE FILLED FROM THE RELEASE RUN
-txs_top    Liberty pins, arcs   1,033 pins, 2,065 arcs at each corner     TO BE FILLED FROM THE RELEASE RUN
-txs_top    verdict                                                        TO BE FILLED FROM THE RELEASE RUN
+txs_top    pins along each edge west 194, east 769, south 70, north 0     equal
+txs_top    Liberty area         27,897.440 um2                            28,122.557 um2 (+225.117)
+txs_top    Liberty pins, arcs   1,033 pins, 2,065 arcs at each corner     1,033 pins (every capacitance changed), every arc changed
+txs_top    verdict                                                        PASS
 ========== ==================== ========================================= ======================================
 
 The changes of the models are summed up below for each level, over the
@@ -754,18 +761,18 @@ the input ports.
 ========== ================================ ======================================
 Level      Item                             Release 1.2 against 1.1
 ========== ================================ ======================================
-txs_tile   arcs changed at each corner      TO BE FILLED FROM THE RELEASE RUN
-txs_tile   largest change of setup          TO BE FILLED FROM THE RELEASE RUN
-txs_tile   largest change of hold           TO BE FILLED FROM THE RELEASE RUN
-txs_tile   largest change of clock to       TO BE FILLED FROM THE RELEASE RUN
+txs_tile   arcs changed at each corner      338 of 338
+txs_tile   largest change of setup          +78.9 ps at SS (``tap_data[22]``)
+txs_tile   largest change of hold           -61.0 ps at SS (``tap_data[22]``)
+txs_tile   largest change of clock to       -33.6 ps at SS (``smp_data[47]``)
            output
-txs_tile   ports that moved most            TO BE FILLED FROM THE RELEASE RUN
-txs_top    arcs changed at each corner      TO BE FILLED FROM THE RELEASE RUN
-txs_top    largest change of setup          TO BE FILLED FROM THE RELEASE RUN
-txs_top    largest change of hold           TO BE FILLED FROM THE RELEASE RUN
-txs_top    largest change of clock to       TO BE FILLED FROM THE RELEASE RUN
+txs_tile   ports that moved most            ``tap_data[22]``, ``tap_data[29]``, ``tap_data[4]``
+txs_top    arcs changed at each corner      2,065 of 2,065
+txs_top    largest change of setup          -315.8 ps at SS (``mgmt_rd_en``)
+txs_top    largest change of hold           +149.2 ps at SS (``sym_data[35]``)
+txs_top    largest change of clock to       -320.2 ps at SS (``scan_out[9]``)
            output
-txs_top    ports that moved most            TO BE FILLED FROM THE RELEASE RUN
+txs_top    ports that moved most            ``scan_out[9]``, ``mgmt_rd_en``, ``mgmt_rd_data[31]``
 ========== ================================ ======================================
 
 14.3 Integration notes
@@ -777,6 +784,10 @@ txs_top    ports that moved most            TO BE FILLED FROM THE RELEASE RUN
 - The Liberty views of both levels must be replaced. An all-layer revision
   places and routes every cell again, so any arc can move, and the 1.1
   models must not be used to time release 1.2.
+- The tile's setup at its tap bus pins grew by up to 79 ps at SS
+  (``tap_data[22]``), because the clock gates of the tap beats now take
+  their clock through a leaf buffer of their own. The top's worst setup
+  path at SS (+50.2 ps) is that bus into ``u_tile3``.
 - The spare cells add no port and no register to the scan chains (design
   specification, section 11.5), so the ports of section 3 and the chains of
   section 9 are those of release 1.1.

@@ -226,7 +226,9 @@ all of it in the clock pins of the spare flip-flops, about 0.28 mW of the
 module with eight tiles; the tree buffers that feed them are not counted.
 Clock-pin slew at TT is 32.0 ps in the tile and 35.7 ps at the top, and the
 port registers lie within 26.5 ps (tile) and 14.7 ps (top) of the mean
-arrival at SS (limit 37 ps). Coverage is 100 % of 113 lines and 25
+arrival at SS (limit 37 ps). The tile's figure was 13.9 ps at 1.1; its
+worst register now sits behind the tap beat 2 shadow gate that got the
+leaf buffer of section 17.4. Coverage is 100 % of 113 lines and 25
 branches in the tile and of 651 lines and 266 branches at the top. Mutants:
 tile 30 of 30 and 18 of 20, top 27 of 30 and 17 of 20; ``--seed 2`` (run on
 the same RTL and bench before the release run) tile 30 and 19 (main bench
