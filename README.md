@@ -10,87 +10,114 @@ a top (`txs_top`) with two 256 x 128 tap SRAMs, memory BIST, in-band
 configuration packets, and a switched supply VDD_SW for tiles 4 to 7 with
 clamps and a rail-off handshake.
 
-![Routed top of release 1.0: SRAMs in the west margin, tiles 0 to 3 (south) and 4 to 7 (north, VDD_SW), clamps above the north row, P1 in the west and P2 in the east](doc/images/txs_top_final.png)
+![Routed top of release 1.2: SRAMs in the west margin, tiles 0 to 3 (south) and 4 to 7 (north, VDD_SW), clamps above the north row, P1 in the west and P2 in the east](doc/images/txs_top_final_1_2.png)
 
-The picture was made by `make top-final-picture` in the release 1.0 run.
+The picture was made by `make top-final-picture` in the release 1.2 run.
 The power grid is hidden, the signal wires are grey, and the SRAMs, tiles,
-clamps, P1 and P2 are coloured as the legend gives. Release 1.1 has the
-same floorplan and differs by the cells of its ECO in the west margin,
-shown below. The routed tile is in
-[doc/images/txs_tile_final.png](doc/images/txs_tile_final.png).
+clamps, P1 and P2 are coloured as the legend gives. The routed tile is in
+[doc/images/txs_tile_final_1_2.png](doc/images/txs_tile_final_1_2.png).
+
+## Release 1.2
+
+Release 1.2 is commit 4426130, an all-layer revision of both levels built
+from RTL and ready for metal-only fixes (design specification section 11,
+run 17). Its function is that of release 1.1 apart from the ID value. What
+changed against release 1.1:
+
+- ID[7:0] is a revision code, 0x12, each bit driven by a tie cell of its
+  own with its opposite beside it, so that a metal-only fix can change it
+  (0x13 to 0x1F for metal sets; interface section 7, integration section
+  12). This is the only RTL change; the CLEAR command of 1.1 is now built
+  from RTL.
+- Spare clusters of 15 RVT cells (inverters, buffer, NAND2, NOR2, AND2,
+  OR2, XNOR2, AOI21, OAI21, AO22 as a multiplexer, two flip-flops clocked
+  from the ungated tree, tie cells): 9 in the tile and 22 at the top,
+  every register within 14.3 um (tile, limit 20) and 31.8 um (top, limit
+  40) of a cluster, flip-flops by clock. `make spare-check` holds both
+  levels to the plan.
+- The top's hold repair keeps off the symbol ports' paths, which get hold
+  buffers of their own before the pins with the most setup slack, so the
+  worst symbol-port path at SS is +71.9 ps where release 1.0 had +5.7 ps.
+- `make top-metal-demo` flips revision bit 0 on a copy of the final top by
+  a net edit alone and reads 0x54585313 from the edited netlist, with no
+  cell added, removed, moved or resized and an empty XOR below V1.
+- `make release-check` compares a rebuild with the SHA-256 of the release
+  run's synthesized netlists, final DEFs, databases and GDS of both levels
+  (`runs/release_1_2.sha256`), so that a metal-only fix starts from a
+  database that equals the release.
+- The pins, pin order and outline of both levels equal release 1.1's, so
+  1.2 drops into the parent floorplan unchanged; the Liberty views must be
+  replaced (`make handoff-compare`, integration section 14).
+
+![Spare clusters of the top (gates and ties red, flip-flops yellow, revision ties cyan, clusters numbered)](doc/images/txs_top_spares.png)
+
+`make top-spare-picture` made the picture in the release 1.2 run; the
+tile's is [doc/images/txs_tile_spares.png](doc/images/txs_tile_spares.png).
+
+How it is built: `make signoff` builds both levels from RTL to GDS and runs
+the whole sign-off of each and every own check. A clean clone of commit
+66ead6d, with an empty `build/`, ran `make signoff SIGNOFF_FLAGS=--record
+SIGNOFF_JOBS=8 RELEASE_RECORD=1` in 44 minutes: SIGNOFF PASS for
+`txs_tile` and for `txs_top`, and every own check passing. Commit 4426130
+adds only the `runs/signoff.csv` and `runs/release_1_2.sha256` that this run
+wrote. On that commit `signoff run --release` passed for both levels (own `--out`
+each; the tile's main bench alone caught 29 and 17 mutants, the top's 27
+and 17), `make handoff` wrote the views of both levels, whose manifests name
+4426130, and read back all 40 slacks within 0.32 ps of sign-off,
+`make handoff-compare` found the abstracts of both levels equal to release
+1.1's, and a rebuild in a clean clone equalled the release record byte for
+byte (`make release-check`). CI (`make ci`) passed on a clean clone of
+commit 66ead6d in 24 minutes.
+
+The release 1.2 column comes from the release 1.2 run unless the row names
+another run, the release 1.1 column from the release 1.1 run (run 16), and
+the last column names the check that measured each.
+
+| Target | Specification | Release 1.2 | Release 1.1 | Check |
+|---|---|---|---|---|
+| Bench runs on RTL and netlists | all pass | 12 of 12 on RTL and on both netlists | the same | sign-off `bench`, `gatesim` |
+| Throughput, latency | at least 16.2 GBd, at most 12 cycles | 16.2009 GBd, 10 cycles in every dimension | the same | bench |
+| Tile setup / hold, routed | no negative slack at SS and FF | +12.6 ps at SS / +9.5 ps at FF | +15.5 / +9.8 ps | sign-off |
+| Top setup / hold, routed | no negative slack at SS and FF, every mode | +50.2 ps at SS / +10.2 ps at FF | +17.1 / +9.1 ps | sign-off |
+| Worst symbol-port path at SS | no negative slack | +71.9 ps (`sym_data[49]`) | +35.6 ps | sign-off's database and SPEF (run 17) |
+| Flat timing across the hierarchy | no negative slack | setup +16.1 ps at SS, hold +9.3 ps at FF | +17.2 / +6.3 ps | `make netlist-timing` |
+| Static IR drop, tile | at most 1.4% | VDD 0.333%, VSS 0.347% | 0.365%, 0.329% | sign-off |
+| Static IR drop, top | at most 1.0% | VDD 0.821%, VDD_SW 0.892%, VSS 0.850% | 0.784%, 0.888%, 0.802% | sign-off |
+| Clock-pin slew at TT; port registers from the mean arrival | at most 60 ps; at most 37 ps | tile 32.0 ps, top 35.7 ps; tile 26.5 ps, top 14.7 ps | 31.6, 38.3 ps; 13.9, 17.0 ps | sign-off |
+| Router violations, DRC, LVS | none | none (DRC on 36 of 49 tile windows and 130 of 648 top windows) | none | sign-off |
+| Power at the workload (estimate) | | 106.81 mW, a tile 10.00 mW; spares 0.28 mW of the module | 106.09, 9.95 mW | sign-off |
+| Die area | tile at most 3,950 um2, top at most 64,300 um2 | 3,944 and 64,283 um2 | the same | sign-off `goals` |
+| Tile utilization, placed | 72% within a point | 72.5% | 72.2% | `make top-check` |
+| Spare clusters, reach | every register within 20 um (tile), 40 um (top) | 9 clusters, 15.75 um2, 14.3 um; 22 clusters, 38.49 um2, 31.8 um | none | `make spare-check` |
+| Revision code | a tie of its own for each bit, flip by metal | 0x12, 8 of 8 bits; bit 0 flipped reads 0x54585313 | 0x01, no tie | `make spare-check`, `make top-metal-demo` |
+| Clamps, off-on, reset, BIST, scan | as in 1.0 | all pass; chains of 614 and 615 tile flops and 960, 960, 960, 411 top flops | the same | netlist checks |
+| SLVT share | at most 25% | tile 0.14%, top 1.02%, module 0.26% | 0.20%, 0.00%, 0.17% | `make netlist-slvt` |
+| Equivalence, final netlists | equal to RTL | both levels EQUIVALENT | the same | `make equiv`, sign-off `equiv`, `rtl` |
+| Coverage | at least 90% | tile 100 / 100% (113 lines, 25 branches), top 100 / 100% (651, 266) | the same | sign-off |
+| Mutants | 26 of 30 and 14 of 20 | tile 30 and 18 (main bench alone 29 and 17, `--release`), top 27 and 17; `--seed 2` tile 30 and 19 (main bench alone 30 and 15), top 28 and 19 | tile 29 and 17 (main bench alone), top 27 and 17; `--seed 2` as 1.2 | sign-off |
+| Rebuild equals the release | byte-equal | 8 of 8 files equal on a rebuild (clean clone of 4426130, `make tile top release-check`); seen to fail on a changed hash | | `make release-check` |
 
 ## Release 1.1
 
-Release 1.1 is commit 66b827c. It adds the packet CLEAR (opcode 7), which
+Release 1.1 is commit 66b827c. It added the packet CLEAR (opcode 7), which
 sets the drop count, the reason of the last drop and STATUS.drop_error to
-zero without a core reset (doc/interface.rst sections 4.2, 5.2 and 5.4;
-doc/integration.rst section 12). The tile is that of release 1.0, byte for
-byte. The top is release 1.0's routed top with a scripted functional ECO
-(`flow/top_eco.tcl`, run 16):
-
-- the CLEAR decode and the clearing of the drop statistics, 29 cells placed
-  in fill sites next to their logic, with no register added, so the clock
-  trees and the scan chains are those of 1.0;
-- seven hold buffers taken out of the paths from the symbol ports into the
-  P1 flags, where every path through them keeps 30 ps of hold at each
-  corner, which gives the worst setup at SS back from +5.7 to +17.1 ps;
-- no start cell moved or resized, 75 nets rerouted, ports, pins, outline,
-  placement and clock tree kept, as sign-off's `frozen` check confirms
-  against the 1.0 layout;
-- for integration, the abstract LEF is unchanged and the Liberty views must
-  be replaced: the six inputs whose hold buffers went (`sym_data[3:0]`,
-  `sym_cfg`, `sym_valid`) need up to 52 ps more hold at SS and 24 ps more
-  at FF, and every other arc moved by 1.3 ps or less (doc/integration.rst
-  section 13, `make handoff-compare`).
-
-![ECO cells of release 1.1 (red) and their nets (green) beside P1 (yellow) and the decoder (cyan) in the west margin](doc/images/txs_top_eco.png)
-
-`make top-eco-picture` made the pictures in the release 1.1 run; the
-whole die with the same colours is
-[doc/images/txs_top_eco_die.png](doc/images/txs_top_eco_die.png).
-
-How it is built: `make top` first remakes the 1.0 top in
-`build/txs_top_1_0/` from the current RTL with `rtl/release_1_0.patch`
-applied (`make top-start`), then synthesizes the current RTL for the
-equivalence checks and runs the ECO on the 1.0 top's final database into
-`build/txs_top/` (`make top-eco`). `make release-check` shows that the tile
-and the remade 1.0 top equal the files of the release 1.0 run
-(`runs/release_1_0.sha256`).
-
-A clean clone of commit 683dd19, with an empty `build/`, ran
-`make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8` in 45 minutes: SIGNOFF
-PASS for `txs_tile` and for `txs_top`, and every own check passing, the
-release check among them. Commit 66b827c adds only the `runs/signoff.csv`
-that this run wrote. On that commit `signoff run --release` passed for both levels (own `--out` each; the tile's main bench alone caught 29 and 17 mutants, the top's 27 and 17), and `make handoff` rebuilt the views from the ECO database and read each back within 0.08 ps of sign-off's slack. CI (`make ci`) passed on clean clones of commit 683dd19 and of commit 98e1bb2, which adds the records and documents of the release, with an empty HOME, in 21 and 22 minutes.
-The release 1.1 column below comes from the release 1.1 run unless the
-row names another run, the release 1.0 column from the release 1.0 run of
-the next section, and the last column names the check that measured each.
-
-| Target | Specification | Release 1.1 | Release 1.0 | Check |
-|---|---|---|---|---|
-| Bench runs on RTL and netlists | all pass | 12 of 12 on RTL and on both netlists | 12 of 12 | sign-off `bench`, `gatesim` |
-| Throughput, latency | at least 16.2 GBd, at most 12 cycles | 16.2009 GBd, 10 cycles | the same | bench |
-| Top setup / hold, routed | no negative slack at SS and FF, every mode | +17.1 ps at SS / +9.1 ps at FF | +5.7 / +9.1 ps | sign-off |
-| Tile setup / hold, routed | no negative slack | +15.5 ps / +9.8 ps (tile of 1.0) | the same | sign-off |
-| Flat timing across the hierarchy | no negative slack | setup +17.2 ps at SS, hold +6.3 ps at FF | +17.1 / +6.3 ps | `make netlist-timing` |
-| Layout kept from 1.0 | ports, pins, pin order, outline, placement, clock tree | 0 changes; 29 cells added, 7 removed (listed), 0 resized or moved, 75 nets rerouted | | sign-off `frozen` |
-| Equivalence of the ECO netlist | equal to the RTL of 1.1 | EQUIVALENT | | `make equiv`, sign-off `equiv`, `rtl` |
-| Static IR drop, top | at most 1.0% | VDD 0.784%, VDD_SW 0.888%, VSS 0.802% | the same | sign-off |
-| Clock-pin slew at TT; port registers from the mean arrival | at most 60 ps; at most 37 ps | top 38.3 ps; 17.0 ps | 38.3; 17.0 ps | sign-off |
-| Router violations, DRC, LVS | none | none (DRC on sampled windows) | none | sign-off |
-| Power at the workload (estimate) | | 106.1 mW | 106.1 mW | sign-off |
-| Die area | tile at most 3,950 um2, top at most 64,300 um2 | 3,944 and 64,283 um2 | the same | sign-off `goals` |
-| Clamps, off-on, reset, BIST, scan, SLVT | as in 1.0 | all pass on the ECO netlist; chains of 960, 960, 960 and 411 top flops | all pass | netlist checks |
-| Coverage, top | at least 90% | 100 / 100% (651 lines, 266 branches) | 100 / 100% (644, 264) | sign-off |
-| Mutants, top | 26 of 30 and 14 of 20 | 27 and 17; `--seed 2` 28 and 19 (run 15) | the same | sign-off |
-| Tile and 1.0 top remade | byte-equal to release 1.0 | 8 of 8 files equal | | `make release-check` |
+zero without a core reset. Its tile is that of release 1.0, and its top is
+release 1.0's routed top with a scripted functional ECO that placed 29
+cells and took seven hold buffers out (run 16). It is built by a checkout
+of 66b827c and `make signoff`, which there remakes the 1.0 top
+(`make top-start`) and runs the ECO on it (`make top-eco`). Its release run
+(commit 683dd19) passed sign-off at both levels with the top held to 1.0's
+layout by `frozen`; its figures are in the table above and in runs/16. Its
+ID reads 0x54585301, as release 1.0's does. The pictures of its ECO cells,
+[doc/images/txs_top_eco.png](doc/images/txs_top_eco.png) and
+[doc/images/txs_top_eco_die.png](doc/images/txs_top_eco_die.png), were made
+by `make top-eco-picture` of that commit.
 
 ## Release 1.0
 
 Release 1.0 is commit ca6b495, and its documents are read from that
-commit. It is built by a checkout of ca6b495 and `make signoff`; from a
-later commit, `make top-start` remakes its top in `build/txs_top_1_0/` and
-`make release-check` compares the result with the release run's files.
+commit. It is built by a checkout of ca6b495 and `make signoff`, and
+`runs/release_1_0.sha256` holds the hashes of its release run's files.
 A clean checkout of commit e9a724b, with an
 empty `build/`, ran `make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8`:
 both levels from RTL to GDS, SIGNOFF PASS for `txs_tile` and for
@@ -139,52 +166,59 @@ power, the drop and the paths through the SRAMs are estimates.
 
 ## Closed and open
 
-The figures of this section are those of the release 1.1 run (commit
-683dd19, release 66b827c) unless another run is named.
+The figures of this section are those of the release 1.2 run (commit
+66ead6d, release 4426130) unless another run is named.
 
-Closed: the specification, the interface with the full packet format and
-the CLEAR command, and the integration notes (doc/); the reference model
-with its tests; the RTL of both levels; the self-checking testbench with the
-CLEAR cases, reset cases at the minimum lengths, from random states and
-swept over the clock crossings; constraints for every mode; the UPF; the
-flow of both levels from RTL to GDS with scan chains, clock trees and the
-power grid with its bumps; the rebuild of the 1.0 top from committed files
-and the functional ECO on it; the whole sign-off of both levels at release
-bars, with the top's layout held to 1.0's by `frozen`; the netlist checks
-(clamps, four-state off-on and reset simulation, memory BIST with stuck
-bits, scan shift, SLVT share, flat timing, equivalence); the hand-off views
-and their comparison with 1.0's. `signoff/pending` lists no open item.
+Closed: the specification with the spare-cell plan and the revision code,
+the interface with the full packet format and the CLEAR command, the
+integration notes and the design review with the plan's findings (doc/);
+the reference model with its tests; the RTL of both levels; the
+self-checking testbench with the CLEAR cases and the reset cases; the
+constraints of every mode; the UPF; the flow of both levels from RTL to GDS
+with scan chains, spare clusters, revision ties, clock trees and the power
+grid with its bumps; the whole sign-off of both levels at release bars; the
+netlist checks (clamps, four-state off-on and reset simulation, memory BIST
+with stuck bits, scan shift, SLVT share, flat timing, equivalence); the
+spare check; the metal-only demonstration; the release record and its
+check; the hand-off views and their comparison with 1.1's.
+`signoff/pending` lists no open item.
 
 Open, or with little margin:
 
-- Top hold at FF is +9.1 ps (a scan path in P2) and flat hold +6.3 ps
-  (`sym_data[13]` into P1), as at 1.0. Top setup at SS is +17.1 ps, on
-  `word_data[18]` into the BIST syndrome of SRAM B.
-- The ECO's hold step bounds the delay of each removed buffer by fixed
-  figures (40, 25 and 20 ps at SS, TT and FF) rather than measuring it
-  (runs/16).
-- The ID register reads 0x54585301 in both releases, so firmware tells
-  1.1 from 1.0 only by the effect of a CLEAR (doc/integration.rst section
-  12). The request limits the RTL change to the command.
-- CI remakes the 1.0 top on every landing but does not compare its hashes
-  with release 1.0's, because a replaced machine may give other bytes for
-  the same layout; `make signoff` does (`release-check`).
-- VDD_SW drops 0.888% against the top's 1.0%. A second VDD_SW bump on tiles
+- No check reports the slack of the registers that each spare cluster
+  serves (design review DR-27). A spare gate at the reach adds about 90 ps
+  at SS at the top and 40 ps in the tile (design specification section
+  11.3), so a fix on a path with less slack needs a nearer cluster, and its
+  record must time it. A fix that uses a spare flip-flop leaves it off the
+  scan chains.
+- The spare check reports the distance from each used revision tie to its
+  reader (0.16 to 0.49 um) but fails only on the opposite's distance.
+- Tile setup at SS is +12.6 ps, 2.9 ps below release 1.1's, after a leaf
+  buffer for the tap beats' clock gates (run 17). Top hold at FF is
+  +10.2 ps and flat hold +9.3 ps (`sym_data[12]` into P1).
+- The top now has 231 SLVT cells (1.02%) from its setup repair at global
+  route, where 1.1 had none; the limit is 25%.
+- The global route of the top alternates route and repair four times; with
+  the spares the third fresh route still read -20.3 ps and one track of
+  overflow in the north-east corner (run 17).
+- CI rebuilds both levels on every landing but does not compare hashes
+  with the release record, because a replaced machine may give other bytes
+  for the same layout; `make signoff` does (`release-check`).
+- VDD_SW drops 0.892% against the top's 1.0%. A second VDD_SW bump on tiles
   4 and 7 would lower it at the cost of a VSS bump (runs/13).
 - Top mutants catch 27 of 30 at the default draw. The survivors are answered
   by proofs (`make proofs`, not in CI) or by reasons in doc/test_plan.rst
   section 5. `~reload_busy` in `engine_open` has only an argument, no proof.
-  No mutant of either draw fell on the CLEAR lines; three hand-made copies
-  of the RTL without a part of the CLEAR each fail the packets run (runs/15).
-- Sign-off's DRC samples windows of each die, ASAP7 has no LVS deck (metal
-  and vias are traced to the cells' pins), and the top traces the tiles only
-  to their pins.
+- Sign-off's DRC samples windows of each die, and no second draw was taken
+  on the 1.2 layouts. ASAP7 has no LVS deck (metal and vias are traced to
+  the cells' pins), and the top traces the tiles only to their pins.
 - The layout tool's UPF reader takes 22 of the 26 commands of the UPF; it
   refuses the four output isolation rules with `-instance`. No tool applies
   the UPF to the netlist, so the clamp check and the four-state off-on
   simulation stand in for it.
 - The kit gives one extraction model, so one SPEF per level serves all
-  corners.
+  corners. The SRAM model is typical only, so the power, the drop and the
+  paths through the SRAMs are estimates.
 
 ## Hand-off views
 
@@ -203,11 +237,12 @@ view serves what.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, vector check, bench, coverage and mutants through sign-off, both levels from RTL to GDS, slack of the routed levels, early sign-off checks, equivalence of the final netlists |
-| `make tile top` | both levels from RTL to GDS: the tile with its views, the 1.0 top remade (`make top-start`, with the floorplan check) and the ECO top (`make top-eco`) |
-| `make release-check` | the tile and the remade 1.0 top against the files of the release 1.0 run |
-| `make signoff` | both levels to GDS, the whole sign-off of each, and every netlist check (about an hour at `SIGNOFF_JOBS=8`) |
+| `make ci` | the test command: model tests, vector check, bench, coverage and mutants through sign-off, both levels from RTL to GDS, slack of the routed levels, early sign-off checks, equivalence of the final netlists, the spare check and the metal-only demonstration |
+| `make tile top` | both levels from RTL to GDS, the tile with its views and the top with the floorplan and feed-point checks |
+| `make release-check` | the synthesized netlists, final DEFs, databases and GDS of both levels against the release 1.2 run's hashes (`runs/release_1_2.sha256`) |
+| `make signoff` | both levels to GDS, the whole sign-off of each, and every own check (about 45 minutes at `SIGNOFF_JOBS=8`); `RELEASE_RECORD=1` writes the release hashes in place of the release check |
 | `make netlist-checks` | clamps, off-on, reset, BIST, scan, SLVT and flat timing on the final netlists |
+| `make tile-spare-picture top-spare-picture` | pictures of the spare clusters and revision ties in `build/<level>/reports/spares.png` |
 | `make spare-check` | spare cells and revision ties of both final databases (doc/specification.rst section 11.7), with reports in `build/<level>/reports/spares_check.txt` |
 | `make bench-verilator` | every bench run in Verilator |
 | `make equiv` | equivalence of each level's last netlist with its RTL |
