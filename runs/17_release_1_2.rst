@@ -217,6 +217,17 @@ of that run. The verdicts were:
   top-metal-demo   PASS           exit 0
   release-record   PASS           exit 0
 
+On commit 4426130, ``signoff run --release`` passed for ``txs_tile``
+(``--out build/release_tile``; the main bench alone caught 29 of 30 and 17
+of 20 mutants) and for ``txs_top`` (``--out build/release_top``; 27 and
+17). ``make handoff`` wrote the views of both levels, whose manifests name
+4426130, and read back all 40 slacks within 0.32 ps of sign-off, and
+``make handoff-compare`` found the abstracts of both levels equal to
+release 1.1's in outline, pins and pin order (integration notes, section
+14). A clean clone of 4426130 rebuilt both levels (``make tile top``) and
+``make release-check`` found all 8 files equal to the record, after
+failing on a copy of the record with one hash changed.
+
 The drop per rail at the top is VDD 0.821 %, VDD_SW 0.892 % and VSS
 0.850 % (1.1: 0.784, 0.888 and 0.802 %, limit 1.0 %), and in the tile
 VDD 0.333 % and VSS 0.347 % (limit 1.4 %). Power at the workload is
