@@ -661,7 +661,12 @@ if {$revision ne ""} {
         if {[is_port $load] || ![is_gate [$load getInst]]} {
           fail "revision bit $bit: $used_name drives [pin_name $load], not a gate input"
         } else {
-          lset row 5 [format %.3f [distance [centre $used_tie] [centre [$load getInst]]]]
+          set reader_gap [distance [centre $used_tie] [centre [$load getInst]]]
+          lset row 5 [format %.3f $reader_gap]
+          if {$reader_gap > 5.0} {
+            fail [format "revision bit %d: %s stands %.3f um from its reader %s, more than 5 um" \
+              $bit $used_name $reader_gap [pin_name $load]]
+          }
           if {$register ne "" && ![dict exists [cone_pins $register] $load]} {
             fail "revision bit $bit: [pin_name $load] on $used_name is not in the cone of $port"
           }

@@ -28,15 +28,17 @@ REVISION_RTL                   := rtl/txs_status.sv
 # when a bad copy could not be made, so that its report is written, and the
 # target then fails.
 SPARE_FAULTS_TILE              := output input gated slvt
-SPARE_FAULTS_TOP               := output input revision gated slvt
+SPARE_FAULTS_TOP               := output input revision reader gated slvt
 SPARE_CAUGHT_output            := ^FAIL spare output .* fault_load/
 SPARE_CAUGHT_input             := ^FAIL spare input .*: floating$$
 SPARE_CAUGHT_revision          := ^FAIL revision bit 0: .* drives 0 loads
+SPARE_CAUGHT_reader            := ^FAIL revision bit 0: .* from its reader
 SPARE_CAUGHT_gated             := ^FAIL spare clock .*: behind clock gate
 SPARE_CAUGHT_slvt              := ^FAIL spare .* is [A-Za-z0-9]*_ASAP7_75t_SL, not a master
 SPARE_LABEL_output             := connected spare output
 SPARE_LABEL_input              := floating spare input
 SPARE_LABEL_revision           := folded revision bit
+SPARE_LABEL_reader             := revision tie moved from its reader
 SPARE_LABEL_gated              := gated spare clock
 SPARE_LABEL_slvt               := spare swapped to SLVT
 
