@@ -151,14 +151,14 @@ DR-23 high     A fix that holds the synchronized  The reach of flip-flops is mea
                passes.
 DR-24 high     On the placed 1.2 top, which has   The 16 revision cells and their nets  ``make spare-check`` (a
                no spares yet, the placement       are dont_touch before the placement   tie of its own for each
-               repair took out four revision ties repair. Each pair is placed on free   bit in its bit's cone, the
-               as redundant. Bits 3, 5, 6 and 7   sites beside the gate input that it   opposite within 1.5 um,
-               now read the TIELOx1 of bit 2,     drives (section 11.6: within 5 um,    the distance to the reader
-               which drives five inverters, and   the opposite within 1.5 um) and       reported), seen to fail on
-               global placement left the unloaded fixed. The tie cells of the spare     a copy with a folded bit
-               opposites at the die centre, 135   clusters are dont_touch from their    and on the placed top of
-               to 145 um from their readers.      creation for the same reason.         this row
-               Section 11.6 gives no stage for
+               repair took out four revision ties repair. Each pair is placed on free   bit in its bit's cone
+               as redundant. Bits 3, 5, 6 and 7   sites beside the gate input that it   within 5 um of its reader,
+               now read the TIELOx1 of bit 2,     drives (section 11.6: within 5 um,    the opposite within 1.5
+               which drives five inverters, and   the opposite within 1.5 um) and       um), seen to fail on a
+               global placement left the unloaded fixed. The tie cells of the spare     copy with a folded bit, on
+               opposites at the die centre, 135   clusters are dont_touch from their    a copy with the tie moved
+               to 145 um from their readers.      creation for the same reason.         10 um and on the placed
+               Section 11.6 gives no stage for                                          top of this row
                the dont_touch and no distance for
                "beside".
 DR-25 high     The place and timing stages of the The place stage takes its clamp nets  ``make top`` with the

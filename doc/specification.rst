@@ -459,8 +459,8 @@ other than a flip-flop's clock is not on a tie cell, a spare output has a
 load, a spare flip-flop's clock is not on the ungated root of a clock, a
 spare's master is not that of section 11.2, a top cluster stands on VDD_SW,
 a register lies beyond the reach, or a revision tie does not drive a gate
-input of its own in the cone of its ``mgmt_rd_data`` bit with its opposite
-beside it. It is seen to fail once on each kind of bad input: a connected
+input of its own in the cone of its ``mgmt_rd_data`` bit within 5 um, with
+its opposite beside it. It is seen to fail once on each kind of bad input: a connected
 spare output, a floating spare input and a folded revision bit. A metal set
 lists the spares that it uses in ``flow/spares_used.txt`` (empty in release
 1.2), which the check judges as logic and leaves out of the mix and the

@@ -191,8 +191,6 @@ Open, or with little margin:
   11.3), so a fix on a path with less slack needs a nearer cluster, and its
   record must time it. A fix that uses a spare flip-flop leaves it off the
   scan chains.
-- The spare check reports the distance from each used revision tie to its
-  reader (0.16 to 0.49 um) but fails only on the opposite's distance.
 - Tile setup at SS is +12.6 ps, 2.9 ps below release 1.1's, after a leaf
   buffer for the tap beats' clock gates (run 17). Top hold at FF is
   +10.2 ps and flat hold +9.3 ps (`sym_data[12]` into P1).
