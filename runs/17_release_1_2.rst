@@ -254,7 +254,8 @@ No check reports the slack of the registers that each cluster serves
 (design review DR-27). In the release run the spare check reported the
 distance from each used revision tie to its reader but failed only on the
 opposite's distance; the check now also fails beyond 5 um (commit after the
-release, seen to fail on a tie moved 10 um, passing on the release top). No
-second draw of the DRC windows was taken on the 1.2 layouts (sign-off ran
-36 of the tile's 49 windows and 130 of the top's 648). A spare flip-flop
+release, seen to fail on a tie moved 10 um, passing on the release top).
+Sign-off's DRC ran on 36 of the tile's 49 windows and 130 of the top's 648;
+a second draw (``signoff run --only drc --seed 2`` on the release layouts)
+passed at both levels. A spare flip-flop
 used by a fix is unscanned, and no fix has used one.

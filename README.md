@@ -66,8 +66,12 @@ and 17), `make handoff` wrote the views of both levels, whose manifests name
 4426130, and read back all 40 slacks within 0.32 ps of sign-off,
 `make handoff-compare` found the abstracts of both levels equal to release
 1.1's, and a rebuild in a clean clone equalled the release record byte for
-byte (`make release-check`). CI (`make ci`) passed on a clean clone of
-commit 66ead6d in 24 minutes.
+byte (`make release-check`). A second draw of the DRC windows
+(`--seed 2`, 36 tile and 130 top windows) passed on the release layouts.
+CI (`make ci`) passed on a clean clone of commit 66ead6d in 24 minutes
+and on a clean clone of commit ed17ea1, with the records, documents and
+the spare check's reader rule, in 25 minutes, with an empty HOME; the
+later commit changes only the README and run 17.
 
 The release 1.2 column comes from the release 1.2 run unless the row names
 another run, the release 1.1 column from the release 1.1 run (run 16), and
@@ -207,8 +211,8 @@ Open, or with little margin:
 - Top mutants catch 27 of 30 at the default draw. The survivors are answered
   by proofs (`make proofs`, not in CI) or by reasons in doc/test_plan.rst
   section 5. `~reload_busy` in `engine_open` has only an argument, no proof.
-- Sign-off's DRC samples windows of each die, and no second draw was taken
-  on the 1.2 layouts. ASAP7 has no LVS deck (metal and vias are traced to
+- Sign-off's DRC samples windows of each die (two draws on the 1.2
+  layouts). ASAP7 has no LVS deck (metal and vias are traced to
   the cells' pins), and the top traces the tiles only to their pins.
 - The layout tool's UPF reader takes 22 of the 26 commands of the UPF; it
   refuses the four output isolation rules with `-instance`. No tool applies
