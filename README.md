@@ -51,7 +51,7 @@ changed against release 1.1:
 
 ![Spare clusters of the top (gates and ties red, flip-flops yellow, revision ties cyan, clusters numbered)](doc/images/txs_top_spares.png)
 
-`make top-spare-picture` made the picture in the release 1.2 run; the
+`make top-spare-picture` made the picture from the release 1.2 run's layout; the
 tile's is [doc/images/txs_tile_spares.png](doc/images/txs_tile_spares.png).
 
 How it is built: `make signoff` builds both levels from RTL to GDS and runs
