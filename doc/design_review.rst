@@ -18,7 +18,9 @@ implementation run that covers it. The spare-cell plan of release 1.2
 (design specification section 11) was reviewed in the same way, by working
 concrete cases through it. Its findings from DR-22 on were fixed in the
 plan, which was revised after the review, except the slack report of
-DR-27, which stays open.
+DR-27, which stays open. The plan of metal-only fix 1.3 (design
+specification section 12) was reviewed before its scripts were written,
+and its findings start at DR-32.
 
 2 Findings
 ==========
@@ -225,4 +227,36 @@ DR-31 low      Section 11.2 gives 16 cells a      A cluster holds 15 cells.     
                whose area is the 1.750 um2 given.                                       section 11.2)
                A count by type held to 16 fails
                on every cluster.
+DR-32 high     A ``[frozen]`` list of the layers  The frozen layers are the supply-only the sign-off run
+               that a fix may change (V1 to M7)   V7, M8, V8 and M9. The project's      of txs_top_eco (frozen);
+               fails ``layer/M2`` on the first    change list (cells, fill, supply nets ``make eco-changes``,
+               rerouted net, so the fixed top     on every layer) and the XOR of the    seen to fail on a copy
+               can never pass. Without the list   fixed GDS with the base's below V1    with a filler moved and on
+               the supply grid goes unchecked,    run on the fixed top.                 one with a supply wire
+               and a copy with a widened VDD_SW                                         widened
+               wire passes.
+DR-33 high     ``reset_sweep`` returns through    The sweeps that aim after WAKE are    bench runs ``reset_sweep``
+               WAKE about 91 times, and 240 more  anchored to UNRESET, the vector       and ``reset_random`` on the
+               cycles each add about 140 us, at   generator asserts the model's         patched copy; the
+               or past the 200 us watchdog. Its   sequencer state at each reset point,  generator seen to fail on
+               management resets, 134 to 198      and every run stays inside the        the unanchored sweep; run
+               cycles after the read that saw     watchdog.                             lengths in the test plan
+               WAKE, all land inside a WAKE of
+               256 cycles, which the model
+               predicts, so the run passes and
+               the crossing is no longer swept.
+DR-34 medium   With ``RELEASE_RECORD=1`` the      One make file runs the fix in order   ``make eco`` (base release
+               release run rewrites the 1.2       from the base's release check.        check first, every log
+               record, skips the base check and   ``runs/release_1_3.sha256`` holds     naming the fixed top);
+               hashes nothing of the fixed top.   the fixed top's netlist, DEF,         ``runs/release_1_3.sha256``;
+               Equivalence, the spare check and   database and GDS with the tile's      CI runs the patch, the fix
+               the netlist checks read the 1.2    files. Every own check reads the      and the equivalence of the
+               top and ``rtl/``, so each passes   fixed top and the patched RTL, and a  fixed top
+               on the base while the fixed top    log that names another database
+               goes unchecked.                    fails.
+DR-35 low      The fix's goals (no cell added,    Not adopted. The statement of work    none (not adopted)
+               removed, resized or moved, WAKE of gives an ECO its own targets in its
+               256) stand in the project's        own configuration, and the frozen
+               configuration, not in a locked     base layers hold the cells whatever
+               file.                              the goals say.
 ===== ======== ================================== ===================================== ==========================

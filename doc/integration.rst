@@ -244,10 +244,14 @@ Code     State       Action                                               Leaves
 4        REQ_OFF     ``mgmt_sw_off_req`` high                             acknowledge high
 5        OFF         rail off                                             MODE 200G
 6        REQ_ON      ``mgmt_sw_off_req`` low                              acknowledge low
-7        WAKE        clock running, reset still asserted                  16 cycles
+7        WAKE        clock running, reset still asserted                  256 cycles
 8        UNRESET     reset released                                       4 cycles
 9        RELOAD      tiles 4 to 7 reloaded from SRAM B                    end of the reload
 ======== =========== ==================================================== =================
+
+WAKE lasts 256 cycles (1.64 us) from release 1.3 on, and 16 cycles
+(102 ns) in releases 1.0 to 1.2, so on those releases a regulator must hold
+its acknowledge high until its output has settled.
 
 REQ_OFF and REQ_ON have no exit on a time-out. After 1024 cycles in either
 state the sticky bit STATUS.ack_high_timeout or STATUS.ack_low_timeout is
@@ -569,17 +573,19 @@ release 1.1 and a count of at least 1 with reason 6 on release 1.0. Opcodes
 8 to 15 stay reserved in both.
 
 From release 1.2 the low byte of ID is a revision code (interface
-specification, section 7). Release 1.2 reads 0x54585312, and a later
-metal-only fix of it changes only that byte (0x13 for the first). The
-table below gives how firmware tells the releases apart.
+specification, section 7). Release 1.2 reads 0x54585312, and a
+metal-only fix of it changes only that byte: release 1.3, the first, reads
+0x54585313. The table below gives how firmware tells the releases apart,
+with the length of WAKE in each.
 
-=========== =========== ===================================================
-Release     ID          Test
-=========== =========== ===================================================
-1.0         0x54585301  CLEAR then DROPS: count of 1 or more, reason 6
-1.1         0x54585301  CLEAR then DROPS: zero
-1.2         0x54585312  ID alone
-=========== =========== ===================================================
+=========== =========== ================================================ ==========
+Release     ID          Test                                             WAKE
+=========== =========== ================================================ ==========
+1.0         0x54585301  CLEAR then DROPS: count of 1 or more, reason 6   16 cycles
+1.1         0x54585301  CLEAR then DROPS: zero                           16 cycles
+1.2         0x54585312  ID alone                                         16 cycles
+1.3         0x54585313  ID alone                                         256 cycles
+=========== =========== ================================================ ==========
 
 13 Release 1.1 views
 ====================

@@ -388,10 +388,14 @@ Code State        Action and exit
 4    REQ_OFF      ``mgmt_sw_off_req`` high; wait for ack high
 5    OFF          rail off; leave when 200G is commanded
 6    REQ_ON       ``mgmt_sw_off_req`` low; wait for ack low
-7    WAKE         clock running, reset asserted; 16 cycles
+7    WAKE         clock running, reset asserted; 256 cycles (16 before 1.3)
 8    UNRESET      reset released; 4 cycles
 9    RELOAD       reload requested from the core domain; wait for its end
 ==== ============ ============================================================
+
+WAKE lasts 256 cycles (1.64 us) from release 1.3 on, and 16 cycles
+(102 ns) in releases 1.0 to 1.2. It is counted from the first cycle in
+which the sequencer sees the synchronized acknowledge low.
 
 A state of the second column holds every action of the states above it in
 the list that has not been undone. Each wait has a time-out of 1024
@@ -462,8 +466,8 @@ The register map is given below.
 ======= ============ =========================================================
 Address Name         Contents
 ======= ============ =========================================================
-0x00    ID           [31:8] constant 0x545853; [7:0] revision, 0x12 in
-                     release 1.2 (0x01 in releases 1.0 and 1.1)
+0x00    ID           [31:8] constant 0x545853; [7:0] revision, 0x13 in
+                     release 1.3 (0x12 in 1.2, 0x01 in 1.0 and 1.1)
 0x01    STATUS       see the table below
 0x02    DROPS        [15:0] drop count, saturating at 65535;
                      [19:16] reason of the last drop; both zero after a
@@ -483,8 +487,9 @@ Address Name         Contents
 to 0x14
 ======= ============ =========================================================
 
-ID[7:0] is 0x12 for release 1.2. Each metal-only fix of it adds one to the
-low nibble (0x13 to 0x1F), and the next all-layer revision starts at 0x20,
+ID[7:0] is 0x12 for release 1.2 and 0x13 for release 1.3, its first
+metal-only fix. Each metal-only fix adds one to the low nibble (0x13 to
+0x1F), and the next all-layer revision starts at 0x20,
 so ID[7:4] names the all-layer base. Each bit comes from a tie cell of its
 own (design specification, section 11.6). Firmware that must run on every
 release reads ID[7:0]: 0x01 is release 1.0 or 1.1, which a CLEAR tells

@@ -462,17 +462,145 @@ a register lies beyond the reach, or a revision tie does not drive a gate
 input of its own in the cone of its ``mgmt_rd_data`` bit within 5 um, with
 its opposite beside it. It is seen to fail once on each kind of bad input: a connected
 spare output, a floating spare input and a folded revision bit. A metal set
-lists the spares that it uses in ``flow/spares_used.txt`` (empty in release
-1.2), which the check judges as logic and leaves out of the mix and the
-reach, and the check takes the expected revision from the parameter
-REVISION of the RTL.
+lists the spares that it uses in a list of its own beside its fix script
+(``eco/spares_used.txt`` for fix 1.3, section 12), which the check judges as
+logic and leaves out of the mix and the reach. ``flow/spares_used.txt``
+stays empty, because the base build and its spare check are those of
+release 1.2. The check takes the expected revision from the parameter
+REVISION of the RTL that it is given.
 
-The metal-only path is shown once on a copy of the final top database
-(``make top-metal-demo``): revision bit 0 is flipped by a net edit only, the
-touched nets are routed again, a netlist simulation of the edited netlist
-reads 0x54585313, and the project's change list shows no cell added,
-removed, moved or resized, fill included, and no change of the supply nets.
-The edited copy is streamed to GDS as the final top is, and its XOR with the
-final top's GDS must be empty on every layer below V1 (the cell layers and
-M1). It is timed again and must have no negative slack at SS and FF. The
-copy is a test and is not released.
+The metal-only path was first shown on a copy of the final top in release
+1.2, with revision bit 0 flipped alone. Fix 1.3 (section 12) now takes that
+path to a release, and its checks replace the copy's.
+
+12 Metal-only fix 1.3
+=====================
+
+Release 1.3 is the first metal-only fix of release 1.2, on the top alone.
+The power sequencer holds tiles 4 to 7 in reset for 256 ``mgmt_clk``
+cycles (1.64 us) in WAKE, where releases 1.0 to 1.2 hold them for 16
+(102 ns), so that a regulator which lowers its acknowledge before its
+output has settled still leaves the tiles time to settle. ID[7:0] reads
+0x13. Nothing else of the function changes, and the tile is that of
+release 1.2 byte for byte.
+
+12.1 Change in the RTL
+----------------------
+
+Two parameters change: ``WAKE_LAST`` of the sequencer from 15 to 255, in
+the 10-bit state counter that every timed state shares, and ``REVISION``
+of the status registers from 0x12 to 0x13. The RTL of release 1.2 stays in
+``rtl/`` so that the base rebuilds. The change to the RTL, the model, the
+vector generator and the testbench stands as patches in ``eco/``, which
+the build applies to a copy.
+
+12.2 Cone of the WAKE exit
+--------------------------
+
+The fix starts from the rebuilt release 1.2 top, which the release check
+proves equal to the release run. In its netlist the sequencer's count
+flip-flops drive QN, so each of their nets carries an inverted count bit.
+The gates of the WAKE exit are listed below.
+
+=========== ============= ===================================================
+Instance    Cell          Function in release 1.2
+=========== ============= ===================================================
+``_14152_`` AND3x1        count[9:8] = 0 and count[1:0] = 3
+``_12017_`` AND2x2        count[3:0] = 15
+``_14153_`` AND4x1        count[7:4] = 0, also read by ``_14154_``, the
+                          count = 3 decode of the short states
+``_14590_`` AND3x1        count = 15 (the WAKE terminal count), from the
+                          three terms above; read by ``_14591_``,
+                          ``_14602_``, ``_14609_`` and ``_14612_``, which
+                          form the next state and the counter clear
+``_12020_`` OR3x1         count[7:0] is not 255, from the counter's
+                          incrementer (carry into bit 8)
+=========== ============= ===================================================
+
+The count = 3 decode shares the AND4, so the AND4 cannot change. The fix
+moves input C of the AND3 from the AND4's net to the inverse of the OR3's
+net, which one spare inverter gives. The AND3 then decodes count[9:8] = 0
+and count[7:0] = 255, that is count = 255, and every gate after it stays
+as it is. A decode built from spares alone would take two AND2 or NOR2
+gates of two clusters (a cluster holds one of each) and would still have
+to move the four loads of the old term.
+
+12.3 Spares and edits
+---------------------
+
+The inverter is ``spare03_inverter0`` (INVx2), in cluster 3, which is
+seeded at the register centre of the power sequencer. It stands 0.56 um
+from the AND3 and 1.13 um from the OR3. Revision bit 0 changes as section
+11.6 gives: input A of ``_13987_``, the gate that reads the bit, moves from
+the net ``u_status.g_revision[0].tie_low`` to ``tie_high`` beside it, and
+0x12 becomes 0x13. The net edits are given below.
+
+=================================== ========================================
+Net                                 Edit
+=================================== ========================================
+``_04909_`` (OR3 output)            gains the spare's input A
+``u_power_seq.count_low_all_ones``  new, from the spare's output Y to the
+                                    AND3's input C
+``_07426_`` (AND4 output)           loses the AND3's input C
+``spare03_tie_low_net``             loses the spare's input A
+``u_status.g_revision[0].tie_low``  loses ``_13987_``/A, and keeps its tie
+``u_status.g_revision[0].tie_high`` gains ``_13987_``/A
+=================================== ========================================
+
+The six nets are routed again, the router's first passes and then detailed
+routing of those nets, on the layers that section 11.4 leaves to a fix:
+signal wires and vias from V1 and M2 to M7, and the M1 of signal routes.
+No cell is added, removed, moved or resized, fill included, and no supply
+net changes. Cluster 3 keeps 14 of its 15 cells, among them the second
+inverter, and the other 21 clusters of the top and the 9 of the tile are
+untouched. The used inverter is listed in ``eco/spares_used.txt``, so the
+spare check judges it as logic and measures the reach without it.
+
+12.4 Timing through the spare
+-----------------------------
+
+Both edits stay on ``mgmt_clk`` (6.4 ns) or on constants. The spare adds an
+inverter of about 17 ps at SS to the counter's paths through the AND3, and
+no hold buffer can be added, so a new hold miss would have to be met with
+wire or another spare. A trial of the fix script on the rebuilt 1.2 top,
+timed by the router's extraction with every corner in one session, gave
+the paths below through the spare. Sign-off times the fixed top again, one
+corner at a time, and its record gives the final figures.
+
+====== ====== ========== ================================= ================================
+Check  Corner Slack (ps) From                              To
+====== ====== ========== ================================= ================================
+setup  SS     +5468.1    ``u_power_seq.count[0]``          ``u_power_seq.count[1]``
+hold   SS     +247.3     ``u_power_seq.count[7]``          ``u_power_seq.state[3]``
+setup  FF     +5936.7    ``u_power_seq.count[0]``          ``u_power_seq.count[1]``
+hold   FF     +113.5     ``u_power_seq.count[7]``          ``u_power_seq.active_flag``
+====== ====== ========== ================================= ================================
+
+The revision tie drives a constant, which starts no timed path.
+
+12.5 Build and checks
+---------------------
+
+``make eco`` runs the fix in order: the release check of the rebuilt base,
+the patches on a copy, the synthesis of the patched copy, the fix script on
+the base's final database, the netlist and GDS of the fixed top, and every
+own check of the top pointed at the fixed top and the patched RTL and
+testbench. A check whose log names another database fails. The sign-off
+configuration of the fix reads the patched RTL and testbench, takes the
+synthesized patched copy as the netlist to compare with, and freezes the
+rebuilt 1.2 top: placement, clock tree, ports, pins, pin order, outline and
+the base layers stay as they are, and the supply-only layers V7 to M9 are
+held shape for shape. Its own goals are no cell added, removed, resized or
+moved, and a WAKE of exactly 256 cycles, which the testbench measures at
+the ports. The project's change list (cells, fill and every supply net on
+every layer) and the XOR of the fixed GDS with the base's below V1 run on
+the fixed top as well.
+
+The testbench measures WAKE from the ports: from the acknowledge falling to
+the reset of tiles 4 to 7 released, with STATUS.seq_state polled. The case
+fails on the release 1.2 netlist and passes on the fixed one. The runs that
+sweep a reset past the end of WAKE are anchored to UNRESET rather than to
+a fixed count after the acknowledge, and the vector generator asserts the
+model's sequencer state at each reset point, so that 240 more cycles of
+WAKE cannot move a sweep off what it aims at unseen. Every run stays inside
+the testbench's watchdog.
