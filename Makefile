@@ -18,6 +18,7 @@ include tests/ci.mk
 include tests/spares.mk
 include tests/signoff.mk
 include formal/proofs.mk
+include eco/eco.mk
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE tile clean-tile
