@@ -18,7 +18,7 @@ ECO_COPIED             := rtl model tests tb
 ECO_DESIGN             := designs/txs_top_eco.json
 ECO_SPARES_USED        := eco/spares_used.txt
 
-.PHONY: eco eco-patch eco-synth eco-fix
+.PHONY: eco eco-patch eco-synth eco-fix eco-picture
 
 ifneq ($(TOP_LEVEL),1)
 
@@ -29,7 +29,7 @@ eco:
 	@$(MAKE) --no-print-directory release-check
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) TOP_LEVEL=1 THREADS=$(TOP_THREADS) eco-synth eco-fix
 
-eco-patch eco-synth eco-fix:
+eco-patch eco-synth eco-fix eco-picture:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) TOP_LEVEL=1 THREADS=$(TOP_THREADS) $@
 
 else
@@ -99,5 +99,16 @@ $(ECO_DIR)/final.v: $(ECO_DIR)/final.def $(NETLIST_TILE_LEF)
 $(ECO_DIR)/final.gds: $(ECO_DIR)/final.def $(TOP_GDS_FILES) $(KLAYOUT_TECH)
 	@$(call eco_run,$(call top_stream,$<,$@),gds)
 	@$(call stream_notes,$(ECO_LOG_DIR)/gds.log)
+
+# ============================================================================
+# Picture
+# ============================================================================
+# A window around the used spare and the gates that the edits reach, with
+# the edited nets highlighted
+eco-picture: $(ECO_DIR)/reports/fix.png
+
+$(ECO_DIR)/reports/fix.png: $(ECO_DIR)/final.def eco/picture.tcl $(ECO_SPARES_USED)
+	@$(call eco_run,ECO_DIR=$(ECO_DIR) ECO_SPARES_USED=$(ECO_SPARES_USED) ECO_PICTURE_MARGIN=3 PICTURE_RESOLUTION=0.02 \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit eco/picture.tcl,picture)
 
 endif

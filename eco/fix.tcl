@@ -214,6 +214,17 @@ foreach net $edited {
 
 global_route -end_incremental
 
+# Edited nets and the gates that the edits reach, one name a line, for the
+# picture and the change list
+set edits [open $reports/edits.txt w]
+foreach net $edited {
+  puts $edits "net  [$net getName]"
+}
+foreach inst [list $spare $terminal_gate $low_full_driver [$revision_pin getInst]] {
+  puts $edits "gate [$inst getName]"
+}
+close $edits
+
 set waiting [lsort [unrouted_nets]]
 puts "unrouted before the route: $waiting"
 
