@@ -96,6 +96,14 @@ set bottom [expr {[tcl::mathfunc::min {*}$ys] - $margin}]
 set top    [expr {[tcl::mathfunc::max {*}$ys] + $margin}]
 set strip  [expr {($top - $bottom) / 8.0}]
 
+# Each highlighted cell is named beside it
+foreach name [concat $used_spares $readers] {
+  set box [[$block findInst $name] getBBox]
+  set color [expr {[lsearch -exact $used_spares $name] >= 0 ? "red" : "yellow"}]
+  add_label -position [list [expr {[$box xMax] / double($dbu) + 0.3}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+    -anchor "left center" -color $color [string map {\\ {}} $name]
+}
+
 set legend [list "used spare" red "gates that the edits reach" yellow "edited nets" cyan]
 set step   [expr {($right - $left) / 3.0}]
 set x      [expr {$left + $step / 2}]
