@@ -260,11 +260,11 @@ DR-35 low      The fix's goals (no cell added,    Not adopted. The statement of 
                256) stand in the project's        own configuration, and the frozen
                configuration, not in a locked     base layers hold the cells whatever
                file.                              the goals say.
-DR-36 medium   The length of WAKE has three       WAKE is the cycles in which           open
-               definitions that give three        STATUS.seq_state reads 7, polled in
-               counts. On the patched sequencer,  every ``mgmt_clk`` cycle as
-               with the acknowledge falling after ``STATE_LENGTHS`` does, and the goal
-               edge 24, the sequencer sees it low is 256 of them. Interface section 6.2
+DR-36 medium   The length of WAKE has three       WAKE is the cycles in which           the WAKE case of the
+               definitions that give three        STATUS.seq_state reads 7, polled in   patched bench (FIGURE
+               counts. On the patched sequencer,  every ``mgmt_clk`` cycle as           wake_cycles, goal exactly
+               with the acknowledge falling after ``STATE_LENGTHS`` does, and the goal  256), seen to fail on the
+               edge 24, the sequencer sees it low is 256 of them. Interface section 6.2 release 1.2 netlist
                in cycle 26, is in WAKE in cycles  says that WAKE starts in the cycle
                27 to 282 (256) and raises         after the sequencer sees the
                ``unreset`` in cycle 283.          synchronized acknowledge low, and
@@ -277,10 +277,10 @@ DR-36 medium   The length of WAKE has three       WAKE is the cycles in which   
                12.5 fails the goal of exactly 256
                on a correct fix. Release 1.2
                gives 16, 17 and 18 to 19.
-DR-37 medium   No settling time is given for      Integration section 5.1 gives, for    open
-               release 1.3. Integration section   release 1.3 on, the latest time after
-               5.1 still tells every regulator to the acknowledge falls by which VDD_SW
-               lower the acknowledge only once    must be in regulation, derived from
+DR-37 medium   No settling time is given for      Integration section 5.1 gives, for    the off-on netlist run of
+               release 1.3. Integration section   release 1.3 on, the latest time after the patched copy, seen to
+               5.1 still tells every regulator to the acknowledge falls by which VDD_SW fail on the release 1.2
+               lower the acknowledge only once    must be in regulation, derived from   netlist
                VDD_SW is in regulation, while     the 258 cycles less the reset that
                section 12 makes the fix for a     tiles 4 to 7 need on a settled rail.
                regulator that lowers it earlier.  The rule for releases 1.0 to 1.2
@@ -297,18 +297,18 @@ DR-37 medium   No settling time is given for      Integration section 5.1 gives,
                acknowledge falls, so the off-on
                run cannot tell a WAKE of 16 from
                one of 256.
-DR-38 low      Integration section 8 still        Section 8 refers to the WAKE length   open
-               releases the reset of tiles 4 to 7 of section 5.1 and gives no figure of
-               after 16 cycles of WAKE, while     its own. The test plan gives 256 for
-               section 5.1 gives 256 for release  the patched copy and 16 for release
+DR-38 low      Integration section 8 still        Section 8 refers to the WAKE length   integration section 8;
+               releases the reset of tiles 4 to 7 of section 5.1 and gives no figure of the bench patch's state
+               after 16 cycles of WAKE, while     its own. The test plan gives 256 for  lengths, on the patched
+               section 5.1 gives 256 for release  the patched copy and 16 for release   copy
                1.3. The test plan's               1.2.
                ``STATE_LENGTHS`` fails a WAKE
                other than 16, so it fails on the
                patched copy unless the bench
                patch changes it too.
-DR-39 low      With input C on count[7:0] = 255,  No metal edit removes it. Tying B to  open
-               input B of ``_14590_`` (count[3:0] the cluster's TIEHI leaves the same
-               = 15) is implied by C, so B stuck  untestable fault. The record of fix
+DR-39 low      With input C on count[7:0] = 255,  No metal edit removes it. Tying B to  design specification
+               input B of ``_14590_`` (count[3:0] the cluster's TIEHI leaves the same   section 12.3 and the run
+               = 15) is implied by C, so B stuck  untestable fault. The record of fix   record of fix 1.3
                at 1 cannot be detected. Every     1.3 lists ``_14590_``/B stuck at 1 as
                assignment of the sequencer's 22   redundant and takes it out of the
                register and synchronizer outputs  test coverage figure.

@@ -220,7 +220,9 @@ must meet the rules below.
 - When ``mgmt_sw_off_req`` rises, turn VDD_SW off, and raise
   ``mgmt_sw_off_ack`` only when the rail is off.
 - When ``mgmt_sw_off_req`` falls, turn VDD_SW on, and lower
-  ``mgmt_sw_off_ack`` only when the rail is in regulation at 0.70 V.
+  ``mgmt_sw_off_ack`` only when the rail is in regulation at 0.70 V. From
+  release 1.3 on, the acknowledge may fall earlier, provided that VDD_SW is
+  in regulation within 1.5 us of its fall.
 - Change ``mgmt_sw_off_ack`` only with the rail state, without glitches. It
   is asynchronous and passes a two-flip-flop synchronizer on ``mgmt_clk``.
 - Answer each edge of the request within 1024 ``mgmt_clk`` cycles (6.55 us)
@@ -250,8 +252,13 @@ Code     State       Action                                               Leaves
 ======== =========== ==================================================== =================
 
 WAKE lasts 256 cycles (1.64 us) from release 1.3 on, and 16 cycles
-(102 ns) in releases 1.0 to 1.2, so on those releases a regulator must hold
-its acknowledge high until its output has settled.
+(102 ns) in releases 1.0 to 1.2. The sequencer enters WAKE 2 to 3 cycles
+after the acknowledge pin falls, through the synchronizer, and releases the
+reset of tiles 4 to 7 in the cycle after WAKE, so on release 1.3 the reset
+is released 258 to 259 cycles (1.65 us) after the pin falls. The settling
+limit of 1.5 us leaves at least 24 cycles (150 ns) of reset on a settled
+rail, more than the 16 that releases 1.0 to 1.2 give after a settled
+acknowledge.
 
 REQ_OFF and REQ_ON have no exit on a time-out. After 1024 cycles in either
 state the sticky bit STATUS.ack_high_timeout or STATUS.ack_low_timeout is
@@ -416,8 +423,8 @@ core, ``clk``    ``rst_n``      third rising edge of ``clk`` with      third ris
                                 ``rst_n`` sampled low                  ``rst_n`` sampled high
 management,      ``mgmt_rst_n`` third rising edge of ``mgmt_clk``      third rising edge of ``mgmt_clk``
 ``mgmt_clk``                    with ``mgmt_rst_n`` sampled low        with ``mgmt_rst_n`` sampled high
-tiles 4 to 7     sequencer      RESET phase (section 5.1), and after   UNRESET phase, after 16 cycles of
-                                either reset above                     WAKE with the rail back
+tiles 4 to 7     sequencer      RESET phase (section 5.1), and after   UNRESET phase, after WAKE with the
+                                either reset above                     rail back (section 5.1)
 ================ ============== ====================================== ======================================
 
 The core reset clears the tiles, the decoder, the SRAM engine, the valid

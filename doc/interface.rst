@@ -394,8 +394,12 @@ Code State        Action and exit
 ==== ============ ============================================================
 
 WAKE lasts 256 cycles (1.64 us) from release 1.3 on, and 16 cycles
-(102 ns) in releases 1.0 to 1.2. It is counted from the first cycle in
-which the sequencer sees the synchronized acknowledge low.
+(102 ns) in releases 1.0 to 1.2: STATUS.seq_state reads 7 in that many
+consecutive ``mgmt_clk`` cycles. The sequencer enters WAKE in the cycle
+after it sees the synchronized acknowledge low, 2 to 3 cycles after the
+pin falls, and leaves it for UNRESET, so the reset of tiles 4 to 7 is
+released 258 to 259 cycles after the pin falls (18 to 19 in releases 1.0
+to 1.2).
 
 A state of the second column holds every action of the states above it in
 the list that has not been undone. Each wait has a time-out of 1024

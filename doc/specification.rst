@@ -556,6 +556,13 @@ inverter, and the other 21 clusters of the top and the 9 of the tile are
 untouched. The used inverter is listed in ``eco/spares_used.txt``, so the
 spare check judges it as logic and measures the reach without it.
 
+With input C on count[7:0] = 255, input B of the AND3 (count[3:0] = 15)
+is implied by C, so B stuck at 1 can no longer be detected by any test: it
+is redundant in the fixed top, and no metal edit removes it (B tied to a
+TIEHI leaves the same untestable fault). The other faults of the AND3 stay
+detectable. No spare flip-flop is used, so no register leaves the scan
+chains.
+
 12.4 Timing through the spare
 -----------------------------
 
@@ -596,9 +603,13 @@ the ports. The project's change list (cells, fill and every supply net on
 every layer) and the XOR of the fixed GDS with the base's below V1 run on
 the fixed top as well.
 
-The testbench measures WAKE from the ports: from the acknowledge falling to
-the reset of tiles 4 to 7 released, with STATUS.seq_state polled. The case
-fails on the release 1.2 netlist and passes on the fixed one. The runs that
+The testbench measures WAKE from the ports as the number of consecutive
+``mgmt_clk`` cycles in which STATUS.seq_state reads 7, polled in every
+cycle (interface specification section 6.2). The case fails on the release
+1.2 netlist and passes on the fixed one. The off-on run of the patched
+copy holds tiles 4 to 7 unknown for 1.5 us after the acknowledge falls, the
+settling limit of integration section 5.1, so it fails where the reset is
+released before the rail has settled, as on release 1.2. The runs that
 sweep a reset past the end of WAKE are anchored to UNRESET rather than to
 a fixed count after the acknowledge, and the vector generator asserts the
 model's sequencer state at each reset point, so that 240 more cycles of
