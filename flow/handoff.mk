@@ -8,6 +8,7 @@ HANDOFF_THREADS                := 4
 HANDOFF_CORNERS                := SS TT FF
 HANDOFF_CHECK_CORNERS          := SS FF
 HANDOFF_SIGNOFF_REPORTS         = $(BUILD)/signoff/$(1)/report.json $(BUILD)/so_timing_$(1)/report.json
+HANDOFF_SIGNOFF_CONFIG          = signoff/$(1).toml
 HANDOFF_EXPLAINED              := flow/handoff_explained.txt
 
 .PHONY: handoff handoff-level handoff-compare handoff-models
@@ -276,7 +277,7 @@ $(HANDOFF_CHECK_DIR)/timing_%.txt: $(HANDOFF_NAME)_%.sdc $(HANDOFF_NAME).v $(HAN
 
 HANDOFF_COMPARE                 = $(PYTHON) scripts/handoff_compare_timing.py --level $(HANDOFF_LEVEL) \
                                   --def $(HANDOFF_RESULTS)/final.def --signoff $(call HANDOFF_SIGNOFF_REPORTS,$(HANDOFF_LEVEL)) \
-                                  --explained $(HANDOFF_EXPLAINED)
+                                  --config $(call HANDOFF_SIGNOFF_CONFIG,$(HANDOFF_LEVEL)) --explained $(HANDOFF_EXPLAINED)
 
 $(HANDOFF_CHECK_DIR)/timing.txt: $(HANDOFF_TIMING)
 	@$(HANDOFF_COMPARE) --output $@ $^

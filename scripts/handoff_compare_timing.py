@@ -7,6 +7,7 @@
 import argparse
 import hashlib
 import json
+import os
 import pathlib
 import sys
 
@@ -17,18 +18,19 @@ def digest(path):
     return hashlib.sha256(pathlib.Path(path).read_bytes()).hexdigest()
 
 
-def signoff_report(candidates, level, def_path):
+def signoff_report(candidates, level, def_path, config):
     """The first sign-off report that was made from this DEF"""
     wanted = digest(def_path)
+    name = os.path.relpath(def_path)
     for candidate in candidates:
         path = pathlib.Path(candidate)
         if not path.is_file():
             continue
         report = json.loads(path.read_text())
-        if report.get("inputs", {}).get(f"build/{level}/final.def") == wanted:
+        if report.get("inputs", {}).get(name) == wanted:
             return path, report
-    sys.exit(f"compare: no sign-off report of this {level} layout among {', '.join(candidates)}; "
-             f"run: signoff run signoff/{level}.toml --only timing --out build/so_timing_{level} -j 4")
+    sys.exit(f"compare: no sign-off report of the {level} layout {name} among {', '.join(candidates)}; "
+             f"run: signoff run {config} --only timing --out {pathlib.Path(candidates[-1]).parent} -j 4")
 
 
 def explained(path):
@@ -47,11 +49,13 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--signoff", nargs="+", required=True)
+    parser.add_argument("--config")
     parser.add_argument("--explained")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
-    source, report = signoff_report(args.signoff, args.level, args.def_path)
+    source, report = signoff_report(args.signoff, args.level, args.def_path,
+                                    args.config or f"signoff/{args.level}.toml")
     reasons = explained(args.explained)
     rows = []
     failed = 0
