@@ -353,7 +353,7 @@ $(HANDOFF_CHECK_DIR)/wrong_spef.txt: $(HANDOFF_NAME)_func_SS.sdc $(HANDOFF_NAME)
 	  HANDOFF_RESULT=$(HANDOFF_WRONG)/timing_func_SS.txt LIB_FILES='$(call handoff_timer_libs,SS)' \
 	  $(PNR) flow/handoff_check_timing.tcl,check_timing_wrong_spef)
 	@! $(HANDOFF_COMPARE) --output $(HANDOFF_WRONG)/timing.txt $(HANDOFF_WRONG)/timing_func_SS.txt > $@ 2>&1
-	@grep "FAIL\|differ" $@ | sed 's/^/wrong parasitics, as it must fail: /'
+	@grep "FAIL\|differ" $@ | sed 's/^/wrong parasitics, as it must fail: /' | grep .
 
 # ----------------------------------------------------------------------------
 # Views read back
