@@ -811,3 +811,132 @@ txs_top    ports that moved most            ``scan_out[9]``, ``mgmt_rd_en``, ``m
   from the early one, as sign-off does. Those of release 1.1 took the two
   arrivals the other way round, which made both output checks tighter than
   sign-off's by the spread between the arrivals.
+
+15 Release 1.3 views
+====================
+
+Release 1.3 is the first metal-only fix of release 1.2, on the top alone
+(design specification, section 12). One spare inverter and six rerouted
+nets make WAKE last 256 ``mgmt_clk`` cycles and ID read 0x54585313. No
+cell is added, removed, moved or resized, and the tile is that of release
+1.2. The abstract of each level must therefore equal that of release 1.2,
+and only the top's Liberty views may change.
+
+15.1 Views and comparison with release 1.2
+------------------------------------------
+
+``make handoff`` writes the views of the tile from ``build/txs_tile`` and
+those of the fixed top from ``build/txs_top_eco``, which ``make eco``
+writes. The fixed top's views keep the name ``txs_top``, so a parent that
+holds release 1.2 takes release 1.3 under the same file names. The timer
+reads the fixed top back against the first sign-off report made from its
+DEF, in ``build/signoff/txs_top_eco`` or in ``build/so_timing_txs_top_eco``.
+The latter is written by
+``signoff run signoff/txs_top_eco.toml --only timing --out build/so_timing_txs_top_eco -j 4``,
+as the timing runs of the other levels are.
+
+``make handoff-compare-1-2`` writes the abstract LEF and the Liberty views
+of the base build into ``build/handoff_1_2/<level>``, at both levels. The
+base build is the tile and the top that ``make release-check`` holds equal
+to release 1.2 byte for byte. The target then compares the views of
+``build/handoff`` with them, item by item as section 14.1 gives, into
+``build/handoff/<level>/compare_1_2.txt``, and lists which views are
+byte-equal. At each level the comparison is first seen to fail on the
+truncated SS model and on the moved pin of section 14.1. From release 1.3,
+``make handoff-compare`` compares release 1.1 with the fixed top.
+
+15.2 Results
+------------
+
+The figures below come from ``make handoff`` and
+``make handoff-compare-1-2`` on a build of the fix whose base passed
+``make release-check`` (8 of 8 files equal), with the fixed top from
+``make eco-patch eco-synth eco-fix``. The fixed top's sign-off report comes
+from a trial configuration, because ``signoff/txs_top_eco.toml`` was not yet
+committed. That configuration is a copy of ``signoff/txs_top.toml`` that
+reads ``designs/txs_top_eco.json``, the fixed top's DEF and GDS and the
+synthesized patched copy, run with ``--only timing``. The read-back of the
+top must be taken again against the committed configuration. At 4 threads
+``make handoff`` took 415 s (tile 172 s, top 241 s) and
+``make handoff-compare-1-2`` took 189 s. On the same build
+``make handoff-compare`` rebuilt release 1.1 in 414 s and passed at both
+levels, with the largest changes of section 14.2 as they were.
+
+The results of each level are given below.
+
+========== ==================== ===============================================
+Level      Item                 Release 1.3 against 1.2
+========== ==================== ===============================================
+txs_tile   abstract LEF         byte-equal
+txs_tile   Liberty SS, TT, FF   byte-equal
+txs_tile   verdict              PASS
+txs_top    outline              equal, 358.560 x 179.280 um, class BLOCK
+txs_top    pins                 equal, 1,036 pins with 1,092 shapes
+txs_top    pins along each edge equal, west 194, east 769, south 70, north 0
+txs_top    abstract LEF         byte-equal
+txs_top    Liberty area         28,122.557 um2, equal
+txs_top    Liberty pins         1,033 pins, direction and capacitance equal
+txs_top    Liberty arcs         79 of 2,065 changed at SS, 65 at TT, 59 at FF,
+                                none by more than 0.01 ps
+txs_top    verdict              PASS
+========== ==================== ===============================================
+
+Every view of the tile is also byte-equal to that of the release 1.2 run's
+hand-off, except the SPEF, whose date line differs. The abstract and models
+of the base top in ``build/handoff_1_2`` are byte-equal to that run's as
+well. Every changed arc of the top is timed from ``mgmt_clk`` and moved by
+one step of the last digit of its table (0.01 ps). No arc of ``clk`` and no
+arc of the symbol or sample ports changed. The changed arcs are listed
+below by port, each at one corner or more.
+
+====================================== ========================== ==========
+Ports                                  Arcs                       Change
+====================================== ========================== ==========
+``mgmt_rd_data[31:0]``,                clock to output            +0.01 ps
+``mgmt_sw_off_req``, ``scan_out[11]``
+``mgmt_addr[5:0]``, ``mgmt_rd_en``,    setup                      -0.01 ps
+``scan_in[11]``
+``mgmt_addr[5:0]``, ``mgmt_rd_en``,    hold                       +0.01 ps
+``scan_in[11]``
+``mgmt_rst_n``, ``mgmt_sw_off_ack``    setup                      -0.01 ps
+``mgmt_clk``                           clock tree path, at FF     +0.01 ps
+``mgmt_clk``                           minimum period, at SS, TT  below
+                                                                  0.005 ps
+====================================== ========================== ==========
+
+Each change is that of a later ``mgmt_clk`` arrival. The stand-alone
+constraints show the same, with the late arrival of ``mgmt_clk`` at the
+reference register ``u_status.mgmt_copy[127]`` at 313.452 ps at SS where
+release 1.2 has 313.451 ps. This points at the capacitance that the
+rerouted wires of the management domain add near its clock tree. The
+constraints of ``clk`` and all TT files are equal to those of release 1.2.
+
+The timer read back all 20 worst slacks of both levels within 0.322 ps of
+sign-off (tile within 0.322 ps, top within 0.084 ps). The fixed top's
+sign-off gives the worst slacks below in ps, which equal those of the
+release 1.2 run's sign-off, on the base DEF, in every mode and corner.
+
+====== ====== ========== =========== ==========
+Check  Corner func       func_sw_off shift
+====== ====== ========== =========== ==========
+setup  SS     +50.229    +50.229     +433.337
+hold   SS     +28.230    +28.230     +28.230
+setup  FF     +236.358   +236.358    +564.163
+hold   FF     +10.188    +10.188     +10.188
+====== ====== ========== =========== ==========
+
+15.3 Integration notes
+----------------------
+
+- The abstracts of both levels and the tile's Liberty views are those of
+  release 1.2, so the floorplan, the bumps and the wires to the pins do not
+  change, and sections 2 to 4 still apply.
+- The top's Liberty views of release 1.3 replace those of release 1.2. A
+  parent timed with the 1.2 views is off by at most 0.01 ps on the
+  ``mgmt_clk`` arcs above.
+- The netlists hold the instances and ports of release 1.2. The fixed
+  top's netlist differs from it in the six nets of design specification
+  section 12.3 alone: one net added, three gate inputs moved and the
+  spare's output connected. Simulation and equivalence in the parent must
+  take the 1.3 netlist.
+- ID reads 0x54585313 and WAKE lasts 256 cycles (sections 5.1 and 12).
