@@ -19,6 +19,7 @@ include tests/spares.mk
 include tests/signoff.mk
 include formal/proofs.mk
 include eco/eco.mk
+include eco/bench.mk
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE tile clean-tile

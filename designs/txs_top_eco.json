@@ -57,6 +57,9 @@
       "build/txs_top_eco/src/tb/txs_tb.sv"
     ],
     "inc": [],
+    "defines": {
+      "TXS_CASE_DIR": "\"build/txs_top_eco/src/tests/cases/\""
+    },
     "data": [
       "build/txs_top_eco/src/tests/cases"
     ],
