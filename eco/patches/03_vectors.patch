@@ -1,5 +1,5 @@
 diff --git a/tests/gen_vectors.py b/tests/gen_vectors.py
-index 3cb21b9..7a07329 100644
+index 3cb21b9..7da453e 100644
 --- a/tests/gen_vectors.py
 +++ b/tests/gen_vectors.py
 @@ -21,7 +21,8 @@ from model.txs_model import (  # noqa: E402
@@ -111,7 +111,7 @@ index 3cb21b9..7a07329 100644
  def handshake(scenario):
      scenario.setup(1, scenario.narrow_sets())
      scenario.symbols(100)
-@@ -800,23 +845,31 @@ FAST_REGULATOR = 1
+@@ -800,23 +845,39 @@ FAST_REGULATOR = 1
  
  # Offsets of the reset record in clk cycles. Mode sweeps count from the MODE
  # packet (negative: the reset record comes first), reload sweeps from the
@@ -121,17 +121,28 @@ index 3cb21b9..7a07329 100644
 -# clk cycles after its record, and acts only on mgmt_clk edges, so its
 -# sweeps step by more than one cycle. A core reset lands within one clk cycle
 -# of its point, so the core sweeps repeat the offsets near one-cycle states.
+-MODE_CORE_OFFSETS = range(-2, 22)
+-MODE_MGMT_OFFSETS = range(-24, 8, 2)
+-RELOAD_CORE_OFFSETS = range(16, 64)
+-RELOAD_MGMT_OFFSETS = range(134, 198, 4)
 +# exact wait that saw UNRESET, status sweeps from the release of an anchoring
 +# core reset. Each range spans its crossing with a little margin on both
 +# sides. A management reset takes effect 21 to 30 clk cycles after its
 +# record, and acts only on mgmt_clk edges, so its sweeps step by more than
 +# one cycle. A core reset lands within one clk cycle of its point, so the
 +# core sweeps repeat the offsets near one-cycle states.
- MODE_CORE_OFFSETS = range(-2, 22)
- MODE_MGMT_OFFSETS = range(-24, 8, 2)
- RELOAD_CORE_OFFSETS = range(16, 64)
--RELOAD_MGMT_OFFSETS = range(134, 198, 4)
-+RELOAD_MGMT_OFFSETS = range(0, 64, 4)
++#
++# Every mode and reload placement returns through WAKE, 1.6 us from release
++# 1.3 on, so those sweeps keep only the offsets that land on a combination of
++# the crossing flops of their own. A probe build traced the flops where each
++# reset of the dense sweeps of release 1.2 took effect. Offsets that landed
++# on the same combination as their neighbours were dropped, and each
++# one-cycle state keeps the offsets on both sides of it.
++MODE_CORE_OFFSETS = (-2, 0, 1, 2, 5, 8, 9, 10, 14, 17, 18, 19, 21)
++MODE_MGMT_OFFSETS = range(-24, 8, 3)
++RELOAD_CORE_OFFSETS = (16, 18, 19, 20, 21, 22, 23, 24, 27, 28, 29, 32, 35, 36, 37, 44, 45, 46, 47, 48, 49,
++                       53, 54, 55, 63)
++RELOAD_MGMT_OFFSETS = range(0, 52, 4)
  STATUS_CORE_OFFSETS = list(range(0, 50)) + list(range(13, 19)) + list(range(39, 45))
  STATUS_MGMT_OFFSETS = range(0, 66, 3)
  
@@ -152,7 +163,7 @@ index 3cb21b9..7a07329 100644
      (words or scenario.idle)(SHORT_RESET_WORDS)
      scenario.reset_off(resets)
  
-@@ -826,6 +879,7 @@ def mgmt_pulse(scenario, address, mask=None):
+@@ -826,6 +887,7 @@ def mgmt_pulse(scenario, address, mask=None):
      first accepted cycle"""
      index = len(scenario.stimulus)
      scenario.record(MGMT_PULSE, arg0=RESET_MGMT_CYCLES)
@@ -160,7 +171,7 @@ index 3cb21b9..7a07329 100644
      scenario.model.reset_on(2)
      scenario.symbols(SHORT_RESET_WORDS)
      scenario.model.reset_off(2)
-@@ -1063,7 +1117,7 @@ def sweep_mode(scenario):
+@@ -1063,7 +1125,7 @@ def sweep_mode(scenario):
      for resets, offsets in ((2, MODE_MGMT_OFFSETS), (1, MODE_CORE_OFFSETS)):
          for offset in offsets:
              if offset < 0:
@@ -169,7 +180,7 @@ index 3cb21b9..7a07329 100644
                  pause(scenario, -offset - 1)
                  scenario.mode(True)
                  scenario.idle(SHORT_RESET_WORDS + offset)
-@@ -1071,7 +1125,7 @@ def sweep_mode(scenario):
+@@ -1071,7 +1133,7 @@ def sweep_mode(scenario):
              else:
                  scenario.mode(True)
                  pause(scenario, offset)
@@ -178,7 +189,7 @@ index 3cb21b9..7a07329 100644
              if resets == 2:
                  scenario.wait_until_off()
                  scenario.mode(False)
-@@ -1089,11 +1143,14 @@ def sweep_reload(scenario):
+@@ -1089,11 +1151,14 @@ def sweep_reload(scenario):
      for offset in RELOAD_CORE_OFFSETS:
          wait_exact(scenario, SEQ_STATE, state_code(UNRESET))
          scenario.idle(offset)
@@ -198,7 +209,7 @@ index 3cb21b9..7a07329 100644
      scenario.wait_until_ready()
      scenario.check(STATUS)
  
-@@ -1107,7 +1164,7 @@ def sweep_status(scenario):
+@@ -1107,7 +1172,7 @@ def sweep_status(scenario):
              scenario.idle(2)
              reserved_packet(scenario)
              scenario.idle(offset)
@@ -207,7 +218,7 @@ index 3cb21b9..7a07329 100644
              scenario.idle(2)
              reserved_packet(scenario)
              scenario.mgmt_wait(26)
-@@ -1301,7 +1358,7 @@ def corners(scenario):
+@@ -1301,7 +1366,7 @@ def corners(scenario):
      state_lengths(scenario, OFF, {CLAMP: 4, RESET: 4, STOP: 4})
      scenario.symbols(20)
      scenario.mode(False)
@@ -216,7 +227,7 @@ index 3cb21b9..7a07329 100644
      scenario.idle(24)
      scenario.resume()
      scenario.symbols(40)
-@@ -1546,22 +1603,45 @@ TILE_RUNS = {
+@@ -1546,22 +1611,45 @@ TILE_RUNS = {
  }
  
  
@@ -263,7 +274,7 @@ index 3cb21b9..7a07329 100644
          scenario = TileScenario(name, TILE_SEED + index)
          run(scenario)
          stimulus, expected = scenario.files()
-@@ -1587,15 +1667,26 @@ def check():
+@@ -1587,15 +1675,26 @@ def check():
  
  
  def main():
