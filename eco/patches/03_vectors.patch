@@ -1,5 +1,5 @@
 diff --git a/tests/gen_vectors.py b/tests/gen_vectors.py
-index 3cb21b9..7da453e 100644
+index 3cb21b9..673bb16 100644
 --- a/tests/gen_vectors.py
 +++ b/tests/gen_vectors.py
 @@ -21,7 +21,8 @@ from model.txs_model import (  # noqa: E402
@@ -274,7 +274,7 @@ index 3cb21b9..7da453e 100644
          scenario = TileScenario(name, TILE_SEED + index)
          run(scenario)
          stimulus, expected = scenario.files()
-@@ -1587,15 +1675,26 @@ def check():
+@@ -1587,15 +1675,30 @@ def check():
  
  
  def main():
@@ -298,6 +298,10 @@ index 3cb21b9..7da453e 100644
          return status
 -    generate(CASES)
 +    names = [name for name in arguments.runs.split(',') if name]
++    known = {**RUNS, **NETLIST_RUNS, **RESET_RUNS, **CORNER_RUNS, **TILE_RUNS}
++    unknown = [name for name in names if name not in known]
++    if unknown:
++        parser.error('no run named %s' % ', '.join(unknown))
 +    generate(arguments.folder, names, arguments.summary)
      return 0
  

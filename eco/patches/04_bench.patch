@@ -1,5 +1,5 @@
 diff --git a/tb/fakeram_256x128.sv b/tb/fakeram_256x128.sv
-index cdf0723..5e7ce2d 100644
+index cdf0723..09ac87a 100644
 --- a/tb/fakeram_256x128.sv
 +++ b/tb/fakeram_256x128.sv
 @@ -3,6 +3,11 @@
@@ -14,16 +14,19 @@ index cdf0723..5e7ce2d 100644
  module fakeram_256x128 (
    output logic [127:0] rd_out,
    input  logic [7:0]   addr_in,
-@@ -22,7 +27,7 @@ module fakeram_256x128 (
+@@ -22,8 +27,9 @@ module fakeram_256x128 (
    // Stuck bits
    // ==========================================================================
  
 -  // A run with a file tests/cases/<run>.faults.hex gets its stuck bits, one
-+  // A run with a file <run>.faults.hex beside its vectors gets its stuck bits, one
-   // word each of SRAM, address, bit and value. Every other run has none.
+-  // word each of SRAM, address, bit and value. Every other run has none.
++  // A run with a file <run>.faults.hex beside its vectors gets its stuck
++  // bits, one word each of SRAM, address, bit and value. Every other run has
++  // none.
    initial begin
      logic [31:0] faults [FAULT_LIMIT];
-@@ -37,7 +42,7 @@ module fakeram_256x128 (
+     string       run;
+@@ -37,7 +43,7 @@ module fakeram_256x128 (
      end
      sram_index = is_sram_b($sformatf("%m")) ? 1 : 0;
      if ($value$plusargs("test=%s", run)) begin
