@@ -1,5 +1,5 @@
 diff --git a/tests/gen_vectors.py b/tests/gen_vectors.py
-index 3cb21b9..673bb16 100644
+index 3cb21b9..b3e5a12 100644
 --- a/tests/gen_vectors.py
 +++ b/tests/gen_vectors.py
 @@ -21,7 +21,8 @@ from model.txs_model import (  # noqa: E402
@@ -111,7 +111,7 @@ index 3cb21b9..673bb16 100644
  def handshake(scenario):
      scenario.setup(1, scenario.narrow_sets())
      scenario.symbols(100)
-@@ -800,23 +845,39 @@ FAST_REGULATOR = 1
+@@ -800,23 +845,38 @@ FAST_REGULATOR = 1
  
  # Offsets of the reset record in clk cycles. Mode sweeps count from the MODE
  # packet (negative: the reset record comes first), reload sweeps from the
@@ -138,10 +138,9 @@ index 3cb21b9..673bb16 100644
 +# reset of the dense sweeps of release 1.2 took effect. Offsets that landed
 +# on the same combination as their neighbours were dropped, and each
 +# one-cycle state keeps the offsets on both sides of it.
-+MODE_CORE_OFFSETS = (-2, 0, 1, 2, 5, 8, 9, 10, 14, 17, 18, 19, 21)
-+MODE_MGMT_OFFSETS = range(-24, 8, 3)
-+RELOAD_CORE_OFFSETS = (16, 18, 19, 20, 21, 22, 23, 24, 27, 28, 29, 32, 35, 36, 37, 44, 45, 46, 47, 48, 49,
-+                       53, 54, 55, 63)
++MODE_CORE_OFFSETS = (-2, 0, 1, 2, 8, 9, 10, 17, 18, 19, 20, 21)
++MODE_MGMT_OFFSETS = (-24, -18, -12, -6, -3, 0, 3)
++RELOAD_CORE_OFFSETS = (16, 18, 19, 20, 21, 22, 23, 27, 28, 29, 36, 37, 44, 45, 46, 47, 48, 53, 54, 63)
 +RELOAD_MGMT_OFFSETS = range(0, 52, 4)
  STATUS_CORE_OFFSETS = list(range(0, 50)) + list(range(13, 19)) + list(range(39, 45))
  STATUS_MGMT_OFFSETS = range(0, 66, 3)
@@ -163,7 +162,7 @@ index 3cb21b9..673bb16 100644
      (words or scenario.idle)(SHORT_RESET_WORDS)
      scenario.reset_off(resets)
  
-@@ -826,6 +887,7 @@ def mgmt_pulse(scenario, address, mask=None):
+@@ -826,6 +886,7 @@ def mgmt_pulse(scenario, address, mask=None):
      first accepted cycle"""
      index = len(scenario.stimulus)
      scenario.record(MGMT_PULSE, arg0=RESET_MGMT_CYCLES)
@@ -171,7 +170,7 @@ index 3cb21b9..673bb16 100644
      scenario.model.reset_on(2)
      scenario.symbols(SHORT_RESET_WORDS)
      scenario.model.reset_off(2)
-@@ -1063,7 +1125,7 @@ def sweep_mode(scenario):
+@@ -1063,7 +1124,7 @@ def sweep_mode(scenario):
      for resets, offsets in ((2, MODE_MGMT_OFFSETS), (1, MODE_CORE_OFFSETS)):
          for offset in offsets:
              if offset < 0:
@@ -180,7 +179,7 @@ index 3cb21b9..673bb16 100644
                  pause(scenario, -offset - 1)
                  scenario.mode(True)
                  scenario.idle(SHORT_RESET_WORDS + offset)
-@@ -1071,7 +1133,7 @@ def sweep_mode(scenario):
+@@ -1071,7 +1132,7 @@ def sweep_mode(scenario):
              else:
                  scenario.mode(True)
                  pause(scenario, offset)
@@ -189,7 +188,7 @@ index 3cb21b9..673bb16 100644
              if resets == 2:
                  scenario.wait_until_off()
                  scenario.mode(False)
-@@ -1089,11 +1151,14 @@ def sweep_reload(scenario):
+@@ -1089,11 +1150,14 @@ def sweep_reload(scenario):
      for offset in RELOAD_CORE_OFFSETS:
          wait_exact(scenario, SEQ_STATE, state_code(UNRESET))
          scenario.idle(offset)
@@ -209,7 +208,7 @@ index 3cb21b9..673bb16 100644
      scenario.wait_until_ready()
      scenario.check(STATUS)
  
-@@ -1107,7 +1172,7 @@ def sweep_status(scenario):
+@@ -1107,7 +1171,7 @@ def sweep_status(scenario):
              scenario.idle(2)
              reserved_packet(scenario)
              scenario.idle(offset)
@@ -218,7 +217,7 @@ index 3cb21b9..673bb16 100644
              scenario.idle(2)
              reserved_packet(scenario)
              scenario.mgmt_wait(26)
-@@ -1301,7 +1366,7 @@ def corners(scenario):
+@@ -1301,7 +1365,7 @@ def corners(scenario):
      state_lengths(scenario, OFF, {CLAMP: 4, RESET: 4, STOP: 4})
      scenario.symbols(20)
      scenario.mode(False)
@@ -227,7 +226,7 @@ index 3cb21b9..673bb16 100644
      scenario.idle(24)
      scenario.resume()
      scenario.symbols(40)
-@@ -1546,22 +1611,45 @@ TILE_RUNS = {
+@@ -1546,22 +1610,45 @@ TILE_RUNS = {
  }
  
  
@@ -274,7 +273,7 @@ index 3cb21b9..673bb16 100644
          scenario = TileScenario(name, TILE_SEED + index)
          run(scenario)
          stimulus, expected = scenario.files()
-@@ -1587,15 +1675,30 @@ def check():
+@@ -1587,15 +1674,30 @@ def check():
  
  
  def main():
