@@ -20,6 +20,7 @@ include tests/signoff.mk
 include formal/proofs.mk
 include eco/eco.mk
 include eco/bench.mk
+include eco/offon.mk
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE tile clean-tile
