@@ -219,6 +219,8 @@ netlist-bist: $(NETLISTS) $(NETLIST_MODELS)
 # seen to fail on a copy whose clock gate of tiles 4 to 7 ignores scan_en.
 NETLIST_SCAN           := $(NETLIST_DIR)/scan
 NETLIST_UPPER_GATE     := \u_upper_clock_gate.u_icg
+NETLIST_SCAN_TOP_FILES  = tb/fakeram_256x128.sv tests/netlist/txs_top_scan_tb.sv
+NETLIST_SCAN_TILE_FILES = tests/netlist/txs_tile_scan_tb.sv
 
 netlist-scan: $(NETLISTS) $(NETLIST_MODELS)
 	@$(netlist_banner)
@@ -227,17 +229,16 @@ netlist-scan: $(NETLISTS) $(NETLIST_MODELS)
 	  --lef $(NETLIST_PIN_LEFS) --output $(NETLIST_SCAN)/txs_scan_chains.svh,$(NETLIST_SCAN)/chains.log)
 	@$(call netlist_run,$(PYTHON) scripts/netlist_bench.py mutant $(TOP_NETLIST) $(NETLIST_SCAN)/top_gated.v \
 	  --tie '$(NETLIST_UPPER_GATE)/SE=0',$(NETLIST_SCAN)/mutant.log)
-	@$(call netlist_list,$(NETLIST_SCAN)/bad.f,$(TILE_NETLIST) $(NETLIST_SCAN)/top_gated.v tb/fakeram_256x128.sv \
-	  tests/netlist/txs_top_scan_tb.sv)
+	@$(call netlist_list,$(NETLIST_SCAN)/bad.f,$(TILE_NETLIST) $(NETLIST_SCAN)/top_gated.v $(NETLIST_SCAN_TOP_FILES))
 	@status=0; $(call netlist_sim,$(NETLIST_SCAN)/bad.f,txs_top_scan_tb,$(NETLIST_SCAN),) \
 	  > $(NETLIST_SCAN)/bad.log 2>&1 || status=$$?; \
 	  $(call netlist_must_fail,$(NETLIST_SCAN)/bad.log,SCAN FAIL,top with the clock gate of tiles 4 to 7 shut in shift)
-	@$(call netlist_list,$(NETLIST_SCAN)/tile.f,$(TILE_NETLIST) tests/netlist/txs_tile_scan_tb.sv)
+	@$(call netlist_list,$(NETLIST_SCAN)/tile.f,$(TILE_NETLIST) $(NETLIST_SCAN_TILE_FILES))
 	@status=0; $(call netlist_sim,$(NETLIST_SCAN)/tile.f,txs_tile_scan_tb,$(NETLIST_SCAN),) \
 	  > $(NETLIST_SCAN)/tile.log 2>&1 || status=$$?; \
 	  grep -h "^chain" $(NETLIST_SCAN)/tile.log; \
 	  $(call netlist_verdict,$(NETLIST_SCAN)/tile.log,SCAN PASS,flush through the 4 chains of the tile)
-	@$(call netlist_list,$(NETLIST_SCAN)/top.f,$(NETLISTS) tb/fakeram_256x128.sv tests/netlist/txs_top_scan_tb.sv)
+	@$(call netlist_list,$(NETLIST_SCAN)/top.f,$(NETLISTS) $(NETLIST_SCAN_TOP_FILES))
 	@status=0; $(call netlist_sim,$(NETLIST_SCAN)/top.f,txs_top_scan_tb,$(NETLIST_SCAN),) \
 	  > $(NETLIST_SCAN)/top.log 2>&1 || status=$$?; \
 	  grep -h "^chain" $(NETLIST_SCAN)/top.log; \
