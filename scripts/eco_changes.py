@@ -76,7 +76,8 @@ def main():
                         help="fail unless every cell, fill included, keeps its master and place, every net "
                         "stays and every supply net keeps its wires and vias")
     parser.add_argument("--repinned", nargs="+", metavar="NET",
-                        help="with --metal-only, the nets whose pins must have changed, and no others")
+                        help="with --metal-only, the nets whose pins must have changed, and no others; a new "
+                        "net given here is the wire of a spare's open output")
     args = parser.parse_args()
 
     start_text = open(args.start).read()
@@ -128,20 +129,24 @@ def main():
                 print(f"{label:10s} {name}")
 
     # Metal-only verdict
+    # Spare outputs are left without a net, so a fix that uses one adds the
+    # net from its output. Such a net passes only when it is given.
     if args.metal_only:
+        given = set(args.repinned or [])
+        wired = sorted(set(new_nets) & given)
         faults = [("cells added", added), ("cells removed", removed), ("cells resized", resized),
-                  ("cells moved", moved), ("nets new", new_nets), ("nets removed", lost_nets),
+                  ("cells moved", moved), ("nets new", sorted(set(new_nets) - given)), ("nets removed", lost_nets),
                   ("supply nets changed", supply)]
         if args.repinned:
-            faults += [("nets with changed pins not given", sorted(set(repinned) - set(args.repinned))),
-                       ("nets given without changed pins", sorted(set(args.repinned) - set(repinned)))]
+            faults += [("nets with changed pins not given", sorted(set(repinned) - given)),
+                       ("nets given without changed pins", sorted(given - set(repinned) - set(new_nets)))]
         faults = [(label, names) for label, names in faults if names]
         for label, names in faults:
             print(f"FAIL metal only: {len(names)} {label}, first {names[0]}")
         if faults:
             sys.exit(1)
         print(f"PASS metal only: no cell changed, fill included, no supply net changed, "
-              f"{len(repinned)} nets with changed pins")
+              f"{len(repinned)} nets with changed pins, {len(wired)} new nets given")
 
 
 if __name__ == "__main__":
