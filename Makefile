@@ -21,6 +21,7 @@ include formal/proofs.mk
 include eco/eco.mk
 include eco/bench.mk
 include eco/offon.mk
+include eco/checks.mk
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE tile clean-tile
