@@ -32,10 +32,11 @@ ECO_SPARE               = $(firstword $(shell awk '!/^\#/ && NF { print $$1 }' $
 # ============================================================================
 # A check that reads the base where the fixed top is meant fails, although
 # its own verdict may pass. Its printed log and the logs and file lists of
-# its runs are searched for the base's database, DEF and netlists. The base
-# may be named only on printed lines that start with "reference" or report
-# a run that must fail, and in folders named reference.
-ECO_BASE_NAMES         := txs_top/final\.(odb|def|v|spef)|netlist/txs_top\.v|signoff/txs_top/
+# its runs are searched for the base's folder, its netlist and its sign-off
+# output. The base may be named only on printed lines that start with
+# "reference" or report a run that must fail, and in folders named
+# reference.
+ECO_BASE_NAMES         := build[^/ ]*/txs_top/|netlist/txs_top\.v|signoff/txs_top/
 
 # $(1) printed log, $(2) folders and files of the runs
 eco_base_named          = { grep -HnE '$(ECO_BASE_NAMES)' $(1) | grep -vE '^[^:]*:[0-9]+:(reference |.*, as it must: )'; \
