@@ -151,7 +151,6 @@ eco-netlist-inputs:
 # Equivalence
 # ============================================================================
 # The base's database against the patched RTL must fail first.
-
 eco-equiv-run:
 	@test -f $(ECO_DATABASE) || { echo "FAIL no $(ECO_DATABASE), which make eco-fix writes"; exit 1; }
 	@rm -rf $(ECO_DIR)/equiv && mkdir -p $(ECO_DIR)/equiv/reference
@@ -232,22 +231,23 @@ else
 # ============================================================================
 # The fixed top must fail against the release RTL's revision and with no
 # spare listed as used, then pass with every bad copy that the top's check
-# makes caught.
+# makes caught. That check reads final.odb of the folder given, so the runs
+# here name the database in the same way.
 eco-spare-run: SPARE_USED := $(ECO_SPARES_USED)
 eco-spare-run: REVISION_RTL := $(ECO_REVISION_RTL)
 eco-spare-run:
-	@test -f $(ECO_DATABASE) || { echo "FAIL no $(ECO_DATABASE), which make eco-fix writes"; exit 1; }
+	@test -f $(ECO_DIR)/final.odb || { echo "FAIL no $(ECO_DIR)/final.odb, which make eco-fix writes"; exit 1; }
 	@test -f $(REVISION_RTL) || { echo "FAIL no $(REVISION_RTL), which make eco-patch writes"; exit 1; }
 	@rm -rf $(ECO_DIR)/check $(ECO_DIR)/reports/spares_check.txt && mkdir -p $(ECO_DIR)/check
-	@$(call eco_reads,$(ECO_DATABASE) $(SPARE_USED) $(REVISION_RTL))
+	@$(call eco_reads,$(ECO_DIR)/final.odb $(SPARE_USED) $(REVISION_RTL))
 
-	@status=0; SPARE_DATABASE=$(ECO_DATABASE) SPARE_REPORT=$(ECO_DIR)/check/release_rtl.txt \
+	@status=0; SPARE_DATABASE=$(ECO_DIR)/final.odb SPARE_REPORT=$(ECO_DIR)/check/release_rtl.txt \
 	  $(call spare_env,$(ECO_DIR),txs_top,$(SPARE_REACH_TOP),$(SPARE_CLOCKS_TOP),$(ECO_RELEASE_REVISION)) \
 	  $(PNR) scripts/check_spares.tcl > $(ECO_DIR)/check/release_rtl.log 2>&1 || status=$$?; \
 	  $(call netlist_must_fail,$(ECO_DIR)/check/release_rtl.log,^FAIL revision bit 0,fixed top against the revision of $(ECO_RELEASE_REVISION))
 
 	@: > $(ECO_DIR)/check/none_used.txt
-	@status=0; SPARE_DATABASE=$(ECO_DATABASE) SPARE_REPORT=$(ECO_DIR)/check/none_used_report.txt \
+	@status=0; SPARE_DATABASE=$(ECO_DIR)/final.odb SPARE_REPORT=$(ECO_DIR)/check/none_used_report.txt \
 	  $(call spare_env,$(ECO_DIR),txs_top,$(SPARE_REACH_TOP),$(SPARE_CLOCKS_TOP),$(REVISION_RTL)) \
 	  SPARE_USED=$(ECO_DIR)/check/none_used.txt \
 	  $(PNR) scripts/check_spares.tcl > $(ECO_DIR)/check/none_used.log 2>&1 || status=$$?; \
