@@ -357,10 +357,11 @@ $(TOP_STAMP_DIR)/spare_picture.sha: $(TOP_DIR)/final.def FORCE
 # ----------------------------------------------------------------------------
 # Supply sources of sign-off
 # ----------------------------------------------------------------------------
-# The feed points under the bumps are written into the sign-off configuration
-# by hand, from the bump file of the power grid stage, and must stay equal to
-# it. The check is first seen to fail on a copy with one point moved.
-TOP_SIGNOFF_CONFIG             := signoff/txs_top.toml
+# The feed points under the bumps are written into the sign-off settings that
+# the top and its fixes share, by hand, from the bump file of the power grid
+# stage, and must stay equal to it. The check is first seen to fail on a copy
+# with one point moved.
+TOP_SIGNOFF_CONFIG             := signoff/txs_top_common.toml
 power_sources                   = sed -n '/^sources\./,/^\]/p' $(1)
 
 top-sources: $(TOP_DIR)/pdn.odb
