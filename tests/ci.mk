@@ -7,9 +7,9 @@ CI_DIR           := $(BUILD)/ci
 CI_JOBS          := 4
 SIGNOFF          := signoff
 
-.PHONY: ci ci-model ci-function ci-flow ci-slack ci-early ci-equiv ci-spares slack-check
+.PHONY: ci ci-model ci-function ci-flow ci-slack ci-early ci-equiv ci-spares ci-eco ci-eco-sources slack-check
 
-ci: ci-model ci-function ci-flow ci-slack ci-early ci-equiv ci-spares
+ci: ci-model ci-function ci-flow ci-slack ci-early ci-equiv ci-spares ci-eco
 	@echo "ci: every check passed"
 
 # Reference model and the committed vectors
@@ -17,12 +17,20 @@ ci-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
 	$(PYTHON) tests/gen_vectors.py --check
 
-# Sources, bench, coverage and mutants of each level
-ci-function:
-	$(SIGNOFF) run signoff/txs_tile.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/txs_tile.function \
-	  -j $(CI_JOBS)
-	$(SIGNOFF) run signoff/txs_top.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/txs_top.function \
-	  -j $(CI_JOBS)
+# Patched copy of the fix, with its model tests and vectors
+ci-eco-sources:
+	$(MAKE) eco-patch eco-model eco-vectors
+
+# Sources, bench, coverage and mutants of each level and of the fixed top.
+# The three runs need no layout and go side by side, so that CI stays near
+# half an hour.
+CI_FUNCTION_RUNS := txs_tile txs_top txs_top_eco
+
+ci-function: ci-eco-sources
+	$(MAKE) -j $(words $(CI_FUNCTION_RUNS)) --output-sync=target $(addprefix ci-function-,$(CI_FUNCTION_RUNS))
+
+$(addprefix ci-function-,$(CI_FUNCTION_RUNS)): ci-function-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/$*.function -j $(CI_JOBS)
 
 # Both levels at full size to GDS, with the floorplan check. The detailed
 # route of each level stops the build on a router or antenna violation or an
@@ -38,14 +46,18 @@ ci-early: ci-flow
 	$(SIGNOFF) run signoff/txs_tile.toml --early $(BUILD)/txs_tile/place.def -j $(CI_JOBS)
 	$(SIGNOFF) run signoff/txs_top.toml --early $(BUILD)/txs_top/place.def -j $(CI_JOBS)
 
-# Spare cells and revision ties of both levels, and the metal-only flip of
-# a revision bit
+# Spare cells and revision ties of both levels
 ci-spares: ci-flow
-	$(MAKE) spare-check top-metal-demo
+	$(MAKE) spare-check
 
 # Last netlists of both levels
 ci-equiv: ci-flow
 	$(MAKE) equiv
+
+# Fix on the rebuilt base, without the release check, because another
+# machine may give other bytes for the same layout
+ci-eco: ci-flow ci-eco-sources
+	$(MAKE) eco-synth eco-fix eco-equiv
 
 # ============================================================================
 # Slack of the routed levels
