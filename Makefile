@@ -13,7 +13,6 @@ include tools/bench.mk
 include tools/equiv.mk
 include tests/netlist.mk
 include tools/netlist_sim.mk
-include tests/metal_demo.mk
 include tests/ci.mk
 include tests/spares.mk
 include tests/signoff.mk

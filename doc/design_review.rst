@@ -112,13 +112,12 @@ DR-19 high     The scan swap converts every       Spare flip-flops are non-scan 
                scan flops on the chains" or join                                        chain, lengths unchanged)
                the chains with live SI and SE.
 DR-20 high     Synthesis can fold the constant of The spare check traces each revision  ``make spare-check`` (seen
-               a revision tie into the read       tie to a gate input of its own in the to fail on a folded bit)
-               multiplexer, and nothing would     cone of its ``mgmt_rd_data`` bit, and and
-               show that the bit can still be     a demonstration edit flips one bit.   ``make top-metal-demo``
-               changed in metal alone.                                                  (bit 0 flipped by a net
-                                                                                        edit, netlist simulation
-                                                                                        reads 0x54585313, no cell
-                                                                                        changed)
+               a revision tie into the read       tie to a gate input of its own in the to fail on a folded bit),
+               multiplexer, and nothing would     cone of its ``mgmt_rd_data`` bit, and ``make eco-changes`` (no
+               show that the bit can still be     fix 1.3 flips bit 0 by a net edit     cell changed) and ``make
+               changed in metal alone.            alone.                                eco-id`` (the fixed
+                                                                                        netlist reads 0x54585313,
+                                                                                        and the base fails)
 DR-21 medium   Dropping the 1.0 start build       ``[frozen]`` goes with the start      ``make signoff`` steps
                leaves ``[frozen] start`` unbuilt, build. ``make top-check`` and         top-check, top-sources and
                takes the floorplan and source     ``make top-sources`` run in the 1.2   release-check (seen to
@@ -174,15 +173,17 @@ DR-25 high     The place and timing stages of the The place stage takes its clam
                opposite of a revision bit (one
                pin) stops it and a spare tie net
                is measured as a clamp.
-DR-26 high     A metal set that uses a NAND2x1 of A committed list names the spares     ``make top-metal-demo``
-               a cluster gives it a load and      that each metal set uses. The check   (the spare check of the
-               inputs off the tie, and a flipped  judges listed spares as logic and     edited copy fails against
-               revision bit reads the other tie.  leaves them out of the reach and the  the release RTL's revision
-               The spare check fails on both, so  count, and takes the expected         and passes against
-               no metal set can pass ``make       revision from the parameter REVISION  REVISION 0x13) and every
-               signoff``, and the reach still     of the RTL.                           ``make spare-check``
-               counts the spares that the set                                           (reads the list, empty in
-               used.                                                                    release 1.2)
+DR-26 high     A metal set that uses a NAND2x1 of A committed list names the spares     ``make eco-spare-check``
+               a cluster gives it a load and      that each metal set uses. The check   (the fixed top with
+               inputs off the tie, and a flipped  judges listed spares as logic and     ``spare03_inverter0``
+               revision bit reads the other tie.  leaves them out of the reach and the  listed passes against
+               The spare check fails on both, so  count, and takes the expected         REVISION 0x13, and is seen
+               no metal set can pass ``make       revision from the parameter REVISION  to fail against the
+               signoff``, and the reach still     of the RTL.                           release 1.2 RTL's 0x12 and
+               counts the spares that the set                                           with an empty list) and
+               used.                                                                    every ``make spare-check``
+                                                                                        (reads the list, empty in
+                                                                                        the base)
 DR-27 medium   A fix on a 1.35 GHz path through a Section 11.3 states the delay of a    none yet (open, listed in
                spare at the reach. From the kit's spare at the reach (about 90 ps at 40 the README)
                tables at SS and the platform's    um and 40 ps at 20 um at SS), which a
@@ -205,14 +206,14 @@ DR-28 medium   Spare flip-flops are not           Spares are created ahead of th
                each master but does not fail on
                one other than the RVT cell of
                section 11.2.
-DR-29 medium   The demonstration edit routes the  The demonstration keeps the fill in   ``make top-metal-demo``,
-               touched nets again. The router     place and passes only with no fill    seen to fail on a copy
-               also moves neighbouring wires and  change, no difference from the        with one filler moved
-               clock trunks, and a route that     released GDS on any layer below V1 or
-               first takes the fill out can put   on the supply grid, and the edited
-               it back elsewhere. The change list copy timed again with no negative
-               counts fill apart and compares no  slack.
-               layer, so "no cell changed" holds
+DR-29 medium   The demonstration edit routes the  A metal fix keeps the fill in place   ``make eco-changes``, seen
+               touched nets again. The router     and passes only with no fill change,  to fail on a copy with one
+               also moves neighbouring wires and  no difference from the released GDS   filler moved, on one with
+               clock trunks, and a route that     on any layer below V1 or on the       a supply wire widened and
+               first takes the fill out can put   supply grid, and the fixed top timed  (XOR below V1) on the
+               it back elsewhere. The change list again with no negative slack.         stream of a copy with a
+               counts fill apart and compares no                                        cell moved, and ``make
+               layer, so "no cell changed" holds                                        eco-slack``
                while base layers change.
 DR-30 low      Section 11.6 counts all-layer      0x12 marks the base of release 1.2.   interface section 7 and
                revisions in the high nibble and   Each metal set adds one to the low    the model's test of the

@@ -38,9 +38,11 @@ changed against release 1.1:
 - The top's hold repair keeps off the symbol ports' paths, which get hold
   buffers of their own before the pins with the most setup slack, so the
   worst symbol-port path at SS is +71.9 ps where release 1.0 had +5.7 ps.
-- `make top-metal-demo` flips revision bit 0 on a copy of the final top by
-  a net edit alone and reads 0x54585313 from the edited netlist, with no
-  cell added, removed, moved or resized and an empty XOR below V1.
+- `make top-metal-demo` flipped revision bit 0 on a copy of the final top
+  by a net edit alone and read 0x54585313 from the edited netlist, with no
+  cell added, removed, moved or resized and an empty XOR below V1. Fix 1.3
+  has since replaced it with the checks of a real fix (design specification
+  section 11.7).
 - `make release-check` compares a rebuild with the SHA-256 of the release
   run's synthesized netlists, final DEFs, databases and GDS of both levels
   (`runs/release_1_2.sha256`), so that a metal-only fix starts from a
@@ -239,10 +241,12 @@ view serves what.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, vector check, bench, coverage and mutants through sign-off, both levels from RTL to GDS, slack of the routed levels, early sign-off checks, equivalence of the final netlists, the spare check and the metal-only demonstration |
+| `make ci` | the test command: model tests and vector check of the release and of fix 1.3, bench, coverage and mutants through sign-off for both levels and the fixed top, both levels from RTL to GDS, slack of the routed levels, early sign-off checks, equivalence of the final netlists, the spare check, and fix 1.3 with the equivalence of the fixed top |
 | `make tile top` | both levels from RTL to GDS, the tile with its views and the top with the floorplan and feed-point checks |
 | `make release-check` | the synthesized netlists, final DEFs, databases and GDS of both levels against the release 1.2 run's hashes (`runs/release_1_2.sha256`) |
-| `make signoff` | both levels to GDS, the whole sign-off of each, and every own check (about 45 minutes at `SIGNOFF_JOBS=8`); `RELEASE_RECORD=1` writes the release hashes in place of the release check |
+| `make eco` | both levels, the release check of the base, then fix 1.3 on a copy of its final top in `build/txs_top_eco/` (design specification section 12) |
+| `make signoff` | `make eco`, the whole sign-off of the tile and of the fixed top (`signoff/txs_top_eco.toml`), the tile's own checks and the eco checks; `RELEASE_RECORD=1` writes `runs/release_1_3.sha256` in place of its check |
+| `make release-check-1-3` | the tile's and the fixed top's synthesized netlists, final DEFs, databases and GDS against `runs/release_1_3.sha256` |
 | `make netlist-checks` | clamps, off-on, reset, BIST, scan, SLVT and flat timing on the final netlists |
 | `make tile-spare-picture top-spare-picture` | pictures of the spare clusters and revision ties in `build/<level>/reports/spares.png` |
 | `make spare-check` | spare cells and revision ties of both final databases (doc/specification.rst section 11.7), with reports in `build/<level>/reports/spares_check.txt` |
@@ -250,7 +254,6 @@ view serves what.
 | `make equiv` | equivalence of each level's last netlist with its RTL |
 | `make handoff` | views of both final layouts for integration under `build/handoff/`, each read back, with the timer held to sign-off's slack (runs/11) |
 | `make handoff-compare` | the abstract and timing models of both levels against those of release 1.1, rebuilt from commit 66b827c, with outline, pins and pin order held equal and the Liberty changes listed (doc/integration.rst section 14) |
-| `make top-metal-demo` | revision bit 0 flipped by a net edit alone on a copy of the final top in `build/txs_top_metal/`, routed again, then the change list with fill and supply nets, the slack at SS and FF, an XOR of its GDS below V1 with the final top's, and an ID read of the edited and the final netlist (design specification section 11.7, a test that is never released) |
 | `make proofs` | the formal proofs that answer mutant survivors (not in CI, about 20 minutes) |
 | `signoff run signoff/txs_tile.toml` | the whole sign-off of a level |
 
