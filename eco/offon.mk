@@ -1,6 +1,6 @@
 # ============================================================================
 # offon.mk
-# Off-on run of the patched copy with a settling rail
+# Off-on run of the patched copy on the release 1.2 top
 # ============================================================================
 # Needs eco/eco.mk for the patched copy and the fixed top, and tests/netlist.mk
 # with tools/netlist_sim.mk for the netlists and the simulator.
@@ -19,9 +19,12 @@ eco-offon-settle:
 else
 
 # ============================================================================
-# Runs on the base and on the fixed top
+# Run on the base
 # ============================================================================
-# The player reads its vectors from tests/cases below the folder that it
+# The patched bench must fail on the release 1.2 top, which releases tiles
+# 4 to 7 before the rail settles. Its pass on the fixed top is the off-on
+# run of make eco-netlist-checks, with the same bench and vectors. The
+# player reads its vectors from tests/cases below the folder that it
 # runs in, so both runs start in the patched copy and every path that they
 # are given is absolute.
 OFFON_SETTLE_PATH      := $(abspath $(OFFON_SETTLE_DIR))
@@ -39,22 +42,16 @@ offon_settle_run        = ( cd $(ECO_SRC) && $(call netlist_sim,$(OFFON_SETTLE_P
 eco-offon-settle: NETLIST_DIR := $(abspath $(NETLIST_DIR))
 eco-offon-settle: NETLIST_MODELS := $(abspath $(NETLIST_MODELS))
 
-eco-offon-settle: $(TILE_NETLIST_DEFAULT) $(TOP_NETLIST_DEFAULT) $(ECO_DIR)/final.v $(NETLIST_MODELS) $(ECO_SRC)/patched
+eco-offon-settle: $(TILE_NETLIST_DEFAULT) $(TOP_NETLIST_DEFAULT) $(NETLIST_MODELS) $(ECO_SRC)/patched
 	@echo "txs_tile: $(TILE_NETLIST_DEFAULT)"
-	@echo "txs_top:  $(TOP_NETLIST_DEFAULT) (release 1.2) and $(ECO_DIR)/final.v (fixed)"
+	@echo "txs_top:  $(TOP_NETLIST_DEFAULT) (release 1.2, must fail)"
 	@echo "bench and vectors: $(ECO_SRC)"
-	@mkdir -p $(OFFON_SETTLE_DIR)/base $(OFFON_SETTLE_DIR)/fixed
+	@mkdir -p $(OFFON_SETTLE_DIR)/base
 
 	@$(call offon_settle_state,$(TOP_NETLIST_DEFAULT),base)
 	@$(call netlist_list,$(OFFON_SETTLE_DIR)/base/files.f,$(call offon_settle_files,$(TOP_NETLIST_DEFAULT)))
 	@status=0; $(call offon_settle_run,base) > $(OFFON_SETTLE_DIR)/base/run.log 2>&1 || status=$$?; \
 	  grep -h "^rail settled\|^reset of tiles" $(OFFON_SETTLE_DIR)/base/run.log; \
 	  $(call netlist_must_fail,$(OFFON_SETTLE_DIR)/base/run.log,$(OFFON_SETTLE_CAUGHT),release 1.2 top releases tiles 4 to 7 before the rail settles)
-
-	@$(call offon_settle_state,$(ECO_DIR)/final.v,fixed)
-	@$(call netlist_list,$(OFFON_SETTLE_DIR)/fixed/files.f,$(call offon_settle_files,$(ECO_DIR)/final.v))
-	@status=0; $(call offon_settle_run,fixed) > $(OFFON_SETTLE_DIR)/fixed/run.log 2>&1 || status=$$?; \
-	  grep -h "^rail settled\|^reset of tiles\|^rail off\|^checks" $(OFFON_SETTLE_DIR)/fixed/run.log; \
-	  $(call netlist_verdict,$(OFFON_SETTLE_DIR)/fixed/run.log,NETLIST PASS,fixed top$(comma) tiles 4 to 7 held in reset past the settling of the rail)
 
 endif

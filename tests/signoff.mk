@@ -15,7 +15,8 @@ SIGNOFF_FLAGS          :=
 #
 # The netlist checks, equivalence, spare check and flat timing of the top run
 # on the fixed top among the eco checks.
-SIGNOFF_OWN_CHECKS     := tile-equiv tile-spare-check slack-check top-check top-sources eco-checks \
+SIGNOFF_OWN_CHECKS     := tile-equiv tile-spare-check slack-check top-check top-sources eco-checks eco-wake \
+                          eco-offon-settle \
                           $(if $(RELEASE_RECORD),release-record-1-3,release-check-1-3)
 
 # Steps run through this name, not through MAKE, so that "make -n signoff"
