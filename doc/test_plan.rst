@@ -558,3 +558,244 @@ The survivors below have no test, for the reasons given.
 
 The tile bench catches tile 1/23 and 1/100, and the tile's bars are met
 without it.
+
+6 Release 1.3
+=============
+
+Release 1.3 holds tiles 4 to 7 in reset for 256 ``mgmt_clk`` cycles in WAKE
+and reads ID 0x54585313 (design specification section 12). The model, the
+vector generator and the testbench of release 1.2 stay in ``model/``,
+``tests/`` and ``tb/``, so that the base rebuilds. Their changes stand as
+patches in ``eco/patches/``, which ``make eco-patch`` applies to the copy in
+``build/txs_top_eco/src/``, and the targets below run that copy.
+
+================= ==========================================================
+Target            Runs
+================= ==========================================================
+``eco-vectors``   the generator with the sweep counted from WAKE, which must
+                  stop, then the patched generator into the copy's
+                  ``tests/cases`` with the length of each run as the model
+                  bounds it
+``eco-model``     the patched model's tests in the copy, after the vectors
+                  whose replay they check
+``eco-bench``     Verilator build of the patched bench on the patched RTL,
+                  then the 12 runs from the project's root with the
+                  simulated time, wall time and processor time of each. It
+                  fails over 40 s of processor time in all
+``eco-wake``      the power run on the release 1.2 top netlist, which must
+                  stop at the WAKE case, and on the fixed top, which must
+                  pass
+================= ==========================================================
+
+6.1 Vector folder
+-----------------
+
+The bench and the SRAM model read their files from the folder that the
+define ``TXS_CASE_DIR`` names, a string ending in ``/``, and from
+``tests/cases/`` when it is not defined. ``designs/txs_top_eco.json`` sets
+it to ``"build/txs_top_eco/src/tests/cases/"`` among the bench's defines, so
+that sign-off runs the patched bench from the project's root on the copy's
+vectors. A file list takes it as the line below, with the quotes escaped.
+Verilator and the netlist simulator both read it, and without the
+backslashes the list reader drops the quotes and the build fails.
+
+::
+
+    +define+TXS_CASE_DIR=\"build/txs_top_eco/src/tests/cases/\"
+
+On a command line it goes in single quotes,
+``'+define+TXS_CASE_DIR="build/txs_top_eco/src/tests/cases/"'``. Both ways
+were run. Sign-off's bench on the patched copy printed ``FIGURE
+wake_cycles``, which only the copy's vectors ask for, and ``eco-wake`` read
+the copy's power run through its file list. The SRAM model of the netlist
+BIST check takes its stuck bits from ``+sram_faults=`` and needs no define.
+
+6.2 WAKE at the ports
+---------------------
+
+The power run measures WAKE after its first 200G command. The stimulus
+operation ``WAKE_LENGTH`` (0x0F) starts reading STATUS in every
+``mgmt_clk`` cycle before the acknowledge falls and stops at the first read
+that shows UNRESET, the state that releases the reset of tiles 4 to 7. The
+bench counts ``mgmt_clk`` rising edges and notes the count when
+``mgmt_sw_off_ack`` falls. The regulator moves the acknowledge between two
+rising edges, so the count names edge F, the last that sees it high. The
+edges that follow are given below.
+
+============ ==============================================================
+Edge         Event
+============ ==============================================================
+F + 1        the first synchronizer flop takes the low acknowledge
+F + 2        the second flop, which the sequencer reads, takes it
+F + 3        first cycle of WAKE
+F + 3 + N    first cycle of UNRESET, reset of tiles 4 to 7 released
+F + 4 + N    the read that shows UNRESET is registered (edge E)
+============ ==============================================================
+
+The bench prints ``FIGURE wake_cycles N`` with N = E - F - 4, which sign-off
+reports as ``bench_wake_cycles``, and fails when N differs from the
+model's WAKE, which the record carries. The trace must see REQ_ON, the
+acknowledge fall and WAKE, or the run fails. The results are given below.
+
+================================== ====== ===================================
+Design                             N      Verdict
+================================== ====== ===================================
+patched RTL, sign-off ``bench``    256    pass
+release 1.2 top netlist            16     ``BENCH FAIL WAKE_LENGTH at stimulus
+                                          record 454: WAKE lasted 16 mgmt
+                                          cycles from the acknowledge, not
+                                          256``
+fixed top netlist                  256    pass, 1,027 sample words compared
+================================== ====== ===================================
+
+The corners run still times every state with ``STATE_LENGTHS``, now with a
+WAKE of 256 cycles. The ID read in the first accepted cycle of the
+reset_mgmt run expects 0x54585313.
+
+6.3 Model tests
+---------------
+
+The model's WAKE lasts 256 to 257 ``mgmt_clk`` cycles between its bounds,
+and its revision is 0x13. The tests below are new or changed. The patched
+test file was run once against the release 1.2 model, and both new checks
+failed there. Its WAKE span lasted 1,024,000 units of 0.1 ps (16 cycles)
+where the test asserts 16,384,000 (256 cycles), and ID[7:0] read 0x12 where
+the test asserts 0x13.
+
+====================================================== ============================================
+Test                                                   Checks
+====================================================== ============================================
+test_wake_holds_tiles_4_to_7_in_reset_for_256_cycles   WAKE of 256 to 257 cycles in the timeline,
+                                                       and still WAKE 240 cycles after it was seen
+test_revision_code                                     ID reads 0x54585313
+test_status_after_setup                                register map with ID 0x54585313
+test_vectors_replay                                    also replays ``WAKE_LENGTH``
+====================================================== ============================================
+
+6.4 Resets after WAKE
+---------------------
+
+The generator now notes, for every reset, the sequencer states in which the
+model lets it take effect, between the earliest and the latest delay of that
+reset. A sweep names the states that it aims at, and the generator stops
+where a reset may take effect in any other. The aims are ON, CLAMP and RESET
+for the mode sweeps, UNRESET, RELOAD and ON for the reload sweeps, and
+REQ_OFF for the status sweeps. The management sweep of the reload crossing
+counts from the read that saw UNRESET, with offsets of 0 to 48 ``clk``
+cycles, where release 1.2 counted 134 to 194 cycles from the read that saw
+WAKE. The core sweep of that crossing already counted from UNRESET.
+
+With ``--sweep-anchor wake`` the generator builds the sweep of release 1.2
+and stops with ``AssertionError: reset_sweep: the reset of stimulus record
+348 aims at ON, UNRESET, RELOAD and may land in WAKE``. ``make eco-vectors``
+runs it before every generation and requires that failure.
+
+Every reset of the other runs follows a status wait for ON, OFF, REQ_OFF or
+RELOAD, never a count after the acknowledge, so none of them moves with
+WAKE. ``gen_vectors.py --summary`` prints where they land, as listed below.
+The first reset of each run is the prologue's at time 0.
+
+============= ====== ==================================================
+Run           Resets Landing states
+============= ====== ==================================================
+reset_core    5      ON (3), OFF, REQ_OFF
+reset_mgmt    4      ON (2), OFF, RELOAD
+reset_both    2      ON (2)
+reset_lengths 6      ON (6)
+reset_random  6      ON (4), OFF, RELOAD
+other runs    1      ON
+============= ====== ==================================================
+
+6.5 Sweeps thinned
+------------------
+
+Each mode and reload placement of reset_sweep returns through WAKE, which
+costs 1.6 us from release 1.3 on, and the dense sweeps of release 1.2 made
+the run 227 us long, past the watchdog of 200 us. Those sweeps now keep the
+offsets that land on a combination of crossing flops of their own. A probe
+build, which is not part of the bench, traced the flops at the clock edge
+where each reset took effect: the mode request and its synchronizer, the
+reload request and done levels with their synchronizers, the reload state of
+the tap engine, the release, active, clock enable and unreset flags with
+their synchronizers on ``clk``, and the sequencer state. Each one-cycle
+state keeps the offsets on both sides of it. The status sweeps, which park
+the sequencer in REQ_OFF and never pass WAKE, are those of release 1.2. The
+sweeps and the combinations that they hit on the patched RTL are given
+below.
+
+====== ======== ============ ============ ================ ================
+Sweep  Reset    Placements   Placements   Combinations,    Combinations,
+                1.2          1.3          1.2 offsets      1.3 offsets
+====== ======== ============ ============ ================ ================
+mode   core     24           12           11               11
+mode   mgmt     16           7            5                5
+reload core     48           20           16               18
+reload mgmt     16           13           7                7
+====== ======== ============ ============ ================ ================
+
+Every combination that the offsets of release 1.2 hit is hit again. The
+model bounds the run at 126.8 to 136.0 us, where the offsets of release 1.2
+would give 217.6 to 234.5 us.
+
+6.6 Run lengths
+---------------
+
+The runs of both releases were timed one at a time on the same machine, a
+minute apart, by Verilator builds of each bench on its own RTL with its own
+vectors (the program of ``make bench-verilator`` for release 1.2, that of
+``make eco-bench`` for 1.3). The simulated time of release 1.3 is the one that the bench prints at
+its end, that of release 1.2 comes from Verilator's closing line. The
+lengths and wall times are given below.
+
+============= ============ ============ ========== ==========
+Run           Simulated    Simulated    Wall 1.2   Wall 1.3
+              1.2 (us)     1.3 (us)     (s)        (s)
+============= ============ ============ ========== ==========
+workload      2.0          3.5          0.29       0.42
+packets       51.5         53.0         5.23       5.80
+power         4.6          9.2          0.43       0.96
+handshake     16.5         22.6         1.06       1.64
+reset_core    5.9          15.1         0.65       1.68
+reset_mgmt    4.2          11.9         0.42       1.24
+reset_both    1.8          4.9          0.48       0.57
+bist          27.5         29.0         2.96       3.30
+reset_lengths 5.4          14.6         0.51       1.62
+reset_random  7.7          18.4         0.77       1.91
+reset_sweep   62.3         132.8        4.49       12.45
+corners       3.7          6.8          0.40       0.63
+all           193.1        321.8        17.69      32.21
+============= ============ ============ ========== ==========
+
+Every run stays inside the watchdog of 200 us, reset_sweep with 67 us to
+spare. Every run passes WAKE in its cold start, and once more after each
+off-on cycle or reset, at 1.6 us a pass. The mode and reload placements of
+the sweep pass it 52 times. Sign-off's bench check on a trial configuration of the patched copy,
+with 4 runs side by side, summed 31.1 s and 34.2 s of processor time in two
+runs, where release 1.2 summed 16.9 s on the same machine the same hour.
+All four figures are under the 40 s of sign-off's rule. The release run of
+release 1.2, with both levels checked at once, summed 33.0 s, so a release
+run of 1.3 under that load may pass 40 s, which sign-off notes and does not
+fail.
+
+6.7 Coverage and mutants
+------------------------
+
+Sign-off ran bench, coverage and mutants on a trial configuration, a copy of
+``signoff/txs_top.toml`` with ``design = "designs/txs_top_eco.json"`` and the
+patched SRAM model, and the mutants again with ``--seed 2``. The figures are
+given below beside those of release 1.2 (section 5.1). Folders are under
+``build/``.
+
+========== ==== ======================= ======================= ===========
+Check      Seed Release 1.2             Release 1.3             Folder
+========== ==== ======================= ======================= ===========
+bench      --   12 of 12 runs           12 of 12 runs, WAKE 256 ``so_func``
+lines      --   100 % (651 of 651)      100 % (651 of 651)      ``so_func``
+branches   --   100 % (266 of 266)      100 % (266 of 266)      ``so_func``
+mutants    1    27 of 30, control 17    27 of 30, control 17    ``so_func``
+mutants    2    28 of 30, control 19    28 of 30, control 19    ``so_mut2``
+========== ==== ======================= ======================= ===========
+
+The survivors are those of release 1.2, with the same numbers and changes:
+4, 5, 11, 93, 94 and 108 at seed 1 and 15, 19 and 92 at seed 2. Each keeps
+its answer of sections 5.2 and 5.4.
