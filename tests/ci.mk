@@ -23,11 +23,13 @@ ci-eco-sources:
 
 # Sources, bench, coverage and mutants of each level and of the fixed top.
 # The three runs need no layout and go side by side, so that CI stays near
-# half an hour.
+# half an hour. CI_FUNCTION_JOBS=1 runs them one after another on a machine
+# with too few cores for three.
 CI_FUNCTION_RUNS := txs_tile txs_top txs_top_eco
+CI_FUNCTION_JOBS := $(words $(CI_FUNCTION_RUNS))
 
 ci-function: ci-eco-sources
-	$(MAKE) -j $(words $(CI_FUNCTION_RUNS)) --output-sync=target $(addprefix ci-function-,$(CI_FUNCTION_RUNS))
+	$(MAKE) -j $(CI_FUNCTION_JOBS) --output-sync=target $(addprefix ci-function-,$(CI_FUNCTION_RUNS))
 
 $(addprefix ci-function-,$(CI_FUNCTION_RUNS)): ci-function-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/$*.function -j $(CI_JOBS)
