@@ -23,11 +23,13 @@ ECO_SPARES_USED        := eco/spares_used.txt
 ifneq ($(TOP_LEVEL),1)
 
 # The base is built and must equal release 1.2 before anything of the fix
-# runs.
+# runs. The patched copy's vectors are written too, since its sign-off bench
+# reads them.
 eco:
 	@$(MAKE) --no-print-directory tile top
 	@$(MAKE) --no-print-directory release-check
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) TOP_LEVEL=1 THREADS=$(TOP_THREADS) eco-synth eco-fix
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) TOP_LEVEL=1 THREADS=$(TOP_THREADS) eco-synth eco-fix \
+	  eco-vectors
 
 eco-patch eco-synth eco-fix eco-picture:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) TOP_LEVEL=1 THREADS=$(TOP_THREADS) $@
