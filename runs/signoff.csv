@@ -28,3 +28,19 @@ txs_top,setup_slack_ns,0.050229
 txs_top,synth_cells,10472
 txs_top,timed_endpoints,24678
 txs_top,wire_length_um,311590
+txs_top_eco,bench_gbaud_per_dimension,16.2009
+txs_top_eco,bench_latency_cycles,10
+txs_top_eco,bench_wake_cycles,256
+txs_top_eco,cell_area_um2,3006.24
+txs_top_eco,core_area_um2,63125.6
+txs_top_eco,die_area_um2,64282.6
+txs_top_eco,excepted_endpoints,2208
+txs_top_eco,exceptions,15
+txs_top_eco,hold_slack_ns,0.010188
+txs_top_eco,max_delays_ns,0.7407
+txs_top_eco,period_ns,0.7407
+txs_top_eco,power_mw,103.204
+txs_top_eco,setup_slack_ns,0.050229
+txs_top_eco,synth_cells,10468
+txs_top_eco,timed_endpoints,24678
+txs_top_eco,wire_length_um,311591
