@@ -38,3 +38,6 @@ run,level,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc_count
 16,txs_top,sign-off,17.1,0.0,9.1,,0,2975.9,23219,release 1.1 run (make signoff --record on a clean checkout of 683dd19; release 66b827c): SIGNOFF PASS with frozen; IR VDD 0.784% VDD_SW 0.888% VSS 0.802%; flat setup +17.2 ps SS hold +6.3 ps FF
 17,txs_tile,sign-off,12.6,0.0,9.5,,0,2795.6,17899,release 1.2 run (make signoff --record on a clean clone of 66ead6d; release 4426130): SIGNOFF PASS; 9 spare clusters (135 cells 15.75 um2 reach 14.3 um); placed utilization 72.5%
 17,txs_top,sign-off,50.2,0.0,10.2,,0,3006.2,22754,release 1.2 run (make signoff --record on a clean clone of 66ead6d; release 4426130): SIGNOFF PASS; 22 spare clusters (330 cells 38.49 um2 reach 31.8 um); revision 0x12; IR VDD 0.821% VDD_SW 0.892% VSS 0.850%; flat setup +16.1 ps SS hold +9.3 ps FF
+18,txs_top_eco,metal-only fix,41.3,0.0,9.6,,0,3006.2,22754,fix 1.3 on the rebuilt 1.2 top (flow timing): spare03_inverter0 into the WAKE decode and revision bit 0 on its TIEHI; 0 cells changed; 6 nets rerouted; 0 router violations
+18,txs_tile,sign-off,12.6,0.0,9.5,,0,2795.6,17899,release 1.3 run (make signoff --record on a clean clone of 8e6c03b; release c755ed4): SIGNOFF PASS; the tile of release 1.2 byte for byte
+18,txs_top_eco,sign-off,50.2,0.0,10.2,,0,3006.2,22754,release 1.3 run (make signoff --record on a clean clone of 8e6c03b; release c755ed4): SIGNOFF PASS with frozen (0 cells changed; 6 nets rerouted); WAKE 256 cycles; IR VDD 0.623% VDD_SW 0.892% VSS 0.813%; flat setup +16.1 ps SS hold +9.3 ps FF
