@@ -849,18 +849,18 @@ truncated SS model and on the moved pin of section 14.1. From release 1.3,
 ------------
 
 The figures below come from ``make handoff`` and
-``make handoff-compare-1-2`` on a build of the fix whose base passed
-``make release-check`` (8 of 8 files equal), with the fixed top from
-``make eco-patch eco-synth eco-fix``. The fixed top's sign-off report comes
-from a trial configuration, because ``signoff/txs_top_eco.toml`` was not yet
-committed. That configuration is a copy of ``signoff/txs_top.toml`` that
-reads ``designs/txs_top_eco.json``, the fixed top's DEF and GDS and the
-synthesized patched copy, run with ``--only timing``. The read-back of the
-top must be taken again against the committed configuration. At 4 threads
-``make handoff`` took 415 s (tile 172 s, top 241 s) and
-``make handoff-compare-1-2`` took 189 s. On the same build
-``make handoff-compare`` rebuilt release 1.1 in 414 s and passed at both
-levels, with the largest changes of section 14.2 as they were.
+``make handoff-compare-1-2`` in the release 1.3 build (run 18), on the
+release commit c755ed4, after
+``signoff run signoff/txs_tile.toml --only timing --out build/so_timing_txs_tile``
+and the same run of ``signoff/txs_top_eco.toml`` into
+``build/so_timing_txs_top_eco``. The read-back of the fixed top took its
+sign-off report from ``build/signoff/txs_top_eco``, the release run's.
+Both manifests name c755ed4. The two timing runs, ``make handoff`` and
+``make handoff-compare-1-2`` took 22 minutes together at 4 threads while
+other runs shared the machine. A build of the fix before the release, with
+a trial configuration of the fixed top's timing, gave the same figures, and
+on it ``make handoff-compare`` rebuilt release 1.1 in 414 s and passed at
+both levels, with the largest changes of section 14.2 as they were.
 
 The results of each level are given below.
 

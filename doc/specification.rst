@@ -588,11 +588,13 @@ The revision tie drives a constant, which starts no timed path.
 12.5 Build and checks
 ---------------------
 
-``make eco`` runs the fix in order: the release check of the rebuilt base,
-the patches on a copy, the synthesis of the patched copy, the fix script on
-the base's final database, the netlist and GDS of the fixed top, and every
-own check of the top pointed at the fixed top and the patched RTL and
-testbench. A check whose log names another database fails. The sign-off
+``make eco`` runs the fix in order: both levels, the release check of the
+rebuilt base, the patches on a copy, the synthesis of the patched copy, the
+fix script on the base's final database, the netlist and GDS of the fixed
+top, and the patched copy's vectors. ``make eco-checks`` runs every own
+check of the top on the fixed top with the patched RTL and testbench, and
+``make signoff`` runs both after the fix. A check whose log names the base
+where the fixed top is meant fails. The sign-off
 configuration of the fix reads the patched RTL and testbench, takes the
 synthesized patched copy as the netlist to compare with, and freezes the
 rebuilt 1.2 top: placement, clock tree, ports, pins, pin order, outline and

@@ -211,6 +211,39 @@ top-metal-demo  bit 0 flipped by a net edit, 0 cells changed, XOR below V1
                 empty, the edited netlist reads 0x54585313
 =============== =============================================================
 
+The release 1.3 run (``make signoff`` on a clean clone of commit 8e6c03b,
+release c755ed4) ran every check of the top on the fixed top
+(``make eco-checks``), with the patched testbench and the patched copy's
+vectors, and the tile's netlist of release 1.2. A check whose log reads the
+base top where the fixed top is meant fails. Each passed, and each was
+first seen to fail on its bad input. The off-on run holds tiles 4 to 7
+unknown until 1.5 us after the acknowledge falls (integration section 5.1).
+The figures that changed are given below.
+
+================ ============================================================
+Target           Release 1.3
+================ ============================================================
+netlist-offon    946 sample words compared, rail off and settled 2 times,
+                 9,948 state elements made unknown, 13,269 always-on flops
+                 checked 4,354 times
+eco-offon-settle the same bench on the release 1.2 top fails, as it must: the
+                 reset of tiles 4 to 7 is released 18.8 cycles after the
+                 acknowledge falls, 1,379.8 ns before the rail settles
+eco-equiv        the fixed top equals the patched RTL; the base top against
+                 it fails, as it must
+eco-spare-check  330 spares in 22 clusters, reach 31.8 um of 40 without the
+                 used inverter; revision 0x13
+eco-changes      0 cells added, removed, resized or moved, fill included; 6
+                 nets rerouted; no supply net changed; XOR below V1 empty
+eco-id           the fixed top reads 0x54585313
+eco-wake         WAKE of 256 cycles on the fixed top, 16 on the release 1.2
+                 top, which fails the case, as it must
+================ ============================================================
+
+The netlist checks of the fixed top took 25 minutes in the release run, of
+which the off-on run is most, since its start-up passes through the longer
+WAKE and the settling hold. SLVT share, flat timing and scan are as at 1.2.
+
 5 Notes
 =======
 

@@ -13,9 +13,108 @@ clamps and a rail-off handshake.
 ![Routed top of release 1.2: SRAMs in the west margin, tiles 0 to 3 (south) and 4 to 7 (north, VDD_SW), clamps above the north row, P1 in the west and P2 in the east](doc/images/txs_top_final_1_2.png)
 
 The picture was made by `make top-final-picture` in the release 1.2 run.
+Release 1.3 differs from it in six signal nets, which the picture of fix
+1.3 below shows.
 The power grid is hidden, the signal wires are grey, and the SRAMs, tiles,
 clamps, P1 and P2 are coloured as the legend gives. The routed tile is in
 [doc/images/txs_tile_final_1_2.png](doc/images/txs_tile_final_1_2.png).
+
+## Release 1.3
+
+Release 1.3 is commit c755ed4, the first metal-only fix of release 1.2, on
+the top alone (design specification section 12, run 18). The power
+sequencer holds tiles 4 to 7 in reset for 256 `mgmt_clk` cycles (1.64 us)
+in WAKE, where releases 1.0 to 1.2 hold them for 16, so a regulator may
+lower its acknowledge up to 1.5 us before VDD_SW is in regulation
+(integration section 5.1). ID[7:0] reads 0x13. Nothing else of the
+function changes, and the tile is release 1.2's byte for byte.
+
+- The fix moves two gate inputs and uses one spare inverter, all in metal
+  and vias: the WAKE decode `_14590_` reads the inverse of the
+  incrementer's count[7:0] = 255 term through `spare03_inverter0`, 0.56 um
+  away, and revision bit 0's reader moves to the TIEHI net beside it. Six
+  nets are routed again; no cell is added, removed, resized or moved, fill
+  included, and no supply net changes.
+- `rtl/`, the model, the tests and the flow stay at release 1.2, so that
+  `make` rebuilds its databases, and `make release-check` proves the
+  rebuild byte-equal to `runs/release_1_2.sha256` before the fix starts.
+  The RTL, model, vector and testbench changes stand as patches in
+  `eco/patches/`, which `make eco-patch` applies to a copy under
+  `build/txs_top_eco/src/`; the fix script is `eco/fix.tcl`.
+- Sign-off of the fixed top uses `signoff/txs_top_eco.toml`, with the
+  top's limits, the patched RTL and bench, the synthesized patched copy as
+  the netlist to compare with, and a `[frozen]` table that holds the
+  rebuilt 1.2 top's base layers, placement, clock tree, ports, pins, pin
+  order and outline, and the supply-only layers V7 to M9 shape for shape.
+- Every own check of the top runs on the fixed top with the patched RTL and
+  testbench (`make eco-checks`), and a check whose log reads the base where
+  the fixed top is meant fails. `make top-metal-demo` is retired: the fix's
+  checks replace its checks on a copy.
+
+![Fix 1.3 around the used spare: spare03_inverter0 red, the gates that the edits reach yellow, the edited nets cyan](doc/images/txs_top_fix_1_3.png)
+
+`make eco-picture` made the picture from the release run's fixed top.
+
+How it is built: `make signoff` builds both levels from RTL, runs the
+release check of the base against release 1.2, applies the patches and
+runs the fix (`make eco`), then the whole sign-off of the tile and of the
+fixed top and every own check. The base top has no sign-off run of its
+own: it rests on the release check, which proves it byte-equal to the
+signed-off release 1.2. A clean clone of commit 8e6c03b, with an empty
+`build/`, ran `make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8
+RELEASE_RECORD=1` in 63 minutes: the rebuilt base equal to release 1.2 in 8
+of 8 files, SIGNOFF PASS for `txs_tile` and for `txs_top_eco` (with
+`frozen` among its checks), and every own check passing. Commit c755ed4 adds
+only the `runs/signoff.csv` and `runs/release_1_3.sha256` that this run
+wrote. On that commit
+`signoff run --release` passed for both levels (own `--out` each; the
+tile's main bench alone caught 29 and 17 mutants, the fixed top's 27 and
+17), `make handoff` wrote the views of the tile and the fixed top, whose
+manifests name c755ed4, and read back all 20 slacks within 0.322 ps of
+sign-off, `make handoff-compare-1-2` found both abstracts byte-equal to
+the rebuilt 1.2 base's and the top's models changed by 0.01 ps at most on
+79 of 2,065 arcs (integration section 15), and a rebuild in a clean clone
+equalled the 1.3 record byte for byte (`make eco release-check-1-3`). CI
+(`make ci`) passed with an empty HOME on a clean clone of c755ed4 in 20
+minutes, and on one of commit 91913aa, which lacks only the records and
+the patched vectors in `make eco`, in 22 minutes. The commits after
+c755ed4 change only documents and run records.
+
+The release 1.3 column comes from the release 1.3 run unless the row names
+another run, the release 1.2 column from the release 1.2 run (run 17), and
+the last column names the check that measured each.
+
+| Target | Specification | Release 1.3 | Release 1.2 | Check |
+|---|---|---|---|---|
+| WAKE at the ports | exactly 256 `mgmt_clk` cycles | 256; the release 1.2 netlist gives 16 and fails the case | 16 | sign-off `goals`, `make eco-wake` |
+| Change against the rebuilt 1.2 top | no cell added, removed, resized or moved, fill included; no supply net changed | 0, 0, 0, 0; 6 nets rerouted (1 new); supply nets 0; XOR empty on the 19 layers below V1 | | sign-off `frozen`, `make eco-changes` |
+| Bench runs on RTL and netlists | all pass | 12 of 12 on the patched RTL and on both netlists | the same | sign-off `bench`, `gatesim` |
+| Throughput, latency | at least 16.2 GBd, at most 12 cycles | 16.2009 GBd, 10 cycles in every dimension | the same | bench |
+| Tile setup / hold, routed | no negative slack at SS and FF | +12.6 ps at SS / +9.5 ps at FF (the tile of 1.2) | +12.6 / +9.5 ps | sign-off |
+| Top setup / hold, routed | no negative slack at SS and FF, every mode | +50.2 ps at SS / +10.2 ps at FF, every mode and corner equal to 1.2 | +50.2 / +10.2 ps | sign-off |
+| Paths through the used spare | no negative slack | setup +5468.1 ps at SS, hold +113.5 ps at FF | | `eco/fix.tcl` (flow timing) |
+| Flat timing across the hierarchy | no negative slack | setup +16.1 ps at SS, hold +9.3 ps at FF | the same | `make eco-flat-timing` |
+| Static IR drop, tile | at most 1.4% | VDD 0.333%, VSS 0.347% | the same | sign-off |
+| Static IR drop, top | at most 1.0% | VDD 0.623%, VDD_SW 0.892%, VSS 0.813% (longer workload run, see below) | 0.821%, 0.892%, 0.850% | sign-off |
+| Clock-pin slew at TT; port registers from the mean arrival | at most 60 ps; at most 37 ps | tile 32.0 ps, top 35.7 ps; tile 26.5 ps, top 14.7 ps | the same | sign-off |
+| Router violations, DRC, LVS | none | none (DRC on 36 of 49 tile windows and 130 of 648 top windows, among them both windows that hold the fix's wires) | none | sign-off |
+| Power at the workload (estimate) | | 103.20 mW over a run of 3,509 ns, a tile 10.00 mW | 106.81 mW over 1,973 ns | sign-off |
+| Die area | tile at most 3,950 um2, top at most 64,300 um2 | 3,944 and 64,283 um2 | the same | sign-off `goals` |
+| Spare clusters, reach | every register within 20 um (tile), 40 um (top) | tile 14.3 um; top 31.8 um without the used inverter | 14.3 and 31.8 um | `make tile-spare-check`, `make eco-spare-check` |
+| Revision code | 0x13 from a metal-only edit | reads 0x54585313; the spare check fails against REVISION 0x12 | 0x12 | `make eco-id`, `make eco-spare-check` |
+| Clamps, off-on, reset, BIST, scan | as in 1.2; off-on with the rail settling 1.5 us after the acknowledge | all pass on the fixed top; the settling run fails on the 1.2 top, as it must; chains of 1.2 | all pass | `make eco-checks`, `make eco-offon-settle` |
+| SLVT share | at most 25% | tile 0.14%, top 1.02%, module 0.26% | the same | `make eco-checks` |
+| Equivalence, final netlists | equal to RTL | tile EQUIVALENT; fixed top EQUIVALENT to the patched RTL, the base top not | both EQUIVALENT | `make tile-equiv eco-equiv`, sign-off `equiv`, `rtl` |
+| Coverage | at least 90% | top 100 / 100% (651 lines, 266 branches) on the patched copy | the same | sign-off |
+| Mutants | 26 of 30 and 14 of 20 | top 27 and 17; `--seed 2` 28 and 19 | the same | sign-off |
+| Rebuild equals the release | byte-equal | the rebuilt base equal to release 1.2 in 8 of 8 files before the fix; a rebuild in a clean clone of c755ed4 equal to the 1.3 record in 8 of 8 files; each check seen to fail on a changed hash | 8 of 8 | `make release-check`, `make release-check-1-3` |
+
+The workload run starts with the off-on cycle of reset, whose WAKE now
+lasts 240 `mgmt_clk` cycles longer, so it lasts 3,509 ns instead of 1,973
+ns. Sign-off averages power over the whole run, so the power and the drop
+of VDD and VSS fall though no cell changed. The power, the drop and the
+paths through the SRAMs rest on the typical-only SRAM model and are
+estimates.
 
 ## Release 1.2
 
@@ -56,9 +155,11 @@ changed against release 1.1:
 `make top-spare-picture` made the picture from the release 1.2 run's layout; the
 tile's is [doc/images/txs_tile_spares.png](doc/images/txs_tile_spares.png).
 
-How it is built: `make signoff` builds both levels from RTL to GDS and runs
-the whole sign-off of each and every own check. A clean clone of commit
-66ead6d, with an empty `build/`, ran `make signoff SIGNOFF_FLAGS=--record
+How it is built: a checkout of 4426130 and `make signoff`, which there
+builds both levels from RTL to GDS and runs the whole sign-off of each and
+every own check. From release 1.3 on, `make` still rebuilds the 1.2
+databases, and `make release-check` holds them to its record. A clean clone
+of commit 66ead6d, with an empty `build/`, ran `make signoff SIGNOFF_FLAGS=--record
 SIGNOFF_JOBS=8 RELEASE_RECORD=1` in 44 minutes: SIGNOFF PASS for
 `txs_tile` and for `txs_top`, and every own check passing. Commit 4426130
 adds only the `runs/signoff.csv` and `runs/release_1_2.sha256` that this run
@@ -95,7 +196,7 @@ the last column names the check that measured each.
 | Die area | tile at most 3,950 um2, top at most 64,300 um2 | 3,944 and 64,283 um2 | the same | sign-off `goals` |
 | Tile utilization, placed | 72% within a point | 72.5% | 72.2% | `make top-check` |
 | Spare clusters, reach | every register within 20 um (tile), 40 um (top) | 9 clusters, 15.75 um2, 14.3 um; 22 clusters, 38.49 um2, 31.8 um | none | `make spare-check` |
-| Revision code | a tie of its own for each bit, flip by metal | 0x12, 8 of 8 bits; bit 0 flipped reads 0x54585313 | 0x01, no tie | `make spare-check`, `make top-metal-demo` |
+| Revision code | a tie of its own for each bit, flip by metal | 0x12, 8 of 8 bits; bit 0 flipped reads 0x54585313 | 0x01, no tie | `make spare-check`, `make top-metal-demo` of 4426130 (retired in 1.3) |
 | Clamps, off-on, reset, BIST, scan | as in 1.0 | all pass; chains of 614 and 615 tile flops and 960, 960, 960, 411 top flops | the same | netlist checks |
 | SLVT share | at most 25% | tile 0.14%, top 1.02%, module 0.26% | 0.20%, 0.00%, 0.17% | `make netlist-slvt` |
 | Equivalence, final netlists | equal to RTL | both levels EQUIVALENT | the same | `make equiv`, sign-off `equiv`, `rtl` |
@@ -172,50 +273,64 @@ power, the drop and the paths through the SRAMs are estimates.
 
 ## Closed and open
 
-The figures of this section are those of the release 1.2 run (commit
-66ead6d, release 4426130) unless another run is named.
+The figures of this section are those of the release 1.3 run (commit
+8e6c03b, release c755ed4) unless another run is named.
 
-Closed: the specification with the spare-cell plan and the revision code,
-the interface with the full packet format and the CLEAR command, the
-integration notes and the design review with the plan's findings (doc/);
-the reference model with its tests; the RTL of both levels; the
-self-checking testbench with the CLEAR cases and the reset cases; the
-constraints of every mode; the UPF; the flow of both levels from RTL to GDS
-with scan chains, spare clusters, revision ties, clock trees and the power
-grid with its bumps; the whole sign-off of both levels at release bars; the
+Closed: the specification with the spare-cell plan, the revision code and
+fix 1.3, the interface with the full packet format, the CLEAR command and
+WAKE per release, the integration notes and the design review with the
+findings of each plan (doc/); the reference model with its tests; the RTL of
+both levels; the self-checking testbench with the CLEAR, reset and WAKE
+cases; the constraints of every mode; the UPF; the flow of both levels from
+RTL to GDS with scan chains, spare clusters, revision ties, clock trees and
+the power grid with its bumps; fix 1.3 as patches and a script on the
+rebuilt 1.2 top, with its own sign-off configuration and `[frozen]` table;
+the whole sign-off of the tile and the fixed top at release bars; the
 netlist checks (clamps, four-state off-on and reset simulation, memory BIST
-with stuck bits, scan shift, SLVT share, flat timing, equivalence); the
-spare check; the metal-only demonstration; the release record and its
-check; the hand-off views and their comparison with 1.1's.
-`signoff/pending` lists no open item.
+with stuck bits, scan shift, SLVT share, flat timing, equivalence) on the
+fixed top; the spare check; the change list and XOR of the fix; the release
+records of 1.2 and 1.3 and their checks; the hand-off views and their
+comparison with 1.2's. `signoff/pending` lists no open item.
 
 Open, or with little margin:
 
+- The bench's 12 runs take 41 s on the RTL with the longer WAKE, over the
+  40 s that sign-off asks for (it notes it and passes), where release 1.2's
+  took 17 s. `reset_sweep` keeps 52 of its 104 placements of 1.2 to stay
+  inside its 200 us watchdog (test plan section 6).
+- The paths through the used spare are timed by the fix script with every
+  corner in one session (setup +5468.1 ps at SS, hold +113.5 ps at FF);
+  sign-off times the fixed top one corner at a time and finds its worst
+  paths elsewhere, equal to 1.2's.
+- The power and the drop of VDD and VSS of the fixed top fall (103.20 mW,
+  VDD 0.623%) only because the workload run lasts longer with the longer
+  WAKE; the drop of VDD_SW, 0.892% against the top's 1.0%, is unchanged.
+  A second VDD_SW bump on tiles 4 and 7 would lower it at the cost of a VSS
+  bump (runs/13).
+- Input B of the WAKE decode `_14590_` stuck at 1 is redundant in the fixed
+  top and cannot be tested (design review DR-39).
 - No check reports the slack of the registers that each spare cluster
   serves (design review DR-27). A spare gate at the reach adds about 90 ps
   at SS at the top and 40 ps in the tile (design specification section
-  11.3), so a fix on a path with less slack needs a nearer cluster, and its
-  record must time it. A fix that uses a spare flip-flop leaves it off the
-  scan chains.
-- Tile setup at SS is +12.6 ps, 2.9 ps below release 1.1's, after a leaf
-  buffer for the tap beats' clock gates (run 17). Top hold at FF is
-  +10.2 ps and flat hold +9.3 ps (`sym_data[12]` into P1).
-- The top now has 231 SLVT cells (1.02%) from its setup repair at global
-  route, where 1.1 had none; the limit is 25%.
+  11.3). A fix that uses a spare flip-flop leaves it off the scan chains.
+- Tile setup at SS is +12.6 ps, 2.9 ps below release 1.1's (run 17). Top
+  hold at FF is +10.2 ps and flat hold +9.3 ps (`sym_data[12]` into P1).
+- The top has 231 SLVT cells (1.02%) from its setup repair at global route,
+  where 1.1 had none; the limit is 25%.
 - The global route of the top alternates route and repair four times; with
   the spares the third fresh route still read -20.3 ps and one track of
   overflow in the north-east corner (run 17).
-- CI rebuilds both levels on every landing but does not compare hashes
-  with the release record, because a replaced machine may give other bytes
-  for the same layout; `make signoff` does (`release-check`).
-- VDD_SW drops 0.892% against the top's 1.0%. A second VDD_SW bump on tiles
-  4 and 7 would lower it at the cost of a VSS bump (runs/13).
-- Top mutants catch 27 of 30 at the default draw. The survivors are answered
-  by proofs (`make proofs`, not in CI) or by reasons in doc/test_plan.rst
-  section 5. `~reload_busy` in `engine_open` has only an argument, no proof.
-- Sign-off's DRC samples windows of each die (two draws on the 1.2
-  layouts). ASAP7 has no LVS deck (metal and vias are traced to
-  the cells' pins), and the top traces the tiles only to their pins.
+- CI rebuilds both levels and runs the fix on every landing but does not
+  compare hashes with the release records, because a replaced machine may
+  give other bytes for the same layout; `make signoff` does.
+- Top mutants catch 27 of 30 at the default draw, as at 1.2. The survivors
+  are answered by proofs (`make proofs`, not in CI) or by reasons in
+  doc/test_plan.rst section 5. `~reload_busy` in `engine_open` has only an
+  argument, no proof.
+- Sign-off's DRC samples windows of each die: the default draw on the 1.3
+  layouts (both windows with the fix's wires among them) and two draws on
+  the 1.2 layouts. ASAP7 has no LVS deck (metal and vias are traced to the
+  cells' pins), and the top traces the tiles only to their pins.
 - The layout tool's UPF reader takes 22 of the 26 commands of the UPF; it
   refuses the four output isolation rules with `-instance`. No tool applies
   the UPF to the netlist, so the clamp check and the four-state off-on
@@ -226,16 +341,19 @@ Open, or with little margin:
 
 ## Hand-off views
 
-`make handoff` writes, from the final databases of both levels, one folder
-per level under `build/handoff/`: database and DEF, merged GDS, abstract
+`make handoff` writes, from the final databases of release 1.3 (the tile
+and the fixed top, which keeps the name `txs_top`), one folder per level
+under `build/handoff/`: database and DEF, merged GDS, abstract
 LEF (the top's with its supply pins on the M9 straps under the bumps),
 Liberty at SS, TT and FF (each written in a session of its own), the netlist
 with and without supply connections, SPEF, stand-alone SDC for each mode and
 corner, the UPF with the reader's record, and a manifest with the commit and
 run. Each view is read back by the tool that takes it, and the timer,
 given the written netlist, SPEF and SDC, repeats sign-off's worst setup and
-hold within 1 ps (runs/11). doc/integration.rst tells the chip team which
-view serves what.
+hold within 1 ps (runs/11). `make handoff-compare-1-2` writes the abstract
+and models of the rebuilt 1.2 base in the same tree and holds the fixed
+top's outline, pins and pin order equal to them (integration section 15).
+doc/integration.rst tells the chip team which view serves what.
 
 ## Use
 
@@ -253,7 +371,10 @@ view serves what.
 | `make bench-verilator` | every bench run in Verilator |
 | `make equiv` | equivalence of each level's last netlist with its RTL |
 | `make handoff` | views of both final layouts for integration under `build/handoff/`, each read back, with the timer held to sign-off's slack (runs/11) |
-| `make handoff-compare` | the abstract and timing models of both levels against those of release 1.1, rebuilt from commit 66b827c, with outline, pins and pin order held equal and the Liberty changes listed (doc/integration.rst section 14) |
+| `make handoff-compare-1-2` | the abstract and timing models of the tile and the fixed top against those of the rebuilt 1.2 base, with outline, pins and pin order held equal and the Liberty changes listed (doc/integration.rst section 15) |
+| `make handoff-compare` | the abstract and timing models of release 1.3 against those of release 1.1, rebuilt from commit 66b827c (doc/integration.rst section 14) |
+| `make eco-checks` | every own check of the top on the fixed top with the patched RTL, bench and vectors: netlist checks, equivalence, spare check, change list with XOR, ID read, slack and flat timing |
+| `make eco-picture` | picture of fix 1.3 around the used spare in `build/txs_top_eco/reports/fix.png` |
 | `make proofs` | the formal proofs that answer mutant survivors (not in CI, about 20 minutes) |
 | `signoff run signoff/txs_tile.toml` | the whole sign-off of a level |
 
