@@ -248,13 +248,13 @@ DR-33 high     ``reset_sweep`` returns through    The sweeps that aim after WAKE
                predicts, so the run passes and
                the crossing is no longer swept.
 DR-34 medium   With ``RELEASE_RECORD=1`` the      One make file runs the fix in order   ``make eco`` (base release
-               release run rewrites the 1.2       from the base's release check.        check first, every log
-               record, skips the base check and   ``runs/release_1_3.sha256`` holds     naming the fixed top);
-               hashes nothing of the fixed top.   the fixed top's netlist, DEF,         ``runs/release_1_3.sha256``;
-               Equivalence, the spare check and   database and GDS with the tile's      CI runs the patch, the fix
-               the netlist checks read the 1.2    files. Every own check reads the      and the equivalence of the
-               top and ``rtl/``, so each passes   fixed top and the patched RTL, and a  fixed top
-               on the base while the fixed top    log that names another database
+               release run rewrites the 1.2       from the base's release check.        check first); ``make
+               record, skips the base check and   ``runs/release_1_3.sha256`` holds     eco-checks`` (a log that
+               hashes nothing of the fixed top.   the fixed top's netlist, DEF,         reads the base fails);
+               Equivalence, the spare check and   database and GDS with the tile's      ``make release-check-1-3``;
+               the netlist checks read the 1.2    files. Every own check reads the      CI runs the patch, the fix
+               top and ``rtl/``, so each passes   fixed top and the patched RTL, and a  and the equivalence of the
+               on the base while the fixed top    log that names another database       fixed top
                goes unchecked.                    fails.
 DR-35 low      The fix's goals (no cell added,    Not adopted. The statement of work    none (not adopted)
                removed, resized or moved, WAKE of gives an ECO its own targets in its
