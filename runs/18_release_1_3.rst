@@ -181,8 +181,12 @@ the one whose cells span x 47.9 to 60.3 um and y 49.1 to 60.5 um holds
 ``_04909_``, ``_07426_``, ``spare03_tie_low_net`` and
 ``u_power_seq.count_low_all_ones`` (``_04909_`` also reaches the window
 above it, which the draw checked too), and the one at x 48.1 to 60.3 um, y 69.0 to 80.3 um holds the
-TIEHI net of revision bit 0. The deck found no violation. No further draw
-was run for the fix; the release 1.2 layouts had a second draw (run 17).
+TIEHI net of revision bit 0. The deck found no violation. A second draw
+(``signoff run signoff/txs_top_eco.toml --only drc --seed 2``, own
+``--out``, on the release build after the release commit) passed on 130
+windows in 13 minutes 31 s. It held both windows of the fix again, and
+about 60 windows that the default draw did not, so some 190 of the 648
+windows of the fixed top have been checked.
 
 18.6 Release run
 ================
@@ -240,5 +244,6 @@ c755ed4 (19 minutes 37 s), while other runs shared the machine.
   workload window above, and are estimates.
 - The bench's 12 runs take 41 s on the RTL, over the 40 s that sign-off
   asks for, which makes its gate-level and mutant runs slower.
-- DRC ran on 130 of 648 windows of the fixed top (the default draw), which
-  hold every new wire. ASAP7 has no LVS deck.
+- DRC ran on two draws of 130 of 648 windows of the fixed top, each of
+  which holds every new wire; the rest of the die is unchecked on this
+  layout. ASAP7 has no LVS deck.

@@ -97,7 +97,7 @@ the last column names the check that measured each.
 | Static IR drop, tile | at most 1.4% | VDD 0.333%, VSS 0.347% | the same | sign-off |
 | Static IR drop, top | at most 1.0% | VDD 0.623%, VDD_SW 0.892%, VSS 0.813% (longer workload run, see below) | 0.821%, 0.892%, 0.850% | sign-off |
 | Clock-pin slew at TT; port registers from the mean arrival | at most 60 ps; at most 37 ps | tile 32.0 ps, top 35.7 ps; tile 26.5 ps, top 14.7 ps | the same | sign-off |
-| Router violations, DRC, LVS | none | none (DRC on 36 of 49 tile windows and 130 of 648 top windows, among them both windows that hold the fix's wires) | none | sign-off |
+| Router violations, DRC, LVS | none | none (DRC on 36 of 49 tile windows and 130 of 648 top windows, among them both windows that hold the fix's wires; a second draw, `--seed 2`, passed on the fixed top) | none | sign-off |
 | Power at the workload (estimate) | | 103.20 mW over a run of 3,509 ns, a tile 10.00 mW | 106.81 mW over 1,973 ns | sign-off |
 | Die area | tile at most 3,950 um2, top at most 64,300 um2 | 3,944 and 64,283 um2 | the same | sign-off `goals` |
 | Spare clusters, reach | every register within 20 um (tile), 40 um (top) | tile 14.3 um; top 31.8 um without the used inverter | 14.3 and 31.8 um | `make tile-spare-check`, `make eco-spare-check` |
@@ -327,9 +327,9 @@ Open, or with little margin:
   are answered by proofs (`make proofs`, not in CI) or by reasons in
   doc/test_plan.rst section 5. `~reload_busy` in `engine_open` has only an
   argument, no proof.
-- Sign-off's DRC samples windows of each die: the default draw on the 1.3
-  layouts (both windows with the fix's wires among them) and two draws on
-  the 1.2 layouts. ASAP7 has no LVS deck (metal and vias are traced to the
+- Sign-off's DRC samples windows of each die: two draws on the fixed top
+  (both windows with the fix's wires in each, some 190 of 648 windows in
+  all) and two on the 1.2 layouts. ASAP7 has no LVS deck (metal and vias are traced to the
   cells' pins), and the top traces the tiles only to their pins.
 - The layout tool's UPF reader takes 22 of the 26 commands of the UPF; it
   refuses the four output isolation rules with `-instance`. No tool applies
