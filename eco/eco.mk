@@ -85,7 +85,7 @@ $(ECO_DIR)/final.def: $(ECO_STAMP_DIR)/fix.sha
 	@mkdir -p $(ECO_DIR)/reports
 	@cp $(TOP_DIR)/final.odb $(ECO_DIR)/start.odb
 	@$(call eco_run,ECO_DIR=$(ECO_DIR) $(PNR) eco/fix.tcl,fix)
-	@grep -h "^WAKE terminal\|^spare used\|^revision bit\|^unrouted before" $(ECO_LOG_DIR)/fix.log
+	@grep -h "^WAKE terminal\|^spare used\|^revision bit\|^unrouted before\|^change \|^rerouted nets" $(ECO_LOG_DIR)/fix.log
 	@cat $(ECO_DIR)/reports/spare_paths.txt
 	@grep -h "^Setup WNS\|^Hold WNS\|^Router\|^Antenna\|^Unrouted" $(ECO_DIR)/reports/fix_summary.txt
 

@@ -176,6 +176,37 @@ set revision_pin [lindex $revision_pins 0]
 puts "revision bit 0: [pin_name $revision_pin] moves from [$tie_net(low) getName] to [$tie_net(high) getName]"
 
 # ----------------------------------------------------------------------------
+# Cells and wires before the edits
+# ----------------------------------------------------------------------------
+# Each cell by master and place, fill included, and each signal net by the
+# length and box of its wire, for the change figures at the end
+proc cell_state {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $state
+}
+
+proc wire_state {} {
+  set state [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      dict set state [$net getName] none
+    } else {
+      set box [$wire getBBox]
+      dict set state [$net getName] [list [$wire getLength] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $state
+}
+
+set cells_before [cell_state]
+set wires_before [wire_state]
+
+# ----------------------------------------------------------------------------
 # Net edits
 # ----------------------------------------------------------------------------
 global_route -start_incremental
@@ -246,6 +277,39 @@ if {$markers || [llength $unrouted] || $antennas} {
   error "$markers router violations, [llength $unrouted] unrouted nets, $antennas antenna violations"
 }
 
+# Change figures against the start, as sign-off's frozen check names them
+set cells_after [cell_state]
+set change [dict create cells_added 0 cells_removed 0 cells_resized 0 cells_moved 0 nets_rerouted 0]
+dict for {name before} $cells_before {
+  if {![dict exists $cells_after $name]} {
+    dict incr change cells_removed
+    continue
+  }
+  set after [dict get $cells_after $name]
+  if {[lindex $before 0] ne [lindex $after 0]} {
+    dict incr change cells_resized
+  }
+  if {[lrange $before 1 2] ne [lrange $after 1 2]} {
+    dict incr change cells_moved
+  }
+}
+dict for {name after} $cells_after {
+  if {![dict exists $cells_before $name]} {
+    dict incr change cells_added
+  }
+}
+set rerouted {}
+dict for {name after} [wire_state] {
+  if {![dict exists $wires_before $name] || [dict get $wires_before $name] ne $after} {
+    lappend rerouted $name
+  }
+}
+dict set change nets_rerouted [llength $rerouted]
+dict for {figure value} $change {
+  puts "change $figure $value"
+}
+puts "rerouted nets: [lsort $rerouted]"
+
 # Written ahead of extraction, which drops the router's patches
 write_db  $eco/final.odb
 write_def $eco/final.def
@@ -282,4 +346,7 @@ write_stage_summary $reports/fix_summary.txt "metal-only fix 1.3" [list \
   "Wire of the new term (um)" [format %.1f [wire_um $spare_out]] \
   "Router violations"         $markers \
   "Antenna violations"        $antennas \
-  "Unrouted nets"             [llength $unrouted]]
+  "Unrouted nets"             [llength $unrouted] \
+  "Cells added, removed"      "[dict get $change cells_added], [dict get $change cells_removed]" \
+  "Cells resized, moved"      "[dict get $change cells_resized], [dict get $change cells_moved]" \
+  "Nets rerouted"             [dict get $change nets_rerouted]]
