@@ -58,10 +58,15 @@ at 31.8 um (limit 40). The picture ``doc/images/txs_top_fix_1_3.png``
 (``make eco-picture``) shows the spare in red, the gates that the edits
 reach in yellow and the edited nets in cyan.
 
-The change figures agree between sign-off's ``frozen`` check and the
-project's change list:
+The change figures agree between sign-off's ``frozen`` check, the
+project's change list and the fix script's own log, which counts them
+against its start since commit ee1b3d4 (the fixed top's bytes are unchanged
+by that commit):
 
 ::
+
+  fix log              change cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0,
+                       nets_rerouted 6
 
   frozen (sign-off)    cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=6
                        base_layers, placement, clock_tree, ports, pins, pin_order, outline,
