@@ -78,7 +78,10 @@ equalled the 1.3 record byte for byte (`make eco release-check-1-3`). CI
 (`make ci`) passed with an empty HOME on a clean clone of c755ed4 in 20
 minutes, and on one of commit 91913aa, which lacks only the records and
 the patched vectors in `make eco`, in 22 minutes. The commits after
-c755ed4 change only documents and run records.
+c755ed4 change documents and run records, and the fix log, which now also
+counts the change figures (ee1b3d4). A clean clone of f663524 rebuilt the
+tile and the fixed top equal to the 1.3 record in 8 of 8 files
+(`make eco release-check-1-3`, 4 minutes), so the release's bytes stand.
 
 The release 1.3 column comes from the release 1.3 run unless the row names
 another run, the release 1.2 column from the release 1.2 run (run 17), and
