@@ -81,7 +81,8 @@ the patched vectors in `make eco`, in 22 minutes. The commits after
 c755ed4 change documents and run records, and the fix log, which now also
 counts the change figures (ee1b3d4). A clean clone of f663524 rebuilt the
 tile and the fixed top equal to the 1.3 record in 8 of 8 files
-(`make eco release-check-1-3`, 4 minutes), so the release's bytes stand.
+(`make eco release-check-1-3`, 4 minutes), so the release's bytes stand,
+and CI passed on a clean clone of f663524 in 18 minutes.
 
 The release 1.3 column comes from the release 1.3 run unless the row names
 another run, the release 1.2 column from the release 1.2 run (run 17), and
