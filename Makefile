@@ -17,10 +17,6 @@ include tests/ci.mk
 include tests/spares.mk
 include tests/signoff.mk
 include formal/proofs.mk
-include eco/eco.mk
-include eco/bench.mk
-include eco/offon.mk
-include eco/checks.mk
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE tile clean-tile

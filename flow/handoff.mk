@@ -14,22 +14,16 @@ HANDOFF_EXPLAINED              := flow/handoff_explained.txt
 .PHONY: handoff handoff-level handoff-compare handoff-models
 
 # ----------------------------------------------------------------------------
-# Release 1.3
+# Release
 # ----------------------------------------------------------------------------
-# The top handed off is the fixed top of the metal-only fix, under the name
-# txs_top, and the tile is that of release 1.2. The fixed top is read back
-# against its own sign-off reports, which name its DEF.
-HANDOFF_RELEASE                := 1.3
-HANDOFF_FIXED_TOP              := HANDOFF_RESULTS=$(ECO_DIR) \
-                                  HANDOFF_SIGNOFF_REPORTS='$(call HANDOFF_SIGNOFF_REPORTS,txs_top_eco)' \
-                                  HANDOFF_SIGNOFF_CONFIG=$(call HANDOFF_SIGNOFF_CONFIG,txs_top_eco)
+HANDOFF_RELEASE                := 2.0
 
 # Each level runs in a make of its own with its settings, on the same run.
 handoff: HANDOFF_RUN := $(shell date -u +%Y-%m-%dT%H:%M:%SZ), make $(MAKECMDGOALS) in $(CURDIR)
 handoff:
 	@$(MAKE) --no-print-directory DESIGN=txs_tile THREADS=$(HANDOFF_THREADS) HANDOFF_RUN='$(HANDOFF_RUN)' handoff-level
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) TOP_LEVEL=1 THREADS=$(HANDOFF_THREADS) \
-	  $(HANDOFF_FIXED_TOP) HANDOFF_RUN='$(HANDOFF_RUN)' handoff-level
+	  HANDOFF_RUN='$(HANDOFF_RUN)' handoff-level
 	@for level in txs_tile txs_top; do cat $(HANDOFF_ROOT)/$$level/readback/timing.txt; echo; done
 
 # ============================================================================
@@ -87,7 +81,7 @@ $(RELEASE_1_1_MODELS) &: $(RELEASE_1_1_STAMP)
 HANDOFF_MOVED_PIN_txs_tile     := sym_data[4] x
 HANDOFF_MOVED_PIN_txs_top      := sym_valid y
 handoff_level_make              = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) THREADS=$(HANDOFF_THREADS) \
-                                  $(if $(filter txs_top,$(1)),TOP_LEVEL=1 $(HANDOFF_FIXED_TOP),DESIGN=$(1))
+                                  $(if $(filter txs_top,$(1)),TOP_LEVEL=1,DESIGN=$(1))
 handoff_view_pairs              = --lef $(1)/$(3)/$(3).lef $(2)/$(3)/$(3).lef $(foreach corner,$(HANDOFF_CORNERS), \
                                     --liberty $(corner) $(1)/$(3)/$(3)_$(corner).lib $(2)/$(3)/$(3)_$(corner).lib)
 moved_pin                       = $(firstword $(HANDOFF_MOVED_PIN_$(1)))
@@ -124,54 +118,6 @@ $(addprefix handoff-compare-,$(HANDOFF_LEVELS)): handoff-compare-%: $(RELEASE_1_
 	  --output $(HANDOFF_ROOT)/$*/compare_1_1.txt > $(HANDOFF_ROOT)/$*/check_1_1/compare.log 2>&1 \
 	  || { sed -n '/^Verdict/,$$p' $(HANDOFF_ROOT)/$*/check_1_1/compare.log; echo "$*: see $(HANDOFF_ROOT)/$*/compare_1_1.txt"; exit 1; }
 	@sed -n '/^Verdict/,$$p' $(HANDOFF_ROOT)/$*/compare_1_1.txt | sed '1,2d;s/^ */$*: /'
-
-# ============================================================================
-# Release 1.2 against this build
-# ============================================================================
-# The base build, which the release check holds equal to release 1.2, gets
-# the abstract and models of each level written into a tree of its own. The
-# read-back is left out there, because the base top has no sign-off report
-# in a fix's build. The fixed top must keep the outline, the pins and their
-# order of release 1.2, and the tile's views must come out equal.
-HANDOFF_1_2_ROOT               := $(BUILD)/handoff_1_2
-handoff_1_2_make                = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) THREADS=$(HANDOFF_THREADS) \
-                                  $(if $(filter txs_top,$(1)),TOP_LEVEL=1,DESIGN=$(1)) HANDOFF_ROOT=$(HANDOFF_1_2_ROOT)
-
-.PHONY: handoff-compare-1-2 $(addprefix handoff-compare-1-2-,$(HANDOFF_LEVELS))
-
-handoff-compare-1-2: $(addprefix handoff-compare-1-2-,$(HANDOFF_LEVELS))
-
-# Each level's comparison is first seen to fail on the bad views of the
-# comparison with release 1.1. The byte comparison of each view is listed
-# and does not fail.
-$(addprefix handoff-compare-1-2-,$(HANDOFF_LEVELS)): handoff-compare-1-2-%:
-	@$(call handoff_1_2_make,$*) handoff-models
-	@$(call handoff_level_make,$*) handoff-models
-	@mkdir -p $(HANDOFF_ROOT)/$*/check_1_2
-	@head -n $$(( $$(wc -l < $(HANDOFF_ROOT)/$*/$*_SS.lib) / 2 )) $(HANDOFF_ROOT)/$*/$*_SS.lib \
-	  > $(HANDOFF_ROOT)/$*/check_1_2/truncated_SS.lib
-	@! $(PYTHON) scripts/handoff_compare_views.py --liberty SS $(HANDOFF_1_2_ROOT)/$*/$*_SS.lib \
-	  $(HANDOFF_ROOT)/$*/check_1_2/truncated_SS.lib --output $(HANDOFF_ROOT)/$*/check_1_2/truncated.txt \
-	  > $(HANDOFF_ROOT)/$*/check_1_2/truncated.log 2>&1
-	@grep "^compare: " $(HANDOFF_ROOT)/$*/check_1_2/truncated.log \
-	  | sed 's/^compare: /$*: truncated Liberty, as it must fail: /' | grep .
-	@$(call move_pin,$*) $(HANDOFF_ROOT)/$*/$*.lef > $(HANDOFF_ROOT)/$*/check_1_2/moved_pin.lef
-	@! $(PYTHON) scripts/handoff_compare_views.py --lef $(HANDOFF_1_2_ROOT)/$*/$*.lef \
-	  $(HANDOFF_ROOT)/$*/check_1_2/moved_pin.lef --output $(HANDOFF_ROOT)/$*/check_1_2/moved_pin.txt \
-	  > $(HANDOFF_ROOT)/$*/check_1_2/moved_pin.log 2>&1
-	@grep -qF "FAIL shapes of pin $(call moved_pin,$*):" $(HANDOFF_ROOT)/$*/check_1_2/moved_pin.log \
-	  || { echo "$*: moved pin $(call moved_pin,$*) not caught"; exit 1; }
-	@grep -F '$(call moved_pin,$*)' $(HANDOFF_ROOT)/$*/check_1_2/moved_pin.log \
-	  | sed -n 's/^ *FAIL /$*: moved pin, as it must fail: /p'
-	@$(PYTHON) scripts/handoff_compare_views.py --names 1.2 $(HANDOFF_RELEASE) --level $* \
-	  $(call handoff_view_pairs,$(HANDOFF_1_2_ROOT),$(HANDOFF_ROOT),$*) \
-	  --output $(HANDOFF_ROOT)/$*/compare_1_2.txt > $(HANDOFF_ROOT)/$*/check_1_2/compare.log 2>&1 \
-	  || { sed -n '/^Verdict/,$$p' $(HANDOFF_ROOT)/$*/check_1_2/compare.log; echo "$*: see $(HANDOFF_ROOT)/$*/compare_1_2.txt"; exit 1; }
-	@sed -n '/^Verdict/,$$p' $(HANDOFF_ROOT)/$*/compare_1_2.txt | sed '1,2d;s/^ */$*: /'
-	@for view in $*.lef $(foreach corner,$(HANDOFF_CORNERS),$*_$(corner).lib); do \
-	  cmp -s $(HANDOFF_1_2_ROOT)/$*/$$view $(HANDOFF_ROOT)/$*/$$view \
-	    && echo "$*: $$view byte-equal to 1.2's" || echo "$*: $$view differs from 1.2's"; \
-	done
 
 # ============================================================================
 # Level settings

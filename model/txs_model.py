@@ -41,7 +41,7 @@ VALID = 0x04
 BIST_A = 0x08
 BIST_B = 0x10
 ID_NAME = 0x545853
-REVISION = 0x12
+REVISION = 0x13
 ID_VALUE = ID_NAME << 8 | REVISION
 
 # STATUS bits
@@ -73,6 +73,9 @@ CORE_BITS = (UPPER_RUNNING | DROP_ERROR | ENGINE_BUSY | BIST_A_RUNNING
 
 # Sequencer states
 ON, CLAMP, RESET, STOP, REQ_OFF, OFF, REQ_ON, WAKE, UNRESET, RELOAD = range(10)
+
+# Length of WAKE in mgmt_clk cycles, from release 1.3 on
+WAKE_CYCLES = 256
 
 REGULATOR_NORMAL, REGULATOR_STUCK_LOW, REGULATOR_STUCK_HIGH = range(3)
 
@@ -574,7 +577,7 @@ class Sequencer:
             shortest, longest = self.handshake_time()
             return 'timed', phase.with_(ack=0), shortest, longest
         if state == WAKE:
-            return 'timed', phase.with_(state=UNRESET), 16 * mgmt, 17 * mgmt
+            return 'timed', phase.with_(state=UNRESET), WAKE_CYCLES * mgmt, (WAKE_CYCLES + 1) * mgmt
         if state == UNRESET:
             waits = not model.return_words_valid() or self.release is not None
             return 'timed', phase.with_(state=RELOAD, return_wait=int(waits)), 4 * mgmt, 5 * mgmt

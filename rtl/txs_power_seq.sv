@@ -39,7 +39,7 @@ module txs_power_seq (
 
   // Last cycle of each timed state
   localparam logic [9:0] SHORT_LAST    = 10'd3;
-  localparam logic [9:0] WAKE_LAST     = 10'd15;
+  localparam logic [9:0] WAKE_LAST     = 10'd255;
   localparam logic [9:0] TIMEOUT_LAST  = 10'd1023;
 
   logic       core_reset_synced_n;

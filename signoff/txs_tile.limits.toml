@@ -8,7 +8,7 @@ kit = "asap7"
 cells = 70000                       # ceiling: twice the tile estimate of 35,000
 
 [limits]
-ir_drop_pct = 1.4                   # tile share of 2.4% (3% at 1.25x power); the top takes 1.0
+ir_drop_pct = 0.8                   # tile share of 2.4% at full-rate power (3% at 1.25x); the top takes 1.6
 
 [routing]
 top_layer = "M6"

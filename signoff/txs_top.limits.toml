@@ -8,7 +8,7 @@ kit = "asap7"
 cells = 44000                       # ceiling: twice the top estimate of 22,000 (tiles are macros here)
 
 [limits]
-ir_drop_pct = 1.0                   # top share of 2.4% (3% at 1.25x power); the tile takes 1.4
+ir_drop_pct = 1.6                   # top share of 2.4% at full-rate power (3% at 1.25x); the tile takes 0.8
 
 [routing]
 top_layer = "M7"

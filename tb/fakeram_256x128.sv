@@ -3,6 +3,11 @@
 // Behavioural model of the 256 x 128 tap SRAM
 // ============================================================================
 
+// Folder of the vector files, ending in '/'
+`ifndef TXS_CASE_DIR
+`define TXS_CASE_DIR "tests/cases/"
+`endif
+
 module fakeram_256x128 (
   output logic [127:0] rd_out,
   input  logic [7:0]   addr_in,
@@ -22,8 +27,9 @@ module fakeram_256x128 (
   // Stuck bits
   // ==========================================================================
 
-  // A run with a file tests/cases/<run>.faults.hex gets its stuck bits, one
-  // word each of SRAM, address, bit and value. Every other run has none.
+  // A run with a file <run>.faults.hex beside its vectors gets its stuck
+  // bits, one word each of SRAM, address, bit and value. Every other run has
+  // none.
   initial begin
     logic [31:0] faults [FAULT_LIMIT];
     string       run;
@@ -37,7 +43,7 @@ module fakeram_256x128 (
     end
     sram_index = is_sram_b($sformatf("%m")) ? 1 : 0;
     if ($value$plusargs("test=%s", run)) begin
-      path   = {"tests/cases/", run, ".faults.hex"};
+      path   = {`TXS_CASE_DIR, run, ".faults.hex"};
       handle = $fopen(path, "r");
       if (handle != 0) begin
         $fclose(handle);

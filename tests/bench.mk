@@ -64,3 +64,21 @@ bench-verilator: $(BENCH_PROGRAM)
 	  $(call bench_verdict,$$log); \
 	done; \
 	exit $$failed
+
+# ============================================================================
+# Aim of the reset sweeps
+# ============================================================================
+# The generator asserts the sequencer state that each aimed reset meets. The
+# management sweep of the reload crossing, counted from WAKE as before WAKE
+# lasted 256 cycles, lands inside WAKE, so the generator must refuse it.
+# Run from the project's root, where tests/netlist.mk is included.
+VECTORS_AIM_DIR   := $(BENCH_DIR)/vectors_aim
+
+.PHONY: vectors-aim
+
+vectors-aim:
+	@mkdir -p $(VECTORS_AIM_DIR)
+	@status=0; $(PYTHON) tests/gen_vectors.py --sweep-anchor wake --runs reset_sweep --folder $(VECTORS_AIM_DIR) \
+	  > $(VECTORS_AIM_DIR)/unanchored.log 2>&1 || status=$$?; \
+	  $(call netlist_must_fail,$(VECTORS_AIM_DIR)/unanchored.log,may land in WAKE,sweep counted from WAKE)
+	@$(PYTHON) tests/gen_vectors.py --check

@@ -7,9 +7,9 @@ CI_DIR           := $(BUILD)/ci
 CI_JOBS          := 4
 SIGNOFF          := signoff
 
-.PHONY: ci ci-model ci-function ci-flow ci-slack ci-early ci-equiv ci-spares ci-eco ci-eco-sources slack-check
+.PHONY: ci ci-model ci-function ci-flow ci-slack ci-early ci-equiv ci-spares slack-check
 
-ci: ci-model ci-function ci-flow ci-slack ci-early ci-equiv ci-spares ci-eco
+ci: ci-model ci-function ci-flow ci-slack ci-early ci-equiv ci-spares
 	@echo "ci: every check passed"
 
 # Reference model and the committed vectors
@@ -17,18 +17,14 @@ ci-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
 	$(PYTHON) tests/gen_vectors.py --check
 
-# Patched copy of the fix, with its model tests and vectors
-ci-eco-sources:
-	$(MAKE) eco-patch eco-model eco-vectors
-
-# Sources, bench, coverage and mutants of each level and of the fixed top.
-# The three runs need no layout and go side by side, so that CI stays near
-# half an hour. CI_FUNCTION_JOBS=1 runs them one after another on a machine
-# with too few cores for three.
-CI_FUNCTION_RUNS := txs_tile txs_top txs_top_eco
+# Sources, bench, coverage and mutants of each level. The runs need no
+# layout and go side by side, so that CI stays near half an hour.
+# CI_FUNCTION_JOBS=1 runs them one after another on a machine with too few
+# cores for both.
+CI_FUNCTION_RUNS := txs_tile txs_top
 CI_FUNCTION_JOBS := $(words $(CI_FUNCTION_RUNS))
 
-ci-function: ci-eco-sources
+ci-function:
 	$(MAKE) -j $(CI_FUNCTION_JOBS) --output-sync=target $(addprefix ci-function-,$(CI_FUNCTION_RUNS))
 
 $(addprefix ci-function-,$(CI_FUNCTION_RUNS)): ci-function-%:
@@ -55,11 +51,6 @@ ci-spares: ci-flow
 # Last netlists of both levels
 ci-equiv: ci-flow
 	$(MAKE) equiv
-
-# Fix on the rebuilt base, without the release check, because another
-# machine may give other bytes for the same layout
-ci-eco: ci-flow ci-eco-sources
-	$(MAKE) eco-synth eco-fix eco-equiv
 
 # ============================================================================
 # Slack of the routed levels

@@ -638,6 +638,23 @@ def test_held_100g_runs_a_full_cycle():
     assert m.OFF in states and states[-1] == m.ON
 
 
+def test_wake_holds_tiles_4_to_7_in_reset_for_256_cycles():
+    model = configured_model()
+    assert send(model, MODE_100G) == 0
+    settle_off(model)
+    assert send(model, MODE_200G) == 0
+    wake = [span for span in model.sequencer.timeline() if span.phase.state == m.WAKE]
+    assert len(wake) == 1
+    assert wake[0].shortest == 256 * m.MGMT_PERIOD
+    assert wake[0].exit[1] - wake[0].entry[1] == 257 * m.MGMT_PERIOD
+
+    # Still in WAKE 240 cycles after it was seen
+    model.wait_status(m.STATUS, m.SEQ_STATE, m.WAKE << 8, 4000)
+    model.mgmt_wait(240)
+    assert model.read_status(m.STATUS, m.SEQ_STATE | m.READY) == m.WAKE << 8
+    settle_ready(model)
+
+
 # ============================================================================
 # Timing at the ports
 # ============================================================================
@@ -761,7 +778,7 @@ def test_status_after_setup():
     model = configured_model()
     assert send(model, m.encode_packet(9)) == m.REASON_OPCODE
     model.mgmt_wait(24)
-    assert model.read_status(0x00, 0xFFFFFFFF) == 0x54585312
+    assert model.read_status(0x00, 0xFFFFFFFF) == 0x54585313
     assert model.read_status(0x01, 0xFFFFFFFF) == 1 << 0 | 1 << 12 | 1 << 13
     assert model.read_status(0x02, 0xFFFFFFFF) == 1 | 6 << 16
     assert model.read_status(0x03, 0xFFFFFFFF) == 1 | 1 << 6 | 1 << 8 | 1 << 14
@@ -1092,6 +1109,9 @@ def test_vectors_replay(run):
             model.wait_status(m.STATUS, m.SEQ_STATE, (arg0 & 0xF) << 8, arg1)
         elif op == 0x0E:
             assert arg0 > 0
+        elif op == 0x0F:
+            assert arg0 == m.WAKE_CYCLES
+            model.wait_status(m.STATUS, m.SEQ_STATE, m.UNRESET << 8, arg1)
         else:
             assert op == 0x09
     expected = records(cases / (run + '.exp.hex'))
@@ -1132,4 +1152,5 @@ def test_revision_code():
     model = configured_model()
     value = model.read_status(m.ID, 0xFFFFFFFF)
     assert value >> 8 == 0x545853
-    assert value & 0xFF == 0x12
+    assert value & 0xFF == 0x13
+    assert value == 0x54585313
