@@ -16,6 +16,7 @@ include tools/netlist_sim.mk
 include tests/ci.mk
 include tests/spares.mk
 include tests/signoff.mk
+include tests/power.mk
 include formal/proofs.mk
 
 .DELETE_ON_ERROR:
