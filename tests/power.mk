@@ -8,7 +8,7 @@
 # A run folder is named after its sign-off configuration, and a top takes
 # the tile run that stands beside it. POWER_BREAKDOWN_RUNS can point at the
 # sign-off output of another build, such as a baseline.
-POWER_BREAKDOWN_RUNS   ?= $(SIGNOFF_OUT)/txs_tile $(SIGNOFF_OUT)/txs_top_eco
+POWER_BREAKDOWN_RUNS   ?= $(SIGNOFF_OUT)/txs_tile $(SIGNOFF_OUT)/txs_top
 POWER_BREAKDOWN_DIR    := $(BUILD)/power_breakdown
 POWER_BREAKDOWN_BAD    := $(POWER_BREAKDOWN_DIR)/doubled
 
