@@ -6,10 +6,15 @@
 include = "signoff/txs_tile.limits.toml"
 design  = "designs/txs_tile.json"
 
+# Folder of the tile's layout. The baseline of release 1.3 points it at that
+# release's rebuilt tile with -D tile_build=FOLDER.
+[vars]
+tile_build = "build/txs_tile"
+
 [files]
-synth = "build/txs_tile/synth.v"
-def   = "build/txs_tile/final.def"
-gds   = "build/txs_tile/final.gds"
+synth = "$tile_build/synth.v"
+def   = "$tile_build/final.def"
+gds   = "$tile_build/final.gds"
 
 # ============================================================================
 # Modes
@@ -105,5 +110,10 @@ plusargs = ["+test=tile_taps"]
 # Power
 # ============================================================================
 
+# Activity is counted over 1,000 ns inside the stream of 1,500 symbol words
+# at full rate, which the workload run measures from 2,155.4 to 3,266.5 ns.
+# The window is the same at both levels and stays where it was set.
 [power]
 workload = "test=workload"
+from_ns  = 2250
+to_ns    = 3250

@@ -6,10 +6,17 @@
 include = ["signoff/txs_top.limits.toml", "signoff/txs_top_common.toml"]
 design  = "designs/txs_top.json"
 
+# Folder of the top's layout and netlist. The baseline of release 1.3 points
+# them at that release's fixed top with -D top_build=FOLDER -D
+# top_synth=NETLIST.
+[vars]
+top_build = "build/txs_top"
+top_synth = "build/txs_top/synth.v"
+
 [files]
-synth = "build/txs_top/synth.v"
-def   = "build/txs_top/final.def"
-gds   = "build/txs_top/final.gds"
+synth = "$top_synth"
+def   = "$top_build/final.def"
+gds   = "$top_build/final.gds"
 
 # ============================================================================
 # Goals

@@ -3,10 +3,11 @@
 # Sign-off settings shared by the top and its metal fixes
 # ============================================================================
 
-# Views of the hardened tile. An early run can point this at views of a
-# placed tile with -D tile_views=FOLDER.
+# Views and sign-off report of the hardened tile. An early run can point the
+# views at those of a placed tile with -D tile_views=FOLDER.
 [vars]
-tile_views = "build/txs_tile/views"
+tile_views  = "build/txs_tile/views"
+tile_report = "build/signoff/txs_tile/report.json"
 
 # ============================================================================
 # Modes
@@ -66,6 +67,7 @@ name = "txs_tile"
 lef  = "$tile_views/txs_tile.lef"
 gds  = "$tile_views/txs_tile.gds"
 lib  = { slow = "$tile_views/txs_tile_SS.lib", typical = "$tile_views/txs_tile_TT.lib", fast = "$tile_views/txs_tile_FF.lib" }
+report = "$tile_report"
 
 [[macro]]
 name  = "fakeram_256x128"
@@ -142,8 +144,11 @@ reason = "the gap follows a reload of the active set. A SWAP sets the active rec
 # Power
 # ============================================================================
 
+# The window of the tile's configuration, inside the stream of the workload
 [power]
 workload = "test=workload"
+from_ns  = 2250
+to_ns    = 3250
 
 # Feed points of each rail on its M9 straps under the 16 um bumps, every
 # 4 um along each strap under a pad, as the power grid stage writes them to
