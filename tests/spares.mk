@@ -2,10 +2,10 @@
 # spares.mk
 # Spare cells and revision ties of both final levels
 # ============================================================================
-# Needs tools/tools.mk for the layout tool and flow/top.mk for the top's
-# folder and thread count.
+# Needs tools/tools.mk for the layout tool, flow/top.mk for the top's
+# folder, thread count and Liberty files, and the tile's settings for its own.
 
-.PHONY: spare-check top-spare-check
+.PHONY: spare-check top-spare-check spare-slack top-spare-slack
 
 # ============================================================================
 # Limits and inputs
@@ -71,19 +71,111 @@ spare_check                     = mkdir -p $(1)/check; failed=; \
                                   && grep -q "^spare check $(2): PASS" $(1)/reports/spares_check.txt
 
 # ============================================================================
+# Slack of the served registers
+# ============================================================================
+# A fix through a spare at the reach costs the setup slack given in design
+# specification section 11.3. Setup is timed at SS and hold at FF on
+# sign-off's parasitics, in every functional mode, each corner and mode in a
+# session of its own. A negative margin is reported and does not fail.
+SPARE_NAME_TILE                := txs_tile
+SPARE_NAME_TOP                 := txs_top
+SPARE_COST_TILE                := 40
+SPARE_COST_TOP                 := 90
+SPARE_PARASITICS_TILE          ?= $(BUILD)/signoff/txs_tile/parasitics
+SPARE_PARASITICS_TOP           ?= $(BUILD)/signoff/txs_top/parasitics
+SPARE_MODES_TILE               := func=constraints/txs_tile_func.sdc
+SPARE_MODES_TOP                := func=constraints/txs_top_func.sdc \
+                                  func_sw_off=constraints/txs_top_func.sdc,constraints/txs_top_func_sw_off.sdc
+SPARE_SLACK_CORNERS            := setup=SS hold=FF
+
+# The report must fail on a copy with one cluster moved out of reach of
+# every register, and on a folder without parasitics.
+SPARE_SLACK_FAULTS             := moved parasitics
+SPARE_SLACK_CAUGHT_moved       := ^FAIL cluster [0-9]* at .* serves no register
+SPARE_SLACK_CAUGHT_parasitics  := ^FAIL no parasitics
+SPARE_SLACK_LABEL_moved        := cluster moved away
+SPARE_SLACK_LABEL_parasitics   := missing parasitics
+
+spare_name                      = $(firstword $(subst =, ,$(1)))
+spare_value                     = $(lastword $(subst =, ,$(1)))
+spare_table                     = $(1)/$(call spare_name,$(2))_$(call spare_value,$(3))
+
+# $(1) database, $(2) work folder, $(3) parasitics folder, $(4) mode=constraints, $(5) check=corner
+spare_slack_timing              = SPARE_SLACK_DATABASE=$(1) SPARE_SLACK_PARASITICS=$(3)/$(call spare_value,$(5)).spef \
+                                  SPARE_SLACK_SDC=$(call spare_value,$(4)) SPARE_SLACK_MODE=$(call spare_name,$(4)) \
+                                  SPARE_SLACK_CHECK=$(call spare_name,$(5)) SPARE_SLACK_CORNER=$(call spare_value,$(5)) \
+                                  SPARE_SLACK_LIBS='$(call spare_slack_libs,$(call spare_value,$(5)))' \
+                                  SPARE_SLACK_TABLE=$(call spare_table,$(2),$(4),$(5)).tsv \
+                                  $(PNR) scripts/register_slack.tcl > $(call spare_table,$(2),$(4),$(5)).log 2>&1 || status=1;
+
+# $(1) database, $(2) work folder, $(3) parasitics folder, $(4) report, $(5) TILE or TOP. Leaves status
+# at 1 where a session or the report failed.
+spare_slack_run                 = rm -rf $(2); mkdir -p $(2); status=0; \
+                                  $(foreach mode,$(SPARE_MODES_$(5)),$(foreach corner,$(SPARE_SLACK_CORNERS), \
+                                    $(call spare_slack_timing,$(1),$(2),$(3),$(mode),$(corner)))) \
+                                  SPARE_SLACK_DATABASE=$(1) SPARE_SLACK_REPORT=$(4) \
+                                  SPARE_SLACK_TABLES="$(foreach mode,$(SPARE_MODES_$(5)), \
+                                    $(foreach corner,$(SPARE_SLACK_CORNERS),$(call spare_table,$(2),$(mode),$(corner)).tsv))" \
+                                  SPARE_LEVEL=$(SPARE_NAME_$(5)) SPARE_REACH=$(SPARE_REACH_$(5)) SPARE_COST=$(SPARE_COST_$(5)) \
+                                  SPARE_USED=$(SPARE_USED) $(PNR) scripts/spare_slack.tcl > $(2)/report.log 2>&1 || status=1;
+
+# Bad inputs of a level folder: the command that makes one, then its database and parasitics folder
+spare_slack_copy_moved          = SPARE_DATABASE=$(1)/final.odb SPARE_FAULT=moved \
+                                  SPARE_FAULT_DATABASE=$(1)/check/spare_slack_moved.odb $(PNR) tests/fixtures/spare_faults.tcl
+spare_slack_input_moved         = $(1)/check/spare_slack_moved.odb $(SPARE_PARASITICS_$(2))
+spare_slack_copy_parasitics     = rm -rf $(1)/check/spare_slack_none && mkdir $(1)/check/spare_slack_none
+spare_slack_input_parasitics    = $(1)/final.odb $(1)/check/spare_slack_none
+
+# $(1) level folder, $(2) TILE or TOP, $(3) fault
+spare_slack_fault               = skip=; ( $(call spare_slack_copy_$(3),$(1)) ) > $(1)/check/spare_slack_$(3)_copy.log 2>&1 \
+                                  || { tail -n 1 $(1)/check/spare_slack_$(3)_copy.log; \
+                                       echo "FAIL no $(SPARE_SLACK_LABEL_$(3)) input from $(1)/final.odb"; skip=1; }; \
+                                  if [ -z "$$skip" ]; then \
+                                    work=$(1)/check/spare_slack_$(3); \
+                                    database=$(word 1,$(call spare_slack_input_$(3),$(1),$(2))); \
+                                    parasitics=$(word 2,$(call spare_slack_input_$(3),$(1),$(2))); \
+                                    $(call spare_slack_run,$$database,$$work,$$parasitics,$$work/report.txt,$(2)) \
+                                    [ $$status -ne 0 ] || { echo "FAIL the spare slack report passed a $(SPARE_SLACK_LABEL_$(3))"; skip=1; }; \
+                                  fi; \
+                                  [ -n "$$skip" ] \
+                                  || cat $(1)/check/spare_slack_$(3)/*.log | grep -m 1 "$(SPARE_SLACK_CAUGHT_$(3))" \
+                                       | sed 's/^FAIL /$(SPARE_SLACK_LABEL_$(3)), as it must: /' | grep . \
+                                  || { echo "FAIL no line $(SPARE_SLACK_CAUGHT_$(3)) in $(1)/check/spare_slack_$(3)"; skip=1; }; \
+                                  [ -z "$$skip" ] || failed=1;
+
+# $(1) level folder, $(2) TILE or TOP
+spare_slack                     = mkdir -p $(1)/check; failed=; \
+                                  $(foreach fault,$(SPARE_SLACK_FAULTS),$(call spare_slack_fault,$(1),$(2),$(fault))) \
+                                  work=$(1)/check/spare_slack; report=$(1)/reports/spare_slack.txt; \
+                                  $(call spare_slack_run,$(1)/final.odb,$$work,$(SPARE_PARASITICS_$(2)),$$report,$(2)) \
+                                  cat $$work/*.log | grep "^FAIL\|^register slack\|^cluster\|^spare slack\|^report in\|^Error"; \
+                                  [ -z "$$failed" ] && [ $$status -eq 0 ] && grep -q "^spare slack $(SPARE_NAME_$(2)): PASS" $$report
+
+# ============================================================================
 # Targets
 # ============================================================================
-# make spare-check runs both levels, each in the make of its level, as
-# make tile-spare-check and make top-spare-check do one.
+# make spare-check and make spare-slack run both levels, each in the make of
+# its level, as the tile- and top- targets do one.
 ifeq ($(TOP_LEVEL),1)
 
 top-spare-check:
 	@$(call spare_check,$(TOP_DIR),txs_top,$(SPARE_REACH_TOP),$(SPARE_CLOCKS_TOP),$(REVISION_RTL),$(SPARE_FAULTS_TOP))
 
+# The tile is a cell here, with its view of the corner.
+spare_slack_libs                = $(LIB_FILES_$(1))
+
+top-spare-slack:
+	@$(call spare_slack,$(TOP_DIR),TOP)
+
 else ifdef DESIGN
 
 spare-check:
 	@$(call spare_check,$(RESULTS_DIR),$(DESIGN_NAME),$(SPARE_REACH_TILE),$(SPARE_CLOCKS_TILE),,$(SPARE_FAULTS_TILE))
+
+spare_slack_libs                = $(call corner_libs,$(1),$(LAYOUT_VT))
+
+spare-slack:
+	@$(call spare_slack,$(RESULTS_DIR),TILE)
 
 else
 
@@ -93,6 +185,13 @@ spare-check:
 	  $(MAKE) --no-print-directory top-spare-check || status=1; exit $$status
 
 top-spare-check:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) TOP_LEVEL=1 THREADS=$(TOP_THREADS) $@
+
+spare-slack:
+	@status=0; $(MAKE) --no-print-directory tile-spare-slack || status=1; \
+	  $(MAKE) --no-print-directory top-spare-slack || status=1; exit $$status
+
+top-spare-slack:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) TOP_LEVEL=1 THREADS=$(TOP_THREADS) $@
 
 endif
