@@ -17,8 +17,10 @@ proc master_area {master} {
 # ----------------------------------------------------------------------------
 # Core size
 # ----------------------------------------------------------------------------
-# The core is sized for the netlist after the scan swap, in which every flop
-# grows to its scan twin.
+# The rows, sites and margin come from the settings and not from the netlist,
+# because the parent floorplan places the tile by its outline. The cell area
+# after the scan swap, in which every flop grows to its scan twin, is only
+# reported.
 set cell_area   0.0
 set scan_growth 0.0
 foreach inst [$block getInsts] {
@@ -29,8 +31,6 @@ foreach inst [$block getInsts] {
     set scan_growth [expr {$scan_growth + [master_area $twin] - [master_area $master]}]
   }
 }
-set target_area [expr {($cell_area + $scan_growth) * (1.0 + $::env(CORE_GROWTH) / 100.0) \
-                       / ($::env(CORE_UTILIZATION) / 100.0)}]
 
 foreach lib [$db getLibs] {
   set found [$lib findSite $::env(PLACE_SITE)]
@@ -42,8 +42,11 @@ set site_width  [$site getWidth]
 set site_height [$site getHeight]
 
 # An even row count keeps the same rail at the bottom and top of the core.
-set rows  [expr {2 * round(sqrt($target_area) / $site_height / 2.0)}]
-set sites [expr {round($target_area / ($rows * $site_height) / $site_width)}]
+set rows  $::env(CORE_ROWS)
+set sites $::env(CORE_SITES)
+if {$rows % 2} {
+  error "CORE_ROWS of $rows is odd"
+}
 set margin_x [expr {round($::env(CORE_MARGIN) * $dbu / $site_width) * $site_width}]
 set margin_y [expr {2 * round($::env(CORE_MARGIN) * $dbu / $site_height / 2.0) * $site_height}]
 

@@ -37,11 +37,12 @@ export SYNTH_KEEP_CELLS        := ref_name =~ ICG*
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Cells and taps over the core of the placed tile, in percent. The growth is
-# the share that port buffers and repair add in placement to the netlist after
-# the scan swap.
-export CORE_UTILIZATION        := 72
-export CORE_GROWTH             := 4
+# The outline is fixed at that of release 1.2 (62.964 x 62.640 um), because
+# the parent floorplan is laid out around it. Rows are 0.270 um high and sites
+# 0.054 um wide, and the margin is rounded to whole sites and to an even row
+# count. The utilization follows the netlist.
+export CORE_ROWS               := 228
+export CORE_SITES              := 1146
 export CORE_MARGIN             := 0.54
 export IO_PLACER_H             := M4
 export IO_PLACER_V             := M5
