@@ -22,6 +22,9 @@ DR-27, which stays open. The plan of metal-only fix 1.3 (design
 specification section 12) was reviewed before its scripts were written,
 and its findings start at DR-32. It was reviewed again on the fixed top
 that its scripts build, and the findings of that review start at DR-36.
+The plan of release 2.0 (design specification sections 9 and 13) was
+reviewed against the requirements and the project's files of release 1.3,
+and its findings start at DR-40.
 
 2 Findings
 ==========
@@ -319,4 +322,38 @@ DR-39 low      With input C on count[7:0] = 255,  No metal edit removes it. Tyin
                the same fault changes 1,536 of
                them. The plan does not mention
                this loss.
+DR-40 high     At 1.3 the tile was signed off     The baseline measures release 1.3's   baseline run 19, with
+               with the bench of 1.2, whose       layouts with the locked bench and     sign-off's notes quoted;
+               workload run lasts 1,973 ns with   1.3's RTL at both levels, on one      the window in both
+               the stream at about 693 to 1,804   timeline. The window is 2,250 to      configurations
+               ns, while the fixed top's run      3,250 ns at both levels, inside the
+               lasts 3,509 ns with the stream at  stream of 2,155.4 to 3,266.5 ns;
+               about 2,229 to 3,340 ns. A window  sign-off's note of the counted time
+               in the top's stream lies past the  is read at both levels (design
+               end of the tile's run, and a       specification section 9).
+               window in the tile's stream
+               measures the top in its start-up.
+DR-41 high     The locked bench, SRAM model and   One commit copies the locked files,   commit 3499847 (signoff
+               vector generator differ from the   applies the five patches of fix 1.3   lock, design and bench at
+               1.3 tree, so a landing without     to the sources with the revision code both levels); CI
+               them fails lock; copying them      still 0x13, regenerates tests/cases,
+               alone fails the generator's check  takes the fix's steps out of CI and
+               (no WAKE_CYCLES in the 1.2 model)  make, and keeps the fix's locked
+               and the fix's patch step, which    limits.
+               applies two patches a second time;
+               deleting the fix's limits fails
+               lock too.
+DR-42 medium   With the window, the split of 1.4% The split is revised in the locked    sign-off ir at both levels
+               (tile) and 1.0% (top) turns the    limits: tile 0.8%, top 1.6% per rail, with the window, baseline
+               compliant module into a top-level  still 2.4% at full-rate power (3% at  run 19 and release run 20
+               miss: the top's VDD_SW comes to    1.25 times); design specification
+               more than 1.0% at full rate, while section 9 and integration section 4
+               the tile uses about 0.4% of its    give it.
+               1.4%.
+DR-43 medium   The top's figure is 8 tiles plus   Target unchanged. Design              sign-off power at both
+               the SRAMs (13.5 mW, which no       specification section 13.2 gives the  levels; the breakdown in
+               measure lowers) plus its own       top's own saving as a function of the design specification
+               cells: with the tile and the top's tile's and sizes the top's own        section 13.1
+               cells each 10% lower, the module   measures for 2.2 mW (12% of its 18.3
+               falls by about 9%, a miss.         mW).
 ===== ======== ================================== ===================================== ==========================

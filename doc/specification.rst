@@ -232,9 +232,36 @@ all east-west traffic of the top runs in the channels and strips.
 =======
 
 The static IR limit is 3% at 1.25 times full-rate random-symbol power, that
-is 2.4% at the workload's own power, which sign-off measures. The drops of the
-two levels add, so the tile takes 1.4% and the top 1.0% on each rail. The
-plan counted each SRAM at 3 mW.
+is 2.4% at full-rate power, which sign-off measures. The drops of the two
+levels add. From release 2.0 the tile takes 0.8% and the top 1.6% on each
+rail, where releases 1.0 to 1.3 split them 1.4% and 1.0%. The tile drops
+0.400% at full rate (run 19), while the top's VDD_SW drop of 0.892% over the
+whole workload run of release 1.3 comes to more than 1.0% at full rate, so
+0.6% moves to the top and the sum stays 2.4%. The plan counted each SRAM at
+3 mW.
+
+Sign-off averages power, and computes the drop of each rail, over a window
+of the workload run, the same at both levels:
+
+========================== ====================================================
+Item                       Value
+========================== ====================================================
+Window                     2,250 ns to 3,250 ns of the run (1,350 cycles)
+Stream at full rate        1,500 symbol words, 2,155.4 ns to 3,266.5 ns
+Left out                   start-up (resets, tap loads, the off-on cycle of
+                           reset through the 256-cycle WAKE), the first 95 ns
+                           and last 16 ns of the stream, the drain and tail
+========================== ====================================================
+
+The stream times are the testbench's MEASURE window of the workload run on
+the RTL, read at the symbol inputs. The window starts after the pipeline has
+filled and ends before the last symbol word, so every register and wire of
+the datapath toggles at the rate of random symbols throughout. It was set
+once, before any change of release 2.0, and is never moved. Releases 1.0 to
+1.3 averaged over the whole run, 1,973 ns at 1.2 and 3,509 ns at 1.3, so
+their figures are not full-rate figures and fell with the longer start-up of
+1.3 though no cell changed. Sign-off's note of the window reads "activity is
+counted from 2250 to 3250 ns of the run's 3509.44" at both levels.
 
 Sign-off counts each SRAM, in its power figure and in the drop analysis of
 VDD and VSS, with the power that its Liberty model gives in the workload
@@ -617,3 +644,127 @@ a fixed count after the acknowledge, and the vector generator asserts the
 model's sequencer state at each reset point, so that 240 more cycles of
 WAKE cannot move a sweep off what it aims at unseen. Every run stays inside
 the testbench's watchdog.
+
+From release 2.0 the change of fix 1.3 is part of ``rtl/``, the model, the
+vector generator and the testbench, and both levels are built from RTL
+(section 13). Release 1.3 is rebuilt from its own commit, c755ed4.
+
+13 Power recovery of release 2.0
+================================
+
+Release 2.0 is an all-layer revision of both levels with the function of
+release 1.3 and less power at full rate. The interface, port timing,
+latency, clocks, modes, outlines, pins and pin order stay those of release
+1.3. ID[7:0] reads 0x20.
+
+13.1 Baseline
+-------------
+
+The baseline is release 1.3's layouts (the 1.2 tile and the fixed top,
+byte-equal to the release record) measured by sign-off with the locked
+testbench over the window of section 9 (run 19). The tables below give it
+by unit and by kind, summed from sign-off's instance power by
+``make power-breakdown``. Cells that carry no unit in their name (synthesis
+and repair cells) are given to the units whose registers, macros or ports
+they reach, and cells on a clock network to the clock tree.
+
+The tile takes 13.364 mW at full rate.
+
+=================== ======= ========== ============= ======= =======
+Unit (mW)           Clock   Sequential Combinational Total   Share
+=================== ======= ========== ============= ======= =======
+shaper              0.000   3.063      3.168         6.232   46.6%
+pre-emphasis        0.000   1.981      3.329         5.310   39.7%
+clock tree          1.388   0.000      0.000         1.388   10.4%
+precoder            0.000   0.102      0.111         0.213   1.6%
+input stage         0.000   0.104      0.050         0.153   1.1%
+scan and spares     0.000   0.029      0.037         0.066   0.5%
+tap registers       0.000   0.002      0.001         0.004   0.0%
+Total               1.388   5.281      6.696         13.364  100%
+=================== ======= ========== ============= ======= =======
+
+The tile's 2,469 flip-flops take 5.28 mW, and the clock tree that drives
+them 1.39 mW, so a pipeline flip-flop costs about 2.8 uW of its own and
+0.56 uW of the tree in every cycle, whatever its data. The shaper's
+``partial`` register, the carry-save cut between T3 and T4, holds six rows
+in 807 flip-flops, a third of the tile's.
+
+The top's figure counts each tile with the 13.364 mW of the tile's own
+run and each SRAM with its Liberty power plus the 3 mW of the limits.
+
+=================== ======= ========== ============= ======= =======
+Unit (mW)           Clock   Sequential Combinational Total   Share
+=================== ======= ========== ============= ======= =======
+tiles (8)           0.000   0.000      0.000         106.915 77.0%
+SRAMs (2)           0.000   0.000      0.000         13.521  9.7%
+P2                  0.000   2.061      9.682         11.743  8.5%
+P1                  0.000   0.652      0.863         1.516   1.1%
+clock tree          1.882   0.000      0.000         1.882   1.4%
+buffers to tiles    0.000   0.000      1.365         1.365   1.0%
+tap engine          0.000   1.095      0.214         1.309   0.9%
+BIST                0.000   0.271      0.002         0.273   0.2%
+others              0.000   0.163      0.079         0.241   0.2%
+Total               1.882   4.242      12.204        138.764 100%
+=================== ======= ========== ============= ======= =======
+
+The top's own cells take 18.33 mW, of which P2 and the repeaters of the
+768 sample wires from the tiles to the east margin take 11.7 mW. The
+``valid`` bits of the tap engine (2 x 256) are clocked in every cycle and
+take most of its 1.1 mW of sequential power, though they change only on
+the last beat of a write and at a BIST start.
+
+13.2 Targets
+------------
+
+Each level's figure must fall by at least 10%: the tile to 12.03 mW or
+less, and the top to 124.89 mW or less, a saving of 13.88 mW. The SRAMs'
+13.52 mW does not fall, so the saving comes from the tiles (8 times the
+tile's saving) and the top's own cells. With the tile's saving s (mW), the
+top's own cells must save at least 13.88 - 8 s. At s = 1.34 mW (10%) that
+is 3.19 mW, 17% of their 18.33 mW; at the tile's expected 1.8 mW (13.5%)
+nothing. The top's own measures are sized for 2.2 mW (12%), so that the
+top meets its target with a tile saving of 1.46 mW (10.9%) or more.
+
+13.3 Measures
+-------------
+
+Each measure is listed below with its expected saving, worked from the
+breakdown above. The figures are estimates until run 20 measures them.
+
+==== ===== ============================================ ============ ====================================
+No.  Level Measure                                      Expected     Basis
+==== ===== ============================================ ============ ====================================
+P1   tile  All five carry-save levels of the shaper in  1.65 mW      492 flip-flops of ``partial`` (807
+           T3, so that ``partial`` holds two rows                    to 315) at 2.8 uW and 0.56 uW of
+           (``TERM_LEVELS`` = 5)                                     the tree
+P2   both  Power recovery by slack after the last       0.2 to 0.6   6,781 LVT cells in the tile, 732 of
+           repair: smaller cells and RVT for LVT where  mW a tile,   them flip-flops at about 15% more
+           the slack allows, with a setup margin kept   0.5 mW top   power than RVT; the top's repeaters
+                                                                     on the sample and symbol wires
+P3   top   The tap engine's ``valid`` bits behind two   1.1 mW       512 flip-flops at 1.63 uW and
+           clock gates, one for each SRAM, opened by                 0.56 uW of the tree, minus two
+           a write's last beat, a BIST start or reset                gates
+P4   top   The packet fields decoded into P1 held       0.2 mW       P1's registers beside the symbol
+           unless the word is a configuration word                   word take 0.65 mW sequential and
+                                                                     0.86 mW combinational
+==== ===== ============================================ ============ ====================================
+
+P1 moves three carry-save levels from T4 to T3. T4 was the tile's
+critical stage (14.2 ps at placement, partial to total) with four levels
+and the carry-propagate add, while T3 had 54.7 ps. With all five levels in
+T3, T4 keeps the offset row and the add, and both stages close after
+repair (16.4 and 19.7 ps in the trial build). The offset row still enters
+at T4, so every tap field is still used at the stage of section 3. The
+tap sets, the histories and the latency do not change.
+
+The tile's outline stays release 1.3's (62.964 by 62.640 um), because the
+parent floorplan holds it, so the floorplan stage sets the core's rows and
+sites instead of sizing them from the netlist. With 492 fewer flip-flops
+the placed tile stands at about 68.4%, below the 72% for which the outline
+was sized at RTL freeze. That is listed as open (``tile-utilization``), since
+a smaller tile would change the outline.
+
+Nothing that the function or test needs is removed: scan, BIST, clamps,
+spares and revision ties stay. The workload, the window, the clock period,
+the SRAMs' power and the outlines do not change. Sign-off counts no
+glitches, so no measure rests on glitch power.

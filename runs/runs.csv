@@ -41,3 +41,5 @@ run,level,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc_count
 18,txs_top_eco,metal-only fix,41.3,0.0,9.6,,0,3006.2,22754,fix 1.3 on the rebuilt 1.2 top (flow timing): spare03_inverter0 into the WAKE decode and revision bit 0 on its TIEHI; 0 cells changed; 6 nets rerouted; 0 router violations
 18,txs_tile,sign-off,12.6,0.0,9.5,,0,2795.6,17899,release 1.3 run (make signoff --record on a clean clone of 8e6c03b; release c755ed4): SIGNOFF PASS; the tile of release 1.2 byte for byte
 18,txs_top_eco,sign-off,50.2,0.0,10.2,,0,3006.2,22754,release 1.3 run (make signoff --record on a clean clone of 8e6c03b; release c755ed4): SIGNOFF PASS with frozen (0 cells changed; 6 nets rerouted); WAKE 256 cycles; IR VDD 0.623% VDD_SW 0.892% VSS 0.813%; flat setup +16.1 ps SS hold +9.3 ps FF
+19,txs_tile,sign-off,12.6,0.0,9.5,,0,2795.6,17899,baseline of release 1.3 at full rate (whole sign-off of the 1.3 tile with the locked bench and the window 2250-3250 ns; record fails on 1.3's figures): power 13.364 mW; IR VDD 0.383% VSS 0.400%
+19,txs_top,power and ir,,,,,,3006.2,22754,baseline of release 1.3 at full rate (fixed top of 1.3; --only power,ir with the window): power 138.764 mW with tiles at 13.364 mW; IR VDD 1.258% VDD_SW 1.192% VSS 1.203%
