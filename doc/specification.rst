@@ -97,9 +97,10 @@ Stage Work
 T1    input registers of ``sym_valid``, ``sym_data`` and ``tap_swap``
 T2    precoder as a 12-lane prefix over d with the carried b[-1]; b to a
 T3    term selection (h or 3h, sign) for the 144 terms, with the previous
-      word's 11 amplitudes, and the first two carry-save levels
-T4    rest of the carry-save tree, rounding constant folded in, and the
-      carry-propagate add
+      word's 11 amplitudes, and the carry-save tree down to two rows (five
+      levels; two up to release 1.3)
+T4    offset row with the rounding constant folded in, its carry-save
+      level, and the carry-propagate add
 T5    shift and saturation to y
 T6    pre-emphasis partial products with two samples of history, and their
       carry-save tree

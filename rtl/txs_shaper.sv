@@ -19,10 +19,13 @@ module txs_shaper
   output logic [8*LANES-1:0] sample
 );
 
+  // TERM_LEVELS of 5 takes the terms down to two rows in T3, which keeps the
+  // register between T3 and T4 as narrow as a carry-save cut can be. Every
+  // bit of it is clocked each cycle, so its width is a power cost.
   localparam int TAPS        = 12;
   localparam int HISTORY     = TAPS - 1;
   localparam int WIDTH       = 16;
-  localparam int TERM_LEVELS = 2;
+  localparam int TERM_LEVELS = 5;
   localparam int FILL_WORDS  = (HISTORY + LANES - 1) / LANES;
 
   // -12 x 2^10 for the inverted sign bits of the 12 rows
@@ -100,7 +103,7 @@ module txs_shaper
     logic [7:0]                          lane_sample;
 
     // ------------------------------------------------------------------------
-    // T3: term selection and the first carry-save levels
+    // T3: term selection and the carry-save tree down to two rows
     // ------------------------------------------------------------------------
 
     for (genvar tap = 0; tap < TAPS; tap++) begin : g_term
@@ -168,7 +171,7 @@ module txs_shaper
     end
 
     // ------------------------------------------------------------------------
-    // T4: rest of the tree with the offset, carry-propagate add
+    // T4: offset row, last carry-save level and carry-propagate add
     // ------------------------------------------------------------------------
 
     for (genvar column = 0; column < WIDTH; column++) begin : g_round
