@@ -17,6 +17,7 @@ include tests/ci.mk
 include tests/spares.mk
 include tests/signoff.mk
 include tests/power.mk
+include tests/release_1_3.mk
 include formal/proofs.mk
 
 .DELETE_ON_ERROR:
