@@ -27,54 +27,39 @@ handoff:
 	@for level in txs_tile txs_top; do cat $(HANDOFF_ROOT)/$$level/readback/timing.txt; echo; done
 
 # ============================================================================
-# Release 1.1 against this build
+# Release 1.3 against this build
 # ============================================================================
-# Release 1.1 is rebuilt from its own commit with its own make, tile and ECO
-# top, in a folder of its own. That is redone only when the commit or a
-# tool version changes. Its views are written by that commit's targets.
-# The kit is not in the stamp, so build/release_1_1 must be removed by hand
-# after a change of the kit.
-RELEASE_1_1_COMMIT             := 66b827c
-RELEASE_1_1_ROOT               := $(BUILD)/release_1_1
-RELEASE_1_1_SOURCE             := $(RELEASE_1_1_ROOT)/source
-RELEASE_1_1_BUILD              := $(RELEASE_1_1_ROOT)/build
-RELEASE_1_1_LOG                := $(RELEASE_1_1_ROOT)/rebuild.log
-RELEASE_1_1_STAMP              := $(RELEASE_1_1_ROOT)/inputs.sha
+# Needs tests/release_1_3.mk for the rebuilt release. The views of its tile
+# and fixed top are written in that tree by the targets of its own commit,
+# the top's with the fixed top's layout as its results, as that commit hands
+# it off. The models read nothing else, so the fixed top's sign-off reports,
+# which only the read-back needs, are left out. Release 1.1 is no longer
+# compared here. It is built from its own commit, 66b827c, and the make of
+# release 1.3 still holds that comparison.
+RELEASE_1_3_VIEW_LOG           := $(RELEASE_1_3_ROOT)/views.log
 HANDOFF_LEVELS                 := txs_tile txs_top
 handoff_models                  = $(1)/$(2)/$(2).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(2)/$(2)_$(corner).lib)
-RELEASE_1_1_MODELS             := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_models,$(RELEASE_1_1_BUILD)/handoff,$(level)))
+RELEASE_1_3_MODELS             := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_models,$(RELEASE_1_3_BUILD)/handoff,$(level)))
 
-# The rebuild takes no setting of this make, so that nothing given here
-# reaches the 1.1 flow.
-release_1_1_make                = ( cd $(RELEASE_1_1_SOURCE) && env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory \
-                                  BUILD=$(abspath $(RELEASE_1_1_BUILD)) $(1) ) >> $(RELEASE_1_1_LOG) 2>&1
-
-$(RELEASE_1_1_STAMP): FORCE
-	@mkdir -p $(RELEASE_1_1_ROOT)
-	@commit=$$(git rev-parse --verify $(RELEASE_1_1_COMMIT)^{commit}) \
-	  || { echo "release 1.1: commit $(RELEASE_1_1_COMMIT) not in this repository"; exit 1; }; \
-	  $(PYTHON) scripts/stamp.py $@ --var RELEASE_1_1_COMMIT=$$commit \
-	  --var SYNTH_VERSION='$(SYNTH_VERSION)' --var PNR_VERSION='$(PNR_VERSION)'
-
-$(RELEASE_1_1_MODELS) &: $(RELEASE_1_1_STAMP)
-	@echo "release 1.1: rebuilding from commit $(RELEASE_1_1_COMMIT), log in $(RELEASE_1_1_LOG)"
-	@rm -rf $(RELEASE_1_1_SOURCE) $(RELEASE_1_1_BUILD) $(RELEASE_1_1_LOG)
-	@mkdir -p $(RELEASE_1_1_SOURCE)
-	@git archive $(RELEASE_1_1_COMMIT) | tar -x -C $(RELEASE_1_1_SOURCE)
-	@test -f $(RELEASE_1_1_SOURCE)/flow/handoff.mk || { echo "release 1.1: commit $(RELEASE_1_1_COMMIT) not unpacked"; exit 1; }
+# That make keeps views whose inputs are unchanged, so their dates are
+# renewed here.
+$(RELEASE_1_3_MODELS) &: $(RELEASE_1_3_CHECKED)
+	@echo "release 1.3: views of the tile and the fixed top, log in $(RELEASE_1_3_VIEW_LOG)"
+	@rm -f $(RELEASE_1_3_VIEW_LOG)
 	@start=$$(date +%s); \
-	  { $(call release_1_1_make,tile top) \
-	    && $(call release_1_1_make,DESIGN=txs_tile THREADS=$(HANDOFF_THREADS) handoff-models) \
-	    && $(call release_1_1_make,TOP_LEVEL=1 THREADS=$(HANDOFF_THREADS) handoff-models); } \
-	  || { tail -n 30 $(RELEASE_1_1_LOG); echo "release 1.1: rebuild failed, see $(RELEASE_1_1_LOG)"; exit 1; }; \
-	  echo "release 1.1: tile, top and views rebuilt in $$(( $$(date +%s) - start )) s" | tee -a $(RELEASE_1_1_LOG)
-	@ls $(RELEASE_1_1_MODELS) > /dev/null
+	  { $(call release_1_3_make,DESIGN=txs_tile THREADS=$(HANDOFF_THREADS) handoff-models,$(RELEASE_1_3_VIEW_LOG)) \
+	    && $(call release_1_3_make,TOP_LEVEL=1 THREADS=$(HANDOFF_THREADS) \
+	         HANDOFF_RESULTS=$(abspath $(RELEASE_1_3_BUILD))/txs_top_eco handoff-models,$(RELEASE_1_3_VIEW_LOG)); } \
+	  || { tail -n 30 $(RELEASE_1_3_VIEW_LOG); echo "release 1.3: views failed, see $(RELEASE_1_3_VIEW_LOG)"; exit 1; }; \
+	  echo "release 1.3: views written in $$(( $$(date +%s) - start )) s" | tee -a $(RELEASE_1_3_VIEW_LOG)
+	@ls $(RELEASE_1_3_MODELS) > /dev/null
+	@touch $(RELEASE_1_3_MODELS)
 
 # ----------------------------------------------------------------------------
 # Comparison of each level
 # ----------------------------------------------------------------------------
 # The abstract must keep the outline, the pins and their order on each edge
-# of release 1.1, and the models its pins; the Liberty changes are listed.
+# of release 1.3, and the models its pins; the Liberty changes are listed.
 # The comparison is first seen to fail on this build's SS model cut in half
 # and on its abstract with one pin moved 2 um along its edge, past its
 # neighbours.
@@ -95,29 +80,29 @@ move_pin                        = awk -v pin='$(call moved_pin,$(1))' -v axis=$(
 
 handoff-compare: $(addprefix handoff-compare-,$(HANDOFF_LEVELS))
 
-$(addprefix handoff-compare-,$(HANDOFF_LEVELS)): handoff-compare-%: $(RELEASE_1_1_MODELS)
+$(addprefix handoff-compare-,$(HANDOFF_LEVELS)): handoff-compare-%: $(RELEASE_1_3_MODELS)
 	@$(call handoff_level_make,$*) handoff-models
-	@mkdir -p $(HANDOFF_ROOT)/$*/check_1_1
+	@mkdir -p $(HANDOFF_ROOT)/$*/check_1_3
 	@head -n $$(( $$(wc -l < $(HANDOFF_ROOT)/$*/$*_SS.lib) / 2 )) $(HANDOFF_ROOT)/$*/$*_SS.lib \
-	  > $(HANDOFF_ROOT)/$*/check_1_1/truncated_SS.lib
-	@! $(PYTHON) scripts/handoff_compare_views.py --liberty SS $(RELEASE_1_1_BUILD)/handoff/$*/$*_SS.lib \
-	  $(HANDOFF_ROOT)/$*/check_1_1/truncated_SS.lib --output $(HANDOFF_ROOT)/$*/check_1_1/truncated.txt \
-	  > $(HANDOFF_ROOT)/$*/check_1_1/truncated.log 2>&1
-	@grep "^compare: " $(HANDOFF_ROOT)/$*/check_1_1/truncated.log \
+	  > $(HANDOFF_ROOT)/$*/check_1_3/truncated_SS.lib
+	@! $(PYTHON) scripts/handoff_compare_views.py --liberty SS $(RELEASE_1_3_BUILD)/handoff/$*/$*_SS.lib \
+	  $(HANDOFF_ROOT)/$*/check_1_3/truncated_SS.lib --output $(HANDOFF_ROOT)/$*/check_1_3/truncated.txt \
+	  > $(HANDOFF_ROOT)/$*/check_1_3/truncated.log 2>&1
+	@grep "^compare: " $(HANDOFF_ROOT)/$*/check_1_3/truncated.log \
 	  | sed 's/^compare: /$*: truncated Liberty, as it must fail: /' | grep .
-	@$(call move_pin,$*) $(HANDOFF_ROOT)/$*/$*.lef > $(HANDOFF_ROOT)/$*/check_1_1/moved_pin.lef
-	@! $(PYTHON) scripts/handoff_compare_views.py --lef $(RELEASE_1_1_BUILD)/handoff/$*/$*.lef \
-	  $(HANDOFF_ROOT)/$*/check_1_1/moved_pin.lef --output $(HANDOFF_ROOT)/$*/check_1_1/moved_pin.txt \
-	  > $(HANDOFF_ROOT)/$*/check_1_1/moved_pin.log 2>&1
-	@grep -qF "FAIL shapes of pin $(call moved_pin,$*):" $(HANDOFF_ROOT)/$*/check_1_1/moved_pin.log \
+	@$(call move_pin,$*) $(HANDOFF_ROOT)/$*/$*.lef > $(HANDOFF_ROOT)/$*/check_1_3/moved_pin.lef
+	@! $(PYTHON) scripts/handoff_compare_views.py --lef $(RELEASE_1_3_BUILD)/handoff/$*/$*.lef \
+	  $(HANDOFF_ROOT)/$*/check_1_3/moved_pin.lef --output $(HANDOFF_ROOT)/$*/check_1_3/moved_pin.txt \
+	  > $(HANDOFF_ROOT)/$*/check_1_3/moved_pin.log 2>&1
+	@grep -qF "FAIL shapes of pin $(call moved_pin,$*):" $(HANDOFF_ROOT)/$*/check_1_3/moved_pin.log \
 	  || { echo "$*: moved pin $(call moved_pin,$*) not caught"; exit 1; }
-	@grep -F '$(call moved_pin,$*)' $(HANDOFF_ROOT)/$*/check_1_1/moved_pin.log \
+	@grep -F '$(call moved_pin,$*)' $(HANDOFF_ROOT)/$*/check_1_3/moved_pin.log \
 	  | sed -n 's/^ *FAIL /$*: moved pin, as it must fail: /p'
-	@$(PYTHON) scripts/handoff_compare_views.py --names 1.1 $(HANDOFF_RELEASE) --level $* \
-	  $(call handoff_view_pairs,$(RELEASE_1_1_BUILD)/handoff,$(HANDOFF_ROOT),$*) \
-	  --output $(HANDOFF_ROOT)/$*/compare_1_1.txt > $(HANDOFF_ROOT)/$*/check_1_1/compare.log 2>&1 \
-	  || { sed -n '/^Verdict/,$$p' $(HANDOFF_ROOT)/$*/check_1_1/compare.log; echo "$*: see $(HANDOFF_ROOT)/$*/compare_1_1.txt"; exit 1; }
-	@sed -n '/^Verdict/,$$p' $(HANDOFF_ROOT)/$*/compare_1_1.txt | sed '1,2d;s/^ */$*: /'
+	@$(PYTHON) scripts/handoff_compare_views.py --names 1.3 $(HANDOFF_RELEASE) --level $* \
+	  $(call handoff_view_pairs,$(RELEASE_1_3_BUILD)/handoff,$(HANDOFF_ROOT),$*) \
+	  --output $(HANDOFF_ROOT)/$*/compare_1_3.txt > $(HANDOFF_ROOT)/$*/check_1_3/compare.log 2>&1 \
+	  || { sed -n '/^Verdict/,$$p' $(HANDOFF_ROOT)/$*/check_1_3/compare.log; echo "$*: see $(HANDOFF_ROOT)/$*/compare_1_3.txt"; exit 1; }
+	@sed -n '/^Verdict/,$$p' $(HANDOFF_ROOT)/$*/compare_1_3.txt | sed '1,2d;s/^ */$*: /'
 
 # ============================================================================
 # Level settings
@@ -208,7 +193,7 @@ $(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
 	@$(PYTHON) scripts/handoff_manifest.py $(HANDOFF_DIR) --run '$(HANDOFF_RUN)'
 
 # Every view is redone when the final layout, a script or a setting changes.
-# The comparison with release 1.1 only reads views, so it is left out.
+# The comparison with release 1.3 only reads views, so it is left out.
 $(HANDOFF_STAMP): FORCE
 	@$(call handoff_stamp,$(HANDOFF_RESULTS)/final.odb $(HANDOFF_RESULTS)/final.def $(HANDOFF_RESULTS)/final.gds \
 	  $(HANDOFF_BUMPS) $(HANDOFF_UPF) $(HANDOFF_LEF_FILES) $(foreach mode,$(HANDOFF_MODES),$(call handoff_mode_sdc,$(mode))) \
