@@ -382,7 +382,8 @@ top-sources: $(TOP_DIR)/pdn.odb
 # ----------------------------------------------------------------------------
 # The check reads both placed levels, so the tile is placed first. It is
 # first seen to fail on a copy of the top with tile 5 moved into the west
-# margin.
+# margin, and, while the tile's utilization is pending, on an empty pending
+# list.
 TILE_PLACED_DEF                ?= $(BUILD)/txs_tile/place.def
 TOP_CHECK_ARGS                  = --tile $(TILE_PLACED_DEF) --top-settings flow/top.mk \
                                   --tile-settings flow/settings/txs_tile.mk --lef $(TECH_LEF) $(LAYOUT_LEF_FILES)
@@ -394,6 +395,12 @@ top-check: $(TOP_DIR)/place.odb
 	@! $(PYTHON) scripts/check_floorplan.py --top $(TOP_DIR)/check/tile_moved.def $(TOP_CHECK_ARGS) \
 	  > $(TOP_DIR)/check/tile_moved.log
 	@grep "^FAIL.*u_tile5" $(TOP_DIR)/check/tile_moved.log | sed 's/^FAIL/moved tile, as it must:/'
+	@: > $(TOP_DIR)/check/no_pending
+	@! grep -q "^tile-utilization" signoff/pending \
+	  || { ! $(PYTHON) scripts/check_floorplan.py --top $(TOP_DIR)/place.def $(TOP_CHECK_ARGS) \
+	         --pending $(TOP_DIR)/check/no_pending > $(TOP_DIR)/check/no_pending.log \
+	       && grep "^FAIL.*utilization" $(TOP_DIR)/check/no_pending.log \
+	         | sed 's/^FAIL/utilization without its pending row, as it must:/' | grep .; }
 	@$(PYTHON) scripts/check_floorplan.py --top $(TOP_DIR)/place.def $(TOP_CHECK_ARGS)
 
 endif

@@ -12,6 +12,7 @@ import sys
 # Targets of the specification
 TILE_UTILIZATION = 72.0
 UTILIZATION_TOLERANCE = 1.0
+UTILIZATION_KEY = "tile-utilization"
 TOP_ASPECT = 2.0
 CHANNEL_LIMIT_UM = 12.0
 TILE_TOP_LAYER = "M6"
@@ -213,7 +214,18 @@ def check_chains(design, masters, expected, faults):
         faults.append(f"{design['path']}: {on_chains} of {scan_flops} scan flops on the chains")
 
 
-def check_tile(path, settings, masters, site_height, faults):
+# A row of the pending list whose key is the figure's name holds its fault open
+def read_pending(path):
+    keys = set()
+    with open(path) as pending:
+        for line in pending:
+            fields = line.split(None, 1)
+            if fields and not fields[0].startswith("#"):
+                keys.add(fields[0])
+    return keys
+
+
+def check_tile(path, settings, masters, site_height, faults, pending):
     design = read_def(path)
     print(f"{path}")
     units = design["units"]
@@ -222,8 +234,13 @@ def check_tile(path, settings, masters, site_height, faults):
                 for cell, place in design["components"].values() if cell in masters)
     utilization = 100.0 * cells / core
     print(f"  utilization {utilization:.1f} % (target {TILE_UTILIZATION:.0f} +/- {UTILIZATION_TOLERANCE:.0f})")
-    if abs(utilization - TILE_UTILIZATION) > UTILIZATION_TOLERANCE:
+    missed = abs(utilization - TILE_UTILIZATION) > UTILIZATION_TOLERANCE
+    if missed and UTILIZATION_KEY in pending:
+        print(f"  utilization {utilization:.1f} %, pending as {UTILIZATION_KEY}")
+    elif missed:
         faults.append(f"{path}: utilization {utilization:.1f} %, not {TILE_UTILIZATION:.0f} % within a point")
+    elif UTILIZATION_KEY in pending:
+        faults.append(f"{path}: utilization {utilization:.1f} % is met, so the pending row {UTILIZATION_KEY} must go")
     check_sides(design, TILE_SIDES, faults)
     check_layers(design, settings, TILE_TOP_LAYER, faults)
     check_chains(design, masters, TILE_CHAINS, faults)
@@ -313,9 +330,10 @@ def main():
     parser.add_argument("--top-settings", required=True)
     parser.add_argument("--tile-settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEFs")
+    parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
-    missing = [path for path in [args.top, args.tile, args.top_settings, args.tile_settings] + args.lef
+    missing = [path for path in [args.top, args.tile, args.top_settings, args.tile_settings, args.pending] + args.lef
                if not os.path.isfile(path)]
     if missing:
         print(f"floorplan check: FAIL, cannot read {' '.join(missing)}")
@@ -323,7 +341,7 @@ def main():
 
     masters, site_height = read_lef(args.lef)
     faults = []
-    check_tile(args.tile, read_settings(args.tile_settings), masters, site_height, faults)
+    check_tile(args.tile, read_settings(args.tile_settings), masters, site_height, faults, read_pending(args.pending))
     check_top(args.top, read_settings(args.top_settings), masters, faults)
     for fault in faults:
         print(f"FAIL {fault}")
