@@ -24,7 +24,8 @@ and its findings start at DR-32. It was reviewed again on the fixed top
 that its scripts build, and the findings of that review start at DR-36.
 The plan of release 2.0 (design specification sections 9 and 13) was
 reviewed against the requirements and the project's files of release 1.3,
-and its findings start at DR-40.
+and its findings start at DR-40. It was reviewed again against the trial
+layout of measure P1, and the findings of that review start at DR-44.
 
 2 Findings
 ==========
@@ -356,4 +357,129 @@ DR-43 medium   The top's figure is 8 tiles plus   Target unchanged. Design      
                cells: with the tile and the top's tile's and sizes the top's own        section 13.1
                cells each 10% lower, the module   measures for 2.2 mW (12% of its 18.3
                falls by about 9%, a miss.         mW).
+DR-44 high     P1 counts 2.8 uW and 0.56 uW of    Section 13.3 gives P1 at 1.24 mW as   sign-off power of both
+               tree for each of 492 flip-flops    measured. Section 13.1 gives the      levels in run 20, with
+               (1.65 mW). Sign-off of the trial   power of a register by group          each measure alone and all
+               layout of ``TERM_LEVELS`` 5 (power (``partial`` 2.61 uW, a register with together, and ``make
+               and slack, same window) reads      idle data about 1.6 uW) in place of   power-breakdown``
+               12.124 mW, a saving of 1.240 mW.   one average, and counts the tree that
+               Sequential power falls 1.130 mW    a removed register takes at 0.32 uW.
+               (2.30 uW a flip-flop), the clock   The tile then needs about 0.1 mW more
+               tree 0.158 mW (0.32 uW) and        for its own target and about 0.3 mW
+               combinational power rises 0.048    more for the top's (DR-46), which P2
+               mW. The 2.8 uW is not 5.28 mW over must be shown to give on the layout
+               2,469 flip-flops (2.14 uW). The    of P1.
+               instance table holds 2,459
+               registers and 18 spares, and 527
+               of them are clock-gated tap
+               registers that draw almost
+               nothing. A ``partial`` flip-flop
+               takes 2.61 uW, of which 0.36 uW is
+               the switching of its Q net, and
+               that load stays with the T3 cells
+               that now drive it. The tile misses
+               12.03 mW by 0.09 mW with P1 alone,
+               and at s = 1.24 mW the top's own
+               cells must save 3.96 mW (22%).
+DR-45 high     With ``TERM_LEVELS`` 5 the tile    The tile's rule follows the held      ``make top-check``, seen
+               places at 68.4% in the held        outline. The floorplan check holds    to fail on a tile placed
+               outline. The floorplan check that  the die to 62.964 by 62.640 um and    above 73%, and CI
+               ``make top`` and CI run holds the  the placed tile to at most 73%, the
+               placed tile to 72% within a point, upper end of the present band,
+               and on the trial layout it reports instead of 72% within a point.
+               "utilization 68.4 %, not 72 %      Sections 8, 11.3 and 13.3 give the
+               within a point", so CI stops on    rule, and no open row is needed.
+               any tree that carries P1. Section
+               13.3 says the figure is listed as
+               open (``tile-utilization``), but
+               no list holds that row and the
+               check reads none.
+DR-46 medium   Section 13.2 sizes the top's own   Section 13.3 gives P4 at 0.13 mW (the sign-off power of the top
+               measures for 2.2 mW, but the table 64 flip-flops and their share of the  in run 20, ``make
+               of section 13.3 adds to 1.8 mW (P2 tree), and section 13.2 adds the      power-breakdown``
+               0.5, P3 1.1 and P4 0.2). P4 cannot measures as listed and gives the tile
+               give 0.2 mW. Of P1's 0.65 mW       saving that follows. A further
+               sequential and 0.86 mW             measure of the top is listed with its
+               combinational power, the symbol    basis before it counts.
+               word takes 0.527 and 0.816 mW and
+               must toggle in the stream. The 64
+               set-select flip-flops take 0.111
+               mW and their decode 0.035 mW, and
+               the decode still follows the
+               symbol bits when the register is
+               gated. With P4 at about 0.13 mW
+               the measures give 1.73 mW, so the
+               tile must save 1.52 mW, not 1.46
+               mW.
+DR-47 medium   P2 is estimated on release 1.3's   P2 is estimated and measured on the   P2 alone on the layout of
+               layout (6,781 LVT cells, 732 LVT   layout of P1, with the premium that   P1 in run 20
+               flip-flops at about 15% more power the window's instance table gives,
+               than RVT). In the window an LVT    and section 13.3 gives the tile's
+               SDFHx1 of ``partial`` takes 2.68   figure as the saving beyond P1.
+               uW and an RVT one 2.51 uW (6.6%
+               more), and 474 of the 791 LVT
+               flip-flops belong to ``partial``,
+               which P1 shrinks. The trial layout
+               of P1 has 611 LVT flip-flops but
+               7,398 LVT cells, because T3 closes
+               at 16.4 ps. The 0.2 to 0.6 mW of
+               the tile thus rests on cells that
+               P1 changes.
+DR-48 medium   P1 removes 492 scan flip-flops.    Section 13 lists the shorter chains   ``make netlist-scan`` in
+               The tile chains of the trial       as a change of the integration notes. run 20 and integration
+               layout hold 491, 492, 492 and 492  Integration section 9, section 10 and section 9
+               flip-flops (614 and 615 at release the verification report take the
+               1.3), so top chains 0 to 7 hold    lengths that ``netlist-scan`` traces
+               1,964 and 1,968, not 2,456 and     on the release 2.0 netlists. The
+               2,460. Section 13 lists no change  top's chains stay even, so none
+               for test, while integration        inverts.
+               section 9 gives the tester the old
+               lengths, and section 10 and the
+               verification report repeat them.
+DR-49 low      P1 moves the register cut, so the  A proof compares the lane sums of     ``make proofs``
+               equivalence check of ``make        both cuts in all 12 lanes and is seen
+               equiv``, which proves the trial    to fail with one offset bit flipped.
+               netlist equal to its own RTL, does The record of P1 cites it.
+               not show that the function is
+               release 1.3's. The equivalence
+               check of the trial netlist against
+               release 1.3's RTL gives no answer
+               (exit 2, 510 registers without a
+               partner), and only the benches
+               compare the two. A miter of one
+               lane's T3 and T4 arithmetic at two
+               and at five levels (same terms and
+               offset in, total out) reduces to a
+               constant 0 for lanes 0, 5 and 11,
+               and to 1 with one offset bit
+               flipped.
+DR-50 low      Section 3 still gives T3 the first Section 3 gives T3 five carry-save    design specification
+               two carry-save levels and T4 the   levels and T4 the offset row, one     sections 3 and 13.3
+               rest, while the RTL has five       carry-save level and the
+               levels in T3. Section 13.3 says    carry-propagate add, and section 13.3
+               that T4 keeps the offset row and   says the same.
+               the add, but the offset row makes
+               three rows of the two in
+               ``partial``, so one carry-save
+               level stays in T4.
+DR-51 low      On the trial layout, with          None in the layout, since T3 needs    ``make spare-slack`` on
+               sign-off's parasitics, ``make      that slack for P1. The record of      the release 2.0 layout,
+               spare-slack`` finds 338 of 1,967   release 2.0 gives the registers under run 20
+               registers under the spare's 40 ps  40 ps by group, and section 11.3
+               at SS, against 373 of 2,459 at     notes that a fix on the active shaper
+               release 1.3. The active shaper     taps must be timed on the layout.
+               taps, which section 11.1 names for
+               a fix, have 49 of 192 under 40 ps
+               (5 at 1.3), with the worst at 24.1
+               ps (37.2 ps). The report by
+               cluster shows no change, because
+               all nine clusters were under 40 ps
+               at release 1.3 (DR-27).
+DR-52 low      The top's table in section 13.1    The table takes the breakdown's Macro design specification
+               gives the tiles and SRAMs 0.000 in column (120.436 mW).                  section 13.1
+               every kind and their power only in
+               Total, so its kind columns add to
+               18.328 mW while Total reads
+               138.764 mW. The tile's table adds
+               up (13.364 mW).
 ===== ======== ================================== ===================================== ==========================
