@@ -397,8 +397,18 @@ if {![llength $::env(SPARE_SEEDS)]} {
       }
     }
     if {$gain($best) == 0} break
+
+    # The cluster stands on the nearest free sites, whose centre can leave
+    # the register's last uncovered neighbour just out of reach. The
+    # cluster stays, and that register takes no other.
     if {[cover [add_cluster [lrange [lindex $registers $best] 1 2]]] == 0} {
-      error "a cluster for [lindex $registers $best 0] reaches no new register"
+      puts "cluster [lindex $::clusters end] for [lindex $registers $best 0] reaches no new register"
+      set gain($best) 0
+    }
+  }
+  for {set index 0} {$index < $register_count} {incr index} {
+    if {!$covered($index)} {
+      puts "[lindex $registers $index 0] lies beyond $::env(SPARE_REACH) um of every cluster"
     }
   }
   set site_rule [format "%d seeds, then the register that brings the most others within %.1f um" \
