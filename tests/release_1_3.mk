@@ -79,78 +79,62 @@ $(RELEASE_1_3_CHECKED): $(RELEASE_1_3_SOURCE)/Makefile FORCE
 # ============================================================================
 # Power baseline
 # ============================================================================
-# Power and drop of the release 1.3 layouts under this tree's configurations,
-# which hold the locked bench, the power window and the drop limits of
-# release 2.0.
+# Power and drop of the release 1.3 layouts under the configurations of
+# commit eb3ab47, the fold-in of release 1.3's function with the locked
+# bench, the power window and the drop limits of release 2.0. Sign-off
+# simulates the RTL around a netlist (the top's RTL around the tile, the
+# tile's RTL inside the top), so the runs start in that commit's tree, whose
+# rtl/ is release 1.3's, and not in this one.
+BASELINE_1_3_COMMIT            := eb3ab47
 BASELINE_1_3_DIR               := $(BUILD)/baseline_1_3
-BASELINE_1_3_OUT               := $(BASELINE_1_3_DIR)/signoff
-BASELINE_1_3_LOG_DIR           := $(BASELINE_1_3_DIR)/logs
+BASELINE_1_3_SOURCE            := $(BASELINE_1_3_DIR)/source
+BASELINE_1_3_OUT               := $(abspath $(BASELINE_1_3_DIR))/signoff
+BASELINE_1_3_LOG_DIR           := $(abspath $(BASELINE_1_3_DIR))/logs
 BASELINE_1_3_CHECK             := $(BASELINE_1_3_DIR)/check
+BASELINE_1_3_LAYOUTS           := $(abspath $(RELEASE_1_3_BUILD))
 BASELINE_1_3_JOBS              := 4
 
-# The runs take this tree's RTL for whatever the netlist leaves out. The
-# tile's run simulates the top's RTL around the 1.3 tile, and the top's run
-# the tile's RTL inside the 1.3 top. The baseline is therefore release 1.3's
-# only while rtl/ holds 1.3's function. At release 2.0 rtl/ differs from the
-# patched copy of 1.3 in the revision code alone (0x20 against 0x13). The
-# workload never reads the ID register, and its vectors and the bench are
-# those of 1.3, so power and drop are unchanged by it. The target compares
-# these files with that copy before the runs, and fails where this tree has
-# moved on. The comparison is first seen to fail on this tree's RTL with the
-# WAKE length of release 1.2.
-BASELINE_1_3_REFERENCE         := $(RELEASE_1_3_BUILD)/txs_top_eco/src
-BASELINE_1_3_VECTORS           := tests/cases/workload.stim.hex tests/cases/workload.exp.hex
-baseline_1_3_rtl                = diff -r -I 'REVISION *= *8.h[0-9A-Fa-f]*;' $(1) $(BASELINE_1_3_REFERENCE)/rtl
-
-# A run passes with exit 0 and PARTIAL as its last SIGNOFF line, the verdict
-# of --only when every check run passes. The judgement is first seen to fail
-# on the tile's log without that line.
-# $(1) log, $(2) exit status of the run
+# The top counts each tile with the power of a whole run of the tile, so the
+# tile runs whole. Its record is written in the unpacked tree, whose
+# runs/signoff.csv holds release 1.3's figures, and its verdict must be PASS.
+# The top runs power and drop alone, so its verdict must be PARTIAL. Each
+# judgement takes the last SIGNOFF line and the exit status, and is first
+# seen to fail on the tile's log without that line.
+# $(1) log, $(2) exit status of the run, $(3) verdict wanted
 baseline_1_3_judge              = verdict=$$(grep -h "^SIGNOFF " $(1) | tail -n 1 | cut -d ' ' -f 2); \
                                   grep -h "^PASS \|^FAIL \|^ERROR\|^figures:" $(1) | sed 's/^/  /'; \
-                                  if [ $(2) -ne 0 ] || [ "$$verdict" != PARTIAL ]; then \
+                                  if [ $(2) -ne 0 ] || [ "$$verdict" != $(3) ]; then \
                                     echo "FAIL $(1) ended $${verdict:-without a verdict}, exit $(2)"; exit 1; fi
+
+baseline_1_3_run                = cd $(BASELINE_1_3_SOURCE) && $(SIGNOFF) run
 
 baseline-1-3: $(RELEASE_1_3_CHECKED)
 	@mkdir -p $(BASELINE_1_3_LOG_DIR) $(BASELINE_1_3_CHECK)
+	@rm -rf $(BASELINE_1_3_SOURCE)
+	@mkdir -p $(BASELINE_1_3_SOURCE)
+	@git archive $(BASELINE_1_3_COMMIT) | tar -x -C $(BASELINE_1_3_SOURCE)
+	@grep -q "WAKE_LAST *= 10'd255" $(BASELINE_1_3_SOURCE)/rtl/txs_power_seq.sv \
+	  && grep -q "REVISION = 8'h13" $(BASELINE_1_3_SOURCE)/rtl/txs_status.sv \
+	  && grep -q "^from_ns *= 2250" $(BASELINE_1_3_SOURCE)/signoff/txs_tile.toml \
+	  || { echo "FAIL baseline 1.3: commit $(BASELINE_1_3_COMMIT) is not release 1.3's RTL with the power window"; exit 1; }
+	@ln -sfn $(BASELINE_1_3_LAYOUTS) $(BASELINE_1_3_SOURCE)/layouts
 
-# Sources against release 1.3
-	@$(call release_1_3_make,eco-patch,$(BASELINE_1_3_LOG_DIR)/patch.log) \
-	  || { tail -n 20 $(BASELINE_1_3_LOG_DIR)/patch.log; echo "FAIL baseline 1.3: no patched copy of release 1.3"; exit 1; }
-	@rm -rf $(BASELINE_1_3_CHECK)/rtl
-	@cp -r rtl $(BASELINE_1_3_CHECK)/rtl
-	@sed -i '/WAKE_LAST *=/s/255/15/' $(BASELINE_1_3_CHECK)/rtl/txs_power_seq.sv
-	@! cmp -s rtl/txs_power_seq.sv $(BASELINE_1_3_CHECK)/rtl/txs_power_seq.sv \
-	  || { echo "FAIL baseline 1.3: no WAKE length of 255 in rtl/txs_power_seq.sv"; exit 1; }
-	@status=0; $(call baseline_1_3_rtl,$(BASELINE_1_3_CHECK)/rtl) > $(BASELINE_1_3_CHECK)/wake_1_2.log 2>&1 || status=$$?; \
-	  $(call netlist_must_fail,$(BASELINE_1_3_CHECK)/wake_1_2.log,WAKE_LAST,RTL with the WAKE length of release 1.2)
-	@$(call baseline_1_3_rtl,rtl) > $(BASELINE_1_3_CHECK)/rtl.log 2>&1 \
-	  || { head -n 20 $(BASELINE_1_3_CHECK)/rtl.log; \
-	       echo "FAIL baseline 1.3: rtl/ differs from release 1.3 beyond its revision code, so this tree cannot reproduce the baseline"; \
-	       exit 1; }
-	@{ diff -r tb $(BASELINE_1_3_REFERENCE)/tb \
-	   $(foreach file,$(BASELINE_1_3_VECTORS),&& cmp $(file) $(BASELINE_1_3_REFERENCE)/$(file)); } \
-	  > $(BASELINE_1_3_CHECK)/bench.log 2>&1 \
-	  || { head -n 20 $(BASELINE_1_3_CHECK)/bench.log; \
-	       echo "FAIL baseline 1.3: the bench or the workload's vectors differ from release 1.3's, so this tree cannot reproduce the baseline"; \
-	       exit 1; }
-	@echo "baseline 1.3: rtl/ is release 1.3's but for its revision code, and tb/ and the workload's vectors are 1.3's"
-
-# Sign-off runs, the top's with the tile report of the run before it
 	@echo "baseline 1.3: txs_tile, log in $(BASELINE_1_3_LOG_DIR)/txs_tile.log"
-	@status=0; $(SIGNOFF) run signoff/txs_tile.toml -D tile_build=$(RELEASE_1_3_BUILD)/txs_tile --only power,ir \
-	  --out $(BASELINE_1_3_OUT)/txs_tile -j $(BASELINE_1_3_JOBS) > $(BASELINE_1_3_LOG_DIR)/txs_tile.log 2>&1 || status=$$?; \
-	  $(call baseline_1_3_judge,$(BASELINE_1_3_LOG_DIR)/txs_tile.log,$$status)
+	@status=0; $(baseline_1_3_run) signoff/txs_tile.toml --record -D tile_build=layouts/txs_tile \
+	  --out $(BASELINE_1_3_OUT)/txs_tile -j $(BASELINE_1_3_JOBS) > $(BASELINE_1_3_LOG_DIR)/txs_tile.log 2>&1 \
+	  || status=$$?; \
+	  $(call baseline_1_3_judge,$(BASELINE_1_3_LOG_DIR)/txs_tile.log,$$status,PASS)
 	@grep -v "^SIGNOFF " $(BASELINE_1_3_LOG_DIR)/txs_tile.log > $(BASELINE_1_3_CHECK)/no_verdict.log
-	@status=0; ( $(call baseline_1_3_judge,$(BASELINE_1_3_CHECK)/no_verdict.log,0) ) \
+	@status=0; ( $(call baseline_1_3_judge,$(BASELINE_1_3_CHECK)/no_verdict.log,0,PASS) ) \
 	  > $(BASELINE_1_3_CHECK)/no_verdict.txt 2>&1 || status=$$?; \
 	  $(call netlist_must_fail,$(BASELINE_1_3_CHECK)/no_verdict.txt,without a verdict,tile log without its verdict)
-	@echo "baseline 1.3: txs_top, log in $(BASELINE_1_3_LOG_DIR)/txs_top.log"
-	@status=0; $(SIGNOFF) run signoff/txs_top.toml -D top_build=$(RELEASE_1_3_BUILD)/txs_top_eco \
-	  -D top_synth=$(RELEASE_1_3_BUILD)/txs_top_eco/synth/synth.v -D tile_views=$(RELEASE_1_3_BUILD)/txs_tile/views \
-	  -D tile_report=$(BASELINE_1_3_OUT)/txs_tile/report.json --only power,ir \
-	  --out $(BASELINE_1_3_OUT)/txs_top -j $(BASELINE_1_3_JOBS) > $(BASELINE_1_3_LOG_DIR)/txs_top.log 2>&1 || status=$$?; \
-	  $(call baseline_1_3_judge,$(BASELINE_1_3_LOG_DIR)/txs_top.log,$$status)
 
-# Breakdown of both runs
+	@echo "baseline 1.3: txs_top, log in $(BASELINE_1_3_LOG_DIR)/txs_top.log"
+	@status=0; $(baseline_1_3_run) signoff/txs_top.toml -D top_build=layouts/txs_top_eco \
+	  -D top_synth=layouts/txs_top_eco/synth/synth.v -D tile_views=layouts/txs_tile/views \
+	  -D tile_report=$(BASELINE_1_3_OUT)/txs_tile/report.json --only power,ir \
+	  --out $(BASELINE_1_3_OUT)/txs_top -j $(BASELINE_1_3_JOBS) > $(BASELINE_1_3_LOG_DIR)/txs_top.log 2>&1 \
+	  || status=$$?; \
+	  $(call baseline_1_3_judge,$(BASELINE_1_3_LOG_DIR)/txs_top.log,$$status,PARTIAL)
+
 	@$(MAKE) --no-print-directory power-breakdown POWER_BREAKDOWN_RUNS='$(BASELINE_1_3_OUT)/txs_tile $(BASELINE_1_3_OUT)/txs_top'
