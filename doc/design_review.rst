@@ -381,19 +381,19 @@ DR-44 high     P1 counts 2.8 uW and 0.56 uW of    Section 13.3 gives P1 at 1.24 
                12.03 mW by 0.09 mW with P1 alone,
                and at s = 1.24 mW the top's own
                cells must save 3.96 mW (22%).
-DR-45 high     With ``TERM_LEVELS`` 5 the tile    The tile's rule follows the held      ``make top-check``, seen
-               places at 68.4% in the held        outline. The floorplan check holds    to fail on a tile placed
-               outline. The floorplan check that  the die to 62.964 by 62.640 um and    above 73%, and CI
-               ``make top`` and CI run holds the  the placed tile to at most 73%, the
-               placed tile to 72% within a point, upper end of the present band,
-               and on the trial layout it reports instead of 72% within a point.
-               "utilization 68.4 %, not 72 %      Sections 8, 11.3 and 13.3 give the
-               within a point", so CI stops on    rule, and no open row is needed.
-               any tree that carries P1. Section
-               13.3 says the figure is listed as
-               open (``tile-utilization``), but
-               no list holds that row and the
-               check reads none.
+DR-45 high     With TERM_LEVELS 5 the tile places The 72% is the statement of work's    make top-check and CI; the
+               at 68.4% in the held outline. The  figure, so it is not relaxed. The     row in signoff/pending
+               floorplan check that make top and  check reads signoff/pending, where
+               CI run holds the placed tile to    the row tile-utilization holds the
+               72% within a point, and on the     figure open with its cause (the
+               trial layout it reports            outline held for the parent
+               "utilization 68.4 %, not 72 %      floorplan), and a row that the figure
+               within a point", so CI stops on    meets fails. While the row stands,
+               any tree that carries P1. Section  make top-check first sees the check
+               13.3 says the figure is listed as  fail on the same layouts with an
+               open (tile-utilization), but no    empty list.
+               list holds that row and the check
+               reads none.
 DR-46 medium   Section 13.2 sizes the top's own   Section 13.3 gives P4 at 0.13 mW (the sign-off power of the top
                measures for 2.2 mW, but the table 64 flip-flops and their share of the  in run 20, ``make
                of section 13.3 adds to 1.8 mW (P2 tree), and section 13.2 adds the      power-breakdown``

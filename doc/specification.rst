@@ -684,29 +684,31 @@ tap registers       0.000   0.002      0.001         0.004   0.0%
 Total               1.388   5.281      6.696         13.364  100%
 =================== ======= ========== ============= ======= =======
 
-The tile's 2,469 flip-flops take 5.28 mW, and the clock tree that drives
-them 1.39 mW, so a pipeline flip-flop costs about 2.8 uW of its own and
-0.56 uW of the tree in every cycle, whatever its data. The shaper's
-``partial`` register, the carry-save cut between T3 and T4, holds six rows
-in 807 flip-flops, a third of the tile's.
+The tile's flip-flops take 5.28 mW and the clock tree that drives them
+1.39 mW. The 527 tap registers behind their clock gates draw almost
+nothing, so the pipeline flip-flops carry nearly all of it: a flip-flop of
+the shaper's ``partial`` register takes 2.61 uW in the window, of which
+0.36 uW switches its output net, and a register whose data holds about
+1.6 uW. The ``partial`` register, the carry-save cut between T3 and T4,
+holds six rows in 807 flip-flops, a third of the tile's.
 
 The top's figure counts each tile with the 13.364 mW of the tile's own
 run and each SRAM with its Liberty power plus the 3 mW of the limits.
 
-=================== ======= ========== ============= ======= =======
-Unit (mW)           Clock   Sequential Combinational Total   Share
-=================== ======= ========== ============= ======= =======
-tiles (8)           0.000   0.000      0.000         106.915 77.0%
-SRAMs (2)           0.000   0.000      0.000         13.521  9.7%
-P2                  0.000   2.061      9.682         11.743  8.5%
-P1                  0.000   0.652      0.863         1.516   1.1%
-clock tree          1.882   0.000      0.000         1.882   1.4%
-buffers to tiles    0.000   0.000      1.365         1.365   1.0%
-tap engine          0.000   1.095      0.214         1.309   0.9%
-BIST                0.000   0.271      0.002         0.273   0.2%
-others              0.000   0.163      0.079         0.241   0.2%
-Total               1.882   4.242      12.204        138.764 100%
-=================== ======= ========== ============= ======= =======
+=================== ======= ========== ============= ======= ======= =======
+Unit (mW)           Clock   Sequential Combinational Macro   Total   Share
+=================== ======= ========== ============= ======= ======= =======
+tiles (8)           0.000   0.000      0.000         106.915 106.915 77.0%
+SRAMs (2)           0.000   0.000      0.000         13.521  13.521  9.7%
+P2                  0.000   2.061      9.682         0.000   11.743  8.5%
+P1                  0.000   0.652      0.863         0.000   1.516   1.1%
+clock tree          1.882   0.000      0.000         0.000   1.882   1.4%
+buffers to tiles    0.000   0.000      1.365         0.000   1.365   1.0%
+tap engine          0.000   1.095      0.214         0.000   1.309   0.9%
+BIST                0.000   0.271      0.002         0.000   0.273   0.2%
+others              0.000   0.163      0.079         0.000   0.241   0.2%
+Total               1.882   4.242      12.204        120.436 138.764 100%
+=================== ======= ========== ============= ======= ======= =======
 
 The top's own cells take 18.33 mW, of which P2 and the repeaters of the
 768 sample wires from the tiles to the east margin take 11.7 mW. The
@@ -722,9 +724,9 @@ less, and the top to 124.89 mW or less, a saving of 13.88 mW. The SRAMs'
 13.52 mW does not fall, so the saving comes from the tiles (8 times the
 tile's saving) and the top's own cells. With the tile's saving s (mW), the
 top's own cells must save at least 13.88 - 8 s. At s = 1.34 mW (10%) that
-is 3.19 mW, 17% of their 18.33 mW; at the tile's expected 1.8 mW (13.5%)
-nothing. The top's own measures are sized for 2.2 mW (12%), so that the
-top meets its target with a tile saving of 1.46 mW (10.9%) or more.
+is 3.19 mW, 17% of their 18.33 mW. The top's own measures below add to
+about 1.7 mW (9%), so the tile must save at least 1.52 mW (11.4%), which
+P1 and P2 together are to give.
 
 13.3 Measures
 -------------
@@ -736,25 +738,33 @@ breakdown above. The figures are estimates until run 20 measures them.
 No.  Level Measure                                      Expected     Basis
 ==== ===== ============================================ ============ ====================================
 P1   tile  All five carry-save levels of the shaper in  1.65 mW      492 flip-flops of ``partial`` (807
-           T3, so that ``partial`` holds two rows                    to 315) at 2.8 uW and 0.56 uW of
-           (``TERM_LEVELS`` = 5)                                     the tree
-P2   both  Power recovery by slack after the last       0.2 to 0.6   6,781 LVT cells in the tile, 732 of
-           repair: smaller cells and RVT for LVT where  mW a tile,   them flip-flops at about 15% more
-           the slack allows, with a setup margin kept   0.5 mW top   power than RVT; the top's repeaters
+           T3, so that ``partial`` holds two rows       planned;     to 315) at 2.8 uW and 0.56 uW of
+           (``TERM_LEVELS`` = 5)                        1.24 mW      the tree; measured on the trial
+                                                        measured     layout: sequential -1.130, tree
+                                                                     -0.158, combinational +0.048 mW
+P2   both  Power recovery by slack after the last       0.1 to 0.3   LVT SDFHx1 about 6.6% above RVT in
+           repair: smaller cells and RVT for LVT where  mW a tile,   the window; 7,398 LVT cells on the
+           the slack allows, with a setup margin kept   0.5 mW top   layout of P1; the top's repeaters
                                                                      on the sample and symbol wires
 P3   top   The tap engine's ``valid`` bits behind two   1.1 mW       512 flip-flops at 1.63 uW and
            clock gates, one for each SRAM, opened by                 0.56 uW of the tree, minus two
            a write's last beat, a BIST start or reset                gates
-P4   top   The packet fields decoded into P1 held       0.2 mW       P1's registers beside the symbol
-           unless the word is a configuration word                   word take 0.65 mW sequential and
-                                                                     0.86 mW combinational
+P4   top   The 64 set-select flip-flops of P1 behind a  0.13 mW      0.111 mW of the flip-flops and
+           clock gate that opens only on a                           their share of the tree; the decode
+           configuration word                                        ahead of them still follows the
+                                                                     symbol bits
 ==== ===== ============================================ ============ ====================================
 
 P1 moves three carry-save levels from T4 to T3. T4 was the tile's
 critical stage (14.2 ps at placement, partial to total) with four levels
 and the carry-propagate add, while T3 had 54.7 ps. With all five levels in
-T3, T4 keeps the offset row and the add, and both stages close after
-repair (16.4 and 19.7 ps in the trial build). The offset row still enters
+T3, T4 keeps the offset row, which makes three rows of the two in
+``partial``, one carry-save level and the add, and both stages close after
+repair (16.4 and 19.7 ps in the trial build). A removed flip-flop saves
+less than planned, because its output net's switching stays with the T3
+cells that now drive the same load. P1 removes 492 scan flip-flops, so the
+tile's chains hold 491 and 492 flip-flops (614 and 615 up to release 1.3),
+and the top's chains 0 to 7 hold 1,964 and 1,968 (integration section 9). The offset row still enters
 at T4, so every tap field is still used at the stage of section 3. The
 tap sets, the histories and the latency do not change.
 
