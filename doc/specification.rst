@@ -725,7 +725,7 @@ less, and the top to 124.89 mW or less, a saving of 13.88 mW. The SRAMs'
 tile's saving) and the top's own cells. With the tile's saving s (mW), the
 top's own cells must save at least 13.88 - 8 s. At s = 1.34 mW (10%) that
 is 3.19 mW, 17% of their 18.33 mW. The top's own measures below add to
-about 1.7 mW (9%), so the tile must save at least 1.52 mW (11.4%), which
+about 2.0 mW (11%), so the tile must save at least 1.48 mW (11.1%), which
 P1 and P2 together are to give.
 
 13.3 Measures
@@ -753,6 +753,10 @@ P4   top   The 64 set-select flip-flops of P1 behind a  0.13 mW      0.111 mW of
            clock gate that opens only on a                           their share of the tree; the decode
            configuration word                                        ahead of them still follows the
                                                                      symbol bits
+P5   top   The counters, read pipeline and results of   0.3 mW       166 flip-flops clocked in every
+           each BIST engine (83 flip-flops an SRAM)                  cycle though they hold between runs:
+           behind a clock gate that opens in reset, on               0.271 mW sequential in the window
+           a start and while the engine runs                         and their share of the tree
 ==== ===== ============================================ ============ ====================================
 
 P1 moves three carry-save levels from T4 to T3. T4 was the tile's
