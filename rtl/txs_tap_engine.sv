@@ -90,6 +90,7 @@ module txs_tap_engine (
 
   logic [1:0][255:0] valid;
   logic [1:0][255:0] valid_next;
+  logic [1:0]        valid_load;
   logic [7:0][63:0]  valid_column;
   logic [7:0]        active_words;
   logic [7:0]        shadow_words;
@@ -223,12 +224,20 @@ module txs_tap_engine (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      valid <= '0;
-    end else begin
-      valid <= valid_next;
-    end
+  // One clock gate per SRAM row
+  assign valid_load = mark | bist_clear;
+
+  for (genvar r = 0; r < 2; r++) begin : g_valid
+    txs_gated_register #(
+      .WIDTH (256)
+    ) u_valid (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .load    (valid_load[r]),
+      .d       (valid_next[r]),
+      .q       (valid[r])
+    );
   end
 
   // Valid bits of the packet's set
