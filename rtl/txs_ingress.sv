@@ -6,6 +6,7 @@
 module txs_ingress (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         sym_valid,
   input  logic         sym_cfg,
   input  logic [191:0] sym_data,
@@ -35,6 +36,7 @@ module txs_ingress (
   logic       packet;
   logic [3:0] opcode;
   logic [5:0] set;
+  logic       packet_clk;
 
   assign symbol_word = sym_valid & ~sym_cfg;
   assign packet      = sym_valid & sym_cfg;
@@ -66,9 +68,21 @@ module txs_ingress (
     end
   end
 
-  // P1 data and set select
+  // P1 data
   always_ff @(posedge clk) begin
     word_data <= sym_data;
+  end
+
+  // The set select is read only together with a packet flag. It is loaded
+  // from configuration words alone and holds through the symbol stream.
+  txs_clock_gate u_packet_gate (
+    .clk         (clk),
+    .enable      (packet),
+    .test_enable (scan_en),
+    .gated_clk   (packet_clk)
+  );
+
+  always_ff @(posedge packet_clk) begin
     for (int s = 0; s < 64; s++) begin
       packet_set_select[s] <= (set == 6'(s));
     end

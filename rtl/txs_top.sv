@@ -138,6 +138,7 @@ module txs_top (
   txs_ingress u_ingress (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .sym_valid          (sym_valid),
     .sym_cfg            (sym_cfg),
     .sym_data           (sym_data),
