@@ -50,6 +50,8 @@ module txs_mbist (
   logic       first_failure;
   logic       syndrome_enable;
   logic       syndrome_clk;
+  logic       engine_enable;
+  logic       engine_clk;
 
   // Current access
   assign access_write   = (element == ELEMENT_WRITE_ZERO) | (step == 2'd1);
@@ -60,6 +62,21 @@ module txs_mbist (
   assign last_access    = (element == ELEMENT_READ_ONE) & (step == 2'd2) & position_last;
 
   // ==========================================================================
+  // Engine clock
+  // ==========================================================================
+
+  // The registers below hold between tests, from the edge that clears
+  // running to the next start, so the engine is clocked only in a test.
+  assign engine_enable = ~rst_n | start | running;
+
+  txs_clock_gate u_engine_gate (
+    .clk         (clk),
+    .enable      (engine_enable),
+    .test_enable (scan_en),
+    .gated_clk   (engine_clk)
+  );
+
+  // ==========================================================================
   // Address sequence
   // ==========================================================================
 
@@ -68,7 +85,7 @@ module txs_mbist (
   assign position_last = (position == 8'd255);
   assign step_last     = (element == ELEMENT_WRITE_ZERO) | ((element == ELEMENT_READ_ZERO) & (step == 2'd1)) | (step == 2'd2);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (!rst_n) begin
       access_active <= 1'b0;
       element       <= ELEMENT_WRITE_ZERO;
@@ -103,7 +120,7 @@ module txs_mbist (
   // ==========================================================================
 
   // Stage 1 holds the SRAM inputs, stage 2 the read data, stage 3 the capture
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (!rst_n) begin
       read_stage   <= '0;
       expect_stage <= '0;
@@ -115,7 +132,7 @@ module txs_mbist (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     phase_stage[1]   <= phase;
     address_stage[1] <= access_address;
     for (int i = 2; i <= 3; i++) begin
@@ -135,7 +152,7 @@ module txs_mbist (
   assign first_failure = mismatch & ~fail;
 
   // The count runs one cycle behind the compare to keep the compare path short
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (!rst_n | start) begin
       mismatch_counted <= 1'b0;
       last_counted     <= 1'b0;
@@ -145,7 +162,7 @@ module txs_mbist (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (!rst_n | start) begin
       done         <= 1'b0;
       fail         <= 1'b0;
@@ -169,7 +186,7 @@ module txs_mbist (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (!rst_n) begin
       running <= 1'b0;
     end else if (start) begin
