@@ -146,6 +146,10 @@ export CLOCK_USEFUL_SKEW       := 0
 export CLOCK_SLEW_LIMIT        := 75
 export HOLD_MARGIN             := 5
 
+# Buffer before each SRAM's clock pin, the cell that releases 1.2 and 1.3
+# gave it (41.5 ps of slew at TT)
+export SRAM_CLOCK_BUFFER       := BUFx5_ASAP7_75t_R
+
 # The symbol ports get 15 ps more hold margin, at the tree's repair and again
 # on the global route's wires. Flat timing counts their budgets from the
 # mean arrival of the whole module, which the tiles' registers pull about
@@ -291,7 +295,7 @@ $(TOP_DIR)/cts.odb: $(TOP_STAMP_DIR)/cts.sha
 $(TOP_STAMP_DIR)/cts.sha: $(TOP_DIR)/place.odb FORCE
 	@$(call top_stamp,$< $(TOP_CORNER_INPUTS) flow/top_cts.tcl flow/symbol_hold.tcl $(CLOCK_TREE_TCL) $(SLVT_REPAIR_TCL), \
 	  $(TOP_CORNER_SETTINGS) CLOCK_SKEW_LIMIT CLOCK_USEFUL_SKEW CLOCK_SLEW_LIMIT HOLD_MARGIN \
-	  SYMBOL_HOLD_MARGIN SWITCHED_CLOCK_GATE)
+	  SYMBOL_HOLD_MARGIN SWITCHED_CLOCK_GATE SRAM_CLOCK_BUFFER)
 
 # ----------------------------------------------------------------------------
 # Global route with repair and fill, then detailed route

@@ -79,7 +79,10 @@ proc clock_source {net} {
 # Each SRAM gets a buffer of its own, driven from the net one level above the
 # leaf of the nearest register that the core clock reaches through buffers
 # alone, with no net inversion. A leaf itself would take the SRAM's pin and
-# wire on top of its registers and pass the clock slew limit.
+# wire on top of its registers and pass the clock slew limit. The buffer's
+# cell is a setting, because a copy of the nearest leaf's cell was a BUFx2
+# once clock gates had changed the leaves, and the SRAM's clock pin then
+# saw 92 ps at TT.
 proc centre {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
@@ -130,7 +133,7 @@ foreach pin $sram_pins {
 
   set sram [$pin getInst]
   set name [string map {. _} [$sram getName]]
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] ${name}_clock_buffer]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)] ${name}_clock_buffer]
   set net [odb::dbNet_create $block ${name}_clock]
   $net setSigType CLOCK
   foreach iterm [$buffer getITerms] {
