@@ -732,7 +732,8 @@ P1 and P2 together are to give.
 -------------
 
 Each measure is listed below with its expected saving, worked from the
-breakdown above. The figures are estimates until run 20 measures them.
+breakdown above. P1 to P4 were planned together and P5 and P6 later, each
+before it was built. The figures are estimates until run 20 measures them.
 
 ==== ===== ============================================ ============ ====================================
 No.  Level Measure                                      Expected     Basis
@@ -746,6 +747,10 @@ P2   both  Power recovery by slack after the last       0.1 to 0.3   LVT SDFHx1 
            repair: smaller cells and RVT for LVT where  mW a tile,   the window; 7,398 LVT cells on the
            the slack allows, with a setup margin kept   0.5 mW top   layout of P1; the top's repeaters
                                                                      on the sample and symbol wires
+P6   tile  Clock tree built for a slew of 50 ps at SS   0.1 mW       the tree's 1.388 mW, whose leaves the
+           from BUFx4f, BUFx6f and BUFx8, where the                  builder made of BUFx10 to BUFx24
+           builder aimed at 37.5 ps with BUFx10 to                   under a BUFx12f trunk for 37.5 ps;
+           BUFx24 leaves                                             the sign-off limit is 60 ps at TT
 P3   top   The tap engine's ``valid`` bits behind two   1.1 mW       512 flip-flops at 1.63 uW and
            clock gates, one for each SRAM, opened by                 0.56 uW of the tree, minus two
            a write's last beat, a BIST start or reset                gates
