@@ -166,8 +166,8 @@ $(RESULTS_DIR)/grt.odb: $(STAMP_DIR)/global_route.sha
 	@cat $(REPORTS_DIR)/global_route_summary.txt
 
 $(STAMP_DIR)/global_route.sha: $(RESULTS_DIR)/cts.odb FORCE
-	@$(call stamp,$< $(CORNER_INPUTS) flow/global_route.tcl $(SLVT_REPAIR_TCL), \
-	  $(CORNER_SETTINGS) ROUTE_LAYER_ADJUSTMENT HOLD_MARGIN)
+	@$(call stamp,$< $(CORNER_INPUTS) flow/global_route.tcl flow/power_recovery.tcl $(SLVT_REPAIR_TCL), \
+	  $(CORNER_SETTINGS) ROUTE_LAYER_ADJUSTMENT HOLD_MARGIN POWER_RECOVERY_MARGIN)
 
 # ----------------------------------------------------------------------------
 # Detailed route

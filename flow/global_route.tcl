@@ -7,6 +7,7 @@ set input $::env(RESULTS_DIR)/cts.odb
 set ::clock_tree_built 1
 source flow/read_corners.tcl
 source flow/stage_figures.tcl
+source flow/power_recovery.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
                    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -36,6 +37,13 @@ source $::env(SLVT_REPAIR_TCL)
 set_dont_use $::env(REPAIR_ONLY_CELLS)
 
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# Setup slack beyond the margin goes to power. Smaller cells may break slew
+# and load limits, and hold is repaired again on the slower cells.
+recover_power_by_slack $::env(POWER_RECOVERY_MARGIN)
+repair_design
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

@@ -93,6 +93,10 @@ export HOLD_MARGIN             := 5
 # 0.25 left two gcell edges over capacity beside the tap pins.
 export ROUTE_LAYER_ADJUSTMENT  := 0.2
 
+# Setup slack at SS, in ps, that power recovery keeps on every path it slows.
+# Sign-off's slack at SS has come out within a few ps of the flow's.
+export POWER_RECOVERY_MARGIN   := 12
+
 # ----------------------------------------------------------------------------
 # Finish
 # ----------------------------------------------------------------------------
