@@ -40,7 +40,8 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
 # Setup slack beyond the margin goes to power. Smaller cells may break slew
 # and load limits, and hold is repaired again on the slower cells.
-recover_power_by_slack $::env(POWER_RECOVERY_MARGIN)
+recover_power_by_vt $::env(POWER_RECOVERY_MARGIN)
+recover_power_by_size $::env(POWER_RECOVERY_MARGIN)
 repair_design
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 

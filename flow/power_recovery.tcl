@@ -132,7 +132,10 @@ proc higher_vt {name} {
 
 # repair_timing -recover_power changed no cell of the tile, at margins from 0
 # to 12 ps and with up to 11 ps of slack in hand, so the swaps are made here.
-proc recover_power_by_slack {margin} {
+proc recover_power_by_vt {margin} {
   puts "Cells moved to RVT: [recover_cells $margin higher_vt]"
+}
+
+proc recover_power_by_size {margin} {
   puts "Cells made smaller: [recover_cells $margin smaller_cell]"
 }

@@ -170,6 +170,9 @@ export RCX_RULES               := $(PLATFORM_DIR)/rcx_patterns.rules
 export FILL_CELLS              := $(foreach vt,$(LAYOUT_VT),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 \
                                     DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
 
+# Setup slack at SS, in ps, that power recovery keeps on every path it slows
+export POWER_RECOVERY_MARGIN   := 12
+
 # ============================================================================
 # GDS
 # ============================================================================
@@ -305,8 +308,9 @@ $(TOP_DIR)/global_route.odb: $(TOP_STAMP_DIR)/global_route.sha
 	@cat $(REPORTS_DIR)/global_route_repair.txt $(REPORTS_DIR)/global_route_summary.txt
 
 $(TOP_STAMP_DIR)/global_route.sha: $(TOP_DIR)/cts.odb FORCE
-	@$(call top_stamp,$< $(TOP_CORNER_INPUTS) flow/top_global_route.tcl flow/symbol_hold.tcl $(SLVT_REPAIR_TCL), \
-	  $(TOP_CORNER_SETTINGS) ROUTE_ADJUSTMENT HOLD_MARGIN FILL_CELLS)
+	@$(call top_stamp,$< $(TOP_CORNER_INPUTS) flow/top_global_route.tcl flow/symbol_hold.tcl \
+	  flow/power_recovery.tcl $(SLVT_REPAIR_TCL), \
+	  $(TOP_CORNER_SETTINGS) ROUTE_ADJUSTMENT HOLD_MARGIN POWER_RECOVERY_MARGIN FILL_CELLS)
 
 $(TOP_DIR)/route.odb: $(TOP_STAMP_DIR)/route.sha
 	@$(call top_run,$(PNR) flow/top_detail_route.tcl,detail_route)

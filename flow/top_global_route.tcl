@@ -8,6 +8,7 @@ set input $::env(RESULTS_DIR)/cts.odb
 source flow/top_corners.tcl
 source flow/top_clamp_check.tcl
 source flow/top_summary.tcl
+source flow/power_recovery.tcl
 
 set block [ord::get_db_block]
 set clamp_nets [check_clamp_nets]
@@ -42,6 +43,13 @@ puts $steps [format "%-30s %10s %12s %10s %12s" Step "WNS (ps)" "TNS (ps)" "Hold
 # input wires, so it is repaired again on the global route's wires.
 source flow/symbol_hold.tcl
 
+proc repair_hold {} {
+  set_false_path -hold -from [get_ports sym_*]
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  unset_path_exceptions -hold -from [get_ports sym_*]
+  repair_symbol_hold
+}
+
 for {set round 1} {1} {incr round} {
   tee -variable route_log [list global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -verbose]
   if {![regexp {\nTotal\s+(\d+)\s+(\d+)\s+([\d.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $route_log \
@@ -55,10 +63,7 @@ for {set round 1} {1} {incr round} {
   global_route -start_incremental
   repair_design
   repair_timing -setup
-  set_false_path -hold -from [get_ports sym_*]
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-  unset_path_exceptions -hold -from [get_ports sym_*]
-  repair_symbol_hold
+  repair_hold
   if {[worst_slack -max] < 0} {
     unset_dont_use $::env(REPAIR_ONLY_CELLS)
     source $::env(SLVT_REPAIR_TCL)
@@ -69,6 +74,21 @@ for {set round 1} {1} {incr round} {
   estimate_parasitics -global_routing
   step "Repaired, round $round"
 }
+
+# ----------------------------------------------------------------------------
+# Power recovery
+# ----------------------------------------------------------------------------
+# Setup slack beyond the margin goes to power, by Vt alone. Smaller cells on
+# the long nets of the top lost 28 ps of setup to the hold repair after them,
+# and repair_design there buffered 1,560 nets for edges that no limit
+# asks for, losing 280 ps, so neither runs here.
+global_route -start_incremental
+recover_power_by_vt $::env(POWER_RECOVERY_MARGIN)
+repair_hold
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+step "Power recovered"
 close $steps
 
 # ----------------------------------------------------------------------------
