@@ -563,7 +563,10 @@ without it.
 =============
 
 Release 1.3 holds tiles 4 to 7 in reset for 256 ``mgmt_clk`` cycles in WAKE
-and reads ID 0x54585313 (design specification section 12). The model, the
+and reads ID 0x54585313 (design specification section 12). This section
+describes the tests of release 1.3 as they stand at its commit c755ed4, and
+its figures are records of that release. Section 7 gives how the same tests
+run in release 2.0. The model, the
 vector generator and the testbench of release 1.2 stay in ``model/``,
 ``tests/`` and ``tb/``, so that the base rebuilds. Their changes stand as
 patches in ``eco/patches/``, which ``make eco-patch`` applies to the copy in
@@ -799,3 +802,44 @@ mutants    2    28 of 30, control 19    28 of 30, control 19    ``so_mut2``
 The survivors are those of release 1.2, with the same numbers and changes:
 4, 5, 11, 93, 94 and 108 at seed 1 and 15, 19 and 92 at seed 2. Each keeps
 its answer of sections 5.2 and 5.4.
+
+7 Release 2.0
+=============
+
+Release 2.0 builds the function of release 1.3 from ``rtl/`` at both levels
+and reads ID 0x54585320 (design specification section 13). The changes that
+section 6 applies to a copy are part of the project's own files, so the
+patched copy, its targets and ``designs/txs_top_eco.json`` are retired. The
+differences are given below.
+
+================ ===================================== =====================================
+Item             Release 1.3 (commit c755ed4)          Release 2.0
+================ ===================================== =====================================
+testbench and    patched copy in                       ``tb/``, locked, with the changes of
+SRAM model       ``build/txs_top_eco/src/tb/``         release 1.3
+vector generator patched copy, ``make eco-vectors``    ``tests/gen_vectors.py``, locked,
+                                                       with the changes of release 1.3
+model and tests  patched copy, ``make eco-model``      ``model/`` and
+                                                       ``tests/test_model.py``, revision
+                                                       0x20
+vector folder    ``TXS_CASE_DIR`` set to the copy's    ``TXS_CASE_DIR`` not set, so the
+                 ``tests/cases``                       bench reads ``tests/cases/``
+WAKE case        ``make eco-wake`` and sign-off's      the power run among the 12 runs of
+                 bench on the patched RTL              sign-off, on the RTL and the netlists
+aim of the       ``make eco-vectors``, before every    ``make vectors-aim``, one of the own
+sweeps           generation                            checks of ``make signoff``
+================ ===================================== =====================================
+
+The bench measures WAKE in the power run as section 6.2 gives, and the top's
+sign-off configuration holds its figure ``bench_wake_cycles`` to exactly 256
+by a goal with equal bounds. Sign-off runs the bench on the RTL and simulates
+the synthesized and final netlists of the top with the same runs, so the
+case is checked on each of them.
+
+``make vectors-aim`` runs the generator with ``--sweep-anchor wake`` on
+reset_sweep and requires it to stop with the error of section 6.4, which
+names a reset that may land in WAKE. It then runs ``tests/gen_vectors.py
+--check``, which fails if the committed vectors in ``tests/cases`` differ
+from the generator's. The model tests of section 6.3 read ID 0x54585320
+where they read 0x54585313 at release 1.3, and the ID read of the reset_mgmt
+run expects the same value.
