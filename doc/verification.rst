@@ -16,7 +16,8 @@ of the layout: the clamps of the switched tiles, four-state simulation
 through reset and through an off-on cycle of VDD_SW, memory BIST with a
 faulty SRAM, scan shift through every chain, the SLVT share of the module and
 timing across the hierarchy. ``make netlist-checks`` runs them all, and each
-has a target of its own in ``tests/netlist.mk``.
+has a target of its own in ``tests/netlist.mk``. ``make signoff`` runs them
+among its own checks (section 5).
 
 Each level's netlist is written from its routed DEF (``build/<level>/final.def``).
 Until the flow has written that, the placed DEF stands in, and every target
@@ -244,7 +245,92 @@ The netlist checks of the fixed top took 25 minutes in the release run, of
 which the off-on run is most, since its start-up passes through the longer
 WAKE and the settling hold. SLVT share, flat timing and scan are as at 1.2.
 
-5 Notes
+From release 2.0 both levels are built from RTL again, and the eco checks
+go with the fixed top. ``make signoff`` runs the netlist checks on the
+netlists of ``build/txs_tile`` and ``build/txs_top``, with the locked
+testbench that carries fix 1.3 and the off-on bench that holds tiles 4 to 7
+unknown until the rail has settled. Equivalence, the spare check and the
+other own checks of section 5 run on the same layouts. The WAKE case is a
+goal of the top's sign-off (test plan section 7), and the spare check reads
+the revision code 0x20 from the RTL. No metal set applies, so the change
+list and the XOR of the fix have no counterpart.
+
+5 Own checks
+============
+
+``make signoff`` (``tests/signoff.mk``) builds both levels from RTL, runs
+the whole sign-off of ``txs_tile`` and ``txs_top``, and then runs the
+project's own checks on ``build/txs_tile`` and ``build/txs_top``. A failed
+build stops the target. Every later step runs even when one before it fails,
+and the target fails if any step has failed. Two further targets read the
+output of ``make signoff``. The checks are listed below, those of
+``make signoff`` in the order in which it runs them and the two further
+targets last.
+
+=================== ================================== ======================================
+Target              Passes when                        Bad input, seen to fail
+=================== ================================== ======================================
+netlist-clamps to   as section 1 gives                 as section 1 gives
+netlist-timing
+equiv               the final netlist of each level is --
+                    proved equal to its RTL
+slack-check         no negative setup or hold slack in copies of both reports with a
+                    the last timing report of either   negative figure, without a pending
+                    level, unless the pending list     list
+                    names it
+top-check           the placed tile and top meet the   top with tile 5 moved into the west
+                    floorplan rules, the tile's        margin, and while the tile's
+                    utilization included               utilization is pending, the same
+                                                       layouts with an empty pending list
+top-sources         the feed points in the top's       bump file with one feed point moved
+                    sign-off settings equal those of
+                    the bump file
+spare-check         design specification section 11.7  copies with a connected spare output,
+                                                       a floating spare input, a gated spare
+                                                       clock and a spare swapped to SLVT,
+                                                       and at the top a folded revision bit
+                                                       and a revision tie moved from its
+                                                       reader
+spare-slack         every register that a cluster      copy with one cluster moved out of
+                    serves is timed, and every cluster reach of every register, and a folder
+                    serves a register                  without parasitics
+vectors-aim         the generator refuses the sweep    the sweep counted from WAKE
+                    counted from WAKE, and the
+                    committed vectors are the
+                    generator's
+release-check       the hashes of the release files    the record with one hash changed
+                    of both levels equal the release
+                    record
+power-breakdown     the sum of each kind of power      instance table with the total of one
+                    differs from sign-off's figure by  instance doubled
+                    at most 1% of the total power
+drc-draws           the drc check of every draw        the first draw without its last
+                    passed, and the tally of their     window file
+                    windows could be made
+=================== ================================== ======================================
+
+``make spare-slack`` times every register that a spare cluster serves on
+sign-off's parasitics, setup at SS and hold at FF in each functional mode,
+and reports by cluster the worst slack and its margin against the cost of a
+fix through a spare at the reach (40 ps in the tile and 90 ps at the top,
+design specification section 11.3). A negative margin is reported and does
+not fail.
+
+``make power-breakdown`` sums the instance power of the sign-off run of each
+level by unit and by kind (clock tree, sequential, combinational and macro),
+and writes ``breakdown.txt`` beside the run's report. At the top the tiles
+and SRAMs count as macros. A doubled total no longer equals the sum of its
+internal, switching and leakage power, which the script must refuse.
+
+``make drc-draws`` runs sign-off's drc check alone with further seeds of
+each level (``DRC_SEEDS_TILE`` and ``DRC_SEEDS_TOP``), and then tallies the
+10 um windows that the default draw of ``make signoff`` and these draws
+checked, on the grid of the final DEF's outline, into
+``build/drc_draws/<level>/coverage.txt``. The tally lists the windows that
+no passing draw covered. A draw without its last window file disagrees with
+the window count in sign-off's drc note, and the tally must fail on it.
+
+6 Notes
 =======
 
 Chains 8 to 11 end on the register with a synchronous reset that lies
