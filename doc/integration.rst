@@ -44,6 +44,9 @@ tile views                          ``build/txs_tile/views/txs_tile_{SS,TT,FF}.l
                                     views that sign-off of the top read
 =================================== ==========================================================
 
+Sections 13 to 16 give what changes with each later release. Section 16
+covers release 2.0, which is built from RTL at both levels.
+
 2 Outline and orientation
 =========================
 
@@ -206,6 +209,11 @@ VDD_SW   0.888%    6.22    ``u_tile7``
 VSS      0.802%    5.61    ``clkbuf_leaf_84_clk``
 ======== ========= ======= ===================================
 
+These are release 1.0's figures, averaged over the whole workload run, and
+are kept as a record. From release 2.0 sign-off computes the drop at
+full-rate power over the window of design specification section 9, and the
+limit is 1.6% on each rail of the top and 0.8% on each rail of the tile.
+
 5 Switched supply VDD_SW
 ========================
 
@@ -254,10 +262,10 @@ Code     State       Action                                               Leaves
 WAKE lasts 256 cycles (1.64 us) from release 1.3 on, and 16 cycles
 (102 ns) in releases 1.0 to 1.2. The sequencer enters WAKE 2 to 3 cycles
 after the acknowledge pin falls, through the synchronizer, and releases the
-reset of tiles 4 to 7 in the cycle after WAKE, so on release 1.3 the reset
-is released 258 to 259 cycles (1.65 us) after the pin falls. The settling
-limit of 1.5 us leaves at least 24 cycles (150 ns) of reset on a settled
-rail, more than the 16 that releases 1.0 to 1.2 give after a settled
+reset of tiles 4 to 7 in the cycle after WAKE, so from release 1.3 on the
+reset is released 258 to 259 cycles (1.65 us) after the pin falls. The
+settling limit of 1.5 us leaves at least 24 cycles (150 ns) of reset on a
+settled rail, more than the 16 that releases 1.0 to 1.2 give after a settled
 acknowledge.
 
 REQ_OFF and REQ_ON have no exit on a time-out. After 1024 cycles in either
@@ -464,6 +472,11 @@ Release 1.1 adds no register, so its chains are those above. The
 ``netlist-scan`` check of the release 1.1 run (commit 683dd19) flushed every
 chain of the ECO netlist with the same lengths.
 
+The lengths above hold up to release 1.3. In release 2.0 measure P1 removes
+492 scan flip-flops from each tile (design specification section 13.3), so
+the tile's chains and the top's chains 0 to 7 are shorter. Release 2.0's
+lengths are given in section 16.
+
 The scan flip-flops of the kit have only an inverting output. Chain 11 has an
 odd length and inverts its data, and chains 0 to 10 do not. Synchronizer
 flip-flops are on no chain.
@@ -497,7 +510,9 @@ total                                 106.09
 ===================================== =========== ========
 
 Per rail this is 66.27 mW on VDD and 39.82 mW on VDD_SW, about 95 mA and
-57 mA at 0.70 V.
+57 mA at 0.70 V. From release 2.0 sign-off averages the power over the
+window of design specification section 9, in which every dimension runs at
+full rate, so release 2.0's figures cannot be compared with those above.
 
 The SRAM model is typical only, so the SRAM figures are estimates. Sign-off
 counts each SRAM, in the power total and in the drop analysis of VDD and
@@ -545,6 +560,11 @@ UPF                                    power intent of the top (section 5.3)
 manifest                               the list of the files of the hand-off
 ====================================== ================================================================
 
+From release 2.0 both levels are built from RTL, and ``make handoff`` writes
+the views of the tile from ``build/txs_tile`` and those of the top from
+``build/txs_top``. ``make handoff-compare`` compares them with the views of
+release 1.3 (section 16.1).
+
 Timing of the macro in a chip takes the Liberty of each corner. Timing
 across the hierarchy takes the netlists with the SPEF of each level, as the
 flat timing check of the project does. The SRAMs have a typical model only,
@@ -582,7 +602,8 @@ release 1.1 and a count of at least 1 with reason 6 on release 1.0. Opcodes
 From release 1.2 the low byte of ID is a revision code (interface
 specification, section 7). Release 1.2 reads 0x54585312, and a
 metal-only fix of it changes only that byte: release 1.3, the first, reads
-0x54585313. The table below gives how firmware tells the releases apart,
+0x54585313. Release 2.0, the next all-layer revision, reads 0x54585320.
+The table below gives how firmware tells the releases apart,
 with the length of WAKE in each.
 
 =========== =========== ================================================ ==========
@@ -592,6 +613,7 @@ Release     ID          Test                                             WAKE
 1.1         0x54585301  CLEAR then DROPS: zero                           16 cycles
 1.2         0x54585312  ID alone                                         16 cycles
 1.3         0x54585313  ID alone                                         256 cycles
+2.0         0x54585320  ID alone                                         256 cycles
 =========== =========== ================================================ ==========
 
 13 Release 1.1 views
@@ -688,9 +710,13 @@ the outline, the pins and the order of the pins along each edge of release
 14.1 Comparison with release 1.1
 --------------------------------
 
-``make handoff-compare`` rebuilds release 1.1 from its commit 66b827c. The
-commit is unpacked with ``git archive`` into ``build/release_1_1/source``,
-and the make of that commit builds the tile and the top (the 1.0 start build
+This section gives the comparison as it stands at release 1.2. From release
+2.0 ``make handoff-compare`` compares with release 1.3 instead (section
+16.1), and its items and bad inputs are those below.
+
+At release 1.2, ``make handoff-compare`` rebuilds release 1.1 from its
+commit 66b827c. The commit is unpacked with ``git archive`` into
+``build/release_1_1/source``, and the make of that commit builds the tile and the top (the 1.0 start build
 and the ECO) into ``build/release_1_1/build`` and writes the abstract LEF
 and the Liberty views of both levels with its ``handoff-models`` target. The
 rebuild takes about 6 minutes at 4 threads. It is done again only when the
@@ -845,6 +871,11 @@ byte-equal. At each level the comparison is first seen to fail on the
 truncated SS model and on the moved pin of section 14.1. From release 1.3,
 ``make handoff-compare`` compares release 1.1 with the fixed top.
 
+These targets and folders are those of commit c755ed4. Release 2.0 retires
+``make eco``, ``make eco-checks``, the folder ``build/txs_top_eco`` and
+``make handoff-compare-1-2``, and rebuilds release 1.3 from that commit
+to compare with it (section 16.1).
+
 15.2 Results
 ------------
 
@@ -940,3 +971,53 @@ hold   FF     +10.188    +10.188     +10.188
   spare's output connected. Simulation and equivalence in the parent must
   take the 1.3 netlist.
 - ID reads 0x54585313 and WAKE lasts 256 cycles (sections 5.1 and 12).
+
+16 Release 2.0
+==============
+
+Release 2.0 is an all-layer revision of both levels, built from RTL, with the
+function of release 1.3 and less power at full rate (design specification
+section 13). It keeps the outlines, pins, pin order, port budgets, clocks
+and modes of release 1.3, so the floorplan, the bumps and the wires to the
+pins do not change. The changes that concern integration are listed below.
+
+================== ================================= =======================================
+Item               Release 1.3                       Release 2.0
+================== ================================= =======================================
+ID                 0x54585313                        0x54585320, and 0x21 to 0x2F in ID[7:0]
+                                                     for its metal-only fixes
+WAKE               256 cycles                        256 cycles
+power              average over the whole workload   average over the window of design
+                   run                               specification section 9, at full rate
+drop limit, each   top 1.0%, tile 1.4%, over the     top 1.6%, tile 0.8%, at full-rate power
+rail               whole workload run
+tile scan chains   614 and 615 flip-flops            shorter, since measure P1 removes 492
+                                                     scan flip-flops from each tile
+top chains 0 to 7  2,456 and 2,460 flip-flops        shorter, through the tiles' chains
+netlists           tile of release 1.2, fixed top    new at both levels
+Liberty views      tile of release 1.2, top of 1.3   new at both levels
+================== ================================= =======================================
+
+Every view of both levels must be replaced. The abstracts must keep the
+outline, the pins and their order along each edge of release 1.3, while the
+Liberty views change with the new layouts. Firmware tells release 2.0 from
+the earlier releases by ID alone (section 12).
+
+16.1 Views and comparison with release 1.3
+------------------------------------------
+
+``make handoff`` writes the views of both levels from ``build/txs_tile`` and
+``build/txs_top``. ``make handoff-compare`` first rebuilds release 1.3 from
+its commit c755ed4 with that commit's ``make eco``, into
+``build/release_1_3``. The rebuild is done only where that commit's release
+check fails, so a build equal to the record of release 1.3 is kept. The same
+commit's ``handoff-models`` target then writes the abstract LEF and the
+Liberty views of its tile and of its fixed top, the latter under the name
+``txs_top``.
+
+Each level is then compared item by item as section 14.1 gives, into
+``build/handoff/<level>/compare_1_3.txt``. The comparison is first seen to
+fail on the level's SS model cut to half its lines and on its abstract with
+one pin moved, whose inputs and logs stand in
+``build/handoff/<level>/check_1_3``. The report of each level lists how its
+Liberty views differ from those of release 1.3.
