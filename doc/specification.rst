@@ -205,11 +205,14 @@ the top about 200 ps for its register and up to 350 um of channel wire.
 ===========
 
 The top is 358.56 um by 179.28 um, 2:1, and every figure below is computed by
-the floorplan script from the LEF views. The tiles are 62.964 um by 62.640 um
-at 72% utilization. They stand in two rows of four, tiles 0 to 3 in the
-south row in R0 and tiles 4 to 7 in the north row in MX, so the north row is
-the VDD_SW region and both rows face the middle channel with their symbol
-and tap pins. The regions are listed below.
+the floorplan script from the LEF views. The tiles are 62.964 um by 62.640 um,
+sized for 72% utilization at RTL freeze. From release 2.0 the tile's core is
+set by its rows and sites (``CORE_ROWS`` and ``CORE_SITES`` of the tile's
+flow settings), so the outline stays as it is and the placed tile stands
+below 72%, which is listed as open (section 13.3). The tiles stand in two
+rows of four, tiles 0 to 3 in the south row in R0 and tiles 4 to 7 in the
+north row in MX, so the north row is the VDD_SW region and both rows face
+the middle channel with their symbol and tap pins. The regions are listed below.
 
 ================ ============ ================================================================
 Region           Size         Contents
@@ -315,7 +318,9 @@ The scan flip-flop (SDFH) has only an inverting output, so a chain of odd
 length inverts its data. The top joins the tiles' chains tile to tile in
 chains 0 to 7, the north row's through the clamps, and has its own chains 8 to
 10 on clk (960 flip-flops each) and chain 11 on mgmt_clk (411). Synchronizer
-flip-flops and the spare flip-flops of section 11 are on no chain.
+flip-flops and the spare flip-flops of section 11 are on no chain. These
+lengths hold up to release 1.3, and measure P1 shortens the tile's chains in
+release 2.0 (section 13.3).
 
 11 Spare cells and revision code
 ================================
@@ -390,7 +395,8 @@ reach on the final layout.
   corners 18.6 um away). Their 15.75 um2 are 0.41 points of the core's
   3,809.6 um2. Release 1.1's placed tile stands at 72.2 %, so the placed tile
   of 1.2 is expected at about 72.6 %, inside the floorplan check's band of
-  71 to 73 %.
+  71 to 73 %. From release 2.0 the placed tile stands below that band
+  (sections 8 and 13.3).
 - Top: one cluster first at the centre of the registers of each of the
   decoder, the status registers, the tap engine and the power sequencer,
   moved to the nearest free place in the standard-cell rows; then one more
@@ -491,10 +497,10 @@ input of its own in the cone of its ``mgmt_rd_data`` bit within 5 um, with
 its opposite beside it. It is seen to fail once on each kind of bad input: a connected
 spare output, a floating spare input and a folded revision bit. A metal set
 lists the spares that it uses in a list of its own beside its fix script
-(``eco/spares_used.txt`` for fix 1.3, section 12), which the check judges as
-logic and leaves out of the mix and the reach. ``flow/spares_used.txt``
-stays empty, because the base build and its spare check are those of
-release 1.2. The check takes the expected revision from the parameter
+(``eco/spares_used.txt`` for fix 1.3 at its commit c755ed4, section 12),
+which the check judges as logic and leaves out of the mix and the reach.
+``flow/spares_used.txt`` is empty, because no metal set has used the spares
+of release 2.0. The check takes the expected revision from the parameter
 REVISION of the RTL that it is given.
 
 The metal-only path was first shown on a copy of the final top in release
@@ -517,10 +523,10 @@ release 1.2 byte for byte.
 
 Two parameters change: ``WAKE_LAST`` of the sequencer from 15 to 255, in
 the 10-bit state counter that every timed state shares, and ``REVISION``
-of the status registers from 0x12 to 0x13. The RTL of release 1.2 stays in
-``rtl/`` so that the base rebuilds. The change to the RTL, the model, the
-vector generator and the testbench stands as patches in ``eco/``, which
-the build applies to a copy.
+of the status registers from 0x12 to 0x13. At commit c755ed4 the RTL of
+release 1.2 stays in ``rtl/`` so that the base rebuilds, and the change to
+the RTL, the model, the vector generator and the testbench stands as patches
+in ``eco/``, which the build applies to a copy.
 
 12.2 Cone of the WAKE exit
 --------------------------
@@ -616,10 +622,10 @@ The revision tie drives a constant, which starts no timed path.
 12.5 Build and checks
 ---------------------
 
-``make eco`` runs the fix in order: both levels, the release check of the
-rebuilt base, the patches on a copy, the synthesis of the patched copy, the
-fix script on the base's final database, the netlist and GDS of the fixed
-top, and the patched copy's vectors. ``make eco-checks`` runs every own
+At commit c755ed4, ``make eco`` runs the fix in order: both levels, the
+release check of the rebuilt base, the patches on a copy, the synthesis of
+the patched copy, the fix script on the base's final database, the netlist
+and GDS of the fixed top, and the patched copy's vectors. ``make eco-checks`` runs every own
 check of the top on the fixed top with the patched RTL and testbench, and
 ``make signoff`` runs both after the fix. A check whose log names the base
 where the fixed top is meant fails. The sign-off
