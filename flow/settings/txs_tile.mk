@@ -86,13 +86,6 @@ export CLOCK_SKEW_LIMIT        := 30
 export CLOCK_USEFUL_SKEW       := 30
 export HOLD_MARGIN             := 5
 
-# The tree aims at 50 ps of slew at the registers at SS, which reads about
-# 35 ps at TT against the limit of 60 ps, and is built of BUFx4f to BUFx8.
-# The builder's own aim of 37.5 ps, with leaves of BUFx10 to BUFx24 and a
-# trunk of BUFx12f, drew 9 % more clock power and left less slack.
-export CLOCK_SLEW_AIM          := 50
-export CLOCK_BUFFERS           := BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R
-
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
