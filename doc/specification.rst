@@ -753,8 +753,8 @@ P2   both  Power recovery by slack after the last       0.1 to 0.3   LVT SDFHx1 
            repair: smaller cells and RVT for LVT where  mW a tile,   the window; 7,398 LVT cells on the
            the slack allows, with a setup margin kept   0.5 mW top   layout of P1; the top's repeaters
                                                                      on the sample and symbol wires
-P6   tile  Clock tree built for a slew of 50 ps at SS   0.1 mW       the tree's 1.388 mW, whose leaves the
-           from BUFx4f, BUFx6f and BUFx8, where the                  builder made of BUFx10 to BUFx24
+P6   tile  Clock tree built for a slew of 50 ps at SS   0.1 mW;      the tree's 1.388 mW, whose leaves the
+           from BUFx4f, BUFx6f and BUFx8, where the     not kept     builder made of BUFx10 to BUFx24
            builder aimed at 37.5 ps with BUFx10 to                   under a BUFx12f trunk for 37.5 ps;
            BUFx24 leaves                                             the sign-off limit is 60 ps at TT
 P3   top   The tap engine's ``valid`` bits behind two   1.1 mW       512 flip-flops at 1.63 uW and
@@ -769,6 +769,15 @@ P5   top   The counters, read pipeline and results of   0.3 mW       166 flip-fl
            behind a clock gate that opens in reset, on               0.271 mW sequential in the window
            a start and while the engine runs                         and their share of the tree
 ==== ===== ============================================ ============ ====================================
+
+P6 saved 0.09 mW on release 1.3's tile with P2 (13.185 to 13.093 mW,
+sign-off's power over the window), but on the tile of P1 and P2 it left the
+SS timing model's minimum period at 752.65 ps, against the clock of
+740.7 ps, so the top's sign-off failed ``min_period`` at every tile's clock
+pin by 11.95 ps. The flow's own timing of the same layout found no path
+under +4.3 ps, so the model and the flow disagree on that tree. P6 was taken
+out, and the tile's tree is the builder's own again (730.87 ps, 9.8 ps of
+margin at the top).
 
 P1 moves three carry-save levels from T4 to T3. T4 was the tile's
 critical stage (14.2 ps at placement, partial to total) with four levels
