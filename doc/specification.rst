@@ -738,7 +738,7 @@ P1 and P2 together are to give.
 -------------
 
 Each measure is listed below with its expected saving, worked from the
-breakdown above. P1 to P4 were planned together and P5 and P6 later, each
+breakdown above. P1 to P4 were planned together and P5 to P7 later, each
 before it was built. The figures are estimates until run 20 measures them.
 
 ==== ===== ============================================ ============ ====================================
@@ -757,6 +757,16 @@ P6   tile  Clock tree built for a slew of 50 ps at SS   0.1 mW;      the tree's 
            from BUFx4f, BUFx6f and BUFx8, where the     not kept     builder made of BUFx10 to BUFx24
            builder aimed at 37.5 ps with BUFx10 to                   under a BUFx12f trunk for 37.5 ps;
            BUFx24 leaves                                             the sign-off limit is 60 ps at TT
+P6'  tile  Clock tree built for a slew of 55 ps at SS   0.15 mW      the same tree's 1.228 mW on the
+           from BUFx6f, BUFx8 and BUFx10                             tile of P1 and P2; 0.16 mW saved on
+                                                                     release 1.3's tile with P2, whose
+                                                                     model's minimum period rose by 2.3
+                                                                     ps
+P7   top   P2's 768 sample registers behind eight clock 0.3 mW       the multiplexers of their enables
+           gates, one a dimension, in place of an                    took 0.31 mW in the window; the
+           enable before each flip-flop                              registers load in every cycle of
+                                                                     the stream, so the gates save no
+                                                                     clock power
 P3   top   The tap engine's ``valid`` bits behind two   1.1 mW       512 flip-flops at 1.63 uW and
            clock gates, one for each SRAM, opened by                 0.56 uW of the tree, minus two
            a write's last beat, a BIST start or reset                gates
@@ -778,6 +788,13 @@ pin by 11.95 ps. The flow's own timing of the same layout found no path
 under +4.3 ps, so the model and the flow disagree on that tree. P6 was taken
 out, and the tile's tree is the builder's own again (730.87 ps, 9.8 ps of
 margin at the top).
+
+With P1 to P5 the release candidate of commit e111cd7 put the tile at
+11.985 mW (-10.3%) and the top at 125.58 mW (-9.5%), short of the top's
+target by 0.69 mW (run 20). Two more measures were then planned: P6', the
+tree of P6 at a looser aim with larger leaves, which saves less than P6
+but moves the model's minimum period by a few picoseconds only, and P7 at
+the top.
 
 P1 moves three carry-save levels from T4 to T3. T4 was the tile's
 critical stage (14.2 ps at placement, partial to total) with four levels
