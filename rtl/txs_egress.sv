@@ -56,24 +56,10 @@ module txs_egress (
     end
   end
 
-  // P2 takes a word through one clock gate a dimension, where an enable
-  // before each flip-flop cost a multiplexer that followed the sample bits. A
-  // word that meets the reset edge must not replace the held samples.
-  logic       sample_load;
-  logic [7:0] sample_clk;
-
-  assign sample_load = rst_n & lower_sample_valid;
-
-  for (genvar k = 0; k < 8; k++) begin : g_dimension
-    txs_clock_gate u_clock_gate (
-      .clk         (clk),
-      .enable      (sample_load),
-      .test_enable (scan_en),
-      .gated_clk   (sample_clk[k])
-    );
-
-    always_ff @(posedge sample_clk[k]) begin
-      smp_data[96*k +: 96] <= (k < 4) ? lower_samples[96*k +: 96] : upper_clamped[96*(k-4) +: 96];
+  // A word that meets the reset edge must not replace the held samples
+  always_ff @(posedge clk) begin
+    if (rst_n & lower_sample_valid) begin
+      smp_data <= {upper_clamped, lower_samples};
     end
   end
 
