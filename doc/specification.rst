@@ -762,8 +762,8 @@ P6'  tile  Clock tree built for a slew of 55 ps at SS   0.15 mW      the same tr
                                                                      release 1.3's tile with P2, whose
                                                                      model's minimum period rose by 2.3
                                                                      ps
-P7   top   P2's 768 sample registers behind eight clock 0.3 mW       the multiplexers of their enables
-           gates, one a dimension, in place of an                    took 0.31 mW in the window; the
+P7   top   P2's 768 sample registers behind eight clock 0.3 mW;      the multiplexers of their enables
+           gates, one a dimension, in place of an       not kept     took 0.31 mW in the window; the
            enable before each flip-flop                              registers load in every cycle of
                                                                      the stream, so the gates save no
                                                                      clock power
@@ -794,7 +794,10 @@ With P1 to P5 the release candidate of commit e111cd7 put the tile at
 target by 0.69 mW (run 20). Two more measures were then planned: P6', the
 tree of P6 at a looser aim with larger leaves, which saves less than P6
 but moves the model's minimum period by a few picoseconds only, and P7 at
-the top.
+the top. P6' took the tile to 11.786 mW with a minimum period of 733.74
+ps. P7 was built and not kept: its gates put P2's registers after the mean
+clock arrival from which the output budgets count, and the top's detailed
+route met setup at SS by 0.4 ps on ``smp_data[533]``.
 
 P1 moves three carry-save levels from T4 to T3. T4 was the tile's
 critical stage (14.2 ps at placement, partial to total) with four levels
