@@ -154,7 +154,7 @@ $(RESULTS_DIR)/cts.odb: $(STAMP_DIR)/cts.sha
 
 $(STAMP_DIR)/cts.sha: $(RESULTS_DIR)/place.odb FORCE
 	@$(call stamp,$< $(CORNER_INPUTS) flow/cts.tcl $(CLOCK_TREE_TCL) $(SLVT_REPAIR_TCL), \
-	  $(CORNER_SETTINGS) CLOCK_SKEW_LIMIT CLOCK_USEFUL_SKEW CLOCK_SLEW_AIM CLOCK_BUFFERS HOLD_MARGIN)
+	  $(CORNER_SETTINGS) CLOCK_SKEW_LIMIT CLOCK_USEFUL_SKEW HOLD_MARGIN)
 
 # ----------------------------------------------------------------------------
 # Global route, with repair on its wires

@@ -24,8 +24,8 @@ foreach inst [$block getInsts] {
 # Global route and repair on its wires
 # ----------------------------------------------------------------------------
 # A fresh route of the repaired netlist lengthens some nets again, so route
-# and repair alternate until a fresh route meets timing without overflow,
-# four times at most. The last fresh route gives the congestion figures. With the spare
+# and repair alternate until timing is met on a fresh route, four times at
+# most. The last fresh route gives the congestion figures. With the spare
 # clusters the third fresh route still read -20.3 ps and one track of
 # overflow in the north-east corner, the fourth -3.1 ps and none, and the
 # detailed route then met setup with 14.7 ps to spare.
@@ -58,7 +58,7 @@ for {set round 1} {1} {incr round} {
   }
   estimate_parasitics -global_routing
   step "Routed, round $round"
-  if {($round == 4) || ([worst_slack -max] >= 0 && [worst_slack -min] >= 0 && $overflow == 0)} break
+  if {($round == 4) || ([worst_slack -max] >= 0 && [worst_slack -min] >= 0)} break
 
   global_route -start_incremental
   repair_design

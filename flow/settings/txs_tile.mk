@@ -86,16 +86,6 @@ export CLOCK_SKEW_LIMIT        := 30
 export CLOCK_USEFUL_SKEW       := 30
 export HOLD_MARGIN             := 5
 
-# The tree aims at 55 ps of slew at the registers at SS, which reads about
-# 38 ps at TT against the limit of 60 ps, and is built of BUFx6f to BUFx10.
-# The builder's own aim of 37.5 ps, with leaves of BUFx10 to BUFx24 and a
-# trunk of BUFx12f, drew 12 % more clock power. Trees of BUFx4f to BUFx8
-# drew less still, but they raised the minimum period of the tile's Liberty
-# view above the clock period (743.8 ps), which fails at the top, and the
-# insertion delay by 18 ps, which took the top's port window to 36 ps.
-export CLOCK_SLEW_AIM          := 55
-export CLOCK_BUFFERS           := BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R
-
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
