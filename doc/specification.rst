@@ -823,3 +823,62 @@ Nothing that the function or test needs is removed: scan, BIST, clamps,
 spares and revision ties stay. The workload, the window, the clock period,
 the SRAMs' power and the outlines do not change. Sign-off counts no
 glitches, so no measure rests on glitch power.
+
+13.4 Results
+------------
+
+The release run of commit e111cd7 (run 21) measured the tile at 11.985 mW,
+10.3% below its baseline, and the top at 125.582 mW, 9.5% below, short of
+the top's target of 124.89 mW by 0.69 mW. The tables below compare the
+breakdown of that run with the baseline's, by unit.
+
+=================== ========= ========= =========
+Tile unit (mW)      Baseline  2.0       Change
+=================== ========= ========= =========
+shaper              6.232     4.967     -1.265
+pre-emphasis        5.310     5.333     +0.023
+clock tree          1.388     1.228     -0.160
+precoder            0.213     0.235     +0.022
+input stage         0.153     0.162     +0.009
+scan and spares     0.066     0.057     -0.009
+tap registers       0.004     0.004     0.000
+Total               13.364    11.985    -1.379
+=================== ========= ========= =========
+
+================== ========= ========= =========
+Top unit (mW)      Baseline  2.0       Change
+================== ========= ========= =========
+tiles (8)          106.915   95.881    -11.034
+SRAMs (2)          13.521    13.521    0.000
+P2                 11.743    11.214    -0.529
+P1                 1.516     1.394     -0.122
+clock tree         1.882     1.496     -0.386
+buffers to tiles   1.365     1.359     -0.006
+tap engine         1.309     0.469     -0.840
+BIST               0.273     0.002     -0.271
+others             0.241     0.246     +0.005
+Total              138.764   125.582   -13.182
+================== ========= ========= =========
+
+Each kept measure is given below with its expected and measured saving. The
+measured figures of P3 to P5 are the changes of their units, with the
+clock tree's fall shared among them by the flip-flops that they gate.
+
+==== ========== ========== ===============================================
+No.  Expected   Measured   Basis of the measured figure
+==== ========== ========== ===============================================
+P1   1.65 mW    1.240 mW   tile, run so_p1_tile against the baseline
+P2   0.1 to 0.3 0.139 mW   tile, the release run against so_p1_tile
+     mW a tile
+P2   0.5 mW     0.529 mW   top, P2's unit, whose registers and repeaters
+     top                   the Vt recovery reaches most
+P3   1.1 mW     1.11 mW    tap engine -0.840 mW and 0.27 mW of the tree
+P4   0.13 mW    0.16 mW    P1 -0.122 mW and 0.03 mW of the tree
+P5   0.3 mW     0.36 mW    BIST -0.271 mW and 0.09 mW of the tree
+==== ========== ========== ===============================================
+
+The top's own cells fell from 18.33 to 16.18 mW (11.7%), within the 2.0 mW
+planned, while the tile's saving of 1.379 mW was under the 1.48 mW that
+section 13.2 asked of it. The measures that would have made up the rest
+(P6, P6' and P7) each broke a timing figure of the top, so the miss stands
+open (``top-power-target``).

@@ -43,3 +43,12 @@ run,level,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc_count
 18,txs_top_eco,sign-off,50.2,0.0,10.2,,0,3006.2,22754,release 1.3 run (make signoff --record on a clean clone of 8e6c03b; release c755ed4): SIGNOFF PASS with frozen (0 cells changed; 6 nets rerouted); WAKE 256 cycles; IR VDD 0.623% VDD_SW 0.892% VSS 0.813%; flat setup +16.1 ps SS hold +9.3 ps FF
 19,txs_tile,sign-off,12.6,0.0,9.5,,0,2795.6,17899,baseline of release 1.3 at full rate (whole sign-off of the 1.3 tile with the locked bench and the window 2250-3250 ns; record fails on 1.3's figures): power 13.364 mW; IR VDD 0.383% VSS 0.400%
 19,txs_top,power and ir,,,,,,3006.2,22754,baseline of release 1.3 at full rate (fixed top of 1.3; --only power,ir with the window): power 138.764 mW with tiles at 13.364 mW; IR VDD 1.258% VDD_SW 1.192% VSS 1.203%
+20,txs_tile,sign-off,13.1,0.0,11.0,,0,2629.1,17315,measure P1 alone (TERM_LEVELS 5; so_p1_tile): power 12.124 mW; IR 0.402%; record fails on 1.3's figures
+20,txs_tile,sign-off,1.6,0.0,9.5,,0,2615.1,17450,P1 P2 and P6 (tree at 50 ps BUFx4f-BUFx8; so_all_tile): power 11.761 mW; SS model minimum period 752.65 ps
+20,txs_top,sign-off,24.8,0.0,12.2,,0,3000.7,,P3-P5 on the tile of P1 P2 P6 (so_all_top; drc mutants coverage not run): power 123.703 mW; FAIL min_period -11.95 ps at every tile clock pin
+20,txs_top,sign-off,32.7,0.0,10.9,,0,2943.1,,P3-P5 on the tile of P1 (so_p345_top): power 126.710 mW; IR VDD 1.180% VDD_SW 1.082% VSS 1.009%
+20,txs_top,detailed route,0.4,0.0,8.8,0,0,,,P7 on the tile of P1 P2 P6' (flow timing): P2 outputs at +0.4 ps; not kept
+20,txs_tile,sign-off,10.4,0.0,10.4,,0,2606.9,17343,release run of 759da33 (P1 P2 P6'): SIGNOFF PASS; power 11.786 mW; IR 0.345%
+20,txs_top,sign-off,28.2,0.0,8.3,,0,2997.8,22419,release run of 759da33: SIGNOFF PASS; power 124.242 mW; flat timing FAIL setup -31.6 ps SS hold -8.2 ps FF; spare-slack FAIL (a cluster serves no register); not released
+21,txs_tile,sign-off,11.5,0.0,10.6,,0,2620.1,17341,release 2.0 run (make signoff --record on a clean clone of e111cd7; release 0412c45): SIGNOFF PASS; power 11.985 mW (-10.3%); IR VDD 0.400% VSS 0.390%; placed utilization 68.4% (pending)
+21,txs_top,sign-off,21.5,0.0,9.7,,0,3016.2,22926,release 2.0 run (make signoff --record on a clean clone of e111cd7; release 0412c45): SIGNOFF PASS; power 125.582 mW (-9.5%; target -10% missed); IR VDD 1.115% VDD_SW 1.069% VSS 1.131%; flat setup +17.4 ps SS hold +9.7 ps FF

@@ -1,0 +1,139 @@
+.. ==========================================================================
+.. 21_release_2_0.rst
+.. Release run of release 2.0
+.. ==========================================================================
+
+============================
+Run 21: Release 2.0
+============================
+
+Release 2.0 is commit 0412c45, which adds the records of the release run of
+commit e111cd7: ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8
+RELEASE_RECORD=1`` on a clean clone with an empty ``build/``, 47 minutes.
+Both levels were built from RTL, sign-off gave SIGNOFF PASS for ``txs_tile``
+and ``txs_top``, and every own check passed (runs/21_signoff_excerpt.txt).
+The rebuild in the clean clone equalled the development build byte for byte
+in the synthesized netlists, final DEFs and GDS of both levels. The layout
+pictures ``doc/images/txs_top_final_2_0.png`` and
+``doc/images/txs_tile_final_2_0.png`` are that run's ``final.png``.
+
+21.1 Power and drop
+===================
+
+The table below gives every power figure of sign-off over the window,
+against the baseline of run 19.
+
+================== ========= ========= ========= =========
+Figure (mW)        Tile 1.3  Tile 2.0  Top 1.3   Top 2.0
+================== ========= ========= ========= =========
+power              13.364    11.985    138.764   125.582
+internal           7.849     6.866     16.869    15.152
+switching          5.506     5.113     8.705     8.280
+leakage            0.009     0.006     0.275     0.269
+clock              1.388     1.228     1.882     1.496
+sequential         5.281     4.126     4.242     3.027
+combinational      6.696     6.632     12.204    11.658
+macro              0.000     0.000     120.436   109.401
+================== ========= ========= ========= =========
+
+The tile meets its target (at most 12.03 mW) with 10.3% less power. The top
+falls 9.5% and misses its target of 124.89 mW by 0.69 mW; the breakdown by
+unit and the measured saving of each measure are in design specification
+section 13.4, and the measures tried for the rest are in run 20.
+
+The drop of every rail is given below.
+
+======== ======== ================ ================
+Level    Rail     1.3 (run 19)     2.0
+======== ======== ================ ================
+txs_tile VDD      0.383%           0.400%
+txs_tile VSS      0.400%           0.390%
+txs_top  VDD      1.258%           1.115%
+txs_top  VDD_SW   1.192%           1.069%
+txs_top  VSS      1.203%           1.131%
+======== ======== ================ ================
+
+Every rail is within its limit (0.8% tile, 1.6% top), and the worst sum,
+0.400% and 1.131%, is 1.53% against the module's 2.4%. The SRAM figures
+rest on the typical-only model, so the top's power and drop are estimates.
+
+21.2 Margins
+============
+
+The worst slack of each mode and corner is given below, against release
+1.3's sign-off, in ps.
+
+======== =========== ====== ======== ======== ======= ======= ======= =======
+Level    Mode        Corner Setup    Setup    Change  Hold    Hold    Change
+                            1.3      2.0              1.3     2.0
+======== =========== ====== ======== ======== ======= ======= ======= =======
+txs_tile func        SS     12.6     11.5     -1.2    27.8    31.2    +3.4   
+txs_tile func        TT     89.3     88.0     -1.3    16.3    18.5    +2.2   
+txs_tile func        FF     128.3    124.4    -3.9    9.5     10.6    +1.0   
+txs_tile shift       SS     6521.9   6520.8   -1.2    27.8    31.2    +3.4   
+txs_tile shift       TT     6598.6   6597.3   -1.3    16.3    18.5    +2.2   
+txs_tile shift       FF     6638.0   6633.7   -4.3    9.5     10.6    +1.0   
+txs_top  func        SS     50.2     21.5     -28.7   28.2    26.2    -2.0   
+txs_top  func        TT     180.5    157.2    -23.3   17.0    14.4    -2.6   
+txs_top  func        FF     236.4    213.6    -22.7   10.2    9.7     -0.5   
+txs_top  func_sw_off SS     50.2     26.8     -23.4   28.2    26.2    -2.0   
+txs_top  func_sw_off TT     180.5    157.2    -23.3   17.0    14.4    -2.6   
+txs_top  func_sw_off FF     236.4    213.6    -22.7   10.2    9.7     -0.5   
+txs_top  shift       SS     433.3    427.7    -5.6    28.2    26.2    -2.0   
+txs_top  shift       TT     520.6    535.1    +14.5   17.0    14.4    -2.6   
+txs_top  shift       FF     564.2    586.9    +22.7   10.2    9.7     -0.5   
+======== =========== ====== ======== ======== ======= ======= ======= =======
+
+The tile keeps its margins within 5 ps. The top loses 23 to 29 ps of setup
+in the functional modes. Its worst path at SS is now ``u_tile3/smp_valid``
+into P2's enable (``smp_data[622]``, +21.5 ps), where release 1.3's was a
+tap-bus register into a tile (+50.2 ps). The Vt recovery of P2 moves every
+LVT cell with more than 12 ps of setup slack to RVT and so gives slack to
+power by design: on release 1.3's tile it alone took the top's setup from
++54.1 to +22.4 ps (run 20). The tile's SS model states a minimum period of
+730.87 ps, so the top keeps 9.8 ps at every tile's clock pin.
+
+The tile's port registers lie within 10.2 ps of the mean arrival, where
+release 1.2 and 1.3 had 26.5 ps: the leaf buffer of the tap gates of release
+1.2 is still there, and the new tree of the tile with fewer flip-flops put
+the shadow registers nearer the mean. The top's global route met timing on its
+second fresh route (+2.1 ps), before the Vt recovery; with release 1.2's
+spare clusters it had needed a fourth, and with the tile of P6' it needed
+a fourth again and ended on one track of overflow (run 20).
+
+21.3 Own checks
+===============
+
+Every own check of ``make signoff`` passed. The figures are given below.
+
+====================== =================================================
+Check                  Result
+====================== =================================================
+clamps                 400 nets from VDD_SW, each into one clamp alone
+SLVT share             tile 0.14%, top 0.98% (224 cells), module 0.26%
+off-on cycle           bit-exact after the resume, 946 sample words
+reset, four states     control outputs known after reset
+BIST                   fault-free and stuck-bit runs as the model predicts
+scan flush             tile chains 491, 492, 492, 492; top chains 1,964,
+                       1,968 (x3), 1,964, 1,968 (x3), 960 (x3) and 411
+flat timing            setup +17.4 ps at SS, hold +9.7 ps at FF
+equivalence            both levels equivalent to their RTL
+spare check            both levels pass
+spare slack            tile 9 clusters, worst setup 11.5 ps; top 19
+                       clusters, worst setup 21.1 ps; every tile cluster
+                       and 16 of the top's under the spare's cost
+floorplan              tile placed at 68.4%, pending as tile-utilization
+====================== =================================================
+
+The spare slack report answers DR-27: a fix through a spare at the reach
+(40 ps in the tile, 90 ps at the top) would have to be timed on the layout
+at every cluster but three of the top's, as at release 1.3.
+
+21.4 Not run or open
+====================
+
+The top's power target is missed (``top-power-target`` in
+``signoff/pending``) and the tile's utilization is below its 72%
+(``tile-utilization``). DRC samples windows; the further draws are listed
+in section 21.5. ASAP7 has no LVS deck, so metal and vias are traced to the
+cells' pins and no device is extracted.
