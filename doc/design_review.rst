@@ -346,7 +346,7 @@ DR-41 high     The locked bench, SRAM model and   One commit copies the locked f
                lock too.
 DR-42 medium   With the window, the split of 1.4% The split is revised in the locked    sign-off ir at both levels
                (tile) and 1.0% (top) turns the    limits: tile 0.8%, top 1.6% per rail, with the window, baseline
-               compliant module into a top-level  still 2.4% at full-rate power (3% at  run 19 and release run 20
+               compliant module into a top-level  still 2.4% at full-rate power (3% at  run 19 and release run 21
                miss: the top's VDD_SW comes to    1.25 times); design specification
                more than 1.0% at full rate, while section 9 and integration section 4
                the tile uses about 0.4% of its    give it.
@@ -395,7 +395,7 @@ DR-45 high     With TERM_LEVELS 5 the tile places The 72% is the statement of wo
                list holds that row and the check
                reads none.
 DR-46 medium   Section 13.2 sizes the top's own   Section 13.3 gives P4 at 0.13 mW (the sign-off power of the top
-               measures for 2.2 mW, but the table 64 flip-flops and their share of the  in run 20, ``make
+               measures for 2.2 mW, but the table 64 flip-flops and their share of the  in run 21, ``make
                of section 13.3 adds to 1.8 mW (P2 tree), and section 13.2 adds the      power-breakdown``
                0.5, P3 1.1 and P4 0.2). P4 cannot measures as listed and gives the tile
                give 0.2 mW. Of P1's 0.65 mW       saving that follows. A further
@@ -412,7 +412,7 @@ DR-46 medium   Section 13.2 sizes the top's own   Section 13.3 gives P4 at 0.13 
                tile must save 1.52 mW, not 1.46
                mW.
 DR-47 medium   P2 is estimated on release 1.3's   P2 is estimated and measured on the   P2 alone on the layout of
-               layout (6,781 LVT cells, 732 LVT   layout of P1, with the premium that   P1 in run 20
+               layout (6,781 LVT cells, 732 LVT   layout of P1, with the premium that   P1 in run 21
                flip-flops at about 15% more power the window's instance table gives,
                than RVT). In the window an LVT    and section 13.3 gives the tile's
                SDFHx1 of ``partial`` takes 2.68   figure as the saving beyond P1.
@@ -426,7 +426,7 @@ DR-47 medium   P2 is estimated on release 1.3's   P2 is estimated and measured o
                the tile thus rests on cells that
                P1 changes.
 DR-48 medium   P1 removes 492 scan flip-flops.    Section 13 lists the shorter chains   ``make netlist-scan`` in
-               The tile chains of the trial       as a change of the integration notes. run 20 and integration
+               The tile chains of the trial       as a change of the integration notes. run 21 and integration
                layout hold 491, 492, 492 and 492  Integration section 9, section 10 and section 9
                flip-flops (614 and 615 at release the verification report take the
                1.3), so top chains 0 to 7 hold    lengths that ``netlist-scan`` traces
@@ -464,7 +464,7 @@ DR-50 low      Section 3 still gives T3 the first Section 3 gives T3 five carry-
                level stays in T4.
 DR-51 low      On the trial layout, with          None in the layout, since T3 needs    ``make spare-slack`` on
                sign-off's parasitics, ``make      that slack for P1. The record of      the release 2.0 layout,
-               spare-slack`` finds 338 of 1,967   release 2.0 gives the registers under run 20
+               spare-slack`` finds 338 of 1,967   release 2.0 gives the registers under run 21
                registers under the spare's 40 ps  40 ps by group, and section 11.3
                at SS, against 373 of 2,459 at     notes that a fix on the active shaper
                release 1.3. The active shaper     taps must be timed on the layout.

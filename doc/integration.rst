@@ -991,12 +991,39 @@ power              average over the whole workload   average over the window of 
                    run                               specification section 9, at full rate
 drop limit, each   top 1.0%, tile 1.4%, over the     top 1.6%, tile 0.8%, at full-rate power
 rail               whole workload run
-tile scan chains   614 and 615 flip-flops            shorter, since measure P1 removes 492
-                                                     scan flip-flops from each tile
-top chains 0 to 7  2,456 and 2,460 flip-flops        shorter, through the tiles' chains
+tile scan chains   614 and 615 flip-flops            491 (chain 0, which now inverts) and
+                                                     492 flip-flops
+top chains 0 to 7  2,456 and 2,460 flip-flops        1,964 (chains 0 and 4) and 1,968; none
+                                                     inverts
 netlists           tile of release 1.2, fixed top    new at both levels
 Liberty views      tile of release 1.2, top of 1.3   new at both levels
 ================== ================================= =======================================
+
+The chain lengths are those that ``make netlist-scan`` traced and flushed
+on the final netlists of the release 2.0 run (run 21). Chains 8 to 11 are
+unchanged.
+
+The power of the workload over the window, from the sign-off of the same
+run at TT in mode func, is given below by rail. Each tile counts with the
+11.985 mW of its own sign-off, and each SRAM with its Liberty power plus
+the 3.0 mW of ``power.macro_mw``, so the SRAM figures and the total are
+estimates.
+
+===================================== =========== ========
+Part                                  Power (mW)  Rail
+===================================== =========== ========
+tiles 0 to 3 (4 x 11.985)             47.94       VDD
+tiles 4 to 7 (4 x 11.985)             47.94       VDD_SW
+SRAMs A and B, estimate               13.52       VDD
+cells of the top                      16.18       VDD
+total                                 125.58
+===================================== =========== ========
+
+Per rail this is 77.64 mW on VDD and 47.94 mW on VDD_SW, about 111 mA and
+68 mA at 0.70 V. The static drop at that power is 1.115% on VDD, 1.069% on
+VDD_SW and 1.131% on VSS at the top (limit 1.6%), and 0.400% on VDD and
+0.390% on VSS in the tile (limit 0.8%), so the worst rail of the module
+drops 1.53% against 2.4%.
 
 Every view of both levels must be replaced. The abstracts must keep the
 outline, the pins and their order along each edge of release 1.3, while the

@@ -10,16 +10,116 @@ a top (`txs_top`) with two 256 x 128 tap SRAMs, memory BIST, in-band
 configuration packets, and a switched supply VDD_SW for tiles 4 to 7 with
 clamps and a rail-off handshake.
 
-![Routed top of release 1.2: SRAMs in the west margin, tiles 0 to 3 (south) and 4 to 7 (north, VDD_SW), clamps above the north row, P1 in the west and P2 in the east](doc/images/txs_top_final_1_2.png)
+![Routed top of release 2.0: SRAMs in the west margin, tiles 0 to 3 (south) and 4 to 7 (north, VDD_SW), clamps above the north row, P1 in the west and P2 in the east](doc/images/txs_top_final_2_0.png)
 
-The picture was made by `make top-final-picture` in the release 1.2 run.
-Release 1.3 differs from it in six signal nets, which the picture of fix
-1.3 below shows.
-The power grid is hidden, the signal wires are grey, and the SRAMs, tiles,
-clamps, P1 and P2 are coloured as the legend gives. The routed tile is in
-[doc/images/txs_tile_final_1_2.png](doc/images/txs_tile_final_1_2.png).
+`make top-final-picture` made the picture in the release 2.0 run. The power
+grid is hidden, the signal wires are grey, and the SRAMs, tiles, clamps, P1
+and P2 are coloured as the legend gives. The routed tile is in
+[doc/images/txs_tile_final_2_0.png](doc/images/txs_tile_final_2_0.png)
+(`make tile`).
 
-## Release 1.3
+## Release 2.0
+
+Release 2.0 is an all-layer revision of both levels, built from RTL, with
+the function of release 1.3 and less power at full rate (design
+specification section 13, runs 19 to 21). The interface, port timing,
+latency, clocks, modes, outlines, pins and pin order are release 1.3's, so
+the views drop into the parent floorplan in place of 1.3's; ID[7:0] reads
+0x20. What changed against release 1.3:
+
+- Fix 1.3 is folded into `rtl/`, the model, the vector generator and the
+  testbench (WAKE of 256 `mgmt_clk` cycles). The testbench of 1.3 is locked,
+  eco/ and the fix's configuration are retired, and
+  `signoff/txs_top_eco.limits.toml` stays for the next metal fix.
+- Sign-off counts power, and the drop of every rail, over a window of the
+  workload run (2,250 to 3,250 ns) inside its full-rate stream of random
+  symbols, the same at both levels (design specification section 9). Up to
+  release 1.3 it averaged over the whole run, whose start-up diluted the
+  figures. The drop limit is split 0.8% to the tile and 1.6% to the top.
+- Power measures, each planned with its expected saving before it was built
+  (section 13.3): the shaper's carry-save cut narrowed from six rows to two
+  (492 fewer flip-flops in each tile), power recovery by slack at both
+  levels, the tile's clock tree built for 55 ps of slew from BUFx6f to
+  BUFx10, and clock gates on the top's registers that hold in the stream
+  (the tap engine's valid bits, P1's set select, the BIST engines). Two
+  measures were built and not kept, with their figures (run 20).
+- The tile's outline is set by the flow instead of sized from the netlist,
+  so it stays release 1.3's; with fewer cells the placed tile stands at 69%
+  against the 72% it was sized for, which stays open.
+- New checks: the slack of the registers that each spare cluster serves
+  (`make spare-slack`, design review DR-27), the power breakdown by unit and
+  kind (`make power-breakdown`), the DRC window tally (`make drc-draws`), a
+  proof that the new shaper cut computes the old one's sums
+  (`make proofs-shaper-cut`), the baseline of release 1.3 rebuilt from its
+  commit (`make baseline-1-3`) and the hand-off comparison with 1.3's views.
+
+How it is built: `make signoff` builds both levels from RTL, runs the whole
+sign-off of `txs_tile` and `txs_top` and every own check, and
+`make release-check` compares a rebuild with `runs/release_2_0.sha256`.
+A clean clone of commit e111cd7, with an empty `build/`, ran
+`make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8 RELEASE_RECORD=1` in 47
+minutes: SIGNOFF PASS for `txs_tile` and `txs_top`, and every own check
+passing. Release 2.0 is commit 0412c45, which adds only the
+`runs/signoff.csv` and `runs/release_2_0.sha256` that this run wrote
+(run 21). The clean rebuild equalled the development build byte for byte.
+CI (`make ci`) passed with an empty HOME on a clean clone of commit 759da33
+in 17 minutes; that commit's code had the tile's tree of P6' and two flow
+changes that were then taken out again. The commits after 0412c45 change
+documents and records only.
+
+**Release 2.0 is signed off at both levels but misses one target of its
+own: the top's power at full rate is 9.5% below release 1.3's, against at
+least 10% (`top-power-target` in `signoff/pending`).**
+
+The table gives each target against the release 2.0 run (run 21) and
+release 1.3 measured the same way (run 19, the baseline at full rate), or
+1.3's own release run where the row says so. The last column names the
+check.
+
+| Target | Specification | Release 2.0 | Release 1.3 | Check |
+|---|---|---|---|---|
+| Power at full rate, tile | at least 10% below 1.3 (12.03 mW) | 11.985 mW (-10.3%) | 13.364 mW | sign-off `power`, window 2,250 to 3,250 ns |
+| Power at full rate, top (estimate) | at least 10% below 1.3 (124.89 mW) | 125.582 mW (-9.5%), **missed** | 138.764 mW | sign-off `power` |
+| Static IR drop, tile | at most 0.8% per rail | VDD 0.400%, VSS 0.390% | 0.383%, 0.400% | sign-off `ir` |
+| Static IR drop, top (estimate) | at most 1.6% per rail | VDD 1.115%, VDD_SW 1.069%, VSS 1.131% | 1.258%, 1.192%, 1.203% | sign-off `ir` |
+| Bench runs on RTL and netlists | all pass | 12 of 12 on RTL and both netlists | the same | sign-off `bench`, `gatesim` |
+| Throughput, latency, WAKE | 16.2 GBd, at most 12 cycles, 256 cycles | 16.2009 GBd, 10 cycles in every dimension, 256 | the same | bench, goals |
+| Tile setup / hold, routed | no negative slack at SS and FF | +11.5 ps at SS / +10.6 ps at FF | +12.6 / +9.5 ps (1.3 run) | sign-off |
+| Top setup / hold, routed | no negative slack, every mode | +21.5 ps at SS / +9.7 ps at FF | +50.2 / +10.2 ps (1.3 run) | sign-off |
+| Flat timing across the hierarchy | no negative slack | setup +17.4 ps at SS, hold +9.7 ps at FF | +16.1 / +9.3 ps | `make netlist-timing` |
+| Tile minimum period at the top | at most 740.7 ps | 730.87 ps | 725.37 ps | sign-off `slack` (min_period) |
+| Clock-pin slew at TT; port registers from the mean | at most 60 ps; at most 37 ps | tile 26.4 ps, top 36.0 ps; tile 10.2 ps, top 26.1 ps | 32.0, 35.7 ps; 26.5, 14.7 ps | sign-off `clocks` |
+| Router violations, DRC, LVS | none | none (DRC draws in run 21) | none | sign-off |
+| Die area | tile at most 3,950 um2, top at most 64,300 um2 | 3,944 and 64,283 um2, outlines, pins and pin order of 1.3 | the same | sign-off `goals`, `make handoff-compare` |
+| Tile utilization, placed | 72% within a point | 68.4%, **open** (`tile-utilization`) | 72.5% | `make top-check` |
+| SLVT share | at most 25% | tile 0.14%, top 0.98%, module 0.26% | 0.14%, 1.02%, 0.26% | `make netlist-slvt` |
+| Clamps, off-on, reset, BIST, scan | as before | all pass; 400 clamps; tile chains 491 and 492 | all pass | netlist checks |
+| Spare reach, slack by cluster | 20 um tile, 40 um top | all registers within reach; worst served-register setup 11.5 ps (tile), 21.1 ps (top) | 14.3, 31.8 um; 13.0, 50.3 ps | `make spare-check spare-slack` |
+| Revision code | 0x20 | reads 0x54585320 | 0x13 | bench, spare check |
+| Equivalence, final netlists | equal to RTL | both EQUIVALENT; shaper cut proved equal to 1.3's in 12 lanes | both | `make equiv`, `make proofs-shaper-cut` |
+| Coverage | at least 90% | tile 100 / 100%, top 100 / 100% | the same | sign-off |
+| Mutants | 26 of 30 and 14 of 20 | tile 30 and 18, top 27 and 17 | tile 30 and 18, top 27 and 17 | sign-off |
+| Rebuild equals the release | byte-equal | the clean rebuild equalled the development build | 8 of 8 | `make release-check` |
+
+The SRAM model is typical only, so the SRAM power, the top's power and drop
+and the paths through the SRAMs are estimates.
+
+## Older releases
+
+Every release is built from its own commit with `make signoff`; the
+records of 1.0, 1.2 and 1.3 stay in `runs/` as they were written.
+
+| Release | Commit | What it is | How it is built |
+|---|---|---|---|
+| 2.0 | 0412c45 | all-layer revision for power at full rate | `make signoff`, `make release-check` |
+| 1.3 | c755ed4 | metal-only fix of 1.2: WAKE of 256 cycles, ID 0x13 | checkout and `make signoff` (`make eco`); here `make release-1-3` rebuilds it and `make baseline-1-3` measures it at full rate |
+| 1.2 | 4426130 | all-layer revision with spare cells and revision ties | checkout and `make signoff` |
+| 1.1 | 66b827c | CLEAR command as a functional ECO of 1.0 | checkout and `make signoff` |
+| 1.0 | ca6b495 | first release | checkout and `make signoff` |
+
+The sections below are kept as they were written for those releases.
+
+### Release 1.3
 
 Release 1.3 is commit c755ed4, the first metal-only fix of release 1.2, on
 the top alone (design specification section 12, run 18). The power
@@ -120,7 +220,7 @@ of VDD and VSS fall though no cell changed. The power, the drop and the
 paths through the SRAMs rest on the typical-only SRAM model and are
 estimates.
 
-## Release 1.2
+### Release 1.2
 
 Release 1.2 is commit 4426130, an all-layer revision of both levels built
 from RTL and ready for metal-only fixes (design specification section 11,
@@ -208,7 +308,7 @@ the last column names the check that measured each.
 | Mutants | 26 of 30 and 14 of 20 | tile 30 and 18 (main bench alone 29 and 17, `--release`), top 27 and 17; `--seed 2` tile 30 and 19 (main bench alone 30 and 15), top 28 and 19 | tile 29 and 17 (main bench alone), top 27 and 17; `--seed 2` as 1.2 | sign-off |
 | Rebuild equals the release | byte-equal | 8 of 8 files equal on a rebuild (clean clone of 4426130, `make tile top release-check`); seen to fail on a changed hash | | `make release-check` |
 
-## Release 1.1
+### Release 1.1
 
 Release 1.1 is commit 66b827c. It added the packet CLEAR (opcode 7), which
 sets the drop count, the reason of the last drop and STATUS.drop_error to
@@ -224,7 +324,7 @@ ID reads 0x54585301, as release 1.0's does. The pictures of its ECO cells,
 [doc/images/txs_top_eco_die.png](doc/images/txs_top_eco_die.png), were made
 by `make top-eco-picture` of that commit.
 
-## Release 1.0
+### Release 1.0
 
 Release 1.0 is commit ca6b495, and its documents are read from that
 commit. It is built by a checkout of ca6b495 and `make signoff`, and
@@ -277,109 +377,95 @@ power, the drop and the paths through the SRAMs are estimates.
 
 ## Closed and open
 
-The figures of this section are those of the release 1.3 run (commit
-8e6c03b, release c755ed4) unless another run is named.
+The figures of this section are those of the release 2.0 run (run 21,
+commit e111cd7, release 0412c45) unless another run is named.
 
-Closed: the specification with the spare-cell plan, the revision code and
-fix 1.3, the interface with the full packet format, the CLEAR command and
-WAKE per release, the integration notes and the design review with the
-findings of each plan (doc/); the reference model with its tests; the RTL of
-both levels; the self-checking testbench with the CLEAR, reset and WAKE
-cases; the constraints of every mode; the UPF; the flow of both levels from
-RTL to GDS with scan chains, spare clusters, revision ties, clock trees and
-the power grid with its bumps; fix 1.3 as patches and a script on the
-rebuilt 1.2 top, with its own sign-off configuration and `[frozen]` table;
-the whole sign-off of the tile and the fixed top at release bars; the
-netlist checks (clamps, four-state off-on and reset simulation, memory BIST
-with stuck bits, scan shift, SLVT share, flat timing, equivalence) on the
-fixed top; the spare check; the change list and XOR of the fix; the release
-records of 1.2 and 1.3 and their checks; the hand-off views and their
-comparison with 1.2's. `signoff/pending` lists no open item.
+Closed: the specification with the power plan of release 2.0 (window,
+drop split, baseline, breakdown, measures with expected and measured
+savings), the interface and integration notes, the design review with the
+findings of each plan and their covers (DR-01 to DR-52); the reference model
+with its tests; the RTL of both levels with fix 1.3 folded in; the locked
+testbench of release 1.3; the constraints of every mode; the UPF; the flow
+of both levels from RTL to GDS with scan chains, spare clusters, revision
+ties, clock trees, power recovery and the power grid with its bumps; the
+whole sign-off of both levels; the netlist checks (clamps, four-state
+off-on and reset simulation, memory BIST with stuck bits, scan flush, SLVT
+share, flat timing, equivalence), the spare check and the slack of the
+registers each spare cluster serves (DR-27); the baseline of release 1.3
+rebuilt from its commit and measured at full rate (run 19); the release
+record of 2.0 and its check, seen to fail on a changed hash and passed by
+a separate rebuild (8 of 8).
 
 Open, or with little margin:
 
-- The bench's 12 runs take 41 s on the RTL with the longer WAKE, over the
-  40 s that sign-off asks for (it notes it and passes), where release 1.2's
-  took 17 s. `reset_sweep` keeps 52 of its 104 placements of 1.2 to stay
-  inside its 200 us watchdog (test plan section 6).
-- The paths through the used spare are timed by the fix script with every
-  corner in one session (setup +5468.1 ps at SS, hold +113.5 ps at FF);
-  sign-off times the fixed top one corner at a time and finds its worst
-  paths elsewhere, equal to 1.2's.
-- The power and the drop of VDD and VSS of the fixed top fall (103.20 mW,
-  VDD 0.623%) only because the workload run lasts longer with the longer
-  WAKE; the drop of VDD_SW, 0.892% against the top's 1.0%, is unchanged.
-  A second VDD_SW bump on tiles 4 and 7 would lower it at the cost of a VSS
-  bump (runs/13).
-- Input B of the WAKE decode `_14590_` stuck at 1 is redundant in the fixed
-  top and cannot be tested (design review DR-39).
-- No check reports the slack of the registers that each spare cluster
-  serves (design review DR-27). A spare gate at the reach adds about 90 ps
-  at SS at the top and 40 ps in the tile (design specification section
-  11.3). A fix that uses a spare flip-flop leaves it off the scan chains.
-- Tile setup at SS is +12.6 ps, 2.9 ps below release 1.1's (run 17). Top
-  hold at FF is +10.2 ps and flat hold +9.3 ps (`sym_data[12]` into P1).
-- The top has 231 SLVT cells (1.02%) from its setup repair at global route,
-  where 1.1 had none; the limit is 25%.
-- The global route of the top alternates route and repair four times; with
-  the spares the third fresh route still read -20.3 ps and one track of
-  overflow in the north-east corner (run 17).
-- CI rebuilds both levels and runs the fix on every landing but does not
-  compare hashes with the release records, because a replaced machine may
-  give other bytes for the same layout; `make signoff` does.
-- Top mutants catch 27 of 30 at the default draw, as at 1.2. The survivors
-  are answered by proofs (`make proofs`, not in CI) or by reasons in
-  doc/test_plan.rst section 5. `~reload_busy` in `engine_open` has only an
-  argument, no proof.
-- Sign-off's DRC samples windows of each die: two draws on the fixed top
-  (both windows with the fix's wires in each, some 190 of 648 windows in
-  all) and two on the 1.2 layouts. ASAP7 has no LVS deck (metal and vias are traced to the
-  cells' pins), and the top traces the tiles only to their pins.
-- The layout tool's UPF reader takes 22 of the 26 commands of the UPF; it
-  refuses the four output isolation rules with `-instance`. No tool applies
-  the UPF to the netlist, so the clamp check and the four-state off-on
-  simulation stand in for it.
-- The kit gives one extraction model, so one SPEF per level serves all
-  corners. The SRAM model is typical only, so the power, the drop and the
-  paths through the SRAMs are estimates.
+- The top's power at full rate is 125.582 mW, 9.5% below release 1.3's
+  138.764 mW, against the target of 10% (`top-power-target`). The tile met
+  its own (-10.3%), and the top's own cells fell 11.7%, but the tile's
+  saving was under the 1.48 mW that the top needed from it. The three
+  further measures each met the top's target and broke a timing figure of
+  the top (run 20): P6, the tile's minimum period at the top (-11.95 ps);
+  P6', flat timing of P2's ports (-31.6 ps); P7, P2's output setup (+0.4 ps
+  in the flow). A release with P6' passed sign-off at both levels with the
+  top at 124.242 mW (-10.5%) but failed those two own checks.
+- The placed tile stands at 68.4% against the 72% for which its outline was
+  sized (`tile-utilization`): the outline is release 1.3's, which the
+  parent floorplan holds, and 492 fewer flip-flops leave the core emptier.
+- The top loses 23 to 29 ps of setup against release 1.3 in the functional
+  modes (+21.5 ps at SS), which the Vt recovery gives to power by design;
+  the tile's minimum period leaves 9.8 ps at the top.
+- Sign-off's DRC samples windows: the draws and the windows not yet in a
+  passing draw are listed in run 21. ASAP7 has no LVS deck (metal and vias
+  are traced to the cells' pins), and the top traces the tiles to their
+  pins only.
+- Mutant survivors keep their earlier answers (proofs in `make proofs`,
+  not in CI, or the reasons in doc/test_plan.rst section 5); `~reload_busy`
+  in `engine_open` has only an argument.
+- A fix through a spare at the reach would have to be timed on the layout:
+  every tile cluster and 16 of the top's 19 serve registers with less setup
+  slack than the spare's cost (`make spare-slack`).
+- The layout tool's UPF reader takes 22 of the 26 commands of the UPF; no
+  tool applies the UPF, so the clamp check and the four-state off-on
+  simulation stand in for it. The kit gives one extraction model, so one
+  SPEF per level serves all corners. The SRAM model is typical only, so
+  power, drop and the paths through the SRAMs are estimates.
+- CI rebuilds both levels on every landing but does not compare hashes
+  with the release record, since a replaced machine may give other bytes;
+  `make signoff` does.
 
 ## Hand-off views
 
-`make handoff` writes, from the final databases of release 1.3 (the tile
-and the fixed top, which keeps the name `txs_top`), one folder per level
-under `build/handoff/`: database and DEF, merged GDS, abstract
-LEF (the top's with its supply pins on the M9 straps under the bumps),
-Liberty at SS, TT and FF (each written in a session of its own), the netlist
-with and without supply connections, SPEF, stand-alone SDC for each mode and
-corner, the UPF with the reader's record, and a manifest with the commit and
-run. Each view is read back by the tool that takes it, and the timer,
-given the written netlist, SPEF and SDC, repeats sign-off's worst setup and
-hold within 1 ps (runs/11). `make handoff-compare-1-2` writes the abstract
-and models of the rebuilt 1.2 base in the same tree and holds the fixed
-top's outline, pins and pin order equal to them (integration section 15).
+`make handoff` writes, from the final databases of both levels, one folder
+per level under `build/handoff/`: database and DEF, merged GDS, abstract LEF
+(the top's with its supply pins on the M9 straps under the bumps), Liberty
+at SS, TT and FF (each written in a session of its own), the netlist with and
+without supply connections, SPEF, stand-alone SDC for each mode and corner,
+the UPF with the reader's record, and a manifest with the commit and run.
+Each view is read back, and the timer, given the written netlist, SPEF and
+SDC, repeats sign-off's worst setup and hold within 1 ps (runs/11).
+`make handoff-compare` rebuilds release 1.3 from commit c755ed4, writes its
+views there, and holds this build's outline, pins and pin order equal to
+them, listing the Liberty changes (integration section 16).
 doc/integration.rst tells the chip team which view serves what.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests and vector check of the release and of fix 1.3, bench, coverage and mutants through sign-off for both levels and the fixed top, both levels from RTL to GDS, slack of the routed levels, early sign-off checks, equivalence of the final netlists, the spare check, and fix 1.3 with the equivalence of the fixed top |
+| `make ci` | the test command: model tests and vector check, bench, coverage and mutants through sign-off for both levels, both levels from RTL to GDS, slack of the routed levels, early sign-off checks, equivalence of the final netlists and the spare check |
 | `make tile top` | both levels from RTL to GDS, the tile with its views and the top with the floorplan and feed-point checks |
-| `make release-check` | the synthesized netlists, final DEFs, databases and GDS of both levels against the release 1.2 run's hashes (`runs/release_1_2.sha256`) |
-| `make eco` | both levels, the release check of the base, then fix 1.3 on a copy of its final top in `build/txs_top_eco/` (design specification section 12) |
-| `make signoff` | `make eco`, the whole sign-off of the tile and of the fixed top (`signoff/txs_top_eco.toml`), the tile's own checks and the eco checks; `RELEASE_RECORD=1` writes `runs/release_1_3.sha256` in place of its check |
-| `make release-check-1-3` | the tile's and the fixed top's synthesized netlists, final DEFs, databases and GDS against `runs/release_1_3.sha256` |
+| `make signoff` | both levels, the whole sign-off of each and every own check; `RELEASE_RECORD=1` writes `runs/release_2_0.sha256` in place of its check |
+| `make release-check` | the synthesized netlists, final DEFs, databases and GDS of both levels against `runs/release_2_0.sha256` |
 | `make netlist-checks` | clamps, off-on, reset, BIST, scan, SLVT and flat timing on the final netlists |
-| `make tile-spare-picture top-spare-picture` | pictures of the spare clusters and revision ties in `build/<level>/reports/spares.png` |
-| `make spare-check` | spare cells and revision ties of both final databases (doc/specification.rst section 11.7), with reports in `build/<level>/reports/spares_check.txt` |
+| `make spare-check spare-slack` | spare cells and revision ties of both levels, and the slack of the registers that each cluster serves |
+| `make power-breakdown` | sign-off's power of each level by unit and by kind, beside its report |
+| `make release-1-3 baseline-1-3` | release 1.3 rebuilt from commit c755ed4 and checked against its record, then measured with this tree's configurations of commit eb3ab47 (run 19) |
+| `make drc-draws` | further DRC draws (`--seed N`) of both levels and the tally of the windows that passing draws covered |
+| `make vectors-aim` | the vector generator's refusal of a reset sweep aimed at WAKE, then the vector check |
 | `make bench-verilator` | every bench run in Verilator |
 | `make equiv` | equivalence of each level's last netlist with its RTL |
-| `make handoff` | views of both final layouts for integration under `build/handoff/`, each read back, with the timer held to sign-off's slack (runs/11) |
-| `make handoff-compare-1-2` | the abstract and timing models of the tile and the fixed top against those of the rebuilt 1.2 base, with outline, pins and pin order held equal and the Liberty changes listed (doc/integration.rst section 15) |
-| `make handoff-compare` | the abstract and timing models of release 1.3 against those of release 1.1, rebuilt from commit 66b827c (doc/integration.rst section 14) |
-| `make eco-checks` | every own check of the top on the fixed top with the patched RTL, bench and vectors: netlist checks, equivalence, spare check, change list with XOR, ID read, slack and flat timing |
-| `make eco-picture` | picture of fix 1.3 around the used spare in `build/txs_top_eco/reports/fix.png` |
-| `make proofs` | the formal proofs that answer mutant survivors (not in CI, about 20 minutes) |
+| `make handoff` | views of both final layouts for integration under `build/handoff/`, each read back |
+| `make handoff-compare` | the abstract and timing models of both levels against those of release 1.3, rebuilt from c755ed4 |
+| `make proofs` | the formal proofs that answer mutant survivors, and that the shaper's cut of 2.0 computes release 1.3's sums (not in CI) |
 | `signoff run signoff/txs_tile.toml` | the whole sign-off of a level |
 
 The project needs the machine's `signoff` command, which is its sign-off,
