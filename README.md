@@ -62,10 +62,11 @@ minutes: SIGNOFF PASS for `txs_tile` and `txs_top`, and every own check
 passing. Release 2.0 is commit 0412c45, which adds only the
 `runs/signoff.csv` and `runs/release_2_0.sha256` that this run wrote
 (run 21). The clean rebuild equalled the development build byte for byte.
-CI (`make ci`) passed with an empty HOME on a clean clone of commit 759da33
-in 17 minutes; that commit's code had the tile's tree of P6' and two flow
-changes that were then taken out again. The commits after 0412c45 change
-documents and records only.
+CI (`make ci`) passed with an empty HOME on a clean clone of commit 9762866,
+whose code is the release's, in 21 minutes (and on commit 759da33, with the
+tile's tree of P6', in 17). The commits after 0412c45 change documents and
+records only. On the release commit `signoff run --release` passed for the
+tile (its main bench alone caught 29 and 17 mutants).
 
 **Release 2.0 is signed off at both levels but misses one target of its
 own: the top's power at full rate is 9.5% below release 1.3's, against at
