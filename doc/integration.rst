@@ -1048,3 +1048,38 @@ fail on the level's SS model cut to half its lines and on its abstract with
 one pin moved, whose inputs and logs stand in
 ``build/handoff/<level>/check_1_3``. The report of each level lists how its
 Liberty views differ from those of release 1.3.
+
+16.2 Changes of the views
+-------------------------
+
+``make handoff-compare`` on the release 2.0 layouts (commit 0412c45) found
+the abstracts of both levels equal to release 1.3's in outline, pins and
+pin order (tile 62.964 x 62.640 um with 171 pins, top 358.56 x 179.28 um
+with 1,036 pins), and every Liberty arc changed at both levels. The largest
+changes over the tables' whole range of slew and load are given below, in
+ps.
+
+========= ============================ ============ =============================
+Level     Arc type                     Largest (SS) Arc
+========= ============================ ============ =============================
+txs_tile  clock to output delay        +107.4       ``clk`` to ``smp_data[95]``
+txs_tile  input setup                  -60.5        ``tap_data[15]``
+txs_tile  input hold                   -51.0        ``tap_data[21]``
+txs_tile  clock tree path, max and min -12.8, +5.6  ``clk``
+txs_tile  minimum period               +2.3         ``clk``
+txs_top   clock to output delay        +417.1       ``clk`` to ``smp_data[172]``
+txs_top   input setup                  +136.5       ``sym_data[31]``
+txs_top   input hold                   -132.0       ``sym_data[31]``
+txs_top   minimum period               +129.4       ``mgmt_clk``
+========= ============================ ============ =============================
+
+The cell area of the tile's model fell by 175.5 um2 and the top's by
+1,393.9 um2. The output pins ``smp_data`` of the top state up to 20.2 fF of
+capacitance where release 1.3's stated 0.3 to 6.2 fF on the same pins,
+because their output
+buffers stand farther from the pins; at the mixer's load of about 5 fF the
+top's sign-off meets the output budget with +74.8 ps at SS
+(``smp_data[182]``). The views are read back within 0.036 ps (tile) and
+0.435 ps (top) of sign-off's slack (``make handoff`` of commit 0412c45).
+The tile's insertion delay falls by up to 12.8 ps at SS, so the top's tree
+must be balanced again to the new tile views, as the release build does.
