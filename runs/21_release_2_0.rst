@@ -137,3 +137,47 @@ The top's power target is missed (``top-power-target`` in
 (``tile-utilization``). DRC samples windows; the further draws are listed
 in section 21.5. ASAP7 has no LVS deck, so metal and vias are traced to the
 cells' pins and no device is extracted.
+
+21.5 DRC draws
+==============
+
+Sign-off's drc check runs on a sample of each die's 10 um windows, 36 of
+the tile's 49 and 130 of the top's 648 in a draw. Further draws
+(``--seed N``) ran on the released layouts, which ``make drc-draws``
+holds to the release run's DEF and GDS by their hashes, and every draw
+passed. The tile's draws and the windows that each added are given below
+(``make drc-coverage-txs_tile``; windows as column,row from the lower
+left).
+
+======= ======== ==========================================
+Draw    Windows  New windows
+======= ======== ==========================================
+default 36       36
+seed 2  36       0,0 3,0 0,1 6,1 3,2 0,3 0,6
+seed 3  36       1,3 6,4 3,6
+seed 4  36       2,0
+seed 5  36       none
+seed 6  36       none
+seed 7  36       none
+seed 8  36       none
+======= ======== ==========================================
+
+The tile's draws covered 47 of its 49 windows; 0,5 and 6,6 stand in no
+draw. The draw favours windows with more signal wire, and those two hold
+little. A tile draw took 500 to 590 s, and a top draw about 45 minutes at
+the load of the release runs.
+
+21.6 Release runs and hand-off
+==============================
+
+On the release commit 0412c45, ``signoff run --release`` passed for both
+levels with their own ``--out``: the tile's main bench alone caught 29 and
+17 mutants, the top's 27 and 17. ``make handoff`` wrote the views of both
+levels, whose manifests name 0412c45, and read every slack back within
+0.036 ps (tile) and 0.435 ps (top) of sign-off. ``make handoff-compare``
+rebuilt release 1.3's views at commit c755ed4 in 145 s, after that
+commit's release check had passed on the kept build, and found the
+abstracts of both levels equal to 1.3's in outline, pins and pin order;
+the Liberty changes are in integration section 16.2. A separate rebuild of
+the same code (the development build) passed ``make release-check`` in 8
+of 8 files.
