@@ -88,6 +88,11 @@ class Grid:
         column, row = cell
         return ((self.x_edges[column] + self.x_edges[column + 1]) / 2, (self.y_edges[row] + self.y_edges[row + 1]) / 2)
 
+    def box(self, cell, margin):
+        column, row = cell
+        return kdb.DBox(self.x_edges[column] - margin, self.y_edges[row] - margin,
+                        self.x_edges[column + 1] + margin, self.y_edges[row + 1] + margin)
+
     def all_cells(self):
         return [(column, row) for row in range(self.rows) for column in range(self.columns)]
 
@@ -106,6 +111,7 @@ class Grid:
 # win alone and also hold the centre of the box of the short shapes (vias,
 # fins, cell pins), which lie close around the window.
 SHORT_SHAPE_UM = 1.0
+WINDOW_MARGIN_UM = 0.6
 
 
 def window_cell(path, grid):
@@ -143,13 +149,23 @@ def window_cell(path, grid):
         votes[cell] = sum(1 for box in boxes if box.contains(centre))
     most = max(votes.values())
     winners = [cell for cell, count in votes.items() if count == most]
+    short_box = short.to_dtype(layout.dbu)
+    short_centre = short_box.center()
+    short_cell = grid.cell_at(short_centre.x, short_centre.y)
+
+    # A window of the top that lies mostly over a tile holds only the shapes
+    # of the channel beside it, so its own centre is in no layer's box and
+    # the votes go to the cells along its straps. The short shapes then name
+    # the cell, if their box lies within it and its margin.
+    reach = WINDOW_MARGIN_UM + SHORT_SHAPE_UM
+    if (len(winners) != 1 or winners[0] != short_cell) and short_cell is not None \
+            and short_box.inside(grid.box(short_cell, reach)):
+        winners = [short_cell]
     if len(winners) != 1:
         raise TallyError("%s: windows %s tie with %d of %d layers" % (path, cell_list(winners), most, len(boxes)))
     cell = winners[0]
 
-    short_box = short.to_dtype(layout.dbu)
-    short_centre = short_box.center()
-    if grid.cell_at(short_centre.x, short_centre.y) != cell:
+    if short_cell != cell:
         raise TallyError("%s: %d of %d layers cover window (%d,%d), the short shapes' box %s lies outside it"
                          % (path, most, len(boxes), cell[0], cell[1], short_box))
     return cell
