@@ -160,6 +160,8 @@ seed 5  36       none
 seed 6  36       none
 seed 7  36       none
 seed 8  36       none
+seed 9  36       none
+seed 10 36       none
 ======= ======== ==========================================
 
 The tile's draws covered 47 of its 49 windows; 0,5 and 6,6 stand in no
