@@ -39,10 +39,11 @@ the views drop into the parent floorplan in place of 1.3's; ID[7:0] reads
 - Power measures, each planned with its expected saving before it was built
   (section 13.3): the shaper's carry-save cut narrowed from six rows to two
   (492 fewer flip-flops in each tile), power recovery by slack at both
-  levels, the tile's clock tree built for 55 ps of slew from BUFx6f to
-  BUFx10, and clock gates on the top's registers that hold in the stream
-  (the tap engine's valid bits, P1's set select, the BIST engines). Two
-  measures were built and not kept, with their figures (run 20).
+  levels, and clock gates on the top's registers that hold in the stream
+  (the tap engine's valid bits, P1's set select, the BIST engines). Three
+  more measures (two clock trees of the tile and clock gates on P2) were
+  built and not kept, each because it broke a timing figure of the top
+  (run 20).
 - The tile's outline is set by the flow instead of sized from the netlist,
   so it stays release 1.3's; with fewer cells the placed tile stands at 69%
   against the 72% it was sized for, which stays open.
