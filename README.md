@@ -45,7 +45,7 @@ the views drop into the parent floorplan in place of 1.3's; ID[7:0] reads
   built and not kept, each because it broke a timing figure of the top
   (run 20).
 - The tile's outline is set by the flow instead of sized from the netlist,
-  so it stays release 1.3's; with fewer cells the placed tile stands at 69%
+  so it stays release 1.3's; with fewer cells the placed tile stands at 68.4%
   against the 72% it was sized for, which stays open.
 - New checks: the slack of the registers that each spare cluster serves
   (`make spare-slack`, design review DR-27), the power breakdown by unit and
@@ -60,14 +60,16 @@ sign-off of `txs_tile` and `txs_top` and every own check, and
 A clean clone of commit e111cd7, with an empty `build/`, ran
 `make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8 RELEASE_RECORD=1` in 47
 minutes: SIGNOFF PASS for `txs_tile` and `txs_top`, and every own check
-passing. Release 2.0 is commit 0412c45, which adds only the
-`runs/signoff.csv` and `runs/release_2_0.sha256` that this run wrote
-(run 21). The clean rebuild equalled the development build byte for byte.
+passing. Release 2.0 is commit 0412c45, which adds the
+`runs/signoff.csv` and `runs/release_2_0.sha256` that this run wrote and the
+row of the top's missed power target in `signoff/pending` (run 21). The clean rebuild equalled the development build byte for byte.
 CI (`make ci`) passed with an empty HOME on a clean clone of commit 9762866,
 whose code is the release's, in 21 minutes (and on commit 759da33, with the
-tile's tree of P6', in 17). The commits after 0412c45 change documents and
-records only. On the release commit `signoff run --release` passed for the
-tile (its main bench alone caught 29 and 17 mutants).
+tile's tree of P6', in 17). The commits after 0412c45 change documents, records
+and the DRC window tally only. On the release commit `signoff run --release`
+passed for both levels (the main benches alone caught 29 and 17 mutants in
+the tile and 27 and 17 at the top), and `make handoff` and
+`make handoff-compare` ran (integration section 16).
 
 **Release 2.0 is signed off at both levels but misses one target of its
 own: the top's power at full rate is 9.5% below release 1.3's, against at
