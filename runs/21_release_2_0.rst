@@ -175,45 +175,42 @@ Draw    Windows  New windows
 default 130      130
 seed 2  130      63
 seed 3  130      44
+seed 4  130      33
+seed 5  130      30
+seed 6  130      20
 ======= ======== ===========
 
-The top's draws covered 237 of its 648 windows. The 411 windows that stand
-in no passing draw are listed below, as column,row::
+The top's draws covered 320 of its 648 windows, each draw adding fewer.
+The 328 windows that stand in no passing draw are listed below, as
+column,row::
 
-  0,0 1,0 2,0 3,0 4,0 5,0 6,0 8,0 11,0 12,0 13,0 15,0 17,0 18,0 19,0 20,0 21,0
-  22,0 23,0 24,0 25,0 27,0 28,0 29,0 32,0 33,0 34,0 35,0 0,1 1,1 2,1 3,1 4,1
-  5,1 6,1 8,1 9,1 11,1 13,1 15,1 21,1 1,2 2,2 8,2 9,2 11,2 12,2 17,2 18,2 21,2
-  35,2 0,3 1,3 2,3 6,3 7,3 8,3 10,3 11,3 12,3 13,3 14,3 15,3 16,3 18,3 19,3
-  20,3 21,3 22,3 23,3 24,3 25,3 27,3 28,3 29,3 32,3 33,3 35,3 0,4 2,4 8,4 9,4
-  10,4 11,4 12,4 13,4 14,4 15,4 17,4 18,4 19,4 20,4 21,4 22,4 24,4 25,4 26,4
-  27,4 28,4 29,4 31,4 32,4 33,4 0,5 1,5 2,5 6,5 7,5 8,5 9,5 10,5 11,5 12,5
-  13,5 14,5 15,5 16,5 17,5 18,5 19,5 21,5 22,5 23,5 24,5 25,5 26,5 27,5 28,5
-  29,5 30,5 31,5 33,5 0,6 2,6 6,6 7,6 8,6 10,6 11,6 12,6 13,6 14,6 15,6 16,6
-  17,6 18,6 19,6 20,6 21,6 22,6 23,6 24,6 25,6 26,6 28,6 29,6 30,6 32,6 33,6
-  1,7 2,7 6,7 7,7 8,7 9,7 10,7 11,7 12,7 13,7 14,7 16,7 17,7 19,7 20,7 21,7
-  22,7 23,7 24,7 25,7 26,7 27,7 29,7 30,7 31,7 32,7 34,7 7,8 8,8 15,8 16,8
-  19,8 20,8 21,8 26,8 27,8 28,8 29,8 30,8 31,8 32,8 33,8 34,8 35,8 0,9 17,9
-  20,9 21,9 24,9 25,9 35,9 2,10 7,10 9,10 11,10 12,10 13,10 14,10 15,10 16,10
-  17,10 18,10 19,10 20,10 21,10 22,10 24,10 25,10 27,10 28,10 29,10 30,10
-  31,10 32,10 33,10 35,10 1,11 2,11 8,11 9,11 10,11 11,11 12,11 13,11 14,11
-  15,11 16,11 18,11 19,11 21,11 22,11 23,11 24,11 25,11 26,11 28,11 29,11
-  31,11 32,11 33,11 34,11 0,12 2,12 4,12 5,12 7,12 8,12 9,12 12,12 13,12 15,12
-  16,12 17,12 18,12 19,12 20,12 21,12 22,12 23,12 24,12 25,12 26,12 27,12
-  28,12 29,12 30,12 31,12 32,12 34,12 2,13 4,13 5,13 6,13 7,13 8,13 9,13 10,13
-  11,13 12,13 14,13 15,13 16,13 17,13 18,13 19,13 21,13 22,13 23,13 24,13
-  25,13 27,13 29,13 30,13 31,13 33,13 34,13 35,13 1,14 2,14 4,14 5,14 6,14
-  7,14 9,14 10,14 11,14 12,14 13,14 14,14 15,14 16,14 17,14 18,14 19,14 20,14
-  21,14 22,14 23,14 25,14 26,14 27,14 28,14 29,14 30,14 31,14 32,14 33,14 1,15
-  2,15 4,15 5,15 6,15 7,15 8,15 9,15 10,15 11,15 13,15 14,15 15,15 16,15 17,15
-  18,15 20,15 21,15 22,15 25,15 26,15 27,15 28,15 29,15 30,15 32,15 33,15
-  34,15 2,16 4,16 5,16 6,16 7,16 10,16 13,16 1,17 2,17 4,17 6,17 7,17 8,17
-  9,17 11,17 12,17 13,17 14,17 15,17 16,17 17,17 18,17 19,17 20,17 21,17 22,17
-  23,17 24,17 25,17 26,17 27,17 28,17 29,17 30,17 31,17 33,17 34,17
+  0,0 1,0 2,0 3,0 4,0 5,0 8,0 12,0 13,0 17,0 18,0 19,0 21,0 22,0 24,0 25,0
+  27,0 28,0 29,0 32,0 33,0 34,0 35,0 1,1 2,1 8,1 9,1 13,1 15,1 1,2 2,2 8,2 9,2
+  11,2 12,2 18,2 0,3 1,3 2,3 6,3 7,3 11,3 13,3 14,3 15,3 16,3 18,3 19,3 20,3
+  21,3 22,3 23,3 24,3 25,3 27,3 29,3 32,3 33,3 2,4 8,4 9,4 10,4 11,4 12,4 13,4
+  14,4 15,4 17,4 18,4 19,4 20,4 21,4 22,4 24,4 25,4 26,4 27,4 28,4 29,4 31,4
+  32,4 0,5 1,5 2,5 6,5 7,5 8,5 9,5 11,5 12,5 13,5 14,5 15,5 16,5 17,5 18,5
+  19,5 21,5 22,5 23,5 24,5 25,5 26,5 27,5 28,5 29,5 30,5 31,5 33,5 0,6 2,6 6,6
+  7,6 8,6 10,6 11,6 14,6 15,6 16,6 17,6 18,6 19,6 20,6 21,6 22,6 23,6 24,6
+  25,6 26,6 28,6 29,6 30,6 32,6 33,6 1,7 2,7 7,7 8,7 9,7 10,7 14,7 16,7 19,7
+  20,7 22,7 23,7 24,7 25,7 26,7 27,7 29,7 30,7 31,7 32,7 34,7 27,8 30,8 31,8
+  32,8 33,8 35,8 2,10 7,10 9,10 11,10 12,10 13,10 14,10 15,10 16,10 17,10
+  18,10 21,10 22,10 24,10 25,10 27,10 28,10 30,10 31,10 32,10 33,10 35,10 1,11
+  2,11 8,11 10,11 11,11 12,11 13,11 14,11 15,11 16,11 18,11 19,11 21,11 22,11
+  23,11 24,11 25,11 26,11 28,11 29,11 31,11 32,11 33,11 2,12 4,12 7,12 9,12
+  13,12 15,12 16,12 17,12 19,12 20,12 21,12 22,12 23,12 24,12 25,12 26,12
+  27,12 28,12 29,12 30,12 31,12 2,13 4,13 5,13 6,13 7,13 8,13 9,13 10,13 11,13
+  12,13 14,13 15,13 16,13 17,13 18,13 21,13 22,13 23,13 24,13 27,13 29,13
+  30,13 31,13 33,13 1,14 2,14 4,14 5,14 6,14 7,14 9,14 10,14 11,14 13,14 14,14
+  15,14 16,14 17,14 18,14 20,14 21,14 22,14 23,14 25,14 26,14 27,14 28,14
+  29,14 30,14 2,15 4,15 5,15 6,15 7,15 9,15 10,15 11,15 14,15 15,15 16,15
+  17,15 18,15 20,15 21,15 22,15 25,15 26,15 28,15 29,15 30,15 32,15 33,15 2,16
+  4,16 5,16 7,16 4,17 6,17 7,17 8,17 9,17 11,17 12,17 13,17 14,17 15,17 16,17
+  17,17 18,17 19,17 20,17 21,17 22,17 23,17 24,17 26,17 27,17 28,17 29,17
+  30,17 31,17
 
-Of these, 254 have their centre over a tile, whose own layout the tile's
-draws check; the top's wiring there is its M7 and the grid. The draw favours windows with more signal wire, and those two hold
-little. A tile draw took 500 to 590 s, and a top draw about 45 minutes at
-the load of the release runs.
+Of these, 216 have their centre over a tile, whose own layout the tile's
+draws check; the top's wiring there is its M7 and the grid.
 
 21.6 Release runs and hand-off
 ==============================

@@ -93,7 +93,7 @@ check.
 | Flat timing across the hierarchy | no negative slack | setup +17.4 ps at SS, hold +9.7 ps at FF | +16.1 / +9.3 ps | `make netlist-timing` |
 | Tile minimum period at the top | at most 740.7 ps | 730.87 ps | 725.37 ps | sign-off `slack` (min_period) |
 | Clock-pin slew at TT; port registers from the mean | at most 60 ps; at most 37 ps | tile 26.4 ps, top 36.0 ps; tile 10.2 ps, top 26.1 ps | 32.0, 35.7 ps; 26.5, 14.7 ps | sign-off `clocks` |
-| Router violations, DRC, LVS | none | none; DRC draws passed on 47 of 49 tile windows (10 draws) and 237 of 648 top windows (run 21) | none | sign-off, `make drc-draws` |
+| Router violations, DRC, LVS | none | none; DRC draws passed on 47 of 49 tile windows (10 draws) and 320 of 648 top windows (6 draws, run 21) | none | sign-off, `make drc-draws` |
 | Die area | tile at most 3,950 um2, top at most 64,300 um2 | 3,944 and 64,283 um2, outlines, pins and pin order of 1.3 | the same | sign-off `goals`, `make handoff-compare` |
 | Tile utilization, placed | 72% within a point | 68.4%, **open** (`tile-utilization`) | 72.5% | `make top-check` |
 | SLVT share | at most 25% | tile 0.14%, top 0.98%, module 0.26% | 0.14%, 1.02%, 0.26% | `make netlist-slvt` |
