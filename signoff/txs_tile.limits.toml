@@ -31,5 +31,5 @@ figure = "bench_gbaud_per_dimension"  # FIGURE gbaud_per_dimension, workload run
 min = 16.2
 
 [[goal]]
-figure = "die_area_um2"               # outline at 72% utilization, fixed at RTL freeze (62.964 x 62.640 um)
-max = 3950
+figure = "die_area_um2"               # outline at 72% placed utilization from release 3.0 (planned 61.992 x 60.480 um)
+max = 3800

@@ -60,5 +60,5 @@ figure = "bench_latency_cycles"       # FIGURE latency_cycles, port to port, equ
 max = 12
 
 [[goal]]
-figure = "die_area_um2"               # 2:1 outline from the tile array, fixed at RTL freeze (358.56 x 179.28 um)
-max = 64300
+figure = "die_area_um2"               # 2:1 outline from the 72% tile array from release 3.0 (planned 349.92 x 174.96 um)
+max = 62800

@@ -18,6 +18,15 @@ and P2 are coloured as the legend gives. The routed tile is in
 [doc/images/txs_tile_final_2_0.png](doc/images/txs_tile_final_2_0.png)
 (`make tile`).
 
+## Release 3.0 in progress
+
+Release 3.0 (issue of the area-recovery derivative; architecture section 12)
+is under way: smaller outlines at both levels, the tile at the specified 72%
+placed utilization, ID[7:0] 0x30. The locked limits already hold its die-area
+goals (tile at most 3,800 um2, top at most 62,800 um2), so sign-off's `goals`
+check fails on release 2.0's outlines (3,944 and 64,283 um2) until 3.0's
+land. **Release 2.0 (commit 0412c45) is the current release.**
+
 ## Release 2.0
 
 Release 2.0 is an all-layer revision of both levels, built from RTL, with
