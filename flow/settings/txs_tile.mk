@@ -37,12 +37,15 @@ export SYNTH_KEEP_CELLS        := ref_name =~ ICG*
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# The outline is fixed at that of release 1.2 (62.964 x 62.640 um), because
-# the parent floorplan is laid out around it. Rows are 0.270 um high and sites
-# 0.054 um wide, and the margin is rounded to whole sites and to an even row
-# count. The utilization follows the netlist.
-export CORE_ROWS               := 228
-export CORE_SITES              := 1146
+# Release 3.0 sizes the outline for 72% placed utilization from release
+# 2.0's placed cell area (design specification section 8): 220 rows of
+# 0.270 um by 1,128 sites of 0.054 um, a die of 61.992 x 60.480 um with the
+# margin. The row count is a multiple of four, so that the top's mirrored
+# north row puts its M4 pins on the 0.048 um tracks and keeps the 11.88 um
+# middle channel (design review DR-54). The margin is rounded to whole sites
+# and to an even row count.
+export CORE_ROWS               := 220
+export CORE_SITES              := 1128
 export CORE_MARGIN             := 0.54
 export IO_PLACER_H             := M4
 export IO_PLACER_V             := M5
