@@ -95,6 +95,10 @@ export COLUMN_CHANNEL          := 8.0
 export SOUTH_STRIP             := 24.0
 export NORTH_STRIP             := 16.0
 export CHANNEL_LIMIT           := 12.0
+
+# Must-fail of the floorplan: a north strip 0.16 um narrower takes the die
+# one grid step below its floor (172.80 um), where the SRAMs' halos overlap.
+TOP_FLOOR_NORTH_STRIP          := 15.84
 export CORE_MARGIN             := 1.08
 export MACRO_HALO_X            := 4.0
 export MACRO_HALO_Y            := 1.08
@@ -233,12 +237,18 @@ $(TOP_STAMP_DIR)/synth.sha: FORCE
 $(TOP_DIR)/floorplan.odb: $(TOP_STAMP_DIR)/floorplan.sha
 	@$(call top_run,$(PNR) flow/top_floorplan.tcl,floorplan)
 	@cat $(REPORTS_DIR)/floorplan.txt
+	@rm -rf $(TOP_DIR)/check/floor && mkdir -p $(TOP_DIR)/check/floor
+	@ln -s ../../synth.v $(TOP_DIR)/check/floor/synth.v
+	@! RESULTS_DIR=$(TOP_DIR)/check/floor REPORTS_DIR=$(TOP_DIR)/check/floor NORTH_STRIP=$(TOP_FLOOR_NORTH_STRIP) \
+	  $(PNR) flow/top_floorplan.tcl > $(TOP_DIR)/check/floor/floorplan.log 2>&1
+	@grep -o "SRAMs .* less than two halos.*" $(TOP_DIR)/check/floor/floorplan.log \
+	  | sed 's/^/north strip of $(TOP_FLOOR_NORTH_STRIP) um, as it must fail: /' | grep .
 
 $(TOP_STAMP_DIR)/floorplan.sha: $(TOP_DIR)/synth.v FORCE
 	@$(call top_stamp,$< $(TOP_READ_INPUTS) flow/top_floorplan.tcl $(MAKE_TRACKS), \
 	  $(TOP_READ_SETTINGS) PLACE_SITE MIDDLE_CHANNEL COLUMN_CHANNEL SOUTH_STRIP NORTH_STRIP \
 	  CHANNEL_LIMIT CORE_MARGIN MACRO_HALO_X MACRO_HALO_Y IO_PLACER_H IO_PLACER_V TAP_CELL_NAME \
-	  TAP_DISTANCE PLACE_DENSITY SWITCHED_TILES)
+	  TAP_DISTANCE PLACE_DENSITY SWITCHED_TILES TOP_FLOOR_NORTH_STRIP)
 
 $(TOP_DIR)/pdn.odb: $(TOP_STAMP_DIR)/pdn.sha
 	@$(call top_run,$(PNR) flow/top_pdn.tcl,pdn)

@@ -112,6 +112,7 @@ set halo_x         [dbu $::env(MACRO_HALO_X)]
 set halo_y         [dbu $::env(MACRO_HALO_Y)]
 
 set height [expr {$south_strip + 2 * $tile_height + $middle_channel + $north_strip}]
+set setting_sum $height
 
 # The east margin holds P2 and turns the samples of each half, 384 wires for
 # 12 lanes, onto their pins. They climb on M3 and M5 at half of those tracks,
@@ -282,6 +283,14 @@ place_macro -macro_name [$sram_b getName] -location [list [microns $sram_x] [mic
   -orientation MY -exact
 $sram_a setPlacementStatus FIRM
 $sram_b setPlacementStatus FIRM
+
+# Aligning both SRAMs to the M4 tracks moves them toward each other, and one
+# die grid step below the floor their halos overlap with no error from the
+# placer, so the gap is checked here.
+set sram_gap [expr {$sram_b_y - $sram_a_y - $sram_height}]
+if {$sram_gap < 2 * $halo_y} {
+  error "SRAMs [microns $sram_gap] um apart, less than two halos of [microns [expr {2 * $halo_y}]] um"
+}
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -549,6 +558,9 @@ line "South strip"          "[microns $south_row_y] um"
 line "North strip"          "[microns [expr {$height - $north_row_y - $tile_height}]] um"
 line "Middle channel"       "[microns [expr {$north_row_y - $south_row_y - $tile_height}]] um"
 line "Column channels"      "[microns [expr {$column_pitch - $tile_width}]] um"
+line "Sum of the settings"  "[microns $setting_sum] um, snapped to [microns $height] um"
+line "Gap between the SRAMs" "[microns $sram_gap] um (two halos [microns [expr {2 * $halo_y}]])"
+line "Width rule"           "[expr {$wide_height > $setting_sum ? "binds" : "does not bind"}], least height [microns $wide_height] um"
 line "Standard cell area"   "[format %.1f [expr {$cell_area / $dbu / $dbu}]] um2 after the scan swap"
 line "Clamps"               "$clamp_count, farthest [microns $clamp_distance] um from its pin"
 line "Blocked over the tiles" [expr {[llength $open_layers] ? [join $open_layers ", "] : "none, the abstract blocks every layer below $::env(MAX_ROUTING_LAYER)"}]
