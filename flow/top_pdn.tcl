@@ -151,12 +151,17 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48  -pitch 5.4  -offs
 # M8 and M9 bands
 # Most of the drop lies in M8 and M9 between the bumps, so each band carries
 # only the rails that draw current under it, in proportion to that current:
-# M8 takes VDD and VSS in turn over the south row and the north strip, and
-# two VDD_SW and two VSS straps to each VDD over the north row; M9 takes VDD
-# and VSS in turn over the west and east margins and all three rails over the
-# tile columns. A band starts where the one before it ends, and the north
-# row's band covers the tiles to their north edge. Bounds are in um from the
-# core origin.
+# M8 takes VDD and VSS in turn over the south strip and row, the middle
+# channel and the north strip, and two VDD_SW and two VSS straps to each VDD
+# over the north row; M9 takes VDD and VSS in turn over the west and east
+# margins and all three rails over the tile columns. A band starts where the
+# one before it ends, and the north row's band covers the tiles to their
+# north edge. Bounds are in um from the core origin.
+#
+# A band starts one strap pitch after the one before it ends. The grid
+# generator dropped the first strap of a band that started less than that
+# beyond the last one (at 0, 0.08 and 1.0 um), which took the middle
+# channel's VDD strap and a bump's only strap away.
 proc strap_band {layer nets start end cover} {
   set group [expr {3.0 * [llength $nets]}]
   if {$cover} {
@@ -164,10 +169,12 @@ proc strap_band {layer nets start end cover} {
   } else {
     set count [expr {int(floor(($end - $start + 1.0) / $group))}]
   }
-  add_pdn_stripe -grid top -layer $layer -width 2.0 -spacing 1.0 -pitch $group -offset $start \
-    -number_of_straps $count -nets $nets
+  if {$count > 0} {
+    add_pdn_stripe -grid top -layer $layer -width 2.0 -spacing 1.0 -pitch $group -offset $start \
+      -number_of_straps $count -nets $nets
+  }
   puts "$layer band $nets from $start um: $count groups"
-  return [expr {$start + $count * $group}]
+  return [expr {$start + $count * $group + 3.0}]
 }
 
 proc core_microns {value axis} {
@@ -176,13 +183,16 @@ proc core_microns {value axis} {
   expr {double($value - $origin) / [[ord::get_db_block] getDbUnitsPerMicron]}
 }
 
+# The middle channel's repeaters must reach VDD on M8 and not through M6
+# from the margins, so its band ends at the north row and not at whole
+# groups below the channel's midpoint.
 set south_box [[lindex $tiles 0] getBBox]
 set north_box [[lindex $tiles 4] getBBox]
-set middle    [expr {([core_microns [$south_box yMax] y] + [core_microns [$north_box yMin] y]) / 2}]
-set next [strap_band M8 {VDD VSS} 2.0 $middle 0]
+set core_top  [expr {double([$core dy]) / $dbu}]
+set next [strap_band M8 {VDD VSS} 2.0 [core_microns [$south_box yMax] y] 0]
+set next [strap_band M8 {VDD VSS} $next [core_microns [$north_box yMin] y] 0]
 set next [strap_band M8 {VDD_SW VSS VDD_SW VSS VDD} $next [core_microns [$north_box yMax] y] 1]
-strap_band M8 {VDD VSS} $next [expr {double([$core dy]) / $dbu - 1.0}] 0
-
+strap_band M8 {VDD VSS} $next [expr {$core_top - 1.0}] 0
 set west [expr {[core_microns [$south_box xMin] x] - $::env(MACRO_HALO_X)}]
 set east [expr {[core_microns [[[lindex $tiles 3] getBBox] xMax] x] + $::env(MACRO_HALO_X)}]
 set next [strap_band M9 {VDD VSS} 2.0 $west 0]
@@ -230,6 +240,64 @@ pdngen
 
 foreach net {VDD VDD_SW VSS} {
   check_power_grid -net $net -floorplanning -dont_require_terminals
+}
+
+# ----------------------------------------------------------------------------
+# M8 straps by region
+# ----------------------------------------------------------------------------
+# M8 straps whose whole width lies in each region between the tile rows
+proc region_straps {straps y0 y1} {
+  set counts {VDD 0 VDD_SW 0 VSS 0}
+  foreach strap $straps {
+    lassign $strap net bottom top
+    if {$bottom >= $y0 && $top <= $y1} {
+      dict incr counts $net
+    }
+  }
+  return $counts
+}
+
+proc missing_rails {counts} {
+  lmap net {VDD VSS} { if {[dict get $counts $net]} continue; set net }
+}
+
+set m8_straps {}
+foreach net {VDD VDD_SW VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M8"} {
+        lappend m8_straps [list $net [$wire yMin] [$wire yMax]]
+      }
+    }
+  }
+}
+set regions [list \
+  "south strip"    [$core yMin]     [$south_box yMin] \
+  "middle channel" [$south_box yMax] [$north_box yMin] \
+  "north strip"    [$north_box yMax] [$core yMax]]
+set region_lines {}
+set short_regions {}
+foreach {name y0 y1} $regions {
+  set counts [region_straps $m8_straps $y0 $y1]
+  lappend region_lines [format "M8 over the %-15s %7s to %7s um: VDD %d, VSS %d, VDD_SW %d" $name \
+    [microns $y0] [microns $y1] [dict get $counts VDD] [dict get $counts VSS] [dict get $counts VDD_SW]]
+  if {[llength [missing_rails $counts]]} {
+    lappend short_regions "$name lacks [join [missing_rails $counts] { and }]"
+  }
+}
+
+# The count is seen to fail on the middle channel without its VDD straps.
+set without_vdd [lmap strap $m8_straps { if {[lindex $strap 0] eq "VDD"} continue; set strap }]
+set channel_counts [region_straps $without_vdd [$south_box yMax] [$north_box yMin]]
+if {[missing_rails $channel_counts] ne "VDD"} {
+  error "the M8 region count passed a middle channel without VDD straps"
+}
+lappend region_lines "M8 over the middle channel without its VDD straps: lacks VDD, as it must"
+foreach line $region_lines {
+  puts $line
+}
+if {[llength $short_regions]} {
+  error "M8 straps missing: [join $short_regions {; }]"
 }
 
 # ----------------------------------------------------------------------------
@@ -392,6 +460,9 @@ set summary [open $::env(REPORTS_DIR)/pdn.txt w]
 foreach net {VDD VDD_SW VSS} {
   set count [llength [lsearch -all -index 0 $bump_list $net]]
   puts $summary [format "%-8s %3d bumps, %4d feed points" $net $count [llength $sources($net)]]
+}
+foreach line $region_lines {
+  puts $summary $line
 }
 close $summary
 
