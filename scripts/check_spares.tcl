@@ -11,43 +11,14 @@ set clock_ports  $::env(SPARE_CLOCKS)
 set used_list    $::env(SPARE_USED)
 set revision_rtl $::env(REVISION_RTL)
 
-set failures {}
-proc fail {message} {
-  lappend ::failures $message
-}
-
-# A check that cannot read its database has failed.
-if {![file readable $database]} {
-  file mkdir [file dirname $report_file]
-  set channel [open $report_file w]
-  puts $channel "FAIL no database $database"
-  close $channel
-  puts "FAIL no database $database"
-  exit 1
-}
-read_db $database
-set block [ord::get_db_block]
-set dbu   [$block getDefUnits]
+source [file join [file dirname [info script]] spare_read.tcl]
+read_spare_database $database $report_file
 
 # ----------------------------------------------------------------------------
 # Cells and nets
 # ----------------------------------------------------------------------------
 proc um {value} {
   return [format %.3f [expr {double($value) / $::dbu}]]
-}
-
-proc centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] \
-               [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
-}
-
-proc distance {a b} {
-  return [expr {hypot([lindex $a 0] - [lindex $b 0], [lindex $a 1] - [lindex $b 1])}]
-}
-
-proc plain {name} {
-  return [string map {\\ ""} $name]
 }
 
 proc name_of {object} {
@@ -113,19 +84,6 @@ proc loads {net} {
 proc is_tie {inst} {
   return [expr {[[$inst getMaster] getType] in {CORE_TIEHIGH CORE_TIELOW}
                 || [string match TIE* [[$inst getMaster] getName]]}]
-}
-
-proc is_register {master} {
-  if {![$master isSequential] || [$master getType] eq "BLOCK"} {
-    return 0
-  }
-  set clocked 0
-  set stored 0
-  foreach mterm [$master getMTerms] {
-    incr clocked [expr {[$mterm getSigType] eq "CLOCK"}]
-    incr stored  [string match Q* [$mterm getName]]
-  }
-  return [expr {$clocked && $stored}]
 }
 
 proc is_clock_gate {inst} {
@@ -199,55 +157,26 @@ proc trace_clock {iterm gated} {
 # ----------------------------------------------------------------------------
 # Spares used by metal sets
 # ----------------------------------------------------------------------------
-set used [dict create]
-if {![file readable $used_list]} {
-  fail "no list of used spares $used_list"
-} else {
-  set channel [open $used_list]
-  set number 0
-  foreach line [split [read $channel] \n] {
-    incr number
-    set line [string trim [regsub {#.*} $line ""]]
-    if {$line eq ""} continue
-    if {[regexp {^spare[0-9][0-9]_[A-Za-z0-9_]+$} $line]} {
-      dict set used $line 0
-    } else {
-      fail "$used_list line $number does not read as a spare name: $line"
-    }
-  }
-  close $channel
+foreach entry [read_used_spares $used_list] {
+  lassign $entry number line
+  fail "$used_list line $number does not read as a spare name: $line"
 }
 
 # ----------------------------------------------------------------------------
 # Spare cells, registers and ties
 # ----------------------------------------------------------------------------
-set spares    {}
-set clusters  [dict create]
-set registers {}
-set names     [dict create]
-foreach inst [$block getInsts] {
-  set name [plain [$inst getName]]
-  dict set names $name $inst
-  if {[regexp {^spare([0-9][0-9])_[A-Za-z0-9_]+$} $name -> cluster]} {
-    lappend spares $inst
-    dict lappend clusters $cluster $inst
-  } elseif {[string match spare* $name]} {
-    fail "spare name $name does not read as spareNN_role"
-  } elseif {[is_register [$inst getMaster]]} {
-    lappend registers $inst
-  }
+read_spare_cells
+foreach name $misnamed {
+  fail "spare name $name does not read as spareNN_role"
 }
 set spares [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $spares]
 if {![llength $spares]} {
   fail "no spare cells (spareNN_*) in $database"
 }
 
-# A used spare is logic, and a used flip-flop a register.
 dict for {name found} $used {
   if {![dict exists $names $name]} {
     fail "used spare $name of $used_list is not in $database"
-  } elseif {[is_register [[dict get $names $name] getMaster]]} {
-    lappend registers [dict get $names $name]
   }
 }
 
@@ -256,10 +185,6 @@ proc cluster_of {inst} {
     return $cluster
   }
   return ""
-}
-
-proc is_used {inst} {
-  return [dict exists $::used [plain [$inst getName]]]
 }
 
 # ----------------------------------------------------------------------------
@@ -387,13 +312,13 @@ set centres      [dict create]
 set gate_centres [dict create]
 set flop_centres [dict create]
 set cluster_rows {}
+set boxes        [cluster_boxes]
 foreach cluster [lsort [dict keys $clusters]] {
   set insts [dict get $clusters $cluster]
   set count [dict create]
   set taken [dict create]
   set clocks {}
   set gates 0
-  set x0 Inf; set y0 Inf; set x1 -Inf; set y1 -Inf
   foreach inst $insts {
     set master [[$inst getMaster] getName]
     if {[is_used $inst]} {
@@ -405,13 +330,9 @@ foreach cluster [lsort [dict keys $clusters]] {
       }
       incr gates [is_gate $inst]
     }
-    set box [$inst getBBox]
-    set x0 [expr {min($x0, [$box xMin])}]
-    set y0 [expr {min($y0, [$box yMin])}]
-    set x1 [expr {max($x1, [$box xMax])}]
-    set y1 [expr {max($y1, [$box yMax])}]
   }
-  set centre [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
+  lassign [dict get $boxes $cluster] x0 y0 x1 y1
+  set centre [box_centre [dict get $boxes $cluster]]
   dict set centres $cluster $centre
   if {$gates} {
     dict set gate_centres $cluster $centre

@@ -11,14 +11,7 @@ set reach_limit $::env(SPARE_REACH)
 set spare_cost  $::env(SPARE_COST)
 set used_list   $::env(SPARE_USED)
 
-set failures {}
-proc fail {message} {
-  lappend ::failures $message
-}
-
-proc plain {name} {
-  return [string map {\\ ""} $name]
-}
+source [file join [file dirname [info script]] spare_read.tcl]
 
 # ============================================================================
 # Register slack of each check and mode
@@ -57,82 +50,19 @@ dict for {check runs} $checks {
 # Registers and clusters
 # ============================================================================
 
-if {![file readable $database]} {
-  file mkdir [file dirname $report_file]
-  set channel [open $report_file w]
-  puts $channel "FAIL no database $database"
-  close $channel
-  puts "FAIL no database $database"
-  exit 1
-}
-read_db $database
-set block [ord::get_db_block]
-set dbu   [$block getDefUnits]
-
-proc centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] \
-               [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
-}
-
-proc is_register {master} {
-  if {![$master isSequential] || [$master getType] eq "BLOCK"} {
-    return 0
-  }
-  set clocked 0
-  set stored 0
-  foreach mterm [$master getMTerms] {
-    incr clocked [expr {[$mterm getSigType] eq "CLOCK"}]
-    incr stored  [string match Q* [$mterm getName]]
-  }
-  return [expr {$clocked && $stored}]
-}
-
-# A used spare flip-flop is a register like any other.
-set used [dict create]
-if {![file readable $used_list]} {
-  fail "no list of used spares $used_list"
-} else {
-  set channel [open $used_list]
-  foreach line [split [read $channel] \n] {
-    set line [string trim [regsub {#.*} $line ""]]
-    if {$line ne ""} {
-      dict set used $line 1
-    }
-  }
-  close $channel
-}
-
-set registers {}
-set boxes [dict create]
-foreach inst [$block getInsts] {
-  set name [plain [$inst getName]]
-  set spare [regexp {^spare([0-9][0-9])_} $name -> cluster]
-  if {$spare} {
-    set box [$inst getBBox]
-    if {![dict exists $boxes $cluster]} {
-      dict set boxes $cluster {Inf Inf -Inf -Inf}
-    }
-    lassign [dict get $boxes $cluster] x0 y0 x1 y1
-    dict set boxes $cluster [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
-                                  [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
-  }
-  if {(!$spare || [dict exists $used $name]) && [is_register [$inst getMaster]]} {
-    lappend registers $inst
-  }
-}
-if {![dict size $boxes]} {
+read_spare_database $database $report_file
+read_used_spares $used_list
+read_spare_cells
+if {![dict size $clusters]} {
   fail "no spare clusters (spareNN_*) in $database"
 }
 if {![llength $registers]} {
   fail "no registers in $database"
 }
 
-# Centre of the box around the cells of a cluster
 set centres [dict create]
-foreach cluster [lsort [dict keys $boxes]] {
-  lassign [dict get $boxes $cluster] x0 y0 x1 y1
-  dict set centres $cluster [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
+dict for {cluster box} [cluster_boxes] {
+  dict set centres $cluster [box_centre $box]
 }
 
 # ============================================================================
@@ -147,10 +77,10 @@ foreach cluster [dict keys $centres] {
 }
 set beyond {}
 foreach inst $registers {
-  lassign [centre $inst] x y
+  set point [centre $inst]
   set best Inf
   dict for {cluster spot} $centres {
-    set gap [expr {hypot($x - [lindex $spot 0], $y - [lindex $spot 1])}]
+    set gap [distance $point $spot]
     if {$gap < $best} {
       set best $gap
       set nearest $cluster
