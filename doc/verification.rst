@@ -293,7 +293,7 @@ spare-check         design specification section 11.7  copies with a connected s
                                                        reader
 spare-slack         every register that a cluster      copy with one cluster moved out of
                     serves is timed, and every cluster reach of every register, and a folder
-                    serves a register                  without parasitics
+                    has a register within the reach    without parasitics
 vectors-aim         the generator refuses the sweep    the sweep counted from WAKE
                     counted from WAKE, and the
                     committed vectors are the
@@ -314,7 +314,13 @@ sign-off's parasitics, setup at SS and hold at FF in each functional mode,
 and reports by cluster the worst slack and its margin against the cost of a
 fix through a spare at the reach (40 ps in the tile and 90 ps at the top,
 design specification section 11.3). A negative margin is reported and does
-not fail.
+not fail. Each register is served by its nearest cluster. The clusters are
+placed before the placement repair, which can move registers away from the
+cluster that was placed for them, so a cluster can end up nearest to no
+register while registers still lie within its reach. Such a cluster is
+listed with the count of those registers and the nearest one, because a fix
+may take any cluster within the reach. A cluster with no register within
+the reach can serve no fix, and the report fails on it.
 
 ``make power-breakdown`` sums the instance power of the sign-off run of each
 level by unit and by kind (clock tree, sequential, combinational and macro),

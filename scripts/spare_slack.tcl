@@ -70,13 +70,20 @@ dict for {cluster box} [cluster_boxes] {
 # ============================================================================
 
 # A register is served by its nearest cluster, centre to centre, if that
-# cluster lies within the reach.
-set served [dict create]
+# cluster lies within the reach. Each cluster also keeps its count of
+# registers within the reach and its nearest register.
+set served  [dict create]
+set within  [dict create]
+set closest [dict create]
 foreach cluster [dict keys $centres] {
-  dict set served $cluster {}
+  dict set served  $cluster {}
+  dict set within  $cluster 0
+  dict set closest $cluster {Inf -}
 }
 set beyond {}
+set server [dict create]
 foreach inst $registers {
+  set name  [plain [$inst getName]]
   set point [centre $inst]
   set best Inf
   dict for {cluster spot} $centres {
@@ -85,11 +92,18 @@ foreach inst $registers {
       set best $gap
       set nearest $cluster
     }
+    if {$gap <= $reach_limit} {
+      dict incr within $cluster
+    }
+    if {$gap < [lindex [dict get $closest $cluster] 0]} {
+      dict set closest $cluster [list $gap $name]
+    }
   }
   if {$best > $reach_limit} {
-    lappend beyond [plain [$inst getName]]
+    lappend beyond $name
   } else {
-    dict lappend served $nearest [plain [$inst getName]]
+    dict lappend served $nearest $name
+    dict set server $name $nearest
   }
 }
 
@@ -114,6 +128,7 @@ proc worst_of {check register} {
 # ============================================================================
 
 set rows {}
+set idle_rows {}
 set lines {}
 set untimed [dict create setup {} hold {}]
 set short 0
@@ -123,9 +138,21 @@ foreach cluster [lsort [dict keys $centres]] {
   lassign [dict get $centres $cluster] x y
   set members [dict get $served $cluster]
   incr total [llength $members]
+  # A cluster that is nearest to no register still serves a fix on any
+  # register within its reach, so it is listed. One with no register
+  # within the reach can serve none and fails.
   if {![llength $members]} {
-    fail [format "cluster %s at %.3f, %.3f um serves no register" $cluster $x $y]
+    lassign [dict get $closest $cluster] gap name
+    set count [dict get $within $cluster]
+    set owner [expr {[dict exists $server $name] ? [dict get $server $name] : "-"}]
+    if {!$count} {
+      fail [format "cluster %s at %.3f, %.3f um has no register within the reach of %s um, nearest %.3f um" \
+        $cluster $x $y $reach_limit $gap]
+    }
     lappend rows [list $cluster [format %.3f $x] [format %.3f $y] 0 - - - - - - -]
+    lappend idle_rows [list $cluster $count $name [format %.3f $gap] $owner]
+    lappend lines [format "cluster %s at %.3f, %.3f um: no register, %d within the reach, nearest %s at %.3f um" \
+      $cluster $x $y $count $name $gap]
     continue
   }
 
@@ -183,6 +210,7 @@ if {[llength $failures]} {
   set verdict "FAIL ([llength $failures] [expr {[llength $failures] == 1 ? "failure" : "failures"}])"
 }
 set summary "spare slack $level: $verdict, [dict size $centres] clusters serve $total registers"
+append summary ", [llength $idle_rows] [expr {[llength $idle_rows] == 1 ? "serves" : "serve"}] none"
 append summary ", [llength $beyond] beyond the reach of $reach_limit um"
 foreach check {setup hold} {
   if {[llength [dict get $overall $check]]} {
@@ -213,6 +241,15 @@ foreach row $rows {
   puts $channel [format $format $cluster $x $y $count $setup $margin $setup_in $setup_pin $hold $hold_in $hold_pin]
 }
 puts $channel ""
+if {[llength $idle_rows]} {
+  puts $channel "Clusters that are nearest to no register, with the registers within their reach and the nearest one"
+  set format "%-7s %13s %-56s %9s %s"
+  puts $channel [format $format cluster "within reach" "nearest register" "um" "its cluster"]
+  foreach row $idle_rows {
+    puts $channel [format $format {*}$row]
+  }
+  puts $channel ""
+}
 if {[llength $beyond]} {
   puts $channel "Registers beyond the reach of every cluster: [llength $beyond], first [lindex $beyond 0]"
   puts $channel ""

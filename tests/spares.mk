@@ -91,7 +91,7 @@ SPARE_SLACK_CORNERS            := setup=SS hold=FF
 # The report must fail on a copy with one cluster moved out of reach of
 # every register, and on a folder without parasitics.
 SPARE_SLACK_FAULTS             := moved parasitics
-SPARE_SLACK_CAUGHT_moved       := ^FAIL cluster [0-9]* at .* serves no register
+SPARE_SLACK_CAUGHT_moved       := ^FAIL cluster [0-9]* at .* has no register within the reach
 SPARE_SLACK_CAUGHT_parasitics  := ^FAIL no parasitics
 SPARE_SLACK_LABEL_moved        := cluster moved away
 SPARE_SLACK_LABEL_parasitics   := missing parasitics
