@@ -154,347 +154,318 @@ to_ns    = 3250
 # 4 um along each strap under a pad, as the power grid stage writes them to
 # build/txs_top/bumps.toml. make top-sources holds the two equal.
 sources.VDD = [
-  ["M9", 33.080, 6.640],
-  ["M9", 33.080, 9.840],
-  ["M9", 33.080, 13.040],
-  ["M9", 33.080, 16.240],
-  ["M9", 33.080, 19.440],
-  ["M9", 33.080, 22.640],
-  ["M9", 27.080, 6.640],
-  ["M9", 27.080, 9.840],
-  ["M9", 27.080, 13.040],
-  ["M9", 27.080, 16.240],
-  ["M9", 27.080, 19.440],
-  ["M9", 27.080, 22.640],
-  ["M9", 21.680, 6.640],
-  ["M9", 21.680, 9.840],
-  ["M9", 21.680, 13.040],
-  ["M9", 21.680, 16.240],
-  ["M9", 21.680, 19.440],
-  ["M9", 21.680, 22.640],
-  ["M9", 336.080, 6.640],
-  ["M9", 336.080, 9.840],
-  ["M9", 336.080, 13.040],
-  ["M9", 336.080, 16.240],
-  ["M9", 336.080, 19.440],
-  ["M9", 336.080, 22.640],
-  ["M9", 327.080, 6.640],
-  ["M9", 327.080, 9.840],
-  ["M9", 327.080, 13.040],
-  ["M9", 327.080, 16.240],
-  ["M9", 327.080, 19.440],
-  ["M9", 327.080, 22.640],
-  ["M9", 102.080, 56.640],
-  ["M9", 102.080, 59.840],
-  ["M9", 102.080, 63.040],
-  ["M9", 102.080, 66.240],
-  ["M9", 102.080, 69.440],
-  ["M9", 102.080, 72.640],
-  ["M9", 93.080, 56.640],
-  ["M9", 93.080, 59.840],
-  ["M9", 93.080, 63.040],
-  ["M9", 93.080, 66.240],
-  ["M9", 93.080, 69.440],
-  ["M9", 93.080, 72.640],
-  ["M9", 156.080, 56.640],
-  ["M9", 156.080, 59.840],
-  ["M9", 156.080, 63.040],
-  ["M9", 156.080, 66.240],
-  ["M9", 156.080, 69.440],
-  ["M9", 156.080, 72.640],
-  ["M9", 147.080, 56.640],
-  ["M9", 147.080, 59.840],
-  ["M9", 147.080, 63.040],
-  ["M9", 147.080, 66.240],
-  ["M9", 147.080, 69.440],
-  ["M9", 147.080, 72.640],
-  ["M9", 255.080, 56.640],
-  ["M9", 255.080, 59.840],
-  ["M9", 255.080, 63.040],
-  ["M9", 255.080, 66.240],
-  ["M9", 255.080, 69.440],
-  ["M9", 255.080, 72.640],
-  ["M9", 246.080, 56.640],
-  ["M9", 246.080, 59.840],
-  ["M9", 246.080, 63.040],
-  ["M9", 246.080, 66.240],
-  ["M9", 246.080, 69.440],
-  ["M9", 246.080, 72.640],
-  ["M9", 300.080, 56.640],
-  ["M9", 300.080, 59.840],
-  ["M9", 300.080, 63.040],
-  ["M9", 300.080, 66.240],
-  ["M9", 300.080, 69.440],
-  ["M9", 300.080, 72.640],
-  ["M9", 291.649, 56.640],
-  ["M9", 291.649, 59.840],
-  ["M9", 291.649, 63.040],
-  ["M9", 291.649, 66.240],
-  ["M9", 291.649, 69.440],
-  ["M9", 291.649, 72.640],
-  ["M9", 33.080, 106.640],
-  ["M9", 33.080, 109.840],
-  ["M9", 33.080, 113.040],
-  ["M9", 33.080, 116.240],
-  ["M9", 33.080, 119.440],
-  ["M9", 33.080, 122.640],
-  ["M9", 27.080, 106.640],
-  ["M9", 27.080, 109.840],
-  ["M9", 27.080, 113.040],
-  ["M9", 27.080, 116.240],
-  ["M9", 27.080, 119.440],
-  ["M9", 27.080, 122.640],
-  ["M9", 21.680, 106.640],
-  ["M9", 21.680, 109.840],
-  ["M9", 21.680, 113.040],
-  ["M9", 21.680, 116.240],
-  ["M9", 21.680, 119.440],
-  ["M9", 21.680, 122.640],
-  ["M9", 351.080, 156.640],
-  ["M9", 351.080, 159.786],
-  ["M9", 351.080, 162.933],
-  ["M9", 351.080, 166.080],
+  ["M9", 32.520, 4.480],
+  ["M9", 32.520, 7.680],
+  ["M9", 32.520, 10.880],
+  ["M9", 32.520, 14.080],
+  ["M9", 32.520, 17.280],
+  ["M9", 32.520, 20.480],
+  ["M9", 27.080, 4.480],
+  ["M9", 27.080, 7.680],
+  ["M9", 27.080, 10.880],
+  ["M9", 27.080, 14.080],
+  ["M9", 27.080, 17.280],
+  ["M9", 27.080, 20.480],
+  ["M9", 21.080, 4.480],
+  ["M9", 21.080, 7.680],
+  ["M9", 21.080, 10.880],
+  ["M9", 21.080, 14.080],
+  ["M9", 21.080, 17.280],
+  ["M9", 21.080, 20.480],
+  ["M9", 332.520, 4.480],
+  ["M9", 332.520, 7.680],
+  ["M9", 332.520, 10.880],
+  ["M9", 332.520, 14.080],
+  ["M9", 332.520, 17.280],
+  ["M9", 332.520, 20.480],
+  ["M9", 324.080, 4.480],
+  ["M9", 324.080, 7.680],
+  ["M9", 324.080, 10.880],
+  ["M9", 324.080, 14.080],
+  ["M9", 324.080, 17.280],
+  ["M9", 324.080, 20.480],
+  ["M9", 98.410, 54.480],
+  ["M9", 98.410, 57.680],
+  ["M9", 98.410, 60.880],
+  ["M9", 98.410, 64.080],
+  ["M9", 98.410, 67.280],
+  ["M9", 98.410, 70.480],
+  ["M9", 90.080, 54.480],
+  ["M9", 90.080, 57.680],
+  ["M9", 90.080, 60.880],
+  ["M9", 90.080, 64.080],
+  ["M9", 90.080, 67.280],
+  ["M9", 90.080, 70.480],
+  ["M9", 144.080, 54.480],
+  ["M9", 144.080, 57.680],
+  ["M9", 144.080, 60.880],
+  ["M9", 144.080, 64.080],
+  ["M9", 144.080, 67.280],
+  ["M9", 144.080, 70.480],
+  ["M9", 135.080, 54.480],
+  ["M9", 135.080, 57.680],
+  ["M9", 135.080, 60.880],
+  ["M9", 135.080, 64.080],
+  ["M9", 135.080, 67.280],
+  ["M9", 135.080, 70.480],
+  ["M9", 243.080, 54.480],
+  ["M9", 243.080, 57.680],
+  ["M9", 243.080, 60.880],
+  ["M9", 243.080, 64.080],
+  ["M9", 243.080, 67.280],
+  ["M9", 243.080, 70.480],
+  ["M9", 234.080, 54.480],
+  ["M9", 234.080, 57.680],
+  ["M9", 234.080, 60.880],
+  ["M9", 234.080, 64.080],
+  ["M9", 234.080, 67.280],
+  ["M9", 234.080, 70.480],
+  ["M9", 297.080, 54.480],
+  ["M9", 297.080, 57.680],
+  ["M9", 297.080, 60.880],
+  ["M9", 297.080, 64.080],
+  ["M9", 297.080, 67.280],
+  ["M9", 297.080, 70.480],
+  ["M9", 288.080, 54.480],
+  ["M9", 288.080, 57.680],
+  ["M9", 288.080, 60.880],
+  ["M9", 288.080, 64.080],
+  ["M9", 288.080, 67.280],
+  ["M9", 288.080, 70.480],
+  ["M9", 32.520, 104.480],
+  ["M9", 32.520, 107.680],
+  ["M9", 32.520, 110.880],
+  ["M9", 32.520, 114.080],
+  ["M9", 32.520, 117.280],
+  ["M9", 32.520, 120.480],
+  ["M9", 27.080, 104.480],
+  ["M9", 27.080, 107.680],
+  ["M9", 27.080, 110.880],
+  ["M9", 27.080, 114.080],
+  ["M9", 27.080, 117.280],
+  ["M9", 27.080, 120.480],
+  ["M9", 21.080, 104.480],
+  ["M9", 21.080, 107.680],
+  ["M9", 21.080, 110.880],
+  ["M9", 21.080, 114.080],
+  ["M9", 21.080, 117.280],
+  ["M9", 21.080, 120.480],
+  ["M9", 333.410, 154.480],
+  ["M9", 333.410, 157.346],
+  ["M9", 333.410, 160.213],
+  ["M9", 333.410, 163.080],
 ]
 sources.VDD_SW = [
-  ["M9", 81.080, 106.640],
-  ["M9", 81.080, 109.840],
-  ["M9", 81.080, 113.040],
-  ["M9", 81.080, 116.240],
-  ["M9", 81.080, 119.440],
-  ["M9", 81.080, 122.640],
-  ["M9", 72.180, 106.640],
-  ["M9", 72.180, 109.840],
-  ["M9", 72.180, 113.040],
-  ["M9", 72.180, 116.240],
-  ["M9", 72.180, 119.440],
-  ["M9", 72.180, 122.640],
-  ["M9", 180.080, 106.640],
-  ["M9", 180.080, 109.840],
-  ["M9", 180.080, 113.040],
-  ["M9", 180.080, 116.240],
-  ["M9", 180.080, 119.440],
-  ["M9", 180.080, 122.640],
-  ["M9", 171.680, 106.640],
-  ["M9", 171.680, 109.840],
-  ["M9", 171.680, 113.040],
-  ["M9", 171.680, 116.240],
-  ["M9", 171.680, 119.440],
-  ["M9", 171.680, 122.640],
-  ["M9", 234.080, 106.640],
-  ["M9", 234.080, 109.840],
-  ["M9", 234.080, 113.040],
-  ["M9", 234.080, 116.240],
-  ["M9", 234.080, 119.440],
-  ["M9", 234.080, 122.640],
-  ["M9", 225.080, 106.640],
-  ["M9", 225.080, 109.840],
-  ["M9", 225.080, 113.040],
-  ["M9", 225.080, 116.240],
-  ["M9", 225.080, 119.440],
-  ["M9", 225.080, 122.640],
-  ["M9", 333.080, 106.640],
-  ["M9", 333.080, 109.840],
-  ["M9", 333.080, 113.040],
-  ["M9", 333.080, 116.240],
-  ["M9", 333.080, 119.440],
-  ["M9", 333.080, 122.640],
-  ["M9", 324.080, 106.640],
-  ["M9", 324.080, 109.840],
-  ["M9", 324.080, 113.040],
-  ["M9", 324.080, 116.240],
-  ["M9", 324.080, 119.440],
-  ["M9", 324.080, 122.640],
+  ["M9", 78.080, 104.480],
+  ["M9", 78.080, 107.680],
+  ["M9", 78.080, 110.880],
+  ["M9", 78.080, 114.080],
+  ["M9", 78.080, 117.280],
+  ["M9", 78.080, 120.480],
+  ["M9", 69.080, 104.480],
+  ["M9", 69.080, 107.680],
+  ["M9", 69.080, 110.880],
+  ["M9", 69.080, 114.080],
+  ["M9", 69.080, 117.280],
+  ["M9", 69.080, 120.480],
+  ["M9", 177.080, 104.480],
+  ["M9", 177.080, 107.680],
+  ["M9", 177.080, 110.880],
+  ["M9", 177.080, 114.080],
+  ["M9", 177.080, 117.280],
+  ["M9", 177.080, 120.480],
+  ["M9", 168.080, 104.480],
+  ["M9", 168.080, 107.680],
+  ["M9", 168.080, 110.880],
+  ["M9", 168.080, 114.080],
+  ["M9", 168.080, 117.280],
+  ["M9", 168.080, 120.480],
+  ["M9", 231.080, 104.480],
+  ["M9", 231.080, 107.680],
+  ["M9", 231.080, 110.880],
+  ["M9", 231.080, 114.080],
+  ["M9", 231.080, 117.280],
+  ["M9", 231.080, 120.480],
+  ["M9", 222.080, 104.480],
+  ["M9", 222.080, 107.680],
+  ["M9", 222.080, 110.880],
+  ["M9", 222.080, 114.080],
+  ["M9", 222.080, 117.280],
+  ["M9", 222.080, 120.480],
+  ["M9", 330.080, 104.480],
+  ["M9", 330.080, 107.680],
+  ["M9", 330.080, 110.880],
+  ["M9", 330.080, 114.080],
+  ["M9", 330.080, 117.280],
+  ["M9", 330.080, 120.480],
+  ["M9", 321.080, 104.480],
+  ["M9", 321.080, 107.680],
+  ["M9", 321.080, 110.880],
+  ["M9", 321.080, 114.080],
+  ["M9", 321.080, 117.280],
+  ["M9", 321.080, 120.480],
 ]
 sources.VSS = [
-  ["M9", 86.680, 6.640],
-  ["M9", 86.680, 9.840],
-  ["M9", 86.680, 13.040],
-  ["M9", 86.680, 16.240],
-  ["M9", 86.680, 19.440],
-  ["M9", 86.680, 22.640],
-  ["M9", 78.080, 6.640],
-  ["M9", 78.080, 9.840],
-  ["M9", 78.080, 13.040],
-  ["M9", 78.080, 16.240],
-  ["M9", 78.080, 19.440],
-  ["M9", 78.080, 22.640],
-  ["M9", 132.080, 6.640],
-  ["M9", 132.080, 9.840],
-  ["M9", 132.080, 13.040],
-  ["M9", 132.080, 16.240],
-  ["M9", 132.080, 19.440],
-  ["M9", 132.080, 22.640],
-  ["M9", 123.080, 6.640],
-  ["M9", 123.080, 9.840],
-  ["M9", 123.080, 13.040],
-  ["M9", 123.080, 16.240],
-  ["M9", 123.080, 19.440],
-  ["M9", 123.080, 22.640],
-  ["M9", 186.080, 6.640],
-  ["M9", 186.080, 9.840],
-  ["M9", 186.080, 13.040],
-  ["M9", 186.080, 16.240],
-  ["M9", 186.080, 19.440],
-  ["M9", 186.080, 22.640],
-  ["M9", 177.080, 6.640],
-  ["M9", 177.080, 9.840],
-  ["M9", 177.080, 13.040],
-  ["M9", 177.080, 16.240],
-  ["M9", 177.080, 19.440],
-  ["M9", 177.080, 22.640],
-  ["M9", 231.080, 6.640],
-  ["M9", 231.080, 9.840],
-  ["M9", 231.080, 13.040],
-  ["M9", 231.080, 16.240],
-  ["M9", 231.080, 19.440],
-  ["M9", 231.080, 22.640],
-  ["M9", 222.180, 6.640],
-  ["M9", 222.180, 9.840],
-  ["M9", 222.180, 13.040],
-  ["M9", 222.180, 16.240],
-  ["M9", 222.180, 19.440],
-  ["M9", 222.180, 22.640],
-  ["M9", 285.080, 6.640],
-  ["M9", 285.080, 9.840],
-  ["M9", 285.080, 13.040],
-  ["M9", 285.080, 16.240],
-  ["M9", 285.080, 19.440],
-  ["M9", 285.080, 22.640],
-  ["M9", 276.080, 6.640],
-  ["M9", 276.080, 9.840],
-  ["M9", 276.080, 13.040],
-  ["M9", 276.080, 16.240],
-  ["M9", 276.080, 19.440],
-  ["M9", 276.080, 22.640],
-  ["M9", 54.080, 56.640],
-  ["M9", 54.080, 59.840],
-  ["M9", 54.080, 63.040],
-  ["M9", 54.080, 66.240],
-  ["M9", 54.080, 69.440],
-  ["M9", 54.080, 72.640],
-  ["M9", 48.080, 56.640],
-  ["M9", 48.080, 59.840],
-  ["M9", 48.080, 63.040],
-  ["M9", 48.080, 66.240],
-  ["M9", 48.080, 69.440],
-  ["M9", 48.080, 72.640],
-  ["M9", 42.149, 56.640],
-  ["M9", 42.149, 59.840],
-  ["M9", 42.149, 63.040],
-  ["M9", 42.149, 66.240],
-  ["M9", 42.149, 69.440],
-  ["M9", 42.149, 72.640],
-  ["M9", 204.080, 56.640],
-  ["M9", 204.080, 59.840],
-  ["M9", 204.080, 63.040],
-  ["M9", 204.080, 66.240],
-  ["M9", 204.080, 69.440],
-  ["M9", 204.080, 72.640],
-  ["M9", 195.080, 56.640],
-  ["M9", 195.080, 59.840],
-  ["M9", 195.080, 63.040],
-  ["M9", 195.080, 66.240],
-  ["M9", 195.080, 69.440],
-  ["M9", 195.080, 72.640],
-  ["M9", 354.080, 56.640],
-  ["M9", 354.080, 59.840],
-  ["M9", 354.080, 63.040],
-  ["M9", 354.080, 66.240],
-  ["M9", 354.080, 69.440],
-  ["M9", 354.080, 72.640],
-  ["M9", 348.080, 56.640],
-  ["M9", 348.080, 59.840],
-  ["M9", 348.080, 63.040],
-  ["M9", 348.080, 66.240],
-  ["M9", 348.080, 69.440],
-  ["M9", 348.080, 72.640],
-  ["M9", 132.080, 106.640],
-  ["M9", 132.080, 109.840],
-  ["M9", 132.080, 113.040],
-  ["M9", 132.080, 116.240],
-  ["M9", 132.080, 119.440],
-  ["M9", 132.080, 122.640],
-  ["M9", 123.080, 106.640],
-  ["M9", 123.080, 109.840],
-  ["M9", 123.080, 113.040],
-  ["M9", 123.080, 116.240],
-  ["M9", 123.080, 119.440],
-  ["M9", 123.080, 122.640],
-  ["M9", 285.080, 106.640],
-  ["M9", 285.080, 109.840],
-  ["M9", 285.080, 113.040],
-  ["M9", 285.080, 116.240],
-  ["M9", 285.080, 119.440],
-  ["M9", 285.080, 122.640],
-  ["M9", 276.080, 106.640],
-  ["M9", 276.080, 109.840],
-  ["M9", 276.080, 113.040],
-  ["M9", 276.080, 116.240],
-  ["M9", 276.080, 119.440],
-  ["M9", 276.080, 122.640],
-  ["M9", 54.080, 156.640],
-  ["M9", 54.080, 160.500],
-  ["M9", 54.080, 164.360],
-  ["M9", 54.080, 168.220],
-  ["M9", 54.080, 172.080],
-  ["M9", 48.080, 156.640],
-  ["M9", 48.080, 160.500],
-  ["M9", 48.080, 164.360],
-  ["M9", 48.080, 168.220],
-  ["M9", 48.080, 172.080],
-  ["M9", 42.149, 156.640],
-  ["M9", 42.149, 160.500],
-  ["M9", 42.149, 164.360],
-  ["M9", 42.149, 168.220],
-  ["M9", 42.149, 172.080],
-  ["M9", 105.080, 156.640],
-  ["M9", 105.080, 160.500],
-  ["M9", 105.080, 164.360],
-  ["M9", 105.080, 168.220],
-  ["M9", 105.080, 172.080],
-  ["M9", 96.080, 156.640],
-  ["M9", 96.080, 160.500],
-  ["M9", 96.080, 164.360],
-  ["M9", 96.080, 168.220],
-  ["M9", 96.080, 172.080],
-  ["M9", 150.080, 156.640],
-  ["M9", 150.080, 160.500],
-  ["M9", 150.080, 164.360],
-  ["M9", 150.080, 168.220],
-  ["M9", 150.080, 172.080],
-  ["M9", 141.649, 156.640],
-  ["M9", 141.649, 160.500],
-  ["M9", 141.649, 164.360],
-  ["M9", 141.649, 168.220],
-  ["M9", 141.649, 172.080],
-  ["M9", 204.080, 156.640],
-  ["M9", 204.080, 160.500],
-  ["M9", 204.080, 164.360],
-  ["M9", 204.080, 168.220],
-  ["M9", 204.080, 172.080],
-  ["M9", 195.080, 156.640],
-  ["M9", 195.080, 160.500],
-  ["M9", 195.080, 164.360],
-  ["M9", 195.080, 168.220],
-  ["M9", 195.080, 172.080],
-  ["M9", 257.149, 156.640],
-  ["M9", 257.149, 160.500],
-  ["M9", 257.149, 164.360],
-  ["M9", 257.149, 168.220],
-  ["M9", 257.149, 172.080],
-  ["M9", 249.080, 156.640],
-  ["M9", 249.080, 160.500],
-  ["M9", 249.080, 164.360],
-  ["M9", 249.080, 168.220],
-  ["M9", 249.080, 172.080],
-  ["M9", 303.080, 156.640],
-  ["M9", 303.080, 160.500],
-  ["M9", 303.080, 164.360],
-  ["M9", 303.080, 168.220],
-  ["M9", 303.080, 172.080],
-  ["M9", 294.080, 156.640],
-  ["M9", 294.080, 160.500],
-  ["M9", 294.080, 164.360],
-  ["M9", 294.080, 168.220],
-  ["M9", 294.080, 172.080],
+  ["M9", 75.080, 5.080],
+  ["M9", 75.080, 8.930],
+  ["M9", 75.080, 12.780],
+  ["M9", 75.080, 16.630],
+  ["M9", 75.080, 20.480],
+  ["M9", 67.020, 5.080],
+  ["M9", 67.020, 8.930],
+  ["M9", 67.020, 12.780],
+  ["M9", 67.020, 16.630],
+  ["M9", 67.020, 20.480],
+  ["M9", 129.080, 5.080],
+  ["M9", 129.080, 8.930],
+  ["M9", 129.080, 12.780],
+  ["M9", 129.080, 16.630],
+  ["M9", 129.080, 20.480],
+  ["M9", 120.080, 5.080],
+  ["M9", 120.080, 8.930],
+  ["M9", 120.080, 12.780],
+  ["M9", 120.080, 16.630],
+  ["M9", 120.080, 20.480],
+  ["M9", 182.520, 5.080],
+  ["M9", 182.520, 8.930],
+  ["M9", 182.520, 12.780],
+  ["M9", 182.520, 16.630],
+  ["M9", 182.520, 20.480],
+  ["M9", 174.080, 5.080],
+  ["M9", 174.080, 8.930],
+  ["M9", 174.080, 12.780],
+  ["M9", 174.080, 16.630],
+  ["M9", 174.080, 20.480],
+  ["M9", 228.080, 5.080],
+  ["M9", 228.080, 8.930],
+  ["M9", 228.080, 12.780],
+  ["M9", 228.080, 16.630],
+  ["M9", 228.080, 20.480],
+  ["M9", 219.080, 5.080],
+  ["M9", 219.080, 8.930],
+  ["M9", 219.080, 12.780],
+  ["M9", 219.080, 16.630],
+  ["M9", 219.080, 20.480],
+  ["M9", 282.020, 5.080],
+  ["M9", 282.020, 8.930],
+  ["M9", 282.020, 12.780],
+  ["M9", 282.020, 16.630],
+  ["M9", 282.020, 20.480],
+  ["M9", 273.080, 5.080],
+  ["M9", 273.080, 8.930],
+  ["M9", 273.080, 12.780],
+  ["M9", 273.080, 16.630],
+  ["M9", 273.080, 20.480],
+  ["M9", 47.910, 54.480],
+  ["M9", 47.910, 57.680],
+  ["M9", 47.910, 60.880],
+  ["M9", 47.910, 64.080],
+  ["M9", 47.910, 67.280],
+  ["M9", 47.910, 70.480],
+  ["M9", 42.080, 54.480],
+  ["M9", 42.080, 57.680],
+  ["M9", 42.080, 60.880],
+  ["M9", 42.080, 64.080],
+  ["M9", 42.080, 67.280],
+  ["M9", 42.080, 70.480],
+  ["M9", 36.080, 54.480],
+  ["M9", 36.080, 57.680],
+  ["M9", 36.080, 60.880],
+  ["M9", 36.080, 64.080],
+  ["M9", 36.080, 67.280],
+  ["M9", 36.080, 70.480],
+  ["M9", 192.080, 54.480],
+  ["M9", 192.080, 57.680],
+  ["M9", 192.080, 60.880],
+  ["M9", 192.080, 64.080],
+  ["M9", 192.080, 67.280],
+  ["M9", 192.080, 70.480],
+  ["M9", 183.410, 54.480],
+  ["M9", 183.410, 57.680],
+  ["M9", 183.410, 60.880],
+  ["M9", 183.410, 64.080],
+  ["M9", 183.410, 67.280],
+  ["M9", 183.410, 70.480],
+  ["M9", 336.080, 54.480],
+  ["M9", 336.080, 57.680],
+  ["M9", 336.080, 60.880],
+  ["M9", 336.080, 64.080],
+  ["M9", 336.080, 67.280],
+  ["M9", 336.080, 70.480],
+  ["M9", 129.080, 104.480],
+  ["M9", 129.080, 107.680],
+  ["M9", 129.080, 110.880],
+  ["M9", 129.080, 114.080],
+  ["M9", 129.080, 117.280],
+  ["M9", 129.080, 120.480],
+  ["M9", 120.080, 104.480],
+  ["M9", 120.080, 107.680],
+  ["M9", 120.080, 110.880],
+  ["M9", 120.080, 114.080],
+  ["M9", 120.080, 117.280],
+  ["M9", 120.080, 120.480],
+  ["M9", 282.020, 104.480],
+  ["M9", 282.020, 107.680],
+  ["M9", 282.020, 110.880],
+  ["M9", 282.020, 114.080],
+  ["M9", 282.020, 117.280],
+  ["M9", 282.020, 120.480],
+  ["M9", 273.080, 104.480],
+  ["M9", 273.080, 107.680],
+  ["M9", 273.080, 110.880],
+  ["M9", 273.080, 114.080],
+  ["M9", 273.080, 117.280],
+  ["M9", 273.080, 120.480],
+  ["M9", 47.910, 154.480],
+  ["M9", 47.910, 158.346],
+  ["M9", 47.910, 162.213],
+  ["M9", 47.910, 166.080],
+  ["M9", 42.080, 154.480],
+  ["M9", 42.080, 158.346],
+  ["M9", 42.080, 162.213],
+  ["M9", 42.080, 166.080],
+  ["M9", 36.080, 154.480],
+  ["M9", 36.080, 158.346],
+  ["M9", 36.080, 162.213],
+  ["M9", 36.080, 166.080],
+  ["M9", 93.080, 154.480],
+  ["M9", 93.080, 158.346],
+  ["M9", 93.080, 162.213],
+  ["M9", 93.080, 166.080],
+  ["M9", 84.080, 154.480],
+  ["M9", 84.080, 158.346],
+  ["M9", 84.080, 162.213],
+  ["M9", 84.080, 166.080],
+  ["M9", 147.080, 154.480],
+  ["M9", 147.080, 158.346],
+  ["M9", 147.080, 162.213],
+  ["M9", 147.080, 166.080],
+  ["M9", 138.080, 154.480],
+  ["M9", 138.080, 158.346],
+  ["M9", 138.080, 162.213],
+  ["M9", 138.080, 166.080],
+  ["M9", 192.080, 154.480],
+  ["M9", 192.080, 158.346],
+  ["M9", 192.080, 162.213],
+  ["M9", 192.080, 166.080],
+  ["M9", 183.410, 154.480],
+  ["M9", 183.410, 158.346],
+  ["M9", 183.410, 162.213],
+  ["M9", 183.410, 166.080],
+  ["M9", 246.080, 154.480],
+  ["M9", 246.080, 158.346],
+  ["M9", 246.080, 162.213],
+  ["M9", 246.080, 166.080],
+  ["M9", 237.080, 154.480],
+  ["M9", 237.080, 158.346],
+  ["M9", 237.080, 162.213],
+  ["M9", 237.080, 166.080],
+  ["M9", 291.080, 154.480],
+  ["M9", 291.080, 158.346],
+  ["M9", 291.080, 162.213],
+  ["M9", 291.080, 166.080],
+  ["M9", 282.910, 154.480],
+  ["M9", 282.910, 158.346],
+  ["M9", 282.910, 162.213],
+  ["M9", 282.910, 166.080],
 ]
