@@ -212,8 +212,54 @@ def pin_order(macro):
     return {edge: [name for _, name in sorted(pins)] for edge, pins in order.items()}, inside
 
 
-def compare_lef(before, after, names, differences, failures):
-    """Differences of two LEF files, and what is equal. Outline, pins and pin order must match."""
+def edge_places(macro):
+    """Edges of the outline with their place, west and south at the origin"""
+    width, height = macro["size"]
+    return {"west": 0.0, "east": width, "south": 0.0, "north": height}
+
+
+def shape_sizes(shapes):
+    """Layer and extent of each shape, wherever it lies"""
+    sizes = []
+    for layer, kind, coordinates in shapes:
+        if kind == "VIA":
+            sizes.append((layer, kind))
+            continue
+        xs, ys = coordinates[0::2], coordinates[1::2]
+        sizes.append((layer, kind, round(max(xs) - min(xs), 4), round(max(ys) - min(ys), 4), len(coordinates)))
+    return sorted(sizes)
+
+
+def layer_names(shapes):
+    return " ".join(sorted({shape[0] for shape in shapes})) or "none"
+
+
+def placement_rows(name, old, new, placed):
+    """Pins of each edge and how far their places moved along it, in um"""
+    places_old, places_new = edge_places(old), edge_places(new)
+    rows = []
+    for edge in EDGES + ("inside",):
+        pins = [entry for entry in placed if entry[1] == edge]
+        if not pins:
+            continue
+        resized = sum(entry[5] for entry in pins)
+        if edge == "inside":
+            moved = sum(entry[4] for entry in pins)
+            rows.append([name, edge, f"{len(pins):,}", "", "", f"{moved:,}", "", "", "", f"{resized:,}"])
+            continue
+        shifts = [(round(after - before, 4), pin) for pin, _, before, after, _, _ in pins]
+        moved = [(shift, pin) for shift, pin in shifts if shift != 0.0]
+        low = f"{min(shift for shift, _ in moved):+g}" if moved else ""
+        high = f"{max(shift for shift, _ in moved):+g}" if moved else ""
+        largest = max(moved, key=lambda item: (abs(item[0]), item[1]))[1] if moved else ""
+        rows.append([name, edge, f"{len(pins):,}", f"{places_old[edge]:g}", f"{places_new[edge]:g}",
+                     f"{len(moved):,}", low, high, largest, f"{resized:,}"])
+    return rows
+
+
+def compare_lef(before, after, names, differences, failures, outline_listed=False, placement=None):
+    """Differences of two LEF files, and what is equal. The pins and their order must match, and so must the
+    outline unless it is listed."""
     equal = []
     for name in sorted(set(before) | set(after)):
         if name not in after or name not in before:
@@ -226,9 +272,11 @@ def compare_lef(before, after, names, differences, failures):
         if old["size"] == new["size"]:
             parts.append(f"size {size_old} um")
         else:
-            change = max(abs(a - b) for a, b in zip(old["size"], new["size"]))
-            differences.append(row("LEF", f"macro {name}", "size", size_old, size_new, change, "um"))
-            failures.append(f"outline of {name}: {size_old} against {size_new} um")
+            width, height = (round(b - a, 4) for a, b in zip(old["size"], new["size"]))
+            differences.append(row("LEF", f"macro {name}", "size", size_old, size_new, max(width, height, key=abs), "um",
+                                   f"width {width:+g}, height {height:+g} um"))
+            if not outline_listed:
+                failures.append(f"outline of {name}: {size_old} against {size_new} um")
         for field in ("class", "foreign", "origin"):
             if old[field] != new[field]:
                 differences.append(row("LEF", f"macro {name}", field, old[field] or "none", new[field] or "none"))
@@ -239,6 +287,7 @@ def compare_lef(before, after, names, differences, failures):
         # Pins
         pins_equal = 0
         shapes = 0
+        placed = []
         for pin in sorted(set(old["pins"]) | set(new["pins"])):
             if pin not in new["pins"] or pin not in old["pins"]:
                 differences.append(presence("LEF", f"pin {pin}", pin in old["pins"], pin in new["pins"]))
@@ -251,9 +300,30 @@ def compare_lef(before, after, names, differences, failures):
                     differences.append(row("LEF", f"pin {pin}", field, first[field] or "none", second[field] or "none"))
                     failures.append(f"{field} of pin {pin}: {first[field] or 'none'} against {second[field] or 'none'}")
                     same = False
+            layers_before, layers_after = layer_names(first["shapes"]), layer_names(second["shapes"])
+            if outline_listed:
+                edges_before = pin_edges(first["shapes"], old["size"])
+                edges_after = pin_edges(second["shapes"], new["size"])
+                if layers_before != layers_after:
+                    differences.append(row("LEF", f"pin {pin}", "layers", layers_before, layers_after))
+                    failures.append(f"layers of pin {pin}: {layers_before} against {layers_after}")
+                    same = False
+                if set(edges_before) != set(edges_after):
+                    sides = [" ".join(sorted(edges)) or "inside" for edges in (edges_before, edges_after)]
+                    differences.append(row("LEF", f"pin {pin}", "edges", *sides))
+                    failures.append(f"edges of pin {pin}: {sides[0]} against {sides[1]}")
+                    same = False
+                elif same:
+                    resized = shape_sizes(first["shapes"]) != shape_sizes(second["shapes"])
+                    shapes_moved = first["shapes"] != second["shapes"]
+                    for edge in sorted(edges_before) or ["inside"]:
+                        placed.append((pin, edge, edges_before.get(edge), edges_after.get(edge),
+                                       shapes_moved, resized))
+                    if not shapes_moved:
+                        pins_equal += 1
+                        shapes += len(first["shapes"])
+                continue
             if first["shapes"] != second["shapes"]:
-                layers_before = " ".join(sorted({shape[0] for shape in first["shapes"]}))
-                layers_after = " ".join(sorted({shape[0] for shape in second["shapes"]}))
                 apart = len(set(first["shapes"]) ^ set(second["shapes"]))
                 differences.append(row("LEF", f"pin {pin}", "shapes", f"{len(first['shapes'])} on {layers_before}",
                                        f"{len(second['shapes'])} on {layers_after}",
@@ -264,7 +334,16 @@ def compare_lef(before, after, names, differences, failures):
                 pins_equal += 1
                 shapes += len(first["shapes"])
         total = len(set(old["pins"]) | set(new["pins"]))
-        parts.append(f"{pins_equal:,} of {total:,} pins with direction, use, layers and shapes ({shapes:,} shapes)")
+        if outline_listed:
+            kept = len({entry[0] for entry in placed})
+            parts.append(f"{kept:,} of {total:,} pins with direction, use, layers and edges, "
+                         f"{pins_equal:,} of them with equal shapes ({shapes:,} shapes)")
+            if placement is not None:
+                moved = len({entry[0] for entry in placed if entry[4]})
+                placement.append((name, size_old, size_new, placement_rows(name, old, new, placed), moved))
+        else:
+            parts.append(f"{pins_equal:,} of {total:,} pins with direction, use, layers and shapes "
+                         f"({shapes:,} shapes)")
 
         # Pin order along each edge
         order_old, inside_old = pin_order(old)
@@ -754,6 +833,7 @@ def main():
     parser.add_argument("--lef", nargs=2, metavar=("BEFORE", "AFTER"))
     parser.add_argument("--liberty", nargs=3, action="append", default=[], metavar=("CORNER", "BEFORE", "AFTER"))
     parser.add_argument("--names", nargs=2, default=["before", "after"])
+    parser.add_argument("--outline", choices=("equal", "listed"), default="equal")
     parser.add_argument("--level", default="")
     parser.add_argument("--rows", type=int, default=40)
     parser.add_argument("--ports", type=int, default=20)
@@ -767,10 +847,13 @@ def main():
     failures = []
     arcs_seen = []
     equal = []
+    placement = []
+    listed = args.outline == "listed"
     try:
         if args.lef:
             before, after = (read_lef(path) for path in args.lef)
-            equal += [("LEF", line) for line in compare_lef(before, after, names, differences, failures)]
+            equal += [("LEF", line) for line in compare_lef(before, after, names, differences, failures, listed,
+                                                            placement)]
         for corner, first, second in args.liberty:
             before, after = read_model(first), read_model(second)
             equal += [(corner, line) for line in compare_liberty(corner, before, after, differences, failures,
@@ -794,6 +877,21 @@ def main():
     # ------------------------------------------------------------------------
     lines += ["", "Equal", ""]
     lines += [f"  {view:<{width}}  {line}" for view, line in equal] or ["  nothing"]
+
+    # ------------------------------------------------------------------------
+    # Outline and pin places, where they may change
+    # ------------------------------------------------------------------------
+    if placement:
+        lines += ["", "Outline and pin positions, in um", ""]
+        lines += table_lines(["macro", names[0], names[1], "verdict"],
+                             [[name, size_old, size_new, "equal" if size_old == size_new else "listed"]
+                              for name, size_old, size_new, *_ in placement], ())
+        lines += [""]
+        lines += table_lines(["macro", "edge", "pins", f"edge in {names[0]}", f"edge in {names[1]}", "moved along",
+                              "least shift", "most shift", "pin moved most", "resized"],
+                             [entry for _, _, _, rows, _ in placement for entry in rows], (2, 3, 4, 5, 6, 7, 9))
+        lines += ["", "  Shifts run along the edge, from the south on the west and east edges and from the west",
+                  "  on the south and north edges. Inside pins count as moved where any shape moved."]
 
     timing = [line for line in differences if line[6] == "ps"]
     if timing:
@@ -837,8 +935,9 @@ def main():
     # ------------------------------------------------------------------------
     # Verdict
     # ------------------------------------------------------------------------
-    checked = (["outline, pins and pin order of the abstract"] if args.lef else []) \
-        + (["pins of the models"] if args.liberty else [])
+    abstract = "pins with their layers and edges and pin order of the abstract" if listed \
+        else "outline, pins and pin order of the abstract"
+    checked = ([abstract] if args.lef else []) + (["pins of the models"] if args.liberty else [])
     lines += ["", "Verdict", ""]
     if failures:
         lines += [f"  FAIL {failure}" for failure in failures[:args.rows]]
@@ -847,6 +946,11 @@ def main():
         lines.append(f"  FAIL {len(failures):,} differences where {' and '.join(checked)} must be equal")
     else:
         lines.append(f"  PASS {' and '.join(checked)} equal")
+    if listed and args.lef:
+        moved = sum(entry[4] for entry in placement)
+        changed = [name for name, size_old, size_new, *_ in placement if size_old != size_new]
+        lines.append(f"  LISTED outline {'changed for ' + ', '.join(changed) if changed else 'equal'}, "
+                     f"{moved:,} pins with shapes moved")
 
     text = "\n".join(lines).rstrip() + "\n"
     output = pathlib.Path(args.output)
