@@ -18,6 +18,7 @@ include tests/spares.mk
 include tests/signoff.mk
 include tests/power.mk
 include tests/release_1_3.mk
+include tests/release_2_0.mk
 include tests/drc.mk
 include formal/proofs.mk
 
