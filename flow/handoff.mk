@@ -16,7 +16,7 @@ HANDOFF_EXPLAINED              := flow/handoff_explained.txt
 # ----------------------------------------------------------------------------
 # Release
 # ----------------------------------------------------------------------------
-HANDOFF_RELEASE                := 2.0
+HANDOFF_RELEASE                := 3.0
 
 # Each level runs in a make of its own with its settings, on the same run.
 handoff: HANDOFF_RUN := $(shell date -u +%Y-%m-%dT%H:%M:%SZ), make $(MAKECMDGOALS) in $(CURDIR)
@@ -27,82 +27,123 @@ handoff:
 	@for level in txs_tile txs_top; do cat $(HANDOFF_ROOT)/$$level/readback/timing.txt; echo; done
 
 # ============================================================================
-# Release 1.3 against this build
+# Release 2.0 against this build
 # ============================================================================
-# Needs tests/release_1_3.mk for the rebuilt release. The views of its tile
-# and fixed top are written in that tree by the targets of its own commit,
-# the top's with the fixed top's layout as its results, as that commit hands
-# it off. The models read nothing else, so the fixed top's sign-off reports,
-# which only the read-back needs, are left out. Release 1.1 is no longer
-# compared here. It is built from its own commit, 66b827c, and the make of
-# release 1.3 still holds that comparison.
-RELEASE_1_3_VIEW_LOG           := $(RELEASE_1_3_ROOT)/views.log
+# Needs tests/release_2_0.mk for the rebuilt release, whose views are written
+# in its own tree by the targets of its own commit. Release 1.3 is no longer
+# compared here. The make of release 2.0 still holds that comparison.
+RELEASE_2_0_VIEW_LOG           := $(RELEASE_2_0_ROOT)/views.log
+HANDOFF_REFERENCE              := 2.0
+HANDOFF_REFERENCE_VIEWS        := $(RELEASE_2_0_BUILD)/handoff
 HANDOFF_LEVELS                 := txs_tile txs_top
 handoff_models                  = $(1)/$(2)/$(2).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(2)/$(2)_$(corner).lib)
-RELEASE_1_3_MODELS             := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_models,$(RELEASE_1_3_BUILD)/handoff,$(level)))
+RELEASE_2_0_MODELS             := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_models,$(HANDOFF_REFERENCE_VIEWS),$(level)))
 
 # That make keeps views whose inputs are unchanged, so their dates are
 # renewed here.
-$(RELEASE_1_3_MODELS) &: $(RELEASE_1_3_CHECKED)
-	@echo "release 1.3: views of the tile and the fixed top, log in $(RELEASE_1_3_VIEW_LOG)"
-	@rm -f $(RELEASE_1_3_VIEW_LOG)
+$(RELEASE_2_0_MODELS) &: $(RELEASE_2_0_CHECKED)
+	@echo "release 2.0: views of both levels, log in $(RELEASE_2_0_VIEW_LOG)"
+	@rm -f $(RELEASE_2_0_VIEW_LOG)
 	@start=$$(date +%s); \
-	  { $(call release_1_3_make,DESIGN=txs_tile THREADS=$(HANDOFF_THREADS) handoff-models,$(RELEASE_1_3_VIEW_LOG)) \
-	    && $(call release_1_3_make,TOP_LEVEL=1 THREADS=$(HANDOFF_THREADS) \
-	         HANDOFF_RESULTS=$(abspath $(RELEASE_1_3_BUILD))/txs_top_eco handoff-models,$(RELEASE_1_3_VIEW_LOG)); } \
-	  || { tail -n 30 $(RELEASE_1_3_VIEW_LOG); echo "release 1.3: views failed, see $(RELEASE_1_3_VIEW_LOG)"; exit 1; }; \
-	  echo "release 1.3: views written in $$(( $$(date +%s) - start )) s" | tee -a $(RELEASE_1_3_VIEW_LOG)
-	@ls $(RELEASE_1_3_MODELS) > /dev/null
-	@touch $(RELEASE_1_3_MODELS)
+	  { $(call release_2_0_make,DESIGN=txs_tile THREADS=$(HANDOFF_THREADS) handoff-models,$(RELEASE_2_0_VIEW_LOG)) \
+	    && $(call release_2_0_make,TOP_LEVEL=1 THREADS=$(HANDOFF_THREADS) handoff-models,$(RELEASE_2_0_VIEW_LOG)); } \
+	  || { tail -n 30 $(RELEASE_2_0_VIEW_LOG); echo "release 2.0: views failed, see $(RELEASE_2_0_VIEW_LOG)"; exit 1; }; \
+	  echo "release 2.0: views written in $$(( $$(date +%s) - start )) s" | tee -a $(RELEASE_2_0_VIEW_LOG)
+	@ls $(RELEASE_2_0_MODELS) > /dev/null
+	@touch $(RELEASE_2_0_MODELS)
 
 # ----------------------------------------------------------------------------
 # Comparison of each level
 # ----------------------------------------------------------------------------
-# The abstract must keep the outline, the pins and their order on each edge
-# of release 1.3, and the models its pins; the Liberty changes are listed.
+# Release 3.0 is smaller at both levels, so the outline and the places of the
+# pins are listed, not held. The pins must keep their direction, use, layers
+# and edges, and their order along each edge, and the models their pins. The
+# Liberty changes are listed.
+#
 # The comparison is first seen to fail on this build's SS model cut in half
-# and on its abstract with one pin moved 2 um along its edge, past its
-# neighbours.
+# and on its abstract with one pin moved 2 um along its edge past its
+# neighbours, mirrored onto the opposite edge, or put one metal layer lower.
+# It must pass, listing the outline, on the abstract cut by 1 um at its east
+# and north edges. The pins of those edges move in with them, and every other
+# pin shape by the same share of 1 um as its centre's share of the outline,
+# so that the order is kept and the supply stripes stay inside.
+HANDOFF_CHECK_NAME             := check_$(subst .,_,$(HANDOFF_REFERENCE))
+HANDOFF_COMPARE_NAME           := compare_$(subst .,_,$(HANDOFF_REFERENCE))
 HANDOFF_MOVED_PIN_txs_tile     := sym_data[4] x
 HANDOFF_MOVED_PIN_txs_top      := sym_valid y
+HANDOFF_PIN_EDITS              := along:pin\ order across:edges layer:layers
 handoff_level_make              = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) THREADS=$(HANDOFF_THREADS) \
                                   $(if $(filter txs_top,$(1)),TOP_LEVEL=1,DESIGN=$(1))
 handoff_view_pairs              = --lef $(1)/$(3)/$(3).lef $(2)/$(3)/$(3).lef $(foreach corner,$(HANDOFF_CORNERS), \
                                     --liberty $(corner) $(1)/$(3)/$(3)_$(corner).lib $(2)/$(3)/$(3)_$(corner).lib)
 moved_pin                       = $(firstword $(HANDOFF_MOVED_PIN_$(1)))
-move_pin                        = awk -v pin='$(call moved_pin,$(1))' -v axis=$(lastword $(HANDOFF_MOVED_PIN_$(1))) -v step=2 \
-                                    '$$1 == "PIN" && $$2 == pin { inside = 1 } \
-                                    inside && $$1 == "RECT" { if (axis == "x") { $$2 += step; $$4 += step } \
-                                                              else { $$3 += step; $$5 += step } } \
+
+# $(1) level, $(2) edit: along, across or layer
+edit_pin                        = awk -v pin='$(call moved_pin,$(1))' -v axis=$(lastword $(HANDOFF_MOVED_PIN_$(1))) \
+                                    -v edit=$(2) -v step=2 \
+                                    '$$1 == "SIZE" { width = $$2; height = $$4 } \
+                                    $$1 == "PIN" && $$2 == pin { inside = 1 } \
+                                    inside && edit == "layer" && $$1 == "LAYER" { \
+                                      number = substr($$2, 2) + 0; $$2 = "M" (number > 2 ? number - 1 : number + 1) } \
+                                    inside && edit == "along" && $$1 == "RECT" { \
+                                      if (axis == "x") { $$2 += step; $$4 += step } else { $$3 += step; $$5 += step } } \
+                                    inside && edit == "across" && $$1 == "RECT" { \
+                                      if (axis == "x") { low = height - $$5; $$5 = height - $$3; $$3 = low } \
+                                      else { low = width - $$4; $$4 = width - $$2; $$2 = low } } \
                                     $$1 == "END" && $$2 == pin { inside = 0 } { print }'
+shrink_outline                  = awk -v step=1 \
+                                    'function shift(low, high, size) { \
+                                      return high >= size ? step : low <= 0 ? 0 : step * (low + high) / (2 * size) } \
+                                    $$1 == "SIZE" { width = $$2; height = $$4; $$2 = width - step; $$4 = height - step } \
+                                    $$1 == "PIN" { pin = $$2 } \
+                                    $$1 == "END" && $$2 == pin { pin = "" } \
+                                    pin != "" && $$1 == "RECT" { x = shift($$2, $$4, width); y = shift($$3, $$5, height); \
+                                      $$2 = sprintf("%.4f", $$2 - x); $$4 = sprintf("%.4f", $$4 - x); \
+                                      $$3 = sprintf("%.4f", $$3 - y); $$5 = sprintf("%.4f", $$5 - y) } { print }'
+compare_views                   = $(PYTHON) scripts/handoff_compare_views.py --outline listed
 
 .PHONY: $(addprefix handoff-compare-,$(HANDOFF_LEVELS))
 
 handoff-compare: $(addprefix handoff-compare-,$(HANDOFF_LEVELS))
 
-$(addprefix handoff-compare-,$(HANDOFF_LEVELS)): handoff-compare-%: $(RELEASE_1_3_MODELS)
+$(addprefix handoff-compare-,$(HANDOFF_LEVELS)): handoff-compare-%: $(RELEASE_2_0_MODELS)
 	@$(call handoff_level_make,$*) handoff-models
-	@mkdir -p $(HANDOFF_ROOT)/$*/check_1_3
+	@mkdir -p $(HANDOFF_ROOT)/$*/$(HANDOFF_CHECK_NAME)
 	@head -n $$(( $$(wc -l < $(HANDOFF_ROOT)/$*/$*_SS.lib) / 2 )) $(HANDOFF_ROOT)/$*/$*_SS.lib \
-	  > $(HANDOFF_ROOT)/$*/check_1_3/truncated_SS.lib
-	@! $(PYTHON) scripts/handoff_compare_views.py --liberty SS $(RELEASE_1_3_BUILD)/handoff/$*/$*_SS.lib \
-	  $(HANDOFF_ROOT)/$*/check_1_3/truncated_SS.lib --output $(HANDOFF_ROOT)/$*/check_1_3/truncated.txt \
-	  > $(HANDOFF_ROOT)/$*/check_1_3/truncated.log 2>&1
-	@grep "^compare: " $(HANDOFF_ROOT)/$*/check_1_3/truncated.log \
+	  > $(HANDOFF_ROOT)/$*/$(HANDOFF_CHECK_NAME)/truncated_SS.lib
+	@! $(compare_views) --liberty SS $(HANDOFF_REFERENCE_VIEWS)/$*/$*_SS.lib \
+	  $(HANDOFF_ROOT)/$*/$(HANDOFF_CHECK_NAME)/truncated_SS.lib --output $(HANDOFF_ROOT)/$*/$(HANDOFF_CHECK_NAME)/truncated.txt \
+	  > $(HANDOFF_ROOT)/$*/$(HANDOFF_CHECK_NAME)/truncated.log 2>&1
+	@grep "^compare: " $(HANDOFF_ROOT)/$*/$(HANDOFF_CHECK_NAME)/truncated.log \
 	  | sed 's/^compare: /$*: truncated Liberty, as it must fail: /' | grep .
-	@$(call move_pin,$*) $(HANDOFF_ROOT)/$*/$*.lef > $(HANDOFF_ROOT)/$*/check_1_3/moved_pin.lef
-	@! $(PYTHON) scripts/handoff_compare_views.py --lef $(RELEASE_1_3_BUILD)/handoff/$*/$*.lef \
-	  $(HANDOFF_ROOT)/$*/check_1_3/moved_pin.lef --output $(HANDOFF_ROOT)/$*/check_1_3/moved_pin.txt \
-	  > $(HANDOFF_ROOT)/$*/check_1_3/moved_pin.log 2>&1
-	@grep -qF "FAIL shapes of pin $(call moved_pin,$*):" $(HANDOFF_ROOT)/$*/check_1_3/moved_pin.log \
-	  || { echo "$*: moved pin $(call moved_pin,$*) not caught"; exit 1; }
-	@grep -F '$(call moved_pin,$*)' $(HANDOFF_ROOT)/$*/check_1_3/moved_pin.log \
-	  | sed -n 's/^ *FAIL /$*: moved pin, as it must fail: /p'
-	@$(PYTHON) scripts/handoff_compare_views.py --names 1.3 $(HANDOFF_RELEASE) --level $* \
-	  $(call handoff_view_pairs,$(RELEASE_1_3_BUILD)/handoff,$(HANDOFF_ROOT),$*) \
-	  --output $(HANDOFF_ROOT)/$*/compare_1_3.txt > $(HANDOFF_ROOT)/$*/check_1_3/compare.log 2>&1 \
-	  || { sed -n '/^Verdict/,$$p' $(HANDOFF_ROOT)/$*/check_1_3/compare.log; echo "$*: see $(HANDOFF_ROOT)/$*/compare_1_3.txt"; exit 1; }
-	@sed -n '/^Verdict/,$$p' $(HANDOFF_ROOT)/$*/compare_1_3.txt | sed '1,2d;s/^ */$*: /'
+
+	@for case in $(HANDOFF_PIN_EDITS); do \
+	  edit=$${case%%:*}; caught="$${case#*:}"; check=$(HANDOFF_ROOT)/$*/$(HANDOFF_CHECK_NAME)/pin_$$edit; \
+	  $(call edit_pin,$*,$$edit) $(HANDOFF_ROOT)/$*/$*.lef > $$check.lef; \
+	  ! $(compare_views) --lef $(HANDOFF_REFERENCE_VIEWS)/$*/$*.lef $$check.lef --output $$check.txt > $$check.log 2>&1 \
+	    || { echo "$*: pin $(call moved_pin,$*) edited ($$edit) and passed"; exit 1; }; \
+	  grep -F "FAIL $$caught" $$check.log | grep -qF '$(call moved_pin,$*)' \
+	    || { echo "$*: pin $(call moved_pin,$*) edited ($$edit), no failure of its $$caught"; exit 1; }; \
+	  grep -F "FAIL $$caught" $$check.log | grep -F '$(call moved_pin,$*)' | head -n 1 \
+	    | sed "s/^ *FAIL /$*: pin edited ($$edit), as it must fail: /"; \
+	done
+
+	@$(shrink_outline) $(HANDOFF_ROOT)/$*/$*.lef > $(HANDOFF_ROOT)/$*/$(HANDOFF_CHECK_NAME)/shrunk.lef
+	@$(compare_views) --lef $(HANDOFF_ROOT)/$*/$*.lef $(HANDOFF_ROOT)/$*/$(HANDOFF_CHECK_NAME)/shrunk.lef \
+	  --output $(HANDOFF_ROOT)/$*/$(HANDOFF_CHECK_NAME)/shrunk.txt > $(HANDOFF_ROOT)/$*/$(HANDOFF_CHECK_NAME)/shrunk.log 2>&1 \
+	  || { grep "FAIL" $(HANDOFF_ROOT)/$*/$(HANDOFF_CHECK_NAME)/shrunk.log | head -n 5; \
+	       echo "$*: outline cut by 1 um failed where it must pass"; exit 1; }
+	@grep -q "^  LISTED outline changed for $*," $(HANDOFF_ROOT)/$*/$(HANDOFF_CHECK_NAME)/shrunk.log \
+	  || { echo "$*: outline cut by 1 um not listed"; exit 1; }
+	@sed -n 's/^  LISTED /$*: outline cut by 1 um, as it must pass: /p' $(HANDOFF_ROOT)/$*/$(HANDOFF_CHECK_NAME)/shrunk.log
+
+	@$(compare_views) --names $(HANDOFF_REFERENCE) $(HANDOFF_RELEASE) --level $* \
+	  $(call handoff_view_pairs,$(HANDOFF_REFERENCE_VIEWS),$(HANDOFF_ROOT),$*) \
+	  --output $(HANDOFF_ROOT)/$*/$(HANDOFF_COMPARE_NAME).txt > $(HANDOFF_ROOT)/$*/$(HANDOFF_CHECK_NAME)/compare.log 2>&1 \
+	  || { sed -n '/^Verdict/,$$p' $(HANDOFF_ROOT)/$*/$(HANDOFF_CHECK_NAME)/compare.log; \
+	       echo "$*: see $(HANDOFF_ROOT)/$*/$(HANDOFF_COMPARE_NAME).txt"; exit 1; }
+	@sed -n '/^Outline and pin positions/,/^  Shifts/p' $(HANDOFF_ROOT)/$*/$(HANDOFF_COMPARE_NAME).txt | sed '1,2d;$$d'
+	@sed -n '/^Verdict/,$$p' $(HANDOFF_ROOT)/$*/$(HANDOFF_COMPARE_NAME).txt | sed '1,2d;s/^ */$*: /'
 
 # ============================================================================
 # Level settings
@@ -193,7 +234,7 @@ $(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
 	@$(PYTHON) scripts/handoff_manifest.py $(HANDOFF_DIR) --run '$(HANDOFF_RUN)'
 
 # Every view is redone when the final layout, a script or a setting changes.
-# The comparison with release 1.3 only reads views, so it is left out.
+# The comparison with release 2.0 only reads views, so it is left out.
 $(HANDOFF_STAMP): FORCE
 	@$(call handoff_stamp,$(HANDOFF_RESULTS)/final.odb $(HANDOFF_RESULTS)/final.def $(HANDOFF_RESULTS)/final.gds \
 	  $(HANDOFF_BUMPS) $(HANDOFF_UPF) $(HANDOFF_LEF_FILES) $(foreach mode,$(HANDOFF_MODES),$(call handoff_mode_sdc,$(mode))) \
