@@ -44,8 +44,9 @@ tile views                          ``build/txs_tile/views/txs_tile_{SS,TT,FF}.l
                                     views that sign-off of the top read
 =================================== ==========================================================
 
-Sections 13 to 16 give what changes with each later release. Section 16
-covers release 2.0, which is built from RTL at both levels.
+Sections 13 to 17 give what changes with each later release. Section 16
+covers release 2.0, which is built from RTL at both levels, and section 17
+release 3.0, whose outlines are smaller.
 
 2 Outline and orientation
 =========================
@@ -1033,6 +1034,11 @@ the earlier releases by ID alone (section 12).
 16.1 Views and comparison with release 1.3
 ------------------------------------------
 
+This section gives the comparison as it stands at release 2.0. From release
+3.0 ``make handoff-compare`` compares with release 2.0 instead (section
+17.1), and the comparison of release 2.0 with release 1.3 is that of commit
+0412c45.
+
 ``make handoff`` writes the views of both levels from ``build/txs_tile`` and
 ``build/txs_top``. ``make handoff-compare`` first rebuilds release 1.3 from
 its commit c755ed4 with that commit's ``make eco``, into
@@ -1083,3 +1089,95 @@ top's sign-off meets the output budget with +74.8 ps at SS
 0.435 ps (top) of sign-off's slack (``make handoff`` of commit 0412c45).
 The tile's insertion delay falls by up to 12.8 ps at SS, so the top's tree
 must be balanced again to the new tile views, as the release build does.
+
+17 Release 3.0 views
+====================
+
+Release 3.0 is an all-layer revision of release 2.0 that recovers area. Both
+levels are laid out again in smaller outlines, and every pin keeps its name,
+direction, layers, edge and place in the order along that edge. The pins
+move along their edges and the outline shrinks, so the parent floorplan must
+place the module again and route to the pins where the release 3.0 abstract
+puts them. The outlines of both releases are given below, those of release
+3.0 as planned.
+
+========== ==================================== ====================================
+Level      Release 2.0                          Release 3.0
+========== ==================================== ====================================
+txs_tile   62.964 x 62.640 um (3,944.1 um2)     61.992 x 60.480 um (3,749.3 um2),
+                                                220 rows of 1,128 sites
+txs_top    358.56 x 179.28 um (64,282.6 um2)    349.92 x 174.96 um (61,222.0 um2)
+========== ==================================== ====================================
+
+The specification's die area is at most 3,800 um2 for the tile and at most
+62,800 um2 for the top. ID reads 0x54585330, and metal-only fixes of
+release 3.0 take 0x31 to 0x3F in ID[7:0].
+
+17.1 Views and comparison with release 2.0
+------------------------------------------
+
+``make handoff`` writes the views of both levels from ``build/txs_tile`` and
+``build/txs_top`` as for release 2.0. ``make handoff-compare`` first rebuilds
+release 2.0 from its commit 0412c45 into ``build/release_2_0``. The build
+there is kept while that commit's release check passes on it, and while the
+tile's views and the bump map that the top's views read are present.
+Otherwise it is removed and built again with that commit's
+``make signoff-build``, which writes every file of the release record, and
+the release check must then pass. The same commit's ``handoff-models``
+target then writes the abstract LEF and the Liberty views of both levels.
+
+Each level is then compared with release 2.0 into
+``build/handoff/<level>/compare_2_0.txt``. The outline and the places of
+the pins are listed and do not fail the comparison, while the pins, their
+layers and edges and their order must match. The items compared and the
+effect of a difference are given below.
+
+================== ================================================ ======================
+View               Compared                                         A difference
+================== ================================================ ======================
+abstract LEF       class, origin and foreign name                   fails
+abstract LEF       pins with direction and use                      fails
+abstract LEF       layers of each pin and the edges that it touches fails
+abstract LEF       order of the pins along each edge, from the      fails
+                   south on the west and east edges and from the
+                   west on the south and north edges
+abstract LEF       outline, with the change of width and height     is listed
+abstract LEF       place of each pin along its edge                 is listed for each
+                                                                    edge
+abstract LEF       obstructions                                     is listed
+Liberty SS, TT, FF pins and their direction                         fails
+Liberty SS, TT, FF cell area and pin capacitance                    is listed
+Liberty SS, TT, FF arcs, each with the largest change of its tables is listed as in
+                                                                    section 14.1
+================== ================================================ ======================
+
+For each edge the report gives the place of the edge in both releases, the
+number of pins whose centre moved along it, the least and the most shift
+and the pin that moved most, and the number of pins whose shapes changed
+size. Pins inside the outline, such as the supply pins, count as moved
+where any of their shapes moved.
+
+At each level the comparison is first seen to fail on the level's SS model
+cut to half its lines and on its abstract with one pin (``sym_data[4]`` in
+the tile, ``sym_valid`` at the top) changed in three ways. The pin is moved
+by 2 um along its edge past its neighbour, mirrored onto the opposite edge,
+and put one metal layer lower, and each must fail on the pin order, the
+edges and the layers of that pin in turn. The comparison must also pass on
+the level's own abstract with its outline cut by 1 um at the east and north
+edges, and must list that outline. The pins of those edges move in with
+them, and every other pin shape moves by the same share of 1 um as its
+centre's share of the outline, so the order is kept and the supply stripes
+stay inside. The inputs and logs of these cases stand in
+``build/handoff/<level>/check_2_0``. A view that cannot be read fails the
+target.
+
+17.2 Integration notes
+----------------------
+
+- The parent floorplan places the module again in its smaller outline. The
+  release 3.0 abstract gives the new pin places, and the comparison lists
+  how far the pins of each edge moved.
+- The pins keep their order along each edge, so the wires to the module
+  keep their order as well, and each ends where the release 3.0 abstract
+  puts its pin.
+- Every view of both levels must be replaced, as for release 2.0.
