@@ -204,33 +204,144 @@ the top about 200 ps for its register and up to 350 um of channel wire.
 8 Floorplan
 ===========
 
-The top is 358.56 um by 179.28 um, 2:1, and every figure below is computed by
-the floorplan script from the LEF views. The tiles are 62.964 um by 62.640 um,
-sized for 72% utilization at RTL freeze. From release 2.0 the tile's core is
-set by its rows and sites (``CORE_ROWS`` and ``CORE_SITES`` of the tile's
-flow settings), so the outline stays as it is and the placed tile stands
-below 72%, which is listed as open (section 13.3). The tiles stand in two
-rows of four, tiles 0 to 3 in the south row in R0 and tiles 4 to 7 in the
-north row in MX, so the north row is the VDD_SW region and both rows face
-the middle channel with their symbol and tap pins. The regions are listed below.
+The top is 349.92 um by 174.96 um, 2:1, and holds eight tiles of 61.992 um
+by 60.480 um. The tiles stand in two rows of four, tiles 0 to 3 in the south
+row in R0 and tiles 4 to 7 in the north row in MX, so the north row is the
+VDD_SW region and both rows face the middle channel with their symbol and
+tap pins. Over a tile the top routes only on M7, which is vertical, so all
+east-west traffic of the top runs in the channels and strips.
+
+Every figure below is computed by the floorplan scripts from the LEF views.
+Measured figures are those of the development build of release 3.0 (run 22).
+Releases 1.0 to 2.0 had a tile of 62.964 um by 62.640 um and a top of
+358.56 um by 179.28 um. The specification's limits on die area are
+3,800 um2 for the tile and 62,800 um2 for the top.
+
+8.1 Tile outline
+----------------
+
+The tile's core is set by its rows and sites (``CORE_ROWS`` and
+``CORE_SITES`` of the tile's flow settings) and is not sized from the
+netlist. Release 3.0 sizes it from the placed cell area of release 2.0's
+tile, 2,606 um2 with every placed cell counted (2,586.3 um2 of cells and
+20.0 um2 of taps), at 72% placed utilization, which asks for about
+3,619 um2 of core. The core is kept near square, because the tile's height
+sets the top's.
+
+The outlines of both releases are compared below.
+
+===================== ===================== =====================
+Item                  Release 2.0           Release 3.0
+===================== ===================== =====================
+Rows                  228                   220
+Sites per row         1,146                 1,128
+Core                  61.884 x 61.560 um    60.912 x 59.400 um
+Die                   62.964 x 62.640 um    61.992 x 60.480 um
+Die area              3,944 um2             3,749 um2
+Placed, 2.0's cells   68.4%                 72.0%
+===================== ===================== =====================
+
+The row count is not free. The north row is mirrored, so its M4 pins lie on
+the top's 0.048 um tracks only at some heights, and the floorplan script
+moves the row down by whole rows until they do. A tile whose row count is
+2 mod 4 (218, 222 or 226 rows) moves the north row four rows down and leaves
+a middle channel of 10.80 um, where 220 or 224 rows keep 11.88 um.
+Of these, 220 rows keep the top at 174.96 um, while 224 rows give a die
+61.56 um high, which takes the sum of section 8.2 to 175.12 um and the top
+one grid step higher. The 1,128 sites then give the area.
+
+The placed tile of run 22 stands at 71.8%, inside the floorplan check's band
+of 71 to 73%, where release 2.0's stood at 68.4% in the outline held from
+release 1.3. This closes ``tile-utilization`` (section 13.3).
+
+8.2 Top outline
+---------------
+
+The floorplan script sums the settings of the strips and the middle channel
+with two tile heights, snaps the sum up to the die grid of 2.16 um, and
+takes twice the height as the width. The sum is given below.
+
+======================== ============
+Item                     Height (um)
+======================== ============
+South strip              24.00
+Two tile rows            120.96
+Middle channel           12.00
+North strip              16.00
+Sum of the settings      172.96
+Die, snapped             174.96
+======================== ============
+
+The die of 349.92 um by 174.96 um covers 61,222 um2, 4.8% less than the
+64,283 um2 of release 2.0. The script sums the settings and not the strips
+that the alignment of the macros leaves, so the measured regions of section
+8.3 differ from the settings.
+
+That height is also the floor. SRAM A stands at the south edge of the core
+and SRAM B at the north edge, and aligning both to the M4 tracks moves them
+toward each other. At 174.96 um they stand 2.40 um apart, against two halos
+of 1.08 um. One grid step lower, at 172.80 um, the gap falls to 0.24 um and
+the halos overlap by 1.92 um, which the placer does not report. The
+floorplan script therefore fails when the SRAMs stand less than two halos
+apart. It is seen to fail with a north strip of 15.84 um, which
+takes the die to 172.80 um.
+
+The width must also hold the west margin's least width. That is the pin
+column of 8 um, an SRAM of 16.72 um with a 4 um halo on each side, and a
+logic column that holds every standard cell of the top at the placement
+density of 0.60 over the summed height. Where half of the die's least width
+(that margin, the tile columns and the east margin) exceeds the sum, the
+script widens the strips to match before the snap. With 1,814.9 um2 of
+standard cells after the scan swap, the least west margin is 50.208 um and
+the least height 170.338 um, so the rule does not bind. It would move the
+die one grid step up, to 177.12 um, once the synthesized top cells with
+their scan growth reach about 2,770 um2.
+
+8.3 Regions
+-----------
+
+The regions are listed below with their measured sizes. Every channel
+between tiles is at most 12 um wide, which ``make top-check`` verifies.
 
 ================ ============ ================================================================
 Region           Size         Contents
 ================ ============ ================================================================
-West margin      64.4 um      symbol pins and P1, SRAM A (south) and SRAM B (north) in MY
+West margin      59.616 um    symbol pins and P1, SRAM A (south) and SRAM B (north) in MY
                               with their pins toward the tiles, decoder, tap engine, BIST
-Column channels  7.884 um     vertical wires only (no rows)
-Middle channel   11.88 um     192 symbol bits and the two tap buses
-South strip      23.76 um     samples of tiles 0 to 3, management logic, management and
+Column channels  7.992 um     vertical wires only (no rows)
+Middle channel   11.880 um    192 symbol bits and the two tap buses
+South strip      23.760 um    samples of tiles 0 to 3, management logic, management and
                               test pins, core clock pin at the centre
-North strip      18.36 um     clamps at the pins of tiles 4 to 7, their 384 sample bits
-East margin      18.7 um      P2 and the sample pins
+North strip      18.360 um    clamps at the pins of tiles 4 to 7, their 384 sample bits
+East margin      18.360 um    P2 and the sample pins
 ================ ============ ================================================================
 
-The middle channel is 11.88 um rather than 12 um because the mirrored north
-row must put its M4 pins on the top's tracks, which the row grid allows only
-at some heights. Over a tile the top routes only on M7, which is vertical, so
-all east-west traffic of the top runs in the channels and strips.
+Against release 2.0 the west margin narrows from 64.368 um, the east margin
+from 18.684 um, and the column channels widen from 7.884 um. The strips and
+the middle channel keep their sizes.
+
+8.4 Routing tracks
+------------------
+
+East-west wires in the channels and strips run on M4 (0.048 um pitch) and
+M6 (0.064 um pitch). The tracks of a region are its height in whole pitches
+of each layer, which gives the 437 tracks of the 12 um setting of the middle
+channel (250 and 187). The table below gives the tracks of the measured
+regions against the nets that cross them.
+
+================ ======== ===== ===== ====== =======================================
+Region           Height   M4    M6    Tracks Nets
+================ ======== ===== ===== ====== =======================================
+Middle channel   11.88 um 247   185   432    about 280, mostly the 192 symbol bits
+                                             and two 36-bit tap buses
+South strip      23.76 um 495   371   866    384 sample bits, management logic
+North strip      18.36 um 382   286   668    384 sample bits through the clamps
+================ ======== ===== ===== ====== =======================================
+
+A middle channel of 10.80 um would offer 393 tracks (225 and 168). The
+channel is 11.88 um rather than the 12 um setting because the mirrored
+north row aligns to the widest gap within the setting that puts its pins on
+the tracks (section 8.1).
 
 9 Power
 =======
@@ -395,8 +506,10 @@ reach on the final layout.
   corners 18.6 um away). Their 15.75 um2 are 0.41 points of the core's
   3,809.6 um2. Release 1.1's placed tile stands at 72.2 %, so the placed tile
   of 1.2 is expected at about 72.6 %, inside the floorplan check's band of
-  71 to 73 %. From release 2.0 the placed tile stands below that band
-  (sections 8 and 13.3).
+  71 to 73 %. Release 2.0's placed tile stands below that band (section
+  13.3), and release 3.0's is back inside it (section 8.1). The core of
+  release 3.0, 60.912 by 59.400 um, keeps the grid of 3 by 3, whose
+  farthest core point lies 14.2 um from a grid point (run 22).
 - Top: one cluster first at the centre of the registers of each of the
   decoder, the status registers, the tap engine and the power sequencer,
   moved to the nearest free place in the standard-cell rows; then one more
