@@ -401,11 +401,34 @@ M1, M2   rails on every row           cells
 M5, M6   pairs every 5.4 um           cells of the margins, strips and channels
 M7       pairs every 5.4 um; over     the tiles' M6 supply pins (VDD_SW and VSS over tiles
          the tiles every 3.6 um       4 to 7)
-M8       2.0 um at 3.0 um pitch       south row and north strip: VDD and VSS in turn;
-                                      north row: VDD_SW, VSS, VDD_SW, VSS, VDD
+M8       2.0 um at 3.0 um pitch       south strip and row, middle channel, north strip: VDD
+                                      and VSS in turn, in a band each; north row: VDD_SW,
+                                      VSS, VDD_SW, VSS, VDD
 M9       2.0 um at 3.0 um pitch       margins: VDD and VSS in turn; tile columns:
                                       VDD, VSS and VDD_SW
 ======== ============================ =====================================================
+
+Each band starts one strap pitch (3.0 um) after the last strap of the band
+before it, on M8 and on M9, because the grid generator drops the first
+strap of a band that starts closer than that. The middle channel has an M8
+band of its own that ends at the north row, so that the repeaters in the
+channel reach VDD on M8 and not through M6 from the margins. The power-grid
+stage lists the M8 straps that lie wholly in the south strip, the middle
+channel and the north strip, and fails where one of them lacks a VDD or a
+VSS strap. In the development build of release 3.0 (run 22) M8 holds 20
+VDD, 24 VSS and 8 VDD_SW straps and M9 holds 40, 40 and 32. The east
+margin's own M9 band fits no group there, so the margin's M9 straps are the
+last group of the tile columns' band (VDD, VSS and VDD_SW) in its west
+8.5 um. The straps of each region in that run are given below, with the
+region's span measured from the die's south edge.
+
+================ =================== ===== ===== ======
+Region           Span (um)           VDD   VSS   VDD_SW
+================ =================== ===== ===== ======
+South strip      1.080 to 23.760     4     3     0
+Middle channel   84.240 to 96.120    1     2     0
+North strip      156.600 to 173.880  1     1     0
+================ =================== ===== ===== ======
 
 Wherever a row ends at a core edge or a macro halo and the 5.4 um pitch
 leaves the nearest pair more than 1.5 um away, one more M5 or M6 pair stands
@@ -414,12 +437,23 @@ leaves the nearest pair more than 1.5 um away, one more M5 or M6 pair stands
 cells at a row end draw along 5 um of M1 and M2 rail, and the clock buffers
 there dropped up to 1.27%.
 
-Twenty-eight 16 um bumps stand in four rows on a 50 um pitch, the odd rows
-20 um east of the even ones so that a column falls in the east margin. Each
-tile has a bump of its own supply near its centre (VDD_SW for tiles 4 to 7),
-the other bumps over the tiles are VSS, the east band takes VDD and VSS in
-turn, and the west margin alternates VDD and VSS. That gives 8 VDD, 4 VDD_SW
-and 16 VSS bumps.
+Twenty-eight 16 um bumps stand in four rows on a 50 um pitch. The even rows
+are centred on the die, and the odd rows end at the middle of the east
+margin, so that a column falls there (15.78 um east of the even rows'
+columns in release 3.0). Each tile has a bump of its own supply near its
+centre (VDD_SW for tiles 4 to 7), the other bumps over the tiles are VSS,
+the east band takes VDD and VSS in turn, and the west margin alternates VDD
+and VSS. Sign-off feeds each rail at the M9 straps under its pads, and the
+power-grid stage fails on a bump with no strap of its rail under the pad.
+The bumps and feed points of run 22 are given below.
+
+======== ===== ===========
+Rail     Bumps Feed points
+======== ===== ===========
+VDD      8     100
+VDD_SW   4     48
+VSS      16    162
+======== ===== ===========
 
 10 Test
 =======
