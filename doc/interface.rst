@@ -393,8 +393,8 @@ Code State        Action and exit
 9    RELOAD       reload requested from the core domain; wait for its end
 ==== ============ ============================================================
 
-WAKE lasts 256 cycles (1.64 us) from release 1.3 on, release 2.0
-included, and 16 cycles (102 ns) in releases 1.0 to 1.2: STATUS.seq_state
+WAKE lasts 256 cycles (1.64 us) from release 1.3 on, releases 2.0 and
+3.0 included, and 16 cycles (102 ns) in releases 1.0 to 1.2: STATUS.seq_state
 reads 7 in that many consecutive ``mgmt_clk`` cycles. The sequencer enters WAKE in the cycle
 after it sees the synchronized acknowledge low, 2 to 3 cycles after the
 pin falls, and leaves it for UNRESET, so the reset of tiles 4 to 7 is
@@ -470,9 +470,9 @@ The register map is given below.
 ======= ============ =========================================================
 Address Name         Contents
 ======= ============ =========================================================
-0x00    ID           [31:8] constant 0x545853; [7:0] revision, 0x20 in
-                     release 2.0 (0x13 in 1.3, 0x12 in 1.2, 0x01 in 1.0
-                     and 1.1)
+0x00    ID           [31:8] constant 0x545853; [7:0] revision, 0x30 in
+                     release 3.0 (0x20 in 2.0, 0x13 in 1.3, 0x12 in 1.2,
+                     0x01 in 1.0 and 1.1)
 0x01    STATUS       see the table below
 0x02    DROPS        [15:0] drop count, saturating at 65535;
                      [19:16] reason of the last drop; both zero after a
@@ -496,7 +496,9 @@ ID[7:0] is 0x12 for release 1.2 and 0x13 for release 1.3, its first
 metal-only fix. Each metal-only fix adds one to the low nibble (0x13 to
 0x1F), and the next all-layer revision starts at 0x20,
 so ID[7:4] names the all-layer base. Release 2.0 is that revision and
-reads 0x20, and its metal-only fixes take 0x21 to 0x2F. Each bit comes from
+reads 0x20, and its metal-only fixes take 0x21 to 0x2F. Release 3.0, the
+next all-layer revision, reads 0x30, so ID reads 0x54585330, and its
+metal-only fixes take 0x31 to 0x3F. Each bit comes from
 a tie cell of its own (design specification, section 11.6). Firmware that must run on every
 release reads ID[7:0]: 0x01 is release 1.0 or 1.1, which a CLEAR tells
 apart, and 0x12 or more is release 1.2 or later.

@@ -618,7 +618,9 @@ ID[31:8] reads 0x545853 and ID[7:0] is the revision: 0x12 for release 1.2.
 Releases 1.0 and 1.1 read 0x01. Each metal-only fix of release 1.2 adds one
 to the low nibble (0x13 to 0x1F), flipping as many bits as the new value
 needs, and the next all-layer revision starts at 0x20, so ID[7:4] names the
-all-layer base. Each
+all-layer base. Release 2.0 reads 0x20 and release 3.0 reads 0x30 (ID
+0x54585330), and the metal-only fixes of each count up in the low nibble
+(0x31 to 0x3F for release 3.0). Each
 of the eight revision bits is driven by a tie cell of its own (TIEHIx1 for a
 one, TIELOx1 for a zero) with its opposite placed beside it and its output
 net kept, unloaded. The RTL instantiates both cells of each bit, synthesis
@@ -647,7 +649,7 @@ lists the spares that it uses in a list of its own beside its fix script
 (``eco/spares_used.txt`` for fix 1.3 at its commit c755ed4, section 12),
 which the check judges as logic and leaves out of the mix and the reach.
 ``flow/spares_used.txt`` is empty, because no metal set has used the spares
-of release 2.0. The check takes the expected revision from the parameter
+of release 2.0 or 3.0. The check takes the expected revision from the parameter
 REVISION of the RTL that it is given.
 
 The metal-only path was first shown on a copy of the final top in release
