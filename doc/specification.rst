@@ -1031,3 +1031,8 @@ planned, while the tile's saving of 1.379 mW was under the 1.48 mW that
 section 13.2 asked of it. The measures that would have made up the rest
 (P6, P6' and P7) each broke a timing figure of the top, so the miss stands
 open (``top-power-target``).
+
+Release 3.0 changes the outlines, the top's M8 and M9 bands and the
+revision code (sections 8, 9 and 11.6), and keeps the function and the
+measures of release 2.0. The figures of section 13.2 stay its power
+targets.
