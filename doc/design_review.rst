@@ -26,6 +26,9 @@ The plan of release 2.0 (design specification sections 9 and 13) was
 reviewed against the requirements and the project's files of release 1.3,
 and its findings start at DR-40. It was reviewed again against the trial
 layout of measure P1, and the findings of that review start at DR-44.
+The findings on the plan of release 3.0 (design specification sections 8
+and 9) start at DR-53. DR-56 was found while release 3.0 was built, not in
+a review of the plan.
 
 2 Findings
 ==========
@@ -482,4 +485,55 @@ DR-52 low      The top's table in section 13.1    The table takes the breakdown'
                18.328 mW while Total reads
                138.764 mW. The tile's table adds
                up (13.364 mW).
+DR-53 high     The top's M8 band of VDD and VSS   The M8 bands are bounded by regions.  the top's power-grid
+               ended at whole strap groups below  The middle channel, the south strip   stage, which fails where a
+               the middle channel's midpoint.     and the north strip each keep at      region lacks a rail and
+               With the 3.0 tile that midpoint    least one VDD and one VSS strap, and  whose count is seen to
+               lies 89.10 um up the core, 14      the power-grid report lists the       fail on the channel
+               groups fit, and the last VDD strap straps of each region (design         without its VDD straps in
+               lies over tiles 0 to 3, so only    specification section 9).             every run, and sign-off ir
+               VSS and VDD_SW straps cross the                                          of the release 3.0 top
+               channel's rows. The channel's                                            (run 22)
+               repeaters (1.36 mW at release 2.0)
+               then reach VDD only through M6
+               from the margins, about 138 um
+               away. SRAM B, fed that way in an
+               early top run, dropped 2.1%
+               against the top's share of 1.6%.
+DR-54 medium   The mirrored north row must put    The tile has 220 rows of 1,128 sites, the top's floorplan report
+               its M4 pins on the top's 0.048 um  which keeps the middle channel at     (middle channel 11.880 um)
+               tracks. A tile of 222 rows         11.88 um and the top at 174.96 um     and make top-check
+               (61.02 um) moves that row down     (design specification section 8.1).
+               four rows and leaves a middle
+               channel of 10.80 um, about 393
+               tracks for about 280 nets, and so
+               does every row count of 2 mod 4.
+DR-55 medium   The floorplan script sums the      The floorplan script fails when the   the top's floorplan stage
+               settings, not the measured strips, gap between the SRAMs is less than    and its must-fail (north
+               and aligns the SRAMs to the M4     two halos, and is seen to fail on a   strip of 15.84 um: "SRAMs
+               tracks. At 174.96 um they stand    lower height (design specification    0.240 um apart, less than
+               2.40 um apart against two halos of section 8.2).                         two halos of 2.160 um")
+               1.08 um. One grid step lower
+               (172.80 um, a strip narrowed by
+               0.16 um) SRAM B aligns 0.24 um
+               above SRAM A and the halos overlap
+               by 1.92 um, which no check caught.
+DR-56 medium   Found in the build of release 3.0. Each band starts one strap pitch      the region counts of the
+               The grid generator dropped the     (3.0 um) after the one before it. All power-grid report, and the
+               first strap of every M8 and M9     straps are then present: 20 VDD, 24   bump stage, which fails on
+               band that started less than one    VSS and 8 VDD_SW on M8, and 40, 40    a bump without a strap
+               strap pitch after the band before  and 32 on M9 (design specification
+               it ended (seen at gaps of 0, 0.08  section 9).
+               and 1.0 um). In release 3.0 that
+               removed the middle channel's VDD
+               strap and the only VDD strap under
+               the east margin's north bump, and
+               the power-grid stage stopped with
+               "bump at 340.740 162.480 has no
+               VDD strap under its pad". Release
+               2.0's grid also lacked the first
+               strap of each later band, which
+               went unnoticed because every bump
+               of 2.0 still had a strap of its
+               rail.
 ===== ======== ================================== ===================================== ==========================
