@@ -15,8 +15,8 @@
 DRC_DRAW_DIR                   := $(BUILD)/drc_draws
 DRC_JOBS                       := 2
 DRC_LEVELS                     := txs_tile txs_top
-DRC_SEEDS_TILE                 := 2 3 4
-DRC_SEEDS_TOP                  := 2 3 4 5 6 7 8 9 10 11 12
+DRC_SEEDS_TILE                 := 2 3 4 5 6 7 8 9 10 11
+DRC_SEEDS_TOP                  := 2 3 4 5 6 7 8 9 10 11
 DRC_TILE_BUILD                 := $(BUILD)/txs_tile
 DRC_TOP_BUILD                  := $(BUILD)/txs_top
 DRC_DEFAULT_TILE               := $(SIGNOFF_OUT)/txs_tile
