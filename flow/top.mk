@@ -177,6 +177,10 @@ export FILL_CELLS              := $(foreach vt,$(LAYOUT_VT),$(foreach cell,FILLE
 # Setup slack at SS, in ps, that power recovery keeps on every path it slows
 export POWER_RECOVERY_MARGIN   := 12
 
+# Slew in ps that the loads of the scan enable tree keep at SS at global
+# route: 90% of the tile's scan_en limit (289 ps), for the extracted wires
+export SCAN_ENABLE_SLEW        := 260
+
 # ============================================================================
 # GDS
 # ============================================================================
@@ -320,7 +324,7 @@ $(TOP_DIR)/global_route.odb: $(TOP_STAMP_DIR)/global_route.sha
 $(TOP_STAMP_DIR)/global_route.sha: $(TOP_DIR)/cts.odb FORCE
 	@$(call top_stamp,$< $(TOP_CORNER_INPUTS) flow/top_global_route.tcl flow/symbol_hold.tcl \
 	  flow/power_recovery.tcl $(SLVT_REPAIR_TCL), \
-	  $(TOP_CORNER_SETTINGS) ROUTE_ADJUSTMENT HOLD_MARGIN POWER_RECOVERY_MARGIN FILL_CELLS)
+	  $(TOP_CORNER_SETTINGS) ROUTE_ADJUSTMENT HOLD_MARGIN POWER_RECOVERY_MARGIN SCAN_ENABLE_SLEW FILL_CELLS)
 
 $(TOP_DIR)/route.odb: $(TOP_STAMP_DIR)/route.sha
 	@$(call top_run,$(PNR) flow/top_detail_route.tcl,detail_route)

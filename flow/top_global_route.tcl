@@ -89,6 +89,81 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 step "Power recovered"
+
+# ----------------------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------------------
+# The functional constraints hold scan_en at 0, so no repair after placement
+# sees the slews of its tree, and the tile's scan_en pin of release 3.0 loads
+# its driver about twice as much as 2.0's (18.6 fF at SS). With the case
+# lifted, each buffer of the tree whose loads exceed the target slew takes the
+# next larger buffer. repair_design is not used, because on the whole top it
+# also buffers the long wires and the nets into the tiles, and lost 155 ps.
+proc larger_buffer {name} {
+  if {![regexp {^(BUF|INV)x(\d+)(f?)(_ASAP7_75t_[A-Z]+)$} $name -> kind drive fast suffix]} {
+    return ""
+  }
+  set area [get_property [lindex [get_lib_cells */$name] 0] area]
+  set best ""
+  foreach lib_cell [get_lib_cells -quiet */${kind}x*$suffix] {
+    set other [get_name $lib_cell]
+    if {![regexp "^${kind}x\\d+f?$suffix\$" $other] || [get_property $lib_cell dont_use]} continue
+    set other_area [get_property $lib_cell area]
+    if {$other_area > $area && ($best eq "" || $other_area < $best_area)} {
+      set best $other
+      set best_area $other_area
+    }
+  }
+  return $best
+}
+
+proc scan_enable_drivers {} {
+  set drivers {}
+  set nets [list [get_nets -of_objects [get_ports scan_en]]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if {![regexp {^(BUF|INV)x} [get_property $cell ref_name]]} continue
+      set output [get_pins -of_objects $cell -filter "direction == output"]
+      lappend drivers $output
+      lappend nets [get_nets -of_objects $output]
+    }
+  }
+  return $drivers
+}
+
+proc worst_load_slew {driver} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -global_routing
+set resized 0
+foreach driver [scan_enable_drivers] {
+  set cell [get_cells -of_objects $driver]
+  while {[worst_load_slew $driver] > $::env(SCAN_ENABLE_SLEW)} {
+    set larger [larger_buffer [get_property $cell ref_name]]
+    if {$larger eq ""} {
+      error "[get_full_name $cell] has no larger buffer for its [worst_load_slew $driver] ps"
+    }
+    replace_cell $cell $larger
+    incr resized
+  }
+}
+puts "Scan enable buffers made larger: $resized"
+set_case_analysis 0 [get_ports scan_en]
+repair_hold
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+step "Scan enable repaired"
 close $steps
 
 # ----------------------------------------------------------------------------
