@@ -309,6 +309,16 @@ drc-draws           the drc check of every draw        the first draw without it
                     windows could be made
 =================== ================================== ======================================
 
+Two checks of release 3.0 run inside the top's flow and stop it. The
+floorplan stage fails when SRAM B stands less than two halos above SRAM A,
+and every run of the stage repeats the floorplan with a north strip of
+15.84 um, one die grid step below the floor, which must fail with the SRAMs
+0.240 um apart. The power-grid stage counts the M8 straps that lie wholly in
+the south strip, the middle channel and the north strip, fails when one of
+them lacks a VDD or a VSS strap, and in every run counts the middle channel
+again without its VDD straps, which must come out lacking VDD. Its report
+lists the counts of each region.
+
 ``make spare-slack`` times every register that a spare cluster serves on
 sign-off's parasitics, setup at SS and hold at FF in each functional mode,
 and reports by cluster the worst slack and its margin against the cost of a
