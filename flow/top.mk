@@ -277,7 +277,7 @@ $(TOP_DIR)/place.odb: $(TOP_STAMP_DIR)/place.sha
 	@cat $(REPORTS_DIR)/scan_chains.txt $(REPORTS_DIR)/place_repair.txt
 
 $(TOP_STAMP_DIR)/place.sha: $(TOP_DIR)/scan.odb FORCE
-	@$(call top_stamp,$< $(TOP_READ_INPUTS) flow/top_place.tcl flow/top_scan_stitch.tcl flow/spares.tcl \
+	@$(call top_stamp,$< $(TOP_READ_INPUTS) flow/top_place.tcl flow/top_scan_stitch.tcl flow/spares.tcl flow/spares_reach.tcl \
 	  flow/top_revision_ties.tcl,$(TOP_READ_SETTINGS) PLACE_DENSITY SCAN_CHAINS SCAN_END_FLOPS PORT_BUFFER_CELL \
 	  SPARE_REACH SPARE_SEEDS)
 

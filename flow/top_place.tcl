@@ -66,6 +66,8 @@ close $steps
 
 detailed_placement
 improve_placement
+source flow/spares_reach.tcl
+reach_moved_registers
 check_placement -verbose
 
 # Each clamp net still joins one tile pin to one clamp, and each clamp stands
