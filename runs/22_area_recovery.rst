@@ -8,7 +8,7 @@ Run 22: Area recovery, layout runs
 ===================================
 
 These are the layout runs that set release 3.0, in the development build of
-commits b624acf to 70e0f3c. Each layout was read at placement and global
+commits b624acf to a034777. Each layout was read at placement and global
 route before detailed routing, and the sign-off runs named below used
 ``--only`` with the layout and timing checks (``SIGNOFF PARTIAL``), so that
 the bench, mutants, coverage and DRC were left to the release run (run 23).
@@ -117,6 +117,20 @@ to -155.4 ps (-117.8 ps after detailed routing). It was discarded.
 alone are made larger while a load's slew at SS passes 260 ps (90% of the
 tile pin's limit), at global route with the case lifted. Two buffers grew.
 Sign-off passed every check that was run (21 of 21, ``SIGNOFF PARTIAL``).
+
+**Fourth layout** (commit a034777). The first release run, of commit
+f02546d with the third layout, passed sign-off at both levels and failed
+``make spare-check`` on the top: "2 registers lie beyond the reach of 40 um
+for gates, farthest u_tap_engine.tap_swap[6]$_SDFF_PP0_ at 51.456 um from
+cluster 08". The place stage's own spare report had shown the same reach
+(51.46 um) and was not read before the release run. No register lay beyond
+the siting reach of 32 um when the clusters were sited, so the placement
+repair after them had moved the register. The place stage now adds a
+cluster at each register left beyond 32 um after its repair, farthest
+first: one was added, the farthest register lies 31.36 um from a cluster,
+and the spare check passes with 270 spares in 18 clusters. The layout
+after the placement stage changed, so the release run (run 23) gives the
+figures of this layout; those below are the third layout's.
 
 22.3 Figures against release 2.0
 ================================
