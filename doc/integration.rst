@@ -1098,8 +1098,8 @@ levels are laid out again in smaller outlines, and every pin keeps its name,
 direction, layers, edge and place in the order along that edge. The pins
 move along their edges and the outline shrinks, so the parent floorplan must
 place the module again and route to the pins where the release 3.0 abstract
-puts them. The outlines of both releases are given below, those of release
-3.0 as planned.
+puts them. The outlines of both releases are given below; release 3.0 was built as
+planned.
 
 ========== ==================================== ====================================
 Level      Release 2.0                          Release 3.0
@@ -1171,7 +1171,52 @@ stay inside. The inputs and logs of these cases stand in
 ``build/handoff/<level>/check_2_0``. A view that cannot be read fails the
 target.
 
-17.2 Integration notes
+17.2 Results of release 3.0
+---------------------------
+
+``make handoff`` and ``make handoff-compare`` ran on release 3.0 (commit
+4d7b1e1, the manifests name it) in the build of its release run (run 23).
+Every view was read back, and the timer repeated sign-off's worst setup and
+hold within 0.22 ps at both levels. The comparison with release 2.0, rebuilt
+from 0412c45 and checked against its record, passed at both levels: every
+pin keeps its direction, use, layers, edges and place in the order along its
+edge. The pins moved along their edges as listed below.
+
+========= ====== ===== ================== ===================== ================
+Level     Edge   Pins  Edge place (um)    Shift along edge (um) Pin moved most
+========= ====== ===== ================== ===================== ================
+txs_tile  west   4     0                  -0.240 to -1.872      scan_in[3]
+txs_tile  east   4     62.964 to 61.992   -0.240 to -1.872      scan_out[3]
+txs_tile  south  97    0                  -0.048 to -0.960      smp_data[95]
+txs_tile  north  64    62.640 to 60.480   -0.048 to -0.960      sym_data[23]
+txs_top   west   194   0                  -0.096 to -4.320      sym_data[191]
+txs_top   east   769   358.56 to 349.92   -0.048 to -4.320      smp_data[767]
+txs_top   south  70    0                  -4.320 to -8.352      scan_out[7]
+========= ====== ===== ================== ===================== ================
+
+Three of the top's west pins and five of its east pins keep their places.
+The supply pins inside the outlines moved with the grid. Every Liberty
+arc changed. The largest changes at SS are given below, and
+``build/handoff/<level>/compare_2_0.txt`` lists them all.
+
+========= ======================================= =================
+Level     Arc                                     Change at SS
+========= ======================================= =================
+txs_tile  clk max_clock_tree_path                 +11.1 ps
+txs_tile  clk -> smp_data rising_edge             up to +50.4 ps
+txs_tile  clk -> sym_data setup_rising            down to -51.1 ps
+txs_tile  clk -> sym_data hold_rising             up to +48.8 ps
+txs_tile  cell area                               -11.7 um2
+txs_top   mgmt_clk min and max_clock_tree_path    -54.8 and -47.6 ps
+txs_top   clk -> smp_data rising_edge delay       down to -434.6 ps
+txs_top   mgmt_clk -> mgmt_rd_en setup_rising     +229.7 ps
+========= ======================================= =================
+
+The tile's changes follow its clock tree, which is 17.6 ps later at SS in
+sign-off (run 23): its outputs leave later and its inputs are captured
+later. The parent's timing must be closed again on the new views.
+
+17.3 Integration notes
 ----------------------
 
 - The parent floorplan places the module again in its smaller outline. The
@@ -1181,3 +1226,6 @@ target.
   keep their order as well, and each ends where the release 3.0 abstract
   puts its pin.
 - Every view of both levels must be replaced, as for release 2.0.
+- The top's bumps are laid again on the 50 um grid over the new outline:
+  8 VDD, 4 VDD_SW over tiles 4 to 7 and 16 VSS, 28 in all as before, with
+  the feed points of ``bumps.toml`` of the power-grid stage.
