@@ -18,7 +18,7 @@ implementation run that covers it. The spare-cell plan of release 1.2
 (design specification section 11) was reviewed in the same way, by working
 concrete cases through it. Its findings from DR-22 on were fixed in the
 plan, which was revised after the review, except the slack report of
-DR-27, which stays open. The plan of metal-only fix 1.3 (design
+DR-27, which came with release 2.0. The plan of metal-only fix 1.3 (design
 specification section 12) was reviewed before its scripts were written,
 and its findings start at DR-32. It was reviewed again on the fixed top
 that its scripts build, and the findings of that review start at DR-36.
@@ -191,13 +191,13 @@ DR-26 high     A metal set that uses a NAND2x1 of A committed list names the spa
                used.                                                                    every ``make spare-check``
                                                                                         (reads the list, empty in
                                                                                         the base)
-DR-27 medium   A fix on a 1.35 GHz path through a Section 11.3 states the delay of a    none yet (open, listed in
-               spare at the reach. From the kit's spare at the reach (about 90 ps at 40 the README)
-               tables at SS and the platform's    um and 40 ps at 20 um at SS), which a
-               wire estimate of 0.173 fF/um, a    fix's record must time. Open: no
-               NAND2x1 placed 40 um from its      check reports the slack of the
-               source and its load adds about 90  registers that each cluster serves.
-               ps against a gate beside them, and
+DR-27 medium   A fix on a 1.35 GHz path through a Section 11.3 states the delay of a    ``make spare-slack`` from
+               spare at the reach. From the kit's spare at the reach (about 90 ps at 40 release 2.0 (runs 21 and
+               tables at SS and the platform's    um and 40 ps at 20 um at SS), which a 23)
+               wire estimate of 0.173 fF/um, a    fix's record must time. ``make
+               NAND2x1 placed 40 um from its      spare-slack`` reports the slack of
+               source and its load adds about 90  the registers that each cluster
+               ps against a gate beside them, and serves.
                about 40 ps at the tile's 20 um.
                The routed levels of release 1.1
                keep +15.5 ps (tile) and +17.1 ps

@@ -52,3 +52,9 @@ run,level,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc_count
 20,txs_top,sign-off,28.2,0.0,8.3,,0,2997.8,22419,release run of 759da33: SIGNOFF PASS; power 124.242 mW; flat timing FAIL setup -31.6 ps SS hold -8.2 ps FF; spare-slack FAIL (a cluster serves no register); not released
 21,txs_tile,sign-off,11.5,0.0,10.6,,0,2620.1,17341,release 2.0 run (make signoff --record on a clean clone of e111cd7; release 0412c45): SIGNOFF PASS; power 11.985 mW (-10.3%); IR VDD 0.400% VSS 0.390%; placed utilization 68.4% (pending)
 21,txs_top,sign-off,21.5,0.0,9.7,,0,3016.2,22926,release 2.0 run (make signoff --record on a clean clone of e111cd7; release 0412c45): SIGNOFF PASS; power 125.582 mW (-9.5%; target -10% missed); IR VDD 1.115% VDD_SW 1.069% VSS 1.131%; flat setup +17.4 ps SS hold +9.7 ps FF
+22,txs_tile,sign-off,8.8,0.0,9.4,1,0,2608.3,17326,development build of b624acf: outline 220 rows x 1128 sites; placed 71.8%; global route one M4 edge one track into the reserve; sign-off failed record only (2.0 areas)
+22,txs_top,sign-off,13.7,0.0,8.5,0,0,2943.2,,first layout (d690554): electrical FAIL 9 scan enable pins over slew; u_tile0/scan_en 320.5 ps against 289.4
+22,txs_top,detailed route,-117.8,-3000.1,9.1,0,0,,,second layout: repair_design with scan_en free buffered 378 nets; discarded
+22,txs_top,sign-off,14.6,0.0,8.5,0,0,2943.7,,third layout (70e0f3c): 21 of 21 checks run passed; power 124.930 mW; flat +12.1/+4.9 ps; its release run (f02546d) failed spare-check (51.5 um)
+23,txs_tile,sign-off,8.8,0.0,9.4,,0,2608.3,17326,release 3.0 run (make signoff --record on a clean clone of 339b7ed; release 4d7b1e1): SIGNOFF PASS; power 11.951 mW; IR VDD 0.336% VSS 0.366%; placed utilization 71.8%
+23,txs_top,sign-off,23.3,0.0,9.5,,0,3028.4,22633,release 3.0 run (make signoff --record on a clean clone of 339b7ed; release 4d7b1e1): SIGNOFF PASS; power 125.290 mW (-9.71% against 1.3; 2.0 target missed); IR VDD 1.159% VDD_SW 1.103% VSS 1.364%; flat setup +13.4 ps SS hold +9.5 ps FF
