@@ -551,7 +551,11 @@ reach on the final layout.
   32 um of a cluster, until every register is. The count comes from the run
   (about 20 on release 1.1's placement, some 35 um2, 0.05 % of the die).
   A cluster with registers of both clocks within 32 um carries one spare
-  flip-flop on each clock, otherwise both on the one clock.
+  flip-flop on each clock, otherwise both on the one clock. The placement
+  repair after the clusters can move a register well away from them (one
+  of release 3.0's went to 51.5 um), so once it has run, each register
+  still beyond 32 um of every cluster gets a cluster at its own place,
+  farthest first. Release 3.0 has 18 clusters, one of them added so (run 23).
 
 A spare gate adds its own delay and the wire to and from the cluster. From
 the kit's tables at SS and the platform's wire estimate, a NAND2x1 placed
