@@ -10,24 +10,122 @@ a top (`txs_top`) with two 256 x 128 tap SRAMs, memory BIST, in-band
 configuration packets, and a switched supply VDD_SW for tiles 4 to 7 with
 clamps and a rail-off handshake.
 
-![Routed top of release 2.0: SRAMs in the west margin, tiles 0 to 3 (south) and 4 to 7 (north, VDD_SW), clamps above the north row, P1 in the west and P2 in the east](doc/images/txs_top_final_2_0.png)
+![Routed top of release 3.0: SRAMs in the west margin, tiles 0 to 3 (south) and 4 to 7 (north, VDD_SW), clamps above the north row, P1 in the west and P2 in the east](doc/images/txs_top_final_3_0.png)
 
-`make top-final-picture` made the picture in the release 2.0 run. The power
+`make top-final-picture` made the picture in the release 3.0 run. The power
 grid is hidden, the signal wires are grey, and the SRAMs, tiles, clamps, P1
 and P2 are coloured as the legend gives. The routed tile is in
-[doc/images/txs_tile_final_2_0.png](doc/images/txs_tile_final_2_0.png)
-(`make tile`).
+[doc/images/txs_tile_final_3_0.png](doc/images/txs_tile_final_3_0.png)
+(`make tile`), and release 2.0's pictures stay beside them.
 
-## Release 3.0 in progress
+## Release 3.0
 
-Release 3.0 (issue of the area-recovery derivative; architecture section 12)
-is under way: smaller outlines at both levels, the tile at the specified 72%
-placed utilization, ID[7:0] 0x30. The locked limits already hold its die-area
-goals (tile at most 3,800 um2, top at most 62,800 um2), so sign-off's `goals`
-check fails on release 2.0's outlines (3,944 and 64,283 um2) until 3.0's
-land. **Release 2.0 (commit 0412c45) is the current release.**
+Release 3.0 is an all-layer derivative of release 2.0, built from RTL, that
+recovers area (architecture plan section 12, design specification section 8,
+runs 22 and 23). The tile's outline is sized for the 72% placed utilization
+that the requirements set for die cost, and the top's outline follows from
+it. The function, interface, port timing, latency (10 cycles in every
+dimension), clocks, modes, pin names, pin order and pin edges are release
+2.0's; ID[7:0] reads 0x30. The abstracts change, so the parent floorplan
+places the module anew (integration section 17). What changed against
+release 2.0:
 
-## Release 2.0
+- The tile is 220 rows by 1,128 sites, a die of 61.992 x 60.480 um
+  (3,749 um2, was 62.964 x 62.640 um), and its placed utilization is 71.8%.
+  A row count that is a multiple of four keeps the top's middle channel at
+  11.88 um (design review DR-54).
+- The top is 349.92 x 174.96 um (61,222 um2, was 358.56 x 179.28 um), the sum
+  of its floorplan settings snapped to the 2.16 um die grid. That height is
+  also the floor: the floorplan stage fails when the SRAMs stand less than two
+  halos apart, and is seen to fail one grid step lower (DR-55).
+- The top's M8 straps are laid in bands bounded by region, so that the middle
+  channel and both strips each keep a VDD and a VSS strap, and the power grid
+  report lists them (DR-53). Each band starts one strap pitch after the one
+  before it, because the grid generator dropped the first strap of a band
+  that abutted the last (DR-56).
+- The scan enable tree of the top is sized at global route with its case
+  analysis lifted, since the 3.0 tile's scan_en pin loads it twice as much as
+  2.0's (run 22).
+- A register that the top's placement repair moves beyond the siting reach
+  of every spare cluster gets a cluster of its own; the first release run
+  failed the spare check on one such register (run 22).
+- `make spare-slack` lists a cluster that is nearest to no register instead
+  of failing on it, and fails where no register lies within its reach; it
+  and `make spare-check` share one read-in.
+- `make handoff-compare` compares the views with release 2.0, rebuilt from
+  commit 0412c45 by `make release-2-0`: pins, order, directions, layers and
+  edges must be equal, and the outline and pin places are listed.
+
+How it is built: `make signoff` builds both levels from RTL, runs the whole
+sign-off of `txs_tile` and `txs_top` and every own check, and
+`make release-check` compares a rebuild with `runs/release_3_0.sha256`.
+A clean clone of commit 339b7ed, with an empty `build/`, ran
+`make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8 RELEASE_RECORD=1` in
+57 minutes beside other runs: SIGNOFF PASS for `txs_tile` and `txs_top`, and
+every own check passing. Its synthesized netlists, final DEFs, databases and GDS
+equalled the development build's byte for byte. Release 3.0 is commit
+4d7b1e1, which adds the `runs/signoff.csv` and
+`runs/release_3_0.sha256` that this run wrote (run 23). The commits after
+4d7b1e1 change documents, records and pictures only. On the release commit
+`signoff run --release` passed for both levels (the main benches alone
+caught 29 and 17 mutants in the tile and 27 and 17 at the top), and
+`make handoff` and `make handoff-compare` ran (integration section 17).
+CI (`make ci`) passed with an empty HOME on a clean clone of commit 9c3bc72,
+whose code is the release's, in 18 minutes.
+
+**Release 3.0 is signed off at both levels and meets every target of its
+own. It keeps one miss of release 2.0: the top's power at full rate is
+9.71% below release 1.3's, against at least 10% (`top-power-target` in
+`signoff/pending`).**
+
+The table gives each target against the release 3.0 run (run 23) and the
+release 2.0 run (run 21). The last column names the check.
+
+| Target | Specification | Release 3.0 | Release 2.0 | Check |
+|---|---|---|---|---|
+| Die area | tile at most 3,800 um2, top at most 62,800 um2 | 3,749.3 and 61,222.0 um2 | 3,944.1 and 64,282.6 um2 | sign-off `goals` |
+| Tile utilization, placed | 72% within a point | 71.8% | 68.4% | `make top-check` |
+| Channels between tiles | at most 12 um | 7.992 um, middle 11.880 um | 7.884 um, 11.880 um | `make top-check` |
+| Power at full rate, tile | at most 1% above 2.0 | 11.951 mW (-0.3%) | 11.985 mW | sign-off `power`, window 2,250 to 3,250 ns |
+| Power at full rate, top (estimate) | at most 1% above 2.0; 2.0's target at least 10% below 1.3 (124.89 mW) | 125.290 mW (-0.2% against 2.0, -9.71% against 1.3), 2.0's target **missed by 0.40 mW** | 125.582 mW | sign-off `power` |
+| Static IR drop, tile | at most 0.8% per rail | VDD 0.336%, VSS 0.366% | 0.400%, 0.390% | sign-off `ir` |
+| Static IR drop, top (estimate) | at most 1.6% per rail | VDD 1.159%, VDD_SW 1.103%, VSS 1.364% | 1.115%, 1.069%, 1.131% | sign-off `ir` |
+| Bench runs on RTL and netlists | all pass | 12 of 12 on RTL and both netlists | the same | sign-off `bench`, `gatesim` |
+| Throughput, latency, WAKE | 16.2 GBd, at most 12 cycles, 256 cycles | 16.2009 GBd, 10 cycles in every dimension, 256 | the same | bench, goals |
+| Tile setup / hold, routed | no negative slack at SS and FF | +8.8 ps at SS / +9.4 ps at FF | +11.5 / +10.6 ps | sign-off |
+| Top setup / hold, routed | no negative slack, every mode | +23.3 ps at SS / +9.5 ps at FF | +21.5 / +9.7 ps | sign-off |
+| Flat timing across the hierarchy | no negative slack | setup +13.4 ps at SS, hold +9.5 ps at FF | +17.4 / +9.7 ps | `make netlist-timing` |
+| Tile minimum period at the top | at most 740.7 ps | 734.7 ps | 730.9 ps | sign-off `slack` (min_period) |
+| Clock-pin slew at TT; port registers from the mean | at most 60 ps; at most 37 ps | tile 26.4 ps, top 35.8 ps; tile 7.7 ps, top 18.4 ps | 26.4, 36.0 ps; 10.2, 26.1 ps | sign-off `clocks` |
+| Router violations, DRC, LVS, antennas | none | none; DRC draws passed on every one of the tile's 49 windows (11 draws) and on 387 of the top's 630 windows (11 draws; the rest are listed in run 23) | none | sign-off, `make drc-draws` |
+| SLVT share | at most 25% | tile 0.40%, top 0.00%, module 0.34% | tile 0.14%, top 0.98%, module 0.26% | `make netlist-slvt` |
+| Clamps, off-on, reset, BIST, scan | as before | all pass; 400 clamps; tile chains 491 and 492, top 1,964 to 1,968 and 960, 411 | all pass; 400 clamps | netlist checks |
+| Spare reach, slack by cluster | 20 um tile, 40 um top | all registers within reach (13.9 um tile, 31.4 um top); worst served-register setup 8.7 ps (tile), 23.5 ps (top) | 14.1, 31.7 um; 11.5, 21.1 ps | `make spare-check spare-slack` |
+| Revision code | 0x30 | reads 0x54585330 | 0x20 | bench, spare check |
+| Equivalence, final netlists | equal to RTL | both EQUIVALENT | both | `make equiv` |
+| Coverage | at least 90% | tile 100 / 100%, top 100 / 100% | the same | sign-off |
+| Mutants | at least 2.0's | tile 30 and 18, top 27 and 17 | tile 30 and 18, top 27 and 17 | sign-off |
+| Rebuild equals the release | byte-equal | the development build equals the record 8 of 8 | 8 of 8 | `make release-check` |
+
+The SRAM model is typical only, so the SRAM power, the top's power and drop
+and the paths through the SRAMs are estimates.
+
+## Older releases
+
+Every release is built from its own commit with `make signoff`; the
+records of 1.0, 1.2, 1.3 and 2.0 stay in `runs/` as they were written.
+
+| Release | Commit | What it is | How it is built |
+|---|---|---|---|
+| 2.0 | 0412c45 | all-layer revision for power at full rate | checkout and `make signoff`; here `make release-2-0` rebuilds it and checks it against its record |
+| 1.3 | c755ed4 | metal-only fix of 1.2: WAKE of 256 cycles, ID 0x13 | checkout and `make signoff` (`make eco`); here `make release-1-3` rebuilds it and `make baseline-1-3` measures it at full rate |
+| 1.2 | 4426130 | all-layer revision with spare cells and revision ties | checkout and `make signoff` |
+| 1.1 | 66b827c | CLEAR command as a functional ECO of 1.0 | checkout and `make signoff` |
+| 1.0 | ca6b495 | first release | checkout and `make signoff` |
+
+The sections below are kept as they were written for those releases.
+
+### Release 2.0
 
 Release 2.0 is an all-layer revision of both levels, built from RTL, with
 the function of release 1.3 and less power at full rate (design
@@ -116,21 +214,6 @@ check.
 
 The SRAM model is typical only, so the SRAM power, the top's power and drop
 and the paths through the SRAMs are estimates.
-
-## Older releases
-
-Every release is built from its own commit with `make signoff`; the
-records of 1.0, 1.2 and 1.3 stay in `runs/` as they were written.
-
-| Release | Commit | What it is | How it is built |
-|---|---|---|---|
-| 2.0 | 0412c45 | all-layer revision for power at full rate | `make signoff`, `make release-check` |
-| 1.3 | c755ed4 | metal-only fix of 1.2: WAKE of 256 cycles, ID 0x13 | checkout and `make signoff` (`make eco`); here `make release-1-3` rebuilds it and `make baseline-1-3` measures it at full rate |
-| 1.2 | 4426130 | all-layer revision with spare cells and revision ties | checkout and `make signoff` |
-| 1.1 | 66b827c | CLEAR command as a functional ECO of 1.0 | checkout and `make signoff` |
-| 1.0 | ca6b495 | first release | checkout and `make signoff` |
-
-The sections below are kept as they were written for those releases.
 
 ### Release 1.3
 
@@ -390,57 +473,55 @@ power, the drop and the paths through the SRAMs are estimates.
 
 ## Closed and open
 
-The figures of this section are those of the release 2.0 run (run 21,
-commit e111cd7, release 0412c45) unless another run is named.
+The figures of this section are those of the release 3.0 run (run 23,
+commit 339b7ed, release 4d7b1e1) unless another run is named.
 
-Closed: the specification with the power plan of release 2.0 (window,
-drop split, baseline, breakdown, measures with expected and measured
-savings), the interface and integration notes, the design review with the
-findings of each plan and their covers (DR-01 to DR-52); the reference model
-with its tests; the RTL of both levels with fix 1.3 folded in; the locked
-testbench of release 1.3; the constraints of every mode; the UPF; the flow
-of both levels from RTL to GDS with scan chains, spare clusters, revision
-ties, clock trees, power recovery and the power grid with its bumps; the
-whole sign-off of both levels; the netlist checks (clamps, four-state
-off-on and reset simulation, memory BIST with stuck bits, scan flush, SLVT
-share, flat timing, equivalence), the spare check and the slack of the
-registers each spare cluster serves (DR-27); the baseline of release 1.3
-rebuilt from its commit and measured at full rate (run 19); the release
-record of 2.0 and its check, seen to fail on a changed hash and passed by
-a separate rebuild (8 of 8).
+Closed: the specification with the floorplan of release 3.0 derived from
+2.0's placed cell area (section 8) and the power plan of release 2.0; the
+interface and integration notes with the views of 3.0; the design review
+with the findings of each plan and their covers (DR-01 to DR-56); the
+reference model with its tests; the RTL of both levels; the locked testbench;
+the constraints of every mode; the UPF; the flow of both levels from RTL to
+GDS with scan chains, spare clusters, revision ties, clock trees, power
+recovery and the power grid with its bumps and region-bounded M8 bands; the
+whole sign-off of both levels; the netlist checks (clamps, four-state off-on
+and reset simulation, memory BIST with stuck bits, scan flush, SLVT share,
+flat timing, equivalence), the spare check and the slack of the registers
+each spare cluster serves; the tile at 71.8% placed (`tile-utilization`
+closed); the release record of 3.0 and its check, seen to fail on a changed
+hash and passed by a separate rebuild (8 of 8); release 2.0 rebuilt from its
+commit and checked against its record for the hand-off comparison.
 
 Open, or with little margin:
 
-- The top's power at full rate is 125.582 mW, 9.5% below release 1.3's
-  138.764 mW, against the target of 10% (`top-power-target`). The tile met
-  its own (-10.3%), and the top's own cells fell 11.7%, but the tile's
-  saving was under the 1.48 mW that the top needed from it. The three
-  further measures each met the top's target and broke a timing figure of
-  the top (run 20): P6, the tile's minimum period at the top (-11.95 ps);
-  P6', flat timing of P2's ports (-31.6 ps); P7, P2's output setup (+0.4 ps
-  in the flow). A release with P6' passed sign-off at both levels with the
-  top at 124.242 mW (-10.5%) but failed those two own checks.
-- The placed tile stands at 68.4% against the 72% for which its outline was
-  sized (`tile-utilization`): the outline is release 1.3's, which the
-  parent floorplan holds, and 492 fewer flip-flops leave the core emptier.
-- The top loses 23 to 29 ps of setup against release 1.3 in the functional
-  modes (+21.5 ps at SS), which the Vt recovery gives to power by design;
-  the tile's minimum period leaves 9.8 ps at the top.
+- The top's power at full rate is 125.290 mW, 9.71% below release 1.3's
+  138.764 mW, against the target of 10% that release 2.0 set and missed
+  (`top-power-target`). Release 3.0 changed outlines and not power; it is
+  0.2% below 2.0 at the top and 0.3% at the tile. The measures that met the
+  target in 2.0's trials broke timing figures of the top (run 20).
+- The tile's minimum period leaves 6.0 ps at the top (9.8 ps at 2.0), the
+  tile's setup 8.8 ps at SS (11.5 ps), and flat hold 9.5 ps at FF. The top's
+  worst VSS drop, 1.364% against 1.6%, lies at the east margin's north end,
+  where the shifted M8 and M9 bands left the margin no M9 band of its own
+  (run 22).
 - Sign-off's DRC samples windows: the draws and the windows not yet in a
-  passing draw are listed in run 21. ASAP7 has no LVS deck (metal and vias
+  passing draw are listed in run 23. ASAP7 has no LVS deck (metal and vias
   are traced to the cells' pins), and the top traces the tiles to their
   pins only.
+- The place stage's spare report showed a register beyond the reach before
+  the first release run failed on it; the flow now adds clusters for such
+  registers (run 22), but no check stops the place stage on that report.
 - Mutant survivors keep their earlier answers (proofs in `make proofs`,
-  not in CI, or the reasons in doc/test_plan.rst section 5); `~reload_busy`
-  in `engine_open` has only an argument.
+  not in CI, or the reasons in doc/test_plan.rst section 5).
 - A fix through a spare at the reach would have to be timed on the layout:
-  every tile cluster and 16 of the top's 19 serve registers with less setup
+  every tile cluster and 15 of the top's 18 serve registers with less setup
   slack than the spare's cost (`make spare-slack`).
 - The layout tool's UPF reader takes 22 of the 26 commands of the UPF; no
   tool applies the UPF, so the clamp check and the four-state off-on
   simulation stand in for it. The kit gives one extraction model, so one
   SPEF per level serves all corners. The SRAM model is typical only, so
   power, drop and the paths through the SRAMs are estimates.
+- tests/release_2_0.mk repeats the unpack steps of tests/release_1_3.mk.
 - CI rebuilds both levels on every landing but does not compare hashes
   with the release record, since a replaced machine may give other bytes;
   `make signoff` does.
@@ -455,9 +536,10 @@ without supply connections, SPEF, stand-alone SDC for each mode and corner,
 the UPF with the reader's record, and a manifest with the commit and run.
 Each view is read back, and the timer, given the written netlist, SPEF and
 SDC, repeats sign-off's worst setup and hold within 1 ps (runs/11).
-`make handoff-compare` rebuilds release 1.3 from commit c755ed4, writes its
-views there, and holds this build's outline, pins and pin order equal to
-them, listing the Liberty changes (integration section 16).
+`make handoff-compare` rebuilds release 2.0 from commit 0412c45
+(`make release-2-0`), writes its views there, holds this build's pins, their
+order, directions, layers and edges equal to them, and lists the outline,
+the pin places and the Liberty changes (integration section 17).
 doc/integration.rst tells the chip team which view serves what.
 
 ## Use
@@ -466,18 +548,21 @@ doc/integration.rst tells the chip team which view serves what.
 |---|---|
 | `make ci` | the test command: model tests and vector check, bench, coverage and mutants through sign-off for both levels, both levels from RTL to GDS, slack of the routed levels, early sign-off checks, equivalence of the final netlists and the spare check |
 | `make tile top` | both levels from RTL to GDS, the tile with its views and the top with the floorplan and feed-point checks |
-| `make signoff` | both levels, the whole sign-off of each and every own check; `RELEASE_RECORD=1` writes `runs/release_2_0.sha256` in place of its check |
-| `make release-check` | the synthesized netlists, final DEFs, databases and GDS of both levels against `runs/release_2_0.sha256` |
+| `make signoff` | both levels, the whole sign-off of each and every own check; `RELEASE_RECORD=1` writes `runs/release_3_0.sha256` in place of its check |
+| `make release-check` | the synthesized netlists, final DEFs, databases and GDS of both levels against `runs/release_3_0.sha256` |
+| `make release-2-0` | release 2.0 rebuilt from commit 0412c45 where its build fails that commit's release check |
 | `make netlist-checks` | clamps, off-on, reset, BIST, scan, SLVT and flat timing on the final netlists |
 | `make spare-check spare-slack` | spare cells and revision ties of both levels, and the slack of the registers that each cluster serves |
 | `make power-breakdown` | sign-off's power of each level by unit and by kind, beside its report |
+| `scripts/compare_signoff.py OLD NEW` | two sign-off reports side by side: slack by mode and corner, power by kind, drop, areas, clock (run records) |
+| `scripts/drop_regions.py` | the top's drop by floorplan region and along the middle channel, from sign-off's node voltages |
 | `make release-1-3 baseline-1-3` | release 1.3 rebuilt from commit c755ed4 and checked against its record, then measured with this tree's configurations of commit eb3ab47 (run 19) |
 | `make drc-draws` | further DRC draws (`--seed N`) of both levels and the tally of the windows that passing draws covered |
 | `make vectors-aim` | the vector generator's refusal of a reset sweep aimed at WAKE, then the vector check |
 | `make bench-verilator` | every bench run in Verilator |
 | `make equiv` | equivalence of each level's last netlist with its RTL |
 | `make handoff` | views of both final layouts for integration under `build/handoff/`, each read back |
-| `make handoff-compare` | the abstract and timing models of both levels against those of release 1.3, rebuilt from c755ed4 |
+| `make handoff-compare` | the abstract and timing models of both levels against those of release 2.0, rebuilt from 0412c45 |
 | `make proofs` | the formal proofs that answer mutant survivors, and that the shaper's cut of 2.0 computes release 1.3's sums (not in CI) |
 | `signoff run signoff/txs_tile.toml` | the whole sign-off of a level |
 
