@@ -79,10 +79,35 @@ txs_top  VDD_SW   1.192%       1.069%       1.103%
 txs_top  VSS      1.203%       1.131%       1.364%
 ======== ======== ============ ============ ============
 
-Every rail is within its limit (0.8% tile, 1.6% top). The top's worst VSS
-drop lies at (345.2, 159.3) um, in the east margin's north end; run 22
-gives the drop by region and along the middle channel, whose worst point
-was 0.84% there. The SRAM figures rest on the typical-only model, so the
+Every rail is within its limit (0.8% tile, 1.6% top). The top's drop by
+region and along the middle channel (DR-53), from
+``scripts/drop_regions.py`` on this run's node voltages:
+
+.. code-block:: text
+
+   Rail     Region           From (um)  To (um)   Nodes Worst (%)  At (um)
+   VDD      south strip           0.00    23.76   30212     0.678  (178.1, 22.4)
+   VDD      south row            23.76    84.24   18826     0.822  (160.6, 52.2)
+   VDD      middle channel       84.24    96.12   15965     0.861  (194.5, 94.8)
+   VDD      north row            96.12   156.60   15819     0.838  (345.7, 116.4)
+   VDD      north strip         156.60   174.96   20389     1.159  (215.2, 158.5)
+   VDD_SW   north row            96.12   156.60       4     1.103  (300.6, 128.2)
+   VSS      south strip           0.00    23.76   30118     0.963  (346.0, 16.7)
+   VSS      south row            23.76    84.24   18810     1.071  (300.6, 51.8)
+   VSS      middle channel       84.24    96.12   15988     0.816  (317.2, 94.0)
+   VSS      north row            96.12   156.60   15849     1.256  (345.4, 143.6)
+   VSS      north strip         156.60   174.96   20450     1.364  (345.2, 159.3)
+
+   Worst drop (%) in the middle channel, 10 columns from the west
+   Rail          0     35     70    105    140    175    210    245    280    315
+   VDD       0.537  0.415  0.409  0.459  0.673  0.861  0.562  0.358  0.481  0.628
+   VSS       0.703  0.553  0.714  0.610  0.683  0.755  0.658  0.644  0.772  0.816
+
+The middle channel drops at most 0.861%, with a VDD strap of its own on M8.
+The worst point of the top is on VSS in the east margin's north end, where
+P2's registers draw and the shifted bands left the margin no M9 band of its
+own (run 22). Sign-off reads the tiles' supply as one node each, so VDD_SW
+shows four nodes. The SRAM figures rest on the typical-only model, so the
 top's power and drop are estimates.
 
 23.3 Margins against release 2.0
