@@ -106,8 +106,8 @@ region and along the middle channel (DR-53), from
 The middle channel drops at most 0.861%, with a VDD strap of its own on M8.
 The worst point of the top is on VSS in the east margin's north end, where
 P2's registers draw and the shifted bands left the margin no M9 band of its
-own (run 22). Sign-off reads the tiles' supply as one node each, so VDD_SW
-shows four nodes. The SRAM figures rest on the typical-only model, so the
+own (run 22). VDD_SW has four nodes in sign-off's voltage report, one for
+each of tiles 4 to 7. The SRAM figures rest on the typical-only model, so the
 top's power and drop are estimates.
 
 23.3 Margins against release 2.0
