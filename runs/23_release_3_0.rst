@@ -191,7 +191,8 @@ The main benches alone caught 29 of 30 and 17 of 20 mutants in the tile and
 Sign-off's drc check runs the kit's deck on a sample of the die's 10 um
 windows, and each ``--seed`` draws another. On the released layouts (the
 development build, equal to the release files by ``make release-check``),
-ten further draws ran at each level beside the release run, and
+ten further draws ran at each level beside the release run, and six more
+of the top after it, and
 ``make drc-draws`` tallied them with the draw of the release run. Every draw
 passed. The tile's 11 draws covered all 49 of its windows:
 
@@ -211,7 +212,8 @@ passed. The tile's 11 draws covered all 49 of its windows:
    seed 11        pass    36       0    build/drc_draws/txs_tile/seed_11
    
 
-The top's 11 draws covered 387 of its 630 windows:
+The top's 17 draws (the release run's and seeds 2 to 17) covered 443 of
+its 630 windows:
 
 .. code-block:: text
 
@@ -227,34 +229,35 @@ The top's 11 draws covered 387 of its 630 windows:
    seed 9         pass    126      21   build/drc_draws/txs_top/seed_9
    seed 10        pass    126      13   build/drc_draws/txs_top/seed_10
    seed 11        pass    126      14   build/drc_draws/txs_top/seed_11
-   
+   seed 12        pass    126      17   build/drc_draws/txs_top/seed_12
+   seed 13        pass    126      6    build/drc_draws/txs_top/seed_13
+   seed 14        pass    126      10   build/drc_draws/txs_top/seed_14
+   seed 15        pass    126      6    build/drc_draws/txs_top/seed_15
+   seed 16        pass    126      9    build/drc_draws/txs_top/seed_16
+   seed 17        pass    126      8    build/drc_draws/txs_top/seed_17
 
 The windows of the top in no passing draw, as column,row from the lower
-left, are listed below. Of these 243, 160 have their centre over a tile,
-whose own windows all passed in the tile's draws, and 83 lie in the top's
+left, are listed below. Of these 187, 128 have their centre over a tile,
+whose own windows all passed in the tile's draws, and 59 lie in the top's
 own margins, strips and channels. Each top draw took about 40 minutes at
 two cores beside other runs.
 
 .. code-block:: text
 
-   0,0 1,0 3,0 5,0 12,0 17,0 18,0 19,0 21,0 25,0 27,0 29,0 31,0 33,0 1,1
-   2,1 1,2 2,2 8,2 9,2 18,2 0,3 1,3 2,3 6,3 7,3 11,3 13,3 14,3 15,3 16,3
-   18,3 20,3 21,3 22,3 25,3 27,3 29,3 32,3 2,4 9,4 10,4 13,4 14,4 15,4 18,4
-   21,4 22,4 26,4 27,4 31,4 32,4 0,5 1,5 6,5 8,5 12,5 13,5 15,5 18,5 21,5
-   22,5 23,5 24,5 25,5 26,5 27,5 30,5 33,5 0,6 6,6 7,6 8,6 11,6 14,6 16,6
-   17,6 18,6 19,6 20,6 21,6 22,6 23,6 24,6 25,6 26,6 28,6 30,6 32,6 33,6
-   1,7 2,7 6,7 7,7 8,7 9,7 10,7 16,7 19,7 22,7 23,7 24,7 25,7 26,7 27,7
-   29,7 30,7 31,7 32,7 2,8 27,8 30,8 31,8 32,8 33,8 2,9 30,9 2,10 6,10 7,10
-   9,10 12,10 13,10 14,10 15,10 17,10 18,10 21,10 22,10 24,10 25,10 27,10
-   28,10 30,10 32,10 2,11 8,11 10,11 11,11 12,11 13,11 14,11 16,11 18,11
-   21,11 22,11 23,11 28,11 29,11 31,11 32,11 2,12 5,12 7,12 9,12 15,12
-   16,12 20,12 21,12 22,12 23,12 24,12 25,12 26,12 27,12 28,12 30,12 31,12
-   2,13 4,13 5,13 6,13 8,13 9,13 14,13 15,13 18,13 23,13 27,13 29,13 30,13
-   31,13 1,14 4,14 6,14 7,14 9,14 10,14 11,14 13,14 14,14 15,14 16,14 17,14
-   18,14 19,14 20,14 21,14 23,14 24,14 25,14 26,14 28,14 30,14 2,15 4,15
-   5,15 7,15 9,15 10,15 11,15 14,15 15,15 16,15 20,15 21,15 25,15 26,15
-   28,15 29,15 30,15 32,15 2,16 5,16 7,16 4,17 8,17 9,17 11,17 13,17 14,17
-   15,17 17,17 18,17 19,17 20,17 21,17 22,17 27,17 28,17 29,17 30,17 31,17
+   1,0 3,0 5,0 12,0 25,0 31,0 33,0 1,1 2,1 1,2 2,2 8,2 0,3 2,3 6,3 7,3 13,3
+   14,3 15,3 16,3 18,3 20,3 21,3 25,3 27,3 29,3 32,3 2,4 10,4 13,4 15,4
+   18,4 21,4 22,4 26,4 27,4 31,4 32,4 1,5 6,5 8,5 13,5 21,5 22,5 23,5 24,5
+   25,5 27,5 30,5 7,6 8,6 11,6 14,6 16,6 17,6 18,6 19,6 20,6 21,6 22,6 23,6
+   24,6 25,6 26,6 28,6 30,6 32,6 33,6 2,7 6,7 7,7 9,7 16,7 19,7 22,7 23,7
+   24,7 25,7 26,7 27,7 29,7 30,7 2,8 27,8 31,8 32,8 33,8 30,9 6,10 7,10
+   9,10 12,10 14,10 15,10 17,10 21,10 22,10 24,10 25,10 27,10 28,10 30,10
+   32,10 2,11 8,11 11,11 12,11 14,11 16,11 21,11 22,11 23,11 28,11 29,11
+   31,11 32,11 2,12 5,12 7,12 15,12 16,12 20,12 21,12 23,12 24,12 26,12
+   27,12 30,12 31,12 4,13 5,13 6,13 9,13 14,13 15,13 18,13 23,13 27,13
+   29,13 31,13 1,14 4,14 6,14 7,14 9,14 11,14 14,14 16,14 17,14 19,14 20,14
+   21,14 24,14 25,14 26,14 28,14 30,14 2,15 4,15 7,15 9,15 10,15 11,15
+   16,15 20,15 25,15 28,15 29,15 30,15 32,15 5,16 4,17 8,17 9,17 11,17
+   13,17 14,17 15,17 17,17 18,17 20,17 21,17 22,17 27,17 28,17 29,17 31,17
 
 23.6 Hand-off
 =============

@@ -97,7 +97,7 @@ release 2.0 run (run 21). The last column names the check.
 | Flat timing across the hierarchy | no negative slack | setup +13.4 ps at SS, hold +9.5 ps at FF | +17.4 / +9.7 ps | `make netlist-timing` |
 | Tile minimum period at the top | at most 740.7 ps | 734.7 ps | 730.9 ps | sign-off `slack` (min_period) |
 | Clock-pin slew at TT; port registers from the mean | at most 60 ps; at most 37 ps | tile 26.4 ps, top 35.8 ps; tile 7.7 ps, top 18.4 ps | 26.4, 36.0 ps; 10.2, 26.1 ps | sign-off `clocks` |
-| Router violations, DRC, LVS, antennas | none | none; DRC draws passed on every one of the tile's 49 windows (11 draws) and on 387 of the top's 630 windows (11 draws; the rest are listed in run 23) | none | sign-off, `make drc-draws` |
+| Router violations, DRC, LVS, antennas | none | none; DRC draws passed on every one of the tile's 49 windows (11 draws) and on 443 of the top's 630 windows (17 draws; the rest are listed in run 23) | none | sign-off, `make drc-draws` |
 | SLVT share | at most 25% | tile 0.40%, top 0.00%, module 0.34% | tile 0.14%, top 0.98%, module 0.26% | `make netlist-slvt` |
 | Clamps, off-on, reset, BIST, scan | as before | all pass; 400 clamps; tile chains 491 and 492, top 1,964 to 1,968 and 960, 411 | all pass; 400 clamps | netlist checks |
 | Spare reach, slack by cluster | 20 um tile, 40 um top | all registers within reach (13.9 um tile, 31.4 um top); worst served-register setup 8.7 ps (tile), 23.5 ps (top) | 14.1, 31.7 um; 11.5, 21.1 ps | `make spare-check spare-slack` |
