@@ -70,8 +70,8 @@ equalled the development build's byte for byte. Release 3.0 is commit
 `signoff run --release` passed for both levels (the main benches alone
 caught 29 and 17 mutants in the tile and 27 and 17 at the top), and
 `make handoff` and `make handoff-compare` ran (integration section 17).
-CI (`make ci`) passed with an empty HOME on a clean clone of commit 9c3bc72,
-whose code is the release's, in 18 minutes.
+CI (`make ci`) passed with an empty HOME on clean clones of commit 9c3bc72,
+whose code is the release's, in 18 minutes, and of commit 195e279 in 17.
 
 **Release 3.0 is signed off at both levels and meets every target of its
 own. It keeps one miss of release 2.0: the top's power at full rate is
