@@ -4,7 +4,9 @@
 # ============================================================================
 
 import dataclasses
+import json
 import math
+import pathlib
 
 # ============================================================================
 # Sizes and codes
@@ -79,10 +81,32 @@ WAKE_CYCLES = 256
 
 REGULATOR_NORMAL, REGULATOR_STUCK_LOW, REGULATOR_STUCK_HIGH = range(3)
 
-# Bench clocks in units of 0.1 ps
-CLK_PERIOD = 7407
+# Bench clocks in units of 0.1 ps. The core period is the one in the
+# design's clock list unless set_clock_period() gives another, which the
+# bench then takes through +period_ns.
+DESIGN = pathlib.Path(__file__).resolve().parents[1] / 'designs' / 'txs_top.json'
 MGMT_PERIOD = 64000
 INF = math.inf
+
+
+def period_units(period_ns):
+    """A period in ns as a whole number of 0.1 ps"""
+    units = round(period_ns * 10000)
+    if units <= 0 or abs(units - period_ns * 10000) > 1e-6:
+        raise ValueError('period %r ns is not a whole number of 0.1 ps' % period_ns)
+    return units
+
+
+def design_clock_period(design=DESIGN):
+    """Period of clk in the design's clock list, in 0.1 ps"""
+    clocks = [clock for clock in json.loads(pathlib.Path(design).read_text())['clocks']
+              if clock['port'] == 'clk']
+    if len(clocks) != 1:
+        raise ValueError('%s lists clk %d times' % (design, len(clocks)))
+    return period_units(clocks[0]['period_ns'])
+
+
+CLK_PERIOD = design_clock_period()
 
 # Status copies of core state may be 16 mgmt cycles old, so a read waits 20.
 COPY_AGE = 20 * MGMT_PERIOD
@@ -91,7 +115,20 @@ COPY_AGE = 20 * MGMT_PERIOD
 MGMT_RESET_DELAY = (150000, 230000)
 
 # A core reset reaches the sequencer at edge R, then crosses into mgmt_clk.
-CORE_RESET_DELAY = (2 * CLK_PERIOD, 2 * CLK_PERIOD + 5 * MGMT_PERIOD)
+def core_reset_delay():
+    return (2 * CLK_PERIOD, 2 * CLK_PERIOD + 5 * MGMT_PERIOD)
+
+
+CORE_RESET_DELAY = core_reset_delay()
+
+
+def set_clock_period(period):
+    """Core period in 0.1 ps for every later scenario"""
+    global CLK_PERIOD, CORE_RESET_DELAY
+    if not isinstance(period, int) or period <= 0:
+        raise ValueError('period %r is not a whole number of 0.1 ps' % (period,))
+    CLK_PERIOD = period
+    CORE_RESET_DELAY = core_reset_delay()
 
 # Words after a management reset record whose dimensions 4 to 7 are not compared
 MGMT_RESET_WINDOW = 64

@@ -3,6 +3,7 @@
 # Unit tests of the reference model
 # ============================================================================
 
+import json
 import pathlib
 import random
 import sys
@@ -695,7 +696,7 @@ def test_core_reset_discards_words_from_r_minus_9():
         words += 1
     start = len(model.trace)
     model.reset_on(1)
-    for _ in range(70):
+    for _ in range(shortest_reset()):
         model.word(1, 0, 2)
     model.reset_off(1)
     for _ in range(5):
@@ -704,7 +705,7 @@ def test_core_reset_discards_words_from_r_minus_9():
     # Edge R is the third edge with rst_n low, so words from R - 9 on are lost.
     reset_edge = start + 2
     assert len(model.expected) - before == words - 7 + 3
-    assert not any(flag for flag, _ in model.trace[reset_edge:reset_edge + 70])
+    assert not any(flag for flag, _ in model.trace[reset_edge:reset_edge + shortest_reset()])
 
 
 def test_mode_100g_is_a_word_boundary():
@@ -746,7 +747,7 @@ def test_management_reset_window_and_zeros():
     model.drain()
     first = len(model.expected)
     model.reset_on(2)
-    feed(model, random_words(rng, 70))
+    feed(model, random_words(rng, shortest_reset()))
     model.reset_off(2)
     feed(model, random_words(rng, 30))
     model.drain()
@@ -923,16 +924,54 @@ def test_tile_reset_clears_taps_and_words_in_flight():
 # Reset cases
 # ============================================================================
 
-def test_shortest_reset_in_clk_cycles():
-    assert m.covering_clk_cycles(m.RESET_MGMT_CYCLES) == 70
-    assert 69 * m.CLK_PERIOD < m.RESET_MGMT_CYCLES * m.MGMT_PERIOD <= 70 * m.CLK_PERIOD
+@pytest.fixture
+def core_period():
+    """Sets another core period for one test and restores the design's"""
+    yield m.set_clock_period
+    m.set_clock_period(m.design_clock_period())
+
+
+def shortest_reset():
+    return m.covering_clk_cycles(m.RESET_MGMT_CYCLES)
+
+
+def test_core_period_from_clock_list():
+    design = json.loads((ROOT / 'designs' / 'txs_top.json').read_text())
+    period_ns = [clock['period_ns'] for clock in design['clocks'] if clock['port'] == 'clk']
+    assert m.design_clock_period() == m.CLK_PERIOD == round(period_ns[0] * 10000)
+
+
+def test_period_units_are_whole():
+    assert m.period_units(0.6666) == 6666
+    with pytest.raises(ValueError):
+        m.period_units(0.66665)
+    with pytest.raises(ValueError):
+        m.period_units(0.0)
+
+
+# Interface section 9: 70 clk cycles at 740.7 ps and 77 at 666.6 ps
+@pytest.mark.parametrize('period, cycles', [(7407, 70), (6666, 77)])
+def test_shortest_reset_in_clk_cycles(core_period, period, cycles):
+    core_period(period)
+    assert shortest_reset() == cycles
+    assert (cycles - 1) * period < m.RESET_MGMT_CYCLES * m.MGMT_PERIOD <= cycles * period
+    assert m.CORE_RESET_DELAY[0] == 2 * period
+
+
+def test_reset_one_cycle_short_is_refused(core_period):
+    core_period(6666)
+    model = configured_model()
+    model.reset_on(1)
+    model.word(0, 0, 0, 76)
+    with pytest.raises(m.ScenarioError, match='reset shorter than 8 mgmt cycles'):
+        model.reset_off(1)
 
 
 def test_packets_from_r_minus_9_leave_nothing():
     model = configured_model()
     model.mgmt_wait(24)
     model.reset_on(1)
-    model.word(0, 0, 0, 70)
+    model.word(0, 0, 0, shortest_reset())
     model.reset_off(1)
     settle_ready(model)
     masks = {m.DROPS: 0xFFFFFFFF, m.SETS: 1 << 6 | 1 << 14, m.VALID: 0xFFFFFFFF}
@@ -944,7 +983,7 @@ def test_packets_from_r_minus_9_leave_nothing():
     for data in (load(2), m.encode_packet(9), MODE_100G, write(3, 0), RESUME):
         send(model, data)
     model.reset_on(1)
-    model.word(0, 0, 0, 70)
+    model.word(0, 0, 0, shortest_reset())
     model.reset_off(1)
     settle_ready(model)
     assert [model.read_status(address, mask) for address, mask in masks.items()] == clean
@@ -958,7 +997,7 @@ def test_first_read_after_mgmt_reset_shows_cleared_copies():
     model.mgmt_wait(24)
     assert model.read_status(m.DROPS, 0xFFFFFFFF) == 1 | m.REASON_OPCODE << 16
     model.reset_on(2)
-    idle(model, 70)
+    idle(model, shortest_reset())
     model.reset_off(2)
     assert model.pulse_first_read(m.DROPS, 0xFFFFFFFF) == (0, 0xFFFFFFFF)
     status, known = model.pulse_first_read(m.STATUS)
