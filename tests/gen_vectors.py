@@ -897,12 +897,17 @@ def period_name(period):
     return '%d.%d' % divmod(period, 10)
 
 
+# Offsets added by --extra-offset, so that a misplaced one can be seen to stop
+# the generator
+extra_offsets = {}
+
+
 def sweep_offsets(sweep):
     table = sweep_table if sweep_table is not None else SWEEP_OFFSETS
     name = period_name(txs_model.CLK_PERIOD)
     if name not in table:
         raise AssertionError('no sweep offsets at %s ps: derive them with tests/derive_sweeps.py' % name)
-    return table[name][sweep]
+    return tuple(table[name][sweep]) + tuple(extra_offsets.get(sweep, ()))
 
 
 # Management sweep of release 1.2, counted from the read that saw WAKE
@@ -1759,11 +1764,18 @@ def main():
                         help='state that the management sweep of the reload crossing counts from')
     parser.add_argument('--sweep-offsets', type=pathlib.Path,
                         help='JSON table of sweep offsets by period, in place of the built-in one')
+    parser.add_argument('--extra-offset', action='append', default=[], metavar='SWEEP=OFFSET',
+                        help='add an offset to a sweep, e.g. mode_core=40 (repeatable)')
     parser.add_argument('--reset-words', type=int,
                         help='words of a minimum-length reset, in place of the count from the period')
     arguments = parser.parse_args()
     sweep_anchor = arguments.sweep_anchor
     reset_words_override = arguments.reset_words
+    for entry in arguments.extra_offset:
+        sweep, _, offset = entry.partition('=')
+        if sweep not in SWEEPS or not offset.lstrip('-').isdigit():
+            parser.error('--extra-offset %s is not SWEEP=OFFSET with a sweep of %s' % (entry, ', '.join(SWEEPS)))
+        extra_offsets.setdefault(sweep, []).append(int(offset))
     if arguments.sweep_offsets:
         sweep_table = json.loads(arguments.sweep_offsets.read_text())
     if arguments.period_ns is not None:
