@@ -9,6 +9,7 @@ BUILD                          := build
 include tools/tools.mk
 include flow/top.mk
 include tests/bench.mk
+include tests/probe.mk
 include tools/bench.mk
 include tools/equiv.mk
 include tests/netlist.mk
