@@ -140,7 +140,8 @@ bench-grade: $(GRADE_PROGRAM) $(GRADE_TILE)
 
 # The generator at GRADE_PERIOD writes the committed vectors, and stops on a
 # reset held for the 70 words of 740.7 ps, on a mode sweep offset past its
-# crossing and at a period whose sweep offsets were never derived.
+# crossing, at a period whose sweep offsets were never derived and on tile
+# vectors that differ from the tile run at GRADE_PERIOD.
 GRADE_FAIL_DIR    := $(GRADE_DIR)/must_fail
 GRADE_LATE_OFFSET := 40
 
@@ -148,7 +149,7 @@ vectors-grade:
 	@mkdir -p $(GRADE_FAIL_DIR)
 	@status=0; $(PYTHON) tests/gen_vectors.py --period-ns $(GRADE_PERIOD) --runs reset_both --reset-words 70 \
 	  --folder $(GRADE_FAIL_DIR) > $(GRADE_FAIL_DIR)/short_reset.log 2>&1 || status=$$?; \
-	  $(call netlist_must_fail,$(GRADE_FAIL_DIR)/short_reset.log,reset shorter than 8 mgmt cycles,reset of 70 words)
+	  $(call netlist_must_fail,$(GRADE_FAIL_DIR)/short_reset.log,ScenarioError: reset shorter than 8 mgmt cycles,reset of 70 words)
 	@status=0; $(PYTHON) tests/gen_vectors.py --period-ns $(GRADE_PERIOD) --runs reset_sweep \
 	  --extra-offset mode_core=$(GRADE_LATE_OFFSET) --folder $(GRADE_FAIL_DIR) > $(GRADE_FAIL_DIR)/late_offset.log 2>&1 \
 	  || status=$$?; \
@@ -156,4 +157,11 @@ vectors-grade:
 	@status=0; $(PYTHON) tests/gen_vectors.py --period-ns 0.6667 --runs reset_sweep \
 	  --folder $(GRADE_FAIL_DIR) > $(GRADE_FAIL_DIR)/underived.log 2>&1 || status=$$?; \
 	  $(call netlist_must_fail,$(GRADE_FAIL_DIR)/underived.log,no sweep offsets at 666.7 ps,period without derived offsets)
+	@mkdir -p $(GRADE_FAIL_DIR)/tile_cases
+	@sed '3s/^./f/' tests/cases/tile_taps.stim.hex > $(GRADE_FAIL_DIR)/tile_cases/tile_taps.stim.hex
+	@cp tests/cases/tile_taps.exp.hex $(GRADE_FAIL_DIR)/tile_cases/
+	@status=0; $(PYTHON) tests/gen_vectors.py --period-ns $(GRADE_PERIOD) --runs tile_taps \
+	  --tile-cases $(GRADE_FAIL_DIR)/tile_cases --folder $(GRADE_FAIL_DIR) > $(GRADE_FAIL_DIR)/tile.log 2>&1 \
+	  || status=$$?; \
+	  $(call netlist_must_fail,$(GRADE_FAIL_DIR)/tile.log,AssertionError: tile_taps: the tile run changes with the core period,tile vectors with one word changed)
 	$(PYTHON) tests/gen_vectors.py --period-ns $(GRADE_PERIOD) --check

@@ -80,6 +80,7 @@ class Scenario:
         self.junk = False
         self.landings = []
         self.placements = []
+        self.sweep = None
         self.placement = ('-', '-')
         self.prologue()
 
@@ -106,6 +107,9 @@ class Scenario:
         self.model.last_decision = None
         self.model.word(1, 1, data)
         decision = self.model.last_decision
+        if decision is None:
+            raise AssertionError('%s: packet %#x was not decided, scenario expects %d'
+                                 % (self.name, data & 0xFFFFF, expect))
         outcome = 0 if decision.accepted else decision.reason
         if outcome != expect:
             raise AssertionError('%s: packet %#x gave %d, scenario expects %d'
@@ -874,10 +878,11 @@ def reset_words():
 # where each reset of the dense sweeps of release 1.2 took effect. Offsets
 # that landed on the same combination as their neighbours were dropped, and
 # each one-cycle state keeps the offsets on both sides of it. The offsets of
-# another period come from tests/derive_sweeps.py, which applies the same
-# method with the probe build of tests/probe.mk, starting from a dense sweep
-# over the time span of the offsets of 740.7 ps. The table is keyed by the
-# core period in ps, and a period without an entry stops the generator.
+# 666.6 ps come from tests/derive_sweeps.py, which applies the same method
+# with the probe build of tests/probe.mk to two dense passes over the time
+# span of the offsets of 740.7 ps, and repeats an offset until every
+# combination of those passes is hit. The table is keyed by the core period
+# in ps, and a period without an entry stops the generator.
 SWEEP_OFFSETS = {
     '740.7': {
         'mode_mgmt': (-24, -18, -12, -6, -3, 0, 3),
@@ -886,6 +891,15 @@ SWEEP_OFFSETS = {
         'reload_mgmt': tuple(range(0, 52, 4)),
         'status_core': tuple(range(0, 50)) + tuple(range(13, 19)) + tuple(range(39, 45)),
         'status_mgmt': tuple(range(0, 66, 3)),
+    },
+    '666.6': {
+        'mode_mgmt': (-27, -25, -19, -9, 0, 3, 4),
+        'mode_core': (-2, -1, 0, 1, 6, 15, 19, 20, 21, 22, 23, 24),
+        'reload_core': (17, 19, 20, 21, 22, 23, 24, 25, 26, 28, 36, 46, 50, 51, 52, 53, 54, 56, 64, 70, 71,
+                        52, 53, 52, 53),
+        'reload_mgmt': (0, 2, 10, 19, 29, 38, 48, 53, 54),
+        'status_core': tuple(range(0, 56)) + tuple(range(17, 23)) + tuple(range(46, 52)),
+        'status_mgmt': tuple(range(0, 70, 3)) + (71,),
     },
 }
 SWEEPS = ('mode_mgmt', 'mode_core', 'reload_core', 'reload_mgmt', 'status_core', 'status_mgmt')
@@ -1168,6 +1182,7 @@ def sweep_mode(scenario):
     """Resets across the crossing of a 100G request into the sequencer"""
     for resets, sweep in ((2, 'mode_mgmt'), (1, 'mode_core')):
         for offset in sweep_offsets(sweep):
+            scenario.sweep = sweep
             scenario.placement = ('mode', offset)
             if offset < 0:
                 scenario.reset_on(resets, MODE_AIM)
@@ -1193,6 +1208,7 @@ def sweep_reload(scenario):
     scenario.mode(True)
     scenario.wait_until_off()
     scenario.mode(False)
+    scenario.sweep = 'reload_core'
     for offset in sweep_offsets('reload_core'):
         scenario.placement = ('reload', offset)
         wait_exact(scenario, SEQ_STATE, state_code(UNRESET))
@@ -1201,6 +1217,7 @@ def sweep_reload(scenario):
     anchor, offsets = UNRESET, sweep_offsets('reload_mgmt')
     if sweep_anchor == 'wake':
         anchor, offsets = WAKE, RELOAD_MGMT_WAKE_OFFSETS
+    scenario.sweep = 'reload_mgmt'
     for offset in offsets:
         scenario.placement = ('reload', offset)
         wait_exact(scenario, SEQ_STATE, state_code(anchor))
@@ -1215,6 +1232,7 @@ def sweep_status(scenario):
     scenario.regulator(REGULATOR_STUCK_LOW)
     for resets, sweep in ((1, 'status_core'), (2, 'status_mgmt')):
         for offset in sweep_offsets(sweep):
+            scenario.sweep = sweep
             short_reset(scenario, 1)
             scenario.idle(2)
             reserved_packet(scenario)
@@ -1684,6 +1702,11 @@ def case_folder():
     return ROOT / 'tests' / ('cases_%sps' % period_name(txs_model.CLK_PERIOD).replace('.', 'p'))
 
 
+# Folder of the tile bench's vectors; --tile-cases points elsewhere, so that a
+# changed tile run can be seen to stop the generator
+tile_cases = CASES
+
+
 def generate(folder, names=None, report=False, placements=None):
     folder.mkdir(parents=True, exist_ok=True)
     lines = []
@@ -1720,10 +1743,12 @@ def generate(folder, names=None, report=False, placements=None):
         if design_period:
             (folder / (name + '.stim.hex')).write_text(stimulus)
             (folder / (name + '.exp.hex')).write_text(expected)
-        elif ((CASES / (name + '.stim.hex')).read_text() != stimulus
-              or (CASES / (name + '.exp.hex')).read_text() != expected):
+        elif ((tile_cases / (name + '.stim.hex')).read_text() != stimulus
+              or (tile_cases / (name + '.exp.hex')).read_text() != expected):
             raise AssertionError('%s: the tile run changes with the core period, and the tile bench '
-                                 'reads tests/cases alone' % name)
+                                 'reads %s alone' % (name, tile_cases))
+        else:
+            print('%s: equal to %s at this period' % (name, tile_cases))
 
 
 def check(cases):
@@ -1745,7 +1770,7 @@ def check(cases):
 
 
 def main():
-    global sweep_anchor, sweep_table, reset_words_override
+    global sweep_anchor, sweep_table, reset_words_override, tile_cases
     parser = argparse.ArgumentParser(description='Write the vector files of the bench runs')
     parser.add_argument('--check', action='store_true',
                         help='fail if the case folder of the period differs from a fresh generation')
@@ -1766,11 +1791,14 @@ def main():
                         help='JSON table of sweep offsets by period, in place of the built-in one')
     parser.add_argument('--extra-offset', action='append', default=[], metavar='SWEEP=OFFSET',
                         help='add an offset to a sweep, e.g. mode_core=40 (repeatable)')
+    parser.add_argument('--tile-cases', type=pathlib.Path, default=CASES,
+                        help='folder that the tile runs must equal at another period (default tests/cases)')
     parser.add_argument('--reset-words', type=int,
                         help='words of a minimum-length reset, in place of the count from the period')
     arguments = parser.parse_args()
     sweep_anchor = arguments.sweep_anchor
     reset_words_override = arguments.reset_words
+    tile_cases = arguments.tile_cases
     for entry in arguments.extra_offset:
         sweep, _, offset = entry.partition('=')
         if sweep not in SWEEPS or not offset.lstrip('-').isdigit():
