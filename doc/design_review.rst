@@ -28,7 +28,10 @@ and its findings start at DR-40. It was reviewed again against the trial
 layout of measure P1, and the findings of that review start at DR-44.
 The findings on the plan of release 3.0 (design specification sections 8
 and 9) start at DR-53. DR-56 was found while release 3.0 was built, not in
-a review of the plan.
+a review of the plan. The findings on the plan of release 4.0, a 1.5 GHz
+grade of release 3.0, start at DR-57. DR-57, on the testbench, is covered
+before any speed work. DR-58 to DR-60 concern the speed work itself and are
+not listed here yet.
 
 2 Findings
 ==========
@@ -536,4 +539,23 @@ DR-56 medium   Found in the build of release 3.0. Each band starts one strap pit
                went unnoticed because every bump
                of 2.0 still had a strap of its
                rail.
+DR-57 high     Found on the plan of release 4.0.  The model and the generator take the  make vectors-grade (the
+               The vectors of the locked          core period from the design's clock   generator's stops at 666.6
+               testbench are timed at 740.7 ps.   list, every minimum reset is computed ps on a 70-word reset and
+               The model's period is a literal,   from it (70 and 77 clk cycles,        a misplaced offset), make
+               the reset sweep offsets were       interface section 9), and the sweep   probe-check (every
+               chosen by a probe build at 740.7   offsets of 666.6 ps are derived again combination of 740.7 ps
+               ps, and reset_both holds both      by the probe method with their aims   hit at 666.6 ps) and make
+               resets for a literal 70 words. At  checked (test plan section 8). At     bench-grade (the locked
+               666.6 ps 70 clk cycles last 46.7   740.7 ps the generator writes release benches on 3.0's RTL at
+               ns against the 8 mgmt_clk cycles   3.0's vectors byte for byte, and at   0.6666 ns), run 24
+               (51.2 ns, 77 clk cycles) of the    666.6 ps a folder of its own.
+               interface, and with the model set
+               to 666.6 ps the generator stops
+               with "reset shorter than 8 mgmt
+               cycles". With the old vectors the
+               bench passes at 0.6666 ns, but no
+               reset is then held at its minimum
+               and nothing shows that the sweeps
+               still land on their crossings.
 ===== ======== ================================== ===================================== ==========================

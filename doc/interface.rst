@@ -562,9 +562,20 @@ bits. The tiles keep their taps.
 
 Both resets are asynchronous at the pins and synchronized inside by two
 flip-flops of their own clock. Each must be held low for at least 8
-``mgmt_clk`` cycles (51.2 ns, or 70 ``clk`` cycles) while both clocks run.
-That covers the synchronizers of both domains, the tile pipelines, and the
-handshakes between the domains.
+``mgmt_clk`` cycles (51.2 ns) while both clocks run. That covers the
+synchronizers of both domains, the tile pipelines, and the handshakes
+between the domains. In ``clk`` cycles the minimum is the first whole number
+of cycles that lasts 51.2 ns, which depends on the grade as the table below
+gives.
+
+============================= ============ ===================== =============
+Grade                         ``clk``      Minimum reset         Lasts
+                              period       (``clk`` cycles)
+============================= ============ ===================== =============
+1.35 GHz (releases 1.0 to     740.7 ps     70                    51.85 ns
+3.0)
+1.5 GHz (planned release 4.0) 666.6 ps     77                    51.33 ns
+============================= ============ ===================== =============
 
 9.1 Core reset alone
 --------------------

@@ -119,9 +119,10 @@ bist          BIST of both SRAMs from one packet, WRITE and  DR-15, interface 5.
               valid bits is seen set by its own WRITE alone.
               Last, taps and shifts drawn over their whole
               range in every dimension
-reset_lengths Core reset alone at its minimum of 70 clk      DR-07, interface 7,    7,600
-              cycles in traffic, once with a symbol word and 9.1 and 9.2
-              once with a WRITE in the first accepted cycle,
+reset_lengths Core reset alone at its minimum (70 clk cycles DR-07, interface 7,    7,600
+              at 740.7 ps) in traffic, once with a symbol    9.1 and 9.2
+              word and once with a WRITE in the first
+              accepted cycle,
               the WRITE seen in the samples of its set.
               Management reset alone of exactly 8 mgmt_clk
               cycles in traffic, with STATUS and then DROPS
@@ -304,7 +305,11 @@ test_core_reset_discards_words_from_r_minus_9          words from edge R - 9 and
 test_mode_100g_is_a_word_boundary                      dimensions 4 to 7 stop at the packet
 test_restart_word_starts_tiles_from_reset              dimensions 4 to 7 restart from the reset
                                                        state on the restart word (DR-05)
-test_shortest_reset_in_clk_cycles                      8 mgmt_clk cycles take 70 clk cycles
+test_core_period_from_clock_list                       the model's core period is the clock list's
+test_period_units_are_whole                            a period must be whole 0.1 ps
+test_shortest_reset_in_clk_cycles                      8 mgmt_clk cycles take 70 clk cycles at
+                                                       740.7 ps and 77 at 666.6 ps
+test_reset_one_cycle_short_is_refused                  a reset of 76 words at 666.6 ps is refused
 test_packets_from_r_minus_9_leave_nothing              LOAD, MODE, WRITE, RESUME and a refusal just
                                                        before a core reset leave the same state as
                                                        none
@@ -843,3 +848,165 @@ names a reset that may land in WAKE. It then runs ``tests/gen_vectors.py
 from the generator's. The model tests of section 6.3 read ID 0x54585320
 where they read 0x54585313 at release 1.3, and the ID read of the reset_mgmt
 run expects the same value.
+
+8 Testbench at 666.6 ps
+=======================
+
+Release 4.0 is planned as a 1.5 GHz grade of release 3.0, with a core clock
+of 666.6 ps and the function, latency and pins of 3.0 (design review DR-57).
+The testbench is made valid at that period before any speed work, while the
+design's clock list stays at 740.7 ps. The model and the vector generator
+take the core period from the clock list in ``designs/txs_top.json``, and
+``gen_vectors.py --period-ns`` sets another. At the clock list's period the
+generator writes ``tests/cases``, which stay release 3.0's byte for byte. At
+any other period it writes a folder of its own, ``tests/cases_666p6ps`` at
+666.6 ps, which the top bench reads through ``TXS_CASE_DIR``. The management
+clock stays at 6.4 ns.
+
+8.1 Runs at each period
+-----------------------
+
+A run changes with the period only where it holds a reset at its minimum or
+places a reset on a crossing. The runs are listed below with what differs
+between the two folders.
+
+================== =============================================================
+Run                At 666.6 ps against 740.7 ps
+================== =============================================================
+workload, packets, the same files
+power, handshake,
+bist, corners,
+netlist_offon,
+netlist_bist_fault
+reset_core,        every minimum-length reset held for 77 words in place of 70,
+reset_mgmt,        with the later records and the random words drawn after them
+reset_both,        moved accordingly
+reset_lengths,
+reset_random
+reset_sweep        minimum-length resets of 77 words and the sweep offsets of
+                   section 8.3
+tile_taps          the same files, in ``tests/cases`` alone; the generator
+                   stops if the tile run at another period differs from them,
+                   since the tile bench reads ``tests/cases`` only
+================== =============================================================
+
+8.2 Minimum resets
+------------------
+
+Every reset held at its minimum lasts the fewest whole ``clk`` cycles that
+cover 8 ``mgmt_clk`` cycles (interface section 9): 70 words at 740.7 ps and
+77 at 666.6 ps. The generator computes the count from the period for the
+short resets of reset_lengths, reset_random and reset_sweep and for the
+resets of reset_core, reset_mgmt and reset_both, which release 3.0 held for
+a literal 70 words. The model refuses a reset released earlier with
+``reset shorter than 8 mgmt cycles``, so the old count stops the generator at
+666.6 ps.
+
+8.3 Sweeps at each period
+-------------------------
+
+The sweep offsets of 740.7 ps are those of section 6.5. Those of 666.6 ps
+were derived from them by ``tests/derive_sweeps.py`` with the probe build of
+``tests/probe.mk``, the method of section 6.5 applied again. The probe binds
+a module into the locked bench that prints the crossing flops of each sweep
+at the clock edge where each reset takes effect, the third edge of its own
+clock that samples the pin low. A combination is the value of those flops at
+that edge. The flops of each crossing are given below.
+
+========= ======================================================================
+Crossing  Flops
+========= ======================================================================
+mode      the decoder's mode request, the sequencer's mode synchronizer (two
+          stages), the sequencer state, its release, active, clock enable and
+          unreset flags, and the two stages of each of their synchronizers
+          on ``clk``
+reload    the sequencer state, its reload request and the two stages of that
+          request's synchronizer on ``clk``, the tap engine's reload state and
+          reload done level, and the two stages of the done level's
+          synchronizer on ``mgmt_clk``
+status    the status copy request and acknowledge levels and the two stages
+          of each one's synchronizer
+========= ======================================================================
+
+The derivation runs as follows:
+
+1. The reference offsets are generated and probed at 740.7 ps, which gives
+   the combinations of each sweep.
+2. Each sweep's span is the span of its reference offsets in time, its
+   first and last offsets scaled by 740.7/666.6 and rounded outward, so the
+   margin on both sides of the crossing is at least as long as at 740.7 ps
+   in time and in cycles. An offset at which the generator stops narrows the
+   span from its end. One did: a mode core offset of -3 puts the MODE packet
+   at edge R, where the core ignores it, so that span starts at -2 as at
+   740.7 ps.
+3. Two dense passes over each span, one placement per offset in each, are
+   probed at 666.6 ps. They must hit every combination of step 1.
+4. The mode and reload sweeps keep the ends of their spans and the middle
+   offset of each combination. The status sweeps keep every offset of their
+   span at the step of their reference (one cycle for the core resets, three
+   for the management resets). Every sweep then visits again the offsets
+   around each combination that the dense passes hit at two offsets or
+   fewer.
+5. The kept offsets are generated and probed at 666.6 ps. An offset at which
+   a combination of the dense passes was hit is added again for each
+   combination that was missed, until none is.
+
+The derivation took three rounds of step 5, which added offsets 52 and 53 of
+the reload core sweep twice. The offsets and the combinations that they hit
+are given below (run 24).
+
+====== ===== ========== ========== =========== =========== ============
+Sweep  Reset Placements Placements Combi-      Combi-      Span at
+             740.7 ps   666.6 ps   nations,    nations,    666.6 ps
+                                   740.7 ps    666.6 ps    (cycles)
+====== ===== ========== ========== =========== =========== ============
+mode   mgmt  7          7          5           5           -27 to 4
+mode   core  12         12         7           7           -2 to 24
+reload core  20         25         14          14          17 to 71
+reload mgmt  13         9          7           7           0 to 54
+status core  62         68         12          12          0 to 55
+status mgmt  22         25         6           6           0 to 71
+====== ===== ========== ========== =========== =========== ============
+
+Every combination of 740.7 ps is hit at 666.6 ps, and the dense passes at
+666.6 ps found no other. The offsets themselves are listed in run 24. The
+counts are those of this probe. Section 6.5 gave 11 and 18 combinations for
+the mode and reload core sweeps of release 1.3, from a probe build whose flop
+list and sampling edge were not kept. This probe hits every state that its
+flops pass through at ``clk`` edges in those windows, 7 and 14, and adding
+the flops of both lists to one group does not change the counts.
+
+The generator checks every sweep's aims at both periods as section 6.4
+gives, and stops at a period for which the table holds no offsets. The model
+bounds reset_sweep at 131.0 to 140.5 us at 666.6 ps, within the bench's
+watchdog of 200 us.
+
+8.4 Checks
+----------
+
+The targets below check the testbench at both periods. ``make ci`` runs the
+first in its model step and the other two beside the sign-off benches, and
+``make signoff`` runs all three among its own checks.
+
+================== ============================================================
+Target             Runs
+================== ============================================================
+``vectors-grade``  the generator at 666.6 ps, which must stop on a reset of 70
+                   words, on a mode core offset of 40 (past the crossing: the
+                   reset may land in STOP), at 666.7 ps (no offsets derived)
+                   and on tile vectors with one word changed, then the check
+                   of ``tests/cases_666p6ps`` against a fresh generation
+``bench-grade``    the locked top bench built with ``TXS_CASE_DIR`` set to
+                   ``tests/cases_666p6ps/`` and the tile bench, every run at
+                   ``+period_ns=0.6666`` on the current RTL, then the figures:
+                   at least 18.0 GBd, a latency of 10 cycles and WAKE of 256
+                   cycles. The figure check is first seen to refuse copies of
+                   the logs with the rate cut to 17.999 GBd
+``probe-check``    the probe on the committed sweeps of each period at that
+                   period, failing if any combination of 740.7 ps is not hit
+                   at 666.6 ps
+================== ============================================================
+
+``tests/derive_sweeps.py --period-ns 0.6666 --check`` runs the derivation
+again and fails unless the generator's offsets of 666.6 ps are the ones it
+derives. It takes about eight minutes and is run by hand, not in CI.

@@ -298,6 +298,20 @@ vectors-aim         the generator refuses the sweep    the sweep counted from WA
                     counted from WAKE, and the
                     committed vectors are the
                     generator's
+vectors-grade       the committed vectors of 666.6 ps  a reset of 70 words, a mode core
+                    are the generator's                offset of 40, a period without derived
+                                                       offsets (666.7 ps) and tile vectors
+                                                       with one word changed, each at 666.6
+                                                       ps
+bench-grade         every run of the locked top and    copies of the logs with the rate cut
+                    tile benches passes at 0.6666 ns   to 17.999 GBd
+                    with the vectors of 666.6 ps, at
+                    18.0 GBd or more, 10 cycles and
+                    WAKE 256
+probe-check         every crossing combination that    the analysis tests (a missing
+                    the sweeps of 740.7 ps hit is hit  combination, placement or group, an
+                    by those of 666.6 ps               unparsed line, a log without BENCH
+                                                       PASS)
 release-check       the hashes of the release files    the record with one hash changed
                     of both levels equal the release
                     record
@@ -363,3 +377,35 @@ whose notifier the bench changes: with one flop a tile, the same vectors took
 5 seconds. Forcing every flop output as well took 15 to 19 minutes on the
 placed netlists, against 8 without, so the bench forces only the tile
 outputs.
+
+7 Testbench at 666.6 ps
+=======================
+
+The vectors of the planned 1.5 GHz grade (test plan section 8) were generated
+and run as the table below gives, on the RTL of release 3.0, whose clock
+list stays at 740.7 ps (run 24).
+
+============================== ================================ ================================
+Item                           740.7 ps                         666.6 ps
+============================== ================================ ================================
+vectors                        ``tests/cases``, release 3.0's   ``tests/cases_666p6ps``, top runs
+                               byte for byte                    only; the tile run is
+                                                                ``tests/cases``
+top bench on the RTL           sign-off (Verilator) and         ``make bench-grade`` (Verilator)
+                               ``make bench-verilator``         and ``bench-grade-poppy``, 12 of
+                                                                12 runs passed
+tile bench on the RTL          sign-off (Verilator)             ``make bench-grade`` and
+                                                                ``bench-grade-poppy``, passed
+sweep probe                    ``make probe-check``             ``make probe-check``, every
+                                                                combination of 740.7 ps hit
+coverage and mutants           sign-off                         not run
+netlist simulations            ``make netlist-checks`` on the   not run; netlist_offon and
+(sections 1 to 3)              final netlists                   netlist_bist_fault are generated
+                                                                only
+sign-off's bench               at the clock list's period       not run, since sign-off takes the
+                                                                period from the clock list
+============================== ================================ ================================
+
+The netlists of release 3.0 are not timed at 666.6 ps, and the simulations
+of sections 1 to 3 have no timing, so they were left to the speed grade
+itself.
