@@ -58,3 +58,4 @@ run,level,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc_count
 22,txs_top,sign-off,14.6,0.0,8.5,0,0,2943.7,,third layout (70e0f3c): 21 of 21 checks run passed; power 124.930 mW; flat +12.1/+4.9 ps; its release run (f02546d) failed spare-check (51.5 um)
 23,txs_tile,sign-off,8.8,0.0,9.4,,0,2608.3,17326,release 3.0 run (make signoff --record on a clean clone of 339b7ed; release 4d7b1e1): SIGNOFF PASS; power 11.951 mW; IR VDD 0.336% VSS 0.366%; placed utilization 71.8%
 23,txs_top,sign-off,23.3,0.0,9.5,,0,3028.4,22633,release 3.0 run (make signoff --record on a clean clone of 339b7ed; release 4d7b1e1): SIGNOFF PASS; power 125.290 mW (-9.71% against 1.3; 2.0 target missed); IR VDD 1.159% VDD_SW 1.103% VSS 1.364%; flat setup +13.4 ps SS hold +9.5 ps FF
+24,txs_top,bench,,,,,,,,testbench at 666.6 ps (dcc4065): vectors of tests/cases_666p6ps pass the locked top and tile benches on the 3.0 RTL at 0.6666 ns (18.0018 GBd; 10 cycles; WAKE 256); every sweep combination of 740.7 ps hit at 666.6 ps

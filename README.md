@@ -110,6 +110,34 @@ release 2.0 run (run 21). The last column names the check.
 The SRAM model is typical only, so the SRAM power, the top's power and drop
 and the paths through the SRAMs are estimates.
 
+## Testbench for the 1.5 GHz grade
+
+The next release, 4.0, is planned as a 1.5 GHz grade of release 3.0: the
+same block closed at a core clock of 666.6 ps (18.0 GBd a dimension), with
+3.0's function, latency, outlines and pins. **The testbench is ready for a
+666.6 ps clock, while the design stays signed off at 740.7 ps as release
+3.0.** No RTL, constraint, flow or layout changed, and the design's clock
+list still names 740.7 ps (run 24, commit dcc4065; design review DR-57).
+
+- The model and the vector generator take the core period from the design's
+  clock list, and `tests/gen_vectors.py --period-ns` sets another. At
+  740.7 ps it writes release 3.0's `tests/cases` byte for byte; at 666.6 ps
+  it writes `tests/cases_666p6ps`, which the top bench reads through its
+  `TXS_CASE_DIR` define.
+- Every minimum-length reset is computed from the period: 70 `clk` cycles at
+  740.7 ps and 77 at 666.6 ps (interface section 9). The generator stops at
+  666.6 ps on the old 70 words, on a sweep offset that misses its aim, and at
+  a period without derived sweep offsets (`make vectors-grade`).
+- The reset sweep offsets of 666.6 ps were derived by
+  `tests/derive_sweeps.py` with a probe build of the crossing flops
+  (`tests/probe.mk`), and every combination that the sweeps hit at 740.7 ps
+  is hit at 666.6 ps (`make probe-check`; test plan section 8). The old
+  vectors missed 15 of them at 666.6 ps.
+- The locked top and tile benches pass every run on 3.0's RTL at
+  `+period_ns=0.6666` with those vectors, at 18.0018 GBd, 10 cycles and WAKE
+  of 256 cycles, in Verilator (`make bench-grade`) and in the other
+  simulator (tools/README.rst). CI runs both beside the bench at 740.7 ps.
+
 ## Older releases
 
 Every release is built from its own commit with `make signoff`; the
@@ -479,8 +507,9 @@ commit 339b7ed, release 4d7b1e1) unless another run is named.
 Closed: the specification with the floorplan of release 3.0 derived from
 2.0's placed cell area (section 8) and the power plan of release 2.0; the
 interface and integration notes with the views of 3.0; the design review
-with the findings of each plan and their covers (DR-01 to DR-56); the
-reference model with its tests; the RTL of both levels; the locked testbench;
+with the findings of each plan and their covers (DR-01 to DR-57); the
+reference model with its tests; the RTL of both levels; the locked testbench,
+with vectors for a 666.6 ps clock as well (run 24, commit dcc4065);
 the constraints of every mode; the UPF; the flow of both levels from RTL to
 GDS with scan chains, spare clusters, revision ties, clock trees, power
 recovery and the power grid with its bumps and region-bounded M8 bands; the
@@ -522,6 +551,15 @@ Open, or with little margin:
   SPEF per level serves all corners. The SRAM model is typical only, so
   power, drop and the paths through the SRAMs are estimates.
 - tests/release_2_0.mk repeats the unpack steps of tests/release_1_3.mk.
+- At 666.6 ps only the benches on the RTL and the sweep probe were run:
+  sign-off's bench, coverage, mutants and the netlist simulations run at the
+  clock list's 740.7 ps (verification section 7). The probe's combination
+  counts for the mode and reload core sweeps (7 and 14) differ from the 11
+  and 18 that release 1.3 recorded with a probe build that was not kept;
+  run 24 gives the flops that this one traces. Deriving the offsets again
+  (`tests/derive_sweeps.py --check`, about eight minutes) is run by hand,
+  not in CI. DR-58 to DR-60, on the speed work, are not yet in the design
+  review.
 - CI rebuilds both levels on every landing but does not compare hashes
   with the release record, since a replaced machine may give other bytes;
   `make signoff` does.
@@ -546,7 +584,7 @@ doc/integration.rst tells the chip team which view serves what.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests and vector check, bench, coverage and mutants through sign-off for both levels, both levels from RTL to GDS, slack of the routed levels, early sign-off checks, equivalence of the final netlists and the spare check |
+| `make ci` | the test command: model tests and vector checks at both periods, bench, coverage and mutants through sign-off for both levels, the benches and the sweep probe at 666.6 ps, both levels from RTL to GDS, slack of the routed levels, early sign-off checks, equivalence of the final netlists and the spare check |
 | `make tile top` | both levels from RTL to GDS, the tile with its views and the top with the floorplan and feed-point checks |
 | `make signoff` | both levels, the whole sign-off of each and every own check; `RELEASE_RECORD=1` writes `runs/release_3_0.sha256` in place of its check |
 | `make release-check` | the synthesized netlists, final DEFs, databases and GDS of both levels against `runs/release_3_0.sha256` |
@@ -560,6 +598,10 @@ doc/integration.rst tells the chip team which view serves what.
 | `make drc-draws` | further DRC draws (`--seed N`) of both levels and the tally of the windows that passing draws covered |
 | `make vectors-aim` | the vector generator's refusal of a reset sweep aimed at WAKE, then the vector check |
 | `make bench-verilator` | every bench run in Verilator |
+| `make vectors-grade` | the generator's refusals at 666.6 ps (a 70-word reset, a misplaced sweep offset, an underived period, changed tile vectors), then the check of `tests/cases_666p6ps` |
+| `make bench-grade` | the locked top and tile benches on the RTL at 0.6666 ns with the vectors of 666.6 ps, and the rate, latency and WAKE figures |
+| `make probe-check` | the crossing flops hit by the reset sweeps of each period, every combination of 740.7 ps required at 666.6 ps |
+| `tests/derive_sweeps.py --period-ns P` | the sweep offsets of another period, derived with the probe; `--check` compares them with the generator's |
 | `make equiv` | equivalence of each level's last netlist with its RTL |
 | `make handoff` | views of both final layouts for integration under `build/handoff/`, each read back |
 | `make handoff-compare` | the abstract and timing models of both levels against those of release 2.0, rebuilt from 0412c45 |
