@@ -124,7 +124,9 @@ tile_taps      --               2.0              0.03
 ============== ================ ================ ===========
 
 The corners run sets its own clock ratio, so it ends at the same time at
-both periods. ``reset_sweep`` stays within the model's bound of 131.0 to
+both periods. The tile run does not depend on the period: the generator
+writes the same tile vectors at 666.6 ps as in ``tests/cases``, which the
+tile bench reads at both periods. ``reset_sweep`` stays within the model's bound of 131.0 to
 140.5 us and the watchdog of 200 us.
 
 24.4 Checks seen to fail
