@@ -388,14 +388,14 @@ list stays at 740.7 ps (run 24).
 ============================== ================================ ================================
 Item                           740.7 ps                         666.6 ps
 ============================== ================================ ================================
-vectors                        ``tests/cases``, release 3.0's   ``tests/cases_666p6ps``, top runs
-                               byte for byte                    only; the tile run is
-                                                                ``tests/cases``
+vectors                        ``tests/cases``, release 3.0's   ``tests/cases_666p6ps`` for the
+                               byte for byte                    top; the tile bench reads
+                                                                ``tests/cases`` at both periods
 top bench on the RTL           sign-off (Verilator) and         ``make bench-grade`` (Verilator)
-                               ``make bench-verilator``         and ``bench-grade-poppy``, 12 of
-                                                                12 runs passed
-tile bench on the RTL          sign-off (Verilator)             ``make bench-grade`` and
-                                                                ``bench-grade-poppy``, passed
+                               ``make bench-verilator``         and the other simulator's target
+                                                                in ``tools/bench.mk``, 12 of 12
+                                                                runs passed
+tile bench on the RTL          sign-off (Verilator)             the same two targets, passed
 sweep probe                    ``make probe-check``             ``make probe-check``, every
                                                                 combination of 740.7 ps hit
 coverage and mutants           sign-off                         not run

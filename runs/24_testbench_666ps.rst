@@ -16,8 +16,8 @@ and ``reset_core``, ``reset_mgmt`` and ``reset_both`` held their resets for a
 literal 70 words, 46.7 ns at 666.6 ps against the minimum of 51.2 ns. The
 locked bench still passed those vectors at ``+period_ns=0.6666``, so the
 bench alone showed nothing. The runs below were made on commit dcc4065 (the
-simulator runs of ``bench-grade-poppy`` on 5e1bc15, which adds only that
-target) on the RTL of release 3.0.
+runs in the other simulator on 5e1bc15, which adds only their target in
+``tools/bench.mk``) on the RTL of release 3.0.
 
 24.1 Cause and fix
 ==================
@@ -97,8 +97,9 @@ this run stand on this probe alone.
 
 ``make bench-grade`` built the locked top bench with ``TXS_CASE_DIR`` set to
 ``tests/cases_666p6ps/`` and the tile bench, and every run passed at
-``+period_ns=0.6666``. ``bench-grade-poppy`` passed the same runs in the
-other simulator, the 12 top runs in 32 s with their build. The workload run measured 18.0018 GBd a dimension,
+``+period_ns=0.6666``. The target of the other simulator in
+``tools/bench.mk`` passed the same runs, the 12 top runs in 32 s with their
+build. The workload run measured 18.0018 GBd a dimension,
 every run that reports it a latency of 10 cycles, and the power run a WAKE of
 256 cycles. The end of each run and its wall time, one run at a time with
 the Verilator program, are given below, with the end of the same runs on
