@@ -138,9 +138,10 @@ list still names 740.7 ps (run 24, commit dcc4065; design review DR-57).
   of 256 cycles, in Verilator (`make bench-grade`) and in the other
   simulator (tools/README.rst). CI runs both beside the bench at 740.7 ps.
 
-CI (`make ci`) passed with an empty HOME on a clean clone of commit 5e1bc15,
-whose code is that of this section, in 19 minutes, the benches and the probe
-at 666.6 ps included.
+CI (`make ci`) passed with an empty HOME on clean clones of commit 5e1bc15,
+whose code is that of this section, and of commit f6c7bc0, each in 19
+minutes, the benches and the probe at 666.6 ps included. The commit after
+f6c7bc0 changes only this line.
 
 ## Older releases
 
