@@ -5,11 +5,15 @@
 
 set_units -time ps -capacitance fF
 
+# Period of the core clock: 666.6 ps (1.50015 GHz), the speed grade of
+# release 4.0. Every figure below that follows the period is derived from it.
+set clk_period 666.6
+
 # ============================================================================
 # Clock
 # ============================================================================
 
-create_clock -name clk -period 740.7 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 
 set_clock_uncertainty -setup 22 [get_clocks clk]
 set_clock_uncertainty -hold  8  [get_clocks clk]

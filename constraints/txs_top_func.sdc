@@ -5,11 +5,15 @@
 
 set_units -time ps -capacitance fF
 
+# Period of the core clock: 666.6 ps (1.50015 GHz), the speed grade of
+# release 4.0. Every figure below that follows the period is derived from it.
+set clk_period 666.6
+
 # ============================================================================
 # Clocks
 # ============================================================================
 
-create_clock -name clk      -period 740.7 [get_ports clk]
+create_clock -name clk      -period $clk_period [get_ports clk]
 create_clock -name mgmt_clk -period 6400  [get_ports mgmt_clk]
 
 set_clock_uncertainty -setup 22 [all_clocks]
@@ -89,7 +93,7 @@ set_output_delay {*}$management -min 0   [get_ports {scan_out[11]}]
 # Both resets and the regulator acknowledge enter two-flop synchronizers.
 # Their wires are bounded to one core period so that the synchronizer latency
 # stays within one cycle, and hold has no meaning for an unclocked input.
-set_max_delay 740.7 -ignore_clock_latency -from [get_ports {rst_n mgmt_rst_n mgmt_sw_off_ack}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n mgmt_rst_n mgmt_sw_off_ack}]
 set_false_path -hold -from [get_ports {rst_n mgmt_rst_n mgmt_sw_off_ack}]
 
 # ============================================================================
@@ -100,7 +104,7 @@ set_false_path -hold -from [get_ports {rst_n mgmt_rst_n mgmt_sw_off_ack}]
 # acknowledge handshake. One core period bounds it, so held data settles
 # before its request is seen through two synchronizer stages. Hold between
 # the unrelated clocks has no meaning.
-set_max_delay 740.7 -ignore_clock_latency -from [get_clocks clk]      -to [get_clocks mgmt_clk]
-set_max_delay 740.7 -ignore_clock_latency -from [get_clocks mgmt_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk]      -to [get_clocks mgmt_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks mgmt_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk]      -to [get_clocks mgmt_clk]
 set_false_path -hold -from [get_clocks mgmt_clk] -to [get_clocks clk]

@@ -5,6 +5,11 @@
 
 set_units -time ps -capacitance fF
 
+# Period of the core clock in functional mode: 666.6 ps (1.50015 GHz), the
+# speed grade of release 4.0. Shift runs the clocks slower, but the bounds of
+# the asynchronous inputs and crossings below keep the functional figure.
+set clk_period 666.6
+
 # ============================================================================
 # Clocks
 # ============================================================================
@@ -88,7 +93,7 @@ set_output_delay {*}$management -min 0    [get_ports {scan_out[11]}]
 # The resets and the regulator acknowledge stay asynchronous in shift, since
 # their synchronizers are on no chain. They keep the functional bound of one
 # core period, and hold has no meaning for an unclocked input.
-set_max_delay 740.7 -ignore_clock_latency -from [get_ports {rst_n mgmt_rst_n mgmt_sw_off_ack}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n mgmt_rst_n mgmt_sw_off_ack}]
 set_false_path -hold -from [get_ports {rst_n mgmt_rst_n mgmt_sw_off_ack}]
 
 # ============================================================================
@@ -98,7 +103,7 @@ set_false_path -hold -from [get_ports {rst_n mgmt_rst_n mgmt_sw_off_ack}]
 # No chain crosses between the clocks, and while scan_en is high every flop
 # loads its scan input, so these paths carry nothing in shift. They keep the
 # functional bound of one core period, and their hold checks are dropped.
-set_max_delay 740.7 -ignore_clock_latency -from [get_clocks clk]      -to [get_clocks mgmt_clk]
-set_max_delay 740.7 -ignore_clock_latency -from [get_clocks mgmt_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk]      -to [get_clocks mgmt_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks mgmt_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk]      -to [get_clocks mgmt_clk]
 set_false_path -hold -from [get_clocks mgmt_clk] -to [get_clocks clk]

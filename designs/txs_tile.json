@@ -15,7 +15,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.7407, "target_ns": 0.7407}
+    {"port": "clk", "period_ns": 0.6666, "target_ns": 0.6666}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {

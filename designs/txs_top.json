@@ -27,7 +27,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.7407, "target_ns": 0.7407},
+    {"port": "clk", "period_ns": 0.6666, "target_ns": 0.6666},
     {"port": "mgmt_clk", "period_ns": 6.4, "target_ns": 6.4}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},

@@ -17,7 +17,7 @@ top_supply_layer = "M6"
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 0.7407                  # 1.35 GHz
+period_ns = 0.6666                  # 1.5 GHz, the speed grade of release 4.0 (1.35 GHz up to release 3.0)
 uncertainty_ns = [0.008, 0.022]
 
 [[timing.clock]]
@@ -27,8 +27,8 @@ period_ns = 10.0                    # scan shift 100 MHz
 uncertainty_ns = [0.008, 0.022]
 
 [[goal]]
-figure = "bench_gbaud_per_dimension"  # FIGURE gbaud_per_dimension, workload run
-min = 16.2
+figure = "bench_gbaud_per_dimension"  # FIGURE gbaud_per_dimension, workload run; 12 lanes at 1.5 GHz (16.2 up to release 3.0)
+min = 18.0
 
 [[goal]]
 figure = "die_area_um2"               # outline at 72% placed utilization from release 3.0 (planned 61.992 x 60.480 um)

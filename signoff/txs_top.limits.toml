@@ -20,7 +20,7 @@ macro_mw.fakeram_256x128 = 3.0      # each tap SRAM
 [[timing.clock]]
 name = "clk"
 modes = ["func", "func_sw_off"]
-period_ns = 0.7407                  # 1.35 GHz
+period_ns = 0.6666                  # 1.5 GHz, the speed grade of release 4.0 (1.35 GHz up to release 3.0)
 uncertainty_ns = [0.008, 0.022]
 
 [[timing.clock]]
@@ -52,8 +52,8 @@ input_ns = [0.0, 3.2]
 output_ns = [0.0, 3.2]
 
 [[goal]]
-figure = "bench_gbaud_per_dimension"  # FIGURE gbaud_per_dimension, workload run
-min = 16.2
+figure = "bench_gbaud_per_dimension"  # FIGURE gbaud_per_dimension, workload run; 12 lanes at 1.5 GHz (16.2 up to release 3.0)
+min = 18.0
 
 [[goal]]
 figure = "bench_latency_cycles"       # FIGURE latency_cycles, port to port, equal in all dimensions

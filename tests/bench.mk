@@ -84,25 +84,37 @@ vectors-aim:
 	@$(PYTHON) tests/gen_vectors.py --check
 
 # ============================================================================
-# Bench at the 1.5 GHz grade's period
+# Bench at the other grade's period
 # ============================================================================
-# The locked benches on the current RTL at GRADE_PERIOD, the top bench with
-# the vectors of that period through its case-folder define. The tile bench
-# reads tests/cases alone, which the generator keeps valid at either period.
-GRADE_PERIOD      := 0.6666
-GRADE_CASES       := tests/cases_666p6ps
+# Sign-off runs the benches at the clock list's period with tests/cases.
+# Release 3.0's grade, 740.7 ps, is run here on the current RTL with vectors
+# that the generator writes for that period into the build, since 3.0's own
+# are those of its commit. The tile bench reads tests/cases alone, which the
+# generator keeps valid at either period.
+GRADE_PERIOD      := 0.7407
 GRADE_DIR         := $(BENCH_DIR)/grade
+GRADE_CASES       := $(GRADE_DIR)/cases_740p7ps
+GRADE_PLACEMENTS  := $(GRADE_CASES)/placements.txt
 GRADE_PROGRAM     := $(GRADE_DIR)/top/txs_tb
 GRADE_TILE        := $(GRADE_DIR)/tile/txs_tile_tb
 GRADE_TILE_RTL    := $(shell $(PYTHON) scripts/design_files.py designs/txs_tile.json)
 GRADE_TILE_RUNS   := tile_taps
-GRADE_FIGURES     := --min gbaud_per_dimension=18.0 --equal latency_cycles=10 --equal wake_cycles=256
+GRADE_FIGURES     := --min gbaud_per_dimension=16.2 --equal latency_cycles=10 --equal wake_cycles=256
 GRADE_VERILATOR   := verilator --binary --timing -j $(BENCH_THREADS) --timescale 1ns/1ps \
                      --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style
 
-.PHONY: bench-grade vectors-grade
+.PHONY: bench-grade vectors-grade grade-cases
 
-$(GRADE_PROGRAM): $(BENCH_LIST) $(BENCH_RTL) $(BENCH_TB) $(wildcard $(GRADE_CASES)/*.hex)
+# Every run of the grade, with the reset records that the probe reads
+grade-cases: $(GRADE_PLACEMENTS)
+
+$(GRADE_PLACEMENTS): tests/gen_vectors.py model/txs_model.py $(BENCH_DESIGN) $(wildcard tests/cases/tile_*.hex)
+	@rm -rf $(GRADE_CASES)
+	$(PYTHON) tests/gen_vectors.py --period-ns $(GRADE_PERIOD) --folder $(GRADE_CASES) \
+	  --placements $(GRADE_PLACEMENTS).part > $(GRADE_DIR)/cases.log 2>&1 || { tail -n 20 $(GRADE_DIR)/cases.log; exit 1; }
+	@mv $(GRADE_PLACEMENTS).part $(GRADE_PLACEMENTS)
+
+$(GRADE_PROGRAM): $(BENCH_LIST) $(BENCH_RTL) $(BENCH_TB) $(GRADE_PLACEMENTS)
 	@mkdir -p $(GRADE_DIR)/top
 	$(GRADE_VERILATOR) --top-module txs_tb '+define+TXS_CASE_DIR="$(GRADE_CASES)/"' \
 	  --Mdir $(GRADE_DIR)/top -o txs_tb -f $(BENCH_LIST) > $(GRADE_DIR)/top/build.log 2>&1 \
@@ -114,10 +126,9 @@ $(GRADE_TILE): $(GRADE_TILE_RTL) tb/txs_tile_tb.sv
 	  $(addprefix -v ,$(BENCH_CELLS)) $(GRADE_TILE_RTL) tb/txs_tile_tb.sv > $(GRADE_DIR)/tile/build.log 2>&1 \
 	  || { tail -n 30 $(GRADE_DIR)/tile/build.log; exit 1; }
 
-# Every run passes, and the figures hold at the faster clock. The figure
+# Every run passes, and the figures hold at the grade's clock. The figure
 # check is first seen to fail on a copy of the logs with the rate cut.
 bench-grade: $(GRADE_PROGRAM) $(GRADE_TILE)
-	@test -d $(GRADE_CASES) || { echo "FAIL bench-grade: no $(GRADE_CASES)"; exit 1; }
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  log=$(GRADE_DIR)/top/$$run.log; \
@@ -132,25 +143,26 @@ bench-grade: $(GRADE_PROGRAM) $(GRADE_TILE)
 	exit $$failed
 	@mkdir -p $(GRADE_DIR)/cut
 	@for log in $(GRADE_DIR)/top/*.log; do \
-	  sed 's/^FIGURE gbaud_per_dimension .*/FIGURE gbaud_per_dimension 17.9990/' $$log > $(GRADE_DIR)/cut/$$(basename $$log); \
+	  sed 's/^FIGURE gbaud_per_dimension .*/FIGURE gbaud_per_dimension 16.1990/' $$log > $(GRADE_DIR)/cut/$$(basename $$log); \
 	done
 	@! $(PYTHON) scripts/check_bench_figures.py $(GRADE_FIGURES) $(GRADE_DIR)/cut/*.log > $(GRADE_DIR)/cut/check.log
-	@grep -m 1 '^FAIL gbaud_per_dimension 17.999' $(GRADE_DIR)/cut/check.log | sed 's/^FAIL /rate cut, refused as it must be: /'
+	@grep -m 1 '^FAIL gbaud_per_dimension 16.199' $(GRADE_DIR)/cut/check.log | sed 's/^FAIL /rate cut, refused as it must be: /'
 	$(PYTHON) scripts/check_bench_figures.py $(GRADE_FIGURES) $(GRADE_DIR)/top/*.log
 
-# The generator at GRADE_PERIOD writes the committed vectors, and stops on a
-# reset held for the 70 words of 740.7 ps, on a mode sweep offset past its
-# crossing, at a period whose sweep offsets were never derived and on tile
-# vectors that differ from the tile run at GRADE_PERIOD.
+# The generator stops at the clock list's period on a reset held for the 70
+# words of 740.7 ps, on a mode sweep offset past its crossing, at a period
+# whose sweep offsets were never derived and, at the other grade's period, on
+# tile vectors that differ from the tile run. ci-model checks tests/cases;
+# the grade's vectors are written by grade-cases.
 GRADE_FAIL_DIR    := $(GRADE_DIR)/must_fail
 GRADE_LATE_OFFSET := 40
 
-vectors-grade:
+vectors-grade: $(GRADE_PLACEMENTS)
 	@mkdir -p $(GRADE_FAIL_DIR)
-	@status=0; $(PYTHON) tests/gen_vectors.py --period-ns $(GRADE_PERIOD) --runs reset_both --reset-words 70 \
+	@status=0; $(PYTHON) tests/gen_vectors.py --runs reset_both --reset-words 70 \
 	  --folder $(GRADE_FAIL_DIR) > $(GRADE_FAIL_DIR)/short_reset.log 2>&1 || status=$$?; \
 	  $(call netlist_must_fail,$(GRADE_FAIL_DIR)/short_reset.log,ScenarioError: reset shorter than 8 mgmt cycles,reset of 70 words)
-	@status=0; $(PYTHON) tests/gen_vectors.py --period-ns $(GRADE_PERIOD) --runs reset_sweep \
+	@status=0; $(PYTHON) tests/gen_vectors.py --runs reset_sweep \
 	  --extra-offset mode_core=$(GRADE_LATE_OFFSET) --folder $(GRADE_FAIL_DIR) > $(GRADE_FAIL_DIR)/late_offset.log 2>&1 \
 	  || status=$$?; \
 	  $(call netlist_must_fail,$(GRADE_FAIL_DIR)/late_offset.log,aims at ON. CLAMP. RESET and may land in,mode offset $(GRADE_LATE_OFFSET))
@@ -164,4 +176,4 @@ vectors-grade:
 	  --tile-cases $(GRADE_FAIL_DIR)/tile_cases --folder $(GRADE_FAIL_DIR) > $(GRADE_FAIL_DIR)/tile.log 2>&1 \
 	  || status=$$?; \
 	  $(call netlist_must_fail,$(GRADE_FAIL_DIR)/tile.log,AssertionError: tile_taps: the tile run changes with the core period,tile vectors with one word changed)
-	$(PYTHON) tests/gen_vectors.py --period-ns $(GRADE_PERIOD) --check
+	@grep -m 1 '^core period' $(GRADE_DIR)/cases.log

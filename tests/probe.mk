@@ -66,27 +66,24 @@ probe-program:
 # ============================================================================
 # Combinations at both periods
 # ============================================================================
-# The committed sweeps of each period, probed at that period. Every
-# combination that they hit at the clock list's period must be hit again at
-# the grade's. The placements come from the generator, whose vectors must be
-# the committed ones.
+# The sweeps of tests/cases, probed at the clock list's period, and those of
+# the other grade, probed at its own. Every combination hit at the clock
+# list's period must be hit again at the grade's. The placements come from
+# the generator, whose vectors must be the committed ones.
 PROBE_CHECK_DIR   := build/probe/check
 PROBE_REFERENCE   := build/probe/tests_cases/$(PROBE_RUN)_$(BENCH_PERIOD).json
 
 .PHONY: probe-check
 
-probe-check:
-	@mkdir -p $(PROBE_CHECK_DIR)/reference $(PROBE_CHECK_DIR)/grade
+probe-check: $(GRADE_PLACEMENTS)
+	@mkdir -p $(PROBE_CHECK_DIR)/reference
 	$(PYTHON) tests/gen_vectors.py --runs $(PROBE_RUN) --folder $(PROBE_CHECK_DIR)/reference \
 	  --placements $(PROBE_CHECK_DIR)/reference/placements.txt
-	$(PYTHON) tests/gen_vectors.py --period-ns $(GRADE_PERIOD) --runs $(PROBE_RUN) --folder $(PROBE_CHECK_DIR)/grade \
-	  --placements $(PROBE_CHECK_DIR)/grade/placements.txt
 	cmp $(PROBE_CHECK_DIR)/reference/$(PROBE_RUN).stim.hex tests/cases/$(PROBE_RUN).stim.hex
-	cmp $(PROBE_CHECK_DIR)/grade/$(PROBE_RUN).stim.hex $(GRADE_CASES)/$(PROBE_RUN).stim.hex
 	$(MAKE) probe-sweep PROBE_CASES=tests/cases PROBE_PLACEMENTS=$(PROBE_CHECK_DIR)/reference/placements.txt \
 	  > $(PROBE_CHECK_DIR)/reference.log
 	$(MAKE) probe-sweep PROBE_CASES=$(GRADE_CASES) PROBE_PERIOD=$(GRADE_PERIOD) \
-	  PROBE_PLACEMENTS=$(PROBE_CHECK_DIR)/grade/placements.txt PROBE_REQUIRE=$(PROBE_REFERENCE) \
+	  PROBE_PLACEMENTS=$(GRADE_PLACEMENTS) PROBE_REQUIRE=$(PROBE_REFERENCE) \
 	  > $(PROBE_CHECK_DIR)/grade.log
 	@grep -h "placements, .* combinations" $(PROBE_CHECK_DIR)/reference.log | sed 's/^/$(BENCH_PERIOD) ns: /'
 	@grep -h "placements, .* combinations" $(PROBE_CHECK_DIR)/grade.log | sed 's/^/$(GRADE_PERIOD) ns: /'

@@ -752,7 +752,7 @@ def test_management_reset_window_and_zeros():
     feed(model, random_words(rng, 30))
     model.drain()
     masks = [mask for mask, _ in model.expected[first:]]
-    assert masks == [0x0F] * m.MGMT_RESET_WINDOW + [0xFF] * (100 - m.MGMT_RESET_WINDOW)
+    assert masks == [0x0F] * m.MGMT_RESET_WINDOW + [0xFF] * (shortest_reset() + 30 - m.MGMT_RESET_WINDOW)
     for word in samples_of(model, first + m.MGMT_RESET_WINDOW):
         assert not any(any(word[k]) for k in range(4, 8))
 
@@ -1053,7 +1053,7 @@ def test_mode_during_a_pending_management_reset():
     model.reset_on(2)
     idle(model, 20)
     assert send(model, MODE_100G) == 0
-    idle(model, 49)
+    idle(model, shortest_reset() - 21)
     model.reset_off(2)
     settle_off(model)
     assert model.read_status(m.STATUS, m.MODE_100G | m.SEQ_STATE) == m.MODE_100G | m.OFF << 8
