@@ -20,7 +20,7 @@ bench-poppy: $(BENCH_LIST)
 	done; \
 	exit $$failed
 
-# The same runs at the 1.5 GHz grade's period, with the folder of its vectors
+# The same runs at the other grade's period, with the folder of its vectors
 # in the file list
 GRADE_POPPY       := $(GRADE_DIR)/poppy
 GRADE_POPPY_LIST  := $(GRADE_POPPY)/files.f
@@ -32,7 +32,7 @@ $(GRADE_POPPY_LIST): $(BENCH_LIST)
 	@cat $(BENCH_LIST) > $@
 	@printf '+define+TXS_CASE_DIR=\\"%s/\\"\n' $(GRADE_CASES) >> $@
 
-bench-grade-poppy: $(GRADE_POPPY_LIST)
+bench-grade-poppy: $(GRADE_POPPY_LIST) $(GRADE_PLACEMENTS)
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  log=$(GRADE_POPPY)/$$run.log; \
