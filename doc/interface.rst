@@ -470,9 +470,9 @@ The register map is given below.
 ======= ============ =========================================================
 Address Name         Contents
 ======= ============ =========================================================
-0x00    ID           [31:8] constant 0x545853; [7:0] revision, 0x30 in
-                     release 3.0 (0x20 in 2.0, 0x13 in 1.3, 0x12 in 1.2,
-                     0x01 in 1.0 and 1.1)
+0x00    ID           [31:8] constant 0x545853; [7:0] revision, 0x40 in
+                     release 4.0 (0x30 in 3.0, 0x20 in 2.0, 0x13 in 1.3,
+                     0x12 in 1.2, 0x01 in 1.0 and 1.1)
 0x01    STATUS       see the table below
 0x02    DROPS        [15:0] drop count, saturating at 65535;
                      [19:16] reason of the last drop; both zero after a
@@ -497,8 +497,10 @@ metal-only fix. Each metal-only fix adds one to the low nibble (0x13 to
 0x1F), and the next all-layer revision starts at 0x20,
 so ID[7:4] names the all-layer base. Release 2.0 is that revision and
 reads 0x20, and its metal-only fixes take 0x21 to 0x2F. Release 3.0, the
-next all-layer revision, reads 0x30, so ID reads 0x54585330, and its
-metal-only fixes take 0x31 to 0x3F. Each bit comes from
+next all-layer revision, reads 0x30, and its metal-only fixes take 0x31
+to 0x3F. Release 4.0, the 1.5 GHz grade of 3.0, is again all-layer and
+reads 0x40, so ID reads 0x54585340, and its metal-only fixes take 0x41 to
+0x4F. Each bit comes from
 a tie cell of its own (design specification, section 11.6). Firmware that must run on every
 release reads ID[7:0]: 0x01 is release 1.0 or 1.1, which a CLEAR tells
 apart, and 0x12 or more is release 1.2 or later.

@@ -43,7 +43,7 @@ module txs_status (
 );
 
   localparam logic [23:0] ID_NAME  = 24'h545853;
-  localparam logic [7:0]  REVISION = 8'h30;
+  localparam logic [7:0]  REVISION = 8'h40;
 
   typedef struct packed {
     logic [1:0][127:0] bist_syndrome;

@@ -779,7 +779,7 @@ def test_status_after_setup():
     model = configured_model()
     assert send(model, m.encode_packet(9)) == m.REASON_OPCODE
     model.mgmt_wait(24)
-    assert model.read_status(0x00, 0xFFFFFFFF) == 0x54585330
+    assert model.read_status(0x00, 0xFFFFFFFF) == 0x54585340
     assert model.read_status(0x01, 0xFFFFFFFF) == 1 << 0 | 1 << 12 | 1 << 13
     assert model.read_status(0x02, 0xFFFFFFFF) == 1 | 6 << 16
     assert model.read_status(0x03, 0xFFFFFFFF) == 1 | 1 << 6 | 1 << 8 | 1 << 14
@@ -1191,5 +1191,5 @@ def test_revision_code():
     model = configured_model()
     value = model.read_status(m.ID, 0xFFFFFFFF)
     assert value >> 8 == 0x545853
-    assert value & 0xFF == 0x30
-    assert value == 0x54585330
+    assert value & 0xFF == 0x40
+    assert value == 0x54585340
