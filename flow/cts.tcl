@@ -25,19 +25,33 @@ foreach pin [get_pins -quiet u_tap_regs.g_tap_beat*.u_shadow.u_clock_gate.u_icg/
 
 # Every register clock pin, those behind the tap clock gates included, is
 # driven by a buffer or inverter of the tree.
-set off_tree {}
-foreach pin [all_registers -clock_pins] {
-  set driver_found 0
-  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-    set lib_cell [[$driver instance] liberty_cell]
-    if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
-      set driver_found 1
+proc off_tree_pins {} {
+  set off_tree {}
+  foreach pin [all_registers -clock_pins] {
+    set driver_found 0
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set lib_cell [[$driver instance] liberty_cell]
+      if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
+        set driver_found 1
+      }
+    }
+    if {!$driver_found} {
+      lappend off_tree $pin
     }
   }
-  if {!$driver_found} {
-    lappend off_tree [get_full_name $pin]
-  }
+  return $off_tree
 }
+
+# The builder can leave a gate of a few registers with no tree of its own.
+# Each such net gets one leaf buffer.
+set gated_nets [lsort -unique [lmap pin [off_tree_pins] { get_full_name [get_nets -of_objects $pin] }]]
+set index 0
+foreach net $gated_nets {
+  puts "leaf buffer for [llength [get_pins -of_objects [get_nets $net] -filter "direction == input"]] pins of $net"
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net $net -buffer_name gated_leaf_$index -net_name gated_leaf_$index
+  incr index
+}
+set off_tree [lmap pin [off_tree_pins] { get_full_name $pin }]
 if {[llength $off_tree]} {
   error "[llength $off_tree] register clock pins off the tree, such as [lrange $off_tree 0 4]"
 }
