@@ -39,12 +39,12 @@ if {[llength $kept]} {
 }
 puts "Kept cells: [llength $kept]"
 
-# The late derate is raised from the 1.05 of the constraints to 1.10, to
-# leave room for what placement loses.
-set_timing_derate -late 1.10 -cell_delay
-set_timing_derate -late 1.10 -net_delay
+# The late derate of each level's settings; above the constraints' 1.05 it
+# leaves room for what placement loses.
+set_timing_derate -late $::env(SYNTH_LATE_DERATE) -cell_delay
+set_timing_derate -late $::env(SYNTH_LATE_DERATE) -net_delay
 
-synthesize -effort high
+synthesize -effort high {*}$::env(SYNTH_OPTIONS)
 
 # ----------------------------------------------------------------------------
 # Results
