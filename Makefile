@@ -69,7 +69,7 @@ stamp = $(PYTHON) scripts/stamp.py $@ $(foreach name,$(2),--var $(name)='$($(nam
 run = echo "$(DESIGN_NAME): $(2)" && mkdir -p $(LOG_DIR) $(REPORTS_DIR) && ( $(1) ) > $(LOG_DIR)/$(2).log 2>&1 \
       || { tail -n 40 $(LOG_DIR)/$(2).log; echo "$(2) failed, see $(LOG_DIR)/$(2).log"; exit 1; }
 
-.PHONY: synth floorplan pdn scan place timing cts global_route detailed_route finish gds views picture \
+.PHONY: synth floorplan pdn scan place timing cts global_route detailed_route eco finish gds views picture \
         spare-picture
 
 # ----------------------------------------------------------------------------
@@ -84,7 +84,7 @@ $(RESULTS_DIR)/synth.v: $(STAMP_DIR)/synth.sha
 $(STAMP_DIR)/synth.sha: FORCE
 	@$(call stamp,$(RTL_FILES) $(SDC_INPUTS) $(SYNTH_SCRIPT), \
 	  SYNTH SYNTH_VERSION THREADS DESIGN_NAME SYNTH_LIB_FILES SYNTH_LEF_FILES SYNTH_DONT_USE_CELLS SYNTH_KEEP_CELLS \
-	  TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT)
+	  TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT SYNTH_LATE_DERATE SYNTH_OPTIONS)
 
 # ----------------------------------------------------------------------------
 # Floorplan, power grid and scan swap
@@ -122,8 +122,9 @@ $(RESULTS_DIR)/place.odb: $(STAMP_DIR)/place.sha
 	@$(call run,$(PNR) flow/place.tcl,place)
 
 $(STAMP_DIR)/place.sha: $(RESULTS_DIR)/scan.odb FORCE
-	@$(call stamp,$< $(READ_INPUTS) flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl $(SLVT_REPAIR_TCL), \
-	  $(READ_SETTINGS) PLACE_DENSITY SCAN_COLUMN_WIDTH PORT_BUFFER_CELL SPARE_REACH SPARE_SEEDS)
+	@$(call stamp,$< $(READ_INPUTS) flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/vt_repair.tcl \
+	  $(SLVT_REPAIR_TCL),$(READ_SETTINGS) PLACE_DENSITY SCAN_COLUMN_WIDTH PORT_BUFFER_CELL SPARE_REACH SPARE_SEEDS \
+	  VT_MARGIN_PLACE VT_SLVT_SHARE)
 
 # ----------------------------------------------------------------------------
 # Timing at the slow corner
@@ -155,8 +156,8 @@ $(RESULTS_DIR)/cts.odb: $(STAMP_DIR)/cts.sha
 	@cat $(REPORTS_DIR)/cts_summary.txt
 
 $(STAMP_DIR)/cts.sha: $(RESULTS_DIR)/place.odb FORCE
-	@$(call stamp,$< $(CORNER_INPUTS) flow/cts.tcl $(CLOCK_TREE_TCL) $(SLVT_REPAIR_TCL), \
-	  $(CORNER_SETTINGS) CLOCK_SKEW_LIMIT CLOCK_USEFUL_SKEW HOLD_MARGIN)
+	@$(call stamp,$< $(CORNER_INPUTS) flow/cts.tcl flow/vt_repair.tcl $(CLOCK_TREE_TCL) $(SLVT_REPAIR_TCL), \
+	  $(CORNER_SETTINGS) CLOCK_SKEW_LIMIT CLOCK_USEFUL_SKEW HOLD_MARGIN VT_MARGIN_CTS VT_SLVT_SHARE)
 
 # ----------------------------------------------------------------------------
 # Global route, with repair on its wires
@@ -168,8 +169,9 @@ $(RESULTS_DIR)/grt.odb: $(STAMP_DIR)/global_route.sha
 	@cat $(REPORTS_DIR)/global_route_summary.txt
 
 $(STAMP_DIR)/global_route.sha: $(RESULTS_DIR)/cts.odb FORCE
-	@$(call stamp,$< $(CORNER_INPUTS) flow/global_route.tcl flow/power_recovery.tcl $(SLVT_REPAIR_TCL), \
-	  $(CORNER_SETTINGS) ROUTE_LAYER_ADJUSTMENT HOLD_MARGIN POWER_RECOVERY_MARGIN)
+	@$(call stamp,$< $(CORNER_INPUTS) flow/global_route.tcl flow/power_recovery.tcl flow/vt_repair.tcl \
+	  $(SLVT_REPAIR_TCL),$(CORNER_SETTINGS) ROUTE_LAYER_ADJUSTMENT HOLD_MARGIN POWER_RECOVERY_MARGIN VT_MARGIN_CTS \
+	  VT_SLVT_SHARE)
 
 # ----------------------------------------------------------------------------
 # Detailed route
@@ -184,6 +186,19 @@ $(STAMP_DIR)/detailed_route.sha: $(RESULTS_DIR)/grt.odb FORCE
 	@$(call stamp,$< $(CORNER_INPUTS) flow/detailed_route.tcl flow/route_checks.tcl,$(CORNER_SETTINGS) RCX_RULES)
 
 # ----------------------------------------------------------------------------
+# Vt changes on the routed layout
+# ----------------------------------------------------------------------------
+eco: $(RESULTS_DIR)/eco.odb
+
+$(RESULTS_DIR)/eco.odb: $(STAMP_DIR)/eco.sha
+	@$(call run,$(PNR) flow/vt_eco.tcl,eco)
+	@cat $(REPORTS_DIR)/eco_steps.txt
+
+$(STAMP_DIR)/eco.sha: $(RESULTS_DIR)/route.odb FORCE
+	@$(call stamp,$< $(RESULTS_DIR)/route.spef $(CORNER_INPUTS) flow/vt_eco.tcl flow/vt_repair.tcl, \
+	  $(CORNER_SETTINGS) VT_MARGIN_ECO VT_SLVT_SHARE HOLD_MARGIN)
+
+# ----------------------------------------------------------------------------
 # Fill, final DEF and stream
 # ----------------------------------------------------------------------------
 finish: $(RESULTS_DIR)/final.odb
@@ -193,7 +208,7 @@ $(RESULTS_DIR)/final.odb: $(STAMP_DIR)/finish.sha
 	@$(call run,$(PNR) flow/finish.tcl,finish)
 	@cat $(REPORTS_DIR)/final_summary.txt
 
-$(STAMP_DIR)/finish.sha: $(RESULTS_DIR)/route.odb FORCE
+$(STAMP_DIR)/finish.sha: $(RESULTS_DIR)/eco.odb FORCE
 	@$(call stamp,$< $(CORNER_INPUTS) flow/finish.tcl,$(CORNER_SETTINGS) FILL_CELLS RCX_RULES)
 
 $(RESULTS_DIR)/final.gds: $(STAMP_DIR)/gds.sha

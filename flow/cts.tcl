@@ -65,6 +65,8 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
+source flow/vt_repair.tcl
+repair_by_vt $::env(VT_MARGIN_CTS) 1
 repair_timing -setup
 
 unset_dont_use $::env(REPAIR_ONLY_CELLS)

@@ -3,7 +3,7 @@
 # Fill, final database and DEF, timing on extracted wires
 # ============================================================================
 
-set input $::env(RESULTS_DIR)/route.odb
+set input $::env(RESULTS_DIR)/eco.odb
 set ::clock_tree_built 1
 source flow/read_corners.tcl
 source flow/stage_figures.tcl

@@ -30,6 +30,8 @@ set unrepaired_wns [worst_slack -max -corner slow]
 
 global_route -start_incremental
 repair_design
+source flow/vt_repair.tcl
+repair_by_vt $::env(VT_MARGIN_CTS) 1
 repair_timing -setup
 
 unset_dont_use $::env(REPAIR_ONLY_CELLS)

@@ -28,8 +28,10 @@ detailed_placement
 # ----------------------------------------------------------------------------
 # Setup repair
 # ----------------------------------------------------------------------------
-# Repair runs in RVT and LVT first. SLVT is then allowed on the cells of the
-# paths that still fail, which keeps its share of the cells small.
+# The cells of failing paths move to LVT and then to SLVT, which costs no
+# area. Repair then sizes in RVT and LVT, and SLVT is allowed again on the
+# cells of the paths that still fail, which keeps its share of the cells small.
+source flow/vt_repair.tcl
 proc record {channel step} {
   puts $channel [format "%-30s %10.1f %12.1f" $step [worst_slack -max] [total_negative_slack -max]]
 }
@@ -39,6 +41,12 @@ report_checks -path_delay max -group_path_count 500 -format json > $::env(REPORT
 set steps [open $::env(REPORTS_DIR)/place_repair.txt w]
 puts $steps [format "%-30s %10s %12s" Step "WNS (ps)" "TNS (ps)"]
 record $steps "Placed"
+
+repair_by_vt $::env(VT_MARGIN_PLACE) 0
+record $steps "Moved to LVT"
+repair_by_vt $::env(VT_MARGIN_PLACE) 1
+port_clock_gates_to_slvt
+record $steps "Moved to SLVT"
 
 repair_timing -setup
 record $steps "Repaired in RVT and LVT"

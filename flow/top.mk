@@ -79,6 +79,8 @@ export SYNTH_LIB_FILES         := $(call corner_libs,SS,R L) $(TILE_SLOW_LIB) $(
 export SYNTH_DONT_USE_CELLS    := $(DONT_USE_CELLS) SDF*
 export SYNTH_LEF_FILES         := $(call cell_lef,R) $(call cell_lef,L) $(TILE_LEF) $(SRAM_LEF)
 export SYNTH_KEEP_CELLS        := ref_name =~ ICG* || ref_name =~ $(CLAMP_CELL) || ref_name =~ TIE*
+export SYNTH_LATE_DERATE       := 1.10
+export SYNTH_OPTIONS           :=
 
 # ============================================================================
 # Floorplan
@@ -138,9 +140,18 @@ export SPARE_REACH             := 32
 export SPARE_SEEDS             := u_decoder u_status u_tap_engine u_power_seq
 
 # ============================================================================
+# Vt repair
+# ============================================================================
+# Setup slack in ps below which the cells of a path move to a faster Vt, at
+# placement and after the tree, and the share of the cells that SLVT stops at
+export VT_MARGIN_PLACE         := 15
+export VT_MARGIN_CTS           := 5
+export VT_SLVT_SHARE           := 0.20
+
+# ============================================================================
 # Clock tree
 # ============================================================================
-# Times in ps. Port registers must lie within 37 ps (5% of the period) of
+# Times in ps. Port registers must lie within 33 ps (5% of the period) of
 # the mean arrival, so the skew of each tree is held below that and none is
 # spent on timing.
 # Clock pins may see 60 ps of slew at the typical corner, which is about
@@ -233,7 +244,7 @@ $(TOP_DIR)/synth.v: $(TOP_STAMP_DIR)/synth.sha
 $(TOP_STAMP_DIR)/synth.sha: FORCE
 	@$(call top_stamp,$(RTL_FILES) $(TOP_SDC_INPUTS) $(SYNTH_SCRIPT) $(TILE_SLOW_LIB) $(TILE_LEF), \
 	  SYNTH SYNTH_VERSION THREADS DESIGN_NAME SYNTH_LIB_FILES SYNTH_LEF_FILES SYNTH_DONT_USE_CELLS \
-	  SYNTH_KEEP_CELLS TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT)
+	  SYNTH_KEEP_CELLS TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT SYNTH_LATE_DERATE SYNTH_OPTIONS)
 
 # ----------------------------------------------------------------------------
 # Floorplan, power grid and scan swap
@@ -278,8 +289,8 @@ $(TOP_DIR)/place.odb: $(TOP_STAMP_DIR)/place.sha
 
 $(TOP_STAMP_DIR)/place.sha: $(TOP_DIR)/scan.odb FORCE
 	@$(call top_stamp,$< $(TOP_READ_INPUTS) flow/top_place.tcl flow/top_scan_stitch.tcl flow/spares.tcl flow/spares_reach.tcl \
-	  flow/top_revision_ties.tcl,$(TOP_READ_SETTINGS) PLACE_DENSITY SCAN_CHAINS SCAN_END_FLOPS PORT_BUFFER_CELL \
-	  SPARE_REACH SPARE_SEEDS)
+	  flow/top_revision_ties.tcl flow/vt_repair.tcl,$(TOP_READ_SETTINGS) PLACE_DENSITY SCAN_CHAINS SCAN_END_FLOPS \
+	  PORT_BUFFER_CELL SPARE_REACH SPARE_SEEDS VT_MARGIN_PLACE VT_SLVT_SHARE)
 
 # ----------------------------------------------------------------------------
 # Timing at the slow corner, and picture
@@ -310,9 +321,9 @@ $(TOP_DIR)/cts.odb: $(TOP_STAMP_DIR)/cts.sha
 	@cat $(REPORTS_DIR)/cts_repair.txt $(REPORTS_DIR)/cts_summary.txt
 
 $(TOP_STAMP_DIR)/cts.sha: $(TOP_DIR)/place.odb FORCE
-	@$(call top_stamp,$< $(TOP_CORNER_INPUTS) flow/top_cts.tcl flow/symbol_hold.tcl $(CLOCK_TREE_TCL) $(SLVT_REPAIR_TCL), \
-	  $(TOP_CORNER_SETTINGS) CLOCK_SKEW_LIMIT CLOCK_USEFUL_SKEW CLOCK_SLEW_LIMIT HOLD_MARGIN \
-	  SYMBOL_HOLD_MARGIN SWITCHED_CLOCK_GATE SRAM_CLOCK_BUFFER)
+	@$(call top_stamp,$< $(TOP_CORNER_INPUTS) flow/top_cts.tcl flow/symbol_hold.tcl flow/vt_repair.tcl $(CLOCK_TREE_TCL) \
+	  $(SLVT_REPAIR_TCL),$(TOP_CORNER_SETTINGS) CLOCK_SKEW_LIMIT CLOCK_USEFUL_SKEW CLOCK_SLEW_LIMIT HOLD_MARGIN \
+	  SYMBOL_HOLD_MARGIN SWITCHED_CLOCK_GATE SRAM_CLOCK_BUFFER VT_MARGIN_CTS VT_SLVT_SHARE)
 
 # ----------------------------------------------------------------------------
 # Global route with repair and fill, then detailed route

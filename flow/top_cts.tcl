@@ -207,6 +207,10 @@ step "Tree built"
 repair_design
 step "Slew and load repaired"
 
+source flow/vt_repair.tcl
+repair_by_vt $::env(VT_MARGIN_CTS) 1
+step "Moved to faster Vt"
+
 repair_timing -setup
 step "Setup repaired"
 

@@ -50,11 +50,18 @@ detailed_placement
 # ----------------------------------------------------------------------------
 # Setup repair
 # ----------------------------------------------------------------------------
-# RVT and LVT first; SLVT is then allowed only on the few cells of the paths
-# that still fail, to keep its share of the cells small.
+# The cells of failing paths move to LVT and then to SLVT, which costs no
+# area. Repair then sizes in RVT and LVT, and SLVT is allowed again only on
+# the few cells of the paths that still fail.
+source flow/vt_repair.tcl
 set steps [open $::env(REPORTS_DIR)/place_repair.txt w]
 puts $steps [format "%-30s %10s %12s" Step "WNS (ps)" "TNS (ps)"]
 puts $steps [format "%-30s %10.1f %12.1f" "Placed" [worst_slack -max] [total_negative_slack -max]]
+
+repair_by_vt $::env(VT_MARGIN_PLACE) 0
+puts $steps [format "%-30s %10.1f %12.1f" "Moved to LVT" [worst_slack -max] [total_negative_slack -max]]
+repair_by_vt $::env(VT_MARGIN_PLACE) 1
+puts $steps [format "%-30s %10.1f %12.1f" "Moved to SLVT" [worst_slack -max] [total_negative_slack -max]]
 
 repair_timing -setup
 puts $steps [format "%-30s %10.1f %12.1f" "Repaired in RVT and LVT" [worst_slack -max] [total_negative_slack -max]]

@@ -28,11 +28,16 @@ export REPAIR_ONLY_CELLS       := *_ASAP7_75t_SL
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-# Scan flops come from the swap after the floorplan.
+# Scan flops come from the swap after the floorplan. The tile is synthesized
+# at the constraints' derate: at 666.6 ps the 1.10 of release 3.0 sized the
+# netlist up to 73.1% placed utilization, and the Vt repair of placement
+# makes up the difference without area (run 25).
 export SYNTH_LIB_FILES         := $(call corner_libs,SS,R L)
 export SYNTH_DONT_USE_CELLS    := $(DONT_USE_CELLS) SDF*
 export SYNTH_LEF_FILES         := $(call cell_lef,R) $(call cell_lef,L)
 export SYNTH_KEEP_CELLS        := ref_name =~ ICG*
+export SYNTH_LATE_DERATE       := 1.05
+export SYNTH_OPTIONS           :=
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -72,6 +77,17 @@ export SPARE_REACH             := 16
 export SPARE_SEEDS             :=
 
 # ----------------------------------------------------------------------------
+# Vt repair
+# ----------------------------------------------------------------------------
+# Setup slack in ps below which the cells of a path move to a faster Vt. The
+# placement's margin covers what the clock tree costs the paths. SLVT stops
+# at a share of the cells well under the 25% that each level may hold.
+export VT_MARGIN_PLACE         := 15
+export VT_MARGIN_CTS           := 5
+export VT_MARGIN_ECO           := 3
+export VT_SLVT_SHARE           := 0.20
+
+# ----------------------------------------------------------------------------
 # Corners of repair after placement
 # ----------------------------------------------------------------------------
 export SLOW_LIB_FILES          := $(call corner_libs,SS,$(LAYOUT_VT))
@@ -97,8 +113,8 @@ export HOLD_MARGIN             := 5
 export ROUTE_LAYER_ADJUSTMENT  := 0.2
 
 # Setup slack at SS, in ps, that power recovery keeps on every path it slows.
-# Sign-off's slack at SS has come out within a few ps of the flow's.
-export POWER_RECOVERY_MARGIN   := 12
+# At 666.6 ps the routes of the repaired netlist took up to 20 ps of it.
+export POWER_RECOVERY_MARGIN   := 20
 
 # ----------------------------------------------------------------------------
 # Finish
