@@ -43,17 +43,21 @@ source /opt/signoff/sdc.tcl
 # Ports
 # ============================================================================
 
-# Every port faces a top register across a channel wire. The top keeps 500 ps
-# of each cycle for that register and wire, and the tile the rest.
+# Every port faces a top register across a channel wire. Each input delay is
+# the top's share of the cycle, for that register and wire, and the tile has
+# the rest. The shares at 666.6 ps follow from what each side used across
+# each crossing (design specification, section 14.2).
 set core [at_mean_arrival clk]
 
 # Symbols from the top
-set_input_delay  {*}$core -max 500 [get_ports sym_*]
+set_input_delay  {*}$core -max 460 [get_ports sym_*]
 set_input_delay  {*}$core -min 0   [get_ports sym_*]
 
 # The reset passes the gating of every register that it clears, and a tap
-# beat passes the 3h adder, so these keep 50 ps more of the cycle in the tile.
-set_input_delay  {*}$core -max 450 [get_ports {rst_n tap_*}]
+# beat passes the 3h adder or a clock gate's enable, whose gate the tree
+# clocks about 130 ps before the registers, so these keep the most of the
+# cycle in the tile.
+set_input_delay  {*}$core -max 370 [get_ports {rst_n tap_*}]
 set_input_delay  {*}$core -min 0   [get_ports {rst_n tap_*}]
 
 # Samples to the top
@@ -61,7 +65,7 @@ set_output_delay {*}$core -max 500 [get_ports smp_*]
 set_output_delay {*}$core -min 0   [get_ports smp_*]
 
 # Scan chains
-set_input_delay  {*}$core -max 500 [get_ports scan_in*]
+set_input_delay  {*}$core -max 480 [get_ports scan_in*]
 set_input_delay  {*}$core -min 0   [get_ports scan_in*]
 set_output_delay {*}$core -max 500 [get_ports scan_out*]
 set_output_delay {*}$core -min 0   [get_ports scan_out*]

@@ -40,28 +40,29 @@ driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 # Every port faces a top register across a channel wire of up to 350 um.
-# That register and wire take 500 ps of the cycle. The reset and the tap beats
-# take 450 ps, because they pass logic in the tile ahead of their first
-# register (reset gating, the 3h adder).
+# That register and wire take the top's share of the cycle, as in the
+# constraints: 460 ps for symbols, 480 ps for scan, 370 ps for the reset and
+# the tap beats, which pass logic in the tile ahead of their first register
+# (reset gating, the 3h adder, clock gate enables), and 500 ps for outputs.
 [[timing.port]]
 name     = "sym_*"
 modes    = ["func"]
-input_ns = [0.0, 0.5]
+input_ns = [0.0, 0.46]
 
 [[timing.port]]
 name     = "scan_in"
 modes    = ["func"]
-input_ns = [0.0, 0.5]
+input_ns = [0.0, 0.48]
 
 [[timing.port]]
 name     = "rst_n"
 modes    = ["func"]
-input_ns = [0.0, 0.45]
+input_ns = [0.0, 0.37]
 
 [[timing.port]]
 name     = "tap_*"
 modes    = ["func"]
-input_ns = [0.0, 0.45]
+input_ns = [0.0, 0.37]
 
 [[timing.port]]
 name      = "*"
