@@ -301,19 +301,19 @@ def compare_lef(before, after, names, differences, failures, outline_listed=Fals
                     failures.append(f"{field} of pin {pin}: {first[field] or 'none'} against {second[field] or 'none'}")
                     same = False
             layers_before, layers_after = layer_names(first["shapes"]), layer_names(second["shapes"])
+            edges_before = pin_edges(first["shapes"], old["size"])
+            edges_after = pin_edges(second["shapes"], new["size"])
+            if layers_before != layers_after:
+                differences.append(row("LEF", f"pin {pin}", "layers", layers_before, layers_after))
+                failures.append(f"layers of pin {pin}: {layers_before} against {layers_after}")
+                same = False
+            if set(edges_before) != set(edges_after):
+                sides = [" ".join(sorted(edges)) or "inside" for edges in (edges_before, edges_after)]
+                differences.append(row("LEF", f"pin {pin}", "edges", *sides))
+                failures.append(f"edges of pin {pin}: {sides[0]} against {sides[1]}")
+                same = False
             if outline_listed:
-                edges_before = pin_edges(first["shapes"], old["size"])
-                edges_after = pin_edges(second["shapes"], new["size"])
-                if layers_before != layers_after:
-                    differences.append(row("LEF", f"pin {pin}", "layers", layers_before, layers_after))
-                    failures.append(f"layers of pin {pin}: {layers_before} against {layers_after}")
-                    same = False
-                if set(edges_before) != set(edges_after):
-                    sides = [" ".join(sorted(edges)) or "inside" for edges in (edges_before, edges_after)]
-                    differences.append(row("LEF", f"pin {pin}", "edges", *sides))
-                    failures.append(f"edges of pin {pin}: {sides[0]} against {sides[1]}")
-                    same = False
-                elif same:
+                if same:
                     resized = shape_sizes(first["shapes"]) != shape_sizes(second["shapes"])
                     shapes_moved = first["shapes"] != second["shapes"]
                     for edge in sorted(edges_before) or ["inside"]:
@@ -323,12 +323,16 @@ def compare_lef(before, after, names, differences, failures, outline_listed=Fals
                         pins_equal += 1
                         shapes += len(first["shapes"])
                 continue
-            if first["shapes"] != second["shapes"]:
+            if same and first["shapes"] != second["shapes"]:
                 apart = len(set(first["shapes"]) ^ set(second["shapes"]))
+                note = f"{apart} shapes in one view only"
+                for edge in sorted(edges_before):
+                    shift = round(edges_after[edge] - edges_before[edge], 4)
+                    if shift:
+                        note += f", {shift:+g} um along the {edge} edge"
                 differences.append(row("LEF", f"pin {pin}", "shapes", f"{len(first['shapes'])} on {layers_before}",
-                                       f"{len(second['shapes'])} on {layers_after}",
-                                       note=f"{apart} shapes in one view only"))
-                failures.append(f"shapes of pin {pin}: {apart} in one view only")
+                                       f"{len(second['shapes'])} on {layers_after}", note=note))
+                failures.append(f"shapes of pin {pin}: {note}")
                 same = False
             if same:
                 pins_equal += 1
@@ -342,7 +346,7 @@ def compare_lef(before, after, names, differences, failures, outline_listed=Fals
                 moved = len({entry[0] for entry in placed if entry[4]})
                 placement.append((name, size_old, size_new, placement_rows(name, old, new, placed), moved))
         else:
-            parts.append(f"{pins_equal:,} of {total:,} pins with direction, use, layers and shapes "
+            parts.append(f"{pins_equal:,} of {total:,} pins with direction, use, layers, edges and shapes "
                          f"({shapes:,} shapes)")
 
         # Pin order along each edge
@@ -936,7 +940,7 @@ def main():
     # Verdict
     # ------------------------------------------------------------------------
     abstract = "pins with their layers and edges and pin order of the abstract" if listed \
-        else "outline, pins and pin order of the abstract"
+        else "outline, pins with their layers, edges and places, and pin order of the abstract"
     checked = ([abstract] if args.lef else []) + (["pins of the models"] if args.liberty else [])
     lines += ["", "Verdict", ""]
     if failures:
