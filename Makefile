@@ -18,8 +18,8 @@ include tests/ci.mk
 include tests/spares.mk
 include tests/signoff.mk
 include tests/power.mk
+include tests/release_build.mk
 include tests/release_1_3.mk
-include tests/release_2_0.mk
 include tests/drc.mk
 include formal/proofs.mk
 

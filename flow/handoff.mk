@@ -29,7 +29,7 @@ handoff:
 # ============================================================================
 # Release 2.0 against this build
 # ============================================================================
-# Needs tests/release_2_0.mk for the rebuilt release, whose views are written
+# Needs tests/release_build.mk for the rebuilt release, whose views are written
 # in its own tree by the targets of its own commit. Release 1.3 is no longer
 # compared here. The make of release 2.0 still holds that comparison.
 RELEASE_2_0_VIEW_LOG           := $(RELEASE_2_0_ROOT)/views.log
@@ -45,8 +45,8 @@ $(RELEASE_2_0_MODELS) &: $(RELEASE_2_0_CHECKED)
 	@echo "release 2.0: views of both levels, log in $(RELEASE_2_0_VIEW_LOG)"
 	@rm -f $(RELEASE_2_0_VIEW_LOG)
 	@start=$$(date +%s); \
-	  { $(call release_2_0_make,DESIGN=txs_tile THREADS=$(HANDOFF_THREADS) handoff-models,$(RELEASE_2_0_VIEW_LOG)) \
-	    && $(call release_2_0_make,TOP_LEVEL=1 THREADS=$(HANDOFF_THREADS) handoff-models,$(RELEASE_2_0_VIEW_LOG)); } \
+	  { $(call release_make,2_0,DESIGN=txs_tile THREADS=$(HANDOFF_THREADS) handoff-models,$(RELEASE_2_0_VIEW_LOG)) \
+	    && $(call release_make,2_0,TOP_LEVEL=1 THREADS=$(HANDOFF_THREADS) handoff-models,$(RELEASE_2_0_VIEW_LOG)); } \
 	  || { tail -n 30 $(RELEASE_2_0_VIEW_LOG); echo "release 2.0: views failed, see $(RELEASE_2_0_VIEW_LOG)"; exit 1; }; \
 	  echo "release 2.0: views written in $$(( $$(date +%s) - start )) s" | tee -a $(RELEASE_2_0_VIEW_LOG)
 	@ls $(RELEASE_2_0_MODELS) > /dev/null

@@ -1,84 +1,13 @@
 # ============================================================================
 # release_1_3.mk
-# Release 1.3 rebuilt from its commit, and its power baseline
+# Power baseline of release 1.3
 # ============================================================================
-# Needs tools/tools.mk for the tool versions, tests/ci.mk for the sign-off
-# command, tests/netlist.mk for the check of a failing run, and
+# Needs tests/release_build.mk for the rebuilt release, tests/ci.mk for the
+# sign-off command, tests/netlist.mk for the check of a failing run, and
 # tests/power.mk for the breakdown.
 
-.PHONY: release-1-3 baseline-1-3
+.PHONY: baseline-1-3
 
-# ============================================================================
-# Rebuild
-# ============================================================================
-# Release 1.3 is the tile of release 1.2 with the fixed top, built by make eco
-# at its own commit in a folder of its own. That commit's release check is
-# what makes the files trustworthy, not their dates. It runs on every call,
-# and the build is redone from the commit only where the check fails, so a
-# build equal to the record is kept. The stamp of commit and tool versions
-# sets when the source is unpacked again.
-RELEASE_1_3_COMMIT             := c755ed4
-RELEASE_1_3_ROOT               := $(BUILD)/release_1_3
-RELEASE_1_3_SOURCE             := $(RELEASE_1_3_ROOT)/source
-RELEASE_1_3_BUILD              := $(RELEASE_1_3_ROOT)/build
-RELEASE_1_3_STAMP              := $(RELEASE_1_3_ROOT)/inputs.sha
-RELEASE_1_3_CHECKED            := $(RELEASE_1_3_ROOT)/release.sha
-RELEASE_1_3_LOG                := $(RELEASE_1_3_ROOT)/rebuild.log
-RELEASE_1_3_CHECK_LOG          := $(RELEASE_1_3_ROOT)/release_check.log
-RELEASE_1_3_SUMS               := $(RELEASE_1_3_SOURCE)/runs/release_1_3.sha256
-
-# The rebuild takes no setting of this make, so that nothing given here
-# reaches the 1.3 flow.
-# $(1) targets, $(2) log
-release_1_3_make                = ( cd $(RELEASE_1_3_SOURCE) && env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory \
-                                  BUILD=$(abspath $(RELEASE_1_3_BUILD)) $(1) ) >> $(2) 2>&1
-
-release-1-3: $(RELEASE_1_3_CHECKED)
-
-$(RELEASE_1_3_STAMP): FORCE
-	@mkdir -p $(RELEASE_1_3_ROOT)
-	@commit=$$(git rev-parse --verify $(RELEASE_1_3_COMMIT)^{commit}) \
-	  || { echo "release 1.3: commit $(RELEASE_1_3_COMMIT) not in this repository"; exit 1; }; \
-	  $(PYTHON) scripts/stamp.py $@ --var RELEASE_1_3_COMMIT=$$commit \
-	  --var SYNTH_VERSION='$(SYNTH_VERSION)' --var PNR_VERSION='$(PNR_VERSION)'
-
-# make eco at that commit lists the files that it patches with git ls-files,
-# so the unpacked tree gets an index of its own.
-$(RELEASE_1_3_SOURCE)/Makefile: $(RELEASE_1_3_STAMP)
-	@rm -rf $(RELEASE_1_3_SOURCE)
-	@mkdir -p $(RELEASE_1_3_SOURCE)
-	@git archive $(RELEASE_1_3_COMMIT) | tar -x -C $(RELEASE_1_3_SOURCE)
-	@test -f $(RELEASE_1_3_SUMS) || { echo "release 1.3: commit $(RELEASE_1_3_COMMIT) not unpacked"; exit 1; }
-	@cd $(RELEASE_1_3_SOURCE) && git init -q && git add -A
-	@touch $@
-
-# The marker holds the hashes of the stamp and the release files, and is
-# rewritten only when they change, so the views made from the build are
-# redone only then.
-$(RELEASE_1_3_CHECKED): $(RELEASE_1_3_SOURCE)/Makefile FORCE
-	@rm -f $(RELEASE_1_3_CHECK_LOG)
-	@if $(call release_1_3_make,release-check-1-3,$(RELEASE_1_3_CHECK_LOG)); then \
-	  echo "release 1.3: $(RELEASE_1_3_BUILD) passes the release check of commit $(RELEASE_1_3_COMMIT), kept"; \
-	else \
-	  grep -h ": FAILED\|^FAIL\|No such file" $(RELEASE_1_3_CHECK_LOG) | grep -v "as it must" | head -n 8; \
-	  echo "release 1.3: $(RELEASE_1_3_BUILD) fails the release check, rebuilding from commit $(RELEASE_1_3_COMMIT)" \
-	    "with make eco, log in $(RELEASE_1_3_LOG)"; \
-	  rm -rf $(RELEASE_1_3_BUILD) $(RELEASE_1_3_LOG); \
-	  start=$$(date +%s); \
-	  $(call release_1_3_make,eco,$(RELEASE_1_3_LOG)) \
-	    || { tail -n 30 $(RELEASE_1_3_LOG); echo "release 1.3: rebuild failed, see $(RELEASE_1_3_LOG)"; exit 1; }; \
-	  echo "release 1.3: rebuilt in $$(( $$(date +%s) - start )) s" | tee -a $(RELEASE_1_3_LOG); \
-	  rm -f $(RELEASE_1_3_CHECK_LOG); \
-	  $(call release_1_3_make,release-check-1-3,$(RELEASE_1_3_CHECK_LOG)) \
-	    || { tail -n 12 $(RELEASE_1_3_CHECK_LOG); echo "release 1.3: the rebuilt files differ from its record"; exit 1; }; \
-	  echo "release 1.3: the rebuild passes the release check"; \
-	fi
-	@sed -n 's/^changed hash, as it must: /release 1.3: changed hash, as it must fail: /p' $(RELEASE_1_3_CHECK_LOG) | grep .
-	@$(PYTHON) scripts/stamp.py $@ $(RELEASE_1_3_STAMP) $$(sed 's|^[0-9a-f]*  *|$(RELEASE_1_3_BUILD)/|' $(RELEASE_1_3_SUMS))
-
-# ============================================================================
-# Power baseline
-# ============================================================================
 # Power and drop of the release 1.3 layouts under the configurations of
 # commit eb3ab47, the fold-in of release 1.3's function with the locked
 # bench, the power window and the drop limits of release 2.0. Sign-off
