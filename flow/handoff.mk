@@ -16,7 +16,7 @@ HANDOFF_EXPLAINED              := flow/handoff_explained.txt
 # ----------------------------------------------------------------------------
 # Release
 # ----------------------------------------------------------------------------
-HANDOFF_RELEASE                := 3.0
+HANDOFF_RELEASE                := 4.0
 
 # Each level runs in a make of its own with its settings, on the same run.
 handoff: HANDOFF_RUN := $(shell date -u +%Y-%m-%dT%H:%M:%SZ), make $(MAKECMDGOALS) in $(CURDIR)
@@ -27,48 +27,47 @@ handoff:
 	@for level in txs_tile txs_top; do cat $(HANDOFF_ROOT)/$$level/readback/timing.txt; echo; done
 
 # ============================================================================
-# Release 2.0 against this build
+# Release 3.0 against this build
 # ============================================================================
-# Needs tests/release_build.mk for the rebuilt release, whose views are written
-# in its own tree by the targets of its own commit. Release 1.3 is no longer
-# compared here. The make of release 2.0 still holds that comparison.
-RELEASE_2_0_VIEW_LOG           := $(RELEASE_2_0_ROOT)/views.log
-HANDOFF_REFERENCE              := 2.0
-HANDOFF_REFERENCE_VIEWS        := $(RELEASE_2_0_BUILD)/handoff
+# Needs tests/release_build.mk for the rebuilt release, whose views are
+# written in its own tree by the targets of its own commit.
+HANDOFF_REFERENCE              := 3.0
+HANDOFF_REFERENCE_ID           := $(subst .,_,$(HANDOFF_REFERENCE))
+HANDOFF_REFERENCE_ROOT         := $(RELEASE_$(HANDOFF_REFERENCE_ID)_ROOT)
+HANDOFF_REFERENCE_VIEWS        := $(RELEASE_$(HANDOFF_REFERENCE_ID)_BUILD)/handoff
+HANDOFF_REFERENCE_LOG          := $(HANDOFF_REFERENCE_ROOT)/views.log
 HANDOFF_LEVELS                 := txs_tile txs_top
 handoff_models                  = $(1)/$(2)/$(2).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(2)/$(2)_$(corner).lib)
-RELEASE_2_0_MODELS             := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_models,$(HANDOFF_REFERENCE_VIEWS),$(level)))
+HANDOFF_REFERENCE_MODELS       := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_models,$(HANDOFF_REFERENCE_VIEWS),$(level)))
 
 # That make keeps views whose inputs are unchanged, so their dates are
 # renewed here.
-$(RELEASE_2_0_MODELS) &: $(RELEASE_2_0_CHECKED)
-	@echo "release 2.0: views of both levels, log in $(RELEASE_2_0_VIEW_LOG)"
-	@rm -f $(RELEASE_2_0_VIEW_LOG)
+$(HANDOFF_REFERENCE_MODELS) &: $(RELEASE_$(HANDOFF_REFERENCE_ID)_CHECKED)
+	@echo "release $(HANDOFF_REFERENCE): views of both levels, log in $(HANDOFF_REFERENCE_LOG)"
+	@rm -f $(HANDOFF_REFERENCE_LOG)
 	@start=$$(date +%s); \
-	  { $(call release_make,2_0,DESIGN=txs_tile THREADS=$(HANDOFF_THREADS) handoff-models,$(RELEASE_2_0_VIEW_LOG)) \
-	    && $(call release_make,2_0,TOP_LEVEL=1 THREADS=$(HANDOFF_THREADS) handoff-models,$(RELEASE_2_0_VIEW_LOG)); } \
-	  || { tail -n 30 $(RELEASE_2_0_VIEW_LOG); echo "release 2.0: views failed, see $(RELEASE_2_0_VIEW_LOG)"; exit 1; }; \
-	  echo "release 2.0: views written in $$(( $$(date +%s) - start )) s" | tee -a $(RELEASE_2_0_VIEW_LOG)
-	@ls $(RELEASE_2_0_MODELS) > /dev/null
-	@touch $(RELEASE_2_0_MODELS)
+	  { $(call release_make,$(HANDOFF_REFERENCE_ID),DESIGN=txs_tile THREADS=$(HANDOFF_THREADS) handoff-models,$(HANDOFF_REFERENCE_LOG)) \
+	    && $(call release_make,$(HANDOFF_REFERENCE_ID),TOP_LEVEL=1 THREADS=$(HANDOFF_THREADS) handoff-models,$(HANDOFF_REFERENCE_LOG)); } \
+	  || { tail -n 30 $(HANDOFF_REFERENCE_LOG); echo "release $(HANDOFF_REFERENCE): views failed, see $(HANDOFF_REFERENCE_LOG)"; exit 1; }; \
+	  echo "release $(HANDOFF_REFERENCE): views written in $$(( $$(date +%s) - start )) s" | tee -a $(HANDOFF_REFERENCE_LOG)
+	@ls $(HANDOFF_REFERENCE_MODELS) > /dev/null
+	@touch $(HANDOFF_REFERENCE_MODELS)
 
 # ----------------------------------------------------------------------------
 # Comparison of each level
 # ----------------------------------------------------------------------------
-# Release 3.0 is smaller at both levels, so the outline and the places of the
-# pins are listed, not held. The pins must keep their direction, use, layers
-# and edges, and their order along each edge, and the models their pins. The
+# This build must drop into the place of release 3.0, so the outline must be
+# equal, and every pin must keep its direction, use, layers, edges and shapes
+# and its order along each edge. The models must keep their pins, and the
 # Liberty changes are listed.
 #
-# The comparison is first seen to fail on this build's SS model cut in half
-# and on its abstract with one pin moved 2 um along its edge past its
-# neighbours, mirrored onto the opposite edge, or put one metal layer lower.
-# It must pass, listing the outline, on the abstract cut by 1 um at its east
-# and north edges. The pins of those edges move in with them, and every other
-# pin shape by the same share of 1 um as its centre's share of the outline,
-# so that the order is kept and the supply stripes stay inside.
-HANDOFF_CHECK_NAME             := check_$(subst .,_,$(HANDOFF_REFERENCE))
-HANDOFF_COMPARE_NAME           := compare_$(subst .,_,$(HANDOFF_REFERENCE))
+# The comparison is first seen to fail on this build's SS model cut in half,
+# on its abstract with one pin moved 2 um along its edge past its
+# neighbours, mirrored onto the opposite edge, or put one metal layer lower,
+# and on its abstract with the outline cut by 1 um at the east and north
+# edges. Only the SIZE line is cut, so that the outline alone differs.
+HANDOFF_CHECK_NAME             := check_$(HANDOFF_REFERENCE_ID)
+HANDOFF_COMPARE_NAME           := compare_$(HANDOFF_REFERENCE_ID)
 HANDOFF_MOVED_PIN_txs_tile     := sym_data[4] x
 HANDOFF_MOVED_PIN_txs_top      := sym_valid y
 HANDOFF_PIN_EDITS              := along:pin\ order across:edges layer:layers
@@ -91,22 +90,14 @@ edit_pin                        = awk -v pin='$(call moved_pin,$(1))' -v axis=$(
                                       if (axis == "x") { low = height - $$5; $$5 = height - $$3; $$3 = low } \
                                       else { low = width - $$4; $$4 = width - $$2; $$2 = low } } \
                                     $$1 == "END" && $$2 == pin { inside = 0 } { print }'
-shrink_outline                  = awk -v step=1 \
-                                    'function shift(low, high, size) { \
-                                      return high >= size ? step : low <= 0 ? 0 : step * (low + high) / (2 * size) } \
-                                    $$1 == "SIZE" { width = $$2; height = $$4; $$2 = width - step; $$4 = height - step } \
-                                    $$1 == "PIN" { pin = $$2 } \
-                                    $$1 == "END" && $$2 == pin { pin = "" } \
-                                    pin != "" && $$1 == "RECT" { x = shift($$2, $$4, width); y = shift($$3, $$5, height); \
-                                      $$2 = sprintf("%.4f", $$2 - x); $$4 = sprintf("%.4f", $$4 - x); \
-                                      $$3 = sprintf("%.4f", $$3 - y); $$5 = sprintf("%.4f", $$5 - y) } { print }'
-compare_views                   = $(PYTHON) scripts/handoff_compare_views.py --outline listed
+shrink_outline                  = awk '$$1 == "SIZE" { $$2 = sprintf("%.4f", $$2 - 1); $$4 = sprintf("%.4f", $$4 - 1) } { print }'
+compare_views                   = $(PYTHON) scripts/handoff_compare_views.py --outline equal
 
 .PHONY: $(addprefix handoff-compare-,$(HANDOFF_LEVELS))
 
 handoff-compare: $(addprefix handoff-compare-,$(HANDOFF_LEVELS))
 
-$(addprefix handoff-compare-,$(HANDOFF_LEVELS)): handoff-compare-%: $(RELEASE_2_0_MODELS)
+$(addprefix handoff-compare-,$(HANDOFF_LEVELS)): handoff-compare-%: $(HANDOFF_REFERENCE_MODELS)
 	@$(call handoff_level_make,$*) handoff-models
 	@mkdir -p $(HANDOFF_ROOT)/$*/$(HANDOFF_CHECK_NAME)
 	@head -n $$(( $$(wc -l < $(HANDOFF_ROOT)/$*/$*_SS.lib) / 2 )) $(HANDOFF_ROOT)/$*/$*_SS.lib \
@@ -129,20 +120,20 @@ $(addprefix handoff-compare-,$(HANDOFF_LEVELS)): handoff-compare-%: $(RELEASE_2_
 	done
 
 	@$(shrink_outline) $(HANDOFF_ROOT)/$*/$*.lef > $(HANDOFF_ROOT)/$*/$(HANDOFF_CHECK_NAME)/shrunk.lef
-	@$(compare_views) --lef $(HANDOFF_ROOT)/$*/$*.lef $(HANDOFF_ROOT)/$*/$(HANDOFF_CHECK_NAME)/shrunk.lef \
+	@! $(compare_views) --lef $(HANDOFF_ROOT)/$*/$*.lef $(HANDOFF_ROOT)/$*/$(HANDOFF_CHECK_NAME)/shrunk.lef \
 	  --output $(HANDOFF_ROOT)/$*/$(HANDOFF_CHECK_NAME)/shrunk.txt > $(HANDOFF_ROOT)/$*/$(HANDOFF_CHECK_NAME)/shrunk.log 2>&1 \
-	  || { grep "FAIL" $(HANDOFF_ROOT)/$*/$(HANDOFF_CHECK_NAME)/shrunk.log | head -n 5; \
-	       echo "$*: outline cut by 1 um failed where it must pass"; exit 1; }
-	@grep -q "^  LISTED outline changed for $*," $(HANDOFF_ROOT)/$*/$(HANDOFF_CHECK_NAME)/shrunk.log \
-	  || { echo "$*: outline cut by 1 um not listed"; exit 1; }
-	@sed -n 's/^  LISTED /$*: outline cut by 1 um, as it must pass: /p' $(HANDOFF_ROOT)/$*/$(HANDOFF_CHECK_NAME)/shrunk.log
+	  || { echo "$*: outline cut by 1 um and passed"; exit 1; }
+	@grep "^  FAIL outline of $*:" $(HANDOFF_ROOT)/$*/$(HANDOFF_CHECK_NAME)/shrunk.log \
+	  | sed 's/^  FAIL /$*: outline cut by 1 um, as it must fail: /' | grep .
 
 	@$(compare_views) --names $(HANDOFF_REFERENCE) $(HANDOFF_RELEASE) --level $* \
 	  $(call handoff_view_pairs,$(HANDOFF_REFERENCE_VIEWS),$(HANDOFF_ROOT),$*) \
 	  --output $(HANDOFF_ROOT)/$*/$(HANDOFF_COMPARE_NAME).txt > $(HANDOFF_ROOT)/$*/$(HANDOFF_CHECK_NAME)/compare.log 2>&1 \
 	  || { sed -n '/^Verdict/,$$p' $(HANDOFF_ROOT)/$*/$(HANDOFF_CHECK_NAME)/compare.log; \
 	       echo "$*: see $(HANDOFF_ROOT)/$*/$(HANDOFF_COMPARE_NAME).txt"; exit 1; }
-	@sed -n '/^Outline and pin positions/,/^  Shifts/p' $(HANDOFF_ROOT)/$*/$(HANDOFF_COMPARE_NAME).txt | sed '1,2d;$$d'
+	@sed -n 's/^Differences, largest first (\(.*\))$$/$*: differences by view: \1/p' $(HANDOFF_ROOT)/$*/$(HANDOFF_COMPARE_NAME).txt
+	@awk '/^Arcs whose tables changed/ { table = 1; next } table && NF { shown = 1; print } table && shown && !NF { exit }' \
+	  $(HANDOFF_ROOT)/$*/$(HANDOFF_COMPARE_NAME).txt
 	@sed -n '/^Verdict/,$$p' $(HANDOFF_ROOT)/$*/$(HANDOFF_COMPARE_NAME).txt | sed '1,2d;s/^ */$*: /'
 
 # ============================================================================
@@ -234,7 +225,7 @@ $(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
 	@$(PYTHON) scripts/handoff_manifest.py $(HANDOFF_DIR) --run '$(HANDOFF_RUN)'
 
 # Every view is redone when the final layout, a script or a setting changes.
-# The comparison with release 2.0 only reads views, so it is left out.
+# The comparison with release 3.0 only reads views, so it is left out.
 $(HANDOFF_STAMP): FORCE
 	@$(call handoff_stamp,$(HANDOFF_RESULTS)/final.odb $(HANDOFF_RESULTS)/final.def $(HANDOFF_RESULTS)/final.gds \
 	  $(HANDOFF_BUMPS) $(HANDOFF_UPF) $(HANDOFF_LEF_FILES) $(foreach mode,$(HANDOFF_MODES),$(call handoff_mode_sdc,$(mode))) \
