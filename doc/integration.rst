@@ -561,10 +561,19 @@ UPF                                    power intent of the top (section 5.3)
 manifest                               the list of the files of the hand-off
 ====================================== ================================================================
 
-From release 2.0 both levels are built from RTL, and ``make handoff`` writes
-the views of the tile from ``build/txs_tile`` and those of the top from
-``build/txs_top``. ``make handoff-compare`` compares them with the views of
-release 1.3 (section 16.1).
+Both levels are built from RTL, and ``make handoff`` writes the views of the
+tile from ``build/txs_tile`` and those of the top from ``build/txs_top``.
+
+Release 4.0 is the 1.5 GHz grade of release 3.0 and drops into its place.
+The outlines, pins and pin places are those of release 3.0, and the parent
+must clock ``clk`` at 666.6 ps instead of 740.7 ps, with its timing closed
+again on the Liberty views of release 4.0. ``make handoff-compare`` compares
+the views with those of release 3.0, rebuilt from commit 4d7b1e1 by
+``make release-3-0`` as section 17.1 describes for release 2.0. The items
+are those of the table in section 17.1, except that the outline and the
+place of every pin must now be equal. The comparison is first seen to fail
+on the cut model and the pin edits of section 17.1, and on the abstract with
+its outline alone cut by 1 um at the east and north edges.
 
 Timing of the macro in a chip takes the Liberty of each corner. Timing
 across the hierarchy takes the netlists with the SPEF of each level, as the

@@ -52,9 +52,11 @@ release 2.0:
 - `make spare-slack` lists a cluster that is nearest to no register instead
   of failing on it, and fails where no register lies within its reach; it
   and `make spare-check` share one read-in.
-- `make handoff-compare` compares the views with release 2.0, rebuilt from
-  commit 0412c45 by `make release-2-0`: pins, order, directions, layers and
-  edges must be equal, and the outline and pin places are listed.
+- At release 3.0, `make handoff-compare` compared the views with release
+  2.0, rebuilt from commit 0412c45 by `make release-2-0`. The pins, their
+  order, directions, layers and edges had to be equal, and the outline and
+  pin places were listed. The target now compares with release 3.0 (see
+  Hand-off views below).
 
 How it is built: `make signoff` builds both levels from RTL, runs the whole
 sign-off of `txs_tile` and `txs_top` and every own check, and
@@ -579,10 +581,10 @@ without supply connections, SPEF, stand-alone SDC for each mode and corner,
 the UPF with the reader's record, and a manifest with the commit and run.
 Each view is read back, and the timer, given the written netlist, SPEF and
 SDC, repeats sign-off's worst setup and hold within 1 ps (runs/11).
-`make handoff-compare` rebuilds release 2.0 from commit 0412c45
-(`make release-2-0`), writes its views there, holds this build's pins, their
-order, directions, layers and edges equal to them, and lists the outline,
-the pin places and the Liberty changes (integration section 17).
+`make handoff-compare` rebuilds release 3.0 from commit 4d7b1e1
+(`make release-3-0`), writes its views there, holds this build's outline and
+pins, with their order, directions, layers, edges and places, equal to them,
+and lists the Liberty changes (integration section 11).
 doc/integration.rst tells the chip team which view serves what.
 
 ## Use
@@ -593,7 +595,8 @@ doc/integration.rst tells the chip team which view serves what.
 | `make tile top` | both levels from RTL to GDS, the tile with its views and the top with the floorplan and feed-point checks |
 | `make signoff` | both levels, the whole sign-off of each and every own check; `RELEASE_RECORD=1` writes `runs/release_3_0.sha256` in place of its check |
 | `make release-check` | the synthesized netlists, final DEFs, databases and GDS of both levels against `runs/release_3_0.sha256` |
-| `make release-2-0` | release 2.0 rebuilt from commit 0412c45 where its build fails that commit's release check |
+| `make release-3-0` | release 3.0 rebuilt from commit 4d7b1e1 where its build fails that commit's release check |
+| `make release-2-0` | release 2.0 rebuilt from commit 0412c45 in the same way |
 | `make netlist-checks` | clamps, off-on, reset, BIST, scan, SLVT and flat timing on the final netlists |
 | `make spare-check spare-slack` | spare cells and revision ties of both levels, and the slack of the registers that each cluster serves |
 | `make power-breakdown` | sign-off's power of each level by unit and by kind, beside its report |
@@ -609,7 +612,7 @@ doc/integration.rst tells the chip team which view serves what.
 | `tests/derive_sweeps.py --period-ns P` | the sweep offsets of another period, derived with the probe; `--check` compares them with the generator's |
 | `make equiv` | equivalence of each level's last netlist with its RTL |
 | `make handoff` | views of both final layouts for integration under `build/handoff/`, each read back |
-| `make handoff-compare` | the abstract and timing models of both levels against those of release 2.0, rebuilt from 0412c45 |
+| `make handoff-compare` | the abstract and timing models of both levels against those of release 3.0, rebuilt from 4d7b1e1 |
 | `make proofs` | the formal proofs that answer mutant survivors, and that the shaper's cut of 2.0 computes release 1.3's sums (not in CI) |
 | `signoff run signoff/txs_tile.toml` | the whole sign-off of a level |
 
