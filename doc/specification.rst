@@ -29,6 +29,9 @@ The lane count is the parameter ``LANES`` of ``txs_tile``. It stays at 12,
 because only 12 gives the 192-bit symbol bus, the 768-bit sample bus and
 16.2 GBd a dimension.
 
+Release 4.0 is the same design closed at a core clock of 666.6 ps, which
+gives 18.0 GBd a dimension (section 14).
+
 2 Arithmetic
 ============
 
@@ -1040,3 +1043,230 @@ Release 3.0 changes the outlines, the top's M8 and M9 bands and the
 revision code (sections 8, 9 and 11.6), and keeps the function and the
 measures of release 2.0. The figures of section 13.2 stay its power
 targets.
+
+14 Speed grade of release 4.0
+=============================
+
+Release 4.0 is release 3.0 (commit 4d7b1e1) closed at a core clock of
+666.6 ps (1.50015 GHz), so each dimension carries 12 x 1.50015 = 18.002 GBd.
+It is a drop-in part. The function, interface, latency of 10 cycles,
+management clock (156.25 MHz), shift clock (100 MHz), modes, port budgets in
+ns, outlines, pins and their places are those of release 3.0, and ID[7:0]
+reads 0x40. No register stage is added. The constraints keep 22 ps of setup
+and 8 ps of hold uncertainty and a derate of 5% on cells and nets, 10% on
+the SRAMs, whose model is typical only.
+
+The time is recovered by the means below, taken in this order:
+
+1. Threshold voltage. LVT cells where the slack needs them, with SLVT held
+   to 25% of the cells of each level and of the module.
+2. The tap crossing. The word register's clock gate is moved first, then
+   repeaters are added on the bus. A register on the bus is added only with
+   a proof that every tap set still takes effect on the same word
+   (section 2.4).
+3. Tile to P2. The path from the tile's sample registers to P2 is closed
+   as one budget (section 14.2).
+4. Sizing, then retiming where its flip-flops fit. The tile at 71.8% placed
+   utilization has about 43 um2 before the floorplan check's 73%, which is
+   119 scan flip-flops. One carry-save level moved back into T4 adds about
+   135 to 157.
+
+14.1 Stage budget
+-----------------
+
+A register-to-register stage at SS (0.63 V, 100 C) has the budget derived
+below. The capture register's setup and the uncertainty are taken from the
+period first. What remains holds the launch path (clock to output, logic
+and wire), which carries the late derate of 1.05. The Liberty values are
+those of the scan flip-flop SDFHx1 at a clock slew of 40 ps, a data slew of
+40 ps and an output load of 2.88 fF. These are grid points of the tables,
+so nothing is interpolated, and the worse of the rising and falling arcs is
+taken. The clock slew is near the 37.5 ps that the tile's tree is built for
+at SS, and the load is that of a few gate inputs and a short wire.
+
+The budget at both periods, in ps, is given in the table below.
+
+================================= ======== ======== ======== ========
+Item (ps)                         RVT      LVT      RVT      LVT
+                                  666.6    666.6    740.7    740.7
+================================= ======== ======== ======== ========
+Period                            666.6    666.6    740.7    740.7
+Setup uncertainty                 -22.0    -22.0    -22.0    -22.0
+Setup of the capture flip-flop    -33.2    -25.0    -33.2    -25.0
+Left for the launch path          611.4    619.6    685.5    693.7
+Derate, 5% of the launch path     -29.1    -29.5    -32.6    -33.0
+Clock to output                   -105.6   -77.5    -105.6   -77.5
+Logic and wire                    476.7    512.6    547.3    583.2
+================================= ======== ======== ======== ========
+
+The setup is the rise constraint of ``setup_rising`` from CLK to D (the
+fall constraint is 20.0 ps for RVT and 15.6 ps for LVT). The clock to
+output is the ``rising_edge`` arc from CLK to QN, whose fall is the worse
+for RVT (105.6 against 103.4 ps) and whose rise is the worse for LVT (77.5
+against 77.0 ps). The cells are ``SDFHx1_ASAP7_75t_R`` of the library
+asap7sc7p5t_SEQ_RVT_SS_nldm_220123 and ``SDFHx1_ASAP7_75t_L`` of
+asap7sc7p5t_SEQ_LVT_SS_nldm_220123.
+
+A stage of release 4.0 has about 477 ps for logic and wire with RVT
+flip-flops and about 513 ps with LVT flip-flops at both ends, 70.6 ps less
+than at 740.7 ps. The figure of 547 ps at 740.7 ps is the "about 550 ps" of
+section 7. The worst register-to-register path of release 3.0 lies in T3 of
+the shaper, into ``u_shaper.g_lane[0].partial[18]``, with +13.6 ps in the
+tile's sign-off of run 23. It is also the worst path of flat timing, whose
++13.4 ps (run 23, section 23.3) becomes -60.7 ps at 666.6 ps.
+
+14.2 Crossings
+--------------
+
+Every path between a tile and the top crosses a tile pin and is budgeted on
+both sides, from the mean clock arrival. At release 3.0 the tile's
+constraints give the top 500 ps for symbols, samples and scan and 450 ps for
+the tap bus and reset, which left the tile 218.7 and 268.7 ps of the
+740.7 ps period after the uncertainty.
+
+The table below gives the time used on each side of each crossing in
+release 3.0 at SS, in ps. The tile's side is its budget less the worst slack
+of the crossing in the tile's sign-off of the release run (run 23). The top's
+sign-off of that run times each crossing whole, through the tile's views, so
+the sum of both sides is 718.7 ps less the crossing's slack there, and the
+top's side is the sum less the tile's side. The worst pins of the two
+sign-offs can differ, so the sum is an upper bound. The shortfall is the sum
+less the 644.6 ps that 666.6 ps leaves after the uncertainty. The flat slack
+is the worst path through the crossing's tile pins in flat timing of the
+release run's netlists and parasitics at SS, the inputs of ``make
+netlist-timing``.
+
+=========================== ============= ====== ====== ========== ==========
+Crossing                    Tile's side   Top's  Sum    Flat slack Shortfall
+                            (of budget)   side          at 740.7   at 666.6
+=========================== ============= ====== ====== ========== ==========
+Symbols ``sym_*`` into the  188.4 (218.7) 482.5  670.9  +46.5      26.3
+tile
+Tap bus ``tap_*`` into the  257.3 (268.7) 428.5  685.8  +36.3      41.2
+tile
+Reset ``rst_n`` into the    259.9 (268.7) 385.2  645.1  +72.6      0.5
+tile
+Samples ``smp_data`` to P2  165.3 (218.7) 490.3  655.6  +61.8      11.0
+``smp_valid`` to P2's       159.1 (218.7) 506.2  665.3  +56.5      20.7
+enables
+Scan ``scan_in`` into the   187.3 (218.7) 386.2  573.5  +143.9     none,
+tile                                                               71.1 left
+Scan ``scan_out`` out of    162.8 (218.7) --     --     +255.5     none
+the tile
+=========================== ============= ====== ====== ========== ==========
+
+The worst pins of the tile's side are ``sym_data[4]``, ``tap_addr[1]``
+(``tap_write`` 256.0 and ``tap_data[11]`` 254.7 ps), ``rst_n``,
+``smp_data[5]``, ``smp_valid``, ``scan_in[3]`` and ``scan_out[1]``. Those of
+the top's sign-off are ``u_tile7/sym_data[22]``, ``u_tile7/tap_data[30]``,
+``u_tile7/rst_n``, ``u_tile0/smp_data[20]``, ``u_tile3/smp_valid`` and
+``u_tile7/scan_in[1]``, at +47.8, +32.9, +73.6, +63.1, +53.4 and +145.2 ps.
+The top's sign-off lists only the worst path into each endpoint, and none
+of them starts at a tile's ``scan_out``, so that row has no top's side.
+Flat timing agrees with the top's sign-off within 3.4 ps on every crossing.
+Scan shift is timed in its own mode at 10 ns, so the scan rows concern only
+the functional mode.
+
+Five crossings fall short at 666.6 ps, the tap bus by most. The tap bus's
+word register (``u_tap_engine.g_row[0].word``) is clocked through its gate
+at 472 ps, about 33 ps after the top's mean arrival of 439.2 ps at SS in
+the development build of release 3.0 (run 22, section 22.2), so the top's
+side of that crossing starts late by that much. The top's side of the
+samples cannot be shortened by clocking P2 later. P2's outputs have +105.4
+ps in flat timing at 740.7 ps, which is +31.3 ps at 666.6 ps, and a tree
+that clocked P2 84 ps after the tiles' registers failed flat timing on
+``smp_data[168]`` at -31.6 ps (run 20, section 20.3).
+
+**Split at 666.6 ps.** The split of each crossing at 666.6 ps follows in the
+tile's functional constraints.
+
+14.3 Power budget
+-----------------
+
+Each level may take at most its release 3.0 power plus 20% at 666.6 ps.
+Release 3.0 measured 11.951 mW for the tile and 125.290 mW for the top over
+the window (run 23, section 23.2), so the tile may take at most 14.34 mW
+and the top at most 150.35 mW.
+
+The table below gives release 3.0's power by kind and the same power scaled
+to 666.6 ps, in mW. Dynamic power is multiplied by 740.7 / 666.6 = 1.111,
+because the window holds the same stream cycles at either period
+(section 14.5), and leakage is kept. The top's own cells are sign-off's
+internal, switching and leakage power less the SRAMs' Liberty power, which
+is taken from the instance table of the top's power check. The 3.0 mW per
+SRAM of the top's limits is an allowance that does not scale.
+
+=================================== ========= =============
+Kind (mW)                           3.0       3.0 at 666.6
+=================================== ========= =============
+Tile, internal                      6.832     7.591
+Tile, switching                     5.111     5.679
+Tile, leakage                       0.007     0.007
+Tile, total                         11.951    13.278
+Top's own cells, internal           8.042     8.935
+Top's own cells, switching          8.116     9.018
+Top's own cells, leakage            0.006     0.006
+SRAMs, Liberty internal (2)         7.263     8.070
+SRAMs, Liberty leakage (2)          0.258     0.258
+SRAMs, allowance (2 x 3.0)          6.000     6.000
+Tiles (8)                           95.605    106.221
+Top, total                          125.290   138.509
+=================================== ========= =============
+
+Scaled by the clock alone, the tile comes to 13.28 mW, 1.06 mW under its
+budget, and the top to 138.51 mW, 11.84 mW under. The LVT cells, repeaters
+and retimed flip-flops of section 14 must fit in that margin. An LVT SDFHx1
+draws about 6.6% more than an RVT one in the window (section 13.3, P2).
+
+14.4 Drop
+---------
+
+Every rail must stay within 0.8% (tile) and 1.6% (top) at full-rate power
+(section 9). Drop follows power. Release 3.0's worst rail is the top's VSS,
+1.364% at the north end of the east margin, where P2's registers draw (run
+23, section 23.2). That is about 1.52% at the clock-scaled power of section
+14.3 and about 1.64% at the top's budget, over the limit. The tile's worst
+rail, VSS at 0.366%, comes to about 0.44% at the tile's budget.
+
+The top's grid therefore gives the east margin M9 straps of its own, a VDD
+and a VSS strap, in place of the last group of the tile columns' band that
+feeds the margin in release 3.0 (section 9). The tile columns' band takes 31
+groups instead of 32, and the margin's band starts one strap pitch after it
+ends. The bump stage still requires a strap of its rail under each bump
+of the margin. The drop of release 4.0 is given by its release run.
+
+14.5 Power window
+-----------------
+
+Sign-off averages power and computes drop over a window of the workload run
+(section 9). The workload's vectors are the same at both periods, but its
+start-up waits on management clock edges and the 256-cycle WAKE, so the
+stream starts at another clock edge at 666.6 ps. The window of release 4.0
+is therefore set on the same stream cycles as release 3.0's.
+
+Release 3.0's window of 2,250 to 3,250 ns holds the rising clock edges that
+sample stream words 128 to 1,477, counting the first word of the stream as
+word 0. Each of its bounds lies after a rising edge and before the next
+falling edge, at which the testbench drives the inputs, so a window ending
+anywhere in that gap counts the same 1,350 cycles. The clock edges were read
+from the workload run of the locked testbench on the RTL at each period,
+with the vectors of that period. They are given in the table below.
+
+============================ ==================== ====================
+Item                         740.7 ps             666.6 ps
+============================ ==================== ====================
+Stream of 1,500 words (ns)   2,155.4 to 3,266.5   2,133.8 to 3,133.7
+Edge of word 0 (ns)          2,155.807            2,134.120
+Edges of words 127, 128 (ns) 2,249.876, 2,250.617 2,218.778, 2,219.445
+Edges of words 1,477, 1,478  3,249.821, 3,250.562 3,118.688, 3,119.355
+(ns)
+Window (ns)                  2,250 to 3,250       2,219 to 3,119
+Cycles in the window         1,350                1,350
+============================ ==================== ====================
+
+At 666.6 ps the window starts 0.222 ns after the edge of word 127 and
+before the falling edge at 2,219.111 ns, and ends 0.312 ns after the edge of
+word 1,477 and before the falling edge at 3,119.021 ns. It lasts 900 ns
+and starts 85.2 ns into the stream, where release 3.0's started 94.6 ns in.
+Sign-off's window of both levels is set to 2,219 to 3,119 ns with the clock.
+The workload run ends at 3,372 ns at 666.6 ps (run 24).
