@@ -1270,3 +1270,62 @@ word 1,477 and before the falling edge at 3,119.021 ns. It lasts 900 ns
 and starts 85.2 ns into the stream, where release 3.0's started 94.6 ns in.
 Sign-off's window of both levels is set to 2,219 to 3,119 ns with the clock.
 The workload run ends at 3,372 ns at 666.6 ps (run 24).
+
+14.6 Synchronizers
+------------------
+
+Seven two-flip-flop synchronizers (``txs_sync``) of the top are clocked by
+``clk``. They take the reset pin ``rst_n``, the five levels of the power
+sequencer (release, active, clock enable, unreset and reload request) and
+the status acknowledge, and their clock becomes 666.6 ps. The six on
+``mgmt_clk`` keep 6.4 ns. Both stages of the acknowledge and of four of the
+levels are RVT DFFHQNx1, and the figures below are those of that cell.
+
+The time left for a metastable first stage to resolve is the period less
+the first stage's clock to output and the second stage's setup. For
+``DFFHQNx1_ASAP7_75t_R`` of asap7sc7p5t_SEQ_RVT_SS_nldm_220123, at a clock
+slew of 40 ps and 0.72 fF on QN (one D pin and a short wire), the clock to
+output is 81.2 ps, and the setup at a data slew of 40 ps is 17.1 ps. The
+resolution time is therefore 642.4 ps at 740.7 ps and 568.3 ps at 666.6 ps.
+
+The MTBF of one synchronizer is estimated as
+
+    MTBF = exp(t_r / tau) / (T0 x f_clk x f_data)
+
+with the resolution time t_r, the clock rate f_clk and the rate f_data at
+which its input changes. The kit's Liberty gives no metastability figures,
+so tau and T0 were estimated by a transient simulation of the kit's
+extracted netlist of the cell with its SS transistor models, at 0.63 V and
+100 C, with a clock ramp of 50 ps and 0.72 fF on QN. The data edge was moved
+toward the point where the cell no longer captures it. From 100 fs down to
+0.1 fs before that point, the clock to output grew by 20.9 ps for each
+factor of e (seven points, all within 0.9 ps of the line), which is tau.
+The same line gives T0 = 4.6 ps for a window on both sides of the point.
+These figures come from one cell, one corner and rising data, so the MTBF is
+an estimate.
+
+The status acknowledge changes about 52 million times a second, because the
+status handshake runs without pause (2,504 changes in the 48.1 us of the
+``packets`` run at 666.6 ps). The sequencer's levels and the reset change a
+few times in a power cycle, and their rate is taken as at most 1 kHz. The
+estimates at SS are given in the table below.
+
+========================================= ============= =============
+Item                                      740.7 ps      666.6 ps
+========================================= ============= =============
+Resolution time t_r                       642.4 ps      568.3 ps
+t_r / tau                                 30.7          27.2
+MTBF, status acknowledge (52 MHz)         2.1 years     20 days
+MTBF, one sequencer level (1 kHz)         110,000 years 2,900 years
+MTBF, status acknowledge with 3 stages    1e14 years    8e10 years
+========================================= ============= =============
+
+Two stages still suffice for the reset and the sequencer's levels. They do
+not suffice for the status acknowledge at SS, whose estimate falls from 2.1
+years to 20 days, because 74 ps less resolution time divides the MTBF by
+e^3.5 and the faster clock by 1.11 more. The acknowledge is therefore
+synchronized in three stages in release 4.0. The handshake then takes one
+more ``clk`` cycle in each direction, 1.3 ns a round against the copy age of
+16 ``mgmt_clk`` cycles that the interface allows (interface section 7), and
+the benches' status reads must still pass against the model. No datapath
+register is added.
