@@ -111,10 +111,12 @@ plusargs = ["+test=tile_taps"]
 # Power
 # ============================================================================
 
-# Activity is counted over 1,000 ns inside the stream of 1,500 symbol words
-# at full rate, which the workload run measures from 2,155.4 to 3,266.5 ns.
-# The window is the same at both levels and stays where it was set.
+# Activity is counted over the stream words 128 to 1,477 of the workload run
+# at full rate, the words of release 3.0's window (2,250 to 3,250 ns at
+# 740.7 ps). At 666.6 ps the stream runs from 2,133.8 to 3,133.7 ns and those
+# words fill 2,219 to 3,119 ns (design specification, section 14.5). The
+# window is the same at both levels.
 [power]
 workload = "test=workload"
-from_ns  = 2250
-to_ns    = 3250
+from_ns  = 2219
+to_ns    = 3119

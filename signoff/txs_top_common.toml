@@ -147,8 +147,8 @@ reason = "the gap follows a reload of the active set. A SWAP sets the active rec
 # The window of the tile's configuration, inside the stream of the workload
 [power]
 workload = "test=workload"
-from_ns  = 2250
-to_ns    = 3250
+from_ns  = 2219
+to_ns    = 3119
 
 # Feed points of each rail on its M9 straps under the 16 um bumps, every
 # 4 um along each strap under a pad, as the power grid stage writes them to
