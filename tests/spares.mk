@@ -42,6 +42,22 @@ SPARE_LABEL_reader             := revision tie moved from its reader
 SPARE_LABEL_gated              := gated spare clock
 SPARE_LABEL_slvt               := spare swapped to SLVT
 
+# The place stage of each level stops on the reach table of its own report.
+# The reader must fail on a copy of that report with the farthest register
+# moved 0.01 um past the reach.
+# $(1) level folder, $(2) reach
+spare_reach                     = skip=; \
+                                  tclsh scripts/spare_reach.tcl $(1)/reports/spares.txt $(2) || failed=1; \
+                                  awk -v limit=$(2) '/^any cluster / { sub(/[0-9]+\.[0-9]+/, sprintf("%.2f", limit + 0.01)) } 1' \
+                                    $(1)/reports/spares.txt > $(1)/check/spares_reach.txt; \
+                                  ! tclsh scripts/spare_reach.tcl $(1)/check/spares_reach.txt $(2) > $(1)/check/spares_reach.log 2>&1 \
+                                  || { echo "FAIL the spare reach reader passed a register beyond $(2) um"; skip=1; }; \
+                                  [ -n "$$skip" ] \
+                                  || grep -m 1 "^FAIL registers beyond the spare reach" $(1)/check/spares_reach.log \
+                                       | sed 's/^FAIL /register moved past the reach, as it must: /' | grep . \
+                                  || { echo "FAIL no reach failure in $(1)/check/spares_reach.log"; skip=1; }; \
+                                  [ -z "$$skip" ] || failed=1;
+
 # $(1) level folder, $(2) level, $(3) reach, $(4) clock ports, $(5) RTL of the revision code
 spare_env                       = SPARE_LEVEL=$(2) SPARE_REACH=$(3) SPARE_CLOCKS='$(4)' SPARE_USED=$(SPARE_USED) \
                                   REVISION_RTL=$(5)
@@ -63,6 +79,7 @@ spare_fault                     = skip=; SPARE_DATABASE=$(1)/final.odb SPARE_FAU
                                   [ -z "$$skip" ] || failed=1;
 
 spare_check                     = mkdir -p $(1)/check; failed=; \
+                                  $(call spare_reach,$(1),$(3)) \
                                   $(foreach fault,$(6),$(call spare_fault,$(1),$(2),$(3),$(4),$(5),$(fault))) \
                                   SPARE_DATABASE=$(1)/final.odb SPARE_REPORT=$(1)/reports/spares_check.txt \
                                     $(spare_env) $(PNR) scripts/check_spares.tcl > $(1)/check/spares_final.log 2>&1; \
@@ -158,6 +175,8 @@ spare_slack                     = mkdir -p $(1)/check; failed=; \
 # its level, as the tile- and top- targets do one.
 ifeq ($(TOP_LEVEL),1)
 
+export SPARE_REACH_LIMIT        := $(SPARE_REACH_TOP)
+
 top-spare-check:
 	@$(call spare_check,$(TOP_DIR),txs_top,$(SPARE_REACH_TOP),$(SPARE_CLOCKS_TOP),$(REVISION_RTL),$(SPARE_FAULTS_TOP))
 
@@ -168,6 +187,8 @@ top-spare-slack:
 	@$(call spare_slack,$(TOP_DIR),TOP)
 
 else ifdef DESIGN
+
+export SPARE_REACH_LIMIT        := $(SPARE_REACH_TILE)
 
 spare-check:
 	@$(call spare_check,$(RESULTS_DIR),$(DESIGN_NAME),$(SPARE_REACH_TILE),$(SPARE_CLOCKS_TILE),,$(SPARE_FAULTS_TILE))
