@@ -175,12 +175,13 @@ export SYMBOL_HOLD_MARGIN      := 15
 # ============================================================================
 # Routing and fill
 # ============================================================================
-# The global route keeps 10% of each layer back, where the platform keeps
+# The global route keeps 8% of each layer back, where the platform keeps
 # 25%, because at 25% the south-east corner, where the samples of tiles 0
-# to 3 turn to their pins, overflowed by 5 tracks. Fillers and decaps are
+# to 3 turn to their pins, overflowed by 5 tracks, and at 10% the repair of
+# 666.6 ps left one M4 edge there one track over. Fillers and decaps are
 # placed before detailed routing, in each threshold voltage, since a gap
 # takes the implant of its neighbours.
-export ROUTE_ADJUSTMENT        := 0.10
+export ROUTE_ADJUSTMENT        := 0.08
 export RCX_RULES               := $(PLATFORM_DIR)/rcx_patterns.rules
 export FILL_CELLS              := $(foreach vt,$(LAYOUT_VT),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 \
                                     DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
