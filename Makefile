@@ -123,8 +123,8 @@ $(RESULTS_DIR)/place.odb: $(STAMP_DIR)/place.sha
 
 $(STAMP_DIR)/place.sha: $(RESULTS_DIR)/scan.odb FORCE
 	@$(call stamp,$< $(READ_INPUTS) flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/vt_repair.tcl \
-	  $(SLVT_REPAIR_TCL),$(READ_SETTINGS) PLACE_DENSITY SCAN_COLUMN_WIDTH PORT_BUFFER_CELL SPARE_REACH SPARE_SEEDS \
-	  VT_MARGIN_PLACE VT_SLVT_SHARE)
+	  scripts/spare_reach.tcl $(SLVT_REPAIR_TCL),$(READ_SETTINGS) PLACE_DENSITY SCAN_COLUMN_WIDTH PORT_BUFFER_CELL \
+	  SPARE_REACH SPARE_SEEDS SPARE_REACH_LIMIT VT_MARGIN_PLACE VT_SLVT_SHARE)
 
 # ----------------------------------------------------------------------------
 # Timing at the slow corner

@@ -60,6 +60,8 @@ detailed_placement
 improve_placement
 check_placement -verbose
 write_spare_report $::env(REPORTS_DIR)/spares.txt
+source scripts/spare_reach.tcl
+check_spare_reach $::env(REPORTS_DIR)/spares.txt $::env(SPARE_REACH_LIMIT)
 
 write_db  $::env(RESULTS_DIR)/place.odb
 write_def $::env(RESULTS_DIR)/place.def

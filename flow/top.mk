@@ -290,8 +290,8 @@ $(TOP_DIR)/place.odb: $(TOP_STAMP_DIR)/place.sha
 
 $(TOP_STAMP_DIR)/place.sha: $(TOP_DIR)/scan.odb FORCE
 	@$(call top_stamp,$< $(TOP_READ_INPUTS) flow/top_place.tcl flow/top_scan_stitch.tcl flow/spares.tcl flow/spares_reach.tcl \
-	  flow/top_revision_ties.tcl flow/vt_repair.tcl,$(TOP_READ_SETTINGS) PLACE_DENSITY SCAN_CHAINS SCAN_END_FLOPS \
-	  PORT_BUFFER_CELL SPARE_REACH SPARE_SEEDS VT_MARGIN_PLACE VT_SLVT_SHARE)
+	  flow/top_revision_ties.tcl flow/vt_repair.tcl scripts/spare_reach.tcl,$(TOP_READ_SETTINGS) PLACE_DENSITY \
+	  SCAN_CHAINS SCAN_END_FLOPS PORT_BUFFER_CELL SPARE_REACH SPARE_SEEDS SPARE_REACH_LIMIT VT_MARGIN_PLACE VT_SLVT_SHARE)
 
 # ----------------------------------------------------------------------------
 # Timing at the slow corner, and picture
