@@ -158,6 +158,12 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48  -pitch 5.4  -offs
 # one before it ends, and the north row's band covers the tiles to their
 # north edge. Bounds are in um from the core origin.
 #
+# The tile columns' band ends with the group that covers the east edge of
+# the last column, and not at its halo. One group fewer there leaves the
+# east margin room for two VDD and VSS groups of its own, where P2's
+# registers draw. Ending at the halo gave that margin only the tile band's
+# last group, and its north end dropped the most of any VSS node.
+#
 # A band starts one strap pitch after the one before it ends. The grid
 # generator dropped the first strap of a band that started less than that
 # beyond the last one (at 0, 0.08 and 1.0 um), which took the middle
@@ -194,7 +200,7 @@ set next [strap_band M8 {VDD VSS} $next [core_microns [$north_box yMin] y] 0]
 set next [strap_band M8 {VDD_SW VSS VDD_SW VSS VDD} $next [core_microns [$north_box yMax] y] 1]
 strap_band M8 {VDD VSS} $next [expr {$core_top - 1.0}] 0
 set west [expr {[core_microns [$south_box xMin] x] - $::env(MACRO_HALO_X)}]
-set east [expr {[core_microns [[[lindex $tiles 3] getBBox] xMax] x] + $::env(MACRO_HALO_X)}]
+set east [core_microns [[[lindex $tiles 3] getBBox] xMax] x]
 set next [strap_band M9 {VDD VSS} 2.0 $west 0]
 set next [strap_band M9 {VDD VSS VDD_SW} $next $east 1]
 strap_band M9 {VDD VSS} $next [expr {double([$core dx]) / $dbu - 1.0}] 0
@@ -243,14 +249,15 @@ foreach net {VDD VDD_SW VSS} {
 }
 
 # ----------------------------------------------------------------------------
-# M8 straps by region
+# M8 and M9 straps by region
 # ----------------------------------------------------------------------------
-# M8 straps whose whole width lies in each region between the tile rows
-proc region_straps {straps y0 y1} {
+# Straps whose whole width lies in each region: M8 between the tile rows,
+# M9 in the margins beside the tile columns
+proc region_straps {straps low high} {
   set counts {VDD 0 VDD_SW 0 VSS 0}
   foreach strap $straps {
-    lassign $strap net bottom top
-    if {$bottom >= $y0 && $top <= $y1} {
+    lassign $strap net first last
+    if {$first >= $low && $last <= $high} {
       dict incr counts $net
     }
   }
@@ -261,28 +268,37 @@ proc missing_rails {counts} {
   lmap net {VDD VSS} { if {[dict get $counts $net]} continue; set net }
 }
 
-set m8_straps {}
-foreach net {VDD VDD_SW VSS} {
-  foreach swire [[$block findNet $net] getSWires] {
-    foreach wire [$swire getWires] {
-      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M8"} {
-        lappend m8_straps [list $net [$wire yMin] [$wire yMax]]
+# Bounds of each strap across its run, in y for horizontal layers
+proc layer_straps {layer_name axis} {
+  set straps {}
+  foreach net {VDD VDD_SW VSS} {
+    foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ne $layer_name} continue
+        lappend straps [list $net [$wire ${axis}Min] [$wire ${axis}Max]]
       }
     }
   }
+  return $straps
 }
+
+set straps_by_layer [dict create M8 [layer_straps M8 y] M9 [layer_straps M9 x]]
+set m8_straps [dict get $straps_by_layer M8]
+set east_box [[lindex $tiles 3] getBBox]
 set regions [list \
-  "south strip"    [$core yMin]     [$south_box yMin] \
-  "middle channel" [$south_box yMax] [$north_box yMin] \
-  "north strip"    [$north_box yMax] [$core yMax]]
+  M8 "south strip"    [$core yMin]      [$south_box yMin] \
+  M8 "middle channel" [$south_box yMax] [$north_box yMin] \
+  M8 "north strip"    [$north_box yMax] [$core yMax] \
+  M9 "west margin"    [$core xMin]      [$south_box xMin] \
+  M9 "east margin"    [$east_box xMax]  [$core xMax]]
 set region_lines {}
 set short_regions {}
-foreach {name y0 y1} $regions {
-  set counts [region_straps $m8_straps $y0 $y1]
-  lappend region_lines [format "M8 over the %-15s %7s to %7s um: VDD %d, VSS %d, VDD_SW %d" $name \
-    [microns $y0] [microns $y1] [dict get $counts VDD] [dict get $counts VSS] [dict get $counts VDD_SW]]
+foreach {layer name low high} $regions {
+  set counts [region_straps [dict get $straps_by_layer $layer] $low $high]
+  lappend region_lines [format "%s over the %-15s %7s to %7s um: VDD %d, VSS %d, VDD_SW %d" $layer $name \
+    [microns $low] [microns $high] [dict get $counts VDD] [dict get $counts VSS] [dict get $counts VDD_SW]]
   if {[llength [missing_rails $counts]]} {
-    lappend short_regions "$name lacks [join [missing_rails $counts] { and }]"
+    lappend short_regions "$layer over the $name lacks [join [missing_rails $counts] { and }]"
   }
 }
 
@@ -297,7 +313,7 @@ foreach line $region_lines {
   puts $line
 }
 if {[llength $short_regions]} {
-  error "M8 straps missing: [join $short_regions {; }]"
+  error "straps missing: [join $short_regions {; }]"
 }
 
 # ----------------------------------------------------------------------------
