@@ -172,12 +172,6 @@ sources.VDD = [
   ["M9", 21.080, 14.080],
   ["M9", 21.080, 17.280],
   ["M9", 21.080, 20.480],
-  ["M9", 332.520, 4.480],
-  ["M9", 332.520, 7.680],
-  ["M9", 332.520, 10.880],
-  ["M9", 332.520, 14.080],
-  ["M9", 332.520, 17.280],
-  ["M9", 332.520, 20.480],
   ["M9", 324.080, 4.480],
   ["M9", 324.080, 7.680],
   ["M9", 324.080, 10.880],
@@ -250,10 +244,14 @@ sources.VDD = [
   ["M9", 21.080, 114.080],
   ["M9", 21.080, 117.280],
   ["M9", 21.080, 120.480],
-  ["M9", 333.410, 154.480],
-  ["M9", 333.410, 157.346],
-  ["M9", 333.410, 160.213],
-  ["M9", 333.410, 163.080],
+  ["M9", 342.080, 154.480],
+  ["M9", 342.080, 157.346],
+  ["M9", 342.080, 160.213],
+  ["M9", 342.080, 163.080],
+  ["M9", 336.080, 154.480],
+  ["M9", 336.080, 157.346],
+  ["M9", 336.080, 160.213],
+  ["M9", 336.080, 163.080],
 ]
 sources.VDD_SW = [
   ["M9", 78.080, 104.480],
@@ -386,12 +384,18 @@ sources.VSS = [
   ["M9", 183.410, 64.080],
   ["M9", 183.410, 67.280],
   ["M9", 183.410, 70.480],
-  ["M9", 336.080, 54.480],
-  ["M9", 336.080, 57.680],
-  ["M9", 336.080, 60.880],
-  ["M9", 336.080, 64.080],
-  ["M9", 336.080, 67.280],
-  ["M9", 336.080, 70.480],
+  ["M9", 345.080, 54.480],
+  ["M9", 345.080, 57.680],
+  ["M9", 345.080, 60.880],
+  ["M9", 345.080, 64.080],
+  ["M9", 345.080, 67.280],
+  ["M9", 345.080, 70.480],
+  ["M9", 339.080, 54.480],
+  ["M9", 339.080, 57.680],
+  ["M9", 339.080, 60.880],
+  ["M9", 339.080, 64.080],
+  ["M9", 339.080, 67.280],
+  ["M9", 339.080, 70.480],
   ["M9", 129.080, 104.480],
   ["M9", 129.080, 107.680],
   ["M9", 129.080, 110.880],
