@@ -415,23 +415,33 @@ Each band starts one strap pitch (3.0 um) after the last strap of the band
 before it, on M8 and on M9, because the grid generator drops the first
 strap of a band that starts closer than that. The middle channel has an M8
 band of its own that ends at the north row, so that the repeaters in the
-channel reach VDD on M8 and not through M6 from the margins. The power-grid
-stage lists the M8 straps that lie wholly in the south strip, the middle
-channel and the north strip, and fails where one of them lacks a VDD or a
-VSS strap. In the development build of release 3.0 (run 22) M8 holds 20
-VDD, 24 VSS and 8 VDD_SW straps and M9 holds 40, 40 and 32. The east
-margin's own M9 band fits no group there, so the margin's M9 straps are the
-last group of the tile columns' band (VDD, VSS and VDD_SW) in its west
-8.5 um. The straps of each region in that run are given below, with the
-region's span measured from the die's south edge.
+channel reach VDD on M8 and not through M6 from the margins.
 
-================ =================== ===== ===== ======
-Region           Span (um)           VDD   VSS   VDD_SW
-================ =================== ===== ===== ======
-South strip      1.080 to 23.760     4     3     0
-Middle channel   84.240 to 96.120    1     2     0
-North strip      156.600 to 173.880  1     1     0
-================ =================== ===== ===== ======
+On M9 the tile columns' band ends with the group that covers the east edge
+of the last column, which takes 31 groups. The east margin then holds a band
+of its own, two groups of VDD and VSS, as the west margin does, for the P2
+registers there. In release 3.0 the tile columns' band ran on to the tiles'
+halo in 32 groups, and the margin kept only that band's last group (VDD, VSS
+and VDD_SW) in its west 8.5 um. The top's worst VSS drop lay at the
+margin's north end (run 23).
+
+The power-grid stage lists the M8 straps that lie wholly in the south
+strip, the middle channel and the north strip, and the M9 straps that lie
+wholly in the west and east margins. It fails where one of these regions
+lacks a VDD or a VSS strap. M8 holds 20 VDD, 24 VSS and 8 VDD_SW straps,
+and M9 holds 41, 41 and 31. The straps of each region are given below, with
+the span measured from the die's south edge on M8 and from its west edge on
+M9.
+
+====== ================ =================== ===== ===== ======
+Layer  Region           Span (um)           VDD   VSS   VDD_SW
+====== ================ =================== ===== ===== ======
+M8     South strip      1.080 to 23.760     4     3     0
+M8     Middle channel   84.240 to 96.120    1     2     0
+M8     North strip      156.600 to 173.880  1     1     0
+M9     West margin      1.080 to 59.616     9     9     0
+M9     East margin      331.560 to 348.840  2     2     0
+====== ================ =================== ===== ===== ======
 
 Wherever a row ends at a core edge or a macro halo and the 5.4 um pitch
 leaves the nearest pair more than 1.5 um away, one more M5 or M6 pair stands
@@ -448,14 +458,14 @@ centre (VDD_SW for tiles 4 to 7), the other bumps over the tiles are VSS,
 the east band takes VDD and VSS in turn, and the west margin alternates VDD
 and VSS. Sign-off feeds each rail at the M9 straps under its pads, and the
 power-grid stage fails on a bump with no strap of its rail under the pad.
-The bumps and feed points of run 22 are given below.
+The bumps and their feed points are given below.
 
 ======== ===== ===========
 Rail     Bumps Feed points
 ======== ===== ===========
-VDD      8     100
+VDD      8     98
 VDD_SW   4     48
-VSS      16    162
+VSS      16    168
 ======== ===== ===========
 
 10 Test
