@@ -544,9 +544,11 @@ Open, or with little margin:
   passing draw are listed in run 23. ASAP7 has no LVS deck (metal and vias
   are traced to the cells' pins), and the top traces the tiles to their
   pins only.
-- The place stage's spare report showed a register beyond the reach before
-  the first release run failed on it; the flow now adds clusters for such
-  registers (run 22), but no check stops the place stage on that report.
+- The place stage of each level stops when its own spare report puts a
+  register beyond the reach, and `make spare-check` sees the report's reader
+  fail on a copy with one register moved past it. The flow still adds a
+  cluster for each register that placement repair moves beyond the siting
+  reach (run 22).
 - Mutant survivors keep their earlier answers (proofs in `make proofs`,
   not in CI, or the reasons in doc/test_plan.rst section 5).
 - A fix through a spare at the reach would have to be timed on the layout:
