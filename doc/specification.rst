@@ -1187,8 +1187,35 @@ ps in flat timing at 740.7 ps, which is +31.3 ps at 666.6 ps, and a tree
 that clocked P2 84 ps after the tiles' registers failed flat timing on
 ``smp_data[168]`` at -31.6 ps (run 20, section 20.3).
 
-**Split at 666.6 ps.** The split of each crossing at 666.6 ps follows in the
-tile's functional constraints.
+The split at 666.6 ps was taken from the first 4.0 layouts (run 25), once
+the Vt repair of section 14.0 had sped both sides, with 3.0's split still in
+the tile's constraints. The tile's side of each crossing is its budget less
+its worst slack there in the routed tile. The top's side is the latest
+arrival at the tiles' pins at SS less the top's mean clock arrival (452.0
+ps), from the routed top timed through those tiles' views. The top's side
+of the tap bus fell from 428.5 to 334.5 ps, so the tap crossing, short by
+41.2 ps at 3.0's figures, now closes with the tile's side as it was. The
+top's share of each crossing is set a few ps above what the top used, and
+the tile keeps the rest, as the table below gives in ps.
+
+=================== ========= ========= ========= ========= =============
+Crossing            Top used  Tile used Top share Tile      Through the
+                                        (was)     keeps     top's views
+=================== ========= ========= ========= ========= =============
+``sym_*``           442.2     150.9     460 (500) 184.6     +35.7
+``tap_*``           334.5     271.2     370 (450) 274.6     +21.6
+``rst_n``           303.5     262.8     370 (450) 274.6     +46.8
+``scan_in``         411.4     159.4     480 (500) 164.6     +37.7
+``smp_*`` to P2     --        139.2     500 (500) 144.6     +10.5
+=================== ========= ========= ========= ========= =============
+
+The tile's side of the tap bus and the reset is that of clock gates whose
+enables come from the pins. The tree clocks such a gate about 130 ps before
+the registers behind it, and the gate's setup at SS is about 64 ps in RVT,
+so the tile keeps the most of the cycle there. Those gates are then taken
+to SLVT before the tree is built (setup about 20 ps less). The samples keep
+the tile's 144.6 ps and P2's 500 ps, one budget with P2 at the mean arrival
+(DR-59). The hold budgets stay at 0 ps on both sides.
 
 14.3 Power budget
 -----------------
