@@ -65,11 +65,11 @@ signoff: signoff-build
 # ============================================================================
 # A record holds sha256sum's lines for the synthesized netlists, final DEFs,
 # databases and GDS of both levels, with paths in the build folder. The
-# records of releases 1.2 and 1.3 stay in runs/ as they were written; those
+# records of earlier releases stay in runs/ as they were written; those
 # releases are rebuilt from their own commits.
-RELEASE_SUMS           := runs/release_3_0.sha256
+RELEASE_SUMS           := runs/release_4_0.sha256
 RELEASE_FILES          := $(foreach level,txs_tile txs_top,$(addprefix $(level)/,synth.v final.def final.odb final.gds))
-RELEASE_CHECK_DIR      := $(SIGNOFF_OUT)/release_3_0
+RELEASE_CHECK_DIR      := $(SIGNOFF_OUT)/release_4_0
 
 # The check is first seen to fail on a copy of its record with one hash
 # changed, and fails where there is no record.
