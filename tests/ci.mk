@@ -12,15 +12,15 @@ SIGNOFF          := signoff
 ci: ci-model ci-function ci-flow ci-slack ci-early ci-equiv ci-spares
 	@echo "ci: every check passed"
 
-# Reference model, the committed vectors at both periods and the probe's
-# analysis
+# Reference model, the committed vectors, the generator's refusals and the
+# vectors of release 3.0's grade, and the probe's analysis
 ci-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_sweep_probe.py
 	$(PYTHON) tests/gen_vectors.py --check
 	$(MAKE) vectors-grade
 
 # Sources, bench, coverage and mutants of each level, and the benches and
-# the sweep probe at the 1.5 GHz grade's period. The runs need no layout and
+# the sweep probe at release 3.0's grade of 740.7 ps. The runs need no layout and
 # go side by side, so that CI stays near half an hour. CI_FUNCTION_JOBS=1
 # runs them one after another on a machine with too few cores for all.
 CI_FUNCTION_RUNS := txs_tile txs_top
