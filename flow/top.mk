@@ -146,6 +146,7 @@ export SPARE_SEEDS             := u_decoder u_status u_tap_engine u_power_seq
 # placement and after the tree, and the share of the cells that SLVT stops at
 export VT_MARGIN_PLACE         := 15
 export VT_MARGIN_CTS           := 5
+export VT_MARGIN_OUTPUTS       := 50
 export VT_SLVT_SHARE           := 0.20
 
 # ============================================================================
@@ -335,8 +336,9 @@ $(TOP_DIR)/global_route.odb: $(TOP_STAMP_DIR)/global_route.sha
 
 $(TOP_STAMP_DIR)/global_route.sha: $(TOP_DIR)/cts.odb FORCE
 	@$(call top_stamp,$< $(TOP_CORNER_INPUTS) flow/top_global_route.tcl flow/symbol_hold.tcl \
-	  flow/power_recovery.tcl $(SLVT_REPAIR_TCL), \
-	  $(TOP_CORNER_SETTINGS) ROUTE_ADJUSTMENT HOLD_MARGIN POWER_RECOVERY_MARGIN SCAN_ENABLE_SLEW FILL_CELLS)
+	  flow/power_recovery.tcl flow/vt_repair.tcl $(SLVT_REPAIR_TCL), \
+	  $(TOP_CORNER_SETTINGS) ROUTE_ADJUSTMENT HOLD_MARGIN POWER_RECOVERY_MARGIN SCAN_ENABLE_SLEW FILL_CELLS \
+	  VT_MARGIN_OUTPUTS VT_SLVT_SHARE)
 
 $(TOP_DIR)/route.odb: $(TOP_STAMP_DIR)/route.sha
 	@$(call top_run,$(PNR) flow/top_detail_route.tcl,detail_route)

@@ -91,6 +91,22 @@ estimate_parasitics -global_routing
 step "Power recovered"
 
 # ----------------------------------------------------------------------------
+# Sample outputs
+# ----------------------------------------------------------------------------
+# Their budget counts from the mean arrival of the whole module, which the
+# tiles' registers set in flat timing, about 45 ps before the top's own
+# registers, where the top's constraints count from (run 26). P2 has no skew
+# to give, so its output paths take a faster Vt up to that margin.
+source flow/vt_repair.tcl
+global_route -start_incremental
+repair_by_vt $::env(VT_MARGIN_OUTPUTS) 1 6 -to [get_ports smp_*]
+repair_hold
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+step "Sample outputs in faster Vt"
+
+# ----------------------------------------------------------------------------
 # Scan enable
 # ----------------------------------------------------------------------------
 # The functional constraints hold scan_en at 0, so no repair after placement

@@ -75,14 +75,15 @@ proc swap_master {cell name} {
 # Every swap made, as instance name and former cell
 set ::vt_swaps {}
 
-proc repair_by_vt {margin allow_slvt {rounds 6}} {
+# Further arguments narrow the paths, as find_timing_paths takes them.
+proc repair_by_vt {margin allow_slvt {rounds 6} args} {
   set share_limit $::env(VT_SLVT_SHARE)
   set swapped 0
   for {set round 1} {$round <= $rounds} {incr round} {
     set slvt [expr {$allow_slvt && [slvt_share] < $share_limit}]
     set cells {}
     foreach path_end [find_timing_paths -path_delay max -slack_max $margin \
-                        -group_path_count 100000 -endpoint_path_count 1] {
+                        -group_path_count 100000 -endpoint_path_count 1 {*}$args] {
       foreach pin [[$path_end path] pins] {
         set name [get_full_name $pin]
         if {[regsub {/[^/]*$} $name {} instance]} {
