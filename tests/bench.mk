@@ -110,6 +110,7 @@ grade-cases: $(GRADE_PLACEMENTS)
 
 $(GRADE_PLACEMENTS): tests/gen_vectors.py model/txs_model.py $(BENCH_DESIGN) $(wildcard tests/cases/tile_*.hex)
 	@rm -rf $(GRADE_CASES)
+	@mkdir -p $(GRADE_DIR)
 	$(PYTHON) tests/gen_vectors.py --period-ns $(GRADE_PERIOD) --folder $(GRADE_CASES) \
 	  --placements $(GRADE_PLACEMENTS).part > $(GRADE_DIR)/cases.log 2>&1 || { tail -n 20 $(GRADE_DIR)/cases.log; exit 1; }
 	@mv $(GRADE_PLACEMENTS).part $(GRADE_PLACEMENTS)
