@@ -1010,3 +1010,29 @@ Target             Runs
 ``tests/derive_sweeps.py --period-ns 0.6666 --check`` runs the derivation
 again and fails unless the generator's offsets of 666.6 ps are the ones it
 derives. It takes about eight minutes and is run by hand, not in CI.
+
+8.5 After the clock change of release 4.0
+-----------------------------------------
+
+With release 4.0 the clock list of both levels names 666.6 ps, so the
+generator writes the vectors of 666.6 ps into ``tests/cases`` (the folder of
+run 24, now with ID 0x40), and ``tests/cases_666p6ps`` is gone. Sign-off's
+bench, coverage, mutants and netlist simulations run at 666.6 ps with those
+vectors. Release 3.0's vectors are those of its commit. The grade targets
+are pointed at the other period, so that no run is made twice.
+
+================== ============================================================
+Target             Runs
+================== ============================================================
+``grade-cases``    the generator at 740.7 ps into the build folder
+                   ``build/bench/grade/cases_740p7ps``, with the reset records
+``vectors-grade``  the four refusals above, at the clock list's period, then
+                   ``grade-cases``. ``ci-model`` checks ``tests/cases``
+``bench-grade``    the locked benches on the current RTL at
+                   ``+period_ns=0.7407`` with the vectors of ``grade-cases``,
+                   then the figures: at least 16.2 GBd, 10 cycles and WAKE of
+                   256 cycles, the check first seen to refuse 16.199 GBd
+``probe-check``    the probe on ``tests/cases`` at 666.6 ps and on the vectors
+                   of ``grade-cases`` at 740.7 ps, failing if any combination
+                   of 666.6 ps is not hit at 740.7 ps
+================== ============================================================

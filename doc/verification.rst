@@ -406,6 +406,13 @@ sign-off's bench               at the clock list's period       not run, since s
                                                                 period from the clock list
 ============================== ================================ ================================
 
+With release 4.0 the clock list names 666.6 ps, so sign-off runs the
+benches, coverage, mutants and netlist simulations at 666.6 ps with
+``tests/cases``, and ``make bench-grade``, ``make probe-check`` and the other
+simulator's grade target run at 740.7 ps on vectors that the generator
+writes into the build (test plan section 8.5). The table above stays as run
+24 made it.
+
 The netlists of release 3.0 are not timed at 666.6 ps, and the simulations
 of sections 1 to 3 have no timing, so they were left to the speed grade
 itself.
