@@ -563,7 +563,7 @@ DR-58 high     Retiming widens a register,        Threshold voltage first, then 
                datapath is narrowest. The tile at fit beside the hold buffers. A tile   top-check, with the
                71.8% has about 43 um2 (119 scan   over 73% is a listed miss of the      flip-flops added by each
                flip-flops) before 73%. One        drop-in outline, and the outline does retimed stage in the run
-               carry-save level moved back into   not grow (design specification        record
+               carry-save level moved back into   not grow (design specification        record, runs 25 and 26
                T4 adds about 135 to 157           section 14).
                flip-flops (73.2 to 73.4% before
                hold buffers), and T4's add split
@@ -571,7 +571,7 @@ DR-58 high     Retiming widens a register,        Threshold voltage first, then 
 DR-59 medium   Flat timing of release 3.0, +13.4  The figure is taken from flat timing. make netlist-timing at
                ps at SS, is -60.7 ps at 666.6 ps. Tile to P2 is one budget with P2 at   666.6 ps on each layout,
                Its worst path lies in the tile's  the mean arrival, recovered on the    and the top's port-budget
-               T3, and of the crossings tile to   tile's output side, the sample wires  slack on smp_*
+               T3, and of the crossings tile to   tile's output side, the sample wires  slack on smp_*, runs 25 and 26
                P2 is short by 11.0 ps on the      and the smp_valid enable tree (design
                samples and 20.7 ps on smp_valid   specification sections 14.1 and
                into P2's enables. P2 has little   14.2).
@@ -585,7 +585,7 @@ DR-60 medium   The 500 and 450 ps of the tile's   Budgets by side, as the constr
                not the tile's, which keeps 218.7  taken from release 3.0's sums across  specification section
                and 268.7 ps at 740.7 ps. Read the each crossing. The tap crossing is    14.2), and setup on the
                other way, the tile absorbs all    recovered first at the word           tap paths at both levels
-               74.1 ps, and its tap and reset     register's clock gate, then with      and in flat timing
+               74.1 ps, and its tap and reset     register's clock gate, then with      and in flat timing, runs 25 and 26
                inputs, which use 254.7 to 259.9   repeaters, before a register on the
                ps, miss by 60 to 65 ps. Handing   bus (design specification section
                time back lands on the top's tap   14.2).
