@@ -1251,7 +1251,8 @@ Top, total                          125.290   138.509
 =================================== ========= =============
 
 Scaled by the clock alone, the tile comes to 13.28 mW, 1.06 mW under its
-budget, and the top to 138.51 mW, 11.84 mW under. The LVT cells, repeaters
+budget, and the top to 138.51 mW, 11.84 mW under. Release 4.0 measured
+13.793 mW for the tile and 142.367 mW for the top (run 26, section 26.4). The LVT cells, repeaters
 and retimed flip-flops of section 14 must fit in that margin. An LVT SDFHx1
 draws about 6.6% more than an RVT one in the window (section 13.3, P2).
 
@@ -1271,6 +1272,10 @@ feeds the margin in release 3.0 (section 9). The tile columns' band takes 31
 groups instead of 32, and the margin's band starts one strap pitch after it
 ends. The bump stage still requires a strap of its rail under each bump
 of the margin. The drop of release 4.0 is given by its release run.
+
+In release 4.0, at 142.367 mW, the top's worst drop is VDD 1.199%, VDD_SW
+1.286% and VSS 1.407%, the last still at the east margin's north end, and
+the tile's 0.503% and 0.492% (run 26, section 26.5).
 
 14.5 Power window
 -----------------

@@ -59,3 +59,12 @@ run,level,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc_count
 23,txs_tile,sign-off,8.8,0.0,9.4,,0,2608.3,17326,release 3.0 run (make signoff --record on a clean clone of 339b7ed; release 4d7b1e1): SIGNOFF PASS; power 11.951 mW; IR VDD 0.336% VSS 0.366%; placed utilization 71.8%
 23,txs_top,sign-off,23.3,0.0,9.5,,0,3028.4,22633,release 3.0 run (make signoff --record on a clean clone of 339b7ed; release 4d7b1e1): SIGNOFF PASS; power 125.290 mW (-9.71% against 1.3; 2.0 target missed); IR VDD 1.159% VDD_SW 1.103% VSS 1.364%; flat setup +13.4 ps SS hold +9.5 ps FF
 24,txs_top,bench,,,,,,,,testbench at 666.6 ps (dcc4065): vectors of tests/cases_666p6ps pass the locked top and tile benches on the 3.0 RTL at 0.6666 ns (18.0018 GBd; 10 cycles; WAKE 256); every sweep combination of 740.7 ps hit at 666.6 ps
+25,txs_tile,final,-51.9,-5531.6,1.7,,0,2672.7,17958,run A: 3.0's flow at 666.6 ps (d617f95); placed 73.0% (floorplan check failed); 438 failing ends; top not built
+25,txs_tile,final,-74.8,-4147.0,4.0,,0,2678.8,18093,run B: Vt repair at placement and after the tree; placed 72.9%; every failing end a tap or reset input
+25,txs_top,detailed route,5.4,0.0,9.0,0,0,3009.1,22921,run B top on run B's tile: tap crossing +21.6 ps through the tile's views
+25,txs_tile,final,-18.4,-509.1,1.9,,0,2672.9,18006,run C: clock gates of the pins in SLVT before the tree
+25,txs_tile,final,6.4,0.0,6.2,,0,2682.1,17850,run D: tile/top split at 666.6 ps; Vt on the global route; eco stage; placed 73.1% (floorplan check failed)
+25,txs_tile,final,7.2,0.0,8.5,1,0,2638.6,17739,run E: synthesis at a derate of 1.05; placed 71.9%
+25,txs_top,detailed route,11.5,0.0,8.1,0,0,2954.3,22430,run E top (global route with 8% held back); built before the east margin's straps
+26,txs_tile,sign-off,7.0,0.0,8.8,,0,2638.6,17739,release 4.0 run (make signoff --record on a clean clone of 4816cb8; release 4f56335): SIGNOFF PASS at 666.6 ps; power 13.793 mW; IR VDD 0.503% VSS 0.492%; placed 71.9%; SLVT 3.48%
+26,txs_top,sign-off,14.4,0.0,8.1,0,0,2925.4,,release 4.0 run (make signoff --record on a clean clone of 4816cb8; release 4f56335): SIGNOFF PASS at 666.6 ps; power 142.367 mW; IR VDD 1.199% VDD_SW 1.286% VSS 1.407%; flat setup +15.9 ps SS hold +3.1 ps FF
