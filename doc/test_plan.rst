@@ -1007,9 +1007,12 @@ Target             Runs
                    at 666.6 ps
 ================== ============================================================
 
-``tests/derive_sweeps.py --period-ns 0.6666 --check`` runs the derivation
-again and fails unless the generator's offsets of 666.6 ps are the ones it
-derives. It takes about eight minutes and is run by hand, not in CI.
+``tests/derive_sweeps.py --period-ns 0.6666 --reference 740.7 --check``
+runs the derivation again and fails unless the generator's offsets of
+666.6 ps are the ones it derives from those of 740.7 ps. Without
+``--reference`` the script takes the clock list's period as the reference,
+which is 666.6 ps from release 4.0 on. It takes about eight minutes and is
+run by hand, not in CI.
 
 8.5 After the clock change of release 4.0
 -----------------------------------------
