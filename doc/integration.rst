@@ -575,6 +575,14 @@ place of every pin must now be equal. The comparison is first seen to fail
 on the cut model and the pin edits of section 17.1, and on the abstract with
 its outline alone cut by 1 um at the east and north edges.
 
+In the release run of 4.0 (run 26) the tile's views compare equal, and the
+top's outline and signal pins are equal, but its supply pins are not. The
+east margin's own M9 straps moved the VDD and VSS shapes under three bumps of
+the east margin (at y 4.5 to 20.5, 54.5 to 70.5 and 154.5 to 163.1 um) to
+other x places, and VSS has one shape more there. The bumps stay where they
+were, so a parent that joins the supply at the bumps is not affected, but a
+parent that reads the abstract's supply pin shapes must take release 4.0's.
+
 Timing of the macro in a chip takes the Liberty of each corner. Timing
 across the hierarchy takes the netlists with the SPEF of each level, as the
 flat timing check of the project does. The SRAMs have a typical model only,
