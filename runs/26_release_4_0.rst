@@ -159,3 +159,38 @@ floorplan check (tile placed at 71.9%, channels 7.992 um, middle 11.880
 um), the feed points, the spare check (tile: 135 spares in 9 clusters,
 reach 13.949 um of 20), the spare slack, the vector checks, the benches of
 740.7 ps and the sweep probe.
+
+26.7 Release checks
+===================
+
+On the release commit 4f56335, in the release run's clone and build:
+
+- ``signoff run --release`` passed for both levels, each with an output
+  folder of its own. The main benches alone caught 29 of 30 and 17 of 20
+  mutants in the tile and 27 and 17 at the top.
+- ``make release-check`` failed first, as it must, on a copy of the record
+  with the hash of ``txs_tile/synth.v`` changed, and then passed 8 of 8. A
+  separate development build, whose top was laid out again after commit
+  6968a1c, equals the record 8 of 8 (``sha256sum -c``).
+- ``tests/derive_sweeps.py --period-ns 0.6666 --reference 740.7 --check``
+  derived the generator's offsets of 666.6 ps again (212 s). A first call
+  without ``--reference`` failed: the script's default reference is the
+  clock list's period, which is now 666.6 ps, and it derived the status
+  sweeps anew from 666.6 ps itself.
+- ``make handoff`` wrote and read back the views of both levels (419 s).
+  ``make handoff-compare`` kept the seeded build of release 3.0, which
+  passed 4d7b1e1's release check (failing first on a changed hash), wrote
+  its views, and compared. The tile passed: outline, pins with their
+  layers, edges and places, and pin order equal, with the Liberty changes
+  listed (338 arcs a corner). The top failed on two items, the shapes of
+  its VDD and VSS pins: on M9 under the east margin's bumps, VDD has two
+  shapes at x 335.1 to 337.1 and 341.1 to 343.1 um (y 154.5 to 163.1 um)
+  where 3.0 had 332.7 to 334.1 um and one at 332.1 to 333.0 um (y 4.5 to
+  20.5 um), and VSS has two at x 338.1 to 340.1 and 344.1 to 346.1 um (y 54.5
+  to 70.5 um) where 3.0 had one at 335.1 to 337.1 um. The east margin's own
+  straps moved them. Every must-fail case of the comparison failed at both
+  levels. The Liberty tables of the top are written on other index points
+  than 3.0's, so the listed arc changes compare tables point by point and
+  are no measure of the timing change.
+- CI (``make ci``) passed with an empty HOME on a clean clone of commit
+  ee60325, whose code is the release's, in 1,501 s.
