@@ -194,3 +194,18 @@ On the release commit 4f56335, in the release run's clone and build:
   are no measure of the timing change.
 - CI (``make ci``) passed with an empty HOME on a clean clone of commit
   ee60325, whose code is the release's, in 1,501 s.
+
+26.8 DRC draws
+==============
+
+Sign-off's drc check runs on a sample of the die's 10 um windows. Beside the
+release run's default draw, ``make drc-draws`` ran seeds 2 to 11 at each
+level on the released layouts, eleven draws a level, and every draw passed.
+The tile's draws covered all 49 of its windows (the default 36, then 10, 2
+and 1 new, and none after seed 4). The top's covered 376 of its 630 windows
+(the default 126, then 57, 44, 29, 24, 10, 19, 23, 18, 14 and 12 new), and
+254 windows were in no draw; they are listed in
+``build/drc_draws/txs_top/coverage.txt`` of the run and were not checked.
+``runs/26_signoff_excerpt.txt`` holds the tallies and the sign-off lines of
+the run. The draws ran side by side with other runs, each top draw taking
+up to 52 minutes.

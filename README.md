@@ -1,24 +1,139 @@
 # ASARUM-TXS
 
 ASARUM-TXS is the faster-than-Nyquist transmit shaper of a 200G coherent DSP,
-in ASAP7 at 1.35 GHz. It takes 12 PAM4 symbols per cycle in each of eight
-real dimensions, precodes them (mod-4 partial response), shapes them with a
-12-tap time-compressed root-raised-cosine FIR and a 3-tap pre-emphasis FIR,
-and delivers one 8-bit sample per symbol: 192 symbol bits in, 768 sample bits
-out, 16.2 GBd a dimension. Eight identical hardened tiles (`txs_tile`) sit in
-a top (`txs_top`) with two 256 x 128 tap SRAMs, memory BIST, in-band
-configuration packets, and a switched supply VDD_SW for tiles 4 to 7 with
-clamps and a rail-off handshake.
+in ASAP7 at 1.5 GHz (release 4.0; release 3.0 is the 1.35 GHz grade). It
+takes 12 PAM4 symbols per cycle in each of eight real dimensions, precodes
+them (mod-4 partial response), shapes them with a 12-tap time-compressed
+root-raised-cosine FIR and a 3-tap pre-emphasis FIR, and delivers one 8-bit
+sample per symbol: 192 symbol bits in, 768 sample bits out, 18.0 GBd a
+dimension. Eight identical hardened tiles (`txs_tile`) sit in a top
+(`txs_top`) with two 256 x 128 tap SRAMs, memory BIST, in-band configuration
+packets, and a switched supply VDD_SW for tiles 4 to 7 with clamps and a
+rail-off handshake.
 
-![Routed top of release 3.0: SRAMs in the west margin, tiles 0 to 3 (south) and 4 to 7 (north, VDD_SW), clamps above the north row, P1 in the west and P2 in the east](doc/images/txs_top_final_3_0.png)
+![Routed top of release 4.0: SRAMs in the west margin, tiles 0 to 3 (south) and 4 to 7 (north, VDD_SW), clamps above the north row, P1 in the west and P2 in the east](doc/images/txs_top_final_4_0.png)
 
-`make top-final-picture` made the picture in the release 3.0 run. The power
+`make top-final-picture` made the picture in the release 4.0 run. The power
 grid is hidden, the signal wires are grey, and the SRAMs, tiles, clamps, P1
 and P2 are coloured as the legend gives. The routed tile is in
-[doc/images/txs_tile_final_3_0.png](doc/images/txs_tile_final_3_0.png)
-(`make tile`), and release 2.0's pictures stay beside them.
+[doc/images/txs_tile_final_4_0.png](doc/images/txs_tile_final_4_0.png)
+(`make tile`), and the pictures of releases 3.0 and 2.0 stay beside them.
 
-## Release 3.0
+## Release 4.0
+
+Release 4.0 is release 3.0 closed at a core clock of 666.6 ps (1.50015 GHz,
+18.002 GBd a dimension), the speed grade of architecture plan section 13
+(design specification section 14, runs 24 to 26). It is a drop-in part: the
+function, interface, latency (10 cycles in every dimension), management and
+shift clocks, modes, port budgets in ns, outlines, pins and pin places are
+release 3.0's, and ID[7:0] reads 0x40. The parent must clock `clk` at
+666.6 ps (integration section 11). What changed against release 3.0:
+
+- The clock list of both levels, the locked limits and the constraints are
+  at 666.6 ps, the period set once in each SDC and the bounds of the
+  asynchronous inputs and of the `clk`/`mgmt_clk` crossings taken from it.
+  `tests/cases` holds the vectors that the locked generator writes at
+  666.6 ps (run 24 made the testbench valid there; design review DR-57).
+- Vt first (`flow/vt_repair.tcl`): the cells of every path below a margin
+  move to LVT and then to SLVT before any sizing, at placement, after the
+  tree and on the global route, with SLVT held under 20% of the cells. The
+  tile's clock gates whose enables come from pins take SLVT before the tree.
+  A new tile stage, `eco`, swaps Vt on the routed layout's failing paths and
+  takes back any swap that costs hold. P2's sample outputs take a faster Vt
+  up to 50 ps of slack, since flat timing counts them from the tiles'
+  earlier mean arrival (run 26).
+- The tile is synthesized at the constraints' derate of 1.05 (1.10 gave
+  73.1% placed utilization) and keeps 20 ps in power recovery.
+- The tile/top split of each crossing was taken again from what each side
+  used (design specification section 14.2, DR-60): the top's share is 460 ps
+  for symbols, 370 ps for the tap bus and reset and 480 ps for scan inputs.
+  No register stage was added and nothing was retimed (DR-58).
+- The top's M9 band over the tile columns takes 31 groups, so that the east
+  margin has VDD and VSS straps of its own, and the global route keeps 8% of
+  each layer back.
+- The power window is 2,219 to 3,119 ns, the stream words of 3.0's window
+  (design specification section 14.5).
+- The place stage of each level stops on its own spare report when a
+  register lies beyond the reach. `make release-2-0` and `make release-3-0`
+  share one unpacking include with release 1.3's target, and
+  `make handoff-compare` holds the views to release 3.0's.
+
+How it is built: `make signoff` builds both levels from RTL, runs the whole
+sign-off of `txs_tile` and `txs_top` and every own check, and
+`make release-check` compares a rebuild with `runs/release_4_0.sha256`.
+A clean clone of commit 4816cb8, with an empty `build/` and an empty HOME,
+ran `make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8 RELEASE_RECORD=1`
+beside other runs: SIGNOFF PASS for `txs_tile` and `txs_top`, and every own
+check passing. Release 4.0 is commit 4f56335, which adds the
+`runs/signoff.csv` and `runs/release_4_0.sha256` that this run wrote (run
+26); the commits after it change documents, records and pictures only.
+On the release commit `signoff run --release` passed for both levels (the
+main benches alone caught 29 and 17 mutants in the tile and 27 and 17 at the
+top), `make release-check` failed first on a changed hash and then passed, and
+a separate development build equals the record 8 of 8.
+`tests/derive_sweeps.py --period-ns 0.6666 --reference 740.7 --check` derived
+the generator's offsets again (212 s; a first call without `--reference`
+took the clock list's 666.6 ps as the reference and failed). `make handoff`
+ran, and `make handoff-compare` passed for the tile and failed for the top on
+the shapes of its VDD and VSS pins under three bumps of the east margin,
+whose new straps moved them (see Closed and open). CI (`make ci`) passed with
+an empty HOME on a clean clone of commit ee60325, whose code is the
+release's, in 25 minutes.
+
+**Release 4.0 is signed off at both levels at 666.6 ps and meets its
+targets but one: the top's VDD and VSS pin shapes under three bumps of the
+east margin differ from release 3.0's, since the margin's new straps moved
+them, so `make handoff-compare` fails for the top while its outline and
+signal pins are equal. The power budget of the grade stands in place of
+release 2.0's power aim.**
+
+The table gives each target against the release 4.0 run (run 26) and the
+release 3.0 run (run 23). The last column names the check.
+
+| Target | Specification | Release 4.0 | Release 3.0 | Check |
+|---|---|---|---|---|
+| Core clock | 666.6 ps (4.0), 740.7 ps (3.0) | 666.6 ps, 18.002 GBd | 740.7 ps, 16.2009 GBd | sign-off `goals` |
+| Tile setup / hold, routed | no negative slack at SS and FF | +7.0 ps at SS / +8.8 ps at FF | +8.8 / +9.4 ps | sign-off |
+| Top setup / hold, routed | no negative slack, every mode | +14.4 ps at SS / +8.1 ps at FF | +23.3 / +9.5 ps | sign-off |
+| Flat timing across the hierarchy | no negative slack | setup +15.9 ps at SS, hold +3.1 ps at FF | +13.4 / +9.5 ps | `make netlist-timing` |
+| Tile minimum period at the top | at most the period | 657.8 ps (8.8 ps inside 666.6) | 734.7 ps | sign-off `slack` (min_period) |
+| Clock-pin slew at TT; port registers from the mean | at most 60 ps; at most 5% of the period (33.3 ps at 4.0) | tile 26.4 ps, top 37.3 ps; tile 27.6 ps, top 14.9 ps | 26.4, 35.8 ps; 7.7, 18.4 ps | sign-off `clocks` |
+| Power at full rate, tile | at most 14.34 mW | 13.793 mW (3.0 scaled by the clock: 13.278) | 11.951 mW | sign-off `power`, window 2,219 to 3,119 ns |
+| Power at full rate, top (estimate) | at most 150.35 mW | 142.367 mW (3.0 scaled: 138.509) | 125.290 mW | sign-off `power` |
+| Static IR drop, tile | at most 0.8% per rail | VDD 0.503%, VSS 0.492% | 0.336%, 0.366% | sign-off `ir` |
+| Static IR drop, top (estimate) | at most 1.6% per rail | VDD 1.199%, VDD_SW 1.286%, VSS 1.407% | 1.159%, 1.103%, 1.364% | sign-off `ir` |
+| Tile utilization, placed | 72% within a point | 71.9% | 71.8% | `make top-check` |
+| Die area | tile at most 3,800 um2, top at most 62,800 um2 | 3,749.3 and 61,222.0 um2 (3.0's outlines) | the same | sign-off `goals` |
+| Outline and pins | 3.0's | tile equal; top's outline and signal pins equal, **its VDD and VSS pin shapes under three east-margin bumps differ** | | `make handoff-compare` |
+| SLVT share | at most 25% | tile 3.48%, top 1.64%, module 3.24% | tile 0.40%, top 0.00%, module 0.34% | `make netlist-slvt` |
+| Bench runs on RTL and netlists | all pass | 12 of 12 on RTL and both netlists | the same | sign-off `bench`, `gatesim` |
+| Latency, WAKE | at most 12 cycles, 256 cycles | 10 cycles in every dimension, 256 | the same | bench, goals |
+| Coverage | at least 90% | tile 100 / 100%, top 100 / 100% | the same | sign-off |
+| Mutants | at least 3.0's | tile 30 and 18, top 27 and 17 | tile 30 and 18, top 27 and 17 | sign-off |
+| Router violations, DRC, LVS, antennas | none | none; eleven DRC draws a level passed, covering all 49 of the tile's windows and 376 of the top's 630 (the rest were in no draw, run 26) | none | sign-off, `make drc-draws` |
+| Clamps, off-on, reset, BIST, scan, equivalence | as before | all pass; 400 clamps; scan flush through the tile's 4 chains and the top's 12; both final netlists equivalent to their RTL | all pass | netlist checks, `make equiv` |
+| Rebuild equals the release | byte-equal | a separate development build equals the record 8 of 8; the check fails first on a changed hash | 8 of 8 | `make release-check` |
+
+The SRAM model is typical only, so the SRAM power, the top's power and drop
+and the paths through the SRAMs are estimates.
+
+## Older releases
+
+Every release is built from its own commit with `make signoff`; the
+records of 1.0, 1.2, 1.3, 2.0 and 3.0 stay in `runs/` as they were written.
+
+| Release | Commit | What it is | How it is built |
+|---|---|---|---|
+| 3.0 | 4d7b1e1 | all-layer revision for area at 72% placed utilization; the 1.35 GHz grade | checkout and `make signoff`; here `make release-3-0` rebuilds it and checks it against its record |
+| 2.0 | 0412c45 | all-layer revision for power at full rate | checkout and `make signoff`; here `make release-2-0` rebuilds it and checks it against its record |
+| 1.3 | c755ed4 | metal-only fix of 1.2: WAKE of 256 cycles, ID 0x13 | checkout and `make signoff` (`make eco`); here `make release-1-3` rebuilds it and `make baseline-1-3` measures it at full rate |
+| 1.2 | 4426130 | all-layer revision with spare cells and revision ties | checkout and `make signoff` |
+| 1.1 | 66b827c | CLEAR command as a functional ECO of 1.0 | checkout and `make signoff` |
+| 1.0 | ca6b495 | first release | checkout and `make signoff` |
+
+The sections below are kept as they were written for those releases.
+
+### Release 3.0
 
 Release 3.0 is an all-layer derivative of release 2.0, built from RTL, that
 recovers area (architecture plan section 12, design specification section 8,
@@ -111,54 +226,6 @@ release 2.0 run (run 21). The last column names the check.
 
 The SRAM model is typical only, so the SRAM power, the top's power and drop
 and the paths through the SRAMs are estimates.
-
-## Testbench for the 1.5 GHz grade
-
-The next release, 4.0, is planned as a 1.5 GHz grade of release 3.0: the
-same block closed at a core clock of 666.6 ps (18.0 GBd a dimension), with
-3.0's function, latency, outlines and pins. **The testbench is ready for a
-666.6 ps clock, while the design stays signed off at 740.7 ps as release
-3.0.** No RTL, constraint, flow or layout changed, and the design's clock
-list still names 740.7 ps (run 24, commit dcc4065; design review DR-57).
-
-- The model and the vector generator take the core period from the design's
-  clock list, and `tests/gen_vectors.py --period-ns` sets another. At
-  740.7 ps it writes release 3.0's `tests/cases` byte for byte; at 666.6 ps
-  it writes `tests/cases_666p6ps`, which the top bench reads through its
-  `TXS_CASE_DIR` define.
-- Every minimum-length reset is computed from the period: 70 `clk` cycles at
-  740.7 ps and 77 at 666.6 ps (interface section 9). The generator stops at
-  666.6 ps on the old 70 words, on a sweep offset that misses its aim, and at
-  a period without derived sweep offsets (`make vectors-grade`).
-- The reset sweep offsets of 666.6 ps were derived by
-  `tests/derive_sweeps.py` with a probe build of the crossing flops
-  (`tests/probe.mk`), and every combination that the sweeps hit at 740.7 ps
-  is hit at 666.6 ps (`make probe-check`; test plan section 8). The old
-  vectors missed 15 of them at 666.6 ps.
-- The locked top and tile benches pass every run on 3.0's RTL at
-  `+period_ns=0.6666` with those vectors, at 18.0018 GBd, 10 cycles and WAKE
-  of 256 cycles, in Verilator (`make bench-grade`) and in the other
-  simulator (tools/README.rst). CI runs both beside the bench at 740.7 ps.
-
-CI (`make ci`) passed with an empty HOME on clean clones of commit 5e1bc15,
-whose code is that of this section, and of commit f6c7bc0, each in 19
-minutes, the benches and the probe at 666.6 ps included. The commit after
-f6c7bc0 changes only this line.
-
-## Older releases
-
-Every release is built from its own commit with `make signoff`; the
-records of 1.0, 1.2, 1.3 and 2.0 stay in `runs/` as they were written.
-
-| Release | Commit | What it is | How it is built |
-|---|---|---|---|
-| 2.0 | 0412c45 | all-layer revision for power at full rate | checkout and `make signoff`; here `make release-2-0` rebuilds it and checks it against its record |
-| 1.3 | c755ed4 | metal-only fix of 1.2: WAKE of 256 cycles, ID 0x13 | checkout and `make signoff` (`make eco`); here `make release-1-3` rebuilds it and `make baseline-1-3` measures it at full rate |
-| 1.2 | 4426130 | all-layer revision with spare cells and revision ties | checkout and `make signoff` |
-| 1.1 | 66b827c | CLEAR command as a functional ECO of 1.0 | checkout and `make signoff` |
-| 1.0 | ca6b495 | first release | checkout and `make signoff` |
-
-The sections below are kept as they were written for those releases.
 
 ### Release 2.0
 
@@ -508,67 +575,67 @@ power, the drop and the paths through the SRAMs are estimates.
 
 ## Closed and open
 
-The figures of this section are those of the release 3.0 run (run 23,
-commit 339b7ed, release 4d7b1e1) unless another run is named.
+The figures of this section are those of the release 4.0 run (run 26,
+commit 4816cb8, release 4f56335) unless another run is named.
 
-Closed: the specification with the floorplan of release 3.0 derived from
-2.0's placed cell area (section 8) and the power plan of release 2.0; the
-interface and integration notes with the views of 3.0; the design review
-with the findings of each plan and their covers (DR-01 to DR-57); the
-reference model with its tests; the RTL of both levels; the locked testbench,
-with vectors for a 666.6 ps clock as well (run 24, commit dcc4065);
-the constraints of every mode; the UPF; the flow of both levels from RTL to
-GDS with scan chains, spare clusters, revision ties, clock trees, power
-recovery and the power grid with its bumps and region-bounded M8 bands; the
-whole sign-off of both levels; the netlist checks (clamps, four-state off-on
-and reset simulation, memory BIST with stuck bits, scan flush, SLVT share,
-flat timing, equivalence), the spare check and the slack of the registers
-each spare cluster serves; the tile at 71.8% placed (`tile-utilization`
-closed); the release record of 3.0 and its check, seen to fail on a changed
-hash and passed by a separate rebuild (8 of 8); release 2.0 rebuilt from its
-commit and checked against its record for the hand-off comparison.
+Closed: the testbench valid at 666.6 ps and locked (run 24); the clock list,
+limits, constraints and vectors at 666.6 ps; the specification's section on
+the grade (stage budget, the tile/top split of each crossing, power budget,
+drop, power window, synchronizers); the design review with the findings of
+each plan and their covers (DR-01 to DR-60); the flow of both levels at
+666.6 ps with Vt repair, the routed Vt stage of the tile and P2's sample
+outputs in a faster Vt; the whole sign-off of both levels at 666.6 ps; the
+netlist checks (clamps, four-state off-on and reset simulation, memory BIST
+with stuck bits, scan flush, SLVT share, flat timing, equivalence), the spare
+check and the slack of the registers each spare cluster serves; the tile
+placed at 71.9%; the east margin's own M9 straps; the place stage stopping on
+its own spare report; the release record of 4.0 and its check, seen to fail
+on a changed hash and passed by a separate rebuild (8 of 8); one unpacking
+include for the rebuilds of releases 1.3, 2.0 and 3.0, and the hand-off
+views compared with release 3.0's.
 
 Open, or with little margin:
 
-- The top's power at full rate is 125.290 mW, 9.71% below release 1.3's
-  138.764 mW, against the target of 10% that release 2.0 set and missed
-  (`top-power-target`). Release 3.0 changed outlines and not power; it is
-  0.2% below 2.0 at the top and 0.3% at the tile. The measures that met the
-  target in 2.0's trials broke timing figures of the top (run 20).
-- The tile's minimum period leaves 6.0 ps at the top (9.8 ps at 2.0), the
-  tile's setup 8.8 ps at SS (11.5 ps), and flat hold 9.5 ps at FF. The top's
-  worst VSS drop, 1.364% against 1.6%, lies at the east margin's north end,
-  where the shifted M8 and M9 bands left the margin no M9 band of its own
-  (run 22).
-- Sign-off's DRC samples windows: the draws and the windows not yet in a
-  passing draw are listed in run 23. ASAP7 has no LVS deck (metal and vias
-  are traced to the cells' pins), and the top traces the tiles to their
-  pins only.
-- The place stage of each level stops when its own spare report puts a
-  register beyond the reach, and `make spare-check` sees the report's reader
-  fail on a copy with one register moved past it. The flow still adds a
-  cluster for each register that placement repair moves beyond the siting
-  reach (run 22).
+- The drop-in comparison with release 3.0 fails for the top on its supply
+  pins: on M9 under the east margin's bumps at y 4.5 to 20.5, 54.5 to 70.5 and
+  154.5 to 163.1 um, the VDD and VSS shapes stand at other x places (VSS has
+  one shape more), because the east margin's own straps, which the plan asked
+  for to hold the VSS drop there, moved the straps under those bumps. The
+  bumps, the outline and every signal pin are 3.0's, and the tile's views
+  compare equal (run 26). A grid that keeps 3.0's strap places under the
+  bumps was not tried in this release.
+
+- Thin margins of 4.0: the tile's setup is +7.0 ps at SS and its port
+  registers lie within 27.6 of the 33.3 ps allowed (3.0: 7.7 ps), the tile's
+  minimum period leaves 8.8 ps at the top, flat hold is +3.1 ps at FF on the
+  symbol inputs into P1, and the top's VSS drop is 1.407% against 1.6% at
+  the east margin's north end (run 26).
+- The status acknowledge's synchronizer keeps two stages; at SS its MTBF is
+  estimated at 20 days at 666.6 ps (2.1 years at 740.7 ps) from simulated
+  figures of one cell, and a third stage would move the crossing that the
+  locked testbench's sweeps were derived on (design specification section
+  14.6). It is left for the next all-layer revision.
+- Release 2.0's power aim, 10% below release 1.3 at 740.7 ps, stays open for
+  release 3.0, the 1.35 GHz grade, at 9.71% (`top-power-target`). Release
+  4.0 has its own budget in its place and meets it.
+- Sign-off's DRC samples windows: the tile's 11 draws covered all 49 of its
+  windows, the top's 11 covered 376 of 630, and 254 of the top's windows
+  were in no draw (run 26). ASAP7 has no LVS deck
+  (metal and vias are traced to the cells' pins), and the top traces the
+  tiles to their pins only.
+- The flow adds a spare cluster for each register that placement repair
+  moves beyond the siting reach (run 22), and a fix through a spare at the
+  reach would have to be timed on the layout (`make spare-slack`).
 - Mutant survivors keep their earlier answers (proofs in `make proofs`,
   not in CI, or the reasons in doc/test_plan.rst section 5).
-- A fix through a spare at the reach would have to be timed on the layout:
-  every tile cluster and 15 of the top's 18 serve registers with less setup
-  slack than the spare's cost (`make spare-slack`).
 - The layout tool's UPF reader takes 22 of the 26 commands of the UPF; no
   tool applies the UPF, so the clamp check and the four-state off-on
   simulation stand in for it. The kit gives one extraction model, so one
   SPEF per level serves all corners. The SRAM model is typical only, so
   power, drop and the paths through the SRAMs are estimates.
-- tests/release_2_0.mk repeats the unpack steps of tests/release_1_3.mk.
-- At 666.6 ps only the benches on the RTL and the sweep probe were run:
-  sign-off's bench, coverage, mutants and the netlist simulations run at the
-  clock list's 740.7 ps (verification section 7). The probe's combination
-  counts for the mode and reload core sweeps (7 and 14) differ from the 11
-  and 18 that release 1.3 recorded with a probe build that was not kept;
-  run 24 gives the flops that this one traces. Deriving the offsets again
-  (`tests/derive_sweeps.py --check`, about eight minutes) is run by hand,
-  not in CI. DR-58 to DR-60, on the speed work, are not yet in the design
-  review.
+- The probe's combination counts for the mode and reload core sweeps (7 and
+  14) differ from the 11 and 18 that release 1.3 recorded with a probe build
+  that was not kept (run 24).
 - CI rebuilds both levels on every landing but does not compare hashes
   with the release record, since a replaced machine may give other bytes;
   `make signoff` does.
@@ -593,10 +660,10 @@ doc/integration.rst tells the chip team which view serves what.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests and vector checks at both periods, bench, coverage and mutants through sign-off for both levels, the benches and the sweep probe at 666.6 ps, both levels from RTL to GDS, slack of the routed levels, early sign-off checks, equivalence of the final netlists and the spare check |
+| `make ci` | the test command: model tests and vector checks at both periods, bench, coverage and mutants through sign-off for both levels, the benches and the sweep probe at release 3.0's 740.7 ps, both levels from RTL to GDS, slack of the routed levels, early sign-off checks, equivalence of the final netlists and the spare check |
 | `make tile top` | both levels from RTL to GDS, the tile with its views and the top with the floorplan and feed-point checks |
-| `make signoff` | both levels, the whole sign-off of each and every own check; `RELEASE_RECORD=1` writes `runs/release_3_0.sha256` in place of its check |
-| `make release-check` | the synthesized netlists, final DEFs, databases and GDS of both levels against `runs/release_3_0.sha256` |
+| `make signoff` | both levels, the whole sign-off of each and every own check; `RELEASE_RECORD=1` writes `runs/release_4_0.sha256` in place of its check |
+| `make release-check` | the synthesized netlists, final DEFs, databases and GDS of both levels against `runs/release_4_0.sha256` |
 | `make release-3-0` | release 3.0 rebuilt from commit 4d7b1e1 where its build fails that commit's release check |
 | `make release-2-0` | release 2.0 rebuilt from commit 0412c45 in the same way |
 | `make netlist-checks` | clamps, off-on, reset, BIST, scan, SLVT and flat timing on the final netlists |
@@ -608,9 +675,9 @@ doc/integration.rst tells the chip team which view serves what.
 | `make drc-draws` | further DRC draws (`--seed N`) of both levels and the tally of the windows that passing draws covered |
 | `make vectors-aim` | the vector generator's refusal of a reset sweep aimed at WAKE, then the vector check |
 | `make bench-verilator` | every bench run in Verilator |
-| `make vectors-grade` | the generator's refusals at 666.6 ps (a 70-word reset, a misplaced sweep offset, an underived period, changed tile vectors), then the check of `tests/cases_666p6ps` |
-| `make bench-grade` | the locked top and tile benches on the RTL at 0.6666 ns with the vectors of 666.6 ps, and the rate, latency and WAKE figures |
-| `make probe-check` | the crossing flops hit by the reset sweeps of each period, every combination of 740.7 ps required at 666.6 ps |
+| `make vectors-grade` | the generator's refusals (a 70-word reset, a misplaced sweep offset, an underived period, changed tile vectors), then the vectors of 740.7 ps written into the build (`make grade-cases`) |
+| `make bench-grade` | the locked top and tile benches on the RTL at 0.7407 ns with the vectors of 740.7 ps, and the rate, latency and WAKE figures |
+| `make probe-check` | the crossing flops hit by the reset sweeps of each period, every combination of 666.6 ps required at 740.7 ps |
 | `tests/derive_sweeps.py --period-ns P` | the sweep offsets of another period, derived with the probe; `--check` compares them with the generator's |
 | `make equiv` | equivalence of each level's last netlist with its RTL |
 | `make handoff` | views of both final layouts for integration under `build/handoff/`, each read back |
