@@ -77,8 +77,9 @@ took the clock list's 666.6 ps as the reference and failed). `make handoff`
 ran, and `make handoff-compare` passed for the tile and failed for the top on
 the shapes of its VDD and VSS pins under three bumps of the east margin,
 whose new straps moved them (see Closed and open). CI (`make ci`) passed with
-an empty HOME on a clean clone of commit ee60325, whose code is the
-release's, in 25 minutes.
+an empty HOME on clean clones of commit ee60325, whose code is the
+release's, in 25 minutes, and of commit 3b29542 in 20 minutes; the commit
+after 3b29542 changes only the README.
 
 **Release 4.0 is signed off at both levels at 666.6 ps and meets its
 targets but one: the top's VDD and VSS pin shapes under three bumps of the
@@ -610,6 +611,10 @@ Open, or with little margin:
   minimum period leaves 8.8 ps at the top, flat hold is +3.1 ps at FF on the
   symbol inputs into P1, and the top's VSS drop is 1.407% against 1.6% at
   the east margin's north end (run 26).
+- The tile's global route reported one gcell edge one track over in the
+  fresh route after its repair (runs 25 and 26); the detailed route was
+  clean, and unlike the top's, the tile's global route stage does not stop
+  on an overflow.
 - The status acknowledge's synchronizer keeps two stages; at SS its MTBF is
   estimated at 20 days at 666.6 ps (2.1 years at 740.7 ps) from simulated
   figures of one cell, and a third stage would move the crossing that the
