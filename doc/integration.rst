@@ -12,14 +12,15 @@ ASARUM-TXS Integration Datasheet
 
 ASARUM-TXS is the faster-than-Nyquist transmit shaper of a 200G coherent DSP
 in ASAP7. The hard macro ``txs_top`` takes 192 symbol bits a cycle on a
-1.35 GHz core clock and returns 768 sample bits 10 cycles later, in eight
-dimensions of 16.2 GBd. It contains eight hardened tiles (``txs_tile``), two
-256 x 128 tap SRAMs with memory BIST, the packet decoder and the power
-sequencer of the switched supply VDD_SW. Tiles 4 to 7 (dimensions 4 to 7)
-run on VDD_SW, which the board regulator turns off in 100G mode, and
-everything else runs on VDD. The ports, the packet format and the status
-registers are given in the interface specification, and this document gives
-what the chip team needs to place, supply, clock and test the macro.
+1.5 GHz core clock (666.6 ps) and returns 768 sample bits 10 cycles later, in
+eight dimensions of 18.0 GBd (1.35 GHz, 740.7 ps and 16.2 GBd in release 3.0).
+It contains eight hardened tiles (``txs_tile``), two 256 x 128 tap SRAMs with
+memory BIST, the packet decoder and the power sequencer of the switched supply
+VDD_SW. Tiles 4 to 7 (dimensions 4 to 7) run on VDD_SW, which the board
+regulator turns off in 100G mode, and everything else runs on VDD. The ports,
+the packet format and the status registers are given in the interface
+specification, and this document gives what the chip team needs to place,
+supply, clock and test the macro.
 
 The figures in this document come from the release run of commit ca6b495,
 and each table or paragraph names the run that it quotes. That run is
@@ -330,15 +331,15 @@ are listed below (constraints in ``constraints/``).
 ============ ========== ========== ====================================================
 Clock        func       shift      Use
 ============ ========== ========== ====================================================
-``clk``      740.7 ps   10 ns      datapath, decoder, tap engine, BIST, status capture,
+``clk``      666.6 ps   10 ns      datapath, decoder, tap engine, BIST, status capture,
                                    tiles 0 to 7 (4 to 7 through a clock gate)
 ``mgmt_clk`` 6.4 ns     10 ns      sequencer, status registers, regulator handshake
 ============ ========== ========== ====================================================
 
-All modes assume 22 ps of setup and 8 ps of hold uncertainty on both
-clocks, and a derate of 5% early and late on cells and nets (10% on the
-SRAMs, whose model is typical only). The mode func_sw_off is func with the
-clamps held shut.
+Release 3.0 clocks ``clk`` at 740.7 ps in func. All modes assume 22 ps of
+setup and 8 ps of hold uncertainty on both clocks, and a derate of 5% early
+and late on cells and nets (10% on the SRAMs, whose model is typical only).
+The mode func_sw_off is func with the clamps held shut.
 
 The insertion delay of the macro is the clock arrival at its registers,
 measured from the clock port. The mean arrival, over which the port budgets
@@ -404,17 +405,17 @@ Ports                              Clock        func         shift
 ``scan_out[10:0]``                 ``clk``      out 100 ps   out 3.2 ns
 ``scan_in[11]``                    ``mgmt_clk`` in 100 ps    in 3.2 ns
 ``scan_out[11]``                   ``mgmt_clk`` out 100 ps   out 3.2 ns
-``rst_n``, ``mgmt_rst_n``,         none         740.7 ps     740.7 ps
+``rst_n``, ``mgmt_rst_n``,         none         666.6 ps     666.6 ps
 ``mgmt_sw_off_ack``
 ``scan_en``                        none         held at 0    held at 1
 ================================== ============ ============ ============
 
 The scan ports carry nothing in func, so their 100 ps is nominal. The three
-asynchronous inputs are bounded to one core period from the pin to their
-synchronizer and have no hold check. In the sign-off of the release run of
-commit ca6b495 the worst slack was +5.7 ps setup at SS (``sym_data[0]`` into
-P1) and +9.1 ps hold at FF in both functional modes, and +463.8 ps setup at
-SS and +9.1 ps hold at FF in shift.
+asynchronous inputs are bounded to one core period (740.7 ps in release 3.0)
+from the pin to their synchronizer and have no hold check. In the sign-off of
+the release run of commit ca6b495 the worst slack was +5.7 ps setup at SS
+(``sym_data[0]`` into P1) and +9.1 ps hold at FF in both functional modes,
+and +463.8 ps setup at SS and +9.1 ps hold at FF in shift.
 
 8 Resets
 ========
@@ -618,11 +619,11 @@ release 1.1 and a count of at least 1 with reason 6 on release 1.0. Opcodes
 8 to 15 stay reserved in both.
 
 From release 1.2 the low byte of ID is a revision code (interface
-specification, section 7). Release 1.2 reads 0x54585312, and a
-metal-only fix of it changes only that byte: release 1.3, the first, reads
-0x54585313. Release 2.0, the next all-layer revision, reads 0x54585320.
-The table below gives how firmware tells the releases apart,
-with the length of WAKE in each.
+specification, section 7). Release 1.2 reads 0x54585312, and a metal-only fix
+of it changes only that byte: release 1.3, the first, reads 0x54585313.
+Release 2.0, the next all-layer revision, reads 0x54585320, release 3.0 reads
+0x54585330 and release 4.0 0x54585340. The table below gives how firmware
+tells the releases apart, with the length of WAKE in each.
 
 =========== =========== ================================================ ==========
 Release     ID          Test                                             WAKE
@@ -632,6 +633,8 @@ Release     ID          Test                                             WAKE
 1.2         0x54585312  ID alone                                         16 cycles
 1.3         0x54585313  ID alone                                         256 cycles
 2.0         0x54585320  ID alone                                         256 cycles
+3.0         0x54585330  ID alone                                         256 cycles
+4.0         0x54585340  ID alone                                         256 cycles
 =========== =========== ================================================ ==========
 
 13 Release 1.1 views

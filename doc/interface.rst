@@ -12,11 +12,12 @@ ASARUM-TXS Interface Specification
 
 ASARUM-TXS is the faster-than-Nyquist transmit shaper of a 200G coherent DSP.
 It takes 12 PAM4 symbols per cycle in each of eight real dimensions and
-returns one 8-bit sample per symbol, 10 cycles later, on a 1.35 GHz core clock
-``clk``. Configuration arrives in-band as single-word packets on the symbol
-bus. Status is read on the management clock ``mgmt_clk``. Dimensions 4 to 7
-(the second subcarrier) sit on the switched supply VDD_SW, which an external
-regulator turns off in 100G mode.
+returns one 8-bit sample per symbol, 10 cycles later, on a 1.5 GHz core clock
+``clk`` (666.6 ps; 1.35 GHz, 740.7 ps, in release 3.0). Configuration
+arrives in-band as single-word packets on the symbol bus. Status is read on
+the management clock ``mgmt_clk``. Dimensions 4 to 7 (the second subcarrier)
+sit on the switched supply VDD_SW, which an external regulator turns off in
+100G mode.
 
 This document gives everything that is visible at the ports of ``txs_top``
 and ``txs_tile``. The arithmetic of the shaper is given in the specification
@@ -32,7 +33,8 @@ timed on ``clk``, every ``mgmt_`` port on ``mgmt_clk``.
 ==================== ===== ====== ============================================
 Port                 Width Dir    Function
 ==================== ===== ====== ============================================
-``clk``              1     in     core clock, 1.35 GHz (740.7 ps)
+``clk``              1     in     core clock, 1.5 GHz (666.6 ps); 1.35 GHz
+                                  (740.7 ps) in release 3.0
 ``rst_n``            1     in     core reset, active low, asynchronous
 ``sym_valid``        1     in     a word is present on ``sym_data``
 ``sym_cfg``          1     in     the word is a configuration packet
@@ -576,7 +578,7 @@ Grade                         ``clk``      Minimum reset         Lasts
 ============================= ============ ===================== =============
 1.35 GHz (releases 1.0 to     740.7 ps     70                    51.85 ns
 3.0)
-1.5 GHz (planned release 4.0) 666.6 ps     77                    51.33 ns
+1.5 GHz (release 4.0)         666.6 ps     77                    51.33 ns
 ============================= ============ ===================== =============
 
 9.1 Core reset alone

@@ -162,10 +162,13 @@ The clocks are listed in the table below.
 ========== =========== ==============================================================
 Clock      Period      Use
 ========== =========== ==============================================================
-clk        740.7 ps    datapath, decoder, tap engine, BIST, status capture
+clk        666.6 ps    datapath, decoder, tap engine, BIST, status capture
 mgmt_clk   6.4 ns      power sequencer, status registers, regulator handshake
 both       10 ns       scan shift (mode shift)
 ========== =========== ==============================================================
+
+Release 3.0 clocks ``clk`` at 740.7 ps; release 4.0 closes it at 666.6 ps
+(section 14).
 
 The two functional clocks are asynchronous. Every signal between them is a
 level through a two-flip-flop synchronizer (the wrapper ``txs_sync``), and
@@ -181,28 +184,29 @@ asynchronous reset.
 7 Timing budgets
 ================
 
-A stage at SS, 0.63 V and 100 C has 740.7 ps. The budget for logic and wire
-follows from the items below.
+A stage at SS, 0.63 V and 100 C has 666.6 ps. The budget for logic and wire
+follows from the items below, with RVT scan flip-flops (section 14.1 derives
+it from Liberty, with LVT flip-flops and at release 3.0's 740.7 ps too).
 
 =================================== ==========
 Item                                ps
 =================================== ==========
-period                              740.7
+period                              666.6
 setup uncertainty                   -22
-5% derate on the launch path        about -30
-scan flip-flop clock to output      about -105
-scan flip-flop setup                about -30
-logic and wire                      about 550
+5% derate on the launch path        about -29
+scan flip-flop clock to output      about -106
+scan flip-flop setup                about -33
+logic and wire                      about 477
 =================================== ==========
 
 The ports are budgeted from the mean clock arrival at their registers. The
-symbol inputs leave 740.7 - 300 - 22 ps to reach P1, and P2 has
-740.7 - 330 - 22 ps to drive the sample outputs, so both port registers sit at
+symbol inputs leave 666.6 - 300 - 22 ps to reach P1, and P2 has
+666.6 - 330 - 22 ps to drive the sample outputs, so both port registers sit at
 the edges that carry the pins. Management ports have 3.2 ns of 6.4 ns. In
-shift every port has 3.2 ns of the 10 ns clock. The tile's own ports are
-budgeted at 500 ps for symbols, scan inputs and outputs, and 450 ps for reset
-and the tap bus, which pass logic before their first register. This leaves
-the top about 200 ps for its register and up to 350 um of channel wire.
+shift every port has 3.2 ns of the 10 ns clock. The tile's constraints give
+the top 460 ps for symbols, 370 ps for reset and the tap bus, which pass
+logic before their first register, 480 ps for scan inputs and 500 ps for
+samples and scan outputs (section 14.2).
 
 8 Floorplan
 ===========
@@ -1119,11 +1123,11 @@ asap7sc7p5t_SEQ_LVT_SS_nldm_220123.
 
 A stage of release 4.0 has about 477 ps for logic and wire with RVT
 flip-flops and about 513 ps with LVT flip-flops at both ends, 70.6 ps less
-than at 740.7 ps. The figure of 547 ps at 740.7 ps is the "about 550 ps" of
-section 7. The worst register-to-register path of release 3.0 lies in T3 of
-the shaper, into ``u_shaper.g_lane[0].partial[18]``, with +13.6 ps in the
-tile's sign-off of run 23. It is also the worst path of flat timing, whose
-+13.4 ps (run 23, section 23.3) becomes -60.7 ps at 666.6 ps.
+than at 740.7 ps. Section 7 gives the RVT figure at 666.6 ps. The worst
+register-to-register path of release 3.0 lies in T3 of the shaper, into
+``u_shaper.g_lane[0].partial[18]``, with +13.6 ps in the tile's sign-off of
+run 23. It is also the worst path of flat timing, whose +13.4 ps (run 23,
+section 23.3) becomes -60.7 ps at 666.6 ps.
 
 14.2 Crossings
 --------------
