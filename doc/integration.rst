@@ -266,7 +266,7 @@ WAKE lasts 256 cycles (1.64 us) from release 1.3 on, and 16 cycles
 after the acknowledge pin falls, through the synchronizer, and releases the
 reset of tiles 4 to 7 in the cycle after WAKE, so from release 1.3 on the
 reset is released 258 to 259 cycles (1.65 us) after the pin falls. The
-settling limit of 1.5 us leaves at least 24 cycles (150 ns) of reset on a
+settling limit of 1.5 us leaves at least 23 cycles (151 ns) of reset on a
 settled rail, more than the 16 that releases 1.0 to 1.2 give after a settled
 acknowledge.
 
@@ -283,8 +283,11 @@ The host then reads STATUS.ready and sends RESUME.
 Every output of tiles 4 to 7 that is read (96 sample bits and 4 scan outputs
 a tile) passes one AND2 clamp in the always-on north strip, 400 clamps in all
 (release run of commit ca6b495, in ``reports/floorplan.txt`` and as 400 nets
-found by the netlist check ``netlist-clamps``). A closed clamp drives 0, so
-``smp_data[767:384]`` and ``scan_out[7:4]`` read 0 while the rail is off.
+found by the netlist check ``netlist-clamps``). A closed clamp drives 0. The
+clamps stand before P2, and ``smp_data`` holds the last sample word while
+``smp_valid`` is low (interface specification, section 3), so every sample
+word of a symbol word after the 100G command carries 0 in dimensions 4 to 7
+(``smp_data[767:384]``), and ``scan_out[7:4]`` reads 0 while the rail is off.
 The sample valid comes from tile 3, so ``smp_valid`` does not depend on the
 rail.
 

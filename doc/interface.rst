@@ -229,8 +229,11 @@ SWAP                          --                   12
 BIST, one or both SRAMs       1544                 --
 ============================= ==================== =====================
 
-A host that spaces its packets by these times never loses one through a busy
-resource. The tap buses stay busy for 12 cycles after a SWAP because the swap
+Outside the return reload, a host that spaces its packets by these times
+never loses one through a busy resource. A WRITE sent during a return, which
+section 5.2 allows, is refused when it meets the reload (section 6.3), and
+the host cannot see the reload start, so it must check such a WRITE in
+DROPS. The tap buses stay busy for 12 cycles after a SWAP because the swap
 flag travels down the tile pipeline for 9 cycles, and a tile's shadow
 registers must not be written until it has left. That busy time holds off a
 LOAD only. A SWAP finds the tap buses free unless a LOAD or the return reload
@@ -336,8 +339,8 @@ MODE while the sequencer is busy       accepted; the sequencer finishes its
                                        current handshake phase first
 two SWAPs 1 cycle apart                both accepted; the second re-copies
                                        the same shadow
-refused packet, then CLEAR 1 cycle     the refusal counts at edge n+1, the
-later                                  CLEAR zeroes at n+2: count 0, reason 0,
+refused packet, then CLEAR 1 cycle     the refusal counts at edge n+2, the
+later                                  CLEAR zeroes at n+3: count 0, reason 0,
                                        drop_error 0
 CLEAR, then refused packet 1 cycle     zeroed at edge n+2, the refusal counts
 later                                  at n+3: count 1, reason of that
@@ -526,7 +529,8 @@ Bit   Name               Meaning
 14    engine_busy        SRAM engine busy (core)
 15    bist_a_running
 16    bist_b_running
-17    bist_a_done        a BIST of SRAM A has finished since reset
+17    bist_a_done        the last BIST of SRAM A has finished (0 from a
+                         BIST's start to its end, and after a core reset)
 18    bist_b_done
 19    bist_a_fail        that BIST found at least one failure
 20    bist_b_fail
