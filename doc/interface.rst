@@ -304,8 +304,9 @@ sampled one cycle before the CLEAR, also the count with that refusal.
 
 Each of the 512 SRAM words has a valid bit. A core reset clears all of them,
 a BIST clears those of the SRAMs that it tests, and a WRITE sets the bit of
-each word that it writes. SRAM contents survive a core reset but are then
-invalid.
+each word that it writes. A WRITE sampled at edge n sets the valid bits of its
+words at edge n+B of its busy time (n+2, a broadcast n+5). SRAM contents
+survive a core reset but are then invalid.
 
 The top records which set the active and the shadow registers hold. Both
 records are empty after a core reset. An accepted LOAD of set S records S as
@@ -416,11 +417,17 @@ reaches OFF and REQ_ON always reaches WAKE, whatever mode is commanded
 meanwhile. The sequencer reads the commanded mode only in ON and OFF. From ON
 with 100G it goes to CLAMP, from OFF with 200G to REQ_ON.
 
-After either reset, and after both, the sequencer starts in REQ_OFF with the
-clamps closed, tiles 4 to 7 in reset and their clock stopped. It therefore
-completes one full handshake (acknowledge seen high, then low) before any
-return, because a low acknowledge at that moment may belong to a rail that is
-still falling.
+LOAD, SWAP, BIST, RESUME and a 100G command are decided on the sequencer
+state as the core sees it (ON, OFF or busy). The core sees each change of
+the sequencer state at the second or third rising edge of ``clk`` after the
+``mgmt_clk`` edge that makes it, and a packet sampled at that edge or later
+is decided on the new state.
+
+The sequencer is held in REQ_OFF while either reset is in effect. After
+either reset, and after both, it starts in REQ_OFF with the clamps closed,
+tiles 4 to 7 in reset and their clock stopped. It therefore completes one
+full handshake (acknowledge seen high, then low) before any return, because
+a low acknowledge at that moment may belong to a rail that is still falling.
 
 6.3 Return reload
 -----------------
@@ -437,7 +444,11 @@ In RELOAD the core domain reloads tiles 4 to 7 from SRAM B:
 4. It ends, and the sequencer goes to ON (STATUS.ready).
 
 The reload keeps the SRAM engine and the tap buses busy from its first step 2
-read until 12 cycles after its last beat.
+read until 12 cycles after its last beat. Counted from the edge at which the
+reload starts (for a return that waits, edge n+B of the WRITE that completes
+its words, section 5.3), it keeps them busy for 60 cycles, or 32 when the
+active record is empty, so a WRITE sampled at that edge or in the next 59
+(31) is refused. With both records empty it reads nothing and holds neither.
 
 6.4 Resume
 ----------
@@ -464,7 +475,8 @@ word are both set, or while ``scan_en`` is high. Both flags reset to clamped.
 
 Registers are read with ``mgmt_rd_en`` high for one ``mgmt_clk`` cycle; the
 data appears on ``mgmt_rd_data`` in the next cycle and holds until the next
-read. An address that is not listed reads zero. Values of the core domain are
+read. An address that is not listed reads zero, and in every register the
+bits that it does not list read zero. Values of the core domain are
 copied continuously into the management domain; a read returns core state at
 most 16 ``mgmt_clk`` cycles old. While a core reset is held, the copies keep
 the values copied before it took effect, and they show the cleared values at
@@ -483,7 +495,8 @@ Address Name         Contents
                      [19:16] reason of the last drop; both zero after a
                      CLEAR (section 5.2)
 0x03    SETS         [5:0] active set; [6] active record valid;
-                     [13:8] shadow set; [14] shadow record valid
+                     [13:8] shadow set; [14] shadow record valid;
+                     each set field reads 0 while its record is empty
 0x04    VALID        [0] all words of the active set valid; [1] all words of
                      the shadow set valid (each 0 when the record is empty)
 0x08    BIST_A       [7:0] first failing address; [10:8] first failing
@@ -510,20 +523,23 @@ a tie cell of its own (design specification, section 11.6). Firmware that must r
 release reads ID[7:0]: 0x01 is release 1.0 or 1.1, which a CLEAR tells
 apart, and 0x12 or more is release 1.2 or later.
 
-The fields of STATUS are given below. Bits not listed read zero.
+The fields of STATUS are given below.
 
 ===== ================== =====================================================
 Bit   Name               Meaning
 ===== ================== =====================================================
 0     ready              sequencer in ON
 1     seq_busy           sequencer in neither ON nor OFF
-2     mode_100g          100G as the sequencer last read it
+2     mode_100g          100G as the sequencer last read it; 0 after either
+                         reset
 3     sw_off_req         value of ``mgmt_sw_off_req``
 4     sw_off_ack         synchronized ``mgmt_sw_off_ack``
 5     ack_high_timeout   sticky, cleared by either reset
 6     ack_low_timeout    sticky, cleared by either reset
 11:8  seq_state          state code of section 6.2
-12    upper_running      dimensions 4 to 7 running (core)
+12    upper_running      dimensions 4 to 7 running: 1 from the edge after an
+                         accepted RESUME, before the restart word, until a
+                         100G command or a reset (core)
 13    drop_error         sticky: a packet has been refused since the last
                          CLEAR or core reset (core)
 14    engine_busy        SRAM engine busy (core)
