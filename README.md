@@ -593,7 +593,12 @@ placed at 71.9%; the east margin's own M9 straps; the place stage stopping on
 its own spare report; the release record of 4.0 and its check, seen to fail
 on a changed hash and passed by a separate rebuild (8 of 8); one unpacking
 include for the rebuilds of releases 1.3, 2.0 and 3.0, and the hand-off
-views compared with release 3.0's.
+views compared with release 3.0's. After the release, and in the documents
+only: the interface specification, the integration datasheet and the design
+specification give release 4.0's clock (666.6 ps) in their tables, with five
+statements corrected and eight gaps of the interface specification filled
+(when the core sees the sequencer, the return reload's busy time in cycles,
+when a WRITE sets its valid bits, and the meaning of STATUS and SETS fields).
 
 Open, or with little margin:
 
