@@ -19,6 +19,18 @@ def   = "$top_build/final.def"
 gds   = "$top_build/final.gds"
 
 # ============================================================================
+# Extra bench
+# ============================================================================
+
+# The main bench's runs past its twelve: the same bench and SRAM model, with
+# the vectors of tests/gen_extra_vectors.py in tests/cases_extra
+[[extra_bench]]
+top      = "txs_tb"
+files    = ["tb/txs_regulator.sv", "tb/txs_tb.sv"]
+defines  = ['TXS_CASE_DIR="tests/cases_extra/"']
+plusargs = ["+test=bist_busy", "+test=bist_reset"]
+
+# ============================================================================
 # Goals
 # ============================================================================
 

@@ -178,3 +178,55 @@ vectors-grade: $(GRADE_PLACEMENTS)
 	  || status=$$?; \
 	  $(call netlist_must_fail,$(GRADE_FAIL_DIR)/tile.log,AssertionError: tile_taps: the tile run changes with the core period,tile vectors with one word changed)
 	@grep -m 1 '^core period' $(GRADE_DIR)/cases.log
+
+# ============================================================================
+# Extra runs
+# ============================================================================
+# Runs past the main bench's twelve, which are sign-off's most for one bench:
+# the same bench and SRAM model, built with tests/cases_extra as the vector
+# folder. Sign-off runs them as the top's extra bench (signoff/txs_top.toml),
+# and the runs are taken from that entry. tests/gen_extra_vectors.py writes
+# the vectors.
+# The program's folder is named by the content of the sources and of this
+# file, so that the program is built again when one of them changes, and a
+# copy with other RTL never takes a program built from this one.
+EXTRA_CASES       := tests/cases_extra
+EXTRA_THREADS     := 4
+EXTRA_KEY         := $(shell cat $(BENCH_RTL) $(BENCH_TB) tests/bench.mk | sha256sum | cut -c 1-16)
+EXTRA_DIR         := $(BENCH_DIR)/extra
+EXTRA_PROGRAM     := $(EXTRA_DIR)/$(EXTRA_KEY)/txs_tb
+EXTRA_RUNS        := $(shell $(PYTHON) -c 'import sys, tomllib; \
+                       print(*(entry.split("=", 1)[1] for bench in tomllib.load(open(sys.argv[1], "rb"))["extra_bench"] \
+                               for entry in bench["plusargs"]))' signoff/txs_top.toml)
+EXTRA_FAIL_DIR    := $(EXTRA_DIR)/must_fail
+
+.PHONY: bench-extra vectors-extra
+
+$(EXTRA_PROGRAM): | $(BENCH_LIST)
+	@rm -rf $(@D) && mkdir -p $(@D)
+	verilator --binary --timing -j $(EXTRA_THREADS) --timescale 1ns/1ps --top-module txs_tb \
+	  --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style '+define+TXS_CASE_DIR="$(EXTRA_CASES)/"' \
+	  --Mdir $(@D) -o txs_tb -f $(BENCH_LIST) > $(@D)/build.log 2>&1 \
+	  || { tail -n 30 $(@D)/build.log; exit 1; }
+
+# Every extra run passes at the clock list's period
+bench-extra: $(EXTRA_PROGRAM)
+	@test -n "$(EXTRA_RUNS)" || { echo "FAIL bench-extra: signoff/txs_top.toml names no extra run"; exit 1; }
+	@failed=0; \
+	for run in $(EXTRA_RUNS); do \
+	  log=$(EXTRA_DIR)/$(EXTRA_KEY)/$$run.log; \
+	  $(EXTRA_PROGRAM) +test=$$run +period_ns=$(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
+	  $(call bench_verdict,$$log); \
+	done; \
+	exit $$failed
+
+# The committed vectors are the generator's. The comparison is first seen to
+# fail on a copy of the folder with one record changed.
+vectors-extra:
+	@rm -rf $(EXTRA_FAIL_DIR) && mkdir -p $(EXTRA_FAIL_DIR)/cases
+	@cp $(EXTRA_CASES)/*.hex $(EXTRA_FAIL_DIR)/cases/
+	@sed -i '3s/^./f/' $(EXTRA_FAIL_DIR)/cases/bist_busy.stim.hex
+	@status=0; $(PYTHON) tests/gen_extra_vectors.py --check --folder $(EXTRA_FAIL_DIR)/cases \
+	  > $(EXTRA_FAIL_DIR)/changed.log 2>&1 || status=$$?; \
+	  $(call netlist_must_fail,$(EXTRA_FAIL_DIR)/changed.log,differs from the generator: .*bist_busy.stim.hex,extra vectors with one record changed)
+	$(PYTHON) tests/gen_extra_vectors.py --check

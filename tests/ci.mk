@@ -7,32 +7,39 @@ CI_DIR           := $(BUILD)/ci
 CI_JOBS          := 4
 SIGNOFF          := signoff
 
-.PHONY: ci ci-model ci-function ci-function-grade ci-flow ci-slack ci-early ci-equiv ci-spares slack-check
+.PHONY: ci ci-model ci-function ci-function-grade ci-function-extra ci-flow ci-slack ci-early ci-equiv \
+        ci-spares slack-check
 
 ci: ci-model ci-function ci-flow ci-slack ci-early ci-equiv ci-spares
 	@echo "ci: every check passed"
 
 # Reference model, the committed vectors, the generator's refusals and the
-# vectors of release 3.0's grade, and the probe's analysis
+# vectors of release 3.0's grade, the extra runs' vectors, and the probe's
+# analysis
 ci-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_sweep_probe.py
 	$(PYTHON) tests/gen_vectors.py --check
 	$(MAKE) vectors-grade
+	$(MAKE) vectors-extra
 
 # Sources, bench, coverage and mutants of each level, and the benches and
 # the sweep probe at release 3.0's grade of 740.7 ps. The runs need no layout and
 # go side by side, so that CI stays near half an hour. CI_FUNCTION_JOBS=1
 # runs them one after another on a machine with too few cores for all.
 CI_FUNCTION_RUNS := txs_tile txs_top
-CI_FUNCTION_JOBS := $(words $(CI_FUNCTION_RUNS) grade)
+CI_FUNCTION_JOBS := $(words $(CI_FUNCTION_RUNS) grade extra)
 
 ci-function:
 	$(MAKE) -j $(CI_FUNCTION_JOBS) --output-sync=target $(addprefix ci-function-,$(CI_FUNCTION_RUNS)) \
-	  ci-function-grade
+	  ci-function-grade ci-function-extra
 
 ci-function-grade:
 	$(MAKE) bench-grade
 	$(MAKE) probe-check
+
+# The top's extra runs, which sign-off's coverage and mutants also take
+ci-function-extra:
+	$(MAKE) bench-extra
 
 $(addprefix ci-function-,$(CI_FUNCTION_RUNS)): ci-function-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/$*.function -j $(CI_JOBS)
