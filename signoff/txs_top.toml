@@ -41,3 +41,21 @@ plusargs = ["+test=bist_busy", "+test=bist_reset"]
 figure = "bench_wake_cycles"
 min    = 256
 max    = 256
+
+# ============================================================================
+# Faults
+# ============================================================================
+
+# One-line faults of the RTL that every run of the main bench passes, each
+# caught by a run of the extra bench (make bench-extra)
+[[fault]]
+name    = "mbist_count_flag_kept"
+patch   = "tests/faults/mbist_count_flag_kept.patch"
+command = "make bench-extra"
+says    = "FAIL bist_reset"
+
+[[fault]]
+name    = "bist_busy_short"
+patch   = "tests/faults/bist_busy_short.patch"
+command = "make bench-extra"
+says    = "FAIL bist_busy"

@@ -185,7 +185,8 @@ vectors-grade: $(GRADE_PLACEMENTS)
 # Runs past the main bench's twelve, which are sign-off's most for one bench:
 # the same bench and SRAM model, built with tests/cases_extra as the vector
 # folder. Sign-off runs them as the top's extra bench (signoff/txs_top.toml),
-# and the runs are taken from that entry. tests/gen_extra_vectors.py writes
+# and its faults check plants there the faults that only they catch; the runs
+# are taken from the extra bench's entry. tests/gen_extra_vectors.py writes
 # the vectors.
 # The program's folder is named by the content of the sources and of this
 # file, so that the program is built again when one of them changes, and a

@@ -7,10 +7,10 @@ CI_DIR           := $(BUILD)/ci
 CI_JOBS          := 4
 SIGNOFF          := signoff
 
-.PHONY: ci ci-model ci-function ci-function-grade ci-function-extra ci-flow ci-slack ci-early ci-equiv \
+.PHONY: ci ci-model ci-function ci-function-grade ci-function-extra ci-faults ci-flow ci-slack ci-early ci-equiv \
         ci-spares slack-check
 
-ci: ci-model ci-function ci-flow ci-slack ci-early ci-equiv ci-spares
+ci: ci-model ci-function ci-faults ci-flow ci-slack ci-early ci-equiv ci-spares
 	@echo "ci: every check passed"
 
 # Reference model, the committed vectors, the generator's refusals and the
@@ -43,6 +43,12 @@ ci-function-extra:
 
 $(addprefix ci-function-,$(CI_FUNCTION_RUNS)): ci-function-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/$*.function -j $(CI_JOBS)
+
+# The top's faults, each planted in a copy of the project and its build and
+# caught by a run of the extra bench. The check copies build/, so it runs
+# alone, with no other job writing there.
+ci-faults: ci-function
+	$(SIGNOFF) run signoff/txs_top.toml --only faults --out $(CI_DIR)/txs_top.faults -j $(CI_JOBS)
 
 # Both levels at full size to GDS, with the floorplan check. The detailed
 # route of each level stops the build on a router or antenna violation or an

@@ -13,7 +13,7 @@ SIGNOFF_FLAGS          :=
 # and RELEASE_RECORD=1 writes the release hashes in place of their check.
 SIGNOFF_OWN_CHECKS     := netlist-clamps netlist-slvt netlist-offon netlist-reset-x netlist-bist netlist-scan \
                           netlist-timing equiv slack-check top-check top-sources spare-check spare-slack vectors-aim \
-                          vectors-grade bench-grade probe-check \
+                          vectors-grade bench-grade probe-check vectors-extra bench-extra \
                           $(if $(RELEASE_RECORD),release-record,release-check)
 
 # Steps run through this name, not through MAKE, so that "make -n signoff"
