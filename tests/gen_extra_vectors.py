@@ -34,15 +34,16 @@ SEED = 20560
 # Runs
 # ============================================================================
 
+# Result and syndrome registers of both BISTs
+BIST_REGISTERS = tuple(range(BIST_A, BIST_A + 5)) + tuple(range(BIST_B, BIST_B + 5))
+
+
 def check_bist(scenario):
-    """STATUS, both BIST registers and their syndromes, VALID and SETS"""
+    """STATUS, the BIST registers, VALID and SETS once both BISTs are done"""
     scenario.wait_status(BIST_A_DONE | BIST_B_DONE, BIST_A_DONE | BIST_B_DONE)
     scenario.mgmt_wait(24)
-    scenario.check(STATUS)
-    for first in (BIST_A, BIST_B):
-        for address in range(first, first + 5):
-            scenario.check(address)
-    scenario.check(VALID)
+    for address in (STATUS,) + BIST_REGISTERS + (VALID,):
+        scenario.check(address)
     scenario.check(SETS, scenario.known_mask(SETS))
 
 
@@ -113,10 +114,8 @@ def bist_reset(scenario):
         scenario.reset_off(1)
         scenario.wait_until_ready()
         scenario.mgmt_wait(24)
-        for first in (BIST_A, BIST_B):
-            for address in range(first, first + 5):
-                scenario.check(address)
-        scenario.check(STATUS)
+        for address in BIST_REGISTERS + (STATUS,):
+            scenario.check(address)
 
         scenario.bist(True, True)
         scenario.idle(BUSY_BIST - 1)
@@ -158,20 +157,20 @@ def generate(folder, names=None):
 
 
 def check(cases):
+    """Each file of a fresh generation equals its committed copy, and the
+    folder holds no other vector file"""
     with tempfile.TemporaryDirectory() as temporary:
-        folder = pathlib.Path(temporary)
-        generate(folder)
-        names = sorted(path.name for path in folder.iterdir())
-        committed = sorted(path.name for path in cases.glob('*.hex'))
-        differ = [name for name in names
-                  if not (cases / name).exists()
-                  or not filecmp.cmp(folder / name, cases / name, shallow=False)]
-        extra = sorted(set(committed) - set(names))
-    for name in differ:
-        print('differs from the generator: %s' % (cases / name))
-    for name in extra:
-        print('not written by the generator: %s' % (cases / name))
-    return 1 if differ or extra else 0
+        fresh = pathlib.Path(temporary)
+        generate(fresh)
+        written = sorted(path.name for path in fresh.iterdir())
+        _, changed, missing = filecmp.cmpfiles(fresh, cases, written, shallow=False)
+        stray = sorted(path.name for path in cases.glob('*.hex') if path.name not in written)
+    problems = (['differs from the generator: %s' % (cases / name) for name in changed]
+                + ['missing, or not readable: %s' % (cases / name) for name in missing]
+                + ['not written by the generator: %s' % (cases / name) for name in stray])
+    for problem in problems:
+        print(problem)
+    return 1 if problems else 0
 
 
 def main():
