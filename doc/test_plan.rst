@@ -1039,3 +1039,88 @@ Target             Runs
                    of ``grade-cases`` at 740.7 ps, failing if any combination
                    of 666.6 ps is not hit at 740.7 ps
 ================== ============================================================
+
+9 Extra runs of the top bench
+=============================
+
+Sign-off takes at most twelve runs of one bench, and the main bench of
+``txs_top`` has twelve. The runs below use the same locked bench and SRAM
+model, built with ``TXS_CASE_DIR`` set to ``tests/cases_extra/``. Their
+vectors come from ``tests/gen_extra_vectors.py``, which drives the scenarios
+and the reference model of ``tests/gen_vectors.py`` from a seed of its own
+and keeps to the rules of section 1. Sign-off runs them as the top's extra
+bench (``[[extra_bench]]`` of ``signoff/txs_top.toml``), which its coverage
+and mutants checks count and a release does not.
+
+============= ============================================== ====================== ======
+Run           Content                                        Answers                Cycles
+============= ============================================== ====================== ======
+bist_busy     BIST of both SRAMs, counted from the edge n    interface 5.1, 7 and 8 5,700
+              that samples it: a WRITE at n+1000 and one at
+              n+1543, the last busy cycle, refused as busy,
+              and one at n+1544 taken. Then the BIST
+              results, VALID, SETS and DROPS (two
+              refusals), new taps and traffic
+bist_reset    Stuck-at-1 bits at 8 consecutive addresses of  interface 7, 8 and 9.1 15,200
+              each SRAM. Two passes, each a BIST of both
+              SRAMs with a core reset 330 and 331 cycles
+              after its packet, while the ascending element
+              reads the stuck words, the BIST results read
+              zero after the reset, then a whole BIST whose
+              count must be its own 16 failures in each
+              SRAM. Last, new taps and traffic
+============= ============================================== ====================== ======
+
+The SRAM model reads the stuck bits of ``bist_reset`` from
+``tests/cases_extra/bist_reset.faults.hex``, 16 in all, which is as many as
+it holds. The ascending element reads and writes in turn, so its reads of
+the stuck words fail every other cycle and a reset meets a failure counted in the
+cycle before it at every second offset. The two passes take neighbouring
+offsets so that one of them does.
+
+Each run answers a one-line fault of the RTL that every run of the main
+bench passes, and ``signoff/txs_top.toml`` plants each as a ``[[fault]]``
+(a patch in ``tests/faults/``), which sign-off's faults check requires
+``make bench-extra`` to catch:
+
+====================== ======================================================= ==========
+Fault                  Change                                                  Caught by
+====================== ======================================================= ==========
+mbist_count_flag_kept  ``txs_mbist`` no longer clears the flag that counts the bist_reset
+                       last compare's failure one cycle later on a reset or a
+                       start. The flag holds through the reset, and the next
+                       BIST counts one failure more
+bist_busy_short        ``txs_tap_engine`` declares BUSY_BIST as ``[10:1]``,    bist_busy
+                       which keeps 10 of its 11 bits: the engine is busy for
+                       520 cycles instead of 1544
+====================== ======================================================= ==========
+
+Each fault was first seen caught by a build of its patched copy:
+``bist_busy`` failed on DROPS, which read a count of 1 (0x00010001) where 2
+was expected, and ``bist_reset`` on BIST_A, which read a count of 17
+(0x00110120) where 16 was expected. On the copy with mbist_count_flag_kept,
+``bist_reset`` written with one pass alone, at reset offsets 329, 330, 331,
+332 and 333 in turn, failed at 330 and 332 and passed at the others. In CI
+on a clean clone of commit 99ec8e1, sign-off's faults check passed for both
+(2 of 2 items, 186 s at 4 jobs), and the top's coverage and mutants checks
+with the extra bench gave 100% of lines and branches and 27 of 30 and 17 of
+20 mutants caught, release 4.0's scores: no drawn mutant was first caught by
+an extra run.
+
+================== ============================================================
+Target             Runs
+================== ============================================================
+``vectors-extra``  the check of ``tests/cases_extra`` against a fresh
+                   generation, first seen to fail on a copy of the folder with
+                   one record of ``bist_busy`` changed. ``ci-model`` runs it
+``bench-extra``    the bench built with the extra vectors' folder, every run
+                   of the extra bench at the clock list's period. ``make ci``
+                   runs it beside the sign-off benches, and the faults check
+                   runs it on a clean copy and on each patched copy
+``ci-faults``      sign-off's faults check of the top alone, after the
+                   function checks, since it copies ``build/``
+================== ============================================================
+
+``make signoff`` runs ``vectors-extra`` and ``bench-extra`` among its own
+checks, and its run of the top includes the faults check. That whole target
+has not been run with these checks yet.

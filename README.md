@@ -599,6 +599,15 @@ specification give release 4.0's clock (666.6 ps) in their tables, with five
 statements corrected and eight gaps of the interface specification filled
 (when the core sees the sequencer, the return reload's busy time in cycles,
 when a WRITE sets its valid bits, and the meaning of STATUS and SETS fields).
+After the release, in the tests only: two one-line faults of the RTL that
+every CI test passed (the BIST's count flag kept through a reset and a
+start, and the BIST's busy time declared one bit short) are caught by two
+runs of a new extra bench of the top, `bist_busy` and `bist_reset`
+(test plan section 9), and sign-off's faults check plants each and requires
+`make bench-extra` to fail on it, in CI and in `make signoff`. CI passed
+with an empty HOME on a clean clone of commit 99ec8e1 in 30 minutes, the
+faults check taking 186 s of it; `make signoff` has not been run with the
+new checks.
 
 Open, or with little margin:
 
@@ -670,7 +679,7 @@ doc/integration.rst tells the chip team which view serves what.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests and vector checks at both periods, bench, coverage and mutants through sign-off for both levels, the benches and the sweep probe at release 3.0's 740.7 ps, both levels from RTL to GDS, slack of the routed levels, early sign-off checks, equivalence of the final netlists and the spare check |
+| `make ci` | the test command: model tests and vector checks at both periods, bench, coverage and mutants through sign-off for both levels, the benches and the sweep probe at release 3.0's 740.7 ps, the top's extra bench and sign-off's faults check of the top, both levels from RTL to GDS, slack of the routed levels, early sign-off checks, equivalence of the final netlists and the spare check |
 | `make tile top` | both levels from RTL to GDS, the tile with its views and the top with the floorplan and feed-point checks |
 | `make signoff` | both levels, the whole sign-off of each and every own check; `RELEASE_RECORD=1` writes `runs/release_4_0.sha256` in place of its check |
 | `make release-check` | the synthesized netlists, final DEFs, databases and GDS of both levels against `runs/release_4_0.sha256` |
@@ -687,6 +696,7 @@ doc/integration.rst tells the chip team which view serves what.
 | `make bench-verilator` | every bench run in Verilator |
 | `make vectors-grade` | the generator's refusals (a 70-word reset, a misplaced sweep offset, an underived period, changed tile vectors), then the vectors of 740.7 ps written into the build (`make grade-cases`) |
 | `make bench-grade` | the locked top and tile benches on the RTL at 0.7407 ns with the vectors of 740.7 ps, and the rate, latency and WAKE figures |
+| `make vectors-extra bench-extra` | the extra bench's vectors against `tests/gen_extra_vectors.py`, then its runs (`bist_busy`, `bist_reset`) on the RTL |
 | `make probe-check` | the crossing flops hit by the reset sweeps of each period, every combination of 666.6 ps required at 740.7 ps |
 | `tests/derive_sweeps.py --period-ns P` | the sweep offsets of another period, derived with the probe; `--check` compares them with the generator's |
 | `make equiv` | equivalence of each level's last netlist with its RTL |
