@@ -605,9 +605,13 @@ start, and the BIST's busy time declared one bit short) are caught by two
 runs of a new extra bench of the top, `bist_busy` and `bist_reset`
 (test plan section 9), and sign-off's faults check plants each and requires
 `make bench-extra` to fail on it, in CI and in `make signoff`. CI passed
-with an empty HOME on a clean clone of commit 99ec8e1 in 30 minutes, the
-faults check taking 186 s of it; `make signoff` has not been run with the
-new checks.
+with an empty HOME on clean clones of commit 99ec8e1 in 30 minutes (the
+faults check took 186 s of it) and of commit 725d607 in 35 minutes beside
+another run; the commit after 725d607 changes only documents. In the clone
+of 99ec8e1, after its CI, `make signoff SIGNOFF_JOBS=8` gave SIGNOFF PASS for
+`txs_tile` and `txs_top` (the faults check 2 of 2 in 150 s) and passed every
+own check, `vectors-extra`, `bench-extra` and `release-check` included, in
+56 minutes.
 
 Open, or with little margin:
 
